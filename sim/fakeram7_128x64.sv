@@ -1,0 +1,22 @@
+// Behavioural model of the fakeram7_128x64 macro, whose kit view has no model.
+// One port, read data registered on the rising edge and held while the
+// port is idle or writing.
+module fakeram7_128x64 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [6:0] addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:127];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
