@@ -1,0 +1,51 @@
+include = "signoff/crayfish_sb.limits.toml"
+design = "designs/crayfish_sb.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/crayfish_sb.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/crayfish_sb.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "d2d_phy"
+lef = "views/d2d_phy.lef"
+lib = { slow = "views/d2d_phy_ss.lib", typical = "views/d2d_phy_tt.lib", fast = "views/d2d_phy_ff.lib" }
+model = ["tb/d2d_phy_model.sv"]
+
+[[macro]]
+name = "crayfish_channel"
+lef = "build/partition/abstract/crayfish_channel.lef"
+gds = "build/partition/final.gds"
+lib = { slow = "build/partition/abstract/crayfish_channel_ss.lib", typical = "build/partition/abstract/crayfish_channel_tt.lib", fast = "build/partition/abstract/crayfish_channel_ff.lib" }
+
+# the port reset is synchronised in reset_sync before any register uses it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, synchronised by two flops in reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
