@@ -1,0 +1,605 @@
+=====================
+Crayfish-SB interface
+=====================
+
+Crayfish-SB carries atomic 64-byte stores between eight mesh stops and the
+die-to-die PHY, in both directions. A store offered on a mesh ingress port
+leaves through the PHY as a header flit and two data flits, followed by a
+commit token. A store that arrives from the far die is held until its token
+arrives and is then presented whole on the mesh egress port of its channel.
+This document gives what can be seen at the ports and registers, in enough
+detail to verify the block from. Sizes, floorplan and budgets are in the
+Crayfish-SB specification.
+
+Conventions
+===========
+
+There is one clock, ``clk``. Edge *n* is a rising edge of ``clk``, and cycle
+*n* is the clock period that follows edge *n*. A value "in cycle *n*" is what
+a port shows between edges *n* and *n*\ +1, and a valid/ready transfer in
+cycle *n* completes at edge *n*\ +1. Bit ranges are written high to low.
+Channel *c* of a top-level mesh bus is slice *c* of the vector (for example
+``mesh_in_header[128*c+127:128*c]``).
+
+``SLOTS`` is the number of landing slots per channel on this die. It is 48 in
+this build, and the far die may use any value from 32 to 64.
+
+Ports
+=====
+
+Top level
+---------
+
+The top level is ``crayfish_sb``. The PHY (``u_phy``) is inside it, so the
+link is seen at the PHY's pins rather than at top-level ports.
+
+=================== ===== ===== =================================================
+port                dir   width note
+=================== ===== ===== =================================================
+``clk``             in    1     core clock, 943 ps, and 10 ns in scan shift
+``rst_n``           in    1     active low, asynchronous at the port
+``mesh_in_valid``   in    8     store offered, one bit per channel
+``mesh_in_ready``   out   8     store taken, driven from a flop
+``mesh_in_header``  in    1024  128 bits per channel, carried unchanged
+``mesh_in_data``    in    4096  512 bits per channel, byte 0 in bits 7:0
+``mesh_out_valid``  out   8     store presented, one bit per channel
+``mesh_out_ready``  in    8     store taken by the mesh stop
+``mesh_out_header`` out   1024  128 bits per channel
+``mesh_out_data``   out   4096  512 bits per channel
+``scan_en``         in    1     scan shift enable
+``scan_in``         in    40    chain inputs
+``scan_out``        out   40    chain outputs
+=================== ===== ===== =================================================
+
+Both mesh ports follow the usual valid/ready rule. A transfer happens at an
+edge where valid and ready are both high. The block never lowers
+``mesh_out_valid`` or changes the presented store before the store is taken,
+and ``mesh_out_valid`` does not depend on ``mesh_out_ready`` in the same
+cycle. The block does not need the mesh stop to hold an offered store until it
+is taken. ``mesh_in_ready`` is low while the channel has no room. A channel
+holds at least ``SLOTS`` stores waiting to be sent, and the exact count is not
+part of the interface. The 128-bit mesh header (address, byte mask and tag)
+is carried opaque, and the block never interprets it.
+
+Scan bit 4\ *p*\ +\ *c* is chain *c* of partition *p* (chains 0 to 31), and
+bits 39 to 32 are the top level's own chains. The chains are stitched in the
+netlist. In the RTL ``scan_out`` is tied to zero.
+
+PHY pins
+--------
+
+The PHY (``d2d_phy``) is a black box whose views we write from its data
+sheet. Its ``VDD`` and ``VSS`` pins are on M8 inside its footprint.
+
+============ ===== ===== =====================================================
+pin          dir   width note
+============ ===== ===== =====================================================
+``clk``      in    1     sampling is 150 ps after this pin
+``tx_beat``  in    544   beat to the far die
+``tx_valid`` in    1     beat offered
+``tx_ready`` out   1     beat taken, low about one cycle in 16
+``rx_beat``  out   544   beat from the far die
+``rx_valid`` out   1     beat present this cycle, no backpressure
+============ ===== ===== =====================================================
+
+A TX beat is taken at an edge where ``tx_valid`` and ``tx_ready`` are both
+high, and the block holds ``tx_beat`` steady while ``tx_ready`` is low.
+``tx_valid`` never depends on ``tx_ready`` in the same cycle. An RX beat is
+present in every cycle in which ``rx_valid`` is high, and a cycle with
+``rx_valid`` low carries no beat.
+
+Channel partition
+-----------------
+
+The partition is ``crayfish_channel``, placed eight times as ``u_channel_0``
+to ``u_channel_7``. Its ports face the mesh on the north side and the hub on
+the south side.
+
+==================== ===== ===== ============================================
+port                 dir   width note
+==================== ===== ===== ============================================
+``clk``              in    1
+``rst_n``            in    1     synchronous reset, released by the top
+``channel_id``       in    3     tied at the top to the partition index
+``mesh_in_valid``    in    1
+``mesh_in_ready``    out   1
+``mesh_in_header``   in    128
+``mesh_in_data``     in    512
+``mesh_out_valid``   out   1
+``mesh_out_ready``   in    1
+``mesh_out_header``  out   128
+``mesh_out_data``    out   512
+``link_tx_valid``    out   1     flit pushed to the hub queue
+``link_tx_kind``     out   2     0 header, 1 data 0, 2 data 1
+``link_tx_flit``     out   256   flit, slot field zero
+``link_tx_credit``   in    1     one hub queue entry freed
+``link_rx_valid``    in    1     broadcast beat present
+``link_rx_lane``     in    12    lane fields, sideband bits 11:0
+``link_rx_flit``     in    512   both lane flits, beat bits 511:0
+``link_rx_token``    in    8     token mask, sideband bits 19:12
+``slot_free``        out   1     one landing slot freed
+``rx_empty``         out   1     no committed store and no publish read
+``rx_error``         out   4     ring errors, one pulse each
+``link_clear``       in    1     link restart in progress
+``scan_en``          in    1
+``scan_in``          in    4
+``scan_out``         out   4     tied to zero in the RTL
+==================== ===== ===== ============================================
+
+The outputs towards the hub come from flops, and the broadcast beat is
+registered at the partition edge before use, because the outer partitions are
+about 480 um from the hub.
+
+The partition pushes flits on credit. It holds four flit credits (one for
+each hub queue entry) after reset and whenever ``link_clear`` falls, spends
+one for each push, and gets one back for each ``link_tx_credit`` pulse. The
+flits of one store are pushed in order as header, data 0 and data 1. The
+header flit carries the mesh header in bits 127:0 and zero elsewhere, and the
+arbiter writes the far slot number into it.
+
+The hub broadcasts each received beat to every partition from its
+``rx_beat`` register. A partition takes the lanes whose channel field equals
+``channel_id`` and whose config bit is clear. ``slot_free`` pulses once for
+each store whose contents have left the landing memories, in slot order.
+``rx_error`` bit 0 is a sequence error, bit 1 a wrong slot number, bit 2 a
+header closer than rule 2 allows, and bit 3 a misplaced token (see `Errors`_).
+
+``rx_empty`` is high when the landing holds no committed store and no publish
+read is in progress. The egress register may still hold a store then, because
+its slot is already free. When ``rx_empty`` is high in cycle *n*, it accounts
+for every beat on the ``link_rx`` ports up to cycle *n*\ -3, so the hub uses
+it only from the third cycle after the last beat it broadcast.
+
+``link_clear`` is high for at least four consecutive cycles during a link
+restart, and ``link_rx_valid`` is low while it is high. The partition's
+response is given under `Link restart`_.
+
+Beat and flit formats
+=====================
+
+Beat
+----
+
+A beat has 544 bits. Lane 0 carries a flit in bits 255:0, lane 1 a flit in
+bits 511:256, and the sideband is in bits 543:512 (sideband bit *k* is beat
+bit 512+\ *k*).
+
+============== =========== ===============================================
+sideband bits  beat bits   field
+============== =========== ===============================================
+5:0            517:512     lane 0 field
+11:6           523:518     lane 1 field
+19:12          531:524     token mask, bit *c* for channel *c*
+27:20          539:532     credit mask, bit *c* for channel *c*
+28             540         restart
+29             541         restart seen
+31:30          543:542     reserved, sent as zero
+============== =========== ===============================================
+
+Each lane field has six bits.
+
+=========== ===========================================================
+lane bits   field
+=========== ===========================================================
+5           valid
+4           config
+3           header (data flits have it clear)
+2:0         channel (zero for a config flit)
+=========== ===========================================================
+
+A lane that carries nothing is sent with its field and flit all zero, and a
+receiver ignores the field bits and flit of a lane whose valid bit is clear.
+Data 0 and data 1 are told apart by their order only.
+
+Flits
+-----
+
+============ ================================================================
+flit         content
+============ ================================================================
+header       bits 127:0 the mesh header, bits 133:128 the far slot number,
+             bits 255:134 zero
+data 0       mesh data bits 255:0 (bytes 0 to 31)
+data 1       mesh data bits 511:256 (bytes 32 to 63)
+config       bits 63:0 data, 79:64 address, 87:80 tag, 89:88 operation,
+             bits 255:90 zero
+============ ================================================================
+
+The config operation is 0 for a read request, 1 for a write request, 2 for a
+read response and 3 for a write response. A config flit has the config bit
+set in its lane field, the header bit clear and channel 0. A receiver ignores
+the header bit and channel of a config lane.
+
+Restart beat
+------------
+
+A restart beat has sideband bit 28 set. Its lane fields, token mask and credit
+mask are zero, and its lane 1 flit is zero. Its lane 0 flit carries the
+sender's restart state.
+
+============ ===============================================================
+lane 0 bits  content
+============ ===============================================================
+6:0          the sender's ``SLOTS``
+7            zero
+8            epoch, the sender's restart epoch
+9            echo, the far epoch last counted in this restart
+255:10       zero
+============ ===============================================================
+
+Sideband bit 29 (restart seen) is meaningful in restart beats only. Echo is
+meaningful only with bit 29 set, and a receiver ignores it otherwise. A
+receiver of a restart beat uses bits 28 and 29 and the lane 0 flit, and
+ignores the rest of the beat apart from the reserved bits.
+
+Link protocol
+=============
+
+Normal operation
+----------------
+
+Out of reset and out of scan shift, the block offers a beat in every cycle,
+so ``tx_valid`` stays high. When there is nothing to send the beat is empty.
+Beats are counted as the PHY takes them on the TX side and as ``rx_valid``
+marks them on the RX side. Beats that the PHY holds back, and cycles with
+``rx_valid`` low, do not count.
+
+Each store of a channel is sent as a header flit, data 0 and data 1, one flit
+per beat at most. Its token goes in the next beat after data 1. The receiver
+writes the flits into the slot named in the header, and when the token
+arrives it presents the store on ``mesh_out`` of that channel. Stores of one
+channel are presented in token order, which is the order in which the
+sending die took them on its ``mesh_in``. Stores of different channels are independent.
+
+At full load, with every channel offering a store in every cycle and every
+mesh stop taking stores, the block carries at least 0.55 stores per cycle in
+each direction, summed over the channels. One channel alone carries at most
+0.2 stores per cycle, because of rule 2.
+
+The TX side fills each beat in lane order. A waiting config response always
+takes lane 0. The remaining lanes go round robin over the channels whose hub
+queue holds a flit that may be sent now.
+
+Rules
+-----
+
+1. Per channel, flits go out in store order, and lane 0 of a beat comes before
+   lane 1. A channel uses at most one lane per beat.
+2. A channel's header flits are at least five beats apart. A header in beat
+   *n* allows the next one in beat *n*\ +5 at the earliest.
+3. Far slots are allocated in ring order (0, 1, up to the far ``SLOTS`` less
+   one, then 0 again) and named in the header. Slots are published and freed
+   in the same order, so a token bit commits the oldest complete, uncommitted
+   store of its channel, and a credit bit returns the oldest slot in use.
+4. The token of a store is in the beat right after the beat that carries its
+   data 1. A channel's tokens are therefore at least three beats apart.
+5. Config requests arrive on the RX side, at most one a beat and at most four
+   outstanding. Every request is answered, writes too, in arrival order, with
+   the request's tag. A request is outstanding from its arrival until its
+   response is placed in a beat.
+6. After a reset, and after a ring error, a side runs the restart handshake
+   described under `Link restart`_. It carries the ``SLOTS`` of each side, so
+   the two dies may differ.
+
+A header is sent only when its channel is enabled (register
+``CHANNEL_ENABLE``), its far credit count is above zero, and rule 2 allows it.
+Sending the header takes one credit and advances the channel's far ring
+pointer, and the pointer's value goes into header bits 133:128. Data flits are
+sent whether or not the channel is enabled.
+
+The far credit count of each channel has seven bits. It is set to the far
+``SLOTS`` when the link starts and rises by one for each received credit bit.
+A credit that would take it above the far ``SLOTS`` is a ring error.
+
+When a landing slot is freed, the credit mask bit of its channel is set in a
+later beat. A channel gets at most one credit bit a beat, and further credits
+wait. No credits are sent during a restart.
+
+Errors
+------
+
+A ring error breaks the slot ring. It sets a bit in ``ERROR_STATUS`` and
+starts a restart. The partition reports the following as ring errors on
+``rx_error``.
+
+===== ========== ==============================================================
+bit   error      case
+===== ========== ==============================================================
+0     sequence   data where a header is due, a header where data is due, or
+                 both lanes of one beat naming this channel
+1     slot       a header whose slot differs from the expected landing slot
+2     spacing    a header less than five beats after the previous one
+3     token      a token without data 1 in the previous beat, or a data 1
+                 not followed by its token in the next beat
+===== ========== ==============================================================
+
+The top also treats a received credit beyond the far ``SLOTS`` as a ring
+error. Other faults drop the item concerned and set a sticky bit without a
+restart. A reserved sideband bit received as 1 sets bit 40, and the beat is
+processed as if the bit were zero. A config request beyond rule 5 is dropped
+(see `Config requests`_). A restart beat with a far ``SLOTS`` outside 32 to 64
+is not counted and sets bit 43.
+
+Config requests
+===============
+
+Config requests come from the far die in config lanes and go to the top
+level's registers. The response leaves on the TX side in lane 0 with the
+request's tag and address. A read returns the register's value before the
+request. A write returns the register's content after the write, so bits that
+the register does not implement read back as zero, and a read-only register
+returns its unchanged value. Unmapped addresses read as zero, ignore writes,
+and are answered as usual.
+
+A request is dropped without a response, and ``ERROR_STATUS`` bit 41 is set,
+when it is the second config lane of its beat (the lane 1 request is dropped,
+and lane 0 is served), when four requests are already outstanding, or when
+its operation is a response (2 or 3). A requester that keeps at most four
+requests unanswered by its own count is always served. Whether a request that
+arrives in the cycle a response leaves finds room is free.
+
+Register map
+------------
+
+Addresses are 16-bit word addresses of 64-bit registers. Bits that a register
+does not implement read as zero.
+
+========== ===================== ====== ======================================
+address    name                  access content
+========== ===================== ====== ======================================
+0x0000     ``ID``                RO     64'h4352_4159_5342_0100
+0x0001     ``SCRATCH``           RW     64 bits, reset 0
+0x0002     ``CHANNEL_ENABLE``    RW     bits 7:0, one per channel, reset 8'hFF
+0x0003     ``ERROR_STATUS``      RW1C   sticky error bits, reset 0 (below)
+0x0004     ``RESTART_DROPS``     RO     bits 31:0, stores dropped by restarts
+0x0005     ``LINK_STATUS``       RO     link state (below)
+0x0010+c   ``STORES_SENT[c]``    RO     bits 31:0, tokens sent on channel *c*
+0x0018+c   ``STORES_LANDED[c]``  RO     bits 31:0, tokens received on *c*
+========== ===================== ====== ======================================
+
+============ ==================================================================
+bits         ``ERROR_STATUS``
+============ ==================================================================
+4c+k         partition *c* reported ``rx_error`` bit *k* (bits 31:0)
+32+c         credit beyond the far ``SLOTS`` on channel *c* (bits 39:32)
+40           reserved sideband bit received as 1
+41           config request beyond rule 5
+42           the far side restarted (restart beat with bit 29 clear in RUN)
+43           far ``SLOTS`` outside 32 to 64
+============ ==================================================================
+
+============ ==================================================================
+bits         ``LINK_STATUS``
+============ ==================================================================
+6:0          local ``SLOTS``
+14:8         far ``SLOTS`` from the last counted restart beat, 0 after reset
+16           1 in RUN
+47:32        restart count, entries to RESTART since reset, wrapping
+============ ==================================================================
+
+The counters are 32 bits wide and wrap. ``STORES_SENT[c]`` counts a token when
+it is placed in a beat, and such a beat always reaches the PHY unless the
+block is reset.
+``STORES_LANDED[c]`` counts token bits of channel *c* in beats received in
+RUN. ``RESTART_DROPS`` adds, at each entry to RESTART and for each channel,
+the stores whose header flit has entered the hub queue and whose token has not
+been sent, and the store (at most one) whose header has been received and
+whose token has not. A store that the far die discarded while this side saw
+no restart is counted only there, or not at all. Registers keep their values
+through a link restart. Only ``rst_n`` resets them.
+
+Writing 1 to a bit of ``ERROR_STATUS`` clears it. When an error sets a bit in
+the cycle a write clears it, the bit stays set.
+
+Link restart
+============
+
+The link state machine at the top has two states, RUN and RESTART. It enters
+RESTART on reset release, on any ring error seen here (an ``rx_error`` pulse
+from any partition, or a credit beyond the far ``SLOTS``), and on receiving,
+in RUN, a restart beat with bit 29 clear. Entering RESTART toggles the own
+epoch (0 after reset, so the first restart uses 1), clears the seen flag, and
+adds to ``RESTART_DROPS`` and the restart count.
+
+In RESTART every beat produced is a restart beat, and ``link_clear`` is high
+to every partition. Received beats other than restart beats are discarded and
+not broadcast. The hub queues are flushed, no credits are sent, and
+outstanding config requests are cancelled at both ends.
+
+Handshake
+---------
+
+1. Each side sends restart beats with its ``SLOTS`` and epoch, and bit 29
+   clear.
+2. A received restart beat is counted when its bit 29 is clear, or when bit 29
+   is set and its echo equals our own epoch. Any other restart beat is a stale
+   one from an earlier restart and is ignored. A counted beat sets the seen
+   flag and records the far ``SLOTS`` and the far epoch.
+3. Our beats carry bit 29 once the seen flag is set and every partition shows
+   ``rx_empty``. Their echo is the recorded far epoch.
+4. We resume (RESTART to RUN) once both have happened: we have received a
+   counted restart beat with bit 29 set, and the PHY has taken at least one
+   of our own restart beats with bit 29 set.
+5. At resume every far credit count is set to the far ``SLOTS``, every far
+   ring pointer to 0, and the header spacing is cleared. ``link_clear`` falls,
+   and each partition expects its next header for slot 0.
+
+The first beat produced after resume is a normal beat, and the next beat
+received after the one that completed the handshake is handled in RUN. Our
+restart beats still waiting in the TX buffer go out after resume, and the far
+side ignores them because a restart beat with bit 29 set that arrives in RUN
+is stale.
+
+The second condition of step 4 keeps a side from resuming before its own bit
+29 has left, which would leave the far side waiting forever. The ``rx_empty``
+condition of step 3 makes the far side wait until our committed stores are out
+of the landing memories and our landing ring pointers are back at 0.
+
+Example
+-------
+
+Side A is reset while side B runs with epoch 1. Time runs down the table.
+
+====== ====================================== ===================================
+step   side A                                 side B
+====== ====================================== ===================================
+1      leaves reset, enters RESTART with      in RUN
+       epoch 1, sends restart beats with
+       bit 29 clear
+2                                             receives A's beat with bit 29
+                                              clear, enters RESTART with epoch 0,
+                                              counts it (far epoch 1), sets
+                                              ``ERROR_STATUS`` bit 42
+3                                             publishes its committed stores,
+                                              then sends bit 29 with echo 1
+4      counts B's beat with bit 29 clear
+       (far epoch 0), landing empty, so
+       sends bit 29 with echo 0
+5      counts B's beat with bit 29 set and    counts A's beat with bit 29 set and
+       echo 1, and resumes once the PHY has   echo 0, and resumes once its own
+       taken its own bit 29 beat              bit 29 beat has been taken
+====== ====================================== ===================================
+
+Steps 3 and 4 may come in either order. If B holds ``mesh_out_ready`` low on a
+channel with committed stores, step 3 waits, and the restart completes once
+those stores are published.
+
+Partition during a restart
+--------------------------
+
+While ``link_clear`` is high, a partition does the following.
+
+* The store that ``tx_stream`` has started to push is abandoned. Its staging
+  slot is freed and its remaining flits are never pushed. Nothing else is
+  pushed, and ``link_tx_credit`` pulses are ignored.
+* Staged stores that have not started stay staged and go out after the
+  restart. ``mesh_in_ready`` stays high while staging has room.
+* The receive sequence state is cleared, and uncommitted stores (partly
+  arrived, or complete without their token) are dropped.
+* Committed stores and the store in the egress register are still published
+  in order, and each still pulses ``slot_free``. Once the landing is empty its
+  ring pointers return to 0.
+
+Reset
+=====
+
+There is one clock domain in the block. The far die is the only other party,
+and its reset is seen here as a restart beat with bit 29 clear. This side then
+restarts as described under `Link restart`_, with its mesh ports in service
+throughout, and sends its staged stores once the restart completes.
+
+``rst_n`` is asynchronous at the port. It is synchronized by two flops and
+passes two more pipeline stages, which release the hub and all eight
+partitions in the same cycle. A change of ``rst_n`` therefore reaches the
+logic three cycles after the first edge that samples it. ``rst_n`` must be
+held low for at least four cycles.
+
+Let edge *A* be the first edge that samples ``rst_n`` low and edge *R* the
+first that samples it high again.
+
+* From cycle *A*\ +3 to cycle *R*\ +3, every ``mesh_in_ready``,
+  ``mesh_out_valid`` and ``tx_valid`` is low, so no port takes or offers a
+  transfer while the logic behind it is in reset. Beats received then are
+  discarded.
+* Stores still staged or landed when the logic resets are lost. They include
+  any store taken on ``mesh_in`` at edge *A*\ +3 or earlier whose token has
+  not been sent. A store taken on ``mesh_out`` at edge *A*\ +3 or earlier has
+  been delivered.
+* All registers return to their reset values.
+* In cycle *R*\ +4, the first cycle after reset, ``mesh_in_ready`` is high on
+  every channel and ``tx_valid`` is high with the first restart beat. A store
+  offered in that cycle is taken at edge *R*\ +5 and sent once the restart
+  completes. ``mesh_out_valid`` stays low until a store arrives.
+
+Scan shift
+==========
+
+Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high and ``rst_n`` held
+low. While ``scan_en`` is high, ``tx_valid``, every ``mesh_out_valid`` and
+every ``mesh_in_ready`` are gated low, so shifting never offers a beat or a
+store and never takes one. After shift, ``rst_n`` is released and the link
+restarts as after any reset.
+
+Latency
+=======
+
+The bench measures two latencies at the ports, with the PHY pins as the link
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 8 8
+
+   * - latency
+     - from
+     - to
+     - plan
+     - limit
+   * - token to publish
+     - the cycle in which the token bit of channel *c* is on ``rx_beat``
+       with ``rx_valid`` high
+     - the first cycle in which ``mesh_out_valid[c]`` is high with that
+       store
+     - 5
+     - 7
+   * - free to credit
+     - the cycle before the first cycle in which the store is presented on
+       ``mesh_out`` of channel *c* (its slot is free then)
+     - the first cycle in which the matching credit bit of channel *c* is
+       on ``tx_beat`` with ``tx_valid`` high
+     - 3
+     - 5
+
+Token to publish is taken only for stores whose channel had
+``mesh_out_ready`` high from the token's cycle until the store was presented,
+because mesh backpressure is outside the block. Credits of a channel are
+matched to freed slots in order. A ``tx_ready`` stall can delay a credit, and
+free to credit includes that delay.
+
+Where requests meet
+===================
+
+=========================================== ====================================
+case                                        outcome
+=========================================== ====================================
+two lanes of one beat, different channels   independent, both processed
+two lanes of one beat, same channel         never sent, sequence error when
+                                            received
+config lane and store lane in one beat      both processed
+two config requests in one beat             lane 0 served, lane 1 dropped with
+                                            bit 41
+config write and read of one register in    the write is served, the read is
+one beat                                    dropped with bit 41
+write then read of one register in          in order, the read returns the
+consecutive beats                           written value
+read of a counter in the cycle it           returns the value before the
+increments                                  increment
+error setting an ``ERROR_STATUS`` bit in    the bit stays set
+the cycle a write clears it
+credit received in the cycle a header       both count, and whether that header
+of the same channel is sent                 may use that credit is free
+publish read against a landing write of     only words of the same store can
+the same row                                meet, and the publish reads the
+                                            word from the write buffer
+channel disabled with a store half sent     the store's data flits and token
+                                            are still sent, and no further
+                                            header of that channel is sent
+``CHANNEL_ENABLE`` write and a header       a beat after the one carrying the
+grant                                       write response holds no header of
+                                            a disabled channel
+``mesh_out_ready`` low with tokens          committed stores wait in landing,
+waiting                                     no credits return, the far side
+                                            stops at its credit count, and
+                                            publishing resumes in token order
+restart with committed stores waiting       they are published, and bit 29
+                                            waits for them
+restart with config requests outstanding    cancelled without response at both
+                                            ends, and a cancelled write may
+                                            have taken effect
+restart with a store half sent              the store is dropped and counted,
+                                            later staged stores are kept
+``tx_ready`` low                            the beat is held, and production
+                                            pauses once the two-entry buffer
+                                            is full
+first cycle after reset                     see `Reset`_
+=========================================== ====================================
