@@ -1,0 +1,165 @@
+// Link restart handshake. In RESTART every produced beat is a restart beat,
+// everything else received is discarded and link_clear holds the partitions'
+// link state clear. We set our seen bit once a far restart beat was counted
+// and every landing is empty, and we resume once a counted far beat with its
+// seen bit has arrived and the PHY has taken one of our own beats with the
+// seen bit. The epoch bit and its echo let us ignore beats of an earlier
+// restart.
+module link_restart
+  import crayfish_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // far restart beats
+  input  logic                    restart_valid,
+  input  logic                    restart_seen,
+  input  logic [COUNT_BITS-1:0]   restart_slots,
+  input  logic                    restart_epoch,
+  input  logic                    restart_echo,
+
+  // our restart beats taken by the PHY
+  input  logic                    accepted_restart_seen,
+  input  logic                    accepted_epoch,
+
+  // partition status
+  input  logic [4*CHANNELS-1:0]   rx_error,
+  input  logic [CHANNELS-1:0]     rx_empty,
+  input  logic [CHANNELS-1:0]     credit_error,
+
+  // stores in flight
+  input  logic [CHANNELS-1:0]     header_pushed,
+  input  logic [CHANNELS-1:0]     token_sent,
+  input  logic [CHANNELS-1:0]     header_received,
+  input  logic [CHANNELS-1:0]     token_received,
+
+  // state
+  output logic                    running,
+  output logic                    link_clear,
+  output logic                    own_seen,
+  output logic                    own_epoch,
+  output logic                    far_epoch,
+  output logic [COUNT_BITS-1:0]   far_slots,
+
+  // to the registers
+  output logic [4*CHANNELS-1:0]   rx_error_collected,
+  output logic                    far_restarted,
+  output logic                    far_slots_error,
+  output logic                    restart_entry,
+  output logic [5:0]              restart_drops
+);
+
+  localparam int SLOTS_MIN = 32;
+  localparam int SLOTS_MAX = 64;
+
+  // partition status collection
+  logic [CHANNELS-1:0] rx_empty_collected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_error_collected <= '0;
+      rx_empty_collected <= '0;
+    end else begin
+      rx_error_collected <= rx_error;
+      rx_empty_collected <= rx_empty;
+    end
+  end
+
+  // far restart beats
+  logic candidate;
+  logic slots_in_range;
+  logic counted;
+  logic enter;
+  logic resume;
+  logic seen;
+  logic far_seen;
+  logic own_taken;
+  logic own_taken_now;
+
+  assign candidate = !running && restart_valid && (!restart_seen || (restart_echo == own_epoch));
+  assign slots_in_range = (restart_slots >= COUNT_BITS'(SLOTS_MIN)) && (restart_slots <= COUNT_BITS'(SLOTS_MAX));
+  assign counted = candidate && slots_in_range;
+  assign far_slots_error = candidate && !slots_in_range;
+  assign far_restarted = running && restart_valid && !restart_seen;
+
+  assign own_taken_now = accepted_restart_seen && (accepted_epoch == own_epoch);
+
+  assign enter = running && (far_restarted || (rx_error_collected != '0) || (credit_error != '0));
+  assign resume = !running && (far_seen || (counted && restart_seen)) && (own_taken || own_taken_now);
+
+  assign own_seen = seen && (rx_empty_collected == '1);
+  assign link_clear = !running;
+
+  // state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      own_epoch <= 1'b0;
+      seen <= 1'b0;
+      far_seen <= 1'b0;
+      own_taken <= 1'b0;
+      far_epoch <= 1'b0;
+      far_slots <= '0;
+    end else if (enter) begin
+      running <= 1'b0;
+      own_epoch <= !own_epoch;
+      seen <= 1'b0;
+      far_seen <= 1'b0;
+      own_taken <= 1'b0;
+    end else if (resume) begin
+      running <= 1'b1;
+    end else if (!running) begin
+      if (counted) begin
+        seen <= 1'b1;
+        far_seen <= far_seen || restart_seen;
+        far_epoch <= restart_epoch;
+        far_slots <= restart_slots;
+      end
+      if (own_taken_now) begin
+        own_taken <= 1'b1;
+      end
+    end
+  end
+
+  // stores in flight, for the drop count
+  // A channel has at most three stores between its header entering the hub
+  // queue and its token leaving, and at most one received store without
+  // its token.
+  logic [1:0]          sent_in_flight [CHANNELS];
+  logic [1:0]          sent_in_flight_next [CHANNELS];
+  logic [CHANNELS-1:0] landing_in_flight;
+  logic [CHANNELS-1:0] landing_in_flight_next;
+  logic [5:0]          drops_next;
+
+  always_comb begin
+    drops_next = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sent_in_flight_next[c] = sent_in_flight[c] + 2'(header_pushed[c]) - 2'(token_sent[c]);
+      landing_in_flight_next[c] = header_received[c] || (landing_in_flight[c] && !token_received[c]);
+      drops_next = drops_next + 6'(sent_in_flight_next[c]) + 6'(landing_in_flight_next[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        sent_in_flight[c] <= '0;
+      end
+      landing_in_flight <= '0;
+    end else begin
+      sent_in_flight <= sent_in_flight_next;
+      landing_in_flight <= landing_in_flight_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_entry <= 1'b0;
+      restart_drops <= '0;
+    end else begin
+      restart_entry <= enter;
+      restart_drops <= enter ? drops_next : '0;
+    end
+  end
+
+endmodule
