@@ -497,14 +497,16 @@ held low for at least four cycles.
 Let edge *A* be the first edge that samples ``rst_n`` low and edge *R* the
 first that samples it high again.
 
-* From cycle *A*\ +3 to cycle *R*\ +3, every ``mesh_in_ready``,
-  ``mesh_out_valid`` and ``tx_valid`` is low, so no port takes or offers a
-  transfer while the logic behind it is in reset. Beats received then are
-  discarded.
+* Every ``mesh_in_ready`` is low from cycle *A*\ +3 to cycle *R*\ +3, so no
+  store is taken while the logic behind the port is in reset.
+* Every ``mesh_out_valid`` and ``tx_valid`` is low from cycle *A*\ +4 to
+  cycle *R*\ +3. A store or beat offered in cycle *A*\ +3 may still be taken
+  at edge *A*\ +4, and a store taken then has been delivered whole. Beats
+  on ``rx_beat`` from cycle *A*\ +3 to cycle *R*\ +2 are discarded, and
+  later ones are handled by the restart.
 * Stores still staged or landed when the logic resets are lost. They include
   any store taken on ``mesh_in`` at edge *A*\ +3 or earlier whose token has
-  not been sent. A store taken on ``mesh_out`` at edge *A*\ +3 or earlier has
-  been delivered.
+  not been sent.
 * All registers return to their reset values.
 * In cycle *R*\ +4, the first cycle after reset, ``mesh_in_ready`` is high on
   every channel and ``tx_valid`` is high with the first restart beat. A store
