@@ -1,0 +1,487 @@
+=========================
+Crayfish-SB specification
+=========================
+
+Crayfish-SB is the atomic 64-byte store bridge between eight mesh stops of the
+compute die and the die-to-die PHY. Each channel keeps an outgoing store in
+staging SRAM until it has left as a header flit and two data flits, and keeps
+an incoming store in landing SRAM until its commit token arrives. The far mesh
+therefore sees a store whole or not at all. The block is built in ASAP7 at
+1.06 GHz as one hardened channel partition placed eight times and a top level
+that holds the link hub and the PHY.
+
+What is seen at the ports and registers, with every rule that verification
+needs, is given in the Crayfish-SB interface document. This document gives
+the structure, the sizes and the budgets, and derives them.
+
+Normal operation
+================
+
+We follow one store through the block. A mesh stop offers it on
+``mesh_in`` of channel 2. The partition takes it into a two-entry skid
+register and writes it into staging, one row in each 64x256 data bank and two
+64-bit header words in the 128x64 header memory. ``tx_stream`` reads the
+oldest staged store back and pushes a header flit, data 0 and data 1 into the
+channel's queue in the hub, spending one flit credit on each.
+
+In the hub, ``tx_arbiter`` fills the two lanes of each beat from the eight
+queue heads and the config response queue. It grants the header only when
+channel 2 is enabled, has a far credit, and sent its last header at least five
+beats earlier. In the same cycle it takes the credit, advances the channel's
+far ring pointer and writes the slot number into the header. The data flits
+follow in later beats, and the token bit goes in the beat right after data 1.
+``tx_beat`` holds the beat in a two-entry buffer in front of the PHY.
+
+On the far die the beat arrives in ``rx_beat`` and is broadcast to all eight
+partitions. Partition 2 takes its lane, writes the header words and the data
+rows into the slot named in the header, and counts the store as committed when
+the token arrives. ``publisher`` then reads the slot (header word 0 with both
+data banks, then header word 1), loads the egress register, and presents the
+store on ``mesh_out``. Once the slot's contents are out of SRAM it pulses
+``slot_free``, and the hub returns a credit bit to the sending die.
+
+Every beat also carries token and credit masks, so tokens and credits cost no
+lane. Configuration requests from the far die travel in config lanes to the
+top's registers, and their responses go back the same way.
+
+Levels and sizes
+================
+
+============== ==================== ============================ =============
+level          module               instances                    SRAMs
+============== ==================== ============================ =============
+top            ``crayfish_sb``      1                            none
+partition      ``crayfish_channel`` 8, ``u_channel_0`` to        4 x 64x256,
+                                    ``u_channel_7``              2 x 128x64
+PHY            ``d2d_phy``          1, ``u_phy``, black box
+============== ==================== ============================ =============
+
+The SRAMs are ``fakeram7_64x256`` and ``fakeram7_128x64``, 48 in all, each
+behind a wrapper (``sram_64x256``, ``sram_128x64``). Clock gates and
+synchronizers are also behind wrappers (``clock_gate``, ``sync_2ff``). The RTL
+uses synchronous resets only, because no ASAP7 scan flop has an asynchronous
+reset. Wide registers that load on one enable (mesh stores, flits, SRAM read
+holding registers) are clock gated, with the gate's test enable on
+``scan_en``.
+
+Slots per channel
+-----------------
+
+``SLOTS`` is 48 and may be set from 32 to 64 in the package, never at an
+instance. The upper bound is the memories' depth. A data bank has 64 rows,
+one a slot, and the header memory has 128 words, two a slot. Ring pointers
+have 6 bits and counts 7 bits over the whole range, so ``SLOTS`` changes the
+cell count very little. The lower bound keeps the credit loop covered (see
+`Throughput`_). ``SLOTS`` is set after the first synthesis count, and nothing
+is added to reach a size.
+
+Cell counts
+-----------
+
+The planned counts come from the requirements. Counting the plan's units gave
+far fewer partition cells, so the plan is corrected from the first synthesis
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 26 28
+
+   * - level
+     - planned
+     - from the plan's units
+     - first synthesis
+   * - partition, each
+     - 24,000
+     - about 7,000
+     - to be set from the first synthesis count
+   * - top, own cells
+     - 19,000
+     - about 20,000, plus 10,300 port buffers
+     - to be set from the first synthesis count
+   * - block
+     - about 211,000
+     -
+     - to be set from the first synthesis count
+
+Channel partition
+=================
+
+============== ==============================================================
+unit           job
+============== ==============================================================
+``ingress``    Registers the mesh ingress port in a two-entry skid, so
+               ``mesh_in_ready`` comes from a flop, and writes each store
+               into staging.
+``staging``    Staging memories and the FIFO pointers over the staged stores.
+``tx_stream``  Reads the oldest staged store and pushes its three flits to the
+               hub queue on flit credits.
+``rx_lanes``   Registers the broadcast beat at the partition edge, takes this
+               channel's lane, tracks the header, data 0, data 1 and token
+               sequence, and checks the ring rules.
+``landing``    Landing memories and the count of committed stores, with a
+               one-entry write buffer in front of each memory.
+``publisher``  Reads the committed slot, loads the egress register and
+               pulses ``slot_free``.
+============== ==============================================================
+
+Publish reads have priority over landing writes in every landing memory. A
+write that loses goes into the memory's write buffer, and a publish read of a
+word still in the buffer is served from it. When more than one committed store
+is waiting, a buffered header is written before the next publish starts, so a
+buffer never has to hold two words. Rules 2 and 4 keep the landing header
+memory at most 80% busy and keep the token one beat behind data 1, so a
+publish read never waits for a write.
+
+Top
+===
+
+================ ============================================================
+unit             job
+================ ============================================================
+``reset_sync``   Synchronizes ``rst_n`` and releases the hub and every
+                 partition on the same cycle through equal stages.
+``link_restart`` Runs the restart handshake and holds ``link_clear`` high
+                 until it completes.
+``flit_queue``   One four-entry queue a channel beside the arbiter, as deep as
+                 the credit round trip to the partition.
+``tx_arbiter``   Grants up to two lanes a beat among the queue heads and the
+                 config response, keeps each channel's far credit count and
+                 ring pointer, and enforces rule 2 and the channel enables.
+``tx_beat``      Builds the beat with its token and credit masks and holds it
+                 in a two-entry buffer, so ``tx_ready`` reaches only local
+                 flops.
+``rx_beat``      Registers the PHY's RX beat, adds received credits to the
+                 counts, sends config lanes to ``config_regs`` and broadcasts
+                 the beat to the partitions.
+``config_regs``  The registers, with a four-entry response queue.
+================ ============================================================
+
+The queue heads sit beside the arbiter because the grant and the credit
+count update must happen in one cycle. Moving the queues into the partitions
+would put 480 um of wire inside that cycle.
+
+Throughput
+==========
+
+A beat carries two flits and a store needs three, and the PHY takes about 15
+beats in 16. The link limit in each direction is therefore 2/3 x 15/16 =
+0.625 stores per cycle.
+
+The target of 0.55 stores per cycle is 88% of that limit. The remaining 12%
+covers config responses and beats in which a lane stays empty because every
+waiting head is a header held back by rule 2 or by credits.
+
+No other resource limits the sum over channels. Rule 2 lets one channel send
+one store every five beats, so eight channels could offer 1.6 stores a beat,
+and the link stays the bottleneck at full load. At the target each channel
+carries about 0.069 stores per cycle, a third of its own limit. The per-channel
+limits are as follows.
+
+====================== ============================= ===================
+resource               accesses per store            stores per cycle
+====================== ============================= ===================
+rule 2 header spacing  one header in five beats      0.2
+staging header memory  2 writes, 2 reads             0.25
+landing header memory  2 writes, 2 reads             0.25 (80% busy at
+                                                     0.2)
+each data bank         1 write, 1 read               0.5
+publisher              2 cycles a store              0.5
+====================== ============================= ===================
+
+The credit loop sets the least number of slots. Let *L* be the PHY pair's
+one-way latency in cycles. From a header grant to the credit that returns its
+slot there are about 2\ *L* + 12 cycles (one to the TX pins, three from header to token, four
+from the token to the freed slot, three to the credit, and one to add it to
+the count, besides the two trips over the link). A channel at its rule 2 limit of 0.2 stores per cycle then
+needs 0.2 (2\ *L* + 12) slots, so 32 slots cover a one-way latency of up to
+74 cycles. At full load a channel needs less than half of that, because its
+share of the link is about 0.078 stores per cycle. Throughput therefore holds
+over the whole range of ``SLOTS`` and for far dies with 32 to 64 slots.
+
+Latency
+=======
+
+The limits are 7 cycles from a commit token at the PHY RX pins to the publish
+beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. The
+plan uses 5 and 3.
+
+========= ================================== ====== ==============================
+token to publish                             freed slot to credit
+-------------------------------------------- -------------------------------------
+edge      event                              edge   event
+========= ================================== ====== ==============================
+0         token at the PHY RX pins           0      ``slot_free`` raised inside
+                                                    the partition
+1         ``rx_beat`` register               1      partition output register
+2         partition input register           2      hub collection register
+3         header word 0 and data read        3      ``tx_beat`` register, at the
+                                                    PHY TX pins
+4         header word 1 read
+5         egress register,
+          ``mesh_out_valid``
+========= ================================== ====== ==============================
+
+The two spare cycles of token to publish pay for a pipeline station on the
+broadcast to the outer partitions if placement needs one, and leave one cycle
+in hand. The two spare cycles of free to credit cover a beat that the PHY
+holds back (the credit then waits one beat in the second buffer entry) and a
+station on the outer partitions' ``slot_free`` path. Token to publish is
+counted with ``mesh_out_ready`` high, since mesh backpressure is outside the
+block. The interface document defines both figures as the bench measures
+them.
+
+Clocking
+========
+
+There is one clock, ``clk`` (SDC clock ``core_clk``), with a period of 943 ps
+in mode ``func`` and 10 ns in mode ``shift``. There are no other clocks and no
+other modes.
+
+The clock enters at ``clk`` on the north edge in the channel between
+partitions 3 and 4. A placed trunk runs east and west in the port strip to
+each partition's clock pin, at the centre of its north edge, about 430 um to
+the outer ones. A branch runs south down the centre channel to the hub and
+the PHY. Clock cells are SLVT. SRAM clock pins hang on the register tree.
+
+======================================== ===============================
+segment (slow corner)                    budget
+======================================== ===============================
+``clk`` port to a partition clock pin    250 ps
+partition clock pin to its sinks         250 ps
+any flop, SRAM or PHY sampling point     at most 595 ps
+skew across the hierarchy                at most 100 ps
+======================================== ===============================
+
+The 250 plus 250 ps split leaves 95 ps of the insertion limit for the clock
+pin's placement and for repair. An earlier trunk through the band to partition
+0 was about 622 um long and needed about 283 ps in LVT, which with 230 ps
+inside a partition came to about 600 ps. That is why the trunk runs in the
+port strip.
+
+The PHY samples its TX pins and launches its RX pins 150 ps after its clock
+pin, so its pin is clocked about 150 ps before the registers. Both sides of
+the PHY interface then race for hold, because RX data may change and TX data
+must hold right at the registers' edge. The PHY pin and the ``rx_beat`` and
+``tx_beat`` registers branch from one buffer. ``rx_beat`` may be clocked up to
+40 ps early and ``tx_beat`` up to 40 ps late, inside the skew limit, and hold
+cells close the rest (about 45 ps on RX and 30 ps on TX were found short at
+the fast corner before this change). The flow reports how many hold cells it
+adds.
+
+Partition timing views are written one corner a session, from an SDC without
+a driving cell on ``clk``.
+
+Reset and scan
+==============
+
+``rst_n`` is asynchronous at the port. ``reset_sync`` passes it through
+``sync_2ff`` and two more stages and releases the hub and all partitions on
+the same cycle. During reset every ready and valid output is low, received
+beats are discarded, and staged and landed stores are lost. After release
+the link restarts whether or not the far die was reset. The interface
+document gives the exact cycles.
+
+Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high and ``rst_n`` held
+low, and the link restarts afterwards. ``tx_valid``, ``mesh_out_valid`` and
+``mesh_in_ready`` are gated low while ``scan_en`` is high. Flops are swapped to
+``SDFHx1`` and stitched by location with our own OpenDB script, because
+``scan_replace`` fails on ASAP7. Each partition has four chains and the top
+eight of its own, 40 in all.
+
+Floorplan
+=========
+
+The block is a wide rectangle whose south edge is the die edge. The PHY sits
+at the centre of that edge under its bumps, the hub above it, and the eight
+partitions in a row along the north edge, where the mesh stops are. The first
+cut is below, in um from the south-west corner.
+
+======================================== ============== ==========
+region                                   x              y
+======================================== ============== ==========
+die                                      0 to 970       0 to 310
+PHY (R0), 10 um keep-out                 395 to 575     0 to 70
+hub (queues, arbiter, beat registers)    335 to 635     80 to 140
+band (buses, repeaters, top chains)      0 to 970       80 to 172
+partitions 0 to 7, 110 x 130 each        10 + 120 p     172 to 302
+                                         to 120 + 120 p
+port buffer strip                        0 to 970       302 to 310
+======================================== ============== ==========
+
+Partitions are 10 um apart, inside the 12 um limit. Mesh ports sit on the
+north edge over their partition's mesh pins, which use M3 and M5 (1,284 mesh
+pins on 110 um, against about 3,000 M3 tracks and 2,300 M5 tracks). The port
+strip holds one buffer for each mesh port bit, about 10,300. Link-side
+partition pins are on the south edge. Scan ports are on the west and east
+edges in the band.
+
+Inside a partition the staging memories form the west column, mirrored so
+that their pins face east, and the landing memories the east column. Each
+column is two 64x256 banks (33.25 x 46.8 um) and the 128x64 header memory
+(16.72 x 21.6 um), 115.2 um tall in the 130 um height. The two columns take
+66.5 um of the 110 um width, and the logic sits between them. We may settle
+the partition aspect ratio and SRAM arrangement by annealing placement of
+shapeable blocks before the outline freezes.
+
+Band wiring
+-----------
+
+The busiest cut of the band is beside the hub, where the buses of the three
+partitions beyond each end of the hub pass.
+
+===================================================== =========
+wires at the hub's east edge                          count
+===================================================== =========
+flit push, three partitions x (256 + 1 + 2)           777
+credit, slot free, empty, errors and clear,           24
+three partitions x (1 + 1 + 1 + 4 + 1)
+broadcast beat, one copy (512 + 12 + 8 + 1)           533
+total                                                 1,334
+===================================================== =========
+
+The band is 92 um tall. M4 (48 nm pitch) gives 1,916 horizontal tracks and M6
+(64 nm pitch) 1,437, about 3,000 after the power straps. The buses use less
+than half, so the band may shrink at the first placement. The outer
+partitions are about 480 um from the hub, and the flit and broadcast buses
+cross that in one cycle with about 225 to 400 ps of repeated wire at the slow
+corner. That is checked at the first placement.
+
+Utilization
+-----------
+
+Partition utilization is the standard-cell area (logic, buffers, clock cells
+and taps, without fill or decap) over the core area less the SRAM footprints
+and their halos, on the routed partition. The flow tools report a figure that
+counts macros, which reads far higher for the same outline, so our own script
+computes this one. The limit is 54%.
+
+================================================ ==============
+first cut, one partition                         area (um²)
+================================================ ==============
+core, 110 x 130                                  14,300
+four 64x256 memories, 4 x 33.25 x 46.8           6,224
+two 128x64 memories, 2 x 16.72 x 21.6            722
+halos, 2 um around each memory                   1,683
+left for standard cells                          5,670
+standard-cell area at 54%                        3,062
+================================================ ==============
+
+The outline is resized at 54% from the first synthesis count. The new core
+area is the SRAM footprints and halos plus the synthesized standard-cell area
+divided by 0.54, and the partitions stay at most 12 um apart.
+
+Power
+=====
+
+Partitions route M1 to M6, with straps on M5 and M6 and power pins on M6. The
+top routes M1 to M7, and its M7 straps land on the partitions' M6. M8 and M9
+carry only power.
+
+The chip's VDD and VSS bumps each sit on a 50 um grid, offset by 25 um, as
+16 um pads on M9. There are none over the PHY, because its own bumps are
+there. A row of VDD and VSS bumps at 25 um pitch therefore lines the
+keep-out border on its north, east and west sides, and M9 over the PHY is
+nearly solid, alternating VDD and VSS. The PHY's 60 mA reaches its M8 pins
+sideways, so its drop is estimated at the first power grid, before the bump
+plan freezes.
+
+The static IR limit of 3% a rail is shared between the levels, because their
+drops add. A partition gets 1.0% and the top 2.0%, which also holds the PHY
+supply pins to their 2%. The bumps are the sources at the top.
+
+============================== ========== =========================
+consumer                       current    power at 0.70 V
+============================== ========== =========================
+each ``fakeram7_64x256``       5 mA       3.5 mW
+each ``fakeram7_128x64``       2 mA       1.4 mW
+PHY                            60 mA      42 mW
+============================== ========== =========================
+
+A partition's memories draw 24 mA, 192 mA over the eight. Logic power comes
+from the activity of the bench's workload run. In the top's IR analysis the
+eight partitions are entered as macros whose power is drawn at their M6 pins,
+each with its own run's power. Without them the top grid would carry only its
+own cells and the PHY, and its drop would be understated.
+
+Timing targets
+==============
+
+======================================== ================================
+target                                   value
+======================================== ================================
+core clock, mode ``func``                943 ps (1.06 GHz) at SS, 0.63 V,
+                                         100 C
+scan shift, mode ``shift``               10 ns (100 MHz)
+clock uncertainty                        28 ps setup, 8 ps hold
+mesh port input and output delay         350 ps
+on-chip variation derate                 5%
+derate on SRAM paths                     10%
+SLVT cells                               at most 25% of cells
+======================================== ================================
+
+The fakeram7 views have one typical corner, so SRAM paths carry the 10%
+derate at the slow and fast corners, and figures that rest on them are
+estimates. The PHY's TX pins need 120 ps setup and 25 ps hold against its
+clock pin plus 150 ps, and its RX pins are valid 260 ps after the clock pin.
+We take their earliest change as 150 ps after the clock pin at every corner.
+Both are assumptions written into the PHY views.
+
+Timing is signed off per partition against its budgets, and flat across both
+levels with extracted parasitics.
+
+========== ================== ===================
+level      signal layers      power layers
+========== ================== ===================
+partition  M1 to M6           M5, M6
+top        M1 to M7           M7, M8, M9
+========== ================== ===================
+
+Protocol models
+===============
+
+The link protocol is modelled before its RTL, in two Murphi models run by
+``make model``.
+
+``model/link_protocol.m`` holds both sides of the link with two channels, two
+slots and three stores, and a reset or ring error of either side. Beats carry
+flits, tokens, credits and restart state through a link of fixed depth, and a
+beat that a state does not expect is an error. It checks that no store is
+published torn, twice or out of order, that each slot has one owner, and that
+every restart completes, so the link cannot deadlock.
+
+``model/landing_pipeline.m`` follows one partition's landing cycle by cycle,
+with its memories, write buffers, bypass and publish reads, and only the
+stalls that the plan states. It checks that a publish always reads the data
+that was written for its slot and that a write buffer never has to hold two
+words.
+
+Results: see the model section of each model. What the models leave out to
+stay under five minutes is stated there too.
+
+Verification
+============
+
+The top-level testbench ``crayfish_tb`` is written from the interface
+document, drives the far die through a model of the PHY, and checks stores
+against the Python reference model. It has the following runs.
+
+================= ============================================================
+run               covers
+================= ============================================================
+``workload``      all channels at full load both ways, throughput and latency
+                  figures, activity for power
+``top_rate``      one channel at its top rate both ways
+``token_atomic``  token placement and atomic publish at full load
+``config``        config requests during traffic, register map, order cases,
+                  five outstanding
+``reset_local``   reset of this block in mid-traffic, access in the first
+                  cycle after reset
+``reset_far``     far die reset in mid-traffic, restart with PHY stalls
+``ring_errors``   each ring error, recovery, config outstanding at restart
+``far_slots``     far ``SLOTS`` of 32 and 64 against 48 here
+``backpressure``  egress backpressure with waiting tokens, restart while
+                  committed stores wait
+``disable``       channel disabled mid-store, reserved bits, idle beats
+``scan``          ``scan_en`` gating of the three outputs
+``reference``     replay of the reference vectors
+================= ============================================================
