@@ -1,0 +1,200 @@
+=========================
+Crayfish-SB design review
+=========================
+
+The plan of the store bridge was reviewed before any design work by working
+concrete cases through it: traffic at its limits, errors and mode changes, and
+the budgets for area, timing, clock and power. Each finding below has the case
+that failed, its severity, the fix now in the specification, and the bench run,
+model property or run record that covers it. Runs are bench runs of
+``crayfish_tb`` (``+test=NAME``).
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One channel at its top rate (header, data 0, data 1 with the token, an
+       idle beat, the next header). Landing header writes had priority over
+       publish reads, so the token took 8 cycles to publish, and 9 with a
+       station.
+     - high
+     - Publish reads go first. Each landing memory has a one-entry write
+       buffer that the publish reads through, and a buffered header is
+       written before the next publish when more stores wait.
+     - ``top_rate``, and the data property of the landing pipeline model
+   * - 2
+     - A token in the beat of its own data 1, or several beats behind it. At
+       full load the publish read of bank 1 met the data 1 write of the same
+       row (a torn store, or 6 cycles), and four tokens in a burst gave 8
+       cycles for the last.
+     - high
+     - Rule 4. The token goes in the beat right after data 1, and any other
+       placement is a ring error.
+     - ``token_atomic``, and the data property of the landing pipeline model
+   * - 3
+     - Two config reads a beat during full load. There was no flow control
+       and one response slot, and the RX side cannot be held off, so
+       requests went unanswered.
+     - high
+     - Rule 5. One request a beat, four outstanding, every request answered
+       in order from a four-entry queue, responses ahead of store flits.
+     - ``config``
+   * - 4
+     - A reset of one side alone. The far die's half-landed store and next
+       header were dropped as errors after release, the slot rings stayed
+       out of step, and no store moved again.
+     - high
+     - Rule 6. A restart handshake after every reset, which carries
+       ``SLOTS`` and discards everything received until both sides have
+       seen it.
+     - ``reset_local``, ``reset_far``, and the completion property of the
+       link protocol model
+   * - 5
+     - A header that broke the spacing rule was dropped, and every later
+       header of that channel named the wrong slot, so the channel stopped
+       for good.
+     - high
+     - Ring errors set a sticky bit and start a restart, which drops the
+       stores in flight and counts them.
+     - ``ring_errors``, and the completion property of the link protocol
+       model
+   * - 6
+     - Scan shift with chain data on the flops behind ``tx_valid``,
+       ``mesh_out_valid`` and ``mesh_in_ready`` offered random beats to the
+       PHY and stores to the mesh.
+     - medium
+     - The three outputs are gated low by ``scan_en``, ``rst_n`` is held
+       through shift, and the link restarts afterwards.
+     - ``scan``
+   * - 7
+     - 32 slots here and 48 on the far die. The far pool was sized by the
+       local ``SLOTS``, so the 33rd store named the wrong slot on each side.
+     - medium
+     - The far ring length and initial credits come from the far ``SLOTS``
+       in the restart beat. Ring pointers have 6 bits and counts 7.
+     - ``far_slots``
+   * - 8
+     - No core bumps over the PHY, so its 60 mA flowed sideways through M8
+       and M9. A sheet model gave 1.9% to 3.5% at its supply pins against
+       2%.
+     - high
+     - A row of VDD and VSS bumps lines the keep-out border, and M9 over the
+       PHY is nearly solid. The PHY pin drop is estimated at the first power
+       grid.
+     - ``runs/top_pdn_01.rst``
+   * - 9
+     - Counting the plan's units gave about 7,000 synthesized cells a
+       partition against 24,000, which filled 30% of the planned outline,
+       and about 20,000 top cells before 10,300 port buffers against 19,000.
+     - high
+     - Cells are counted at the first synthesis, ``SLOTS`` is set, and the
+       planned sizes and outline are corrected from that count. The flit
+       queues stay at the top, because a one-cycle grant needs their heads
+       beside the arbiter.
+     - ``runs/partition_place_01.rst``
+   * - 10
+     - The PHY pin is clocked 150 ps early, so RX data may change (about
+       -45 ps of hold) and TX data must hold (about -30 ps at the fast
+       corner) right at the registers' edge.
+     - medium
+     - The PHY pin and the ``rx_beat`` and ``tx_beat`` registers share one
+       branch buffer. ``rx_beat`` may be clocked up to 40 ps early and
+       ``tx_beat`` up to 40 ps late, and hold cells close the rest.
+     - ``runs/clock_tree_01.rst``, not run yet
+   * - 11
+     - A trunk of 622 um through the band to partition 0, about 283 ps in LVT
+       and 340 ps in RVT against 330 ps. With 230 ps inside a partition the
+       insertion reached about 600 ps against 595.
+     - medium
+     - The trunk runs in the north port strip to clock pins on the
+       partitions' north edges (about 430 um), the hub and PHY get their own
+       branch, and clock cells are SLVT. The split is 250 plus 250 ps.
+     - ``runs/clock_tree_01.rst``, not run yet
+   * - 12
+     - The plan's 54% counted standard cells only, while the tools count
+       macros too. The same outline read 54% one way and 77% the other.
+     - medium
+     - Utilization is standard-cell area over the core less SRAM footprints
+       and halos, on the routed partition, computed by our own script.
+     - ``runs/partition_place_01.rst`` for the placed figure, and
+       ``runs/partition_route_01.rst``, not run yet, for the routed one
+
+These were worked through and held: 0.625 stores per cycle at full load with
+both lanes filled, four-entry hub queues, the 3-cycle credit path, the band's
+routing capacity (about 1,300 wires against 3,000 tracks), the pin counts on
+every edge, about 480 um of repeated wire in one cycle at the slow corner, and
+the SRAM read paths with their 10% derate.
+
+Second review
+=============
+
+The details settled for the build were reviewed again, and five more cases
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - decided
+     - covered by
+   * - 1
+     - Restart waiting forever. A side resumed as soon as it received a
+       restart beat with bit 29 set, before its own bit 29 beat had left.
+       With the PHY holding that beat back the far side never saw bit 29 and
+       stayed in restart, and a stale bit 29 beat of an earlier restart could
+       end a later one.
+     - high
+     - A side resumes only when it has received a counted bit 29 beat and
+       the PHY has taken one of its own. Restart beats carry an epoch and
+       an echo, so beats of an earlier restart are ignored.
+     - ``reset_far``, and the completion property of the link protocol model
+   * - 2
+     - Restart with committed stores waiting. A side sent bit 29 while its
+       landing still held committed stores, the far side resumed, and its
+       next header named slot 0 before the landing ring pointers were back
+       at 0.
+     - high
+     - Bit 29 waits until every partition shows ``rx_empty``. Committed
+       stores are still published during a restart. A mesh stop that holds
+       ``mesh_out_ready`` low therefore holds the restart, and this is
+       intended.
+     - ``backpressure``
+   * - 3
+     - Idle beats and RX gaps. The rules counted beats without saying which.
+       After a PHY stall a sender counting cycles and a receiver counting
+       beats disagreed, so a legal header looked like a spacing error and a
+       token looked misplaced.
+     - medium
+     - The TX side offers a beat every cycle, empty if nothing waits. Rules
+       2 and 4 count the beats the PHY takes on TX and the beats marked by
+       ``rx_valid`` on RX. The partition gets ``link_rx_valid``.
+     - ``disable``, and ``workload`` with PHY stalls
+   * - 4
+     - Top IR drop without partition currents. The top's analysis saw only
+       its own cells and the PHY, while the partitions draw their current
+       through the top's M7 straps, so the top drop was understated.
+     - medium
+     - The eight partitions are entered at the top as macros whose power is
+       drawn at their M6 pins, each with its own run's power.
+     - ``runs/top_pdn_01.rst``
+   * - 5
+     - Config requests outstanding at a restart. A request discarded in the
+       restart, or a response still queued, left the requester waiting, or
+       a stale response arrived after the restart.
+     - medium
+     - A restart cancels every outstanding request at both ends. The
+       response queue and the outstanding count are cleared on entry, the
+       requester reissues, and a cancelled write may have taken effect.
+     - ``ring_errors``
