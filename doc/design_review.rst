@@ -16,7 +16,7 @@ Plan review
    :header-rows: 1
    :widths: 4 36 8 32 20
 
-   * - #
+   * - no.
      - failing case
      - severity
      - fix
@@ -144,7 +144,7 @@ were found.
    :header-rows: 1
    :widths: 4 36 8 32 20
 
-   * - #
+   * - no.
      - failing case
      - severity
      - decided
