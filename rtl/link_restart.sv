@@ -87,14 +87,32 @@ module link_restart
   assign enter = running && (far_restarted || (rx_error_collected != '0) || (credit_error != '0));
   assign resume = !running && (far_seen || (counted && restart_seen)) && (own_taken || own_taken_now);
 
-  assign own_seen = seen && (rx_empty_collected == '1);
+  // A partition's rx_empty covers the beats broadcast up to three cycles
+  // earlier, so it is trusted from the fourth cycle of a restart, counting
+  // the collection register.
+  logic [1:0] settle_count;
+  logic       settled;
+
+  assign settled = (settle_count == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter) begin
+      settle_count <= '0;
+    end else if (!running && !settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign own_seen = seen && settled && (rx_empty_collected == '1);
   assign link_clear = !running;
 
   // state
   always_ff @(posedge clk) begin
+    // Reset release is itself an entry, so the first restart runs with
+    // epoch 1 and is counted.
     if (!rst_n) begin
       running <= 1'b0;
-      own_epoch <= 1'b0;
+      own_epoch <= 1'b1;
       seen <= 1'b0;
       far_seen <= 1'b0;
       own_taken <= 1'b0;
@@ -154,7 +172,7 @@ module link_restart
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart_entry <= 1'b0;
+      restart_entry <= 1'b1;
       restart_drops <= '0;
     end else begin
       restart_entry <= enter;

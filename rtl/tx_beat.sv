@@ -155,7 +155,8 @@ module tx_beat
   logic                 spare_load;
 
   assign produce = rst_n && !(head_valid && spare_valid);
-  assign tx_valid = head_valid && !scan_en;
+  // The reset gate covers the cycle before the buffer flops clear.
+  assign tx_valid = head_valid && rst_n && !scan_en;
   assign accept = tx_valid && tx_ready;
   assign head_free = !head_valid || accept;
   assign head_load = head_free && (spare_valid || produce);
