@@ -1,0 +1,2036 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of crayfish_sb, with a model of the far die behind the PHY
+module crayfish_tb;
+
+  import crayfish_pkg::*;
+
+  localparam int TOKEN_LIMIT = 7;
+  localparam int CREDIT_LIMIT = 5;
+  localparam longint NEVER = -64'sd1000000;
+  localparam logic [63:0] ID_VALUE = 64'h4352_4159_5342_0100;
+
+  // register addresses
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_SCRATCH = 16'h0001;
+  localparam logic [15:0] REG_ENABLE = 16'h0002;
+  localparam logic [15:0] REG_ERRORS = 16'h0003;
+  localparam logic [15:0] REG_DROPS = 16'h0004;
+  localparam logic [15:0] REG_LINK = 16'h0005;
+  localparam logic [15:0] REG_SENT = 16'h0010;
+  localparam logic [15:0] REG_LANDED = 16'h0018;
+
+  // config response checks
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_EXACT = 1;
+  localparam int CHECK_SCRATCH = 2;
+  localparam int CHECK_ENABLE = 3;
+
+  // drop permissions of an expected store
+  localparam int KEEP = 0;
+  localparam int MAY_DROP_RESTART = 1;
+  localparam int MAY_DROP_RESET = 2;
+
+  // monitor view of the block's link state
+  localparam int MONITOR_RESET = 0;
+  localparam int MONITOR_RESTART = 1;
+  localparam int MONITOR_RUN = 2;
+
+  // far die link state
+  localparam int FAR_OFF = 0;
+  localparam int FAR_RESTART = 1;
+  localparam int FAR_RUN = 2;
+
+  // far flit sequence per channel
+  localparam int SEND_IDLE = 0;
+  localparam int SEND_DATA0 = 1;
+  localparam int SEND_DATA1 = 2;
+  localparam int SEND_TOKEN = 3;
+
+  // injected ring errors
+  localparam int INJECT_NONE = 0;
+  localparam int INJECT_SEQUENCE = 1;
+  localparam int INJECT_SLOT = 2;
+  localparam int INJECT_SPACING = 3;
+  localparam int INJECT_TOKEN_EXTRA = 4;
+  localparam int INJECT_TOKEN_MISSING = 5;
+  localparam int INJECT_CREDIT = 6;
+
+  typedef struct {
+    logic [HEADER_BITS-1:0] header;
+    logic [DATA_BITS-1:0] data;
+    int drop;
+    longint token_cycle;
+  } store_t;
+
+  typedef struct {
+    int id;
+    logic [1:0] operation;
+    logic [15:0] address;
+    logic [63:0] data;
+    logic [7:0] tag;
+    int check;
+    logic [63:0] expected;
+    bit answered;
+    bit pair;
+    bit force_send;
+    bit use_file;
+    logic [1:0] file_operation;
+    logic [15:0] file_address;
+    logic [7:0] file_tag;
+  } request_t;
+
+  // clock, reset and the block
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  real period_ns = 0.943;
+
+  logic [CHANNELS-1:0] mesh_in_valid = '0;
+  logic [CHANNELS-1:0] mesh_in_ready;
+  logic [CHANNELS*HEADER_BITS-1:0] mesh_in_header = '0;
+  logic [CHANNELS*DATA_BITS-1:0] mesh_in_data = '0;
+  logic [CHANNELS-1:0] mesh_out_valid;
+  logic [CHANNELS-1:0] mesh_out_ready = '0;
+  logic [CHANNELS*HEADER_BITS-1:0] mesh_out_header;
+  logic [CHANNELS*DATA_BITS-1:0] mesh_out_data;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  crayfish_sb dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .mesh_in_valid   (mesh_in_valid),
+    .mesh_in_ready   (mesh_in_ready),
+    .mesh_in_header  (mesh_in_header),
+    .mesh_in_data    (mesh_in_data),
+    .mesh_out_valid  (mesh_out_valid),
+    .mesh_out_ready  (mesh_out_ready),
+    .mesh_out_header (mesh_out_header),
+    .mesh_out_data   (mesh_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clock period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // run state
+
+  string test_name = "workload";
+  int errors = 0;
+  longint now = 0;
+  longint watchdog_cycles = 100000;
+  longint judge_from = 64'h7fff_ffff_ffff;
+  int unsigned random_state = 32'h1f12_3bb5;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, phy_pkg::cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic logic [5:0] lane_field(logic [543:0] beat, int lane);
+    return beat[512 + 6*lane +: 6];
+  endfunction
+
+  function automatic logic [255:0] lane_flit(logic [543:0] beat, int lane);
+    return beat[256*lane +: 256];
+  endfunction
+
+  function automatic string store_name(store_t store);
+    return $sformatf("header %h seq %0d", store.header, store.header[31:0]);
+  endfunction
+
+  // quiet windows: cycles in which every ready and valid output must be low
+  longint quiet_from [$];
+  longint quiet_to [$];
+
+  function automatic bit in_quiet(longint cycle);
+    foreach (quiet_from[i])
+      if (cycle >= quiet_from[i] && cycle <= quiet_to[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // mesh ingress side
+
+  bit mesh_load [CHANNELS];
+  int mesh_idle_percent = 0;
+  bit reference_mode = 1'b0;
+  store_t mesh_file [CHANNELS][$];
+  bit in_busy [CHANNELS];
+  store_t in_store [CHANNELS];
+  store_t tx_expect [CHANNELS][$];
+  store_t far_file [CHANNELS][$];
+  request_t file_requests [$];
+  int file_request_segment [$];
+  int reference_segments = 0;
+  int reference_segment = 0;
+  int unsigned tx_sequence [CHANNELS];
+  int unsigned rx_sequence [CHANNELS];
+  longint accepted [CHANNELS];
+  longint accepted_while_disabled [CHANNELS];
+
+  function automatic store_t make_store(bit far_side, int channel);
+    store_t store;
+    for (int word = 0; word < DATA_BITS / 32; word++)
+      store.data[32*word +: 32] = $urandom;
+    store.header[127:96] = $urandom;
+    store.header[95:64] = $urandom;
+    store.header[63:56] = far_side ? 8'hb0 + 8'(channel) : 8'ha0 + 8'(channel);
+    store.header[55:32] = 24'($urandom);
+    if (far_side) begin
+      store.header[31:0] = rx_sequence[channel];
+      rx_sequence[channel]++;
+    end else begin
+      store.header[31:0] = tx_sequence[channel];
+      tx_sequence[channel]++;
+    end
+    store.drop = KEEP;
+    store.token_cycle = NEVER;
+    return store;
+  endfunction
+
+  // mesh egress side
+
+  int out_ready_percent [CHANNELS];
+  bit out_hold [CHANNELS];
+  logic [HEADER_BITS-1:0] out_last_header [CHANNELS];
+  logic [DATA_BITS-1:0] out_last_data [CHANNELS];
+  longint ready_low_cycle [CHANNELS];
+  store_t rx_expect [CHANNELS][$];
+  longint free_cycles [CHANNELS][$];
+  longint presented [CHANNELS];
+  longint taken [CHANNELS];
+  longint extra_tokens [CHANNELS];
+  int token_latency_max = 0;
+  int credit_latency_max = 0;
+  longint credit_check_after = 0;
+  bit rx_drop_window = 1'b0;
+  int rx_drop_kind = MAY_DROP_RESTART;
+  longint last_activity = 0;
+
+  // throughput window
+  bit window_open = 1'b0;
+  longint window_start = 0;
+  longint window_tokens = 0;
+  longint window_taken = 0;
+
+  // protocol monitor at the TX pins
+
+  int monitor_state = MONITOR_RESET;
+  longint monitor_beat = 0;
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  logic [543:0] previous_beat;
+  longint beat_first_cycle = 0;
+  bit valid_must_hold = 1'b0;
+  longint valid_hold_until = -1;
+  int monitor_phase [CHANNELS];
+  longint monitor_token_due [CHANNELS];
+  longint monitor_last_header [CHANNELS];
+  int monitor_ring [CHANNELS];
+  logic [HEADER_BITS-1:0] monitor_header [CHANNELS];
+  logic [DATA_BITS-1:0] monitor_data [CHANNELS];
+  longint tokens_sent [CHANNELS];
+  int monitor_far_slots = 48;
+  bit monitor_epoch = 1'b0;
+  bit monitor_epoch_known = 1'b0;
+  bit monitor_go_taken = 1'b0;
+  bit monitor_go_ever = 1'b0;
+  longint monitor_restart_start = 0;
+  longint restart_entries = 0;
+  longint resume_cycle = 0;
+  logic [7:0] monitor_enable = 8'hff;
+  logic [7:0] enable_next = 8'hff;
+  int enable_tag = -1;
+  logic [7:0] enable_value = 8'hff;
+  longint tx_restart_drops = 0;
+  longint expected_release = -1;
+  bit release_checked = 1'b1;
+
+  // what the far die has shown on the RX pins
+  longint shown_pin [$];
+  logic [543:0] shown_beat [$];
+  longint far_restart_pin [$];
+  bit far_restart_epoch [$];
+  bit far_restart_go [$];
+  bit far_restart_echo [$];
+
+  // far die
+
+  int far_state = FAR_OFF;
+  longint far_off_until = 0;
+  int far_slots = 48;
+  int far_slots_sent = 48;
+  bit far_epoch = 1'b0;
+  bit far_seen = 1'b0;
+  bit far_got_go = 1'b0;
+  bit far_sent_go = 1'b0;
+  bit far_echo = 1'b0;
+  int far_block_slots = 48;
+  bit far_quiet = 1'b0;
+  longint far_quiet_since = 0;
+  longint far_event_pin = NEVER;
+  bit far_counts_drops = 1'b1;
+  longint far_beat = 0;
+  int far_ready_mode = 1;
+  int far_gap = 0;
+  int far_window_position = 0;
+  int far_drop_position = 5;
+  bit far_load [CHANNELS];
+  bit far_send [CHANNELS];
+  store_t far_queue [CHANNELS][$];
+  store_t far_current [CHANNELS];
+  int far_phase [CHANNELS];
+  longint far_last_header [CHANNELS];
+  int far_credit [CHANNELS];
+  int far_ring [CHANNELS];
+  int far_round_robin = 0;
+  int far_occupied [CHANNELS];
+  longint far_free_due [CHANNELS][$];
+  int far_credit_owed [CHANNELS];
+  int far_free_delay = 3;
+  longint far_abandoned = 0;
+  bit far_reserved_next = 1'b0;
+  int far_spacing_gap = 0;
+
+  // error injection
+  int inject_kind = INJECT_NONE;
+  int inject_channel = 0;
+  int inject_step = 0;
+  longint inject_header_beat = 0;
+
+  // config requester
+  request_t request_queue [$];
+  request_t request_wait [$];
+  request_t reference_answers [$];
+  int request_next_id = 0;
+  logic [7:0] request_next_tag = 8'h00;
+  logic [63:0] request_result [int];
+  bit request_done [int];
+  logic [63:0] scratch_model = '0;
+  logic [7:0] enable_model = 8'hff;
+  longint requests_answered = 0;
+
+  // restart bookkeeping against RESTART_DROPS
+  int drops_tolerance = 0;
+  logic [63:0] errors_expected = '0;
+  logic [63:0] errors_allowed = '0;
+
+  // rx pins: beats already shown, far restart beats
+
+  task automatic observe_rx_pins();
+    logic [31:0] sideband;
+    while (shown_pin.size() > 0 && shown_pin[0] <= now) begin
+      sideband = shown_beat[0][543:512];
+      if (sideband[28]) begin
+        far_restart_pin.push_back(shown_pin[0]);
+        far_restart_epoch.push_back(shown_beat[0][8]);
+        far_restart_go.push_back(sideband[29]);
+        far_restart_echo.push_back(shown_beat[0][9]);
+        if (far_restart_pin.size() > 256) begin
+          void'(far_restart_pin.pop_front());
+          void'(far_restart_epoch.pop_front());
+          void'(far_restart_go.pop_front());
+          void'(far_restart_echo.pop_front());
+        end
+      end
+      void'(shown_pin.pop_front());
+      void'(shown_beat.pop_front());
+    end
+  endtask
+
+  function automatic bit far_restart_shown(longint first_pin, longint end_pin, bit need_go, bit echo, bit epoch_match, bit epoch);
+    foreach (far_restart_pin[i]) begin
+      if (far_restart_pin[i] < first_pin || far_restart_pin[i] >= end_pin)
+        continue;
+      if (need_go && !(far_restart_go[i] && far_restart_echo[i] == echo))
+        continue;
+      if (epoch_match && far_restart_epoch[i] != epoch)
+        continue;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // scoreboards
+
+  task automatic match_tx(int channel, logic [HEADER_BITS-1:0] header, logic [DATA_BITS-1:0] data);
+    while (tx_expect[channel].size() > 0 && tx_expect[channel][0].drop != KEEP
+           && !(tx_expect[channel][0].header == header && tx_expect[channel][0].data == data)) begin
+      if (tx_expect[channel][0].drop == MAY_DROP_RESTART)
+        tx_restart_drops++;
+      void'(tx_expect[channel].pop_front());
+    end
+    if (tx_expect[channel].size() == 0) begin
+      fail($sformatf("TX channel %0d: store sent that was never offered, header %h", channel, header));
+      return;
+    end
+    if (tx_expect[channel][0].header != header) begin
+      fail($sformatf("TX channel %0d: expected %s, sent header %h", channel, store_name(tx_expect[channel][0]), header));
+      void'(tx_expect[channel].pop_front());
+      return;
+    end
+    if (tx_expect[channel][0].data != data) begin
+      fail($sformatf("TX channel %0d: data torn for %s, expected %h seen %h", channel,
+                     store_name(tx_expect[channel][0]), tx_expect[channel][0].data, data));
+    end
+    void'(tx_expect[channel].pop_front());
+  endtask
+
+  task automatic match_rx(int channel, logic [HEADER_BITS-1:0] header, logic [DATA_BITS-1:0] data);
+    store_t expected;
+    int latency;
+    while (rx_expect[channel].size() > 0 && rx_expect[channel][0].drop != KEEP
+           && !(rx_expect[channel][0].header == header && rx_expect[channel][0].data == data))
+      void'(rx_expect[channel].pop_front());
+    if (rx_expect[channel].size() == 0) begin
+      fail($sformatf("mesh_out channel %0d: store presented that the far die never committed, header %h", channel, header));
+      return;
+    end
+    expected = rx_expect[channel].pop_front();
+    if (expected.header != header) begin
+      fail($sformatf("mesh_out channel %0d: expected %s, presented header %h", channel, store_name(expected), header));
+      return;
+    end
+    if (expected.data != data)
+      fail($sformatf("mesh_out channel %0d: data torn for %s, expected %h seen %h", channel, store_name(expected), expected.data, data));
+    if (expected.token_cycle != NEVER && ready_low_cycle[channel] < expected.token_cycle) begin
+      latency = int'(now - expected.token_cycle);
+      if (latency > token_latency_max)
+        token_latency_max = latency;
+      if (latency > TOKEN_LIMIT)
+        fail($sformatf("mesh_out channel %0d: token to publish %0d cycles for %s, limit %0d", channel, latency, store_name(expected), TOKEN_LIMIT));
+    end
+  endtask
+
+  // monitor of every cycle at the TX pins
+
+  task automatic monitor_restart_entry(logic [543:0] beat);
+    if (monitor_state == MONITOR_RUN) begin
+      longint lower;
+      monitor_epoch = ~monitor_epoch;
+      // the oldest unsent stores of each channel may have been in the hub queue
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int marked = 0;
+        foreach (tx_expect[channel][i]) begin
+          if (marked == 3)
+            break;
+          if (tx_expect[channel][i].drop == KEEP)
+            tx_expect[channel][i].drop = MAY_DROP_RESTART;
+          marked++;
+        end
+      end
+      lower = beat_first_cycle - 10;
+      if (far_event_pin != NEVER && beat_first_cycle - far_event_pin < 400)
+        lower = far_event_pin;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        foreach (rx_expect[channel][i])
+          if (rx_expect[channel][i].drop == KEEP && rx_expect[channel][i].token_cycle >= lower)
+            rx_expect[channel][i].drop = MAY_DROP_RESTART;
+      rx_drop_window = 1'b1;
+      rx_drop_kind = MAY_DROP_RESTART;
+    end else begin
+      monitor_epoch = 1'b1;
+    end
+    monitor_state = MONITOR_RESTART;
+    monitor_restart_start = beat_first_cycle;
+    monitor_go_taken = 1'b0;
+    monitor_go_ever = 1'b0;
+    restart_entries++;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      free_cycles[channel].delete();
+  endtask
+
+  task automatic monitor_restart_beat(logic [543:0] beat);
+    logic [31:0] sideband;
+    sideband = beat[543:512];
+    if (monitor_state != MONITOR_RESTART)
+      monitor_restart_entry(beat);
+    if (sideband[27:0] != '0 || sideband[31:30] != 2'b00)
+      fail($sformatf("TX restart beat: sideband %h, expected only bits 28 and 29", sideband));
+    if (beat[511:256] != '0)
+      fail("TX restart beat: lane 1 flit not zero");
+    if (beat[6:0] != 7'(SLOTS) || beat[7] != 1'b0 || beat[255:10] != '0)
+      fail($sformatf("TX restart beat: lane 0 flit %h, SLOTS field %0d expected %0d", beat[255:0], beat[6:0], SLOTS));
+    if (beat[8] != monitor_epoch)
+      fail($sformatf("TX restart beat: epoch %0d, expected %0d", beat[8], monitor_epoch));
+    if (sideband[29]) begin
+      if (!far_restart_shown(monitor_restart_start - 40, beat_first_cycle, 1'b0, 1'b0, 1'b1, beat[9]))
+        fail($sformatf("TX restart beat: bit 29 with echo %0d, and no far restart beat of that epoch was received", beat[9]));
+      monitor_go_ever = 1'b1;
+    end
+  endtask
+
+  task automatic monitor_resume();
+    if (!monitor_go_ever)
+      fail("TX: normal beat after a restart, but no restart beat with bit 29 was taken by the PHY");
+    if (!far_restart_shown(monitor_restart_start - 40, beat_first_cycle, 1'b1, monitor_epoch, 1'b0, 1'b0))
+      fail("TX: resumed before a far restart beat with bit 29 and our epoch as echo was received");
+    monitor_state = MONITOR_RUN;
+    far_counts_drops = 1'b1;
+    resume_cycle = beat_first_cycle;
+    monitor_far_slots = far_slots_sent;
+    rx_drop_window = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      monitor_phase[channel] = SEND_IDLE;
+      monitor_token_due[channel] = -1;
+      monitor_last_header[channel] = NEVER;
+      monitor_ring[channel] = 0;
+      while (free_cycles[channel].size() > 0 && free_cycles[channel][0] < beat_first_cycle - 3)
+        void'(free_cycles[channel].pop_front());
+    end
+  endtask
+
+  task automatic monitor_normal_beat(logic [543:0] beat, longint cycle);
+    logic [31:0] sideband;
+    bit [CHANNELS-1:0] used;
+    sideband = beat[543:512];
+    if (monitor_state == MONITOR_RESET) begin
+      fail("TX: normal beat after reset before any restart beat");
+      return;
+    end
+    if (monitor_state == MONITOR_RESTART)
+      monitor_resume();
+    if (sideband[31:30] != 2'b00)
+      fail($sformatf("TX beat: reserved sideband bits 31:30 are %b", sideband[31:30]));
+
+    // tokens of data 1 in the previous beat
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (monitor_token_due[channel] == monitor_beat) begin
+        if (!sideband[12 + channel]) begin
+          fail($sformatf("TX channel %0d: no token in the beat after data 1 (rule 4)", channel));
+        end else begin
+          tokens_sent[channel]++;
+          last_activity = now;
+          if (window_open)
+            window_tokens++;
+          match_tx(channel, monitor_header[channel], monitor_data[channel]);
+        end
+        monitor_token_due[channel] = -1;
+      end else if (sideband[12 + channel]) begin
+        fail($sformatf("TX channel %0d: token without data 1 in the previous beat (rule 4)", channel));
+      end
+    end
+
+    // credits against freed landing slots
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!sideband[20 + channel])
+        continue;
+      if (free_cycles[channel].size() == 0) begin
+        fail($sformatf("TX channel %0d: credit with no freed slot", channel));
+      end else begin
+        longint freed;
+        int latency;
+        freed = free_cycles[channel].pop_front();
+        latency = int'(beat_first_cycle - freed);
+        if (freed > credit_check_after) begin
+          if (latency > credit_latency_max)
+            credit_latency_max = latency;
+          if (latency > CREDIT_LIMIT)
+            fail($sformatf("TX channel %0d: free to credit %0d cycles, limit %0d", channel, latency, CREDIT_LIMIT));
+        end
+      end
+    end
+
+    // lanes
+    used = '0;
+    enable_next = monitor_enable;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [5:0] field;
+      logic [255:0] flit;
+      int channel;
+      field = lane_field(beat, lane);
+      flit = lane_flit(beat, lane);
+      channel = int'(field[2:0]);
+      if (!field[5]) begin
+        if (field != '0 || flit != '0)
+          fail($sformatf("TX lane %0d: empty lane with field %b and a nonzero flit", lane, field));
+        continue;
+      end
+      if (field[4]) begin
+        if (lane != 0)
+          fail("TX: config response in lane 1");
+        if (field[3:0] != '0 || flit[255:90] != '0 || flit[89] != 1'b1)
+          fail($sformatf("TX config lane: field %b flit %h", field, flit));
+        if (flit[89:88] == 2'd3 && flit[79:64] == REG_ENABLE && int'(flit[87:80]) == enable_tag) begin
+          enable_next = flit[7:0];
+          enable_tag = -1;
+        end
+        continue;
+      end
+      if (used[channel])
+        fail($sformatf("TX channel %0d: both lanes in one beat (rule 1)", channel));
+      used[channel] = 1'b1;
+      case (monitor_phase[channel])
+        SEND_IDLE: begin
+          if (!field[3]) begin
+            fail($sformatf("TX channel %0d: data flit where a header is due", channel));
+            continue;
+          end
+          if (monitor_beat - monitor_last_header[channel] < 5)
+            fail($sformatf("TX channel %0d: header %0d beats after the previous one (rule 2)", channel, monitor_beat - monitor_last_header[channel]));
+          if (!monitor_enable[channel])
+            fail($sformatf("TX channel %0d: header sent while the channel is disabled", channel));
+          if (int'(flit[133:128]) != monitor_ring[channel])
+            fail($sformatf("TX channel %0d: header names slot %0d, ring order needs %0d of %0d (rule 3)", channel, flit[133:128], monitor_ring[channel], monitor_far_slots));
+          if (flit[255:134] != '0)
+            fail($sformatf("TX channel %0d: header bits 255:134 not zero", channel));
+          monitor_ring[channel] = (monitor_ring[channel] + 1) % monitor_far_slots;
+          monitor_last_header[channel] = monitor_beat;
+          monitor_header[channel] = flit[127:0];
+          monitor_phase[channel] = SEND_DATA0;
+        end
+        SEND_DATA0: begin
+          if (field[3])
+            fail($sformatf("TX channel %0d: header where data 0 is due", channel));
+          monitor_data[channel][255:0] = flit;
+          monitor_phase[channel] = SEND_DATA1;
+        end
+        default: begin
+          if (field[3])
+            fail($sformatf("TX channel %0d: header where data 1 is due", channel));
+          monitor_data[channel][511:256] = flit;
+          monitor_phase[channel] = SEND_IDLE;
+          monitor_token_due[channel] = monitor_beat + 1;
+        end
+      endcase
+    end
+    monitor_enable = enable_next;
+  endtask
+
+  task automatic monitor_pins();
+    while (phy_pkg::tx_pin_cycle.size() > 0) begin
+      longint cycle;
+      logic valid;
+      logic ready;
+      logic [543:0] beat;
+      cycle = phy_pkg::tx_pin_cycle.pop_front();
+      valid = phy_pkg::tx_pin_valid.pop_front();
+      ready = phy_pkg::tx_pin_ready.pop_front();
+      beat = phy_pkg::tx_pin_beat.pop_front();
+      if (cycle < judge_from)
+        continue;
+
+      if (in_quiet(cycle) && valid !== 1'b0)
+        fail($sformatf("tx_valid high in cycle %0d, inside reset or scan shift", cycle));
+      if (cycle == expected_release && valid !== 1'b1)
+        fail($sformatf("tx_valid low in cycle %0d, the first cycle after reset", cycle));
+      if (cycle == expected_release && valid === 1'b1 && !beat[540])
+        fail("first beat after reset is not a restart beat");
+      if (valid_must_hold && (valid_hold_until < 0 || cycle < valid_hold_until) && valid !== 1'b1)
+        fail($sformatf("tx_valid low in cycle %0d while the block runs", cycle));
+      if (valid === 1'b1 && !in_quiet(cycle))
+        valid_must_hold = 1'b1;
+      if (previous_valid && !previous_ready && !in_quiet(cycle) && !in_quiet(cycle - 1)) begin
+        if (valid !== 1'b1 || beat != previous_beat)
+          fail($sformatf("TX beat changed in cycle %0d while tx_ready was low", cycle));
+      end
+      if (valid === 1'b1 && !(previous_valid && !previous_ready))
+        beat_first_cycle = cycle;
+      previous_valid = (valid === 1'b1) && !in_quiet(cycle);
+      previous_ready = (ready === 1'b1);
+      previous_beat = beat;
+
+      if (valid === 1'b1 && ready === 1'b1 && !in_quiet(cycle)) begin
+        if (beat[540])
+          monitor_restart_beat(beat);
+        else
+          monitor_normal_beat(beat, cycle);
+        if (beat[540] && beat[541])
+          monitor_go_taken = 1'b1;
+        monitor_beat++;
+      end
+    end
+  endtask
+
+  // far die: receive
+
+  task automatic far_enter_restart(bit count_drops);
+    far_state = FAR_RESTART;
+    far_epoch = ~far_epoch;
+    far_seen = 1'b0;
+    far_got_go = 1'b0;
+    far_sent_go = 1'b0;
+    far_quiet = 1'b0;
+    inject_kind = INJECT_NONE;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (far_phase[channel] != SEND_IDLE && count_drops)
+        far_abandoned++;
+      far_phase[channel] = SEND_IDLE;
+      far_occupied[channel] = 0;
+      far_free_due[channel].delete();
+      far_credit_owed[channel] = 0;
+    end
+    while (request_wait.size() > 0)
+      request_queue.push_front(request_wait.pop_back());
+  endtask
+
+  task automatic far_count_restart(logic [543:0] beat);
+    bit go;
+    go = beat[541];
+    if (go && beat[9] != far_epoch)
+      return;
+    if (int'(beat[6:0]) != SLOTS)
+      fail($sformatf("far die: block advertises SLOTS %0d, expected %0d", beat[6:0], SLOTS));
+    far_seen = 1'b1;
+    far_block_slots = int'(beat[6:0]);
+    far_echo = beat[8];
+    if (go)
+      far_got_go = 1'b1;
+  endtask
+
+  task automatic far_check_resume();
+    if (far_state == FAR_RESTART && far_got_go && far_sent_go) begin
+      far_state = FAR_RUN;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        far_credit[channel] = far_block_slots;
+        far_ring[channel] = 0;
+        far_last_header[channel] = NEVER;
+        far_phase[channel] = SEND_IDLE;
+      end
+    end
+  endtask
+
+  task automatic far_config_response(logic [255:0] flit);
+    request_t request;
+    if (request_wait.size() == 0) begin
+      fail($sformatf("far die: config response with no request outstanding, flit %h", flit[89:0]));
+      return;
+    end
+    request = request_wait.pop_front();
+    if (request.use_file) begin
+      if (flit[89:88] != request.file_operation || flit[87:80] != request.file_tag || flit[79:64] != request.file_address
+          || flit[63:0] != request.expected)
+        fail($sformatf("config response: expected op %0d tag %h address %h data %h, seen op %0d tag %h address %h data %h",
+                       request.file_operation, request.file_tag, request.file_address, request.expected,
+                       flit[89:88], flit[87:80], flit[79:64], flit[63:0]));
+    end else begin
+      logic [63:0] expected;
+      if (flit[89:88] != request.operation + 2'd2 || flit[87:80] != request.tag || flit[79:64] != request.address)
+        fail($sformatf("config response: expected op %0d tag %h address %h, seen op %0d tag %h address %h",
+                       request.operation + 2'd2, request.tag, request.address, flit[89:88], flit[87:80], flit[79:64]));
+      expected = request.expected;
+      case (request.check)
+        CHECK_SCRATCH: begin
+          if (request.operation == 2'd1)
+            scratch_model = request.data;
+          expected = scratch_model;
+        end
+        CHECK_ENABLE: begin
+          if (request.operation == 2'd1)
+            enable_model = request.data[7:0];
+          expected = {56'd0, enable_model};
+        end
+        default: ;
+      endcase
+      if (request.check != CHECK_NONE && flit[63:0] != expected)
+        fail($sformatf("config response at address %h: data %h, expected %h", request.address, flit[63:0], expected));
+    end
+    request_result[request.id] = flit[63:0];
+    request_done[request.id] = 1'b1;
+    requests_answered++;
+  endtask
+
+  task automatic far_receive(logic [543:0] beat);
+    logic [31:0] sideband;
+    sideband = beat[543:512];
+    if (far_state == FAR_OFF)
+      return;
+    if (sideband[28]) begin
+      if (far_state == FAR_RUN) begin
+        if (!sideband[29]) begin
+          far_enter_restart(far_counts_drops);
+          far_count_restart(beat);
+        end
+      end else begin
+        far_count_restart(beat);
+      end
+      return;
+    end
+    if (far_state != FAR_RUN)
+      return;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [5:0] field;
+      int channel;
+      field = lane_field(beat, lane);
+      channel = int'(field[2:0]);
+      if (!field[5])
+        continue;
+      if (field[4]) begin
+        far_config_response(lane_flit(beat, lane));
+        continue;
+      end
+      if (field[3]) begin
+        if (far_occupied[channel] >= far_slots)
+          fail($sformatf("far die channel %0d: header with all %0d far slots in use (credit overrun)", channel, far_slots));
+        far_occupied[channel]++;
+      end
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (sideband[12 + channel])
+        far_free_due[channel].push_back(now + far_free_delay);
+      if (sideband[20 + channel]) begin
+        far_credit[channel]++;
+        if (far_credit[channel] > far_block_slots)
+          fail($sformatf("far die channel %0d: credit takes the count to %0d, above the block's SLOTS %0d", channel, far_credit[channel], far_block_slots));
+      end
+    end
+  endtask
+
+  // far die: transmit
+
+  function automatic logic [5:0] store_field(bit header, int channel);
+    return {1'b1, 1'b0, header, 3'(channel)};
+  endfunction
+
+  task automatic far_place(ref logic [543:0] beat, input int lane, input logic [5:0] field, input logic [255:0] flit);
+    beat[512 + 6*lane +: 6] = field;
+    beat[256*lane +: 256] = flit;
+  endtask
+
+  function automatic bit header_ready(int channel);
+    return far_phase[channel] == SEND_IDLE && far_queue[channel].size() > 0
+           && far_credit[channel] > 0 && far_beat - far_last_header[channel] >= 5;
+  endfunction
+
+  // an armed injection keeps its channel from starting stores of its own
+  function automatic bit header_allowed(int channel);
+    return header_ready(channel) && far_send[channel] && !(inject_kind != INJECT_NONE && channel == inject_channel);
+  endfunction
+
+  task automatic far_flit(ref logic [543:0] beat, input int lane, input int channel);
+    logic [255:0] flit;
+    case (far_phase[channel])
+      SEND_IDLE: begin
+        far_current[channel] = far_queue[channel].pop_front();
+        flit = '0;
+        flit[127:0] = far_current[channel].header;
+        flit[133:128] = 6'(far_ring[channel]);
+        far_ring[channel] = (far_ring[channel] + 1) % far_block_slots;
+        far_credit[channel]--;
+        far_last_header[channel] = far_beat;
+        far_place(beat, lane, store_field(1'b1, channel), flit);
+        far_phase[channel] = SEND_DATA0;
+      end
+      SEND_DATA0: begin
+        far_place(beat, lane, store_field(1'b0, channel), far_current[channel].data[255:0]);
+        far_phase[channel] = SEND_DATA1;
+      end
+      default: begin
+        far_place(beat, lane, store_field(1'b0, channel), far_current[channel].data[511:256]);
+        far_phase[channel] = SEND_TOKEN;
+      end
+    endcase
+  endtask
+
+  function automatic bit flit_allowed(int channel);
+    return far_phase[channel] == SEND_DATA0 || far_phase[channel] == SEND_DATA1 || header_allowed(channel);
+  endfunction
+
+  task automatic far_tokens(ref logic [543:0] beat, input longint pin);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (far_phase[channel] != SEND_TOKEN)
+        continue;
+      beat[524 + channel] = 1'b1;
+      far_current[channel].token_cycle = pin;
+      far_current[channel].drop = rx_drop_window ? rx_drop_kind : KEEP;
+      if (!reference_mode)
+        rx_expect[channel].push_back(far_current[channel]);
+      far_phase[channel] = SEND_IDLE;
+    end
+  endtask
+
+  task automatic far_fill(ref logic [543:0] beat, input int first_lane, input bit [CHANNELS-1:0] used_in);
+    bit [CHANNELS-1:0] used;
+    int lane;
+    int start;
+    used = used_in;
+    lane = first_lane;
+    start = far_round_robin;
+    for (int step = 0; step < CHANNELS && lane < 2; step++) begin
+      int channel;
+      channel = (start + step) % CHANNELS;
+      if (used[channel] || !flit_allowed(channel))
+        continue;
+      far_flit(beat, lane, channel);
+      used[channel] = 1'b1;
+      lane++;
+      far_round_robin = (channel + 1) % CHANNELS;
+    end
+  endtask
+
+  function automatic logic [255:0] request_flit(request_t request);
+    logic [255:0] flit;
+    flit = '0;
+    flit[63:0] = request.data;
+    flit[79:64] = request.address;
+    flit[87:80] = request.tag;
+    flit[89:88] = request.operation;
+    return flit;
+  endfunction
+
+  task automatic far_requests(ref logic [543:0] beat, ref int lane);
+    request_t request;
+    if (request_queue.size() == 0)
+      return;
+    if (request_wait.size() >= 4 && !request_queue[0].force_send)
+      return;
+    request = request_queue.pop_front();
+    far_place(beat, 0, 6'b110000, request_flit(request));
+    lane = 1;
+    if (request.answered)
+      request_wait.push_back(request);
+    if (request.pair && request_queue.size() > 0) begin
+      request = request_queue.pop_front();
+      far_place(beat, 1, 6'b110000, request_flit(request));
+      lane = 2;
+      if (request.answered)
+        request_wait.push_back(request);
+    end
+  endtask
+
+  // the error beat of an injection, then empty beats until the block restarts
+  task automatic far_inject(ref logic [543:0] beat, input longint pin);
+    int channel;
+    bit [CHANNELS-1:0] used;
+    channel = inject_channel;
+    used = '0;
+    used[channel] = 1'b1;
+    if (inject_kind == INJECT_TOKEN_MISSING && inject_step == 3)
+      far_phase[channel] = SEND_DATA0;
+    far_tokens(beat, pin);
+    case (inject_kind)
+      INJECT_SEQUENCE, INJECT_TOKEN_EXTRA, INJECT_SLOT, INJECT_CREDIT: begin
+        // wait for the channel to finish its store, then one beat without flits
+        if (inject_step == 0) begin
+          if (far_phase[channel] == SEND_IDLE || inject_kind == INJECT_CREDIT)
+            inject_step = 1;
+          else
+            far_fill(beat, 0, '0);
+          return;
+        end
+        if (inject_kind == INJECT_SEQUENCE)
+          far_place(beat, 0, store_field(1'b0, channel), {8{32'hdead_beef}});
+        if (inject_kind == INJECT_TOKEN_EXTRA) begin
+          beat[524 + channel] = 1'b1;
+          extra_tokens[channel]++;
+        end
+        if (inject_kind == INJECT_CREDIT)
+          beat[532 + channel] = 1'b1;
+        if (inject_kind == INJECT_SLOT) begin
+          if (!header_ready(channel))
+            return;
+          far_flit(beat, 0, channel);
+          beat[133:128] = 6'((far_ring[channel] + 2) % far_block_slots);
+        end
+      end
+      INJECT_SPACING, INJECT_TOKEN_MISSING: begin
+        case (inject_step)
+          0: begin
+            if (!header_ready(channel)) begin
+              far_fill(beat, 0, '0);
+              return;
+            end
+            far_flit(beat, 0, channel);
+            inject_header_beat = far_beat;
+            far_fill(beat, 1, used);
+            inject_step = 1;
+            return;
+          end
+          1: begin
+            far_flit(beat, 0, channel);
+            far_fill(beat, 1, used);
+            inject_step = 2;
+            return;
+          end
+          2: begin
+            // data 1 alone, so that the next beat owes no other token
+            far_flit(beat, 0, channel);
+            inject_step = 3;
+            return;
+          end
+          3: begin
+            if (inject_kind == INJECT_SPACING) begin
+              inject_step = 4;
+              far_gap = 2;
+              return;
+            end
+          end
+          default: begin
+            // header four beats after the last, across two idle cycles
+            far_queue[channel].push_front(make_store(1'b1, channel));
+            far_last_header[channel] = NEVER;
+            far_credit[channel] = far_credit[channel] + 1;
+            far_flit(beat, 0, channel);
+          end
+        endcase
+      end
+      default: ;
+    endcase
+    far_quiet = 1'b1;
+    far_quiet_since = now;
+    far_event_pin = pin;
+    inject_kind = INJECT_NONE;
+  endtask
+
+  task automatic far_transmit();
+    logic [543:0] beat;
+    longint pin;
+    int lane;
+    beat = '0;
+    pin = now + phy_pkg::link_latency;
+    if (far_state == FAR_RESTART) begin
+      beat[540] = 1'b1;
+      beat[541] = far_seen;
+      beat[6:0] = 7'(far_slots);
+      beat[8] = far_epoch;
+      beat[9] = far_seen ? far_echo : 1'b0;
+      far_slots_sent = far_slots;
+      if (far_seen)
+        far_sent_go = 1'b1;
+    end else if (far_quiet) begin
+      // empty beats only
+    end else if (inject_kind != INJECT_NONE) begin
+      far_inject(beat, pin);
+    end else begin
+      far_tokens(beat, pin);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (far_credit_owed[channel] > 0) begin
+          beat[532 + channel] = 1'b1;
+          far_credit_owed[channel]--;
+        end
+      end
+      lane = 0;
+      far_requests(beat, lane);
+      if (lane < 2)
+        far_fill(beat, lane, '0);
+      if (far_reserved_next) begin
+        beat[543] = 1'b1;
+        far_reserved_next = 1'b0;
+      end
+    end
+    phy_pkg::rx_due.push_back(pin);
+    phy_pkg::rx_beat_queue.push_back(beat);
+    shown_pin.push_back(pin);
+    shown_beat.push_back(beat);
+    far_beat++;
+    far_check_resume();
+  endtask
+
+  function automatic bit far_ready_now();
+    bit ready;
+    int unsigned value;
+    value = next_random();
+    if (far_window_position == 0)
+      far_drop_position = 1 + int'(value % 14);
+    ready = 1'b1;
+    if (far_ready_mode == 1 && far_window_position == far_drop_position)
+      ready = 1'b0;
+    if (far_ready_mode == 2 && value[9])
+      ready = 1'b0;
+    if (far_ready_mode == 3 && value[10:9] == 2'b00)
+      ready = 1'b0;
+    far_window_position = (far_window_position + 1) % 16;
+    if (far_gap > 0) begin
+      far_gap--;
+      ready = 1'b0;
+    end
+    return ready;
+  endfunction
+
+  task automatic far_cycle();
+    while (phy_pkg::far_in_due.size() > 0 && phy_pkg::far_in_due[0] <= now) begin
+      logic [543:0] beat;
+      void'(phy_pkg::far_in_due.pop_front());
+      beat = phy_pkg::far_in_beat.pop_front();
+      far_receive(beat);
+      far_check_resume();
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      while (far_free_due[channel].size() > 0 && far_free_due[channel][0] <= now) begin
+        void'(far_free_due[channel].pop_front());
+        far_occupied[channel]--;
+        far_credit_owed[channel]++;
+      end
+      if (far_load[channel] && far_queue[channel].size() < 2)
+        far_queue[channel].push_back(make_store(1'b1, channel));
+    end
+
+    if (far_state == FAR_OFF) begin
+      if (now >= far_off_until) begin
+        far_epoch = 1'b0;
+        far_enter_restart(1'b0);
+      end
+      return;
+    end
+    if (far_ready_now())
+      far_transmit();
+  endtask
+
+  // mesh ports
+
+  task automatic mesh_cycle();
+    bit quiet;
+    quiet = in_quiet(now);
+
+    if (!release_checked && now == expected_release) begin
+      release_checked = 1'b1;
+      if (mesh_in_ready != '1)
+        fail($sformatf("mesh_in_ready %b in the first cycle after reset, expected all high", mesh_in_ready));
+      if (mesh_out_valid != '0)
+        fail($sformatf("mesh_out_valid %b in the first cycle after reset", mesh_out_valid));
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic valid;
+      logic [HEADER_BITS-1:0] header;
+      logic [DATA_BITS-1:0] data;
+      bit ready;
+
+      // egress
+      valid = mesh_out_valid[channel];
+      header = mesh_out_header[HEADER_BITS*channel +: HEADER_BITS];
+      data = mesh_out_data[DATA_BITS*channel +: DATA_BITS];
+      if (quiet) begin
+        if (valid !== 1'b0)
+          fail($sformatf("mesh_out_valid[%0d] high inside reset or scan shift", channel));
+        out_hold[channel] = 1'b0;
+      end else begin
+        if (out_hold[channel] && (valid !== 1'b1 || header != out_last_header[channel] || data != out_last_data[channel]))
+          fail($sformatf("mesh_out channel %0d: store withdrawn or changed before it was taken", channel));
+        if (valid === 1'b1 && !out_hold[channel]) begin
+          presented[channel]++;
+          last_activity = now;
+          match_rx(channel, header, data);
+          free_cycles[channel].push_back(now - 1);
+        end
+      end
+      ready = chance(out_ready_percent[channel]);
+      if (!ready)
+        ready_low_cycle[channel] = now;
+      mesh_out_ready[channel] = ready;
+      if (valid === 1'b1 && ready && !quiet) begin
+        taken[channel]++;
+        if (window_open)
+          window_taken++;
+        out_hold[channel] = 1'b0;
+      end else begin
+        out_hold[channel] = (valid === 1'b1) && !quiet;
+      end
+      out_last_header[channel] = header;
+      out_last_data[channel] = data;
+
+      // ingress
+      if (quiet && mesh_in_ready[channel] !== 1'b0)
+        fail($sformatf("mesh_in_ready[%0d] high inside reset or scan shift", channel));
+      if (!in_busy[channel]) begin
+        if (reference_mode) begin
+          if (mesh_file[channel].size() > 0 && mesh_file[channel][0].token_cycle <= reference_segment) begin
+            in_store[channel] = mesh_file[channel].pop_front();
+            in_busy[channel] = 1'b1;
+          end
+        end else if (mesh_load[channel] && !chance(mesh_idle_percent)) begin
+          in_store[channel] = make_store(1'b0, channel);
+          in_busy[channel] = 1'b1;
+        end
+      end
+      mesh_in_valid[channel] = in_busy[channel];
+      mesh_in_header[HEADER_BITS*channel +: HEADER_BITS] = in_store[channel].header;
+      mesh_in_data[DATA_BITS*channel +: DATA_BITS] = in_store[channel].data;
+      if (in_busy[channel] && mesh_in_ready[channel] === 1'b1 && !quiet) begin
+        store_t store;
+        store = in_store[channel];
+        store.drop = KEEP;
+        store.token_cycle = NEVER;
+        if (!reference_mode)
+          tx_expect[channel].push_back(store);
+        accepted[channel]++;
+        if (!monitor_enable[channel])
+          accepted_while_disabled[channel]++;
+        in_busy[channel] = 1'b0;
+      end
+    end
+  endtask
+
+  // watchdog and the per-cycle engine
+
+  always @(negedge clk) begin
+    now = phy_pkg::cycle;
+    if (now > watchdog_cycles) begin
+      fail($sformatf("watchdog: run did not finish within %0d cycles", watchdog_cycles));
+      $finish;
+    end
+    if (phy_pkg::late_beats > 0) begin
+      fail("PHY model: a far-die beat missed its cycle");
+      phy_pkg::late_beats = 0;
+    end
+    observe_rx_pins();
+    monitor_pins();
+    far_cycle();
+    if (now >= judge_from)
+      mesh_cycle();
+  end
+
+  // sequence helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic set_load(bit tx_on, bit rx_on);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      mesh_load[channel] = tx_on;
+      far_load[channel] = rx_on;
+    end
+  endtask
+
+  function automatic bit link_running();
+    return monitor_state == MONITOR_RUN && far_state == FAR_RUN && !far_quiet;
+  endfunction
+
+  task automatic wait_link(int limit);
+    int waited;
+    waited = 0;
+    while (!link_running()) begin
+      if (waited >= limit) begin
+        fail($sformatf("link restart did not complete within %0d cycles (block %0d, far %0d)", limit, monitor_state, far_state));
+        return;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // reset of the block; rst_n changes just after a rising edge
+  task automatic block_reset(int low_cycles, bit with_scan);
+    longint edge_low;
+    longint edge_high;
+    if (valid_hold_until < 0)
+      valid_hold_until = phy_pkg::cycle;
+    edge_low = phy_pkg::cycle + 1;
+    if (judge_from > edge_low + 3)
+      judge_from = edge_low + 3;
+    far_counts_drops = 1'b0;
+    rst_n = 1'b0;
+    if (with_scan)
+      scan_en = 1'b1;
+    quiet_from.push_back(with_scan ? phy_pkg::cycle : edge_low + 3);
+    quiet_to.push_back(64'h7fff_ffff_ffff);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      foreach (rx_expect[channel][i])
+        rx_expect[channel][i].drop = MAY_DROP_RESET;
+    rx_drop_window = 1'b1;
+    rx_drop_kind = MAY_DROP_RESET;
+    for (int cycle = 0; cycle < low_cycles; cycle++) begin
+      if (with_scan)
+        scan_in = {$urandom, $urandom};
+      wait_cycles(1);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    edge_high = phy_pkg::cycle + 1;
+    quiet_to[quiet_to.size() - 1] = edge_high + 3;
+    expected_release = edge_high + 4;
+    release_checked = 1'b0;
+    wait_cycles(5);
+
+    // registers and counts restart from zero
+    monitor_state = MONITOR_RESET;
+    monitor_enable = 8'hff;
+    previous_valid = 1'b0;
+    valid_must_hold = 1'b0;
+    valid_hold_until = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      foreach (tx_expect[channel][i])
+        tx_expect[channel][i].drop = MAY_DROP_RESET;
+      tokens_sent[channel] = 0;
+      presented[channel] = 0;
+      extra_tokens[channel] = 0;
+      free_cycles[channel].delete();
+      monitor_phase[channel] = SEND_IDLE;
+      monitor_token_due[channel] = -1;
+    end
+    tx_restart_drops = 0;
+    far_abandoned = 0;
+    restart_entries = 0;
+    scratch_model = '0;
+    enable_model = 8'hff;
+    errors_expected = '0;
+    errors_allowed = '0;
+  endtask
+
+  // far die reset: silent for some cycles, then a fresh restart
+  task automatic far_reset(int off_cycles, int slots);
+    far_event_pin = phy_pkg::cycle + phy_pkg::link_latency;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (far_phase[channel] != SEND_IDLE && far_state == FAR_RUN)
+        far_abandoned++;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      far_phase[channel] = SEND_IDLE;
+    far_enter_restart(1'b0);
+    far_state = FAR_OFF;
+    far_off_until = phy_pkg::cycle + off_cycles;
+    far_slots = slots;
+  endtask
+
+  // config requests from the far die
+
+  function automatic int request(logic [1:0] operation, logic [15:0] address, logic [63:0] data,
+                                 int check, logic [63:0] expected);
+    request_t entry;
+    entry.id = request_next_id;
+    entry.operation = operation;
+    entry.address = address;
+    entry.data = data;
+    entry.tag = request_next_tag;
+    entry.check = check;
+    entry.expected = expected;
+    entry.answered = 1'b1;
+    entry.pair = 1'b0;
+    entry.force_send = 1'b0;
+    entry.use_file = 1'b0;
+    request_next_id++;
+    request_next_tag++;
+    request_queue.push_back(entry);
+    return entry.id;
+  endfunction
+
+  task automatic wait_requests(int limit);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || request_wait.size() > 0) begin
+      if (waited >= limit) begin
+        fail($sformatf("config: %0d requests waiting and %0d outstanding after %0d cycles", request_queue.size(), request_wait.size(), limit));
+        request_queue.delete();
+        request_wait.delete();
+        return;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [63:0] value);
+    int id;
+    id = request(2'd0, address, '0, CHECK_NONE, '0);
+    wait_requests(3000);
+    value = request_done.exists(id) ? request_result[id] : '0;
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [63:0] expected, logic [63:0] mask, string name);
+    logic [63:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %s: read %h, expected %h under mask %h", name, value, expected, mask));
+  endtask
+
+  // wait until everything sent has arrived, then settle what restarts dropped
+  task automatic drain(int limit);
+    int waited;
+    bit busy;
+    set_load(1'b0, 1'b0);
+    waited = 0;
+    forever begin
+      busy = !link_running();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (in_busy[channel] || far_queue[channel].size() > 0 || far_phase[channel] != SEND_IDLE)
+          busy = 1'b1;
+        foreach (tx_expect[channel][i])
+          if (tx_expect[channel][i].drop == KEEP)
+            busy = 1'b1;
+        foreach (rx_expect[channel][i])
+          if (rx_expect[channel][i].drop == KEEP)
+            busy = 1'b1;
+        if (reference_mode && mesh_file[channel].size() > 0)
+          busy = 1'b1;
+      end
+      if (request_queue.size() > 0 || request_wait.size() > 0)
+        busy = 1'b1;
+      if (!busy && phy_pkg::cycle - last_activity > 80)
+        break;
+      if (waited >= limit) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (tx_expect[channel].size() > 0)
+            fail($sformatf("drain: TX channel %0d still expects %0d stores, first %s", channel, tx_expect[channel].size(), store_name(tx_expect[channel][0])));
+          if (rx_expect[channel].size() > 0)
+            fail($sformatf("drain: mesh_out channel %0d still expects %0d stores, first %s", channel, rx_expect[channel].size(), store_name(rx_expect[channel][0])));
+        end
+        fail($sformatf("drain: not settled after %0d cycles (link %0d, requests %0d)", limit, link_running(), request_queue.size() + request_wait.size()));
+        return;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      foreach (tx_expect[channel][i])
+        if (tx_expect[channel][i].drop == MAY_DROP_RESTART)
+          tx_restart_drops++;
+      tx_expect[channel].delete();
+      rx_expect[channel].delete();
+    end
+  endtask
+
+  // registers against what the bench counted since the last reset
+  task automatic check_counters();
+    logic [63:0] value;
+    longint expected_drops;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_register(REG_SENT + 16'(channel), 64'(tokens_sent[channel]), 64'hffff_ffff_ffff_ffff, $sformatf("STORES_SENT[%0d]", channel));
+      check_register(REG_LANDED + 16'(channel), 64'(presented[channel] + extra_tokens[channel]), 64'hffff_ffff_ffff_ffff,
+                     $sformatf("STORES_LANDED[%0d]", channel));
+    end
+    expected_drops = tx_restart_drops + far_abandoned;
+    read_register(REG_DROPS, value);
+    if (value > 64'(expected_drops) || value + 64'(drops_tolerance) < 64'(expected_drops))
+      fail($sformatf("RESTART_DROPS %0d, expected %0d (%0d sent, %0d received, tolerance %0d)",
+                     value, expected_drops, tx_restart_drops, far_abandoned, drops_tolerance));
+    $display("restart drops: register %0d, bench %0d sent and %0d received", value, tx_restart_drops, far_abandoned);
+    read_register(REG_LINK, value);
+    if (value[6:0] != 7'(SLOTS) || value[14:8] != 7'(far_slots_sent) || value[16] != 1'b1 || value[47:32] != 16'(restart_entries)
+        || value[63:48] != '0 || value[31:17] != '0 || value[15] != 1'b0 || value[7] != 1'b0)
+      fail($sformatf("LINK_STATUS %h: expected local SLOTS %0d, far SLOTS %0d, running, %0d restarts", value, SLOTS, far_slots_sent, restart_entries));
+    read_register(REG_ERRORS, value);
+    if ((value & ~errors_allowed) != errors_expected)
+      fail($sformatf("ERROR_STATUS %h, expected %h (allowed also %h)", value, errors_expected, errors_allowed));
+  endtask
+
+  task automatic clear_errors();
+    int id;
+    id = request(2'd1, REG_ERRORS, '1, CHECK_NONE, '0);
+    wait_requests(3000);
+    check_register(REG_ERRORS, '0, '1, "ERROR_STATUS after clearing");
+    errors_expected = '0;
+    errors_allowed = '0;
+  endtask
+
+  task automatic start_window();
+    window_open = 1'b1;
+    window_start = phy_pkg::cycle;
+    window_tokens = 0;
+    window_taken = 0;
+  endtask
+
+  task automatic close_window(string prefix);
+    real cycles;
+    window_open = 1'b0;
+    cycles = real'(phy_pkg::cycle - window_start);
+    $display("FIGURE %stx_stores_per_cycle %0.3f", prefix, real'(window_tokens) / cycles);
+    $display("FIGURE %srx_stores_per_cycle %0.3f", prefix, real'(window_taken) / cycles);
+  endtask
+
+  task automatic print_latency();
+    $display("FIGURE token_to_publish_cycles %0d", token_latency_max);
+    $display("FIGURE free_to_credit_cycles %0d", credit_latency_max);
+  endtask
+
+  // error injection by the far die, and the block's recovery
+  task automatic inject(int kind, int channel, int error_bit);
+    longint start;
+    inject_channel = channel;
+    inject_step = 0;
+    inject_kind = kind;
+    start = phy_pkg::cycle;
+    while (inject_kind != INJECT_NONE && phy_pkg::cycle - start < 2000)
+      wait_cycles(1);
+    if (inject_kind != INJECT_NONE) begin
+      fail($sformatf("far die could not place error %0d on channel %0d", kind, channel));
+      inject_kind = INJECT_NONE;
+      return;
+    end
+    start = phy_pkg::cycle;
+    while (far_quiet && phy_pkg::cycle - start < 300)
+      wait_cycles(1);
+    if (far_quiet) begin
+      fail($sformatf("ring error %0d on channel %0d not answered by a restart", kind, channel));
+      far_enter_restart(1'b1);
+    end
+    errors_expected[error_bit] = 1'b1;
+    wait_link(3000);
+  endtask
+
+  // reference vectors from the Python model
+
+  task automatic load_reference();
+    int file;
+    string line;
+    int segment;
+    file = $fopen("tests/cases/reference.vec", "r");
+    if (file == 0) begin
+      fail("reference: cannot open tests/cases/reference.vec");
+      return;
+    end
+    segment = 0;
+    while ($fgets(line, file) > 0) begin
+      byte kind;
+      int channel;
+      int count;
+      logic [127:0] header;
+      logic [511:0] data;
+      logic [7:0] tag;
+      logic [1:0] operation;
+      logic [15:0] address;
+      logic [63:0] value;
+      store_t store;
+      request_t entry;
+      if (line.len() < 1)
+        continue;
+      kind = line.getc(0);
+      if (kind == 8'h23 || kind == 8'h0a || kind == 8'h20)
+        continue;
+      store.drop = KEEP;
+      store.token_cycle = NEVER;
+      case (kind)
+        "S", "F", "E", "T": begin
+          count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h", channel, header, data);
+          if (count != 3 || channel < 0 || channel >= CHANNELS) begin
+            fail($sformatf("reference: bad line %s", line));
+            continue;
+          end
+          store.header = header;
+          store.data = data;
+          if (kind == "S") begin
+            store.token_cycle = segment;
+            mesh_file[channel].push_back(store);
+          end
+          if (kind == "F") begin
+            store.token_cycle = segment;
+            far_file[channel].push_back(store);
+          end
+          if (kind == "E")
+            rx_expect[channel].push_back(store);
+          if (kind == "T")
+            tx_expect[channel].push_back(store);
+        end
+        "R", "A": begin
+          count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h", tag, operation, address, value);
+          if (count != 4) begin
+            fail($sformatf("reference: bad line %s", line));
+            continue;
+          end
+          if (kind == "R") begin
+            entry.id = request_next_id;
+            request_next_id++;
+            entry.operation = operation;
+            entry.address = address;
+            entry.data = value;
+            entry.tag = tag;
+            entry.check = CHECK_NONE;
+            entry.expected = '0;
+            entry.answered = 1'b1;
+            entry.pair = 1'b0;
+            entry.force_send = 1'b0;
+            entry.use_file = 1'b1;
+            entry.file_operation = 2'd0;
+            entry.file_address = '0;
+            entry.file_tag = '0;
+            file_requests.push_back(entry);
+            file_request_segment.push_back(segment);
+          end else begin
+            entry.file_operation = operation;
+            entry.file_address = address;
+            entry.file_tag = tag;
+            entry.expected = value;
+            reference_answers.push_back(entry);
+          end
+        end
+        "W": segment++;
+        default: fail($sformatf("reference: unknown line %s", line));
+      endcase
+    end
+    $fclose(file);
+    reference_segments = segment + 1;
+    if (file_requests.size() != reference_answers.size())
+      fail($sformatf("reference: %0d requests but %0d expected responses", file_requests.size(), reference_answers.size()));
+    foreach (file_requests[i]) begin
+      if (i < reference_answers.size()) begin
+        file_requests[i].file_operation = reference_answers[i].file_operation;
+        file_requests[i].file_address = reference_answers[i].file_address;
+        file_requests[i].file_tag = reference_answers[i].file_tag;
+        file_requests[i].expected = reference_answers[i].expected;
+      end
+    end
+  endtask
+
+  task automatic run_reference();
+    load_reference();
+    if (errors > 0)
+      return;
+    reference_mode = 1'b1;
+    for (int segment = 0; segment < reference_segments; segment++) begin
+      int waited;
+      bit busy;
+      reference_segment = segment;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        while (far_file[channel].size() > 0 && far_file[channel][0].token_cycle <= segment)
+          far_queue[channel].push_back(far_file[channel].pop_front());
+      while (file_request_segment.size() > 0 && file_request_segment[0] <= segment) begin
+        void'(file_request_segment.pop_front());
+        request_queue.push_back(file_requests.pop_front());
+      end
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        busy = request_queue.size() > 0 || request_wait.size() > 0;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (in_busy[channel] || (mesh_file[channel].size() > 0 && mesh_file[channel][0].token_cycle <= segment)
+              || far_queue[channel].size() > 0 || far_phase[channel] != SEND_IDLE)
+            busy = 1'b1;
+        if (!busy) begin
+          // every store of the segment must also have arrived
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (monitor_phase[channel] != SEND_IDLE || monitor_token_due[channel] >= 0)
+              busy = 1'b1;
+          if (phy_pkg::cycle - last_activity < 40)
+            busy = 1'b1;
+        end
+      end while (busy && waited < 20000);
+      if (busy)
+        fail($sformatf("reference: segment %0d did not complete", segment));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (tx_expect[channel].size() > 0)
+        fail($sformatf("reference: TX channel %0d: %0d expected stores never sent, first %s", channel, tx_expect[channel].size(), store_name(tx_expect[channel][0])));
+      if (rx_expect[channel].size() > 0)
+        fail($sformatf("reference: mesh_out channel %0d: %0d expected stores never presented, first %s", channel, rx_expect[channel].size(), store_name(rx_expect[channel][0])));
+    end
+  endtask
+
+  // runs
+
+  task automatic start_run();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      mesh_load[channel] = 1'b0;
+      far_load[channel] = 1'b0;
+      far_send[channel] = 1'b1;
+      out_ready_percent[channel] = 100;
+      ready_low_cycle[channel] = NEVER;
+      monitor_last_header[channel] = NEVER;
+      monitor_token_due[channel] = -1;
+      far_last_header[channel] = NEVER;
+    end
+    rst_n = 1'b0;
+    wait_cycles(2);
+    block_reset(8, 1'b0);
+    far_reset(4, far_slots);
+    wait_link(2000);
+  endtask
+
+  task automatic run_workload();
+    int warm;
+    int length;
+    warm = 600;
+    length = 6000;
+    void'($value$plusargs("window=%d", length));
+    set_load(1'b1, 1'b1);
+    wait_cycles(warm);
+    start_window();
+    wait_cycles(length);
+    close_window("");
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_top_rate();
+    mesh_load[0] = 1'b1;
+    far_load[0] = 1'b1;
+    wait_cycles(200);
+    start_window();
+    wait_cycles(1500);
+    close_window("top_rate_");
+    drain(3000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_token_atomic();
+    set_load(1'b1, 1'b1);
+    far_ready_mode = 3;
+    wait_cycles(1500);
+    far_ready_mode = 2;
+    wait_cycles(1500);
+    far_ready_mode = 1;
+    phy_pkg::ready_mode = 2;
+    credit_check_after = 64'h7fff_ffff_ffff;
+    wait_cycles(1000);
+    drain(4000);
+    phy_pkg::ready_mode = 1;
+    credit_check_after = phy_pkg::cycle;
+    set_load(1'b1, 1'b1);
+    wait_cycles(500);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_config();
+    int id;
+    logic [63:0] value;
+    set_load(1'b1, 1'b1);
+    wait_cycles(300);
+
+    // register map during traffic
+    void'(request(2'd0, REG_ID, '0, CHECK_EXACT, ID_VALUE));
+    void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    void'(request(2'd1, REG_SCRATCH, 64'h0123_4567_89ab_cdef, CHECK_SCRATCH, '0));
+    void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    void'(request(2'd0, REG_ENABLE, '0, CHECK_ENABLE, '0));
+    void'(request(2'd1, REG_ENABLE, 64'hffff_ffff_ffff_ffff, CHECK_ENABLE, '0));
+    void'(request(2'd1, REG_ID, 64'h5555, CHECK_EXACT, ID_VALUE));
+    void'(request(2'd0, REG_ID, '0, CHECK_EXACT, ID_VALUE));
+    void'(request(2'd1, 16'h0123, 64'h77, CHECK_EXACT, '0));
+    void'(request(2'd0, 16'h0123, '0, CHECK_EXACT, '0));
+    void'(request(2'd0, 16'h0006, '0, CHECK_EXACT, '0));
+    void'(request(2'd1, REG_DROPS, 64'h99, CHECK_EXACT, '0));
+    for (int round = 0; round < 24; round++) begin
+      void'(request(2'd1, REG_SCRATCH, {$urandom, $urandom}, CHECK_SCRATCH, '0));
+      void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    end
+    wait_requests(4000);
+
+    // two requests in one beat: lane 1 is dropped
+    id = request(2'd1, REG_SCRATCH, 64'haaaa_0000_0000_5555, CHECK_SCRATCH, '0);
+    request_queue[request_queue.size() - 1].pair = 1'b1;
+    id = request(2'd0, REG_SCRATCH, '0, CHECK_NONE, '0);
+    request_queue[request_queue.size() - 1].answered = 1'b0;
+    void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    wait_requests(3000);
+    errors_expected[41] = 1'b1;
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after two requests in one beat");
+    clear_errors();
+
+    // a response operation is dropped
+    id = request(2'd2, REG_SCRATCH, 64'h1, CHECK_NONE, '0);
+    request_queue[request_queue.size() - 1].answered = 1'b0;
+    void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    wait_requests(3000);
+    errors_expected[41] = 1'b1;
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a response operation");
+    clear_errors();
+
+    // five and six outstanding while the PHY holds the TX side
+    phy_pkg::ready_hold_low = 40;
+    credit_check_after = phy_pkg::cycle + 60;
+    for (int index = 0; index < 6; index++) begin
+      void'(request(2'd0, REG_ID, '0, CHECK_EXACT, ID_VALUE));
+      request_queue[request_queue.size() - 1].force_send = 1'b1;
+      if (index >= 4)
+        request_queue[request_queue.size() - 1].answered = 1'b0;
+    end
+    far_ready_mode = 0;
+    wait_requests(3000);
+    far_ready_mode = 1;
+    errors_expected[41] = 1'b1;
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after six outstanding requests");
+    clear_errors();
+
+    // a requester at its limit of four is always served
+    for (int index = 0; index < 40; index++)
+      void'(request(2'd0, REG_LINK, '0, CHECK_NONE, '0));
+    wait_requests(3000);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_reset_local();
+    logic [63:0] value;
+    void'(request(2'd1, REG_SCRATCH, 64'hfeed, CHECK_SCRATCH, '0));
+    set_load(1'b1, 1'b1);
+    wait_cycles(900);
+    // store offered from the first cycle after reset
+    block_reset(6, 1'b0);
+    wait_link(3000);
+    wait_cycles(800);
+    check_register(REG_SCRATCH, '0, '1, "SCRATCH after reset");
+    wait_cycles(400);
+    block_reset(4, 1'b0);
+    set_load(1'b1, 1'b0);
+    wait_link(3000);
+    set_load(1'b1, 1'b1);
+    wait_cycles(800);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_reset_far();
+    set_load(1'b1, 1'b1);
+    wait_cycles(800);
+    far_reset(30, far_slots);
+    phy_pkg::ready_mode = 2;
+    far_ready_mode = 2;
+    credit_check_after = 64'h7fff_ffff_ffff;
+    errors_expected[42] = 1'b1;
+    wait_link(4000);
+    phy_pkg::ready_mode = 1;
+    far_ready_mode = 1;
+    credit_check_after = phy_pkg::cycle + 20;
+    wait_cycles(800);
+
+    // a second far reset while the handshake of the first is under way
+    far_reset(10, far_slots);
+    wait_cycles(12 + phy_pkg::link_latency);
+    far_reset(3, far_slots);
+    wait_link(4000);
+    wait_cycles(800);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_ring_errors();
+    int id;
+    set_load(1'b1, 1'b1);
+    wait_cycles(500);
+    inject(INJECT_SEQUENCE, 1, 4*1 + ERROR_SEQUENCE);
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a sequence error");
+    clear_errors();
+
+    // outstanding config requests are cancelled and reissued
+    for (int index = 0; index < 4; index++)
+      void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    inject(INJECT_SLOT, 2, 4*2 + ERROR_SLOT);
+    drops_tolerance++;
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a slot error");
+    clear_errors();
+
+    inject(INJECT_SPACING, 3, 4*3 + ERROR_SPACING);
+    drops_tolerance++;
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a spacing error");
+    clear_errors();
+
+    inject(INJECT_TOKEN_EXTRA, 4, 4*4 + ERROR_TOKEN);
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a token without data 1");
+    clear_errors();
+
+    inject(INJECT_TOKEN_MISSING, 5, 4*5 + ERROR_TOKEN);
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a missing token");
+    clear_errors();
+
+    // credit beyond the far SLOTS once every credit of channel 6 is home
+    mesh_load[6] = 1'b0;
+    wait_cycles(200);
+    inject(INJECT_CREDIT, 6, 32 + 6);
+    mesh_load[6] = 1'b1;
+    wait_cycles(300);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a credit beyond the far SLOTS");
+    clear_errors();
+
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_far_slots();
+    // stalls of the far die fill the block's view of the far pool
+    set_load(1'b1, 1'b1);
+    wait_cycles(600);
+    far_reset(20, 32);
+    errors_expected[42] = 1'b1;
+    wait_link(3000);
+    far_free_delay = 300;
+    wait_cycles(1200);
+    far_free_delay = 3;
+    wait_cycles(400);
+    check_register(REG_LINK, 64'(32) << 8, 64'h7f00, "LINK_STATUS far SLOTS 32");
+
+    // out of range, never counted, then 64
+    far_reset(20, 31);
+    wait_cycles(400);
+    if (monitor_state == MONITOR_RUN)
+      fail("far SLOTS 31 accepted by the block");
+    far_reset(10, 64);
+    errors_expected[43] = 1'b1;
+    wait_link(3000);
+    far_free_delay = 400;
+    wait_cycles(1500);
+    far_free_delay = 3;
+    wait_cycles(400);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_backpressure();
+    set_load(1'b1, 1'b1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      out_ready_percent[channel] = 60;
+    wait_cycles(1500);
+
+    // one channel held off until the far die runs out of credits
+    out_ready_percent[3] = 0;
+    wait_cycles(1200);
+    if (far_credit[3] != 0)
+      fail($sformatf("backpressure: far credits of channel 3 at %0d, expected exhausted", far_credit[3]));
+
+    // a far restart cannot finish while committed stores wait
+    far_reset(10, far_slots);
+    errors_expected[42] = 1'b1;
+    wait_cycles(400);
+    if (monitor_state == MONITOR_RUN || monitor_go_ever)
+      fail("backpressure: restart completed, or bit 29 sent, while committed stores wait on channel 3");
+    out_ready_percent[3] = 100;
+    wait_link(3000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      out_ready_percent[channel] = 100;
+    wait_cycles(600);
+    drain(5000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic set_enable(logic [7:0] value);
+    int id;
+    id = request(2'd1, REG_ENABLE, 64'(value), CHECK_ENABLE, '0);
+    enable_tag = int'(request_queue[request_queue.size() - 1].tag);
+    wait_requests(2000);
+  endtask
+
+  task automatic run_disable();
+    longint start;
+    set_load(1'b1, 1'b1);
+    wait_cycles(400);
+
+    // channel 2 off while a store of it is half sent
+    for (int round = 0; round < 3; round++) begin
+      while (monitor_phase[2] == SEND_IDLE)
+        wait_cycles(1);
+      set_enable(8'hfb);
+      start = phy_pkg::cycle;
+      while (monitor_phase[2] != SEND_IDLE && phy_pkg::cycle - start < 100)
+        wait_cycles(1);
+      if (monitor_phase[2] != SEND_IDLE)
+        fail("disable: the half-sent store of channel 2 was not finished");
+      wait_cycles(200);
+      set_enable(8'hff);
+      wait_cycles(100);
+    end
+
+    // a disabled channel keeps taking stores up to SLOTS of them
+    mesh_load[2] = 1'b0;
+    start = phy_pkg::cycle;
+    while ((tx_expect[2].size() > 0 || in_busy[2]) && phy_pkg::cycle - start < 3000)
+      wait_cycles(1);
+    set_enable(8'hfb);
+    accepted_while_disabled[2] = 0;
+    mesh_load[2] = 1'b1;
+    wait_cycles(600);
+    if (accepted_while_disabled[2] < SLOTS)
+      fail($sformatf("disable: channel 2 took %0d stores while disabled, expected at least SLOTS (%0d)", accepted_while_disabled[2], SLOTS));
+
+    // reserved sideband bit, processed without a restart
+    far_reserved_next = 1'b1;
+    wait_cycles(50);
+    errors_expected[40] = 1'b1;
+
+    // headers five beats apart across idle cycles
+    far_ready_mode = 2;
+    wait_cycles(800);
+    far_ready_mode = 1;
+    if (restart_entries != 1)
+      fail($sformatf("disable: %0d restarts after the first", restart_entries - 1));
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a reserved sideband bit");
+    clear_errors();
+
+    set_enable(8'hff);
+    wait_cycles(400);
+    drain(6000);
+    check_counters();
+    print_latency();
+  endtask
+
+  task automatic run_scan();
+    set_load(1'b1, 1'b1);
+    wait_cycles(600);
+    // scan_en alone gates the outputs at once
+    quiet_from.push_back(phy_pkg::cycle);
+    quiet_to.push_back(phy_pkg::cycle);
+    valid_hold_until = phy_pkg::cycle;
+    scan_en = 1'b1;
+    #0.1;
+    if (mesh_in_ready != '0 || mesh_out_valid != '0)
+      fail($sformatf("scan_en high: mesh_in_ready %b mesh_out_valid %b", mesh_in_ready, mesh_out_valid));
+    wait_cycles(1);
+    scan_en = 1'b0;
+    block_reset(60, 1'b1);
+    wait_link(3000);
+    wait_cycles(800);
+    drain(4000);
+    check_counters();
+    print_latency();
+  endtask
+
+  // main sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("far_slots=%d", far_slots));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      tx_sequence[channel] = 0;
+      rx_sequence[channel] = 0;
+      monitor_phase[channel] = SEND_IDLE;
+      far_phase[channel] = SEND_IDLE;
+    end
+    case (test_name)
+      "workload": watchdog_cycles = 40000;
+      default: watchdog_cycles = 30000;
+    endcase
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "top_rate": run_top_rate();
+      "token_atomic": run_token_atomic();
+      "config": run_config();
+      "reset_local": run_reset_local();
+      "reset_far": run_reset_far();
+      "ring_errors": run_ring_errors();
+      "far_slots": run_far_slots();
+      "backpressure": run_backpressure();
+      "disable": run_disable();
+      "scan": run_scan();
+      "reference": run_reference();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", phy_pkg::cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, errors);
+    $finish;
+  end
+
+endmodule
