@@ -1,0 +1,267 @@
+// Landing memories of one channel: two data banks and the header memory, with
+// the ring pointers and the count of committed stores. Publish reads always
+// take the port, so every memory has a one-entry write buffer that drains in
+// the next free cycle, and a header read that finds its word in the buffer
+// takes it from there. While more than one committed store waits, a pending
+// header is written before the next publish may start, which keeps the header
+// buffer from overflowing.
+module landing
+  import crayfish_pkg::*;
+#(
+  localparam int WORD_BITS = HEADER_BITS / 2
+)
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   clear,
+
+  // flits of the store being received
+  input  logic                   write_header,
+  input  logic                   write_data0,
+  input  logic                   write_data1,
+  input  logic [FLIT_BITS-1:0]   write_flit,
+  input  logic                   commit,
+  output logic [SLOT_BITS-1:0]   expected_slot,
+
+  // publish reads
+  output logic                   publish_ready,
+  output logic [SLOT_BITS-1:0]   publish_slot,
+  input  logic                   read_first,
+  input  logic                   read_second,
+  input  logic [SLOT_BITS-1:0]   read_second_slot,
+
+  // read data and buffer bypass
+  output logic [WORD_BITS-1:0]   header_read_data,
+  output logic                   header_bypass,
+  output logic [WORD_BITS-1:0]   header_bypass_word,
+  output logic [FLIT_BITS-1:0]   bank0_read_data,
+  output logic [FLIT_BITS-1:0]   bank1_read_data,
+
+  output logic                   empty
+);
+
+  // ring pointers and committed count
+  logic [SLOT_BITS-1:0]  commit_pointer;
+  logic [SLOT_BITS-1:0]  publish_pointer;
+  logic [COUNT_BITS-1:0] committed;
+  logic [COUNT_BITS-1:0] committed_next;
+  logic                  ring_reset;
+
+  assign expected_slot = commit_pointer;
+  assign publish_slot = publish_pointer;
+  assign committed_next = committed + COUNT_BITS'(commit) - COUNT_BITS'(read_first);
+  assign ring_reset = clear && committed_next == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_pointer <= '0;
+      publish_pointer <= '0;
+      committed <= '0;
+      empty <= 1'b1;
+    end else begin
+      committed <= committed_next;
+      empty <= committed_next == '0 && !read_first;
+
+      if (ring_reset)
+        commit_pointer <= '0;
+      else if (commit)
+        commit_pointer <= next_slot(commit_pointer);
+
+      if (ring_reset)
+        publish_pointer <= '0;
+      else if (read_first)
+        publish_pointer <= next_slot(publish_pointer);
+    end
+  end
+
+  // publish admission
+  logic waiting_one;
+  logic waiting_many;
+  logic header_pending;
+
+  assign waiting_one = committed == COUNT_BITS'(1) ? !commit : committed == '0 && commit;
+  assign waiting_many = !(committed == '0 || waiting_one);
+  assign publish_ready = waiting_one || (waiting_many && !header_pending);
+
+  // header memory, word 0 at row 2*slot and word 1 at row 2*slot+1
+  logic                   header_port_busy;
+  logic [HEADER_BITS-1:0] header_buffer;
+  logic [SLOT_BITS-1:0]   header_buffer_slot;
+  logic [1:0]             header_buffer_pending;
+  logic [1:0]             header_hit;
+  logic [1:0]             header_pending_next;
+  logic                   header_buffer_load;
+  logic                   header_drain;
+  logic                   header_write_enable;
+  logic [6:0]             header_write_address;
+  logic [WORD_BITS-1:0]   header_write_word;
+  logic                   header_enable;
+  logic [6:0]             header_address;
+  logic                   header_bypass_load;
+
+  assign header_port_busy = read_first || read_second;
+  assign header_pending = header_buffer_pending != 2'b00;
+
+  assign header_hit[0] = read_first && header_buffer_pending[0] && header_buffer_slot == publish_pointer;
+  assign header_hit[1] = read_second && header_buffer_pending[1] && header_buffer_slot == read_second_slot;
+
+  assign header_buffer_load = write_header;
+  assign header_drain = !header_port_busy && !write_header && header_pending;
+
+  // a new header writes word 0 at once if the port is free
+  always_comb begin
+    header_pending_next = header_buffer_pending & ~header_hit;
+    if (write_header)
+      header_pending_next = header_port_busy ? 2'b11 : 2'b10;
+    else if (header_drain)
+      header_pending_next = header_buffer_pending[0] ? {header_buffer_pending[1], 1'b0} : 2'b00;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_buffer_pending <= 2'b00;
+    else
+      header_buffer_pending <= header_pending_next;
+  end
+
+  logic header_buffer_clock;
+
+  clock_gate u_header_buffer_gate (
+    .clk         (clk),
+    .enable      (header_buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_buffer_clock)
+  );
+
+  always_ff @(posedge header_buffer_clock) begin
+    header_buffer <= write_flit[HEADER_BITS-1:0];
+    header_buffer_slot <= commit_pointer;
+  end
+
+  always_comb begin
+    header_write_enable = 1'b0;
+    header_write_address = {commit_pointer, 1'b0};
+    header_write_word = write_flit[WORD_BITS-1:0];
+    if (write_header && !header_port_busy) begin
+      header_write_enable = 1'b1;
+    end else if (header_drain) begin
+      header_write_enable = 1'b1;
+      header_write_address = {header_buffer_slot, !header_buffer_pending[0]};
+      header_write_word = header_buffer_pending[0] ? header_buffer[WORD_BITS-1:0] : header_buffer[HEADER_BITS-1:WORD_BITS];
+    end
+  end
+
+  always_comb begin
+    header_enable = header_port_busy || header_write_enable;
+    if (read_first)
+      header_address = {publish_pointer, 1'b0};
+    else if (read_second)
+      header_address = {read_second_slot, 1'b1};
+    else
+      header_address = header_write_address;
+  end
+
+  sram_128x64 u_header (
+    .clk        (clk),
+    .enable     (header_enable),
+    .write      (!header_port_busy),
+    .address    (header_address),
+    .write_data (header_write_word),
+    .read_data  (header_read_data)
+  );
+
+  // The header buffer is reloaded by the next header even while a publish
+  // still waits for the egress register, so a bypassed word is copied out at
+  // the read, the way the memory registers its own read data.
+  logic header_bypass_clock;
+
+  assign header_bypass_load = header_hit != 2'b00;
+
+  clock_gate u_header_bypass_gate (
+    .clk         (clk),
+    .enable      (header_bypass_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_bypass_clock)
+  );
+
+  always_ff @(posedge header_bypass_clock) begin
+    header_bypass_word <= header_hit[0] ? header_buffer[WORD_BITS-1:0] : header_buffer[HEADER_BITS-1:WORD_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_bypass <= 1'b0;
+    else if (header_port_busy)
+      header_bypass <= header_bypass_load;
+  end
+
+  // Data banks. A write deferred by a publish read drains in the next cycle,
+  // because two publish reads are never adjacent and writes to one bank are at
+  // least five beats apart. A publish read therefore never finds its row in
+  // the buffer, and the banks need no bypass.
+  logic [1:0] bank_write;
+
+  assign bank_write = {write_data1, write_data0};
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic                 buffer_valid;
+    logic [SLOT_BITS-1:0] buffer_slot;
+    logic [FLIT_BITS-1:0] buffer_flit;
+    logic                 buffer_load;
+    logic                 write_enable;
+    logic [SLOT_BITS-1:0] address;
+    logic [FLIT_BITS-1:0] read_data;
+    logic                 buffer_clock;
+
+    assign buffer_load = read_first && bank_write[bank];
+    assign write_enable = !read_first && (bank_write[bank] || buffer_valid);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        buffer_valid <= 1'b0;
+      else if (buffer_load)
+        buffer_valid <= 1'b1;
+      else if (!read_first && !bank_write[bank])
+        buffer_valid <= 1'b0;
+    end
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      buffer_flit <= write_flit;
+      buffer_slot <= commit_pointer;
+    end
+
+    always_comb begin
+      if (read_first)
+        address = publish_pointer;
+      else if (bank_write[bank])
+        address = commit_pointer;
+      else
+        address = buffer_slot;
+    end
+
+    sram_64x256 u_bank (
+      .clk        (clk),
+      .enable     (read_first || write_enable),
+      .write      (!read_first),
+      .address    (address),
+      .write_data (bank_write[bank] ? write_flit : buffer_flit),
+      .read_data  (read_data)
+    );
+  end
+
+  assign bank0_read_data = g_bank[0].read_data;
+  assign bank1_read_data = g_bank[1].read_data;
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+endmodule
