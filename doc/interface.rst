@@ -326,9 +326,10 @@ Config requests
 Config requests come from the far die in config lanes and go to the top
 level's registers. The response leaves on the TX side in lane 0 with the
 request's tag and address. A read returns the register's value before the
-request. A write returns the register's content after the write, so bits that
-the register does not implement read back as zero, and a read-only register
-returns its unchanged value. Unmapped addresses read as zero, ignore writes,
+request. A write returns the value that the write leaves in the register, so
+bits that the register does not implement read back as zero, and a read-only
+register returns its unchanged value. Like a read, it does not show hardware
+updates of the same cycle. Unmapped addresses read as zero, ignore writes,
 and are answered as usual.
 
 A request is dropped without a response, and ``ERROR_STATUS`` bit 41 is set,
@@ -398,8 +399,9 @@ The link state machine at the top has two states, RUN and RESTART. It enters
 RESTART on reset release, on any ring error seen here (an ``rx_error`` pulse
 from any partition, or a credit beyond the far ``SLOTS``), and on receiving,
 in RUN, a restart beat with bit 29 clear. Entering RESTART toggles the own
-epoch (0 after reset, so the first restart uses 1), clears the seen flag, and
-adds to ``RESTART_DROPS`` and the restart count.
+epoch, clears the seen flag, and adds to ``RESTART_DROPS`` and the restart
+count. The restart at reset release uses epoch 1 and counts as an entry, so
+the restart count reads 1 once the link first runs.
 
 In RESTART every beat produced is a restart beat, and ``link_clear`` is high
 to every partition. Received beats other than restart beats are discarded and
@@ -497,16 +499,14 @@ held low for at least four cycles.
 Let edge *A* be the first edge that samples ``rst_n`` low and edge *R* the
 first that samples it high again.
 
-* Every ``mesh_in_ready`` is low from cycle *A*\ +3 to cycle *R*\ +3, so no
-  store is taken while the logic behind the port is in reset.
-* Every ``mesh_out_valid`` and ``tx_valid`` is low from cycle *A*\ +4 to
-  cycle *R*\ +3. A store or beat offered in cycle *A*\ +3 may still be taken
-  at edge *A*\ +4, and a store taken then has been delivered whole. Beats
-  on ``rx_beat`` from cycle *A*\ +3 to cycle *R*\ +2 are discarded, and
-  later ones are handled by the restart.
+* Every ``mesh_in_ready``, ``mesh_out_valid`` and ``tx_valid`` is low from
+  cycle *A*\ +3 to cycle *R*\ +3, so no port takes or offers a transfer while
+  the logic behind it is in reset. Beats on ``rx_beat`` from cycle *A*\ +3 to
+  cycle *R*\ +2 are discarded, and later ones are handled by the restart.
 * Stores still staged or landed when the logic resets are lost. They include
   any store taken on ``mesh_in`` at edge *A*\ +3 or earlier whose token has
-  not been sent.
+  not been sent. A store taken on ``mesh_out`` at edge *A*\ +3 or earlier has
+  been delivered whole.
 * All registers return to their reset values.
 * In cycle *R*\ +4, the first cycle after reset, ``mesh_in_ready`` is high on
   every channel and ``tx_valid`` is high with the first restart beat. A store
