@@ -405,8 +405,11 @@ the restart count reads 1 once the link first runs.
 
 In RESTART every beat produced is a restart beat, and ``link_clear`` is high
 to every partition. Received beats other than restart beats are discarded and
-not broadcast. The hub queues are flushed, no credits are sent, and
-outstanding config requests are cancelled at both ends.
+not broadcast, so a config request among them gets no response and sets no
+error bit, and no ring error can arise. The hub queues are flushed, no credits
+are sent, and outstanding config requests are cancelled at both ends. A
+restart beat with bit 29 clear that arrives in RESTART is counted as below and
+does not start the restart again.
 
 Handshake
 ---------
