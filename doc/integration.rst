@@ -75,7 +75,8 @@ register), behind a strip of port buffers along the north edge.
 PHY views
 =========
 
-We wrote the PHY's views from its data sheet. The LEF is 180 x 70 um with
+We wrote the PHY's views from its data sheet (``scripts/phy_views.py`` writes
+the LEF and the Liberty at the slow, typical and fast corners). The LEF is 180 x 70 um with
 signal pins on M5 and M6 along its north edge, obstructions on M1 to M7 over
 the whole macro, a 10 um placement keep-out, and ``VDD`` and ``VSS`` pins on
 M8 inside its footprint. The Liberty has TX pins with 120 ps setup and 25 ps

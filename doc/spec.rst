@@ -100,7 +100,7 @@ count.
      - to be set from the first synthesis count
    * - block
      - about 211,000
-     -
+     - about 86,000 with the port buffers
      - to be set from the first synthesis count
 
 Channel partition
@@ -190,13 +190,14 @@ publisher              2 cycles a store              0.5
 
 The credit loop sets the least number of slots. Let *L* be the PHY pair's
 one-way latency in cycles. From a header grant to the credit that returns its
-slot there are about 2\ *L* + 12 cycles (one to the TX pins, three from header to token, four
-from the token to the freed slot, three to the credit, and one to add it to
-the count, besides the two trips over the link). A channel at its rule 2 limit of 0.2 stores per cycle then
-needs 0.2 (2\ *L* + 12) slots, so 32 slots cover a one-way latency of up to
-74 cycles. At full load a channel needs less than half of that, because its
-share of the link is about 0.078 stores per cycle. Throughput therefore holds
-over the whole range of ``SLOTS`` and for far dies with 32 to 64 slots.
+slot there are about 2\ *L* + 12 cycles. Besides the two trips over the link,
+that is one cycle to the TX pins, three from header to token, four from the
+token to the freed slot, three to the credit and one to add it to the count. A
+channel at its rule 2 limit of 0.2 stores per cycle then needs 0.2 (2\ *L* +
+12) slots, so 32 slots cover a one-way latency of up to 74 cycles. At full load
+a channel needs less than half of that, because its share of the link is about
+0.078 stores per cycle. Throughput therefore holds over the whole range of
+``SLOTS`` and for far dies with 32 to 64 slots.
 
 Latency
 =======
@@ -264,8 +265,8 @@ the PHY interface then race for hold, because RX data may change and TX data
 must hold right at the registers' edge. The PHY pin and the ``rx_beat`` and
 ``tx_beat`` registers branch from one buffer. ``rx_beat`` may be clocked up to
 40 ps early and ``tx_beat`` up to 40 ps late, inside the skew limit, and hold
-cells close the rest (about 45 ps on RX and 30 ps on TX were found short at
-the fast corner before this change). The flow reports how many hold cells it
+cells close the rest. Before this arrangement the review found about 45 ps of
+hold missing on RX and about 30 ps on TX at the fast corner. The flow reports how many hold cells it
 adds.
 
 Partition timing views are written one corner a session, from an SDC without
@@ -317,8 +318,9 @@ edges in the band.
 
 Inside a partition the staging memories form the west column, mirrored so
 that their pins face east, and the landing memories the east column. Each
-column is two 64x256 banks (33.25 x 46.8 um) and the 128x64 header memory
-(16.72 x 21.6 um), 115.2 um tall in the 130 um height. The two columns take
+column holds data bank 0, the header memory and data bank 1 from south to
+north. A 64x256 bank is 33.25 x 46.8 um and the 128x64 header memory 16.72 x
+21.6 um, so a column is 115.2 um tall in the 130 um height. The two columns take
 66.5 um of the 110 um width, and the logic sits between them. We may settle
 the partition aspect ratio and SRAM arrangement by annealing placement of
 shapeable blocks before the outline freezes.
@@ -368,7 +370,10 @@ standard-cell area at 54%                        3,062
 
 The outline is resized at 54% from the first synthesis count. The new core
 area is the SRAM footprints and halos plus the synthesized standard-cell area
-divided by 0.54, and the partitions stay at most 12 um apart.
+divided by 0.54, with each flop counted at the size of its scan flop, because
+scan replacement comes after synthesis. The core height stays that of an SRAM
+column with its halos, the width follows from the area, and the partitions
+stay at most 12 um apart.
 
 Power
 =====
