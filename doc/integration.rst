@@ -50,8 +50,8 @@ with the PHY at the centre of it.
 edge      pins
 ========= ==================================================================
 north     mesh ports of each channel over its partition, on M3 and M5,
-          channel 0 at the west end; ``clk`` and ``rst_n`` in the channel
-          between partitions 3 and 4
+          with channel 0 at the west end, and ``clk`` and ``rst_n`` in the
+          channel between partitions 3 and 4
 west      scan ports in the band, shared with the east edge
 east      scan ports in the band, shared with the west edge
 south     none (die edge and PHY)

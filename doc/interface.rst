@@ -422,9 +422,9 @@ Handshake
    flag and records the far ``SLOTS`` and the far epoch.
 3. Our beats carry bit 29 once the seen flag is set and every partition shows
    ``rx_empty``. Their echo is the recorded far epoch.
-4. We resume (RESTART to RUN) once both have happened: we have received a
-   counted restart beat with bit 29 set, and the PHY has taken at least one
-   of our own restart beats with bit 29 set.
+4. We resume (RESTART to RUN) once we have received a counted restart beat
+   with bit 29 set and the PHY has taken at least one of our own restart
+   beats with bit 29 set.
 5. At resume every far credit count is set to the far ``SLOTS``, every far
    ring pointer to 0, and the header spacing is cleared. ``link_clear`` falls,
    and each partition expects its next header for slot 0.

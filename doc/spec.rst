@@ -460,8 +460,12 @@ stalls that the plan states. It checks that a publish always reads the data
 that was written for its slot and that a write buffer never has to hold two
 words.
 
-Results: see the model section of each model. What the models leave out to
-stay under five minutes is stated there too.
+Results
+-------
+
+See the model section of ``model/link_protocol.m`` and
+``model/landing_pipeline.m``, which also states what each model leaves out to
+stay under five minutes.
 
 Verification
 ============
