@@ -107,6 +107,7 @@ module crayfish_channel
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .clear            (clear),
+    .link_clear       (link_clear),
     .staged_one       (staged_one),
     .staged_two       (staged_two),
     .read_first       (stream_read_first),

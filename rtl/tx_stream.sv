@@ -2,8 +2,8 @@
 // data 1, one push per flit and one flit credit per push. Header word 0 goes
 // into the flit register while word 1 is read, and the rest of each flit comes
 // straight from the memories' read registers, which hold their data until the
-// next read. During link_clear a store whose header has gone is abandoned and
-// its slot freed, and the credits return to QUEUE_DEPTH.
+// next read. During link_clear a store whose header has entered the hub queue
+// is abandoned and its slot freed, and the credits return to QUEUE_DEPTH.
 module tx_stream
   import crayfish_pkg::*;
 #(
@@ -14,6 +14,7 @@ module tx_stream
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   clear,
+  input  logic                   link_clear,
 
   // staging reads
   input  logic                   staged_one,
@@ -47,14 +48,21 @@ module tx_stream
   logic [CREDIT_BITS-1:0] credits;
   logic                   push;
   logic                   chain;
+  logic                   abandon;
+  logic                   push_dropped;
 
-  assign push = credits != '0 && !clear && (state == PUSH_HEADER || state == PUSH_DATA0 || state == PUSH_DATA1);
+  // The hub queue drops a flit that arrives while link_clear is high, so
+  // pushes stop on the unregistered link_clear. The state machine follows the
+  // registered copy one cycle later, and by then it must know whether the
+  // last flit was dropped: a store whose header was dropped stays staged.
+  assign push = credits != '0 && !link_clear && !clear && (state == PUSH_HEADER || state == PUSH_DATA0 || state == PUSH_DATA1);
   assign chain = state == PUSH_DATA1 && push && staged_two;
+  assign abandon = clear && (state == PUSH_DATA1 || (state == PUSH_DATA0 && !push_dropped));
 
   assign read_first = (state == IDLE && staged_one && !clear) || chain;
   assign read_next = chain;
   assign read_second = state == READ_WORD1;
-  assign free = state == PUSH_DATA1 && push || clear && (state == PUSH_DATA0 || state == PUSH_DATA1);
+  assign free = (state == PUSH_DATA1 && push) || abandon;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,10 +70,12 @@ module tx_stream
       credits <= CREDIT_BITS'(QUEUE_DEPTH);
       link_tx_valid <= 1'b0;
       link_tx_kind <= KIND_HEADER;
+      push_dropped <= 1'b0;
     end else begin
       link_tx_valid <= push;
+      push_dropped <= link_tx_valid && link_clear;
 
-      if (clear)
+      if (link_clear)
         credits <= CREDIT_BITS'(QUEUE_DEPTH);
       else
         credits <= credits + CREDIT_BITS'(link_tx_credit) - CREDIT_BITS'(push);
