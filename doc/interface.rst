@@ -251,6 +251,28 @@ arrives it presents the store on ``mesh_out`` of that channel. Stores of one
 channel are presented in token order, which is the order in which the
 sending die took them on its ``mesh_in``. Stores of different channels are independent.
 
+As an example, channel 3 sends two stores at its top rate on a link whose
+beats are all taken. The other lanes are free for other channels.
+
+====== ======================== ================
+beat   channel 3 flit           token mask bit 3
+====== ======================== ================
+*n*    header, slot 0           0
+*n*\+1 data 0                   0
+*n*\+2 data 1                   0
+*n*\+3 none                     1
+*n*\+4 none                     0
+*n*\+5 header, slot 1           0
+*n*\+6 data 0                   0
+*n*\+7 data 1                   0
+*n*\+8 none                     1
+====== ======================== ================
+
+If beat *n*\+3 is on the far die's ``rx_beat`` pins in cycle *c*, and that
+die has the planned latencies of `Latency`_, the first store is presented on
+its ``mesh_out[3]`` in cycle *c*\+5, and the credit bit for slot 0 is on its
+``tx_beat`` in cycle *c*\+7 when its PHY takes every beat.
+
 At full load, with every channel offering a store in every cycle and every
 mesh stop taking stores, the block carries at least 0.55 stores per cycle in
 each direction, summed over the channels. One channel alone carries at most
