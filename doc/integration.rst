@@ -62,11 +62,11 @@ The block routes signals on M1 to M7, and M8 and M9 carry power only.
 Clock and timing
 ================
 
-The clock enters at ``clk`` and reaches every flop, SRAM and the PHY's
-sampling point within 595 ps at the slow corner, with at most 100 ps of skew
-inside the block. That insertion matches the neighbouring mesh tiles, so the
-chip drives ``clk`` from the same level of its tree as those tiles. The block has one clock and two modes, ``func`` at 943 ps and
-``shift`` at 10 ns.
+The clock enters at ``clk`` and reaches every flop, SRAM and the PHY's sampling
+point within 595 ps at the slow corner, with at most 100 ps of skew inside the
+block. That insertion matches the neighbouring mesh tiles, so the chip drives
+``clk`` from the same level of its tree as those tiles. The block has one clock
+and two modes, ``func`` at 943 ps and ``shift`` at 10 ns.
 
 The mesh ports are timed with 350 ps of input and output delay outside the
 block. Both ends are registered inside it (the ingress skid and the egress
@@ -76,12 +76,12 @@ PHY views
 =========
 
 We wrote the PHY's views from its data sheet (``scripts/phy_views.py`` writes
-the LEF and the Liberty at the slow, typical and fast corners). The LEF is 180 x 70 um with
-signal pins on M5 and M6 along its north edge, obstructions on M1 to M7 over
-the whole macro, a 10 um placement keep-out, and ``VDD`` and ``VSS`` pins on
-M8 inside its footprint. The Liberty has TX pins with 120 ps setup and 25 ps
-hold against the clock pin plus 150 ps, and RX pins valid 260 ps after the
-clock pin. The PHY draws 60 mA from the core supply.
+the LEF and the Liberty at the slow, typical and fast corners). The LEF is 180
+x 70 um with signal pins on M5 and M6 along its north edge, obstructions on M1
+to M7 over the whole macro, a 10 um placement keep-out, and ``VDD`` and ``VSS``
+pins on M8 inside its footprint. The Liberty has TX pins with 120 ps setup and
+25 ps hold against the clock pin plus 150 ps, and RX pins valid 260 ps after
+the clock pin. The PHY draws 60 mA from the core supply.
 
 Two figures in the views are assumptions. The RX pins' earliest change is
 taken as 150 ps after the clock pin, because they launch from the PHY's

@@ -249,7 +249,8 @@ per beat at most. Its token goes in the next beat after data 1. The receiver
 writes the flits into the slot named in the header, and when the token
 arrives it presents the store on ``mesh_out`` of that channel. Stores of one
 channel are presented in token order, which is the order in which the
-sending die took them on its ``mesh_in``. Stores of different channels are independent.
+sending die took them on its ``mesh_in``. Stores of different channels are
+independent.
 
 As an example, channel 3 sends two stores at its top rate on a link whose
 beats are all taken. The other lanes are free for other channels.

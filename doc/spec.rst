@@ -260,14 +260,14 @@ inside a partition came to about 600 ps. That is why the trunk runs in the
 port strip.
 
 The PHY samples its TX pins and launches its RX pins 150 ps after its clock
-pin, so its pin is clocked about 150 ps before the registers. Both sides of
-the PHY interface then race for hold, because RX data may change and TX data
-must hold right at the registers' edge. The PHY pin and the ``rx_beat`` and
+pin, so its pin is clocked about 150 ps before the registers. Both sides of the
+PHY interface then race for hold, because RX data may change and TX data must
+hold right at the registers' edge. The PHY pin and the ``rx_beat`` and
 ``tx_beat`` registers branch from one buffer. ``rx_beat`` may be clocked up to
 40 ps early and ``tx_beat`` up to 40 ps late, inside the skew limit, and hold
 cells close the rest. Before this arrangement the review found about 45 ps of
-hold missing on RX and about 30 ps on TX at the fast corner. The flow reports how many hold cells it
-adds.
+hold missing on RX and about 30 ps on TX at the fast corner. The flow reports
+how many hold cells it adds.
 
 Partition timing views are written one corner a session, from an SDC without
 a driving cell on ``clk``.
@@ -319,9 +319,9 @@ edges in the band.
 Inside a partition the staging memories form the west column, mirrored so
 that their pins face east, and the landing memories the east column. Each
 column holds data bank 0, the header memory and data bank 1 from south to
-north. A 64x256 bank is 33.25 x 46.8 um and the 128x64 header memory 16.72 x
-21.6 um, so a column is 115.2 um tall in the 130 um height. The two columns take
-66.5 um of the 110 um width, and the logic sits between them. We may settle
+north. A 64x256 bank is 33.25 x 46.8 um and the 128x64 header memory
+16.72 x 21.6 um, so a column is 115.2 um tall in the 130 um height. The two
+columns take 66.5 um of the 110 um width, and the logic sits between them. We may settle
 the partition aspect ratio and SRAM arrangement by annealing placement of
 shapeable blocks before the outline freezes.
 
