@@ -95,10 +95,10 @@ Reset and restart
 held low for at least four cycles. A reset discards staged and landed stores,
 and no port takes a transfer while the logic behind it is in reset.
 
-After every reset the block restarts the link with the far die, whether or
-not the far die was reset too. The mesh ports stay in service during a
-restart, and stores taken then are sent once it completes. A reset of the far
-die alone makes this block restart too, without a reset here. A restart
+After every reset the block restarts the link with the far die, whether or not
+the far die was reset too. The mesh ports stay in service during a restart, and
+stores taken then are sent once it completes. A reset of the far die alone
+restarts the link in the same way, and this block is not reset. A restart
 completes only once the committed stores of every channel have been taken on
 ``mesh_out``, so a mesh stop that never takes its stores holds the link in
 restart.
