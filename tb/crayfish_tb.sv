@@ -125,6 +125,8 @@ module crayfish_tb;
   // run state
 
   string test_name = "workload";
+  bit verbose = 1'b0;
+  int unsigned seed = 0;
   int errors = 0;
   longint now = 0;
   longint watchdog_cycles = 100000;
@@ -222,6 +224,7 @@ module crayfish_tb;
   longint ready_low_cycle [CHANNELS];
   store_t rx_expect [CHANNELS][$];
   longint free_cycles [CHANNELS][$];
+  int credit_ahead [CHANNELS];
   longint presented [CHANNELS];
   longint taken [CHANNELS];
   longint extra_tokens [CHANNELS];
@@ -383,6 +386,8 @@ module crayfish_tb;
            && !(tx_expect[channel][0].header == header && tx_expect[channel][0].data == data)) begin
       if (tx_expect[channel][0].drop == MAY_DROP_RESTART)
         tx_restart_drops++;
+      if (verbose)
+        $display("trace %0d: TX channel %0d dropped %s", now, channel, store_name(tx_expect[channel][0]));
       void'(tx_expect[channel].pop_front());
     end
     if (tx_expect[channel].size() == 0) begin
@@ -390,9 +395,19 @@ module crayfish_tb;
       return;
     end
     if (tx_expect[channel][0].header != header) begin
-      fail($sformatf("TX channel %0d: expected %s, sent header %h", channel, store_name(tx_expect[channel][0]), header));
-      void'(tx_expect[channel].pop_front());
-      return;
+      int found;
+      found = -1;
+      foreach (tx_expect[channel][i])
+        if (found < 0 && tx_expect[channel][i].header == header)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("TX channel %0d: expected %s, sent header %h that was never offered", channel, store_name(tx_expect[channel][0]), header));
+        return;
+      end
+      fail($sformatf("TX channel %0d: %0d stores lost without a restart, first %s, then sent seq %0d", channel, found,
+                     store_name(tx_expect[channel][0]), header[31:0]));
+      repeat (found)
+        void'(tx_expect[channel].pop_front());
     end
     if (tx_expect[channel][0].data != data) begin
       fail($sformatf("TX channel %0d: data torn for %s, expected %h seen %h", channel,
@@ -411,11 +426,22 @@ module crayfish_tb;
       fail($sformatf("mesh_out channel %0d: store presented that the far die never committed, header %h", channel, header));
       return;
     end
-    expected = rx_expect[channel].pop_front();
-    if (expected.header != header) begin
-      fail($sformatf("mesh_out channel %0d: expected %s, presented header %h", channel, store_name(expected), header));
-      return;
+    if (rx_expect[channel][0].header != header) begin
+      int found;
+      found = -1;
+      foreach (rx_expect[channel][i])
+        if (found < 0 && rx_expect[channel][i].header == header)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("mesh_out channel %0d: expected %s, presented header %h that the far die never committed", channel, store_name(rx_expect[channel][0]), header));
+        return;
+      end
+      fail($sformatf("mesh_out channel %0d: %0d committed stores lost, first %s (token on the RX pins in cycle %0d), then presented seq %0d",
+                     channel, found, store_name(rx_expect[channel][0]), rx_expect[channel][0].token_cycle, header[31:0]));
+      repeat (found)
+        void'(rx_expect[channel].pop_front());
     end
+    expected = rx_expect[channel].pop_front();
     if (expected.data != data)
       fail($sformatf("mesh_out channel %0d: data torn for %s, expected %h seen %h", channel, store_name(expected), expected.data, data));
     if (expected.token_cycle != NEVER && ready_low_cycle[channel] < expected.token_cycle) begin
@@ -456,13 +482,17 @@ module crayfish_tb;
     end else begin
       monitor_epoch = 1'b1;
     end
+    if (verbose)
+      $display("trace %0d: block restart beat on TX pins (entry %0d, epoch %0d)", now, restart_entries + 1, monitor_epoch);
     monitor_state = MONITOR_RESTART;
     monitor_restart_start = beat_first_cycle;
     monitor_go_taken = 1'b0;
     monitor_go_ever = 1'b0;
     restart_entries++;
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       free_cycles[channel].delete();
+      credit_ahead[channel] = 0;
+    end
   endtask
 
   task automatic monitor_restart_beat(logic [543:0] beat);
@@ -490,6 +520,8 @@ module crayfish_tb;
       fail("TX: normal beat after a restart, but no restart beat with bit 29 was taken by the PHY");
     if (!far_restart_shown(monitor_restart_start - 40, beat_first_cycle, 1'b1, monitor_epoch, 1'b0, 1'b0))
       fail("TX: resumed before a far restart beat with bit 29 and our epoch as echo was received");
+    if (verbose)
+      $display("trace %0d: block resumed, first normal beat in cycle %0d", now, beat_first_cycle);
     monitor_state = MONITOR_RUN;
     far_counts_drops = 1'b1;
     resume_cycle = beat_first_cycle;
@@ -540,8 +572,12 @@ module crayfish_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (!sideband[20 + channel])
         continue;
+      if (verbose)
+        $display("trace %0d: TX credit channel %0d in a beat first on the pins in cycle %0d, %0d freed slots waiting", now, channel,
+                 beat_first_cycle, free_cycles[channel].size());
       if (free_cycles[channel].size() == 0) begin
-        fail($sformatf("TX channel %0d: credit with no freed slot", channel));
+        fail($sformatf("TX channel %0d: credit in the beat first on the pins in cycle %0d, before its store was presented on mesh_out", channel, beat_first_cycle));
+        credit_ahead[channel]++;
       end else begin
         longint freed;
         int latency;
@@ -579,6 +615,8 @@ module crayfish_tb;
         if (flit[89:88] == 2'd3 && flit[79:64] == REG_ENABLE && int'(flit[87:80]) == enable_tag) begin
           enable_next = flit[7:0];
           enable_tag = -1;
+          if (verbose)
+            $display("trace %0d: CHANNEL_ENABLE write response %h in the beat first on the pins in cycle %0d", now, flit[7:0], beat_first_cycle);
         end
         continue;
       end
@@ -594,7 +632,8 @@ module crayfish_tb;
           if (monitor_beat - monitor_last_header[channel] < 5)
             fail($sformatf("TX channel %0d: header %0d beats after the previous one (rule 2)", channel, monitor_beat - monitor_last_header[channel]));
           if (!monitor_enable[channel])
-            fail($sformatf("TX channel %0d: header sent while the channel is disabled", channel));
+            fail($sformatf("TX channel %0d: header in a beat (first on the pins in cycle %0d) after the beat with the response that disabled the channel",
+                           channel, beat_first_cycle));
           if (int'(flit[133:128]) != monitor_ring[channel])
             fail($sformatf("TX channel %0d: header names slot %0d, ring order needs %0d of %0d (rule 3)", channel, flit[133:128], monitor_ring[channel], monitor_far_slots));
           if (flit[255:134] != '0)
@@ -678,8 +717,11 @@ module crayfish_tb;
     far_quiet = 1'b0;
     inject_kind = INJECT_NONE;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (far_phase[channel] != SEND_IDLE && count_drops)
+      if (far_phase[channel] != SEND_IDLE && count_drops) begin
         far_abandoned++;
+        if (verbose)
+          $display("trace %0d: far die abandons %s on channel %0d", now, store_name(far_current[channel]), channel);
+      end
       far_phase[channel] = SEND_IDLE;
       far_occupied[channel] = 0;
       far_free_due[channel].delete();
@@ -835,12 +877,17 @@ module crayfish_tb;
         far_last_header[channel] = far_beat;
         far_place(beat, lane, store_field(1'b1, channel), flit);
         far_phase[channel] = SEND_DATA0;
+        if (verbose)
+          $display("trace %0d: far die header channel %0d slot %0d %s in beat %0d lane %0d, RX pins in cycle %0d", now, channel,
+                   flit[133:128], store_name(far_current[channel]), far_beat, lane, now + phy_pkg::link_latency);
       end
       SEND_DATA0: begin
         far_place(beat, lane, store_field(1'b0, channel), far_current[channel].data[255:0]);
         far_phase[channel] = SEND_DATA1;
       end
       default: begin
+        if (verbose)
+          $display("trace %0d: far die data 1 channel %0d in beat %0d lane %0d", now, channel, far_beat, lane);
         far_place(beat, lane, store_field(1'b0, channel), far_current[channel].data[511:256]);
         far_phase[channel] = SEND_TOKEN;
       end
@@ -857,6 +904,8 @@ module crayfish_tb;
         continue;
       beat[524 + channel] = 1'b1;
       far_current[channel].token_cycle = pin;
+      if (verbose)
+        $display("trace %0d: far die token channel %0d %s on RX pins in cycle %0d", now, channel, store_name(far_current[channel]), pin);
       far_current[channel].drop = rx_drop_window ? rx_drop_kind : KEEP;
       if (!reference_mode)
         rx_expect[channel].push_back(far_current[channel]);
@@ -1126,8 +1175,13 @@ module crayfish_tb;
         if (valid === 1'b1 && !out_hold[channel]) begin
           presented[channel]++;
           last_activity = now;
+          if (verbose)
+            $display("trace %0d: mesh_out channel %0d presents header %h", now, channel, header);
           match_rx(channel, header, data);
-          free_cycles[channel].push_back(now - 1);
+          if (credit_ahead[channel] > 0)
+            credit_ahead[channel]--;
+          else
+            free_cycles[channel].push_back(now - 1);
         end
       end
       ready = chance(out_ready_percent[channel]);
@@ -1274,6 +1328,7 @@ module crayfish_tb;
       presented[channel] = 0;
       extra_tokens[channel] = 0;
       free_cycles[channel].delete();
+      credit_ahead[channel] = 0;
       monitor_phase[channel] = SEND_IDLE;
       monitor_token_due[channel] = -1;
     end
@@ -1290,8 +1345,11 @@ module crayfish_tb;
   task automatic far_reset(int off_cycles, int slots);
     far_event_pin = phy_pkg::cycle + phy_pkg::link_latency;
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (far_phase[channel] != SEND_IDLE && far_state == FAR_RUN)
+      if (far_phase[channel] != SEND_IDLE && far_state == FAR_RUN) begin
         far_abandoned++;
+        if (verbose)
+          $display("trace %0d: far die reset abandons %s on channel %0d", phy_pkg::cycle, store_name(far_current[channel]), channel);
+      end
     for (int channel = 0; channel < CHANNELS; channel++)
       far_phase[channel] = SEND_IDLE;
     far_enter_restart(1'b0);
@@ -1782,6 +1840,14 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  task automatic trace_drops();
+    logic [63:0] value;
+    if (!verbose)
+      return;
+    read_register(REG_DROPS, value);
+    $display("trace %0d: RESTART_DROPS %0d, bench %0d sent (settled so far) and %0d received", phy_pkg::cycle, value, tx_restart_drops, far_abandoned);
+  endtask
+
   task automatic run_reset_far();
     set_load(1'b1, 1'b1);
     wait_cycles(800);
@@ -1795,6 +1861,7 @@ module crayfish_tb;
     far_ready_mode = 1;
     credit_check_after = phy_pkg::cycle + 20;
     wait_cycles(800);
+    trace_drops();
 
     // a second far reset while the handshake of the first is under way
     far_reset(10, far_slots);
@@ -1843,7 +1910,9 @@ module crayfish_tb;
 
     // credit beyond the far SLOTS once every credit of channel 6 is home
     mesh_load[6] = 1'b0;
-    wait_cycles(200);
+    while (in_busy[6] || tx_expect[6].size() > 0)
+      wait_cycles(1);
+    wait_cycles(2 * phy_pkg::link_latency + 40);
     inject(INJECT_CREDIT, 6, 32 + 6);
     mesh_load[6] = 1'b1;
     wait_cycles(300);
@@ -1917,6 +1986,8 @@ module crayfish_tb;
     int id;
     id = request(2'd1, REG_ENABLE, 64'(value), CHECK_ENABLE, '0);
     enable_tag = int'(request_queue[request_queue.size() - 1].tag);
+    // a channel may start again as soon as the write arrives, before its response
+    monitor_enable = monitor_enable | value;
     wait_requests(2000);
   endtask
 
@@ -1998,6 +2069,12 @@ module crayfish_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (seed * 32'h9e37_79b9);
+      phy_pkg::ready_seed = phy_pkg::ready_seed ^ (seed * 32'h85eb_ca6b);
+      void'($urandom(seed));
+    end
     void'($value$plusargs("far_slots=%d", far_slots));
     for (int channel = 0; channel < CHANNELS; channel++) begin
       tx_sequence[channel] = 0;

@@ -10,7 +10,7 @@ module d2d_phy (
 );
 
   // framing drop, one cycle at a varying place in each window of 16
-  int unsigned random_state = 32'h2545_f491;
+  int unsigned random_state = 0;
   int window_position = 0;
   int drop_position = 7;
   logic ready_next;
@@ -35,6 +35,8 @@ module d2d_phy (
     phy_pkg::cycle = phy_pkg::cycle + 1;
 
     // ready for the cycle that starts here
+    if (random_state == 0)
+      random_state = phy_pkg::ready_seed;
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);

@@ -9,6 +9,7 @@ package phy_pkg;
 
   // tx_ready pattern: 0 always high, 1 low once in each 16 cycles, 2 low about half the time
   int ready_mode = 1;
+  int unsigned ready_seed = 32'h2545_f491;
   int ready_hold_low = 0;
 
   // TX pins, one entry per cycle
