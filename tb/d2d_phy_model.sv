@@ -9,6 +9,8 @@ module d2d_phy (
   output logic         rx_valid
 );
 
+  import phy_pkg::*;
+
   // framing drop, one cycle at a varying place in each window of 16
   int unsigned random_state = 0;
   int window_position = 0;
@@ -23,44 +25,44 @@ module d2d_phy (
 
   always @(posedge clk) begin
     // TX pins of the cycle that ends at this edge
-    phy_pkg::tx_pin_cycle.push_back(phy_pkg::cycle);
-    phy_pkg::tx_pin_valid.push_back(tx_valid);
-    phy_pkg::tx_pin_ready.push_back(tx_ready);
-    phy_pkg::tx_pin_beat.push_back(tx_beat);
+    tx_pin_cycle.push_back(cycle);
+    tx_pin_valid.push_back(tx_valid);
+    tx_pin_ready.push_back(tx_ready);
+    tx_pin_beat.push_back(tx_beat);
     if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
-      phy_pkg::far_in_due.push_back(phy_pkg::cycle + phy_pkg::link_latency);
-      phy_pkg::far_in_beat.push_back(tx_beat);
+      far_in_due.push_back(cycle + link_latency);
+      far_in_beat.push_back(tx_beat);
     end
 
-    phy_pkg::cycle = phy_pkg::cycle + 1;
+    cycle = cycle + 1;
 
     // ready for the cycle that starts here
     if (random_state == 0)
-      random_state = phy_pkg::ready_seed;
+      random_state = ready_seed;
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     if (window_position == 0)
       drop_position = 1 + int'(random_state % 14);
     ready_next = 1'b1;
-    if (phy_pkg::ready_mode == 1 && window_position == drop_position)
+    if (ready_mode == 1 && window_position == drop_position)
       ready_next = 1'b0;
-    if (phy_pkg::ready_mode == 2 && random_state[7])
+    if (ready_mode == 2 && random_state[7])
       ready_next = 1'b0;
-    if (phy_pkg::ready_hold_low > 0) begin
+    if (ready_hold_low > 0) begin
       ready_next = 1'b0;
-      phy_pkg::ready_hold_low = phy_pkg::ready_hold_low - 1;
+      ready_hold_low = ready_hold_low - 1;
     end
     window_position = (window_position + 1) % 16;
     tx_ready <= ready_next;
 
     // RX pins for the cycle that starts here
-    if (phy_pkg::rx_due.size() > 0 && phy_pkg::rx_due[0] <= phy_pkg::cycle) begin
-      if (phy_pkg::rx_due[0] < phy_pkg::cycle)
-        phy_pkg::late_beats = phy_pkg::late_beats + 1;
-      rx_beat <= phy_pkg::rx_beat_queue.pop_front();
+    if (rx_due.size() > 0 && rx_due[0] <= cycle) begin
+      if (rx_due[0] < cycle)
+        late_beats = late_beats + 1;
+      rx_beat <= rx_beat_queue.pop_front();
       rx_valid <= 1'b1;
-      void'(phy_pkg::rx_due.pop_front());
+      void'(rx_due.pop_front());
     end else begin
       rx_valid <= 1'b0;
     end
