@@ -41,7 +41,8 @@ for slots in $slots_values; do
   fi
 
   "$dir/obj/Vcrayfish_tb" +test=workload +period_ns=0.943 > "$dir/run.log" 2>&1 || true
-  if ! tail -n 1 "$dir/run.log" | grep -qx "BENCH PASS"; then
+  # Verilator's own report lines start with a dash and follow the bench's last line
+  if ! grep -v "^- " "$dir/run.log" | tail -n 1 | grep -qx "BENCH PASS"; then
     echo "bench_slots: SLOTS $slots: workload run did not pass"
     grep "BENCH FAIL" "$dir/run.log" | head -n 5 || true
     status=1
