@@ -20,14 +20,12 @@ module crayfish_sb
 );
 
   // reset release
-  logic                hub_rst_n;
-  logic [CHANNELS-1:0] channel_rst_n;
+  logic released_rst_n;
 
   reset_sync u_reset_sync (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .hub_rst_n     (hub_rst_n),
-    .channel_rst_n (channel_rst_n)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .released_rst_n (released_rst_n)
   );
 
   // partition links
@@ -47,7 +45,7 @@ module crayfish_sb
   // channel partitions
   crayfish_channel u_channel_0 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[0]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(0)),
     .mesh_in_valid   (mesh_in_valid[0]),
     .mesh_in_ready   (mesh_in_ready[0]),
@@ -76,7 +74,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_1 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[1]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(1)),
     .mesh_in_valid   (mesh_in_valid[1]),
     .mesh_in_ready   (mesh_in_ready[1]),
@@ -105,7 +103,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_2 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[2]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(2)),
     .mesh_in_valid   (mesh_in_valid[2]),
     .mesh_in_ready   (mesh_in_ready[2]),
@@ -134,7 +132,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_3 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[3]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(3)),
     .mesh_in_valid   (mesh_in_valid[3]),
     .mesh_in_ready   (mesh_in_ready[3]),
@@ -163,7 +161,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_4 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[4]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(4)),
     .mesh_in_valid   (mesh_in_valid[4]),
     .mesh_in_ready   (mesh_in_ready[4]),
@@ -192,7 +190,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_5 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[5]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(5)),
     .mesh_in_valid   (mesh_in_valid[5]),
     .mesh_in_ready   (mesh_in_ready[5]),
@@ -221,7 +219,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_6 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[6]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(6)),
     .mesh_in_valid   (mesh_in_valid[6]),
     .mesh_in_ready   (mesh_in_ready[6]),
@@ -250,7 +248,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_7 (
     .clk             (clk),
-    .rst_n           (channel_rst_n[7]),
+    .rst_n           (released_rst_n),
     .channel_id      (CHANNEL_BITS'(7)),
     .mesh_in_valid   (mesh_in_valid[7]),
     .mesh_in_ready   (mesh_in_ready[7]),
@@ -291,7 +289,7 @@ module crayfish_sb
   for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
     flit_queue u_queue (
       .clk        (clk),
-      .rst_n      (hub_rst_n),
+      .rst_n      (released_rst_n),
       .scan_en    (scan_en),
       .clear      (link_clear),
       .push       (link_tx_valid[c]),
@@ -332,7 +330,7 @@ module crayfish_sb
 
   link_restart u_link_restart (
     .clk                   (clk),
-    .rst_n                 (hub_rst_n),
+    .rst_n                 (released_rst_n),
     .restart_valid         (restart_valid),
     .restart_seen          (restart_seen),
     .restart_slots         (restart_slots),
@@ -372,7 +370,7 @@ module crayfish_sb
 
   tx_arbiter u_tx_arbiter (
     .clk             (clk),
-    .rst_n           (hub_rst_n),
+    .rst_n           (released_rst_n),
     .clear           (link_clear),
     .far_slots       (far_slots),
     .produce         (produce),
@@ -399,7 +397,7 @@ module crayfish_sb
 
   tx_beat u_tx_beat (
     .clk                   (clk),
-    .rst_n                 (hub_rst_n),
+    .rst_n                 (released_rst_n),
     .scan_en               (scan_en),
     .running               (running),
     .restart_seen          (own_seen),
@@ -436,7 +434,7 @@ module crayfish_sb
 
   rx_beat u_rx_beat (
     .clk             (clk),
-    .rst_n           (hub_rst_n),
+    .rst_n           (released_rst_n),
     .scan_en         (scan_en),
     .running         (running),
     .rx_beat         (rx_beat),
@@ -460,7 +458,7 @@ module crayfish_sb
   // registers
   config_regs u_config_regs (
     .clk             (clk),
-    .rst_n           (hub_rst_n),
+    .rst_n           (released_rst_n),
     .scan_en         (scan_en),
     .running         (running),
     .config_valid    (config_valid),

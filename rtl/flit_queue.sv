@@ -1,7 +1,8 @@
 // One channel's flit queue beside the arbiter. The partition pushes only when
 // it holds a credit, so the queue never overflows, and every pop returns one
-// credit through a flop. The head is read straight from the entry registers
-// so the arbiter can grant it in the cycle after it was written.
+// credit through a flop. The head flit is read straight from the entry
+// registers, and its valid bit and kind are kept in their own flops, so the
+// arbiter's eligibility starts from registers in the cycle after a push.
 module flit_queue
   import crayfish_pkg::*;
 (
@@ -51,7 +52,6 @@ module flit_queue
     end
   end
 
-  assign head_valid = (count != '0);
 
   // returned credit
   always_ff @(posedge clk) begin
@@ -91,7 +91,30 @@ module flit_queue
     assign entry_flit[i] = stored_flit;
   end
 
-  assign head_kind = entry_kind[read_pointer];
   assign head_flit = entry_flit[read_pointer];
+
+  // head status for the next cycle
+  // The kind behind the head is looked up from registers, so the pop only
+  // steers the last select.
+  logic [1:0]              next_kind;
+  logic [POINTER_BITS-1:0] next_pointer;
+
+  assign next_pointer = read_pointer + 1'b1;
+  assign next_kind = entry_kind[next_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head_valid <= 1'b0;
+      head_kind <= KIND_HEADER;
+    end else begin
+      if (read) begin
+        head_valid <= (count > (POINTER_BITS + 1)'(1)) || write;
+        head_kind <= (count > (POINTER_BITS + 1)'(1)) ? next_kind : push_kind;
+      end else if (!head_valid) begin
+        head_valid <= write;
+        head_kind <= push_kind;
+      end
+    end
+  end
 
 endmodule
