@@ -318,6 +318,7 @@ module crayfish_tb;
   int far_free_delay = 3;
   longint far_abandoned = 0;
   bit far_reserved_next = 1'b0;
+  bit far_junk = 1'b0;
   int far_spacing_gap = 0;
 
   // error injection
@@ -595,6 +596,8 @@ module crayfish_tb;
     // lanes
     used = '0;
     enable_next = monitor_enable;
+    if (lane_field(beat, 1) != '0 && !lane_field(beat, 0)[5])
+      fail("TX beat: lane 1 used while lane 0 is empty");
     for (int lane = 0; lane < 2; lane++) begin
       logic [5:0] field;
       logic [255:0] flit;
@@ -1077,6 +1080,16 @@ module crayfish_tb;
       far_requests(beat, lane);
       if (lane < 2)
         far_fill(beat, lane, '0);
+      // receivers ignore everything in a lane whose valid bit is clear
+      if (far_junk) begin
+        for (int junk_lane = 0; junk_lane < 2; junk_lane++) begin
+          if (!beat[512 + 6*junk_lane + 5]) begin
+            beat[512 + 6*junk_lane +: 5] = 5'(next_random());
+            for (int word = 0; word < 8; word++)
+              beat[256*junk_lane + 32*word +: 32] = next_random();
+          end
+        end
+      end
       if (far_reserved_next) begin
         beat[543] = 1'b1;
         far_reserved_next = 1'b0;
@@ -1731,6 +1744,8 @@ module crayfish_tb;
 
   task automatic run_token_atomic();
     set_load(1'b1, 1'b1);
+    far_junk = 1'b1;
+    phy_pkg::idle_junk = 1;
     far_ready_mode = 3;
     wait_cycles(1500);
     far_ready_mode = 2;

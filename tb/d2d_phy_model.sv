@@ -65,6 +65,8 @@ module d2d_phy (
       void'(rx_due.pop_front());
     end else begin
       rx_valid <= 1'b0;
+      if (idle_junk == 1)
+        rx_beat <= '1;
     end
   end
 

@@ -26,6 +26,9 @@ package phy_pkg;
   longint rx_due [$];
   logic [543:0] rx_beat_queue [$];
 
+  // rx_beat in cycles without a beat: 0 holds the last beat, 1 drives all ones
+  int idle_junk = 0;
+
   // set by the model when a far-die beat missed its cycle
   int late_beats = 0;
 
