@@ -154,7 +154,11 @@ module tx_beat
   logic                 head_load;
   logic                 spare_load;
 
-  assign produce = rst_n && !(head_valid && spare_valid);
+  // A copy of the full state in its own flop keeps the wide data selects off
+  // the arbiter's enable.
+  logic full;
+
+  assign produce = !full;
   // The reset gate covers the cycle before the buffer flops clear.
   assign tx_valid = head_valid && rst_n && !scan_en;
   assign accept = tx_valid && tx_ready;
@@ -162,15 +166,21 @@ module tx_beat
   assign head_load = head_free && (spare_valid || produce);
   assign spare_load = produce && !(head_free && !spare_valid);
 
+  logic head_valid_next;
+  logic spare_valid_next;
+
+  assign head_valid_next = head_free ? (spare_valid || produce) : head_valid;
+  assign spare_valid_next = spare_load || (spare_valid && !head_free);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      full <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid || produce;
-      end
-      spare_valid <= spare_load || (spare_valid && !head_free);
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      full <= head_valid_next && spare_valid_next;
     end
   end
 
