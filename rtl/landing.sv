@@ -42,19 +42,21 @@ module landing
 );
 
   // ring pointers and committed count
+  logic [SLOT_BITS-1:0]  receive_pointer;
   logic [SLOT_BITS-1:0]  commit_pointer;
   logic [SLOT_BITS-1:0]  publish_pointer;
   logic [COUNT_BITS-1:0] committed;
   logic [COUNT_BITS-1:0] committed_next;
   logic                  ring_reset;
 
-  assign expected_slot = commit_pointer;
+  assign expected_slot = receive_pointer;
   assign publish_slot = publish_pointer;
   assign committed_next = committed + COUNT_BITS'(commit) - COUNT_BITS'(read_first);
   assign ring_reset = clear && committed_next == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      receive_pointer <= '0;
       commit_pointer <= '0;
       publish_pointer <= '0;
       committed <= '0;
@@ -62,6 +64,16 @@ module landing
     end else begin
       committed <= committed_next;
       empty <= committed_next == '0 && !read_first;
+
+      // A header may share its beat with the previous store's token, so the
+      // store being received has its own pointer. Uncommitted stores are
+      // dropped by moving it back to the commit point.
+      if (ring_reset)
+        receive_pointer <= '0;
+      else if (clear)
+        receive_pointer <= commit_pointer;
+      else if (write_data1)
+        receive_pointer <= next_slot(receive_pointer);
 
       if (ring_reset)
         commit_pointer <= '0;
@@ -136,12 +148,12 @@ module landing
 
   always_ff @(posedge header_buffer_clock) begin
     header_buffer <= write_flit[HEADER_BITS-1:0];
-    header_buffer_slot <= commit_pointer;
+    header_buffer_slot <= receive_pointer;
   end
 
   always_comb begin
     header_write_enable = 1'b0;
-    header_write_address = {commit_pointer, 1'b0};
+    header_write_address = {receive_pointer, 1'b0};
     header_write_word = write_flit[WORD_BITS-1:0];
     if (write_header && !header_port_busy) begin
       header_write_enable = 1'b1;
@@ -235,14 +247,14 @@ module landing
 
     always_ff @(posedge buffer_clock) begin
       buffer_flit <= write_flit;
-      buffer_slot <= commit_pointer;
+      buffer_slot <= receive_pointer;
     end
 
     always_comb begin
       if (read_first)
         address = publish_pointer;
       else if (bank_write[bank])
-        address = commit_pointer;
+        address = receive_pointer;
       else
         address = buffer_slot;
     end

@@ -96,13 +96,12 @@ module tx_stream
             state <= IDLE;
           else if (push)
             state <= PUSH_DATA1;
-        PUSH_DATA1:
+        // PUSH_DATA1
+        default:
           if (chain)
             state <= READ_WORD1;
           else if (clear || push)
             state <= IDLE;
-        default:
-          state <= IDLE;
       endcase
 
       if (push) begin
