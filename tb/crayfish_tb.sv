@@ -190,6 +190,7 @@ module crayfish_tb;
   int file_request_segment [$];
   int reference_segments = 0;
   int reference_segment = 0;
+  int reference_count [2];
   int unsigned tx_sequence [CHANNELS];
   int unsigned rx_sequence [CHANNELS];
   longint accepted [CHANNELS];
@@ -1549,12 +1550,15 @@ module crayfish_tb;
   // reference vectors from the Python model
 
   task automatic load_reference();
+    string vector_path;
     int file;
     string line;
     int segment;
-    file = $fopen("tests/cases/reference.vec", "r");
+    if (!$value$plusargs("vectors=%s", vector_path))
+      vector_path = "tests/cases/reference.vec";
+    file = $fopen(vector_path, "r");
     if (file == 0) begin
-      fail("reference: cannot open tests/cases/reference.vec");
+      fail($sformatf("reference: cannot open %s", vector_path));
       return;
     end
     segment = 0;
@@ -1587,10 +1591,12 @@ module crayfish_tb;
           store.header = header;
           store.data = data;
           if (kind == "S") begin
+            reference_count[0]++;
             store.token_cycle = segment;
             mesh_file[channel].push_back(store);
           end
           if (kind == "F") begin
+            reference_count[1]++;
             store.token_cycle = segment;
             far_file[channel].push_back(store);
           end
@@ -1637,6 +1643,8 @@ module crayfish_tb;
     end
     $fclose(file);
     reference_segments = segment + 1;
+    $display("reference: %0d stores offered, %0d from the far die, %0d requests, %0d barriers", reference_count[0], reference_count[1],
+             file_requests.size(), segment);
     if (file_requests.size() != reference_answers.size())
       fail($sformatf("reference: %0d requests but %0d expected responses", file_requests.size(), reference_answers.size()));
     foreach (file_requests[i]) begin
