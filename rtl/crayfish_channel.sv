@@ -135,6 +135,7 @@ module crayfish_channel
   logic                     publish_read_first;
   logic                     publish_read_second;
   logic [SLOT_BITS-1:0]     publish_read_second_slot;
+  logic                     publish_holding;
   logic [HEADER_BITS/2-1:0] landing_header_data;
   logic                     landing_header_bypass;
   logic [HEADER_BITS/2-1:0] landing_header_bypass_word;
@@ -176,6 +177,7 @@ module crayfish_channel
     .read_first         (publish_read_first),
     .read_second        (publish_read_second),
     .read_second_slot   (publish_read_second_slot),
+    .publish_holding    (publish_holding),
     .header_read_data   (landing_header_data),
     .header_bypass      (landing_header_bypass),
     .header_bypass_word (landing_header_bypass_word),
@@ -201,6 +203,7 @@ module crayfish_channel
     .read_first         (publish_read_first),
     .read_second        (publish_read_second),
     .read_second_slot   (publish_read_second_slot),
+    .holding            (publish_holding),
     .header_read_data   (landing_header_data),
     .header_bypass      (landing_header_bypass),
     .header_bypass_word (landing_header_bypass_word),

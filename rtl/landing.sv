@@ -30,6 +30,7 @@ module landing
   input  logic                   read_first,
   input  logic                   read_second,
   input  logic [SLOT_BITS-1:0]   read_second_slot,
+  input  logic                   publish_holding,
 
   // read data and buffer bypass
   output logic [WORD_BITS-1:0]   header_read_data,
@@ -63,7 +64,7 @@ module landing
       empty <= 1'b1;
     end else begin
       committed <= committed_next;
-      empty <= committed_next == '0 && !read_first;
+      empty <= committed_next == '0 && !read_first && !publish_holding;
 
       // A header may share its beat with the previous store's token, so the
       // store being received has its own pointer. Uncommitted stores are

@@ -2,7 +2,8 @@
 // A publish reads header word 0 with both data banks, then header word 1, and
 // loads the egress register from the memories' own read registers in the cycle
 // after, so a token seen at the partition input is on mesh_out five cycles
-// after it left the PHY. slot_free pulses once the last word has been read.
+// after it left the PHY. slot_free is high in the cycle before the store is
+// presented, which is also the cycle that loads the egress register.
 module publisher
   import crayfish_pkg::*;
 #(
@@ -19,6 +20,7 @@ module publisher
   output logic                   read_first,
   output logic                   read_second,
   output logic [SLOT_BITS-1:0]   read_second_slot,
+  output logic                   holding,
 
   input  logic [WORD_BITS-1:0]   header_read_data,
   input  logic                   header_bypass,
@@ -35,15 +37,19 @@ module publisher
   output logic                   slot_free
 );
 
-  // Waiting for the egress register, a publish keeps its data in the memory
-  // read registers and the header word 0 register. A new publish starts only
-  // when that one is sure to leave at the same edge, which keeps mesh_out_ready
-  // out of the memory control paths.
+  // A read store waits for an empty egress register with its data in the
+  // memory read registers and the word 0 register, and no new publish starts
+  // meanwhile. Loading only into an empty register costs nothing, since
+  // publishes are two cycles apart anyway, and it lets slot_free be a flop
+  // that also serves as the load enable.
   logic complete;
   logic egress_load;
+  logic egress_valid_next;
 
-  assign read_first = publish_ready && !read_second && (!complete || !egress_valid);
-  assign egress_load = complete && (!egress_valid || egress_taken);
+  assign egress_load = slot_free;
+  assign read_first = publish_ready && !read_second && (!complete || egress_load);
+  assign holding = read_second || (complete && !egress_load);
+  assign egress_valid_next = egress_load || (egress_valid && !egress_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,17 +59,9 @@ module publisher
       egress_valid <= 1'b0;
     end else begin
       read_second <= read_first;
-      slot_free <= read_second;
-
-      if (read_second)
-        complete <= 1'b1;
-      else if (egress_load)
-        complete <= 1'b0;
-
-      if (egress_load)
-        egress_valid <= 1'b1;
-      else if (egress_taken)
-        egress_valid <= 1'b0;
+      complete <= holding;
+      slot_free <= holding && !egress_valid_next;
+      egress_valid <= egress_valid_next;
     end
   end
 
