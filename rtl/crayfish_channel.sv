@@ -41,7 +41,8 @@ module crayfish_channel
   output logic [3:0]             scan_out
 );
 
-  // link_clear arrives from the hub, so it is registered like the broadcast
+  // link_clear comes from the hub and is registered like the broadcast, so
+  // both reach the receive side together. tx_stream also sees it unregistered.
   logic clear;
 
   always_ff @(posedge clk) begin

@@ -102,6 +102,8 @@ module rx_lanes
 
   phase_t     phase;
   logic       token_due;
+
+  // accepted beats since the last header, held at four
   logic [2:0] spacing;
 
   logic sequence_error;
