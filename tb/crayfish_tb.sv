@@ -2088,9 +2088,56 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  // gate-level runs fill variables without an initial value at random
+  task automatic clear_state();
+    store_t empty;
+    empty.header = '0;
+    empty.data = '0;
+    empty.drop = KEEP;
+    empty.token_cycle = NEVER;
+    reference_count[0] = 0;
+    reference_count[1] = 0;
+    previous_beat = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      mesh_load[channel] = 1'b0;
+      in_busy[channel] = 1'b0;
+      in_store[channel] = empty;
+      tx_sequence[channel] = 0;
+      rx_sequence[channel] = 0;
+      accepted[channel] = 0;
+      accepted_while_disabled[channel] = 0;
+      out_ready_percent[channel] = 100;
+      out_hold[channel] = 1'b0;
+      out_last_header[channel] = '0;
+      out_last_data[channel] = '0;
+      ready_low_cycle[channel] = NEVER;
+      credit_ahead[channel] = 0;
+      presented[channel] = 0;
+      taken[channel] = 0;
+      extra_tokens[channel] = 0;
+      monitor_phase[channel] = SEND_IDLE;
+      monitor_token_due[channel] = -1;
+      monitor_last_header[channel] = NEVER;
+      monitor_ring[channel] = 0;
+      monitor_header[channel] = '0;
+      monitor_data[channel] = '0;
+      tokens_sent[channel] = 0;
+      far_load[channel] = 1'b0;
+      far_send[channel] = 1'b1;
+      far_current[channel] = empty;
+      far_phase[channel] = SEND_IDLE;
+      far_last_header[channel] = NEVER;
+      far_credit[channel] = 0;
+      far_ring[channel] = 0;
+      far_occupied[channel] = 0;
+      far_credit_owed[channel] = 0;
+    end
+  endtask
+
   // main sequence
 
   initial begin
+    clear_state();
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) begin
@@ -2099,12 +2146,6 @@ module crayfish_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("far_slots=%d", far_slots));
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      tx_sequence[channel] = 0;
-      rx_sequence[channel] = 0;
-      monitor_phase[channel] = SEND_IDLE;
-      far_phase[channel] = SEND_IDLE;
-    end
     case (test_name)
       "workload": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
