@@ -46,23 +46,26 @@ module tx_stream
 
   state_t                 state;
   logic [CREDIT_BITS-1:0] credits;
+  logic                   push_ready;
   logic                   push;
   logic                   chain;
   logic                   abandon;
   logic                   push_dropped;
 
   // The hub queue drops a flit that arrives while link_clear is high, so
-  // pushes stop on the unregistered link_clear. The state machine follows the
-  // registered copy one cycle later, and by then it must know whether the
-  // last flit was dropped: a store whose header was dropped stays staged.
-  assign push = credits != '0 && !link_clear && !clear && (state == PUSH_HEADER || state == PUSH_DATA0 || state == PUSH_DATA1);
-  assign chain = state == PUSH_DATA1 && push && staged_two;
+  // pushes stop on the unregistered link_clear. Everything else follows the
+  // registered copy, which keeps link_clear out of the staging memory paths.
+  // A data 1 flit held back that way ends its store at once, since the store
+  // is abandoned anyway, while a store whose header was dropped stays staged.
+  assign push_ready = credits != '0 && !clear && (state == PUSH_HEADER || state == PUSH_DATA0 || state == PUSH_DATA1);
+  assign push = push_ready && !link_clear;
+  assign chain = state == PUSH_DATA1 && push_ready && staged_two;
   assign abandon = clear && (state == PUSH_DATA1 || (state == PUSH_DATA0 && !push_dropped));
 
   assign read_first = (state == IDLE && staged_one && !clear) || chain;
   assign read_next = chain;
   assign read_second = state == READ_WORD1;
-  assign free = (state == PUSH_DATA1 && push) || abandon;
+  assign free = (state == PUSH_DATA1 && push_ready) || abandon;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +103,7 @@ module tx_stream
         default:
           if (chain)
             state <= READ_WORD1;
-          else if (clear || push)
+          else if (clear || push_ready)
             state <= IDLE;
       endcase
 
