@@ -1,8 +1,9 @@
-// Register file reached by config lanes. A request is carried out in the cycle
-// after it is registered from the link, and its response goes into a
-// four-entry queue that the arbiter drains into lane 0. The queue count is
-// also the number of outstanding requests. A restart empties it, so the
-// requests still waiting are cancelled without a response.
+// Register file reached by config lanes. A request is first registered beside
+// the registers, away from the broadcast, and carried out in the next cycle.
+// Its response goes into a four-entry queue that the arbiter drains into
+// lane 0, and the queue count is also the number of outstanding requests. A
+// restart empties the queue, so the requests still waiting are cancelled
+// without a response.
 module config_regs
   import crayfish_pkg::*;
 (
@@ -54,8 +55,10 @@ module config_regs
   // request pick
   // Only one request a beat is taken. A second config lane, a response type
   // or a request beyond four outstanding is dropped and flagged.
-  logic [89:0]          request_flit;
   logic                 request_valid;
+  logic [89:0]          request_flit;
+  logic                 double_request;
+  logic                 request_clk;
   logic [1:0]           request_operation;
   logic [7:0]           request_tag;
   logic [15:0]          request_address;
@@ -65,16 +68,37 @@ module config_regs
   logic                 request_accept;
   logic                 config_error;
 
-  assign request_valid = (config_valid != '0);
-  assign request_flit = config_valid[0] ? config_flit[89:0] : config_flit[179:90];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      double_request <= 1'b0;
+    end else begin
+      request_valid <= (config_valid != '0);
+      double_request <= (config_valid == 2'b11);
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (config_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_flit <= config_valid[0] ? config_flit[89:0] : config_flit[179:90];
+  end
+
   assign request_data = request_flit[63:0];
   assign request_address = request_flit[79:64];
   assign request_tag = request_flit[87:80];
   assign request_operation = request_flit[89:88];
   assign request_write = (request_operation == OPERATION_WRITE);
 
-  assign request_accept = request_valid && !request_operation[1] && !queue_full;
-  assign config_error = (config_valid == 2'b11) || (request_valid && !request_accept);
+  // A request still in the register when a restart begins is cancelled
+  // like the queued ones.
+  assign request_accept = request_valid && running && !request_operation[1] && !queue_full;
+  assign config_error = running && (double_request || (request_valid && !request_accept));
 
   // registers
   logic [63:0]            scratch;
