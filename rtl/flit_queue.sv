@@ -27,26 +27,29 @@ module flit_queue
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [QUEUE_DEPTH-1:0]  read_select;
   logic [POINTER_BITS:0]   count;
+  logic [QUEUE_DEPTH-1:0]  next_select;
+  logic [1:0]              next_kind;
   logic                    write;
   logic                    read;
 
   assign write = push && !clear;
   assign read = pop && head_valid;
+  assign next_select = {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
 
   // pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= QUEUE_DEPTH'(1);
       count <= '0;
     end else begin
       if (write) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (read) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= next_select;
       end
       count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(read);
     end
@@ -91,16 +94,20 @@ module flit_queue
     assign entry_flit[i] = stored_flit;
   end
 
-  assign head_flit = entry_flit[read_pointer];
+  // The read side uses a one-hot select, so each select flop drives one
+  // AND-OR level of the head flit instead of a two-level mux.
+  always_comb begin
+    head_flit = '0;
+    next_kind = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_flit = head_flit | (read_select[i] ? entry_flit[i] : '0);
+      next_kind = next_kind | (next_select[i] ? entry_kind[i] : '0);
+    end
+  end
 
   // head status for the next cycle
   // The kind behind the head is looked up from registers, so the pop only
   // steers the last select.
-  logic [1:0]              next_kind;
-  logic [POINTER_BITS-1:0] next_pointer;
-
-  assign next_pointer = read_pointer + 1'b1;
-  assign next_kind = entry_kind[next_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
