@@ -1,0 +1,29 @@
+source flow/partition/setup.tcl
+read_db $::env(STAGE_INPUT)
+read_sdc flow/crayfish_channel.sdc
+source $platform/setRC.tcl
+
+# Tie-offs, scan twins and clock gates are placed as given, and SLVT waits for the clock tree.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# port buffers
+buffer_ports -inputs -outputs
+
+# timing-driven global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# electrical repair, then setup
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,76 @@
+# Channel partition physical flow: each stage reads the previous database
+#   make partition-place        synthesis through timing-driven placement
+#   make partition-report       slow-corner timing, utilization and congestion of the placed partition
+#   make partition-abstract     LEF and slow-corner Liberty of the placed partition for the top
+#   make partition-picture      layout picture of the placed partition in runs/
+
+PARTITION := $(BUILD)/partition
+OPENROAD := openroad -no_init -threads 6 -exit
+OPENROAD_PYTHON := openroad -python -threads 6 -exit
+
+# floorplan
+export PARTITION_UTILIZATION := 0.54
+export PARTITION_GROWTH := 1.10
+export MACRO_HALO := 2.0
+export CORE_MARGIN := 1.08
+export PLATFORM_DIR
+
+# M5 straps, which pins keep clear of
+export STRAP_M5_OFFSET := 0.300
+export STRAP_M5_PITCH := 5.4
+export STRAP_M5_WIDTH := 0.12
+export STRAP_M5_SPACING := 0.072
+
+# placement
+export PLACE_DENSITY := 0.62
+
+floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN)
+strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
+
+# $(call stage,name,previous output,settings,scripts,command)
+define stage
+$(PARTITION)/$(1).odb.stamp: FORCE
+	$$(call stamp,$(3),$(2) $(4) flow/partition/setup.tcl)
+
+$(PARTITION)/$(1).odb: $(PARTITION)/$(1).odb.stamp $(2)
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@.tmp $(5) >$(PARTITION)/$(1).log 2>&1 \
+	  || { tail -20 $(PARTITION)/$(1).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call stage,synth,$(PARTITION)/synth.v,,flow/partition/synth.tcl,\
+  $(OPENROAD) flow/partition/synth.tcl))
+$(eval $(call stage,floorplan,$(PARTITION)/synth.odb,$(floorplan_settings) $(strap_settings),\
+  scripts/partition_floorplan.py,$(OPENROAD_PYTHON) scripts/partition_floorplan.py))
+$(eval $(call stage,pdn,$(PARTITION)/floorplan.odb,$(strap_settings),flow/partition/pdn.tcl,\
+  $(OPENROAD) flow/partition/pdn.tcl))
+$(eval $(call stage,scan,$(PARTITION)/pdn.odb,,scripts/scan_swap.py,\
+  $(OPENROAD_PYTHON) scripts/scan_swap.py))
+$(eval $(call stage,place,$(PARTITION)/scan.odb,$(PLACE_DENSITY),\
+  flow/partition/place.tcl flow/crayfish_channel.sdc,$(OPENROAD) flow/partition/place.tcl))
+
+# reports of the placed partition
+$(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.tcl scripts/partition_utilization.py
+	STAGE_INPUT=$< REPORT_DIR=$(@D) $(OPENROAD) flow/partition/report.tcl >$(PARTITION)/report.log 2>&1 \
+	  || { tail -20 $(PARTITION)/report.log; exit 1; }
+	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z_]+ ' >>$@
+	grep -E 'Total|overflow' $(PARTITION)/report.log | tail -3 >>$@
+	cat $@
+
+# abstract for the top: one corner in the session, clk without a driving cell
+$(PARTITION)/abstract/crayfish_channel_ss.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl flow/crayfish_channel.sdc
+	@mkdir -p $(@D)
+	STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl >$(PARTITION)/abstract.log 2>&1 \
+	  || { tail -20 $(PARTITION)/abstract.log; exit 1; }
+
+runs/partition_place.png: $(PARTITION)/place.odb scripts/partition_picture.py
+	$(OPENROAD_PYTHON) scripts/partition_picture.py $< $(PARTITION)/picture.def >$(PARTITION)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/partition_picture.py --render $(PARTITION)/picture.def $@
+
+partition-synth: $(PARTITION)/synth.odb
+partition-place: $(PARTITION)/place.odb
+partition-report: $(PARTITION)/reports/summary.txt
+partition-abstract: $(PARTITION)/abstract/crayfish_channel_ss.lib
+partition-picture: runs/partition_place.png
+
+.PHONY: partition-synth partition-place partition-report partition-abstract partition-picture
