@@ -165,7 +165,9 @@ module link_restart
       end
       landing_in_flight <= '0;
     end else begin
-      sent_in_flight <= sent_in_flight_next;
+      for (int c = 0; c < CHANNELS; c++) begin
+        sent_in_flight[c] <= sent_in_flight_next[c];
+      end
       landing_in_flight <= landing_in_flight_next;
     end
   end
