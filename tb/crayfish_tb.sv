@@ -1738,13 +1738,37 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  // each channel alone at its top rate in turn
   task automatic run_top_rate();
-    mesh_load[0] = 1'b1;
-    far_load[0] = 1'b1;
-    wait_cycles(200);
-    start_window();
-    wait_cycles(1500);
-    close_window("top_rate_");
+    real slowest_tx;
+    real slowest_rx;
+    slowest_tx = 1.0;
+    slowest_rx = 1.0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      real tx_rate;
+      real rx_rate;
+      set_load(1'b0, 1'b0);
+      mesh_load[channel] = 1'b1;
+      far_load[channel] = 1'b1;
+      wait_cycles(100);
+      window_open = 1'b1;
+      window_start = phy_pkg::cycle;
+      window_tokens = 0;
+      window_taken = 0;
+      wait_cycles(400);
+      window_open = 1'b0;
+      tx_rate = real'(window_tokens) / real'(phy_pkg::cycle - window_start);
+      rx_rate = real'(window_taken) / real'(phy_pkg::cycle - window_start);
+      // a header every fifth beat, and the PHY takes 15 beats in 16
+      if (tx_rate < 0.18 || rx_rate < 0.18)
+        fail($sformatf("top rate of channel %0d: %0.3f stores per cycle sent, %0.3f presented, expected at least 0.18", channel, tx_rate, rx_rate));
+      if (tx_rate < slowest_tx)
+        slowest_tx = tx_rate;
+      if (rx_rate < slowest_rx)
+        slowest_rx = rx_rate;
+    end
+    $display("FIGURE top_rate_tx_stores_per_cycle %0.3f", slowest_tx);
+    $display("FIGURE top_rate_rx_stores_per_cycle %0.3f", slowest_rx);
     drain(3000);
     check_counters();
     print_latency();
@@ -1842,13 +1866,31 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  // light load keeps staging from filling, and held egress fills every egress register
+  task automatic fill_ports();
+    mesh_idle_percent = 93;
+    wait_cycles(300);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      out_ready_percent[channel] = 0;
+    wait_cycles(40);
+    $display("ports before the cut: mesh_in_ready %b mesh_out_valid %b", mesh_in_ready, mesh_out_valid);
+  endtask
+
+  task automatic release_ports();
+    mesh_idle_percent = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      out_ready_percent[channel] = 100;
+  endtask
+
   task automatic run_reset_local();
     logic [63:0] value;
     void'(request(2'd1, REG_SCRATCH, 64'hfeed, CHECK_SCRATCH, '0));
     set_load(1'b1, 1'b1);
-    wait_cycles(900);
+    wait_cycles(600);
+    fill_ports();
     // store offered from the first cycle after reset
     block_reset(6, 1'b0);
+    release_ports();
     wait_link(3000);
     wait_cycles(800);
     check_register(REG_SCRATCH, '0, '1, "SCRATCH after reset");
@@ -1875,6 +1917,8 @@ module crayfish_tb;
     set_load(1'b1, 1'b1);
     wait_cycles(800);
     far_reset(30, far_slots);
+    // a request waiting for the first far beat after the restart
+    void'(request(2'd0, REG_ID, '0, CHECK_EXACT, ID_VALUE));
     phy_pkg::ready_mode = 2;
     far_ready_mode = 2;
     credit_check_after = 64'h7fff_ffff_ffff;
@@ -1897,51 +1941,44 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  task automatic ring_error_round(int kind, int channel, int error_bit, string name);
+    inject(kind, channel, error_bit);
+    if (kind == INJECT_SLOT || kind == INJECT_SPACING)
+      drops_tolerance++;
+    wait_cycles(150);
+    check_register(REG_ERRORS, errors_expected, '1, $sformatf("ERROR_STATUS after %s on channel %0d", name, channel));
+    clear_errors();
+  endtask
+
+  // every partition error on every channel, then credits beyond the far SLOTS
   task automatic run_ring_errors();
-    int id;
     set_load(1'b1, 1'b1);
     wait_cycles(500);
-    inject(INJECT_SEQUENCE, 1, 4*1 + ERROR_SEQUENCE);
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a sequence error");
-    clear_errors();
+    for (int round = 0; round < CHANNELS; round++) begin
+      if (round == 2) begin
+        // outstanding config requests are cancelled and reissued
+        for (int index = 0; index < 4; index++)
+          void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+      end
+      ring_error_round(INJECT_SEQUENCE, round, 4*round + ERROR_SEQUENCE, "a sequence error");
+      ring_error_round(INJECT_SLOT, (round + 1) % CHANNELS, 4*((round + 1) % CHANNELS) + ERROR_SLOT, "a slot error");
+      ring_error_round(INJECT_SPACING, (round + 2) % CHANNELS, 4*((round + 2) % CHANNELS) + ERROR_SPACING, "a spacing error");
+      ring_error_round(INJECT_TOKEN_EXTRA, (round + 3) % CHANNELS, 4*((round + 3) % CHANNELS) + ERROR_TOKEN, "a token without data 1");
+      ring_error_round(INJECT_TOKEN_MISSING, (round + 4) % CHANNELS, 4*((round + 4) % CHANNELS) + ERROR_TOKEN, "a missing token");
+    end
 
-    // outstanding config requests are cancelled and reissued
-    for (int index = 0; index < 4; index++)
-      void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
-    inject(INJECT_SLOT, 2, 4*2 + ERROR_SLOT);
-    drops_tolerance++;
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a slot error");
-    clear_errors();
-
-    inject(INJECT_SPACING, 3, 4*3 + ERROR_SPACING);
-    drops_tolerance++;
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a spacing error");
-    clear_errors();
-
-    inject(INJECT_TOKEN_EXTRA, 4, 4*4 + ERROR_TOKEN);
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a token without data 1");
-    clear_errors();
-
-    inject(INJECT_TOKEN_MISSING, 5, 4*5 + ERROR_TOKEN);
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a missing token");
-    clear_errors();
-
-    // credit beyond the far SLOTS once every credit of channel 6 is home
-    mesh_load[6] = 1'b0;
-    while (in_busy[6] || tx_expect[6].size() > 0)
-      wait_cycles(1);
+    // once every credit is home, each channel gets one more
+    for (int channel = 0; channel < CHANNELS; channel++)
+      mesh_load[channel] = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      while (in_busy[channel] || tx_expect[channel].size() > 0)
+        wait_cycles(1);
     wait_cycles(2 * phy_pkg::link_latency + 40);
-    inject(INJECT_CREDIT, 6, 32 + 6);
-    mesh_load[6] = 1'b1;
-    wait_cycles(300);
-    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after a credit beyond the far SLOTS");
-    clear_errors();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      ring_error_round(INJECT_CREDIT, channel, 32 + channel, "a credit beyond the far SLOTS");
 
+    set_load(1'b1, 1'b1);
+    wait_cycles(300);
     drain(4000);
     check_counters();
     print_latency();
@@ -2069,7 +2106,8 @@ module crayfish_tb;
 
   task automatic run_scan();
     set_load(1'b1, 1'b1);
-    wait_cycles(600);
+    wait_cycles(300);
+    fill_ports();
     // scan_en alone gates the outputs at once
     quiet_from.push_back(phy_pkg::cycle);
     quiet_to.push_back(phy_pkg::cycle);
@@ -2081,6 +2119,7 @@ module crayfish_tb;
     wait_cycles(1);
     scan_en = 1'b0;
     block_reset(60, 1'b1);
+    release_ports();
     wait_link(3000);
     wait_cycles(800);
     drain(4000);
