@@ -10,8 +10,6 @@ const
   RESETS: 2;
   PATTERNS: 32;
   ERRORS: 1;
-  CLEAR_FIRST: 1;
-  COUNT_AFTER_CLEAR: 0;
   QUIET_AFTER_RESET: 1;
   RESTART_AGAIN: 1;
 
@@ -86,8 +84,6 @@ type
     seen: boolean;
     far_epoch: bit_t;
     far_slots: count_t;
-    heard_clear: boolean;
-    sent_clear: boolean;
     heard_seen: boolean;
     sent_seen: boolean;
     tx: array [chan_t] of tx_t;
@@ -109,7 +105,9 @@ var
   resets_left: 0..RESETS;
   errors_left: 0..ERRORS;
 
-  -- timing of the quiet window after reset, tracked on the beats
+  -- The quiet window after a reset lasts one link round trip. We track it on the beats: a
+  -- side stays deaf until it receives a beat that the far side sent after receiving the
+  -- first beat of this side after the reset.
   deaf: array [side_t] of boolean;
   mark_next: array [side_t] of boolean;
   answer_next: array [side_t] of boolean;
@@ -232,8 +230,6 @@ begin
   side[s].epoch := 1 - side[s].epoch;
   side[s].seen := false;
   undefine side[s].far_epoch;
-  side[s].heard_clear := false;
-  side[s].sent_clear := false;
   side[s].heard_seen := false;
   side[s].sent_seen := false;
 
@@ -271,8 +267,6 @@ begin
   side[s].mode := RUN;
   side[s].seen := false;
   undefine side[s].far_epoch;
-  side[s].heard_clear := false;
-  side[s].sent_clear := false;
   side[s].heard_seen := false;
   side[s].sent_seen := false;
   for c: chan_t do
@@ -348,15 +342,13 @@ begin
     end;
     enter_restart(s);
   elsif !b.seen & side[s].heard_seen & RESTART_AGAIN = 1 then
-    -- the far side has restarted again since its bit-29 beat
+    -- A bit-29-clear beat after a counted bit-29 beat means the far side restarted again,
+    -- for example after a second reset with the same epoch, so we restart again too.
     enter_restart(s);
   end;
 
   -- a bit-29 beat counts only when it echoes our epoch
-  if !b.seen | (b.echo = side[s].epoch & (side[s].heard_clear | COUNT_AFTER_CLEAR = 0)) then
-    if !b.seen then
-      side[s].heard_clear := true;
-    end;
+  if !b.seen | b.echo = side[s].epoch then
     side[s].seen := true;
     side[s].far_epoch := b.epoch;
     side[s].far_slots := b.slots;
@@ -415,7 +407,8 @@ begin
   end;
   undefine side[s].far_slots;
 
-  -- ignore whatever the far side sent before it saw our first beat after reset
+  -- The epoch restarts at the same value, so a beat that the far side sent before it saw
+  -- our first beat after reset may echo it. Those beats are ignored.
   if QUIET_AFTER_RESET = 1 then
     deaf[s] := true;
     mark_next[s] := true;
@@ -524,14 +517,12 @@ ruleset s: side_t do
   begin
     undefine b;
     b.restart := true;
-    b.seen := side[s].seen & landing_empty(s) & (side[s].sent_clear | CLEAR_FIRST = 0);
+    b.seen := side[s].seen & landing_empty(s);
     b.epoch := side[s].epoch;
     b.slots := local_slots(s);
     if b.seen then
       b.echo := side[s].far_epoch;
       side[s].sent_seen := true;
-    else
-      side[s].sent_clear := true;
     end;
     push(s, b);
     try_resume(s);
