@@ -30,11 +30,6 @@
   "bench": {
     "top": "crayfish_tb",
     "files": [
-      "rtl/crayfish_pkg.sv",
-      "rtl/sram_64x256.sv",
-      "rtl/sram_128x64.sv",
-      "rtl/clock_gate.sv",
-      "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/link_restart.sv",
       "rtl/flit_queue.sv",
@@ -42,9 +37,9 @@
       "rtl/tx_beat.sv",
       "rtl/rx_beat.sv",
       "rtl/config_regs.sv",
-      "rtl/d2d_phy.sv",
       "rtl/crayfish_sb.sv",
       "tb/phy_pkg.sv",
+      "tb/d2d_phy_model.sv",
       "tb/crayfish_tb.sv"
     ],
     "inc": [],
