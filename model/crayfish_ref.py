@@ -79,9 +79,6 @@ class Landing:
     current: int = None
     token_due: bool = False
 
-    def holds_committed(self):
-        return any(self.committed.values())
-
 
 @dataclass
 class Sender:
@@ -210,8 +207,9 @@ class Side:
 
     # transmit
 
-    def build_beat(self, spacing_ok=lambda channel: True):
-        """Build the next beat. Every channel with something to send gets its next flit."""
+    def build_beat(self):
+        """Build the next beat. Channels take free lanes in channel order, and the header
+        spacing of rule 2 is left to the caller, since the model has no clock."""
         beat = Beat()
         if not self.running:
             beat.restart = True
@@ -243,7 +241,7 @@ class Side:
                 continue
             if sender.pushing is None:
                 enabled = self.channel_enable >> channel & 1
-                if sender.staged and sender.credits and enabled and spacing_ok(channel):
+                if sender.staged and sender.credits and enabled:
                     sender.pushing = sender.staged.popleft()
                     sender.pushed = [HEADER]
                     beat.flits[channel] = (HEADER, sender.pointer, sender.pushing.header)
@@ -297,7 +295,7 @@ class Side:
             self.config_responses.extend(beat.config)
             self.requests_open -= len(beat.config)
         else:
-            for request in beat.config[1:]:
+            if len(beat.config) > 1:
                 self.error_status |= 1 << ERROR_CONFIG
             if beat.config:
                 self.config_request(*beat.config[0])

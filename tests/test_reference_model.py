@@ -176,3 +176,10 @@ def test_reference_vector_stores_arrive_in_order(sent, expected):
             streams[fields[0]][fields[1]].append(fields[2:])
     assert streams[sent] == streams[expected]
     assert sum(len(stores) for stores in streams[sent].values()) == 300
+
+
+def test_reference_vector_is_fresh():
+    import make_reference
+
+    fresh = make_reference.Scenario(make_reference.SEED).run()
+    assert (ROOT / "tests" / "cases" / "reference.vec").read_text() == fresh
