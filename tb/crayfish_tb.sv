@@ -6,6 +6,7 @@ module crayfish_tb;
 
   localparam int TOKEN_LIMIT = 7;
   localparam int CREDIT_LIMIT = 5;
+  localparam int BACKLOG_CYCLES = 2 * SLOTS + 8;
   localparam longint NEVER = -64'sd1000000;
   localparam logic [63:0] ID_VALUE = 64'h4352_4159_5342_0100;
 
@@ -446,7 +447,9 @@ module crayfish_tb;
     expected = rx_expect[channel].pop_front();
     if (expected.data != data)
       fail($sformatf("mesh_out channel %0d: data torn for %s, expected %h seen %h", channel, store_name(expected), expected.data, data));
-    if (expected.token_cycle != NEVER && ready_low_cycle[channel] < expected.token_cycle) begin
+    // A store that waited behind a backlog of earlier backpressure is not timed. The landing
+    // holds at most SLOTS committed stores and publishes one each two cycles.
+    if (expected.token_cycle != NEVER && ready_low_cycle[channel] < expected.token_cycle - BACKLOG_CYCLES) begin
       latency = int'(now - expected.token_cycle);
       if (latency > token_latency_max)
         token_latency_max = latency;
@@ -2019,6 +2022,16 @@ module crayfish_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       out_ready_percent[channel] = 60;
     wait_cycles(1500);
+
+    // every channel held, so several committed stores wait and then go out back to back
+    for (int round = 0; round < 3; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        out_ready_percent[channel] = 0;
+      wait_cycles(120 + 40 * round);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        out_ready_percent[channel] = round == 2 ? 60 : 100;
+      wait_cycles(200);
+    end
 
     // one channel held off until the far die runs out of credits
     out_ready_percent[3] = 0;
