@@ -25,6 +25,12 @@ if {!$flow_session} {
   set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 }
 
+# The flow leaves scan_en free, but it only switches with the clock stopped or in shift at 10 ns,
+# so its setup paths at 943 ps are false there. Hold on the shift paths stays checked.
+if {$flow_session} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -75,3 +81,6 @@ set_input_delay {*}$outside -max $link_budget $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+
+# channel_id is tied to the partition's number at the top and never changes, so its paths are false.
+set_false_path -from [get_ports {channel_id[*]}]

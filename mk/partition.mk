@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -threads 6 -exit
 
 # floorplan
 export PARTITION_UTILIZATION := 0.54
-export PARTITION_GROWTH := 1.10
+export PARTITION_GROWTH := 1.20
 export MACRO_HALO := 2.0
 export CORE_MARGIN := 1.08
 export PLATFORM_DIR

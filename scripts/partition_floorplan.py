@@ -69,10 +69,31 @@ if len(west) + len(east) != len(macros):
 
 column_width = max(inst.getMaster().getWidth() for inst in west + east)
 column_height = sum(inst.getMaster().getHeight() for inst in west) + 2 * halo
-
-# Core height is the column's, width adds the logic between the columns' halos.
 core_height = snap_up(column_height, row_height)
-core_width = snap_up(free_area // core_height + 2 * (column_width + halo), site_width)
+
+
+def union_area(boxes):
+    xs = sorted({edge for box in boxes for edge in (box[0], box[2])})
+    ys = sorted({edge for box in boxes for edge in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+# Both columns sit flush with the core's edges, so the area that they and their halos take
+# does not depend on the core's width. Width then follows from the free area needed.
+halo_boxes = []
+y = 0
+for inst in west:
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    halo_boxes.append((0, max(y - halo, 0), width + halo, min(y + height + halo, core_height)))
+    y += height + halo
+blocked_area = 2 * union_area(halo_boxes)
+core_width = snap_up((free_area + blocked_area) // core_height, site_width)
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 design.evalTclString(
