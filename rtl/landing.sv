@@ -2,9 +2,8 @@
 // the ring pointers and the count of committed stores. Publish reads always
 // take the port, so every memory has a one-entry write buffer that drains in
 // the next free cycle, and a header read that finds its word in the buffer
-// takes it from there. While more than one committed store waits, a pending
-// header is written before the next publish may start, which keeps the header
-// buffer from overflowing.
+// takes it from there. A publish starts only when no header word is waiting
+// in its buffer, which keeps the header buffer from overflowing.
 module landing
   import crayfish_pkg::*;
 #(
@@ -88,14 +87,12 @@ module landing
     end
   end
 
-  // publish admission
-  logic waiting_one;
-  logic waiting_many;
+  // A publish starts only once the header buffer is empty. Letting a lone
+  // committed store start past a pending word overflows the buffer after an
+  // egress stall, when the next header shares a beat with the token.
   logic header_pending;
 
-  assign waiting_one = committed == COUNT_BITS'(1) ? !commit : committed == '0 && commit;
-  assign waiting_many = !(committed == '0 || waiting_one);
-  assign publish_ready = waiting_one || (waiting_many && !header_pending);
+  assign publish_ready = (committed != '0 || commit) && !header_pending;
 
   // header memory, word 0 at row 2*slot and word 1 at row 2*slot+1
   logic                   header_port_busy;
@@ -136,6 +133,12 @@ module landing
       header_buffer_pending <= 2'b00;
     else
       header_buffer_pending <= header_pending_next;
+  end
+
+  // buffer overflow
+  always_ff @(posedge clk) begin
+    assert (!rst_n || !write_header || (header_buffer_pending & ~header_hit) == 2'b00)
+      else $error("landing: header arrived while a buffered header word was still pending");
   end
 
   logic header_buffer_clock;
@@ -237,6 +240,11 @@ module landing
         buffer_valid <= 1'b1;
       else if (!read_first && !bank_write[bank])
         buffer_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      assert (!rst_n || !buffer_load || !buffer_valid)
+        else $error("landing: data flit deferred while the bank buffer was still pending");
     end
 
     clock_gate u_buffer_gate (
