@@ -138,8 +138,6 @@ module crayfish_channel
   logic [SLOT_BITS-1:0]     publish_read_second_slot;
   logic                     publish_holding;
   logic [HEADER_BITS/2-1:0] landing_header_data;
-  logic                     landing_header_bypass;
-  logic [HEADER_BITS/2-1:0] landing_header_bypass_word;
   logic [FLIT_BITS-1:0]     landing_bank0_data;
   logic [FLIT_BITS-1:0]     landing_bank1_data;
 
@@ -180,8 +178,6 @@ module crayfish_channel
     .read_second_slot   (publish_read_second_slot),
     .publish_holding    (publish_holding),
     .header_read_data   (landing_header_data),
-    .header_bypass      (landing_header_bypass),
-    .header_bypass_word (landing_header_bypass_word),
     .bank0_read_data    (landing_bank0_data),
     .bank1_read_data    (landing_bank1_data),
     .empty              (rx_empty)
@@ -206,8 +202,6 @@ module crayfish_channel
     .read_second_slot   (publish_read_second_slot),
     .holding            (publish_holding),
     .header_read_data   (landing_header_data),
-    .header_bypass      (landing_header_bypass),
-    .header_bypass_word (landing_header_bypass_word),
     .bank0_read_data    (landing_bank0_data),
     .bank1_read_data    (landing_bank1_data),
     .egress_valid       (egress_valid),

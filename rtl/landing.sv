@@ -1,9 +1,9 @@
 // Landing memories of one channel: two data banks and the header memory, with
 // the ring pointers and the count of committed stores. Publish reads always
 // take the port, so every memory has a one-entry write buffer that drains in
-// the next free cycle, and a header read that finds its word in the buffer
-// takes it from there. A publish starts only when no header word is waiting
-// in its buffer, which keeps the header buffer from overflowing.
+// the next free cycle. A publish starts only when no header word is waiting
+// in its buffer, which keeps the header buffer from overflowing and means no
+// publish read ever finds its word in a buffer.
 module landing
   import crayfish_pkg::*;
 #(
@@ -31,10 +31,8 @@ module landing
   input  logic [SLOT_BITS-1:0]   read_second_slot,
   input  logic                   publish_holding,
 
-  // read data and buffer bypass
+  // read data
   output logic [WORD_BITS-1:0]   header_read_data,
-  output logic                   header_bypass,
-  output logic [WORD_BITS-1:0]   header_bypass_word,
   output logic [FLIT_BITS-1:0]   bank0_read_data,
   output logic [FLIT_BITS-1:0]   bank1_read_data,
 
@@ -99,7 +97,6 @@ module landing
   logic [HEADER_BITS-1:0] header_buffer;
   logic [SLOT_BITS-1:0]   header_buffer_slot;
   logic [1:0]             header_buffer_pending;
-  logic [1:0]             header_hit;
   logic [1:0]             header_pending_next;
   logic                   header_buffer_load;
   logic                   header_drain;
@@ -108,20 +105,16 @@ module landing
   logic [WORD_BITS-1:0]   header_write_word;
   logic                   header_enable;
   logic [6:0]             header_address;
-  logic                   header_bypass_load;
 
   assign header_port_busy = read_first || read_second;
   assign header_pending = header_buffer_pending != 2'b00;
-
-  assign header_hit[0] = read_first && header_buffer_pending[0] && header_buffer_slot == publish_pointer;
-  assign header_hit[1] = read_second && header_buffer_pending[1] && header_buffer_slot == read_second_slot;
 
   assign header_buffer_load = write_header;
   assign header_drain = !header_port_busy && !write_header && header_pending;
 
   // a new header writes word 0 at once if the port is free
   always_comb begin
-    header_pending_next = header_buffer_pending & ~header_hit;
+    header_pending_next = header_buffer_pending;
     if (write_header)
       header_pending_next = header_port_busy ? 2'b11 : 2'b10;
     else if (header_drain)
@@ -137,7 +130,7 @@ module landing
 
   // buffer overflow
   always_ff @(posedge clk) begin
-    assert (!rst_n || !write_header || (header_buffer_pending & ~header_hit) == 2'b00)
+    assert (!rst_n || !write_header || !header_pending)
       else $error("landing: header arrived while a buffered header word was still pending");
   end
 
@@ -186,31 +179,6 @@ module landing
     .write_data (header_write_word),
     .read_data  (header_read_data)
   );
-
-  // The header buffer is reloaded by the next header even while a publish
-  // still waits for the egress register, so a bypassed word is copied out at
-  // the read, the way the memory registers its own read data.
-  logic header_bypass_clock;
-
-  assign header_bypass_load = header_hit != 2'b00;
-
-  clock_gate u_header_bypass_gate (
-    .clk         (clk),
-    .enable      (header_bypass_load),
-    .test_enable (scan_en),
-    .gated_clk   (header_bypass_clock)
-  );
-
-  always_ff @(posedge header_bypass_clock) begin
-    header_bypass_word <= header_hit[0] ? header_buffer[WORD_BITS-1:0] : header_buffer[HEADER_BITS-1:WORD_BITS];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      header_bypass <= 1'b0;
-    else if (header_port_busy)
-      header_bypass <= header_bypass_load;
-  end
 
   // Data banks. A write deferred by a publish read drains in the next cycle,
   // because two publish reads are never adjacent and writes to one bank are at

@@ -23,8 +23,6 @@ module publisher
   output logic                   holding,
 
   input  logic [WORD_BITS-1:0]   header_read_data,
-  input  logic                   header_bypass,
-  input  logic [WORD_BITS-1:0]   header_bypass_word,
   input  logic [FLIT_BITS-1:0]   bank0_read_data,
   input  logic [FLIT_BITS-1:0]   bank1_read_data,
 
@@ -82,7 +80,7 @@ module publisher
   );
 
   always_ff @(posedge word0_clock) begin
-    word0 <= header_bypass ? header_bypass_word : header_read_data;
+    word0 <= header_read_data;
   end
 
   // egress register
@@ -97,7 +95,7 @@ module publisher
 
   always_ff @(posedge egress_clock) begin
     egress_header[WORD_BITS-1:0] <= word0;
-    egress_header[HEADER_BITS-1:WORD_BITS] <= header_bypass ? header_bypass_word : header_read_data;
+    egress_header[HEADER_BITS-1:WORD_BITS] <= header_read_data;
     egress_data <= {bank1_read_data, bank0_read_data};
   end
 
