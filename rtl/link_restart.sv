@@ -52,6 +52,12 @@ module link_restart
   localparam int SLOTS_MIN = 32;
   localparam int SLOTS_MAX = 64;
 
+  // Every received beat is ignored for this many cycles after reset release.
+  // The epoch restarts at its reset value, so a far beat sent before the far
+  // side heard our first restart beat could echo it and be counted. The PHY
+  // latency both ways plus the far side's turnaround must stay below this.
+  localparam int QUIET_CYCLES = 64;
+
   // partition status collection
   logic [CHANNELS-1:0] rx_empty_collected;
 
@@ -65,7 +71,21 @@ module link_restart
     end
   end
 
+  // quiet window after reset
+  logic [6:0] quiet_count;
+  logic       quiet;
+
+  assign quiet = quiet_count != 7'(QUIET_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      quiet_count <= '0;
+    else if (quiet)
+      quiet_count <= quiet_count + 1'b1;
+  end
+
   // far restart beats
+  logic heard;
   logic candidate;
   logic slots_in_range;
   logic counted;
@@ -76,11 +96,12 @@ module link_restart
   logic own_taken;
   logic own_taken_now;
 
-  assign candidate = !running && restart_valid && (!restart_seen || (restart_echo == own_epoch));
+  assign heard = restart_valid && !quiet;
+  assign candidate = !running && heard && (!restart_seen || (restart_echo == own_epoch));
   assign slots_in_range = (restart_slots >= COUNT_BITS'(SLOTS_MIN)) && (restart_slots <= COUNT_BITS'(SLOTS_MAX));
   assign counted = candidate && slots_in_range;
   assign far_slots_error = candidate && !slots_in_range;
-  assign far_restarted = running && restart_valid && !restart_seen;
+  assign far_restarted = running && heard && !restart_seen;
 
   assign own_taken_now = accepted_restart_seen && (accepted_epoch == own_epoch);
 
