@@ -4,7 +4,8 @@
 // and every landing is empty, and we resume once a counted far beat with its
 // seen bit has arrived and the PHY has taken one of our own beats with the
 // seen bit. The epoch bit and its echo let us ignore beats of an earlier
-// restart.
+// restart. A far beat without the seen bit after a counted one with it means
+// the far side restarted again, so we restart again too.
 module link_restart
   import crayfish_pkg::*;
 (
@@ -89,7 +90,10 @@ module link_restart
   logic candidate;
   logic slots_in_range;
   logic counted;
+  logic entry_counted;
   logic enter;
+  logic again;
+  logic entry;
   logic resume;
   logic seen;
   logic far_seen;
@@ -106,6 +110,8 @@ module link_restart
   assign own_taken_now = accepted_restart_seen && (accepted_epoch == own_epoch);
 
   assign enter = running && (far_restarted || (rx_error_collected != '0) || (credit_error != '0));
+  assign again = !running && far_seen && heard && !restart_seen;
+  assign entry = enter || again;
   assign resume = !running && (far_seen || (counted && restart_seen)) && (own_taken || own_taken_now);
 
   // A partition's rx_empty covers the beats broadcast up to three cycles
@@ -117,7 +123,7 @@ module link_restart
   assign settled = (settle_count == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || enter) begin
+    if (!rst_n || entry) begin
       settle_count <= '0;
     end else if (!running && !settled) begin
       settle_count <= settle_count + 1'b1;
@@ -126,6 +132,10 @@ module link_restart
 
   assign own_seen = seen && settled && (rx_empty_collected == '1);
   assign link_clear = !running;
+
+  // The far restart beat that makes us restart is counted as well, since it
+  // belongs to the far side's new restart.
+  assign entry_counted = heard && !restart_seen && slots_in_range;
 
   // state
   always_ff @(posedge clk) begin
@@ -139,12 +149,16 @@ module link_restart
       own_taken <= 1'b0;
       far_epoch <= 1'b0;
       far_slots <= '0;
-    end else if (enter) begin
+    end else if (entry) begin
       running <= 1'b0;
       own_epoch <= !own_epoch;
-      seen <= 1'b0;
+      seen <= entry_counted;
       far_seen <= 1'b0;
       own_taken <= 1'b0;
+      if (entry_counted) begin
+        far_epoch <= restart_epoch;
+        far_slots <= restart_slots;
+      end
     end else if (resume) begin
       running <= 1'b1;
     end else if (!running) begin
@@ -198,8 +212,8 @@ module link_restart
       restart_entry <= 1'b1;
       restart_drops <= '0;
     end else begin
-      restart_entry <= enter;
-      restart_drops <= enter ? drops_next : '0;
+      restart_entry <= entry;
+      restart_drops <= entry ? drops_next : '0;
     end
   end
 
