@@ -267,7 +267,6 @@ module crayfish_tb;
   bit monitor_go_ever = 1'b0;
   longint monitor_restart_start = 0;
   longint restart_entries = 0;
-  longint resume_cycle = 0;
   logic [7:0] monitor_enable = 8'hff;
   logic [7:0] enable_next = 8'hff;
   int enable_tag = -1;
@@ -297,7 +296,6 @@ module crayfish_tb;
   bit far_echo = 1'b0;
   int far_block_slots = 48;
   bit far_quiet = 1'b0;
-  longint far_quiet_since = 0;
   longint far_event_pin = NEVER;
   bit far_counts_drops = 1'b1;
   longint far_beat = 0;
@@ -306,7 +304,6 @@ module crayfish_tb;
   int far_window_position = 0;
   int far_drop_position = 5;
   bit far_load [CHANNELS];
-  bit far_send [CHANNELS];
   store_t far_queue [CHANNELS][$];
   store_t far_current [CHANNELS];
   int far_phase [CHANNELS];
@@ -327,7 +324,6 @@ module crayfish_tb;
   int inject_kind = INJECT_NONE;
   int inject_channel = 0;
   int inject_step = 0;
-  longint inject_header_beat = 0;
 
   // config requester
   request_t request_queue [$];
@@ -464,7 +460,8 @@ module crayfish_tb;
     if (monitor_state == MONITOR_RUN) begin
       longint lower;
       monitor_epoch = ~monitor_epoch;
-      // the oldest unsent stores of each channel may have been in the hub queue
+      // at most three of the oldest unsent stores of a channel are lost, one waiting for its
+      // token and two with their header in the four-entry hub queue
       for (int channel = 0; channel < CHANNELS; channel++) begin
         int marked = 0;
         foreach (tx_expect[channel][i]) begin
@@ -529,7 +526,6 @@ module crayfish_tb;
       $display("trace %0d: block resumed, first normal beat in cycle %0d", now, beat_first_cycle);
     monitor_state = MONITOR_RUN;
     far_counts_drops = 1'b1;
-    resume_cycle = beat_first_cycle;
     monitor_far_slots = far_slots_sent;
     rx_drop_window = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -868,7 +864,7 @@ module crayfish_tb;
 
   // an armed injection keeps its channel from starting stores of its own
   function automatic bit header_allowed(int channel);
-    return header_ready(channel) && far_send[channel] && !(inject_kind != INJECT_NONE && channel == inject_channel);
+    return header_ready(channel) && !(inject_kind != INJECT_NONE && channel == inject_channel);
   endfunction
 
   task automatic far_flit(ref logic [543:0] beat, input int lane, input int channel);
@@ -1012,7 +1008,6 @@ module crayfish_tb;
               return;
             end
             far_flit(beat, 0, channel);
-            inject_header_beat = far_beat;
             far_fill(beat, 1, used);
             inject_step = 1;
             return;
@@ -1048,7 +1043,6 @@ module crayfish_tb;
       default: ;
     endcase
     far_quiet = 1'b1;
-    far_quiet_since = now;
     far_event_pin = pin;
     inject_kind = INJECT_NONE;
   endtask
@@ -1711,7 +1705,6 @@ module crayfish_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       mesh_load[channel] = 1'b0;
       far_load[channel] = 1'b0;
-      far_send[channel] = 1'b1;
       out_ready_percent[channel] = 100;
       ready_low_cycle[channel] = NEVER;
       monitor_last_header[channel] = NEVER;
@@ -1801,7 +1794,6 @@ module crayfish_tb;
 
   task automatic run_config();
     int id;
-    logic [63:0] value;
     set_load(1'b1, 1'b1);
     wait_cycles(300);
 
@@ -1886,7 +1878,6 @@ module crayfish_tb;
   endtask
 
   task automatic run_reset_local();
-    logic [63:0] value;
     void'(request(2'd1, REG_SCRATCH, 64'hfeed, CHECK_SCRATCH, '0));
     set_load(1'b1, 1'b1);
     wait_cycles(600);
@@ -2175,7 +2166,6 @@ module crayfish_tb;
       monitor_data[channel] = '0;
       tokens_sent[channel] = 0;
       far_load[channel] = 1'b0;
-      far_send[channel] = 1'b1;
       far_current[channel] = empty;
       far_phase[channel] = SEND_IDLE;
       far_last_header[channel] = NEVER;
