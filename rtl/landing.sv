@@ -128,9 +128,10 @@ module landing
       header_buffer_pending <= header_pending_next;
   end
 
-  // buffer overflow
+  // Buffer overflow. The check waits for a known reset, so four-state
+  // simulation does not flag the unknown start.
   always_ff @(posedge clk) begin
-    assert (!rst_n || !write_header || !header_pending)
+    assert (rst_n !== 1'b1 || !write_header || !header_pending)
       else $error("landing: header arrived while a buffered header word was still pending");
   end
 
@@ -211,7 +212,7 @@ module landing
     end
 
     always_ff @(posedge clk) begin
-      assert (!rst_n || !buffer_load || !buffer_valid)
+      assert (rst_n !== 1'b1 || !buffer_load || !buffer_valid)
         else $error("landing: data flit deferred while the bank buffer was still pending");
     end
 
