@@ -312,6 +312,7 @@ module crayfish_tb;
   int far_ring [CHANNELS];
   int far_round_robin = 0;
   int far_occupied [CHANNELS];
+  int far_land_ring [CHANNELS];
   longint far_free_due [CHANNELS][$];
   int far_credit_owed [CHANNELS];
   int far_free_delay = 3;
@@ -754,6 +755,7 @@ module crayfish_tb;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         far_credit[channel] = far_block_slots;
         far_ring[channel] = 0;
+        far_land_ring[channel] = 0;
         far_last_header[channel] = NEVER;
         far_phase[channel] = SEND_IDLE;
       end
@@ -830,6 +832,10 @@ module crayfish_tb;
         continue;
       end
       if (field[3]) begin
+        if (int'(lane_flit(beat, lane)[133:128]) != far_land_ring[channel])
+          fail($sformatf("far die channel %0d: header names slot %0d, its landing expects slot %0d", channel,
+                         lane_flit(beat, lane)[133:128], far_land_ring[channel]));
+        far_land_ring[channel] = (far_land_ring[channel] + 1) % far_slots;
         if (far_occupied[channel] >= far_slots)
           fail($sformatf("far die channel %0d: header with all %0d far slots in use (credit overrun)", channel, far_slots));
         far_occupied[channel]++;
@@ -2172,6 +2178,7 @@ module crayfish_tb;
       far_credit[channel] = 0;
       far_ring[channel] = 0;
       far_occupied[channel] = 0;
+      far_land_ring[channel] = 0;
       far_credit_owed[channel] = 0;
     end
   endtask
