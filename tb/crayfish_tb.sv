@@ -1267,7 +1267,7 @@ module crayfish_tb;
       mesh_cycle();
   end
 
-  // sequence helpers
+  // sequence steps
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
