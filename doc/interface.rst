@@ -150,7 +150,7 @@ its slot is already free. When ``rx_empty`` is high in cycle *n*, it accounts
 for every beat on the ``link_rx`` ports up to cycle *n*\ -3, so the hub uses
 it only from the third cycle after the last beat it broadcast.
 
-``link_clear`` is high for at least four consecutive cycles during a link
+``link_clear`` is high for at least five consecutive cycles during a link
 restart, and ``link_rx_valid`` is low while it is high. The partition's
 response is given under `Link restart`_.
 
@@ -279,9 +279,10 @@ mesh stop taking stores, the block carries at least 0.55 stores per cycle in
 each direction, summed over the channels. One channel alone carries at most
 0.2 stores per cycle, because of rule 2.
 
-The TX side fills each beat in lane order. A waiting config response always
-takes lane 0. The remaining lanes go round robin over the channels whose hub
-queue holds a flit that may be sent now.
+The TX side fills each beat in lane order, so lane 1 is never used while lane
+0 is empty. A waiting config response always takes lane 0. The remaining
+lanes go round robin over the channels whose hub queue holds a flit that may
+be sent now.
 
 Rules
 -----
@@ -298,8 +299,8 @@ Rules
    data 1. A channel's tokens are therefore at least three beats apart.
 5. Config requests arrive on the RX side, at most one a beat and at most four
    outstanding. Every request is answered, writes too, in arrival order, with
-   the request's tag. A request is outstanding from its arrival until its
-   response is placed in a beat.
+   the request's tag. A request is outstanding from the cycle it is carried
+   out until its response is placed in a beat.
 6. After a reset, and after a ring error, a side runs the restart handshake
    described under `Link restart`_. It carries the ``SLOTS`` of each side, so
    the two dies may differ.
@@ -309,6 +310,12 @@ A header is sent only when its channel is enabled (register
 Sending the header takes one credit and advances the channel's far ring
 pointer, and the pointer's value goes into header bits 133:128. Data flits are
 sent whether or not the channel is enabled.
+
+A write to ``CHANNEL_ENABLE`` changes the enables in the cycle after it is
+carried out (see `Config requests`_). A channel that the write disables sends
+no header in any beat after the one that carries the write response. A
+channel that the write enables may send a header in any beat that follows the
+write request on ``rx_beat``, and exactly when is free.
 
 The far credit count of each channel has seven bits. It is set to the far
 ``SLOTS`` when the link starts and rises by one for each received credit bit.
@@ -337,11 +344,33 @@ bit   error      case
 ===== ========== ==============================================================
 
 The top also treats a received credit beyond the far ``SLOTS`` as a ring
-error. Other faults drop the item concerned and set a sticky bit without a
-restart. A reserved sideband bit received as 1 sets bit 40, and the beat is
-processed as if the bit were zero. A config request beyond rule 5 is dropped
-(see `Config requests`_). A restart beat with a far ``SLOTS`` outside 32 to 64
-is not counted and sets bit 43.
+error. A beat that carries a ring error is not written to the landing
+memories, the channel's receive sequence starts again at a header, and a
+misplaced token never commits a store.
+
+The hub sees an error some cycles after its beat was on the PHY pins, and the
+beats in between are still handled in RUN. A token among them commits its
+store, which is then published. Let the beat with the error be on ``rx_beat``
+in cycle *t*.
+
+=========================================== ================ ===============
+error                                       beats handled    beats discarded
+                                            in RUN up to     from
+=========================================== ================ ===============
+ring error reported by a partition          *t*\ +3          *t*\ +4
+credit beyond the far ``SLOTS``             *t*\ +1          *t*\ +2
+restart beat with bit 29 clear, in RUN      *t*\ -1          *t*\ +1
+=========================================== ================ ===============
+
+Other faults drop the item concerned and set a sticky bit without a
+restart. A reserved sideband bit received as 1 sets bit 40 on every beat
+that carries it, restart beats included, and in the quiet window after reset
+too (see `Reset`_). The beat is processed as if the bit were zero. A config
+request beyond rule 5 is dropped (see `Config requests`_). A restart beat
+received in RESTART with a far ``SLOTS`` outside 32 to 64 is not counted and
+sets bit 43, so the link never resumes on it. A restart beat with bit 29
+clear and such a ``SLOTS`` that arrives in RUN starts a restart (bit 42) and
+is not counted either.
 
 Config requests
 ===============
@@ -355,12 +384,23 @@ register returns its unchanged value. Like a read, it does not show hardware
 updates of the same cycle. Unmapped addresses read as zero, ignore writes,
 and are answered as usual.
 
+A request on ``rx_beat`` in cycle *t* is carried out in cycle *t*\ +2, and its
+response is on ``tx_beat`` in cycle *t*\ +4 at the earliest. A read therefore
+returns the value of cycle *t*\ +2, and a write takes effect at the end of
+that cycle. The check against four outstanding requests is made in the cycle
+the request is carried out.
+
 A request is dropped without a response, and ``ERROR_STATUS`` bit 41 is set,
 when it is the second config lane of its beat (the lane 1 request is dropped,
 and lane 0 is served), when four requests are already outstanding, or when
 its operation is a response (2 or 3). A requester that keeps at most four
 requests unanswered by its own count is always served. Whether a request that
 arrives in the cycle a response leaves finds room is free.
+
+A restart cancels every outstanding request (see `Link restart`_). A request
+that is on ``rx_beat`` before the restart begins but would be carried out
+after it is cancelled in the same way, without a response and without an
+error bit.
 
 Register map
 ------------
@@ -398,19 +438,39 @@ bits         ``LINK_STATUS``
 6:0          local ``SLOTS``
 14:8         far ``SLOTS`` from the last counted restart beat, 0 after reset
 16           1 in RUN
-47:32        restart count, entries to RESTART since reset, wrapping
+47:32        restart count, wrapping (below)
 ============ ==================================================================
 
 The counters are 32 bits wide and wrap. ``STORES_SENT[c]`` counts a token when
 it is placed in a beat, and such a beat always reaches the PHY unless the
 block is reset.
 ``STORES_LANDED[c]`` counts token bits of channel *c* in beats received in
-RUN. ``RESTART_DROPS`` adds, at each entry to RESTART and for each channel,
-the stores whose header flit has entered the hub queue and whose token has not
-been sent, and the store (at most one) whose header has been received and
-whose token has not. A store that the far die discarded while this side saw
-no restart is counted only there, or not at all. Registers keep their values
-through a link restart. Only ``rst_n`` resets them.
+RUN. The restart count in ``LINK_STATUS`` counts restarts since reset,
+including the one at reset release and every restart again (see `Link
+restart`_). Registers keep their values through a link restart. Only
+``rst_n`` resets them.
+
+``RESTART_DROPS`` adds, at each entry to RESTART and for each channel, the
+stores whose header flit has entered the hub queue and whose token has not
+been placed in a beat, and the store (at most one) whose header was received
+in RUN and whose token was not. Events of the entry cycle itself are included.
+Seen from the ports, the register therefore equals the sum of
+
+* the stores taken on ``mesh_in`` whose token never reached ``tx_beat``, and
+* the far die's stores whose header reached ``rx_beat`` in RUN and whose
+  token never followed.
+
+A header that is itself a slot or spacing error may or may not be counted,
+so each such error allows one store of difference. At most the three oldest
+untokened stores of a channel are lost in a restart, one waiting for its
+token and two with their headers in the hub queue. Later staged stores are
+kept.
+
+One store can be lost without being counted on either die. When the far side
+is already in RESTART but this side has not yet received its restart beat,
+this side may still send a whole store with its token. The far side discards
+it, so its header was never received there, and this side sent its token, so
+it is not counted here either.
 
 Writing 1 to a bit of ``ERROR_STATUS`` clears it. When an error sets a bit in
 the cycle a write clears it, the bit stays set.
@@ -424,15 +484,28 @@ from any partition, or a credit beyond the far ``SLOTS``), and on receiving,
 in RUN, a restart beat with bit 29 clear. Entering RESTART toggles the own
 epoch, clears the seen flag, and adds to ``RESTART_DROPS`` and the restart
 count. The restart at reset release uses epoch 1 and counts as an entry, so
-the restart count reads 1 once the link first runs.
+the restart count reads 1 once the link first runs. The restart beat that moves a side from RUN to RESTART is itself
+counted (step 2 below), because it belongs to the far side's new restart.
 
 In RESTART every beat produced is a restart beat, and ``link_clear`` is high
 to every partition. Received beats other than restart beats are discarded and
 not broadcast, so a config request among them gets no response and sets no
 error bit, and no ring error can arise. The hub queues are flushed, no credits
-are sent, and outstanding config requests are cancelled at both ends. A
-restart beat with bit 29 clear that arrives in RESTART is counted as below and
-does not start the restart again.
+are sent, and outstanding config requests are cancelled at both ends.
+
+A restart beat with bit 29 clear that arrives in RESTART after a counted
+restart beat with bit 29 set means that the far side has restarted again. This
+side then restarts again too. Its epoch toggles, its flags clear, the beat
+itself is counted, and ``RESTART_DROPS`` and the restart count are added to as
+at any entry. A restart again takes priority over a resume in the same cycle,
+and it does not set ``ERROR_STATUS`` bit 42, which only a beat received in RUN
+sets. A restart beat with bit 29 clear that arrives in RESTART before any
+counted beat with bit 29 set is counted as below and does not start the
+restart again.
+
+For a while after reset release every received beat is ignored, restart
+beats included (see `Reset`_), so the first restart after reset starts only
+with the beats received after that quiet window.
 
 Handshake
 ---------
@@ -443,8 +516,9 @@ Handshake
    is set and its echo equals our own epoch. Any other restart beat is a stale
    one from an earlier restart and is ignored. A counted beat sets the seen
    flag and records the far ``SLOTS`` and the far epoch.
-3. Our beats carry bit 29 once the seen flag is set and every partition shows
-   ``rx_empty``. Their echo is the recorded far epoch.
+3. Our beats carry bit 29 once the seen flag is set, the restart is in its
+   fourth cycle or later, and every partition shows ``rx_empty``. Their echo
+   is the recorded far epoch.
 4. We resume (RESTART to RUN) once we have received a counted restart beat
    with bit 29 set and the PHY has taken at least one of our own restart
    beats with bit 29 set.
@@ -452,8 +526,11 @@ Handshake
    ring pointer to 0, and the header spacing is cleared. ``link_clear`` falls,
    and each partition expects its next header for slot 0.
 
-The first beat produced after resume is a normal beat, and the next beat
-received after the one that completed the handshake is handled in RUN. Our
+The resume takes effect at the edge that completes both conditions of step 4.
+If our own bit 29 beat has already been taken and the counted beat with bit
+29 set is on ``rx_beat`` in cycle *t*, this side is in RUN from cycle
+*t*\ +2, and a beat on ``rx_beat`` in cycle *t*\ +1 is handled in RUN. The
+first beat produced after resume is a normal beat. Our
 restart beats still waiting in the TX buffer go out after resume, and the far
 side ignores them because a restart beat with bit 29 set that arrives in RUN
 is stale.
@@ -528,7 +605,12 @@ first that samples it high again.
 * Every ``mesh_in_ready``, ``mesh_out_valid`` and ``tx_valid`` is low from
   cycle *A*\ +3 to cycle *R*\ +3, so no port takes or offers a transfer while
   the logic behind it is in reset. Beats on ``rx_beat`` from cycle *A*\ +3 to
-  cycle *R*\ +2 are discarded, and later ones are handled by the restart.
+  cycle *R*\ +2 are discarded.
+* Beats on ``rx_beat`` from cycle *R*\ +3 to cycle *R*\ +65 are ignored as
+  well, restart beats included. With the beat of cycle *R*\ +2 this is a
+  quiet window of 64 cycles. These beats can only set ``ERROR_STATUS`` bit 40.
+  Beats from cycle *R*\ +66 on are handled by the restart, so the link cannot
+  run again before then.
 * Stores still staged or landed when the logic resets are lost. They include
   any store taken on ``mesh_in`` at edge *A*\ +3 or earlier whose token has
   not been sent. A store taken on ``mesh_out`` at edge *A*\ +3 or earlier has
@@ -538,6 +620,16 @@ first that samples it high again.
   every channel and ``tx_valid`` is high with the first restart beat. A store
   offered in that cycle is taken at edge *R*\ +5 and sent once the restart
   completes. ``mesh_out_valid`` stays low until a store arrives.
+
+We need the quiet window because a reset returns the restart epoch to its
+reset value. Without it, a far beat with bit 29 set that the far side sent
+before it received our first restart beat could echo our new epoch and be
+counted. We would then resume while the far side had never restarted. The
+window rests on an assumption about the PHY and the far die. Every far beat
+on ``rx_beat`` from cycle *R*\ +66 on must have been sent after the far side
+received our first restart beat, which is on ``tx_beat`` in cycle *R*\ +4.
+With the PHY taking that beat, this holds when the PHY's latency in both
+directions plus the far side's turnaround is at most 62 cycles.
 
 Scan shift
 ==========
@@ -561,7 +653,7 @@ end.
    * - latency
      - from
      - to
-     - plan
+     - typical
      - limit
    * - token to publish
      - the cycle in which the token bit of channel *c* is on ``rx_beat``
@@ -578,10 +670,20 @@ end.
      - 3
      - 5
 
-Token to publish is taken only for stores whose channel had
-``mesh_out_ready`` high from the token's cycle until the store was presented,
-because mesh backpressure is outside the block. Credits of a channel are
-matched to freed slots in order. A ``tx_ready`` stall can delay a credit, and
+The token to publish limit holds for a store whose channel has had
+``mesh_out_ready`` high for at least 2 x ``SLOTS`` + 8 cycles before its
+token is on ``rx_beat``, and keeps it high until the store is presented.
+Mesh backpressure is outside the block, and stores committed during an
+earlier stall are published first, two cycles apart, so a store that waited
+behind such a backlog may take longer. The limit applies to no other store.
+
+A publish starts only when the landing header memory's write buffer is empty.
+A typical store is presented 5 cycles after its token. The worst case, 6
+cycles, comes when the store's header shared its beat with the previous
+store's token while that store's publish read started. The header then waits
+in the write buffer, and the publish of its own store waits for it.
+
+Credits of a channel are matched to freed slots in order. A ``tx_ready`` stall can delay a credit, and
 free to credit includes that delay.
 
 Where requests meet
@@ -606,15 +708,20 @@ error setting an ``ERROR_STATUS`` bit in    the bit stays set
 the cycle a write clears it
 credit received in the cycle a header       both count, and whether that header
 of the same channel is sent                 may use that credit is free
-publish read against a landing write of     only words of the same store can
-the same row                                meet, and the publish reads the
-                                            word from the write buffer
+publish read against a landing write of     the read goes first and the write
+the same memory                             waits in its buffer. A publish
+                                            never needs a word still in a
+                                            buffer, because it starts only
+                                            when the header buffer is empty
+                                            and a waiting data write drains
+                                            in the next cycle
 channel disabled with a store half sent     the store's data flits and token
                                             are still sent, and no further
                                             header of that channel is sent
 ``CHANNEL_ENABLE`` write and a header       a beat after the one carrying the
 grant                                       write response holds no header of
-                                            a disabled channel
+                                            a disabled channel, and when an
+                                            enabled one may start is free
 ``mesh_out_ready`` low with tokens          committed stores wait in landing,
 waiting                                     no credits return, the far side
                                             stops at its credit count, and
@@ -626,6 +733,12 @@ restart with config requests outstanding    cancelled without response at both
                                             have taken effect
 restart with a store half sent              the store is dropped and counted,
                                             later staged stores are kept
+config request on ``rx_beat`` in the two    cancelled without response and
+cycles before a restart begins              without an error bit
+restart beat with bit 29 clear in RESTART,  restart again, which wins over a
+after a counted beat with bit 29 set        resume in the same cycle
+restart beat in the quiet window after      ignored, apart from a reserved bit
+reset                                       (bit 40)
 ``tx_ready`` low                            the beat is held, and production
                                             pauses once the two-entry buffer
                                             is full
