@@ -72,15 +72,33 @@ instance. The upper bound is the memories' depth. A data bank has 64 rows,
 one a slot, and the header memory has 128 words, two a slot. Ring pointers
 have 6 bits and counts 7 bits over the whole range, so ``SLOTS`` changes the
 cell count very little. The lower bound keeps the credit loop covered (see
-`Throughput`_). ``SLOTS`` is set after the first synthesis count, and nothing
-is added to reach a size.
+`Throughput`_). Nothing is added to reach a size.
+
+The trial synthesis (run record Trial synthesis over SLOTS) confirmed this.
+From 32 to 64 slots the partition moves
+from 10,016 to 10,084 cells, under 1%, and the memories are the same at
+every value, so no value of ``SLOTS`` brings the partition near its planned
+size and the choice comes down to throughput and area. The workload run of
+the testbench, repeated at other values by ``scripts/bench_slots.sh``, gives
+0.624 stores per cycle in each direction at both 32 and 64 slots, so
+throughput does not choose either. We keep 48, the plan's value.
+It costs 9 cells more than 32, and it lets one channel at its rule 2 limit
+cover a one-way PHY latency of up to 114 cycles instead of 74 (see
+`Throughput`_), which leaves room in the loop that the far die sizes its slot
+pools to.
 
 Cell counts
 -----------
 
-The planned counts come from the requirements. Counting the plan's units gave
-far fewer partition cells, so the plan is corrected from the first synthesis
-count.
+The planned counts came from the requirements, and they were wrong for this
+design. The partition synthesizes to about 10,000 cells, not 24,000, and the
+top's own logic maps to about 26,000, not 19,000. The planned sizes are
+corrected to the counts below, and the partition outline is sized from them.
+Partition counts are from the run record Trial synthesis over SLOTS, at
+``SLOTS`` = 48. The top count is from mapping the hub RTL on its own, with
+the partitions and the PHY as black boxes. That run record lists 32,124 for
+the top from the flow's synthesis, and the flow's figure at the top's own
+first synthesis replaces both.
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +107,27 @@ count.
    * - level
      - planned
      - from the plan's units
-     - first synthesis
+     - synthesized
    * - partition, each
      - 24,000
      - about 7,000
-     - to be set from the first synthesis count
+     - 10,025 (1,558.8 um², 3,596 flops)
    * - top, own cells
      - 19,000
-     - about 20,000, plus 10,300 port buffers
-     - to be set from the first synthesis count
+     - about 20,000
+     - 25,989 (4,990 um²)
    * - block
      - about 211,000
      - about 86,000 with the port buffers
-     - to be set from the first synthesis count
+     - about 106,000, and about 133,000 with port buffers
+
+The block figure adds the eight partitions to the top. Port buffers are
+about 10,300 at the top's mesh ports and about 2,100 in each partition, one
+at every partition port bit, and scan and repair come on top of these. The
+block therefore stays well below the 211,000 cells of the requirements,
+because nothing is added to reach a size. The largest parts of the top are
+the flit queues (eight channels of four 258-bit entries) and the 544-bit beat
+registers.
 
 Channel partition
 =================
@@ -125,12 +151,17 @@ unit           job
 ============== ==============================================================
 
 Publish reads have priority over landing writes in every landing memory. A
-write that loses goes into the memory's write buffer, and a publish read of a
-word still in the buffer is served from it. When more than one committed store
-is waiting, a buffered header is written before the next publish starts, so a
-buffer never has to hold two words. Rules 2 and 4 keep the landing header
-memory at most 80% busy and keep the token one beat behind data 1, so a
-publish read never waits for a write.
+write that loses goes into the memory's write buffer and is written in the
+next free cycle. The header buffer holds a whole header, one pending bit a
+word. A publish starts only when the header buffer is empty, so it can never
+overflow, and a data write that had to wait always drains in the next cycle.
+No publish read therefore needs a word that is still in a buffer, and the
+memories have no read-through. Rules 2 and 4 keep the landing header memory
+at most 80% busy and keep the token one beat behind data 1, so a publish read
+never waits for a data write. The empty-buffer rule costs one cycle of token
+to publish in its worst case (see `Latency`_), and it replaces the planned
+rule, which the landing pipeline model showed to overflow (see `Protocol
+models`_).
 
 Top
 ===
@@ -203,8 +234,11 @@ Latency
 =======
 
 The limits are 7 cycles from a commit token at the PHY RX pins to the publish
-beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. The
-plan uses 5 and 3.
+beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. Token
+to publish takes 5 cycles in the usual case and 6 at worst, and freed slot to
+credit takes 3. The largest figures over all runs of the testbench are 5 and
+3, and the 6-cycle case comes from the landing pipeline model. The usual paths
+are below.
 
 ========= ================================== ====== ==============================
 token to publish                             freed slot to credit
@@ -222,14 +256,20 @@ edge      event                              edge   event
           ``mesh_out_valid``
 ========= ================================== ====== ==============================
 
-The two spare cycles of token to publish pay for a pipeline station on the
-broadcast to the outer partitions if placement needs one, and leave one cycle
-in hand. The two spare cycles of free to credit cover a beat that the PHY
-holds back (the credit then waits one beat in the second buffer entry) and a
-station on the outer partitions' ``slot_free`` path. Token to publish is
+The worst case of token to publish comes from the rule that a publish starts
+only when the landing header buffer is empty. When a store's header shares
+its beat with the previous store's token while that store's publish read
+starts, the header has to wait in the buffer, and the publish of its own store
+starts one cycle late. The one cycle left under the limit pays for a pipeline
+station on the broadcast to the outer partitions if placement needs one, and
+nothing is left in hand after that.
+
+The two spare cycles of free to credit cover a beat that the PHY holds back
+(the credit then waits one beat in the second buffer entry) and a station on
+the outer partitions' ``slot_free`` path. Token to publish is
 counted with ``mesh_out_ready`` high, since mesh backpressure is outside the
-block. The interface document defines both figures as the bench measures
-them.
+block. The interface document defines both figures and the exact condition
+on ``mesh_out_ready`` as the bench measures them.
 
 Clocking
 ========
@@ -295,7 +335,10 @@ Floorplan
 The block is a wide rectangle whose south edge is the die edge. The PHY sits
 at the centre of that edge under its bumps, the hub above it, and the eight
 partitions in a row along the north edge, where the mesh stops are. The first
-cut is below, in um from the south-west corner.
+cut is below, in um from the south-west corner. It was sized for the planned
+24,000 cells a partition, and the flow resizes the partitions from the
+synthesized netlist (see `Utilization`_), so their width and the positions in
+the row change at the first placement.
 
 ======================================== ============== ==========
 region                                   x              y
@@ -368,12 +411,33 @@ left for standard cells                          5,670
 standard-cell area at 54%                        3,062
 ================================================ ==============
 
-The outline is resized at 54% from the first synthesis count. The new core
-area is the SRAM footprints and halos plus the synthesized standard-cell area
-divided by 0.54, with each flop counted at the size of its scan flop, because
-scan replacement comes after synthesis. The core height stays that of an SRAM
-column with its halos, the width follows from the area, and the partitions
-stay at most 12 um apart.
+The first cut leaves 5,670 um² for standard cells, far more than the count
+needs, so the outline is resized at 54% from the synthesis count. The
+floorplan script (``scripts/partition_floorplan.py``) does this from the
+synthesized netlist each time the flow runs. It counts each flop at the size
+of its scan flop, because scan replacement comes after synthesis, adds a
+buffer at every port, and allows 20% for cells added after synthesis. The
+SRAM columns stand flush with the west and east core edges, so only their
+inner sides and ends carry halos. The core height is that of an SRAM column
+with its halos, and the width follows from the area. At ``SLOTS`` = 48 the
+count gives the following.
+
+================================================ ==============
+from the synthesis count, one partition          area (um²)
+================================================ ==============
+synthesized standard cells, 10,025               1,558.8
+scan flops, 3,596 x 0.0729 more each             262.1
+port buffers, 2,098 x 0.0729                     152.9
+standard cells with 20% allowance                2,368.7
+area for them at 54%                             4,386
+two SRAM columns with their halos                7,699
+core, 119.34 um tall                             12,086
+================================================ ==============
+
+That is a core about 101.3 um wide, against 110 um in the first cut. The
+partitions stay at most 12 um apart. The outline that the flow actually used
+is given in the partition's placement run record, and it may differ from this
+estimate where the flow reserves room for pins.
 
 Power
 =====
@@ -444,28 +508,141 @@ top        M1 to M7           M7, M8, M9
 Protocol models
 ===============
 
-The link protocol is modelled before its RTL, in two Murphi models run by
-``make model``.
+The link protocol is modelled in Murphi, in two models that ``make model``
+runs with rumur.
 
 ``model/link_protocol.m`` holds both sides of the link with two channels, two
-slots and three stores, and a reset or ring error of either side. Beats carry
-flits, tokens, credits and restart state through a link of fixed depth, and a
-beat that a state does not expect is an error. It checks that no store is
-published torn, twice or out of order, that each slot has one owner, and that
-every restart completes, so the link cannot deadlock.
+slots and three stores, and resets and a ring error of either side. Beats
+carry flits, tokens, credits and restart state through a link of fixed depth,
+and a beat that a state does not expect is an error. It checks that no store
+is published torn, twice or out of order, that each slot has one owner, that
+every restart completes, and that every store is published or dropped.
 
 ``model/landing_pipeline.m`` follows one partition's landing cycle by cycle,
-with its memories, write buffers, bypass and publish reads, and only the
-stalls that the plan states. It checks that a publish always reads the data
-that was written for its slot and that a write buffer never has to hold two
-words.
+with its memories, write buffers and publish reads, egress backpressure, and
+only the stalls that the plan states. It checks that a publish reads the data
+written for its slot, that a write buffer never has to hold two words, and
+the token to publish latency.
 
 Results
 -------
 
-See the model section of ``model/link_protocol.m`` and
-``model/landing_pipeline.m``, which also states what each model leaves out to
-stay under five minutes.
+``make model`` runs all of the following with two threads in about 1 min
+50 s. The runs that hold a rule as planned, or with one fix taken out, must
+fail with the error named below, and ``make model`` fails otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 8 20
+
+   * - run
+     - what changes
+     - states
+     - time
+     - result
+   * - ``link_safety``
+     - three stores, two resets, one ring error, link depth 2, ``SLOTS`` 2
+       and 1, no liveness
+     - 8,510,467
+     - 59 s
+     - no error
+   * - ``link_live_stores``
+     - liveness on, one reset
+     - 2,995,922
+     - 58 s
+     - no error
+   * - ``link_live_resets``
+     - liveness on, two stores, two resets
+     - 408,884
+     - 7 s
+     - no error
+   * - ``landing_pipeline``
+     - ``SLOTS`` 3, with and without egress backpressure, liveness on
+     - 16,502
+     - under 1 s
+     - no error
+   * - ``link_planned``, ``link_no_quiet``, ``link_no_again``
+     - restart rules as planned, or with one of the two fixes taken out
+     - 114k, 126k, 275k
+     - 2 s at most
+     - fail as expected, data 0 out of sequence
+   * - ``landing_planned``
+     - write buffer rule as planned
+     - 4,333
+     - under 1 s
+     - fails as expected, header write buffer overflow
+   * - ``landing_latency``
+     - token to publish limit of 5 cycles
+     - 155
+     - under 1 s
+     - fails as expected, the worst case is 6
+
+Liveness on the full-size link model did not finish in 300 s. The full-size
+run therefore checks safety and stuck states only, and two smaller cuts check
+liveness, so that the link always returns to RUN and every store is published
+or dropped.
+
+What the models leave out
+-------------------------
+
+The link model has no config traffic, no rule 2 spacing and no idle beats.
+The landing model checks the spacing instead. A reset is one atomic step in
+the link model, so the cycles of the reset release and the quiet window are
+not modelled, only the order of events around them. Neither model has more
+than two channels, and the cuts with liveness have fewer stores or resets
+than the safety run.
+
+Counterexamples
+---------------
+
+Each counterexample changed a rule, and each is kept as a model run that must
+fail and as a testbench run (see the Crayfish-SB design review).
+
+1. Stale echo after a reset. Side A resumes after sending its bit 29 beat
+   with echo 1. Side B is then reset, and its epoch returns to the same
+   value. B counts A's stale bit 29 beat and resumes without ever sending a
+   clear beat, so A never restarts and the slot rings are out of step. The
+   rule now is a quiet window. After reset release a side ignores every
+   received beat, restart beats included, for a fixed number of cycles. This
+   assumes that the PHY's latency both ways plus the far side's turnaround is
+   shorter, and link bring-up takes at least that long. The interface
+   document gives the window in cycles and the assumption in full.
+2. Double reset. Side A is reset twice while B waits for its landing to
+   drain. B keeps the counted bit 29 beat of A's first restart and resumes on
+   it. The rule now is that in RESTART a clear restart beat that arrives after
+   a counted bit 29 beat makes the side restart again.
+3. Header write buffer overflow. The egress register is full, and the
+   publisher waits with one committed store while one header word is in the
+   buffer. The egress register then empties, and a publish starts in the
+   cycle that the next header arrives, in the beat of the previous token. The
+   rule now is that a publish starts only when the header write buffer is
+   empty. It costs one cycle of token to publish in the worst case (see
+   `Latency`_).
+
+Two other rules for the restart were tried and rejected. Sending a clear
+beat first in every restart was not needed once the two fixes above were in.
+Counting bit 29 beats only after a clear beat livelocked with the quiet
+window, which the liveness runs found.
+
+Decisions
+---------
+
+The models settled the following details, and the RTL follows them.
+
+* The restart beat that moves a side from RUN to RESTART is itself counted
+  (seen flag, far epoch, far ``SLOTS``).
+* A side resumes at the edge that completes both resume conditions, so the
+  next received beat is handled in RUN.
+* The epoch is 1 in the first restart after reset, and that restart counts in
+  the restart count.
+* A restart again toggles the epoch, clears the flags, counts as a restart,
+  and takes priority over a resume in the same cycle. ``ERROR_STATUS`` bit 42
+  is set only by a clear restart beat received in RUN.
+* Under the empty-buffer rule no publish read is ever served from a write
+  buffer, so the header read-through was removed. We showed it unreachable
+  by reasoning and with a probe before removing it. Data bank writes
+  have no bypass, because a waiting data write always drains in the next
+  cycle.
 
 Verification
 ============
