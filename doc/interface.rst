@@ -484,8 +484,9 @@ from any partition, or a credit beyond the far ``SLOTS``), and on receiving,
 in RUN, a restart beat with bit 29 clear. Entering RESTART toggles the own
 epoch, clears the seen flag, and adds to ``RESTART_DROPS`` and the restart
 count. The restart at reset release uses epoch 1 and counts as an entry, so
-the restart count reads 1 once the link first runs. The restart beat that moves a side from RUN to RESTART is itself
-counted (step 2 below), because it belongs to the far side's new restart.
+the restart count reads 1 once the link first runs. The restart beat that
+moves a side from RUN to RESTART is itself counted (step 2 below), because it
+belongs to the far side's new restart.
 
 In RESTART every beat produced is a restart beat, and ``link_clear`` is high
 to every partition. Received beats other than restart beats are discarded and
@@ -683,8 +684,8 @@ cycles, comes when the store's header shared its beat with the previous
 store's token while that store's publish read started. The header then waits
 in the write buffer, and the publish of its own store waits for it.
 
-Credits of a channel are matched to freed slots in order. A ``tx_ready`` stall can delay a credit, and
-free to credit includes that delay.
+Credits of a channel are matched to freed slots in order. A ``tx_ready``
+stall can delay a credit, and free to credit includes that delay.
 
 Where requests meet
 ===================
