@@ -100,7 +100,8 @@ Plan review
        planned sizes and outline are corrected from that count. The flit
        queues stay at the top, because a one-cycle grant needs their heads
        beside the arbiter.
-     - ``runs/partition_place_01.rst``
+     - the run record Trial synthesis over SLOTS for the count, and
+       ``runs/partition_place_01.rst`` for the outline
    * - 10
      - The PHY pin is clocked 150 ps early, so RX data may change (about
        -45 ps of hold) and TX data must hold (about -30 ps at the fast
@@ -198,3 +199,58 @@ were found.
        response queue and the outstanding count are cleared on entry, the
        requester reissues, and a cancelled write may have taken effect.
      - ``ring_errors``
+
+Protocol models
+===============
+
+The Murphi models of the link and of the landing pipeline found three more
+cases after the first RTL. Each changed a rule, and each is kept as a model
+run that must fail with the rule taken out (the Crayfish-SB specification,
+section Protocol models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Stale echo after a reset. Side A resumed after its bit 29 beat with
+       echo 1. Side B was then reset and its epoch returned to the same
+       value, so B counted A's stale bit 29 beat and resumed without sending
+       a clear beat. A never restarted, and the slot rings stayed out of
+       step.
+     - high
+     - A quiet window after reset release, in which every received beat is
+       ignored, restart beats included. The window rests on a stated bound
+       on the PHY's round trip and the far side's turnaround.
+     - models ``link_no_quiet`` (fails as expected) and ``link_safety``;
+       bench ``reset_far``
+   * - 2
+     - Double reset. Side A was reset twice while B waited for its landing
+       to drain. B kept the counted bit 29 beat of A's first restart and
+       resumed on it.
+     - high
+     - In RESTART, a clear restart beat that arrives after a counted bit 29
+       beat makes the side restart again, ahead of any resume in the same
+       cycle.
+     - models ``link_no_again`` (fails as expected), ``link_safety`` and
+       ``link_live_resets``; bench ``reset_far``
+   * - 3
+     - Header write buffer overflow. With the egress register full, a
+       publish waited with one committed store and one buffered header word.
+       The egress register emptied, and the publish started in the cycle
+       that the next header arrived with the previous store's token, so the
+       buffer had to take a second header.
+     - high
+     - A publish starts only when the header write buffer is empty. This
+       costs one cycle, so the worst token to publish is 6 cycles against the
+       limit of 7. No publish read is then served from a buffer, and the
+       header read-through of plan finding 1 was removed.
+     - models ``landing_planned`` (fails as expected), ``landing_pipeline``
+       and ``landing_latency`` (finds the 6-cycle case); bench
+       ``backpressure`` for the overflow, ``top_rate`` and ``token_atomic``
+       for the limit
