@@ -446,15 +446,16 @@ it is placed in a beat, and such a beat always reaches the PHY unless the
 block is reset.
 ``STORES_LANDED[c]`` counts token bits of channel *c* in beats received in
 RUN. The restart count in ``LINK_STATUS`` counts restarts since reset,
-including the one at reset release and every restart again (see `Link
-restart`_). Registers keep their values through a link restart. Only
+including the one at reset release and each time a side restarts again (see
+`Link restart`_). Registers keep their values through a link restart. Only
 ``rst_n`` resets them.
 
 ``RESTART_DROPS`` adds, at each entry to RESTART and for each channel, the
 stores whose header flit has entered the hub queue and whose token has not
 been placed in a beat, and the store (at most one) whose header was received
 in RUN and whose token was not. Events of the entry cycle itself are included.
-Seen from the ports, the register therefore equals the sum of
+Seen from the ports once traffic has drained, the register therefore equals
+the sum, since reset, of
 
 * the stores taken on ``mesh_in`` whose token never reached ``tx_beat``, and
 * the far die's stores whose header reached ``rx_beat`` in RUN and whose
@@ -469,8 +470,8 @@ kept.
 One store can be lost without being counted on either die. When the far side
 is already in RESTART but this side has not yet received its restart beat,
 this side may still send a whole store with its token. The far side discards
-it, so its header was never received there, and this side sent its token, so
-it is not counted here either.
+it, so that side never received its header in RUN, and this side sent its
+token, so it is not counted here either.
 
 Writing 1 to a bit of ``ERROR_STATUS`` clears it. When an error sets a bit in
 the cycle a write clears it, the bit stays set.
@@ -498,15 +499,15 @@ A restart beat with bit 29 clear that arrives in RESTART after a counted
 restart beat with bit 29 set means that the far side has restarted again. This
 side then restarts again too. Its epoch toggles, its flags clear, the beat
 itself is counted, and ``RESTART_DROPS`` and the restart count are added to as
-at any entry. A restart again takes priority over a resume in the same cycle,
-and it does not set ``ERROR_STATUS`` bit 42, which only a beat received in RUN
-sets. A restart beat with bit 29 clear that arrives in RESTART before any
+at any entry. Restarting again takes priority over a resume in the same
+cycle, and it does not set ``ERROR_STATUS`` bit 42, which only a beat received
+in RUN sets. A restart beat with bit 29 clear that arrives in RESTART before any
 counted beat with bit 29 set is counted as below and does not start the
 restart again.
 
 For a while after reset release every received beat is ignored, restart
-beats included (see `Reset`_), so the first restart after reset starts only
-with the beats received after that quiet window.
+beats included (see `Reset`_), so the first restart after reset counts only
+beats received after that quiet window.
 
 Handshake
 ---------
