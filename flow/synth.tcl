@@ -33,6 +33,9 @@ foreach module [split $::env(SYNTH_BLACKBOXES)] {
 read_slang {*}$files --top $top --keep-hierarchy {*}$blackbox_args
 hierarchy -check -top $top
 
+# assertions are for simulation
+chformal -remove
+
 # generic synthesis, hierarchy kept
 synth -top $top -noabc
 opt -purge

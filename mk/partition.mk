@@ -1,7 +1,7 @@
 # Channel partition physical flow: each stage reads the previous database
 #   make partition-place        synthesis through timing-driven placement
 #   make partition-report       slow-corner timing, utilization and congestion of the placed partition
-#   make partition-abstract     LEF and slow-corner Liberty of the placed partition for the top
+#   make partition-abstract     LEF and Liberty at each corner of the placed partition for the top
 #   make partition-picture      layout picture of the placed partition in runs/
 
 PARTITION := $(BUILD)/partition
@@ -13,6 +13,7 @@ export PARTITION_UTILIZATION := 0.54
 export PARTITION_GROWTH := 1.20
 export MACRO_HALO := 2.0
 export CORE_MARGIN := 1.08
+export PIN_STRIP := 6.0
 export PLATFORM_DIR
 
 # M5 straps, which pins keep clear of
@@ -24,7 +25,7 @@ export STRAP_M5_SPACING := 0.072
 # placement
 export PLACE_DENSITY := 0.62
 
-floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN)
+floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
 
 # $(call stage,name,previous output,settings,scripts,command)
@@ -35,6 +36,7 @@ $(PARTITION)/$(1).odb.stamp: FORCE
 $(PARTITION)/$(1).odb: $(PARTITION)/$(1).odb.stamp $(2)
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@.tmp $(5) >$(PARTITION)/$(1).log 2>&1 \
 	  || { tail -20 $(PARTITION)/$(1).log; exit 1; }
+	! grep -E "STA-036[0-9].* not found" $(PARTITION)/$(1).log
 	mv $$@.tmp $$@
 endef
 
@@ -57,11 +59,15 @@ $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.t
 	grep -E 'Total|overflow' $(PARTITION)/report.log | tail -3 >>$@
 	cat $@
 
-# abstract for the top: one corner in the session, clk without a driving cell
-$(PARTITION)/abstract/crayfish_channel_ss.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl flow/crayfish_channel.sdc
+# abstract for the top, one corner a session
+ABSTRACT := $(PARTITION)/abstract
+
+$(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl flow/crayfish_channel.sdc
 	@mkdir -p $(@D)
-	STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl >$(PARTITION)/abstract.log 2>&1 \
-	  || { tail -20 $(PARTITION)/abstract.log; exit 1; }
+	CORNER=$(shell echo $* | tr a-z A-Z) STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl \
+	  >$(PARTITION)/abstract_$*.log 2>&1 || { tail -20 $(PARTITION)/abstract_$*.log; exit 1; }
+
+$(ABSTRACT)/crayfish_channel.lef: $(ABSTRACT)/crayfish_channel_ss.lib
 
 runs/partition_place.png: $(PARTITION)/place.odb scripts/partition_picture.py
 	$(OPENROAD_PYTHON) scripts/partition_picture.py $< $(PARTITION)/picture.def >$(PARTITION)/picture.log 2>&1
@@ -70,7 +76,7 @@ runs/partition_place.png: $(PARTITION)/place.odb scripts/partition_picture.py
 partition-synth: $(PARTITION)/synth.odb
 partition-place: $(PARTITION)/place.odb
 partition-report: $(PARTITION)/reports/summary.txt
-partition-abstract: $(PARTITION)/abstract/crayfish_channel_ss.lib
+partition-abstract: $(ABSTRACT)/crayfish_channel.lef $(ABSTRACT)/crayfish_channel_tt.lib $(ABSTRACT)/crayfish_channel_ff.lib
 partition-picture: runs/partition_place.png
 
 .PHONY: partition-synth partition-place partition-report partition-abstract partition-picture

@@ -29,6 +29,7 @@ utilization = float(os.environ["PARTITION_UTILIZATION"])
 growth = float(os.environ["PARTITION_GROWTH"])
 halo = to_dbu(float(os.environ["MACRO_HALO"]))
 margin = to_dbu(float(os.environ["CORE_MARGIN"]))
+pin_strip = to_dbu(float(os.environ["PIN_STRIP"]))
 site = next(lib.findSite("asap7sc7p5t") for lib in db.getLibs() if lib.findSite("asap7sc7p5t"))
 site_width = site.getWidth()
 row_height = site.getHeight()
@@ -69,7 +70,10 @@ if len(west) + len(east) != len(macros):
 
 column_width = max(inst.getMaster().getWidth() for inst in west + east)
 column_height = sum(inst.getMaster().getHeight() for inst in west) + 2 * halo
-core_height = snap_up(column_height, row_height)
+
+# The columns stand on the core's south edge. A strip above them keeps M3 and M4 free under
+# the mesh pins, which are the densest edge.
+core_height = snap_up(column_height + pin_strip, row_height)
 
 
 def union_area(boxes):
@@ -90,7 +94,7 @@ y = 0
 for inst in west:
     width = inst.getMaster().getWidth()
     height = inst.getMaster().getHeight()
-    halo_boxes.append((0, max(y - halo, 0), width + halo, min(y + height + halo, core_height)))
+    halo_boxes.append((0, max(y - halo, 0), width + halo, y + height + halo))
     y += height + halo
 blocked_area = 2 * union_area(halo_boxes)
 core_width = snap_up((free_area + blocked_area) // core_height, site_width)
@@ -124,8 +128,8 @@ design.evalTclString(
     f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R "
     f"-halo_width_x {to_um(halo)} -halo_width_y {to_um(halo)}")
 
-# Pin slots: every M5 track clear of the power straps, and every other M3 track over the logic
-# between the columns, since the SRAMs block M3.
+# Pin slots: every other M5 track clear of the power straps, and every other M3 track where no
+# SRAM blocks M3, which is the whole north edge and the logic between the columns on the south.
 logic_x0 = core.xMin() + column_width + halo
 logic_x1 = core.xMax() - column_width - halo
 strap_offset = to_dbu(float(os.environ["STRAP_M5_OFFSET"]))
@@ -145,7 +149,7 @@ def slots(layer_name, x_min, x_max):
     tracks = [x for x in grid.getGridX() if x_min <= x <= x_max]
     found = []
     for index, x in enumerate(tracks):
-        if layer_name == "M3" and index % 2:
+        if index % 2:
             continue
         if layer_name == "M5" and under_strap(x):
             continue
@@ -153,8 +157,10 @@ def slots(layer_name, x_min, x_max):
     return found
 
 
-edge_slots = sorted(slots("M5", core.xMin(), core.xMax()) + slots("M3", logic_x0, logic_x1),
-                    key=lambda slot: slot[0])
+north_slots = sorted(slots("M5", core.xMin(), core.xMax()) + slots("M3", core.xMin(), core.xMax()),
+                     key=lambda slot: slot[0])
+south_slots = sorted(slots("M5", core.xMin(), core.xMax()) + slots("M3", logic_x0, logic_x1),
+                     key=lambda slot: slot[0])
 
 
 def bit_order(name):
@@ -187,13 +193,13 @@ def place(names, choices, north):
 
 # North: mesh ingress over the staging half, egress over the landing half, clk in the middle.
 centre = die_width // 2
-clock_slot = min((slot for slot in edge_slots if slot[1].getName() == "M5"),
+clock_slot = min((slot for slot in north_slots if slot[1].getName() == "M5"),
                  key=lambda slot: abs(slot[0] - centre))
 place(["clk"], [clock_slot], True)
 place(ports("mesh_in_valid", "mesh_in_ready", "mesh_in_header", "mesh_in_data"),
-      [slot for slot in edge_slots if slot[0] < clock_slot[0] - to_dbu(0.5)], True)
+      [slot for slot in north_slots if slot[0] < clock_slot[0] - to_dbu(0.5)], True)
 place(ports("mesh_out_valid", "mesh_out_ready", "mesh_out_header", "mesh_out_data"),
-      [slot for slot in edge_slots if slot[0] > clock_slot[0] + to_dbu(0.5)], True)
+      [slot for slot in north_slots if slot[0] > clock_slot[0] + to_dbu(0.5)], True)
 
 # South: flits to the hub under staging, the broadcast beat and landing status under landing,
 # scan chains entering in the west and leaving in the east.
@@ -201,7 +207,7 @@ place(ports("scan_in", "link_tx_credit", "link_tx_valid", "link_tx_kind", "link_
             "rst_n", "channel_id", "scan_en", "link_clear",
             "link_rx_valid", "link_rx_token", "link_rx_lane", "link_rx_flit",
             "slot_free", "rx_empty", "rx_error", "scan_out"),
-      edge_slots, False)
+      south_slots, False)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:

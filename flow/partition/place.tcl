@@ -22,6 +22,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# An unconstrained endpoint, an unclocked register or a constraint that matched nothing stops the flow.
+set setup_report [file dirname $::env(STAGE_OUTPUT)]/place_check_setup.rpt
+check_setup -verbose > $setup_report
+if {[file size $setup_report]} {
+  error "check_setup: see $setup_report"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -48,11 +48,16 @@ puts $summary "standard_cell_um2 [format %.1f [expr {double($area) / $dbu / $dbu
 
 # congestion from a global route on the partition's layers
 set_routing_layers -signal M2-M6 -clock M2-M6
-set_global_routing_layer_adjustment M2-M6 0.3
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -verbose
 set overflow 0
+set congested 0
 foreach line [split [exec cat $reports/congestion.rpt] "\n"] {
-  incr overflow [regexp {violation} $line]
+  if {[regexp {overflow:(\d+)} $line -> count]} {
+    incr overflow $count
+    incr congested
+  }
 }
-puts $summary "groute_overflow_markers $overflow"
+puts $summary "groute_overflow $overflow"
+puts $summary "groute_congested_gcells $congested"
 close $summary

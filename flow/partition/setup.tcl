@@ -1,4 +1,4 @@
-# Kit views by path, slow corner
+# Kit views by path, one corner a session (slow unless CORNER names TT or FF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 set_thread_count 6
@@ -12,9 +12,10 @@ foreach macro {fakeram7_64x256 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_*.lib*] 0]
+    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_*.lib*]] 0]
   }
 }
 foreach macro {fakeram7_64x256 fakeram7_128x64} {
