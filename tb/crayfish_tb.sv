@@ -61,6 +61,7 @@ module crayfish_tb;
     logic [DATA_BITS-1:0] data;
     int drop;
     longint token_cycle;
+    bit after_shared;
   } store_t;
 
   typedef struct {
@@ -214,6 +215,7 @@ module crayfish_tb;
     end
     store.drop = KEEP;
     store.token_cycle = NEVER;
+    store.after_shared = 1'b0;
     return store;
   endfunction
 
@@ -231,6 +233,9 @@ module crayfish_tb;
   longint taken [CHANNELS];
   longint extra_tokens [CHANNELS];
   int token_latency_max = 0;
+  int shared_latency_max = 0;
+  int shared_timed = 0;
+  bit out_ready_script [CHANNELS][$];
   int credit_latency_max = 0;
   longint credit_check_after = 0;
   bit rx_drop_window = 1'b0;
@@ -260,12 +265,20 @@ module crayfish_tb;
   logic [HEADER_BITS-1:0] monitor_header [CHANNELS];
   logic [DATA_BITS-1:0] monitor_data [CHANNELS];
   longint tokens_sent [CHANNELS];
+  bit spacing_exact [CHANNELS];
+  longint spacing_checked = 0;
+  bit header_timing = 1'b0;
+  int header_delay_min = 1000;
+  int header_delay_max = 0;
+  int header_delay_count = 0;
   int monitor_far_slots = 48;
   bit monitor_epoch = 1'b0;
   bit monitor_epoch_known = 1'b0;
   bit monitor_go_taken = 1'b0;
   bit monitor_go_ever = 1'b0;
   longint monitor_restart_start = 0;
+  longint monitor_resume_cycle = 0;
+  int block_agains = 0;
   longint restart_entries = 0;
   logic [7:0] monitor_enable = 8'hff;
   logic [7:0] enable_next = 8'hff;
@@ -320,6 +333,21 @@ module crayfish_tb;
   bit far_reserved_next = 1'b0;
   bit far_junk = 1'b0;
   int far_spacing_gap = 0;
+
+  // far die restart rules: quiet window after its own reset, restart again
+  int far_quiet_cycles = 64;
+  longint far_listen_from = 0;
+  longint far_entry_cycle = 0;
+  longint far_first_pin = NEVER;
+  int far_ignored_seen = 0;
+  int far_agains = 0;
+
+  // data 1 of every other store held back, so its token meets the next header
+  int far_data1_hold [CHANNELS];
+  bit far_hold_this [CHANNELS];
+  int far_hold_left [CHANNELS];
+  longint far_token_pin [CHANNELS];
+  bit far_gap_after_data1 [CHANNELS];
 
   // error injection
   int inject_kind = INJECT_NONE;
@@ -450,6 +478,11 @@ module crayfish_tb;
       latency = int'(now - expected.token_cycle);
       if (latency > token_latency_max)
         token_latency_max = latency;
+      if (expected.after_shared) begin
+        shared_timed++;
+        if (latency > shared_latency_max)
+          shared_latency_max = latency;
+      end
       if (latency > TOKEN_LIMIT)
         fail($sformatf("mesh_out channel %0d: token to publish %0d cycles for %s, limit %0d", channel, latency, store_name(expected), TOKEN_LIMIT));
     end
@@ -498,11 +531,64 @@ module crayfish_tb;
     end
   endtask
 
+  // A far clear beat after a counted seen beat makes the block restart again
+  // with the other epoch, within what the pins show as one restart.
+  function automatic bit far_again_shown(longint first_pin, longint end_pin, bit echo);
+    bit counted;
+    counted = 1'b0;
+    foreach (far_restart_pin[i]) begin
+      if (far_restart_pin[i] < first_pin || far_restart_pin[i] >= end_pin)
+        continue;
+      if (far_restart_go[i] && far_restart_echo[i] == echo)
+        counted = 1'b1;
+      else if (!far_restart_go[i] && counted)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Cycles from a far beat on the RX pins to the last moment it can still
+  // stop a resume that shows on the TX pins, with room for a PHY stall.
+  function automatic int resume_margin();
+    return (phy_pkg::ready_mode == 2 || phy_pkg::ready_hold_low > 0) ? 60 : 8;
+  endfunction
+
+  // the last far seen beat with our epoch before end_pin has no far clear beat after it
+  function automatic bit resume_justified(longint first_pin, longint resume_pin, int margin, bit echo);
+    bit counted;
+    counted = 1'b0;
+    foreach (far_restart_pin[i]) begin
+      if (far_restart_pin[i] < first_pin || far_restart_pin[i] >= resume_pin)
+        continue;
+      if (far_restart_go[i] && far_restart_echo[i] == echo)
+        counted = 1'b1;
+      else if (!far_restart_go[i] && far_restart_pin[i] < resume_pin - margin)
+        counted = 1'b0;
+    end
+    return counted;
+  endfunction
+
+  task automatic monitor_restart_again(logic [543:0] beat);
+    if (!far_again_shown(monitor_restart_start - 40, beat_first_cycle, monitor_epoch))
+      fail($sformatf("TX restart beat: epoch changed to %0d within a restart, with no far clear beat after a far seen beat that echoed %0d",
+                     beat[8], monitor_epoch));
+    if (verbose)
+      $display("trace %0d: block restarts again (entry %0d, epoch %0d)", now, restart_entries + 1, beat[8]);
+    monitor_epoch = beat[8];
+    monitor_restart_start = beat_first_cycle;
+    monitor_go_taken = 1'b0;
+    monitor_go_ever = 1'b0;
+    restart_entries++;
+    block_agains++;
+  endtask
+
   task automatic monitor_restart_beat(logic [543:0] beat);
     logic [31:0] sideband;
     sideband = beat[543:512];
     if (monitor_state != MONITOR_RESTART)
       monitor_restart_entry(beat);
+    else if (beat[8] != monitor_epoch)
+      monitor_restart_again(beat);
     if (sideband[27:0] != '0 || sideband[31:30] != 2'b00)
       fail($sformatf("TX restart beat: sideband %h, expected only bits 28 and 29", sideband));
     if (beat[511:256] != '0)
@@ -523,9 +609,12 @@ module crayfish_tb;
       fail("TX: normal beat after a restart, but no restart beat with bit 29 was taken by the PHY");
     if (!far_restart_shown(monitor_restart_start - 40, beat_first_cycle, 1'b1, monitor_epoch, 1'b0, 1'b0))
       fail("TX: resumed before a far restart beat with bit 29 and our epoch as echo was received");
+    else if (!resume_justified(monitor_restart_start - 40, beat_first_cycle, resume_margin(), monitor_epoch))
+      fail($sformatf("TX: resumed in cycle %0d on a far seen beat that a later far clear beat had replaced", beat_first_cycle));
     if (verbose)
       $display("trace %0d: block resumed, first normal beat in cycle %0d", now, beat_first_cycle);
     monitor_state = MONITOR_RUN;
+    monitor_resume_cycle = beat_first_cycle;
     far_counts_drops = 1'b1;
     monitor_far_slots = far_slots_sent;
     rx_drop_window = 1'b0;
@@ -536,6 +625,22 @@ module crayfish_tb;
       monitor_ring[channel] = 0;
       while (free_cycles[channel].size() > 0 && free_cycles[channel][0] < beat_first_cycle - 3)
         void'(free_cycles[channel].pop_front());
+    end
+  endtask
+
+  // cycles from mesh_in to the header on the TX pins, on an otherwise idle link
+  task automatic time_header(int channel, logic [HEADER_BITS-1:0] header);
+    foreach (tx_expect[channel][i]) begin
+      if (tx_expect[channel][i].header == header) begin
+        int delay;
+        delay = int'(beat_first_cycle - tx_expect[channel][i].token_cycle);
+        header_delay_count++;
+        if (delay < header_delay_min)
+          header_delay_min = delay;
+        if (delay > header_delay_max)
+          header_delay_max = delay;
+        return;
+      end
     end
   endtask
 
@@ -635,6 +740,15 @@ module crayfish_tb;
           end
           if (monitor_beat - monitor_last_header[channel] < 5)
             fail($sformatf("TX channel %0d: header %0d beats after the previous one (rule 2)", channel, monitor_beat - monitor_last_header[channel]));
+          // a channel with stores staged and credits in hand sends a header every fifth beat
+          if (spacing_exact[channel] && monitor_last_header[channel] != NEVER) begin
+            spacing_checked++;
+            if (monitor_beat - monitor_last_header[channel] != 5)
+              fail($sformatf("TX channel %0d: header %0d beats after the previous one at the top rate, expected exactly 5", channel,
+                             monitor_beat - monitor_last_header[channel]));
+          end
+          if (header_timing)
+            time_header(channel, flit[127:0]);
           if (!monitor_enable[channel])
             fail($sformatf("TX channel %0d: header in a beat (first on the pins in cycle %0d) after the beat with the response that disabled the channel",
                            channel, beat_first_cycle));
@@ -714,6 +828,8 @@ module crayfish_tb;
 
   task automatic far_enter_restart(bit count_drops);
     far_state = FAR_RESTART;
+    far_entry_cycle = now;
+    far_first_pin = 64'h7fff_ffff_ffff;
     far_epoch = ~far_epoch;
     far_seen = 1'b0;
     far_got_go = 1'b0;
@@ -802,6 +918,13 @@ module crayfish_tb;
     requests_answered++;
   endtask
 
+  function automatic bit beat_has_stores(logic [543:0] beat);
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_field(beat, lane)[5] && !lane_field(beat, lane)[4])
+        return 1'b1;
+    return beat[531:524] != '0;
+  endfunction
+
   task automatic far_receive(logic [543:0] beat);
     logic [31:0] sideband;
     sideband = beat[543:512];
@@ -814,12 +937,26 @@ module crayfish_tb;
           far_count_restart(beat);
         end
       end else begin
+        // a clear beat after a counted seen beat: the block restarted again
+        if (!sideband[29] && far_got_go) begin
+          far_agains++;
+          if (verbose)
+            $display("trace %0d: far die restarts again on a clear beat after a counted seen beat", now);
+          far_enter_restart(1'b0);
+        end
         far_count_restart(beat);
       end
       return;
     end
-    if (far_state != FAR_RUN)
+    if (far_state != FAR_RUN) begin
+      // The block may only send stores once the far die has taken its seen
+      // beat, unless the far die restarted after the block resumed.
+      if (far_state == FAR_RESTART && beat_has_stores(beat) && now - phy_pkg::link_latency >= monitor_resume_cycle
+          && far_first_pin + resume_margin() < monitor_resume_cycle && monitor_state == MONITOR_RUN)
+        fail($sformatf("far die: stores of a beat taken in cycle %0d arrive in its restart, whose first beat was on the RX pins in cycle %0d, before the block resumed in cycle %0d",
+                       now - phy_pkg::link_latency, far_first_pin, monitor_resume_cycle));
       return;
+    end
     for (int lane = 0; lane < 2; lane++) begin
       logic [5:0] field;
       int channel;
@@ -886,6 +1023,8 @@ module crayfish_tb;
         far_last_header[channel] = far_beat;
         far_place(beat, lane, store_field(1'b1, channel), flit);
         far_phase[channel] = SEND_DATA0;
+        far_current[channel].after_shared = (far_token_pin[channel] == now + phy_pkg::link_latency);
+        far_hold_left[channel] = far_hold_this[channel] ? far_data1_hold[channel] : 0;
         if (verbose)
           $display("trace %0d: far die header channel %0d slot %0d %s in beat %0d lane %0d, RX pins in cycle %0d", now, channel,
                    flit[133:128], store_name(far_current[channel]), far_beat, lane, now + phy_pkg::link_latency);
@@ -897,14 +1036,20 @@ module crayfish_tb;
       default: begin
         if (verbose)
           $display("trace %0d: far die data 1 channel %0d in beat %0d lane %0d", now, channel, far_beat, lane);
+        far_hold_this[channel] = !far_hold_this[channel];
         far_place(beat, lane, store_field(1'b0, channel), far_current[channel].data[511:256]);
         far_phase[channel] = SEND_TOKEN;
+        if (far_gap_after_data1[channel]) begin
+          far_gap = 1;
+          far_gap_after_data1[channel] = 1'b0;
+        end
       end
     endcase
   endtask
 
   function automatic bit flit_allowed(int channel);
-    return far_phase[channel] == SEND_DATA0 || far_phase[channel] == SEND_DATA1 || header_allowed(channel);
+    return far_phase[channel] == SEND_DATA0 || (far_phase[channel] == SEND_DATA1 && far_hold_left[channel] == 0)
+           || header_allowed(channel);
   endfunction
 
   task automatic far_tokens(ref logic [543:0] beat, input longint pin);
@@ -912,6 +1057,7 @@ module crayfish_tb;
       if (far_phase[channel] != SEND_TOKEN)
         continue;
       beat[524 + channel] = 1'b1;
+      far_token_pin[channel] = pin;
       far_current[channel].token_cycle = pin;
       if (verbose)
         $display("trace %0d: far die token channel %0d %s on RX pins in cycle %0d", now, channel, store_name(far_current[channel]), pin);
@@ -1057,9 +1203,14 @@ module crayfish_tb;
     logic [543:0] beat;
     longint pin;
     int lane;
+    bit [CHANNELS-1:0] holding;
     beat = '0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      holding[channel] = far_phase[channel] == SEND_DATA1;
     pin = now + phy_pkg::link_latency;
     if (far_state == FAR_RESTART) begin
+      if (far_first_pin > pin)
+        far_first_pin = pin;
       beat[540] = 1'b1;
       beat[541] = far_seen;
       beat[6:0] = 7'(far_slots);
@@ -1103,6 +1254,9 @@ module crayfish_tb;
     phy_pkg::rx_beat_queue.push_back(beat);
     shown_pin.push_back(pin);
     shown_beat.push_back(beat);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (holding[channel] && far_hold_left[channel] > 0)
+        far_hold_left[channel]--;
     far_beat++;
     far_check_resume();
   endtask
@@ -1133,6 +1287,11 @@ module crayfish_tb;
       logic [543:0] beat;
       void'(phy_pkg::far_in_due.pop_front());
       beat = phy_pkg::far_in_beat.pop_front();
+      if (far_state != FAR_OFF && now < far_listen_from) begin
+        if (beat[540] && beat[541] && beat[9] == far_epoch)
+          far_ignored_seen++;
+        continue;
+      end
       far_receive(beat);
       far_check_resume();
     end
@@ -1151,6 +1310,7 @@ module crayfish_tb;
       if (now >= far_off_until) begin
         far_epoch = 1'b0;
         far_enter_restart(1'b0);
+        far_listen_from = now + far_quiet_cycles;
       end
       return;
     end
@@ -1201,7 +1361,10 @@ module crayfish_tb;
             free_cycles[channel].push_back(now - 1);
         end
       end
-      ready = chance(out_ready_percent[channel]);
+      if (out_ready_script[channel].size() > 0)
+        ready = out_ready_script[channel].pop_front();
+      else
+        ready = chance(out_ready_percent[channel]);
       if (!ready)
         ready_low_cycle[channel] = now;
       mesh_out_ready[channel] = ready;
@@ -1237,7 +1400,8 @@ module crayfish_tb;
         store_t store;
         store = in_store[channel];
         store.drop = KEEP;
-        store.token_cycle = NEVER;
+        // for stores of this block, the cycle mesh_in took them
+        store.token_cycle = now;
         if (!reference_mode)
           tx_expect[channel].push_back(store);
         accepted[channel]++;
@@ -1296,6 +1460,17 @@ module crayfish_tb;
       wait_cycles(1);
       waited++;
     end
+  endtask
+
+  task automatic wait_resumed(longint entries, int limit);
+    int waited;
+    waited = 0;
+    while (!(restart_entries > entries && monitor_state == MONITOR_RUN) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("the block did not resume within %0d cycles", limit));
   endtask
 
   // reset of the block; rst_n changes just after a rising edge
@@ -1584,6 +1759,7 @@ module crayfish_tb;
         continue;
       store.drop = KEEP;
       store.token_cycle = NEVER;
+      store.after_shared = 1'b0;
       case (kind)
         "S", "F", "E", "T": begin
           count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h", channel, header, data);
@@ -1735,9 +1911,33 @@ module crayfish_tb;
     start_window();
     wait_cycles(length);
     close_window("");
+    // the worst token to publish belongs in this run's figure too
+    shared_beat_phase(5, 400);
     drain(4000);
     check_counters();
     print_latency();
+  endtask
+
+  // Every other far store holds data 1 back two beats, so its token shares
+  // a beat with the next header while its own publish read starts. That
+  // next store then waits one cycle for the header buffer: 6 cycles.
+  task automatic shared_beat_phase(int channel, int cycles);
+    set_load(1'b0, 1'b0);
+    wait_cycles(100);
+    shared_latency_max = 0;
+    shared_timed = 0;
+    far_ready_mode = 0;
+    far_data1_hold[channel] = 2;
+    far_load[channel] = 1'b1;
+    wait_cycles(cycles);
+    far_load[channel] = 1'b0;
+    wait_cycles(100);
+    far_data1_hold[channel] = 0;
+    far_ready_mode = 1;
+    $display("token to publish after a token shared a beat with the next header: %0d cycles, largest of %0d stores", shared_latency_max, shared_timed);
+    if (shared_timed < cycles / 40 || shared_latency_max != 6)
+      fail($sformatf("%0d stores after a token shared a beat with their header, largest token to publish %0d, expected 6",
+                     shared_timed, shared_latency_max));
   endtask
 
   // each channel alone at its top rate in turn
@@ -1757,7 +1957,9 @@ module crayfish_tb;
       window_start = phy_pkg::cycle;
       window_tokens = 0;
       window_taken = 0;
+      spacing_exact[channel] = 1'b1;
       wait_cycles(400);
+      spacing_exact[channel] = 1'b0;
       window_open = 1'b0;
       tx_rate = real'(window_tokens) / real'(phy_pkg::cycle - window_start);
       rx_rate = real'(window_taken) / real'(phy_pkg::cycle - window_start);
@@ -1771,6 +1973,28 @@ module crayfish_tb;
     end
     $display("FIGURE top_rate_tx_stores_per_cycle %0.3f", slowest_tx);
     $display("FIGURE top_rate_rx_stores_per_cycle %0.3f", slowest_rx);
+    if (spacing_checked < 8 * 50)
+      fail($sformatf("top rate: only %0d header spacings checked", spacing_checked));
+
+    shared_beat_phase(5, 800);
+
+    // Stores spaced five cycles or more on an idle link must each meet a
+    // header slot at once, so mesh_in to header takes the same time for all.
+    phy_pkg::ready_mode = 0;
+    header_timing = 1'b1;
+    for (int index = 0; index < 120; index++) begin
+      mesh_load[6] = 1'b1;
+      wait_cycles(1);
+      mesh_load[6] = 1'b0;
+      wait_cycles(4 + index % 11);
+    end
+    wait_cycles(60);
+    header_timing = 1'b0;
+    phy_pkg::ready_mode = 1;
+    $display("top rate: mesh_in to header %0d to %0d cycles over %0d spaced stores", header_delay_min, header_delay_max, header_delay_count);
+    if (header_delay_count < 100 || header_delay_max != header_delay_min)
+      fail($sformatf("top rate: mesh_in to header from %0d to %0d cycles over %0d spaced stores on an idle link, expected one value",
+                     header_delay_min, header_delay_max, header_delay_count));
     drain(3000);
     check_counters();
     print_latency();
@@ -1900,6 +2124,33 @@ module crayfish_tb;
     wait_link(3000);
     set_load(1'b1, 1'b1);
     wait_cycles(800);
+
+    // Reset again right after the block resumes. Far seen beats that echo the
+    // epoch the block restarts with are still in flight and must be ignored.
+    block_reset(4, 1'b0);
+    wait_resumed(0, 3000);
+    block_reset(1, 1'b0);
+    wait_link(3000);
+    if (!far_restart_shown(expected_release, expected_release + 64, 1'b1, 1'b1, 1'b0, 1'b0))
+      fail("reset_local: no far seen beat with echo 1 reached the block in its quiet window, so the stale echo case was not run");
+    wait_cycles(600);
+
+    // One-cycle resets that reach the logic in the cycle a publish read of
+    // channel 0 starts, two cycles after its token is on the RX pins. rst_n
+    // takes four cycles through the synchronizer and its stages.
+    for (int offset = -1; offset <= 1; offset++) begin
+      longint last_pin;
+      longint target;
+      last_pin = far_token_pin[0];
+      while (far_token_pin[0] == last_pin || far_token_pin[0] < phy_pkg::cycle + 4)
+        wait_cycles(1);
+      target = far_token_pin[0] + 2 - 4 + offset;
+      while (phy_pkg::cycle < target)
+        wait_cycles(1);
+      block_reset(1, 1'b0);
+      wait_link(3000);
+      wait_cycles(200);
+    end
     drain(4000);
     check_counters();
     print_latency();
@@ -1914,6 +2165,9 @@ module crayfish_tb;
   endtask
 
   task automatic run_reset_far();
+    longint entries;
+    longint start;
+    int agains;
     set_load(1'b1, 1'b1);
     wait_cycles(800);
     far_reset(30, far_slots);
@@ -1936,6 +2190,40 @@ module crayfish_tb;
     far_reset(3, far_slots);
     wait_link(4000);
     wait_cycles(800);
+
+    // The far die resets right after the block resumes, while seen beats of
+    // the block that echo the far die's first epoch are still in flight.
+    entries = restart_entries;
+    far_reset(20, far_slots);
+    wait_resumed(entries, 3000);
+    far_ignored_seen = 0;
+    far_reset(0, far_slots);
+    wait_link(4000);
+    if (far_ignored_seen == 0)
+      fail("reset_far: no seen beat of the block reached the far die in its quiet window, so the stale echo case was not run");
+    $display("reset_far: far die ignored %0d stale seen beats after its reset", far_ignored_seen);
+    wait_cycles(600);
+
+    // Two far resets while channel 3 waits to publish. The block counts the
+    // seen beat of the first restart, and must drop it on the first clear
+    // beat of the second.
+    out_ready_percent[3] = 0;
+    wait_cycles(60);
+    agains = block_agains;
+    far_reset(10, far_slots);
+    start = phy_pkg::cycle;
+    while (!far_sent_go && phy_pkg::cycle - start < 600)
+      wait_cycles(1);
+    wait_cycles(2 * phy_pkg::link_latency + 10);
+    if (monitor_go_ever || monitor_state == MONITOR_RUN)
+      fail("reset_far: the block sent its seen beat while channel 3 still held committed stores");
+    far_reset(4, far_slots);
+    wait_cycles(4 + phy_pkg::link_latency + 10);
+    out_ready_percent[3] = 100;
+    wait_link(4000);
+    if (block_agains == agains)
+      fail("reset_far: the block did not restart again after the far die's second reset");
+    wait_cycles(600);
     drain(4000);
     check_counters();
     print_latency();
@@ -2014,6 +2302,70 @@ module crayfish_tb;
     print_latency();
   endtask
 
+  task automatic far_send(int channel, int count);
+    for (int index = 0; index < count; index++)
+      far_queue[channel].push_back(make_store(1'b1, channel));
+  endtask
+
+  function automatic bit far_pending(int channel);
+    if (far_queue[channel].size() > 0 || far_phase[channel] != SEND_IDLE)
+      return 1'b1;
+    foreach (rx_expect[channel][i])
+      if (rx_expect[channel][i].drop == KEEP)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic far_settle(int channel, int limit);
+    longint start;
+    start = phy_pkg::cycle;
+    while (far_pending(channel) && phy_pkg::cycle - start < limit)
+      wait_cycles(1);
+    if (phy_pkg::cycle - start >= limit)
+      fail($sformatf("channel %0d: far stores not all presented within %0d cycles", channel, limit));
+  endtask
+
+  // The store in slot 0 after a wrap of the landing ring has its data 1 meet
+  // the publish read of slot SLOTS-1, so data 1 waits in the bank buffer.
+  // A far reset then drops it before its token. The first store after the
+  // restart lands in slot 0 too, with an idle cycle between data 1 and token.
+  task automatic buffered_flit_round(int channel, int offset);
+    longint start;
+    longint release_cycle;
+    set_load(1'b0, 1'b0);
+    far_ready_mode = 0;
+    far_settle(channel, 3000);
+    far_send(channel, (SLOTS - 3 - far_ring[channel] + SLOTS) % SLOTS);
+    far_settle(channel, 3000);
+    wait_cycles(20);
+
+    // slot SLOTS-3 held in the egress register, SLOTS-2 read, SLOTS-1 committed
+    out_ready_percent[channel] = 0;
+    far_send(channel, 4);
+    start = phy_pkg::cycle;
+    while (!(far_ring[channel] == 1 && far_phase[channel] == SEND_TOKEN) && phy_pkg::cycle - start < 200)
+      wait_cycles(1);
+    if (phy_pkg::cycle - start >= 200) begin
+      fail("backpressure: the store for slot 0 did not go out");
+      return;
+    end
+    // data 1 is on the RX pins link_latency cycles after it was sent, and the
+    // publish read starts two cycles after a one-cycle release of the egress
+    release_cycle = phy_pkg::cycle - 1 + phy_pkg::link_latency + 1 + offset;
+    far_reset(10, far_slots);
+    while (phy_pkg::cycle < release_cycle)
+      wait_cycles(1);
+    out_ready_script[channel].push_back(1'b1);
+    wait_cycles(40);
+    out_ready_percent[channel] = 100;
+    wait_link(3000);
+
+    far_gap_after_data1[channel] = 1'b1;
+    far_send(channel, 2);
+    far_settle(channel, 3000);
+    far_ready_mode = 1;
+  endtask
+
   task automatic run_backpressure();
     set_load(1'b1, 1'b1);
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -2047,6 +2399,35 @@ module crayfish_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       out_ready_percent[channel] = 100;
     wait_cycles(600);
+
+    // Channel 1 alone at its top rate, every other store with its token in
+    // the beat of the next header. The egress register is full, then ready is
+    // high one cycle, low two and high again, at every phase of the stores.
+    set_load(1'b0, 1'b0);
+    wait_cycles(100);
+    far_ready_mode = 0;
+    far_data1_hold[1] = 2;
+    far_load[1] = 1'b1;
+    wait_cycles(60);
+    for (int hold = 6; hold < 36; hold++) begin
+      repeat (hold)
+        out_ready_script[1].push_back(1'b0);
+      out_ready_script[1].push_back(1'b1);
+      out_ready_script[1].push_back(1'b0);
+      out_ready_script[1].push_back(1'b0);
+      repeat (20 + hold % 7)
+        out_ready_script[1].push_back(1'b1);
+      while (out_ready_script[1].size() > 0)
+        wait_cycles(1);
+    end
+    far_load[1] = 1'b0;
+    wait_cycles(100);
+    far_data1_hold[1] = 0;
+    far_ready_mode = 1;
+
+    drain(5000);
+    for (int offset = -1; offset <= 1; offset++)
+      buffered_flit_round(3, offset);
     drain(5000);
     check_counters();
     print_latency();
@@ -2144,6 +2525,7 @@ module crayfish_tb;
     empty.data = '0;
     empty.drop = KEEP;
     empty.token_cycle = NEVER;
+    empty.after_shared = 1'b0;
     reference_count[0] = 0;
     reference_count[1] = 0;
     previous_beat = '0;
@@ -2180,6 +2562,12 @@ module crayfish_tb;
       far_occupied[channel] = 0;
       far_land_ring[channel] = 0;
       far_credit_owed[channel] = 0;
+      far_data1_hold[channel] = 0;
+      spacing_exact[channel] = 1'b0;
+      far_hold_this[channel] = 1'b0;
+      far_hold_left[channel] = 0;
+      far_token_pin[channel] = NEVER;
+      far_gap_after_data1[channel] = 1'b0;
     end
   endtask
 
@@ -2195,6 +2583,10 @@ module crayfish_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("far_slots=%d", far_slots));
+    void'($value$plusargs("far_quiet=%d", far_quiet_cycles));
+    // a longer link keeps more stale restart beats in flight across a reset
+    if (test_name == "reset_local" || test_name == "reset_far")
+      phy_pkg::link_latency = 12;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
