@@ -41,12 +41,20 @@ module crayfish_channel
   output logic [3:0]             scan_out
 );
 
+  // The port reset is registered once here, and the top releases it one
+  // stage early to match. The mesh handshake outputs are gated by this
+  // register, so no combinational path runs from rst_n to a port.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   // link_clear comes from the hub and is registered like the broadcast, so
   // both reach the receive side together. tx_stream also sees it unregistered.
   logic clear;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       clear <= 1'b0;
     else
       clear <= link_clear;
@@ -70,7 +78,7 @@ module crayfish_channel
 
   ingress u_ingress (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .mesh_in_valid  (mesh_in_valid),
     .mesh_in_ready  (mesh_in_ready),
@@ -86,7 +94,7 @@ module crayfish_channel
 
   staging u_staging (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .write_first      (write_first),
     .write_second     (write_second),
     .write_header     (write_header),
@@ -105,7 +113,7 @@ module crayfish_channel
 
   tx_stream u_tx_stream (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .clear            (clear),
     .link_clear       (link_clear),
@@ -143,7 +151,7 @@ module crayfish_channel
 
   rx_lanes u_rx_lanes (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .channel_id    (channel_id),
     .clear         (clear),
@@ -162,7 +170,7 @@ module crayfish_channel
 
   landing u_landing (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .clear              (clear),
     .write_header       (write_landing_header),
@@ -188,12 +196,12 @@ module crayfish_channel
   logic egress_valid;
   logic egress_taken;
 
-  assign mesh_out_valid = egress_valid && rst_n && !scan_en;
+  assign mesh_out_valid = egress_valid && reset_n && !scan_en;
   assign egress_taken = mesh_out_valid && mesh_out_ready;
 
   publisher u_publisher (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .publish_ready      (publish_ready),
     .publish_slot       (publish_slot),

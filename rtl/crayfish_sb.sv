@@ -21,11 +21,13 @@ module crayfish_sb
 
   // reset release
   logic released_rst_n;
+  logic partition_rst_n;
 
   reset_sync u_reset_sync (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .released_rst_n (released_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .released_rst_n  (released_rst_n),
+    .partition_rst_n (partition_rst_n)
   );
 
   // partition links
@@ -45,7 +47,7 @@ module crayfish_sb
   // channel partitions
   crayfish_channel u_channel_0 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(0)),
     .mesh_in_valid   (mesh_in_valid[0]),
     .mesh_in_ready   (mesh_in_ready[0]),
@@ -74,7 +76,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_1 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(1)),
     .mesh_in_valid   (mesh_in_valid[1]),
     .mesh_in_ready   (mesh_in_ready[1]),
@@ -103,7 +105,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_2 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(2)),
     .mesh_in_valid   (mesh_in_valid[2]),
     .mesh_in_ready   (mesh_in_ready[2]),
@@ -132,7 +134,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_3 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(3)),
     .mesh_in_valid   (mesh_in_valid[3]),
     .mesh_in_ready   (mesh_in_ready[3]),
@@ -161,7 +163,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_4 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(4)),
     .mesh_in_valid   (mesh_in_valid[4]),
     .mesh_in_ready   (mesh_in_ready[4]),
@@ -190,7 +192,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_5 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(5)),
     .mesh_in_valid   (mesh_in_valid[5]),
     .mesh_in_ready   (mesh_in_ready[5]),
@@ -219,7 +221,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_6 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(6)),
     .mesh_in_valid   (mesh_in_valid[6]),
     .mesh_in_ready   (mesh_in_ready[6]),
@@ -248,7 +250,7 @@ module crayfish_sb
 
   crayfish_channel u_channel_7 (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (partition_rst_n),
     .channel_id      (CHANNEL_BITS'(7)),
     .mesh_in_valid   (mesh_in_valid[7]),
     .mesh_in_ready   (mesh_in_ready[7]),
