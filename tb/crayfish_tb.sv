@@ -286,6 +286,7 @@ module crayfish_tb;
   logic [7:0] enable_value = 8'hff;
   longint tx_restart_drops = 0;
   longint expected_release = -1;
+  longint reset_cut = NEVER;
   bit release_checked = 1'b1;
 
   // what the far die has shown on the RX pins
@@ -437,6 +438,9 @@ module crayfish_tb;
       repeat (found)
         void'(tx_expect[channel].pop_front());
     end
+    if (tx_expect[channel][0].drop == MAY_DROP_RESET && now > reset_cut)
+      fail($sformatf("TX channel %0d: %s taken before the reset that reached the block in cycle %0d, sent after it",
+                     channel, store_name(tx_expect[channel][0]), reset_cut));
     if (tx_expect[channel][0].data != data) begin
       fail($sformatf("TX channel %0d: data torn for %s, expected %h seen %h", channel,
                      store_name(tx_expect[channel][0]), tx_expect[channel][0].data, data));
@@ -470,6 +474,9 @@ module crayfish_tb;
         void'(rx_expect[channel].pop_front());
     end
     expected = rx_expect[channel].pop_front();
+    if (expected.drop == MAY_DROP_RESET && now > reset_cut)
+      fail($sformatf("mesh_out channel %0d: %s committed before the reset that reached the block in cycle %0d, presented after it",
+                     channel, store_name(expected), reset_cut));
     if (expected.data != data)
       fail($sformatf("mesh_out channel %0d: data torn for %s, expected %h seen %h", channel, store_name(expected), expected.data, data));
     // A store that waited behind a backlog of earlier backpressure is not timed. The landing
@@ -1480,6 +1487,7 @@ module crayfish_tb;
     if (valid_hold_until < 0)
       valid_hold_until = phy_pkg::cycle;
     edge_low = phy_pkg::cycle + 1;
+    reset_cut = edge_low + 3;
     if (judge_from > edge_low + 3)
       judge_from = edge_low + 3;
     far_counts_drops = 1'b0;
