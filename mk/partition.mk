@@ -24,6 +24,7 @@ export STRAP_M5_SPACING := 0.072
 
 # placement
 export PLACE_DENSITY := 0.62
+export PARTITION_SDC ?= flow/crayfish_channel.sdc
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -49,7 +50,7 @@ $(eval $(call stage,pdn,$(PARTITION)/floorplan.odb,$(strap_settings),flow/partit
 $(eval $(call stage,scan,$(PARTITION)/pdn.odb,,scripts/scan_swap.py,\
   $(OPENROAD_PYTHON) scripts/scan_swap.py))
 $(eval $(call stage,place,$(PARTITION)/scan.odb,$(PLACE_DENSITY),\
-  flow/partition/place.tcl flow/crayfish_channel.sdc,$(OPENROAD) flow/partition/place.tcl))
+  flow/partition/place.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/place.tcl))
 
 # reports of the placed partition
 $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.tcl scripts/partition_utilization.py
@@ -62,7 +63,7 @@ $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.t
 # abstract for the top, one corner a session
 ABSTRACT := $(PARTITION)/abstract
 
-$(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl flow/crayfish_channel.sdc
+$(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl $(PARTITION_SDC)
 	@mkdir -p $(@D)
 	CORNER=$(shell echo $* | tr a-z A-Z) STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl \
 	  >$(PARTITION)/abstract_$*.log 2>&1 || { tail -20 $(PARTITION)/abstract_$*.log; exit 1; }

@@ -77,4 +77,5 @@ The 415 ps inside covers a port buffer, the wire across the partition (up to 127
 first register, which the partition's RTL puts at every link-side port. The minimum delays are
 0 ps on every port, which is the hold case of the nearest channels. In scan shift, every port is
 given 30% of the 10 ns period, as at the top. These budgets live in the channel SDC, whose
-``channel_id`` false path and flow-only ``scan_en`` exception carry their reasons beside them.
+``channel_id`` two-cycle path and flow-only ``scan_en`` exception carry their reasons beside
+them.

@@ -28,8 +28,8 @@ mesh_in_valid 157.9
 
 ``rx_lanes`` compares each lane's channel field with ``channel_id`` and feeds the result straight
 into the landing write logic. With the link-side budget of 500 ps in front of it, that path
-cannot fit. ``channel_id`` is tied to the partition's number at the top, so these paths are
-false. ``scan_en`` drives the SE pin of all 3,531 scan flops. The flow leaves it free so that the
+cannot fit in one cycle. ``channel_id`` is tied to the partition's number at the top and never
+changes, so these paths may take more than one. ``scan_en`` drives the SE pin of all 3,531 scan flops. The flow leaves it free so that the
 shift paths get hold repair, but it only switches with the clock stopped or in shift at 10 ns,
 so its setup paths at 943 ps are false in the flow too. Sign-off holds it by case analysis in
 each mode.
@@ -37,9 +37,18 @@ each mode.
 Fix
 ---
 
-Two exceptions in the channel SDC, each with its reason above it. ``set_false_path -from
-channel_id[*]`` holds in every mode. ``set_false_path -setup -from scan_en`` is read only in the
-flow's own sessions, since sign-off sets ``scan_en`` by mode.
+Two exceptions in the channel SDC, each with its reason above it. ``set_false_path -setup -from
+scan_en`` is read only in the flow's own sessions, since sign-off sets ``scan_en`` by mode. For
+``channel_id`` we first wrote a false path, which gave the table below. The early sign-off run
+then failed it, because a port cut in every mode keeps no bound::
+
+   FAIL  constrained  18 of 19 items passed, 21 s
+           fail inputs: 3 inputs are cut in every mode (give an asynchronous one a set_max_delay): channel_id[0], channel_id[1], channel_id[2]
+
+so the SDC now gives paths from ``channel_id`` two cycles (``set_multicycle_path -setup 2`` and
+``-hold 1``). Those paths take about 1,180 ps against about 1,830 ps allowed, so the figures
+below stand, and the early run's ``constrained`` check passes. Registering ``channel_id`` in
+``rx_lanes`` would remove the exception.
 
 ======================= ========= ========== =====================
 run                     WNS ps    TNS ps     violating endpoints

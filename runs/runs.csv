@@ -5,3 +5,4 @@ partition_place_congestion pin strip,partition,place,-115.0,-216.7,18.4,734,,203
 partition_place_congestion routability,partition,place,-118.5,-235.4,18.4,761,,2042.9
 partition_place_congestion south M5,partition,place,-96.1,-187.5,18.0,2474,,2051.5
 partition_place_timing kept,partition,place,-115.0,-216.7,18.4,734,,2039.6
+partition_place_timing reset register,partition,place,26.1,0.0,18.3,655,,2038.5

@@ -3,7 +3,7 @@
 source flow/partition/setup.tcl
 read_db $::env(STAGE_INPUT)
 set abstract_views 1
-read_sdc flow/crayfish_channel.sdc
+read_sdc $::env(PARTITION_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 source flow/partition/setup.tcl
 read_db $::env(STAGE_INPUT)
-read_sdc flow/crayfish_channel.sdc
+read_sdc $::env(PARTITION_SDC)
 source $platform/setRC.tcl
 
 # Tie-offs, scan twins and clock gates are placed as given, and SLVT waits for the clock tree.
@@ -13,12 +13,14 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # electrical repair, then setup
+# Legalization once stopped on one cell that lay beyond the default search from a free site
+# (DPL-0036), so it searches wider.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 source flow/partition/setup.tcl
 read_db $::env(STAGE_INPUT)
-read_sdc flow/crayfish_channel.sdc
+read_sdc $::env(PARTITION_SDC)
 source $platform/setRC.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
