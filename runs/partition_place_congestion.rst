@@ -44,7 +44,8 @@ south pins off M3 moved the crowding to M5 at the south edge and tripled the ove
 What is left
 ------------
 
-The kept run routes at 52.7% of the capacity with 734 overflows (0.08% of the resources).
+The kept run routes at 52.7% of the capacity with 734 overflows (0.08% of the resources). After
+the RTL registered its reset, the same flow gave 655 overflows in 444 gcells.
 
 ====== ========= ====== ========
 layer  resources usage  overflow
