@@ -82,7 +82,3 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# channel_id is tied to the partition's number at the top and never changes after power-up, so
-# paths from it may take two cycles. The lane select in rx_lanes compares it with no register.
-set_multicycle_path -setup 2 -from [get_ports {channel_id[*]}]
-set_multicycle_path -hold 1 -from [get_ports {channel_id[*]}]

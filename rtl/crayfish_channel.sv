@@ -49,6 +49,12 @@ module crayfish_channel
   always_ff @(posedge clk)
     reset_n <= rst_n;
 
+  // channel number, registered so the lane select starts from a flop
+  logic [CHANNEL_BITS-1:0] channel;
+
+  always_ff @(posedge clk)
+    channel <= channel_id;
+
   // link_clear comes from the hub and is registered like the broadcast, so
   // both reach the receive side together. tx_stream also sees it unregistered.
   logic clear;
@@ -153,7 +159,7 @@ module crayfish_channel
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .channel_id    (channel_id),
+    .channel_id    (channel),
     .clear         (clear),
     .link_rx_valid (link_rx_valid),
     .link_rx_lane  (link_rx_lane),
