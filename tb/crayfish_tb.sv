@@ -2232,6 +2232,25 @@ module crayfish_tb;
     if (block_agains == agains)
       fail("reset_far: the block did not restart again after the far die's second reset");
     wait_cycles(600);
+
+    // A restart that begins as a header flit of channel 0 reaches the hub
+    // queue. The hub drops that flit, so the store must stay staged and go
+    // out after the restart. On an idle link the header reaches the TX pins
+    // 8 cycles after mesh_in takes the store, and link_clear rises 3 cycles
+    // after a far clear beat is on the RX pins.
+    set_load(1'b0, 1'b0);
+    wait_cycles(200);
+    for (int offset = 2; offset <= 8; offset++) begin
+      entries = restart_entries;
+      far_reset(0, far_slots);
+      wait_cycles(1 + phy_pkg::link_latency + 3 - offset);
+      mesh_load[0] = 1'b1;
+      wait_cycles(1);
+      mesh_load[0] = 1'b0;
+      wait_resumed(entries, 3000);
+      wait_link(3000);
+      wait_cycles(100);
+    end
     drain(4000);
     check_counters();
     print_latency();
