@@ -335,7 +335,7 @@ module crayfish_tb;
   bit far_junk = 1'b0;
   int far_spacing_gap = 0;
 
-  // far die restart rules: quiet window after its own reset, restart again
+  // far die quiet window after its own reset, and restarts again
   int far_quiet_cycles = 64;
   longint far_listen_from = 0;
   longint far_entry_cycle = 0;
@@ -560,7 +560,7 @@ module crayfish_tb;
     return (phy_pkg::ready_mode == 2 || phy_pkg::ready_hold_low > 0) ? 60 : 8;
   endfunction
 
-  // the last far seen beat with our epoch before end_pin has no far clear beat after it
+  // the last far seen beat with our epoch before the resume has no far clear beat after it
   function automatic bit resume_justified(longint first_pin, longint resume_pin, int margin, bit echo);
     bit counted;
     counted = 1'b0;
@@ -944,7 +944,7 @@ module crayfish_tb;
           far_count_restart(beat);
         end
       end else begin
-        // a clear beat after a counted seen beat: the block restarted again
+        // a clear beat after a counted seen beat means the block restarted again
         if (!sideband[29] && far_got_go) begin
           far_agains++;
           if (verbose)
@@ -1928,7 +1928,7 @@ module crayfish_tb;
 
   // Every other far store holds data 1 back two beats, so its token shares
   // a beat with the next header while its own publish read starts. That
-  // next store then waits one cycle for the header buffer: 6 cycles.
+  // next store then waits one cycle for the header buffer, 6 cycles in all.
   task automatic shared_beat_phase(int channel, int cycles);
     set_load(1'b0, 1'b0);
     wait_cycles(100);
