@@ -1,0 +1,542 @@
+# Floorplan and scan targets of the specification, held to the placed partition and the top
+#   openroad -python -exit scripts/check_targets.py PARTITION_ODB [TOP_ODB]
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# specification figures
+UTILIZATION_LIMIT = 54.0
+SRAM_HALO_UM = 2.0
+PARTITION_TOP_LAYER = "M6"
+TOP_TOP_LAYER = "M7"
+MESH_PIN_LAYERS = {"M3", "M5"}
+PARTITION_CHAINS = 4
+PHY_KEEP_OUT_UM = 10.0
+PARTITION_CHANNEL_UM = 12.0
+PORT_STRIP_UM = 8.0
+SCAN_FLOP = "SDFHx1_ASAP7_75t_"
+
+# The clock pin takes the M5 slot nearest the centre that is clear of the straps, so it may sit
+# up to half a strap pitch (5.4 um) off the centre.
+CLOCK_CENTRE_TOLERANCE_UM = 2.7
+
+failures = []
+passes = []
+
+
+def check(condition, target, detail):
+    if condition:
+        passes.append(f"{target}: {detail}")
+    else:
+        failures.append(f"{target}: {detail}")
+        print(f"FAIL {target}: {detail}", flush=True)
+
+
+def guarded(function, *arguments):
+    try:
+        function(*arguments)
+    except Exception as error:
+        check(False, function.__name__, f"could not be checked ({type(error).__name__}: {error})")
+
+
+def load(path):
+    if not Path(path).is_file():
+        raise FileNotFoundError(path)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    block = database.getChip().getBlock() if database.getChip() else None
+    if block is None:
+        raise ValueError(f"{path} holds no block")
+    return database, block
+
+
+def setting(name):
+    value = os.environ.get(name)
+    if value is None:
+        raise KeyError(f"flow setting {name} is not in the environment (run through make)")
+    return float(value)
+
+
+def routing_layers(folder):
+    found = []
+    for script in sorted((ROOT / folder).glob("*.tcl")):
+        for line in script.read_text().splitlines():
+            match = re.match(r"\s*set_routing_layers\b.*-signal\s+(M\d+)-(M\d+)", line)
+            if match:
+                found.append((script.name, match.group(1), match.group(2)))
+    return found
+
+
+def layer_number(name):
+    return int(name[1:])
+
+
+def um(value, dbu):
+    return value / dbu
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def union_area(boxes):
+    xs = sorted({edge for box in boxes for edge in (box[0], box[2])})
+    ys = sorted({edge for box in boxes for edge in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def box_of(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def edge_of(box, die):
+    if box[3] == die[3]:
+        return "north"
+    if box[1] == die[1]:
+        return "south"
+    if box[0] == die[0]:
+        return "west"
+    if box[2] == die[2]:
+        return "east"
+    return "inside"
+
+
+def pin_boxes(bterm):
+    return [(box_of(box), box.getTechLayer().getName()) for pin in bterm.getBPins() for box in pin.getBoxes()]
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def source_master(net):
+    """Master of the cell behind a net, looking through buffers and inverters."""
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return ""
+        master = source.getInst().getMaster().getName()
+        if not master.startswith(("BUF", "HB", "INV")):
+            return master
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return ""
+    return ""
+
+
+def source_inst(net):
+    """The cell behind a net, looking through buffers."""
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return None
+        if not source.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return source.getInst()
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return None
+    return None
+
+
+def trace_to_port(net, port_name):
+    """Follows buffers and inverters back from a net; returns the inversion count or None."""
+    inversions = 0
+    for _ in range(64):
+        if any(bterm.getName() == port_name for bterm in net.getBTerms()):
+            return inversions
+        source = driver(net)
+        if source is None:
+            return None
+        master = source.getInst().getMaster().getName()
+        if master.startswith("INV"):
+            inversions += 1
+        elif not master.startswith(("BUF", "HB")):
+            return None
+        input_net = source.getInst().findITerm("A").getNet()
+        if input_net is None:
+            return None
+        net = input_net
+    return None
+
+
+# partition
+
+def partition_utilization(block, dbu):
+    halo = int(round(setting("MACRO_HALO") * dbu))
+    design_point = 100 * setting("PARTITION_UTILIZATION")
+    check(design_point <= UTILIZATION_LIMIT, "partition utilization setting",
+          f"PARTITION_UTILIZATION {design_point:.1f}% against the specification's {UTILIZATION_LIMIT:.0f}%")
+
+    core = box_of(block.getCoreArea())
+    cell_area = 0
+    blocked = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            box = box_of(inst.getBBox())
+            blocked.append((max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                            min(box[2] + halo, core[2]), min(box[3] + halo, core[3])))
+        elif not master.getName().startswith(("FILLER", "DECAP")):
+            cell_area += master.getWidth() * master.getHeight()
+    free_area = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
+    if free_area <= 0:
+        raise ValueError("no core area left beside the SRAMs")
+    utilization = 100 * cell_area / free_area
+
+    # The specification states no window for the placed partition, so the placed figure is held
+    # to the limit itself, and the routed figure stays the one that signs off.
+    check(utilization <= UTILIZATION_LIMIT, "partition utilization",
+          f"{utilization:.1f}% at placement (standard cells {um(um(cell_area, dbu), dbu):.1f} um2 over "
+          f"{um(um(free_area, dbu), dbu):.1f} um2 of core less SRAMs and halos), held to at most "
+          f"{UTILIZATION_LIMIT:.0f}% because the specification states no placed window")
+
+
+def partition_macros(block, dbu):
+    core = box_of(block.getCoreArea())
+    halo_um = setting("MACRO_HALO")
+    halo = int(round(halo_um * dbu))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    check(len(macros) == 6, "partition SRAM count", f"{len(macros)} SRAMs, 6 expected")
+
+    for inst in macros:
+        box = box_of(inst.getBBox())
+        inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
+        check(inside, "SRAM inside the core", f"{inst.getName()} at ({um(box[0], dbu):.3f}, {um(box[1], dbu):.3f})")
+        check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), "SRAM placement fixed",
+              f"{inst.getName()} is {inst.getPlacementStatus()}")
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            check(not overlap(box_of(first.getBBox()), box_of(second.getBBox())), "SRAMs apart",
+                  f"{first.getName()} and {second.getName()}")
+
+    # halo: the setting, and no standard cell inside it
+    check(halo_um >= SRAM_HALO_UM, "SRAM halo setting", f"MACRO_HALO {halo_um} um, {SRAM_HALO_UM} um in the specification")
+    halo_boxes = [(inst.getName(), (box_of(inst.getBBox())[0] - halo, box_of(inst.getBBox())[1] - halo,
+                                    box_of(inst.getBBox())[2] + halo, box_of(inst.getBBox())[3] + halo))
+                  for inst in macros]
+    intruders = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = box_of(inst.getBBox())
+        for name, halo_box in halo_boxes:
+            if overlap(box, halo_box):
+                intruders.setdefault(name, []).append(inst.getName())
+    for inst in macros:
+        cells = intruders.get(inst.getName(), [])
+        example = f", first {cells[0]}" if cells else ""
+        check(not cells, "SRAM halo clear", f"{inst.getName()}: {len(cells)} standard cells within {halo_um} um{example}")
+
+    # columns, orientation, order and pin side
+    for keyword, orientation, flush_side, pin_side in (("staging", "MY", "west", "east"),
+                                                       ("landing", "R0", "east", "west")):
+        members = sorted((inst for inst in macros if inst.getName().startswith(f"u_{keyword}/")),
+                         key=lambda inst: inst.getBBox().yMin())
+        check(len(members) == 3, f"{keyword} column", f"{len(members)} SRAMs, 3 expected")
+        if not members:
+            continue
+        masters = [inst.getMaster().getName() for inst in members]
+        check(masters == ["fakeram7_64x256", "fakeram7_128x64", "fakeram7_64x256"], f"{keyword} column order",
+              "south to north " + ", ".join(masters))
+        for inst in members:
+            box = box_of(inst.getBBox())
+            check(inst.getOrient() == orientation, f"{keyword} orientation",
+                  f"{inst.getName()} is {inst.getOrient()}, {orientation} expected")
+            flush = box[0] == core[0] if flush_side == "west" else box[2] == core[2]
+            check(flush, f"{keyword} column on the {flush_side} core edge",
+                  f"{inst.getName()} spans x {um(box[0], dbu):.3f} to {um(box[2], dbu):.3f} in core "
+                  f"{um(core[0], dbu):.3f} to {um(core[2], dbu):.3f}")
+            centres = [(iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2 for iterm in inst.getITerms()
+                       if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getMPins()]
+            if not centres:
+                raise ValueError(f"{inst.getName()} has no signal pin shapes")
+            middle = (box[0] + box[2]) / 2
+            facing = "east" if sum(centres) / len(centres) > middle else "west"
+            check(facing == pin_side, f"{keyword} pins face {pin_side}", f"{inst.getName()} pins face {facing}")
+
+
+def partition_pins(block, dbu):
+    die = box_of(block.getDieArea())
+    centre = (die[0] + die[2]) / 2
+    missing = []
+    wrong = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shapes = pin_boxes(bterm)
+        if not shapes:
+            missing.append(name)
+            continue
+        box, layer = shapes[0]
+        side = edge_of(box, die)
+        middle = (box[0] + box[2]) / 2
+        if name.startswith("mesh_"):
+            expected = "north"
+            if layer not in MESH_PIN_LAYERS:
+                wrong.append(f"{name} on {layer}, mesh pins use M3 and M5")
+        elif name == "clk":
+            expected = "north"
+            offset = um(abs(middle - centre), dbu)
+            check(offset <= CLOCK_CENTRE_TOLERANCE_UM, "clk at the north edge centre",
+                  f"{offset:.2f} um from the centre (tolerance {CLOCK_CENTRE_TOLERANCE_UM} um)")
+        elif name.startswith("scan_in"):
+            expected = "south"
+            if middle > centre:
+                wrong.append(f"{name} in the east half, scan inputs enter in the west")
+        elif name.startswith("scan_out"):
+            expected = "south"
+            if middle < centre:
+                wrong.append(f"{name} in the west half, scan outputs leave in the east")
+        else:
+            expected = "south"
+        if side != expected:
+            wrong.append(f"{name} on the {side} edge, {expected} expected")
+        if layer_number(layer) > layer_number(PARTITION_TOP_LAYER):
+            wrong.append(f"{name} on {layer}, above {PARTITION_TOP_LAYER}")
+    check(not missing, "partition pins placed", f"{len(missing)} ports without a pin" + (f", first {missing[0]}" if missing else ""))
+    check(not wrong, "partition pin sides", f"{len(wrong)} pins misplaced" + (f", first: {wrong[0]}" if wrong else ""))
+
+
+def partition_layers():
+    found = routing_layers("flow/partition")
+    check(bool(found), "partition routing layers", "set_routing_layers in flow/partition" if found
+          else "no set_routing_layers -signal in flow/partition")
+    for script, bottom, top in found:
+        check(top == PARTITION_TOP_LAYER, "partition routing layers",
+              f"{script}: signal {bottom}-{top}, top layer {PARTITION_TOP_LAYER} in the specification")
+
+
+def partition_scan(block, dbu):
+    flops = []
+    plain = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith(SCAN_FLOP):
+            flops.append(inst)
+        elif re.match(r"(DFF|SDF|DHL|DLL)", master):
+            plain.append(f"{inst.getName()} ({master})")
+    check(bool(flops), "scan flops", f"{len(flops)} SDFHx1 flops")
+    check(not plain, "every flop a scan flop", f"{len(plain)} other flops or latches" + (f", first {plain[0]}" if plain else ""))
+
+    off_enable = []
+    traced = {}
+    for inst in flops:
+        net = inst.findITerm("SE").getNet()
+        if net is None:
+            off_enable.append(f"{inst.getName()} SE open")
+            continue
+        if net.getName() not in traced:
+            traced[net.getName()] = trace_to_port(net, "scan_en")
+        if traced[net.getName()] != 0:
+            off_enable.append(f"{inst.getName()} SE on {net.getName()}")
+    check(not off_enable, "SE on scan_en", f"{len(flops) - len(off_enable)} of {len(flops)} flops"
+          + (f", first other: {off_enable[0]}" if off_enable else ""))
+
+    # Until the flow stitches them, every SI reads its own flop's QN.
+    own = sum(1 for inst in flops if inst.findITerm("SI").getNet() is not None
+              and source_inst(inst.findITerm("SI").getNet()) == inst)
+    stitched = own < len(flops)
+    port_driven = [bterm.getName() for bterm in block.getBTerms()
+                   if bterm.getName().startswith("scan_out") and bterm.getNet() is not None
+                   and source_master(bterm.getNet()).startswith("SDF")]
+    if not stitched and not port_driven:
+        print(f"note scan chains: not stitched yet ({own} flops read their own QN on SI), "
+              f"chain count not checked", flush=True)
+        return
+
+    # The flow claims chains: each must run from scan_in[c] to scan_out[c].
+    by_si = {}
+    for inst in flops:
+        net = inst.findITerm("SI").getNet()
+        if net is not None:
+            by_si.setdefault(net.getName(), []).append(inst)
+    chains = 0
+    covered = 0
+    for index in range(PARTITION_CHAINS):
+        start = block.findBTerm(f"scan_in[{index}]")
+        end = block.findBTerm(f"scan_out[{index}]")
+        if start is None or end is None or start.getNet() is None or end.getNet() is None:
+            continue
+        length = 0
+        seen = set()
+        current = start.getNet()
+        for _ in range(len(flops) + 1):
+            if current == end.getNet() or trace_to_port_net(end.getNet(), current):
+                chains += 1
+                covered += length
+                break
+            followers = forward_flops(current, by_si)
+            if len(followers) != 1 or followers[0].getName() in seen:
+                break
+            seen.add(followers[0].getName())
+            length += 1
+            current = followers[0].findITerm("QN").getNet()
+    check(chains == PARTITION_CHAINS, "scan chains", f"{chains} chains from scan_in to scan_out, {PARTITION_CHAINS} expected")
+    check(covered == len(flops), "scan chain coverage", f"{covered} of {len(flops)} flops on a chain")
+
+
+def forward_flops(net, by_si):
+    found = list(by_si.get(net.getName(), []))
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isInputSignal() and master.startswith(("BUF", "HB")):
+            output = next((term for term in iterm.getInst().getITerms() if term.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found += by_si.get(output.getNet().getName(), [])
+    return found
+
+
+def trace_to_port_net(port_net, net):
+    """True when port_net is reached from net through buffers alone."""
+    current = port_net
+    for _ in range(16):
+        if current == net:
+            return True
+        source = driver(current)
+        if source is None or not source.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        current = source.getInst().findITerm("A").getNet()
+        if current is None:
+            return False
+    return False
+
+
+def partition_supplies(block, dbu):
+    open_pins = []
+    masters = {}
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                expected = "VDD" if iterm.getSigType() == "POWER" else "VSS"
+                if net is None or net.getName() != expected:
+                    open_pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                                     + (" open" if net is None else f" on {net.getName()}"))
+                    masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
+    common = ", ".join(f"{master} {count}" for master, count in sorted(masters.items(), key=lambda item: -item[1])[:3])
+    check(not open_pins, "supply pins connected", f"{len(open_pins)} supply pins off VDD and VSS"
+          + (f", first {open_pins[0]}, most on {common}" if open_pins else ""))
+
+
+# top
+
+def top_floorplan(block, dbu):
+    die = box_of(block.getDieArea())
+    phys = [inst for inst in block.getInsts() if inst.getMaster().getName() == "d2d_phy"]
+    check(len(phys) == 1, "PHY instance", f"{len(phys)} d2d_phy instances")
+    if phys:
+        phy = phys[0]
+        box = box_of(phy.getBBox())
+        offset = um(abs((box[0] + box[2]) / 2 - (die[0] + die[2]) / 2), dbu)
+        check(box[1] == die[1], "PHY on the south edge", f"{phy.getName()} at y {um(box[1], dbu):.3f}")
+        check(offset <= 1.0, "PHY at the south edge centre", f"{offset:.3f} um off the centre")
+        check(phy.getOrient() == "R0", "PHY orientation", f"{phy.getOrient()}, R0 expected")
+        keep_out = int(round(PHY_KEEP_OUT_UM * dbu))
+        wanted = (max(box[0] - keep_out, die[0]), max(box[1] - keep_out, die[1]),
+                  min(box[2] + keep_out, die[2]), min(box[3] + keep_out, die[3]))
+        halo = phy.getHalo()
+        covered = any(box_of(blockage.getBBox())[0] <= wanted[0] and box_of(blockage.getBBox())[1] <= wanted[1]
+                      and box_of(blockage.getBBox())[2] >= wanted[2] and box_of(blockage.getBBox())[3] >= wanted[3]
+                      for blockage in block.getBlockages())
+        if halo is not None:
+            covered = covered or min(halo.xMin(), halo.xMax(), halo.yMax()) >= keep_out
+        check(covered, "PHY keep-out", f"placement blockage or halo of {PHY_KEEP_OUT_UM} um around {phy.getName()}")
+        intruders = {}
+        for inst in block.getInsts():
+            if inst.isPlaced() and inst != phy and overlap(box_of(inst.getBBox()), wanted):
+                intruders.setdefault(inst.getMaster().getName(), []).append(inst.getName())
+        count = sum(len(names) for names in intruders.values())
+        kinds = ", ".join(f"{len(names)} {master} (first {names[0]})" for master, names in sorted(intruders.items()))
+        check(not intruders, "PHY keep-out clear", f"{count} instances within {PHY_KEEP_OUT_UM} um" + (f": {kinds}" if kinds else ""))
+
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "crayfish_channel"),
+                        key=lambda inst: inst.getBBox().xMin())
+    check(len(partitions) == 8, "partition instances", f"{len(partitions)} crayfish_channel instances")
+    if not partitions:
+        return
+    tops = {inst.getBBox().yMax() for inst in partitions}
+    check(len(tops) == 1, "partitions in a row", f"{len(tops)} distinct north edges")
+    gap = um(die[3] - max(tops), dbu)
+    check(gap <= PORT_STRIP_UM + 0.27, "partitions along the north edge",
+          f"{gap:.2f} um from the die's north edge, port strip {PORT_STRIP_UM} um")
+    for west, east in zip(partitions, partitions[1:]):
+        channel = um(east.getBBox().xMin() - west.getBBox().xMax(), dbu)
+        check(0 <= channel <= PARTITION_CHANNEL_UM, "channel between partitions",
+              f"{west.getName()} to {east.getName()} {channel:.2f} um, at most {PARTITION_CHANNEL_UM} um")
+
+    band_bottom = max(box_of(phys[0].getBBox())[3] if phys else die[1], die[1])
+    band_top = min(inst.getBBox().yMin() for inst in partitions)
+    wrong = []
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_"):
+            continue
+        shapes = pin_boxes(bterm)
+        if not shapes:
+            wrong.append(f"{bterm.getName()} has no pin")
+            continue
+        box = shapes[0][0]
+        if edge_of(box, die) not in ("west", "east") or not band_bottom <= box[1] <= band_top:
+            wrong.append(f"{bterm.getName()} on the {edge_of(box, die)} edge at y {um(box[1], dbu):.2f}")
+    check(not wrong, "top scan pins in the band on the west and east edges",
+          f"{len(wrong)} misplaced" + (f", first: {wrong[0]}" if wrong else ""))
+
+
+def top_layers():
+    found = routing_layers("flow/top")
+    check(bool(found), "top routing layers", "set_routing_layers in flow/top" if found
+          else "no set_routing_layers -signal in flow/top")
+    for script, bottom, top in found:
+        check(top == TOP_TOP_LAYER, "top routing layers",
+              f"{script}: signal {bottom}-{top}, top layer {TOP_TOP_LAYER} in the specification")
+
+
+def main():
+    if len(sys.argv) < 2:
+        check(False, "arguments", "usage: check_targets.py PARTITION_ODB [TOP_ODB]")
+        return
+    try:
+        _, block = load(sys.argv[1])
+    except Exception as error:
+        check(False, "partition database", f"{sys.argv[1]} could not be read ({error})")
+        return
+    dbu = block.getDbUnitsPerMicron()
+    print(f"partition {sys.argv[1]}", flush=True)
+    guarded(partition_utilization, block, dbu)
+    guarded(partition_macros, block, dbu)
+    guarded(partition_pins, block, dbu)
+    guarded(partition_layers)
+    guarded(partition_scan, block, dbu)
+    guarded(partition_supplies, block, dbu)
+
+    if len(sys.argv) < 3 or not sys.argv[2]:
+        print("note top: no placed or floorplanned database given, top targets not checked", flush=True)
+        return
+    try:
+        _, top_block = load(sys.argv[2])
+    except Exception as error:
+        check(False, "top database", f"{sys.argv[2]} could not be read ({error})")
+        return
+    print(f"top {sys.argv[2]}", flush=True)
+    guarded(top_floorplan, top_block, top_block.getDbUnitsPerMicron())
+    guarded(top_layers)
+
+
+main()
+for line in passes:
+    print(f"pass {line}")
+print(f"check_targets: {len(passes)} passed, {len(failures)} failed")
+sys.exit(1 if failures or not passes else 0)
