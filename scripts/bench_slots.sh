@@ -34,7 +34,7 @@ for slots in $slots_values; do
   done
   sources+=(sim/fakeram7_64x256.sv sim/fakeram7_128x64.sv "$cells" tb/phy_pkg.sv tb/d2d_phy_model.sv tb/crayfish_tb.sv)
 
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 -j "$threads" \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 --output-split 3000 --output-split-cfuncs 3000 -j "$threads" \
       --top-module crayfish_tb -Mdir "$dir/obj" "${sources[@]}" > "$dir/build.log" 2>&1; then
     echo "bench_slots: SLOTS $slots: build failed, see $dir/build.log"
     exit 1
