@@ -9,9 +9,9 @@
 TEST_DIR := $(BUILD)/signoff_ci
 TEST_PYTHON ?= python3
 
-# Threads: the flow's OpenROAD stages take 6 in their parallel steps, so the function lane
-# runs on one. The early runs come after the flow.
-TEST_FUNCTION_JOBS ?= 1
+# Threads: the flow's OpenROAD stages take 6 in their parallel steps (global placement for about
+# a minute) and the function lane 2, and the early runs come after the flow.
+TEST_FUNCTION_JOBS ?= 2
 TEST_EARLY_JOBS ?= 4
 
 FLOW_LANE := top-synth partition-place flow-checks early-channel targets early-sb
@@ -26,7 +26,10 @@ $(eval $(call synth_rules,$(TEST_TOP_SYNTH),crayfish_sb,$(TOP_FILES),crayfish_ch
 # part commands
 test_top-synth = $(MAKE) --no-print-directory $(TEST_TOP_SYNTH)/synth.v
 
-test_partition-place = $(MAKE) --no-print-directory partition-place
+# Stage by stage, because a stage's stamp hashes the previous stage's database, which a clean
+# build does not have yet when make reaches the stamp.
+test_partition-place = $(foreach stage,synth.v synth.odb floorplan.odb pdn.odb scan.odb place.odb,\
+  $(MAKE) --no-print-directory $(PARTITION)/$(stage) &&) true
 
 # The place stage stops on check_setup findings and the pdn stage on check_power_grid, and
 # every stage on a constraint that matched nothing. Here their reports must also exist.
@@ -67,7 +70,8 @@ $(TEST_DIR)/%.result: FORCE
 	@echo "start $*"
 	@start=$$(date +%s); \
 	if ( set -o pipefail; $(test_$*) ) >$(TEST_DIR)/$*.log 2>&1; then result=pass; \
-	else result=fail; tail -n 15 $(TEST_DIR)/$*.log | sed 's/^/  $*: /'; fi; \
+	else result=fail; { grep -E "^FAIL|FAIL |ERROR|Error" $(TEST_DIR)/$*.log || tail -n 15 $(TEST_DIR)/$*.log; } \
+	  | head -n 15 | sed 's/^/  $*: /'; fi; \
 	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@
 
 # order inside each lane
