@@ -82,7 +82,23 @@ phy_box = phy.getBBox()
 keep_out_box = odb.Rect(
     phy_box.xMin() - to_dbu(keep_out), 0, phy_box.xMax() + to_dbu(keep_out), phy_box.yMax() + to_dbu(keep_out)
 )
-odb.dbBlockage_create(block, keep_out_box.xMin(), keep_out_box.yMin(), keep_out_box.xMax(), keep_out_box.yMax())
+
+# The keep-out is made by cutting the rows, not by a placement blockage, because the global
+# placer counts a blockage against every region's free area (GPL-0301 in the hub).
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMin() >= keep_out_box.yMax() or box.xMax() <= keep_out_box.xMin() or box.xMin() >= keep_out_box.xMax():
+        continue
+    name, site, orient = row.getName(), row.getSite(), row.getOrient()
+    step = site.getWidth()
+    odb.dbRow_destroy(row)
+    west_sites = (keep_out_box.xMin() - box.xMin()) // step
+    if west_sites > 0:
+        odb.dbRow_create(block, f"{name}_west", site, box.xMin(), box.yMin(), orient, "HORIZONTAL", west_sites, step)
+    east_x = box.xMin() + -(-(keep_out_box.xMax() - box.xMin()) // step) * step
+    east_sites = (box.xMax() - east_x) // step
+    if east_sites > 0:
+        odb.dbRow_create(block, f"{name}_east", site, east_x, box.yMin(), orient, "HORIZONTAL", east_sites, step)
 
 # The blockage stops 1 um short of the PHY's north edge, where its M5 and M6 pins are, so the
 # router can still reach them. The LEF's obstructions cover that last micron below M8.
