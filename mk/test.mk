@@ -1,10 +1,5 @@
-# CI checks, run by `make test` in two lanes beside each other
-#   flow lane:      partition through placement, its log checks, early sign-off of the partition,
-#                   floorplan and scan targets, top synthesis and its early sign-off
-#   function lane:  sign-off of sources, bench and mutants at both levels, reference model,
-#                   PHY views, four-state check and the SLOTS throughput runs
-# Each part writes its log and a result line under build/signoff_ci, and a failed part does not
-# stop the others. The last line counts the parts that passed and failed.
+# CI checks behind `make test`, in two lanes that run side by side. A failed part stops no other,
+# and the last line counts the parts that passed and failed.
 
 TEST_DIR := $(BUILD)/signoff_ci
 TEST_PYTHON ?= python3
@@ -14,8 +9,10 @@ TEST_PYTHON ?= python3
 TEST_FUNCTION_JOBS ?= 2
 TEST_EARLY_JOBS ?= 4
 
-FLOW_LANE := top-synth partition-place flow-checks early-channel targets early-sb
-FUNCTION_LANE := function-channel function-sb reference-model xcheck bench-slots
+# The top's mutants take the longest (about 8 minutes on 2 threads), so the channel's function
+# sign-off and the SLOTS runs follow the flow in the first lane.
+FLOW_LANE := top-synth partition-place flow-checks early-channel targets early-sb function-channel bench-slots
+FUNCTION_LANE := function-sb reference-model xcheck
 TEST_PARTS := $(FLOW_LANE) $(FUNCTION_LANE)
 
 # The top is synthesized into the CI folder with the rule of `make synth LEVEL=top`, so the
@@ -33,6 +30,8 @@ test_partition-place = $(foreach stage,synth.v synth.odb floorplan.odb pdn.odb s
 
 # The place stage stops on check_setup findings and the pdn stage on check_power_grid, and
 # every stage on a constraint that matched nothing. Here their reports must also exist.
+# check_placement passes overlapping SRAMs and the grid check misses cells off the supply nets,
+# so scripts/check_targets.py judges the macros and supply pins of the placed partition.
 test_flow-checks = \
   test -f $(PARTITION)/place_check_setup.rpt && echo "check_setup report present" && \
   test ! -s $(PARTITION)/place_check_setup.rpt && echo "check_setup: no unconstrained endpoint or unclocked register" && \
@@ -80,10 +79,10 @@ $(TEST_DIR)/flow-checks.result: | $(TEST_DIR)/partition-place.result
 $(TEST_DIR)/early-channel.result: | $(TEST_DIR)/flow-checks.result
 $(TEST_DIR)/targets.result: | $(TEST_DIR)/early-channel.result
 $(TEST_DIR)/early-sb.result: | $(TEST_DIR)/targets.result
-$(TEST_DIR)/function-sb.result: | $(TEST_DIR)/function-channel.result
+$(TEST_DIR)/function-channel.result: | $(TEST_DIR)/early-sb.result
 $(TEST_DIR)/reference-model.result: | $(TEST_DIR)/function-sb.result
 $(TEST_DIR)/xcheck.result: | $(TEST_DIR)/reference-model.result
-$(TEST_DIR)/bench-slots.result: | $(TEST_DIR)/xcheck.result
+$(TEST_DIR)/bench-slots.result: | $(TEST_DIR)/function-channel.result
 
 test:
 	@rm -f $(TEST_DIR)/*.result
