@@ -454,7 +454,9 @@ def top_floorplan(block, dbu):
                       for blockage in block.getBlockages())
         if halo is not None:
             covered = covered or min(halo.xMin(), halo.xMax(), halo.yMax()) >= keep_out
-        check(covered, "PHY keep-out", f"placement blockage or halo of {PHY_KEEP_OUT_UM} um around {phy.getName()}")
+        rows_cut = not any(overlap(box_of(row.getBBox()), wanted) for row in block.getRows())
+        check(covered or rows_cut, "PHY keep-out",
+              f"placement blockage, halo or cut rows {PHY_KEEP_OUT_UM} um around {phy.getName()}")
         intruders = {}
         for inst in block.getInsts():
             if inst.isPlaced() and inst != phy and overlap(box_of(inst.getBBox()), wanted):
