@@ -5,8 +5,9 @@
 #   make partition-picture      layout picture of the placed partition in runs/
 
 PARTITION := $(BUILD)/partition
-OPENROAD := openroad -no_init -threads 6 -exit
-OPENROAD_PYTHON := openroad -python -threads 6 -exit
+export FLOW_THREADS ?= 6
+OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+OPENROAD_PYTHON := openroad -python -threads $(FLOW_THREADS) -exit
 
 # floorplan
 export PARTITION_UTILIZATION := 0.54
@@ -31,7 +32,7 @@ strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP
 
 # $(call stage,name,previous output,settings,scripts,command)
 define stage
-$(PARTITION)/$(1).odb.stamp: FORCE
+$(PARTITION)/$(1).odb.stamp: $(2) FORCE
 	$$(call stamp,$(3),$(2) $(4) flow/partition/setup.tcl)
 
 $(PARTITION)/$(1).odb: $(PARTITION)/$(1).odb.stamp $(2)

@@ -24,6 +24,9 @@ detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
+# port and repair buffers came after the grid: join their supply pins
+global_connect
+
 # An unconstrained endpoint, an unclocked register or a constraint that matched nothing stops the flow.
 set setup_report [file dirname $::env(STAGE_OUTPUT)]/place_check_setup.rpt
 check_setup -verbose > $setup_report

@@ -1,7 +1,7 @@
 # Kit views by path, one corner a session (slow unless CORNER names TT or FF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
-set_thread_count 6
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 suppress_message STA 1212
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
