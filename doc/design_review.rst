@@ -28,8 +28,9 @@ Plan review
        station.
      - high
      - Publish reads go first. Each landing memory has a one-entry write
-       buffer that the publish reads through, and a buffered header is
-       written before the next publish when more stores wait.
+       buffer. The landing pipeline model later showed that a publish must
+       start only with the header buffer empty (see the protocol model rows
+       below), which leaves no read to serve from a buffer.
      - ``top_rate``, and the data property of the landing pipeline model
    * - 2
      - A token in the beat of its own data 1, or several beats behind it. At
@@ -101,7 +102,7 @@ Plan review
        queues stay at the top, because a one-cycle grant needs their heads
        beside the arbiter.
      - the run record Trial synthesis over SLOTS for the count, and
-       ``runs/partition_place_01.rst`` for the outline
+       ``runs/partition_floorplan.rst`` for the outline
    * - 10
      - The PHY pin is clocked 150 ps early, so RX data may change (about
        -45 ps of hold) and TX data must hold (about -30 ps at the fast
@@ -126,7 +127,7 @@ Plan review
      - medium
      - Utilization is standard-cell area over the core less SRAM footprints
        and halos, on the routed partition, computed by our own script.
-     - ``runs/partition_place_01.rst`` for the placed figure, and
+     - ``runs/partition_place_timing.rst`` for the placed figure (47.7%), and
        ``runs/partition_route_01.rst``, not run yet, for the routed one
 
 These were worked through and held: 0.625 stores per cycle at full load with
