@@ -1,6 +1,7 @@
 # crayfish_sb physical flow: floorplan, power grid, drop estimate, placement
 #   make top-place      build/top/place.odb and its timing report
 #   make top-ir         static drop estimate on build/top/pdn.odb
+#   make top-picture    runs/top_place.png from the placed database
 
 TOP_DIR := $(BUILD)/top
 TOP_THREADS ?= 4
@@ -61,11 +62,23 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_PLACE_INPUTS)
 	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/pdn.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/place.log
 	test -s $@
 
+# layout picture for the run records, drawn with the klayout module
+PYTHON_EXE ?= python3
+TOP_PICTURE_INPUTS := $(TOP_DIR)/place.odb flow/top/shapes.tcl flow/top/picture.py
+
+$(TOP_DIR)/picture.stamp: FORCE
+	$(call top_stamp,,$(TOP_PICTURE_INPUTS))
+
+runs/top_place.png: $(TOP_DIR)/picture.stamp $(TOP_PICTURE_INPUTS)
+	STAGE_INPUT=$(TOP_DIR)/place.odb STAGE_OUTPUT=$(TOP_DIR)/place.shapes openroad -no_init -no_splash -exit flow/top/shapes.tcl
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/place.shapes $@
+
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-ir: $(TOP_DIR)/ir.rpt
 top-place: $(TOP_DIR)/place.odb
+top-picture: runs/top_place.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place
+.PHONY: top-floorplan top-pdn top-ir top-place top-picture
 
 FORCE:

@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+top_pdn_01 lumped PHY,top,pdn,,,,,,
+top_pdn_01 spread PHY,top,pdn,,,,,,
+top_place_01 hub region,top,floorplan,,,,,,
+top_place_01 legalize,top,global_place,-10258.9,-15151058.0,,,,
