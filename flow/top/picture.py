@@ -28,7 +28,7 @@ with open(shapes) as listing:
         x1, y1, x2, y2 = (int(value) for value in box)
         top.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
 
-layout_file = picture.rsplit(".", 1)[0] + ".gds"
+layout_file = shapes.rsplit(".", 1)[0] + ".gds"
 layout.write(layout_file)
 
 view = lay.LayoutView()
