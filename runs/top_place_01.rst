@@ -63,15 +63,15 @@ last legalization, with placement parasitics:
     Design area 121541 um^2 45% utilization.
 
 ============================================================ ===========
-path (slow corner, ideal clocks)                       slack (ps)
+path (slow corner, ideal clocks)                             slack (ps)
 ============================================================ ===========
-``scan_en`` to ``u_link_restart`` (worst overall)      -250
-``rx_beat`` to ``u_channel_0/link_rx_flit`` (broadcast) -151
-``rx_beat`` to ``u_channel_7/link_rx_flit`` (broadcast) +87
-``u_channel_0/link_tx_flit`` to its hub queue          +2,176
-``u_channel_7/link_tx_flit`` to its hub queue          +2,222
-``tx_beat`` to the PHY's TX pins                       +666
-the PHY's RX pins to ``rx_beat``                       +569
+``scan_en`` to ``u_link_restart`` (worst overall)            -250
+``rx_beat`` to ``u_channel_0/link_rx_flit`` (broadcast)      -151
+``rx_beat`` to ``u_channel_7/link_rx_flit`` (broadcast)      +87
+``u_channel_0/link_tx_flit`` to its hub queue                +2,176
+``u_channel_7/link_tx_flit`` to its hub queue                +2,222
+``tx_beat`` to the PHY's TX pins                             +666
+the PHY's RX pins to ``rx_beat``                             +569
 ============================================================ ===========
 
 The worst paths start at ``scan_en``. The flow's SDC leaves it free so that repair also sees the
