@@ -57,3 +57,11 @@ utilization (specification)        47.7%              48.0%
 The early sign-off passed at both levels (``SIGNOFF PARTIAL``, every judged item passed) on
 ``build/partition/place.odb`` and on the top netlist. Hold, global-route overflow and the worst
 path of each kind were not measured in this run, because ``make partition-report`` was not run.
+
+Follow-up
+---------
+
+Both fixes went into the flow after this run: the stamp of each stage now lists the previous
+database as a prerequisite, and the place stage runs ``global_connect`` after repair. On the
+next placement ``scripts/check_targets.py`` passed every partition target (85 of 86 checks,
+the one failure being the top's missing routing-layer setting).
