@@ -49,6 +49,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# scan_en only switches with the clock stopped or in shift at 10 ns, so its setup paths at
+# 943 ps are false in the flow's own sessions. Hold on the shift paths stays checked.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # drivers and loads
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
