@@ -2,12 +2,17 @@
 read_db $::env(STAGE_INPUT)
 source flow/top/setup.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::MODE flow
 source flow/top/crayfish_sb.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The partition abstract's pins carry no slew limit, so repair left up to 380 um of bare wire
+# in front of them. The kit's own 320 ps limit is applied to every pin here.
+set_max_transition 320 [current_design]
 
 # Port buffers
 # Each mesh port bit gets one buffer, held in the strip between the partitions and the north
@@ -45,7 +50,14 @@ report_tns
 
 # Repair puts buffers on the wires to the PHY pins, some of them over the PHY, up to 80 um from the
 # nearest row, so the legalizer may move cells that far.
-repair_design
+# tie cells
+# The top's own scan outputs are tied low until the chains are stitched, and one tie cell
+# drove all eight across the die. Each load gets its own.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+
+# The broadcast and flit buses cross up to 400 um of band, so repeaters go in every 150 um.
+repair_design -max_wire_length 150
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
