@@ -7,6 +7,9 @@ BUILD := build
 include $(sort $(wildcard mk/*.mk))
 
 help:
-	@echo "targets: test model synth place signoff handoff (see README)"
+	@echo "targets: test model views synth partition-place top-pdn top-ir top-place place (see README)"
 
-.PHONY: help
+# both levels through placement
+place: partition-place top-place
+
+.PHONY: help place
