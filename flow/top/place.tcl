@@ -79,6 +79,13 @@ foreach partition {u_channel_0 u_channel_7} {
   report_checks -path_delay max -through [get_pins $partition/link_rx_flit*] >> $rpt.timing.rpt
   report_checks -path_delay max -through [get_pins $partition/link_tx_flit*] >> $rpt.timing.rpt
 }
+foreach partition [lsort [get_full_name [get_cells u_channel_*]]] {
+  report_checks -path_delay max -through [get_pins $partition/link_rx_flit*] -format end >> $rpt.timing.rpt
+  report_checks -path_delay max -through [get_pins $partition/link_rx_lane*] -format end >> $rpt.timing.rpt
+  report_checks -path_delay max -through [get_pins $partition/link_tx_flit*] -format end >> $rpt.timing.rpt
+}
+report_checks -path_delay max -from [get_ports mesh_*] -format end >> $rpt.timing.rpt
+report_checks -path_delay max -to [get_ports mesh_*] -format end >> $rpt.timing.rpt
 report_checks -path_delay max -to [get_pins u_phy/tx_beat*] >> $rpt.timing.rpt
 report_checks -path_delay max -through [get_pins u_phy/rx_beat*] >> $rpt.timing.rpt
 report_design_area >> $rpt.timing.rpt
