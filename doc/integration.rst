@@ -42,8 +42,8 @@ views have one typical corner, are estimates.
 Placement and pins
 ==================
 
-The block is a rectangle of about 970 x 310 um in its first cut, and its size
-is corrected from the first synthesis count. Its south edge is the die edge,
+The block is a rectangle of 880.128 x 307.530 um at its first placement,
+down from the first cut of 970 x 310 um, and its size freezes with the RTL. Its south edge is the die edge,
 with the PHY at the centre of it.
 
 ========= ==================================================================

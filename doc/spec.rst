@@ -352,6 +352,14 @@ partitions 0 to 7, 110 x 130 each        10 + 120 p     172 to 302
 port buffer strip                        0 to 970       302 to 310
 ======================================== ============== ==========
 
+At the first placement the flow sized the partition from its synthesized
+netlist (see `Utilization`_) to a die of 98.766 x 127.440 um, with a 6 um pin
+strip along the north edge above the SRAM columns to keep M3 free under the
+mesh pins. The block's die follows from that partition outline, the 10 um
+channels, the 92 um band and the 8 um port strip, and is 880.128 x 307.530 um.
+These figures come from the run records "Channel partition floorplan and
+port budgets" and "First top placement", and they stay open until the outline freezes with the RTL.
+
 Partitions are 10 um apart, inside the 12 um limit. Mesh ports sit on the
 north edge over their partition's mesh pins, which use M3 and M5 (1,284 mesh
 pins on 110 um, against about 3,000 M3 tracks and 2,300 M5 tracks). The port

@@ -4,7 +4,7 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_place.png" width="640" alt="placed top level">
 
-The placed top level (run record "Top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
+The placed top level (run record "First top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
 
 ## Status
 
