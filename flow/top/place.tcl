@@ -55,9 +55,11 @@ report_tns
 # drove all eight across the die. Each load gets its own.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+estimate_parasitics -placement
 
-# The broadcast and flit buses cross up to 400 um of band, so repeaters go in every 150 um.
-repair_design -max_wire_length 150
+# The broadcast and flit buses cross up to 400 um of band, so repeaters go in every 180 um.
+# Below 151 um the resizer warns that repeaters add delay.
+repair_design -max_wire_length 180
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
