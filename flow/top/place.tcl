@@ -81,7 +81,7 @@ foreach partition {u_channel_0 u_channel_7} {
   report_checks -path_delay max -through [get_pins $partition/link_rx_flit*] >> $rpt.timing.rpt
   report_checks -path_delay max -through [get_pins $partition/link_tx_flit*] >> $rpt.timing.rpt
 }
-foreach cell [get_cells u_channel_*] {
+foreach cell [get_cells -filter "ref_name == crayfish_channel" u_channel_*] {
   set partition [get_full_name $cell]
   report_checks -path_delay max -through [get_pins $partition/link_rx_flit*] -format end >> $rpt.timing.rpt
   report_checks -path_delay max -through [get_pins $partition/link_rx_lane*] -format end >> $rpt.timing.rpt
