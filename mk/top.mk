@@ -34,16 +34,16 @@ TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/
 TOP_IR_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) views/d2d_phy_tt.lib $(PARTITION_LIB_TT) flow/top/setup.tcl flow/top/ir.tcl
 TOP_PLACE_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/crayfish_sb.sdc
 
-$(TOP_DIR)/floorplan.stamp: FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ENV),$(TOP_FLOORPLAN_INPUTS))
 
-$(TOP_DIR)/pdn.stamp: FORCE
+$(TOP_DIR)/pdn.stamp: $(TOP_PDN_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ENV),$(TOP_PDN_INPUTS))
 
-$(TOP_DIR)/ir.stamp: FORCE
+$(TOP_DIR)/ir.stamp: $(TOP_IR_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ENV),$(TOP_IR_INPUTS))
 
-$(TOP_DIR)/place.stamp: FORCE
+$(TOP_DIR)/place.stamp: $(TOP_PLACE_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ENV),$(TOP_PLACE_INPUTS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_FLOORPLAN_INPUTS)
@@ -66,7 +66,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_PLACE_INPUTS)
 PYTHON_EXE ?= python3
 TOP_PICTURE_INPUTS := $(TOP_DIR)/place.odb flow/top/shapes.tcl flow/top/picture.py
 
-$(TOP_DIR)/picture.stamp: FORCE
+$(TOP_DIR)/picture.stamp: $(TOP_PICTURE_INPUTS) FORCE
 	$(call top_stamp,,$(TOP_PICTURE_INPUTS))
 
 runs/top_place.png: $(TOP_DIR)/picture.stamp $(TOP_PICTURE_INPUTS)

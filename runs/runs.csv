@@ -6,3 +6,11 @@ partition_place_congestion routability,partition,place,-118.5,-235.4,18.4,761,,2
 partition_place_congestion south M5,partition,place,-96.1,-187.5,18.0,2474,,2051.5
 partition_place_timing kept,partition,place,-115.0,-216.7,18.4,734,,2039.6
 partition_place_timing reset register,partition,place,26.1,0.0,18.3,655,,2038.5
+partition_place_ci clean build,partition,place,36.1,0.0,,,,2049.2
+top_pdn_01 lumped PHY,top,pdn,,,,,,
+top_pdn_01 spread PHY,top,pdn,,,,,,
+top_place_01 hub region,top,floorplan,,,,,,
+top_place_01 legalize,top,global_place,-10258.9,-15151058.0,,,,
+top_place_01 third,top,place,-250.1,-24516.1,-111.8,,,8246
+top_place_02 first,top,global_place,-10257.6,-14955012.0,,,,
+top_place_02 second,top,place,-88.8,-3910.9,-111.8,,,9086

@@ -1,0 +1,27 @@
+Runs
+====
+
+``runs.csv`` is the table of every run that decided something, one row a run: the record it
+belongs to, the level, the last stage reached, setup WNS and TNS at the slow corner, the worst
+hold slack, global-route overflow, DRC count and standard-cell area. An empty field was not
+measured in that run. Hold before a clock tree is read against ideal clocks and decides nothing.
+
+Each record (``*.rst``) gives the tool's own lines, the diagnosis, the fix that followed and the
+figures before and after. All timing figures rest on typical-only SRAM views and ideal clocks,
+so they are estimates.
+
+================================ ==================================================
+record                           what it decided
+================================ ==================================================
+``synth_slots.rst``              cell counts at SLOTS 32, 48 and 64; SLOTS kept at 48
+``partition_floorplan.rst``      partition outline, SRAM columns, pins and port budgets
+``partition_place_constraints``  first placement, the reset path from rst_n to mesh_in_ready
+``partition_place_congestion``   the pin strip above the SRAM columns
+``partition_place_timing.rst``   placement at 943 ps after the reset register
+``partition_place_ci.rst``       clean build in CI, stamps and open supply pins
+``top_pdn_01.rst``               top grid and bumps, drop at the PHY supply pins
+``top_place_01.rst``             first top placement
+``top_place_02.rst``             broadcast repeaters, tie fanout, the hub's grant fanout
+================================ ==================================================
+
+Layout pictures: ``partition_place.png`` and ``top_place.png``.

@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_place.png" width="640" alt="placed top level">
 
-The placed top level (run record "First top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
+The placed top level (run record "Second top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
 
 ## Status
 
-The RTL, testbench, protocol models, PHY views, constraints and the flow through placement of the partition are in place. The top level is synthesized and floorplanned with its power grid. Clock trees, routing, GDS and the full sign-off run are the next pass, so **the block is not signed off**. Every open item is listed in `signoff/pending` and below.
+The RTL, testbench, protocol models, PHY views, constraints and the flow through placement of the partition are in place. The top level is synthesized and placed with its power grid, and misses the placement timing target by 42 ps in one hub path. Clock trees, routing, GDS and the full sign-off run are the next pass, so **the block is not signed off**. Every open item is listed in `signoff/pending` and below.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The RTL, testbench, protocol models, PHY views, constraints and the flow through
 | partition utilization (specification's definition) | 54% routed | 48.0% placed | same record |
 | channels between partitions | at most 12 um | 10.1 um | `scripts/check_targets.py` on the top floorplan |
 | static IR drop at the PHY supply pins | at most 2% | 7.2% (first grid, estimate) | run record "Top power grid" |
-| top setup slack at placement | at least -47 ps | not run yet | |
+| top setup slack at placement, slow corner | at least -47 ps | -88.8 ps (ideal clock), in the hub's lane grant to a queue pop | run record "Second top placement" |
 | insertion delay, skew, SLVT share, routed timing, DRC, LVS | see `doc/spec.rst` | not run yet | next pass |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. Timing figures rest on typical-only SRAM views and an ideal clock, so they are estimates.
