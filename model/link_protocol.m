@@ -112,7 +112,7 @@ var
   mark_next: array [side_t] of boolean;
   answer_next: array [side_t] of boolean;
 
--- helpers
+-- common functions
 
 function local_slots(s: side_t): count_t;
 begin
