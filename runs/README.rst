@@ -22,6 +22,7 @@ record                           what it decided
 ``top_pdn_01.rst``               top grid and bumps, drop at the PHY supply pins
 ``top_place_01.rst``             first top placement
 ``top_place_02.rst``             broadcast repeaters, tie fanout, the hub's grant fanout
+``top_place_03.rst``             a second repair on the legal placement, top within target
 ================================ ==================================================
 
 Layout pictures: ``partition_place.png`` and ``top_place.png``.

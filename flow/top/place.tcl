@@ -63,6 +63,12 @@ repair_design -max_wire_length 180
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
+
+# Legalization after repair cost the hub 89 ps in the second run (repair ended at +0.45 ps,
+# the fresh estimate read -88.8), so we repair once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
 

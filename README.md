@@ -4,26 +4,26 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_place.png" width="640" alt="placed top level">
 
-The placed top level (run record "Second top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
+The placed top level (run record "Third top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
 
 ## Status
 
-The RTL, testbench, protocol models, PHY views, constraints and the flow through placement of the partition are in place. The top level is synthesized and placed with its power grid, and misses the placement timing target by 42 ps in one hub path. Clock trees, routing, GDS and the full sign-off run are the next pass, so **the block is not signed off**. Every open item is listed in `signoff/pending` and below.
+The RTL, testbench, protocol models, PHY views, constraints and the flow through placement of the partition are in place. The top level is synthesized and placed with its power grid, within the placement timing target. Clock trees, routing, GDS and the full sign-off run are the next pass, so **the block is not signed off**. Every open item is listed in `signoff/pending` and below.
 
-| target | limit | measured | source |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| stores per cycle, transmit | at least 0.55 | 0.625 | bench run `test=workload` (signoff `--only bench`) |
-| stores per cycle, receive | at least 0.55 | 0.624 | bench run `test=workload` |
-| commit token to publish | at most 7 cycles | 6 (worst, all runs) | bench, largest over the twelve runs |
-| freed slot to credit | at most 5 cycles | 3 | bench, largest over the twelve runs |
-| throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` |
-| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` |
-| partition setup slack at placement, slow corner | at least -47 ps | +36.1 ps (ideal clock) | run record "Channel partition placement from a clean build in CI" |
-| partition utilization (specification's definition) | 54% routed | 48.0% placed | same record |
-| channels between partitions | at most 12 um | 10.1 um | `scripts/check_targets.py` on the top floorplan |
-| static IR drop at the PHY supply pins | at most 2% | 7.2% (first grid, estimate) | run record "Top power grid" |
-| top setup slack at placement, slow corner | at least -47 ps | -88.8 ps (ideal clock), in the hub's lane grant to a queue pop | run record "Second top placement" |
+| stores per cycle, transmit | at least 0.55 | 0.625 | bench run `test=workload` in `make test`, commit a536420 |
+| stores per cycle, receive | at least 0.55 | 0.624 | bench run `test=workload` in `make test`, commit a536420 |
+| commit token to publish | at most 7 cycles | 6 (worst, all runs) | bench, largest over the twelve runs, commit a536420 |
+| freed slot to credit | at most 5 cycles | 3 | bench, largest over the twelve runs, commit a536420 |
+| throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit a536420 |
+| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, commit 3fcc04c (not yet in CI) |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` in `make test`, commit a536420 |
+| partition setup slack at placement, slow corner | at least -47 ps | +36.1 ps (ideal clock) | run record "Channel partition placement from a clean build in CI", commit 99cbb08 |
+| partition utilization (specification's definition) | 54% routed | 48.0% placed | same record and commit |
+| channels between partitions | at most 12 um | 10.1 um | `scripts/check_targets.py` on the top floorplan, commit 117ded1 |
+| static IR drop at the PHY supply pins | at most 2% | 7.2% (first grid, estimate) | run record "Top power grid and first static drop estimate", commit 034d76c |
+| top setup slack at placement, slow corner | at least -47 ps | -27.1 ps (ideal clock), TNS -111.9 ps | run record "Third top placement", this commit |
 | insertion delay, skew, SLVT share, routed timing, DRC, LVS | see `doc/spec.rst` | not run yet | next pass |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. Timing figures rest on typical-only SRAM views and an ideal clock, so they are estimates.
