@@ -23,7 +23,7 @@ The RTL, testbench, protocol models, PHY views, constraints and the flow through
 | partition utilization (specification's definition) | 54% routed | 48.0% placed | same record and commit |
 | channels between partitions | at most 12 um | 10.1 um | `scripts/check_targets.py` on the top floorplan, commit 117ded1 |
 | static IR drop at the PHY supply pins | at most 2% | 7.2% (first grid, estimate) | run record "Top power grid and first static drop estimate", commit 034d76c |
-| top setup slack at placement, slow corner | at least -47 ps | -27.1 ps (ideal clock), TNS -111.9 ps | run record "Third top placement", this commit |
+| top setup slack at placement, slow corner | at least -47 ps | -27.1 ps (ideal clock), TNS -111.9 ps | run record "Third top placement", commit b98c107 |
 | insertion delay, skew, SLVT share, routed timing, DRC, LVS | see `doc/spec.rst` | not run yet | next pass |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. Timing figures rest on typical-only SRAM views and an ideal clock, so they are estimates.
