@@ -50,10 +50,10 @@ test_early-sb = signoff run signoff/crayfish_sb.toml -j $(TEST_EARLY_JOBS) \
   --early $(TEST_TOP_SYNTH)/synth.v --out $(TEST_DIR)/sb_early
 
 test_function-channel = signoff run signoff/crayfish_channel.toml -j $(TEST_FUNCTION_JOBS) \
-  --only lock,design,bench,mutants --out $(TEST_DIR)/channel_function
+  --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/channel_function
 
 test_function-sb = signoff run signoff/crayfish_sb.toml -j $(TEST_FUNCTION_JOBS) \
-  --only lock,design,bench,mutants --out $(TEST_DIR)/sb_function
+  --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/sb_function
 
 test_reference-model = $(TEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_reference_model.py && \
   $(MAKE) --no-print-directory reference-check && \

@@ -17,7 +17,7 @@ The RTL, testbench, protocol models, PHY views, constraints and the flow through
 | commit token to publish | at most 7 cycles | 6 (worst, all runs) | bench, largest over the twelve runs, commit a536420 |
 | freed slot to credit | at most 5 cycles | 3 | bench, largest over the twelve runs, commit a536420 |
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit a536420 |
-| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, commit 3fcc04c (not yet in CI) |
+| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, commit 3fcc04c; in CI (`make test`) from this commit on |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` in `make test`, commit a536420 |
 | partition setup slack at placement, slow corner | at least -47 ps | +36.1 ps (ideal clock) | run record "Channel partition placement from a clean build in CI", commit 99cbb08 |
 | partition utilization (specification's definition) | 54% routed | 48.0% placed | same record and commit |
@@ -51,7 +51,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off of sources, bench and mutants at both levels, reference-model tests, the partition flow through placement, early sign-off of both levels, the floorplan and scan target check, the four-state check and the SLOTS sweep |
+| `make test` | the CI checks: sign-off of sources, bench, coverage and mutants at both levels, reference-model tests, the partition flow through placement, early sign-off of both levels, the floorplan and scan target check, the four-state check and the SLOTS sweep |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make partition-place`, `make partition-report` | the channel partition through placement and its reports |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top level's synthesis, floorplan with its power grid, static drop estimate and placement |
