@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+"""Flat timing of both levels in OpenSTA, judged against the top's limits."""
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--corner", required=True, choices=["SS", "FF"])
+parser.add_argument("--mode", required=True, choices=["func", "shift"])
+parser.add_argument("--top-netlist", required=True)
+parser.add_argument("--partition-netlist", required=True)
+parser.add_argument("--top-spef")
+parser.add_argument("--partition-spef")
+parser.add_argument("--no-parasitics", action="store_true",
+                    help="time without parasitics (placed databases only)")
+parser.add_argument("--ideal-clocks", action="store_true",
+                    help="leave the clock ideal (placed databases without a tree only)")
+parser.add_argument("--limits", default="signoff/crayfish_sb.limits.toml")
+parser.add_argument("--partition-config", default="signoff/crayfish_channel.toml")
+parser.add_argument("--threads", default="2")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+failures = []
+lines = []
+
+
+def fail(text):
+    failures.append(text)
+    lines.append(f"FAIL {text}")
+
+
+def say(text):
+    lines.append(text)
+
+
+def finish():
+    lines.append(f"flat_timing {args.mode} {args.corner}: " + ("FAIL" if failures else "PASS"))
+    (out / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+for stale in ("facts.tsv", "summary.txt", "constraints.sdc"):
+    (out / stale).unlink(missing_ok=True)
+
+# inputs
+needed = [args.top_netlist, args.partition_netlist, args.limits, args.partition_config]
+if args.no_parasitics:
+    parasitics = "none"
+else:
+    if not args.top_spef or not args.partition_spef:
+        fail("both SPEF files are needed, or --no-parasitics")
+        finish()
+    needed += [args.top_spef, args.partition_spef]
+    parasitics = "extracted"
+for path in needed:
+    if not Path(path).is_file():
+        fail(f"input missing: {path}")
+if failures:
+    finish()
+
+limits = tomllib.loads(Path(args.limits).read_text())
+partition_config = tomllib.loads(Path(args.partition_config).read_text())
+
+# the session
+environment = dict(os.environ, FLAT_OUT=str(out), FLAT_CORNER=args.corner, FLAT_MODE=args.mode,
+                   FLAT_TOP_NETLIST=args.top_netlist, FLAT_PARTITION_NETLIST=args.partition_netlist,
+                   FLAT_TOP_SPEF=args.top_spef or "", FLAT_PARTITION_SPEF=args.partition_spef or "",
+                   FLAT_PARASITICS=parasitics, FLAT_CLOCKS="ideal" if args.ideal_clocks else "propagated")
+log_path = out / "sta.log"
+with open(log_path, "w") as log:
+    result = subprocess.run(["sta", "-no_splash", "-threads", args.threads, "-exit", "scripts/flat_timing.tcl"],
+                            stdout=log, stderr=subprocess.STDOUT, env=environment)
+log_text = log_path.read_text()
+if result.returncode != 0 or "flat_timing: done" not in log_text:
+    errors = [line for line in log_text.splitlines() if "Error" in line or "flat_timing:" in line]
+    fail(f"sta session did not finish (exit {result.returncode}): {' / '.join(errors[-3:]) or 'see ' + str(log_path)}")
+    finish()
+
+# SPEF names that the netlists lack
+lost = re.findall(r"^Warning \d+: \S+\.spef line \d+, .* not found", log_text, re.M)
+if lost:
+    fail(f"parasitics: {len(lost)} names of the SPEF not found in the netlists")
+
+# facts
+figures = {}
+boundary = []
+clock_pins = []
+for line in (out / "facts.tsv").read_text().splitlines():
+    fields = line.split("\t")
+    if fields[0] == "figure":
+        figures[fields[1]] = fields[2]
+    elif fields[0] == "boundary":
+        boundary.append(fields[1:])
+    elif fields[0] == "clock_pin":
+        clock_pins.append(fields[1:])
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if abs(value) < 1e20 else None
+
+
+def figure(name):
+    value = number(figures.get(name, ""))
+    if value is None:
+        fail(f"figure {name} missing or unparsed")
+    return value
+
+
+clocks = "ideal" if args.ideal_clocks else "propagated"
+say(f"corner {args.corner}, mode {args.mode}, parasitics {parasitics}, clocks {clocks}, {figures.get('instances')} instances")
+if parasitics == "extracted":
+    # Top ports that drive nothing (unstitched scan inputs on a placed database) have no net to
+    # annotate. Any other driver without parasitics fails. Nets that cross into a partition are
+    # split between the two files, so the timer calls them partly annotated.
+    unannotated = figure("unannotated_drivers")
+    listing = (out / "annotation.rpt").read_text().split("partially unannotated")[0]
+    drivers = [line.strip() for line in listing.splitlines() if line.startswith(" ")]
+    bare_ports = [driver for driver in drivers if "/" not in driver]
+    inner = [driver for driver in drivers if "/" in driver]
+    say(f"drivers without parasitics: {len(inner)}, top ports that drive nothing: {len(bare_ports)}, "
+        f"partly annotated (nets across a partition edge): {figures.get('partially_annotated_drivers')}")
+    if unannotated is not None and len(drivers) != unannotated:
+        fail("parasitics: the list of unannotated drivers was not read")
+    if inner:
+        fail(f"parasitics: {len(inner)} drivers have none, first {inner[0]}")
+
+# Constraints as read
+# Sign-off wants 5% derates early and late on cells and nets, and the clock's period and
+# uncertainty within the specification's limits. The SDC sets them, so here they are read back.
+sdc = (out / "constraints.sdc").read_text()
+for side, factor in (("early", 0.95), ("late", 1.05)):
+    for kind in ("cell_delay", "net_delay"):
+        pattern = rf"^set_timing_derate(?: -{kind})? -{side} {factor}0*\s*$"
+        if not re.search(pattern, sdc, re.M):
+            fail(f"constraints: no {side} {kind} derate of {factor}")
+clock = re.search(r"^create_clock -name (\S+) -period ([\d.]+)", sdc, re.M)
+if not clock:
+    fail("constraints: no clock")
+    finish()
+period = float(clock.group(2))
+entry = next(entry for entry in limits["timing"]["clock"] if args.mode in entry.get("modes", [args.mode]))
+if period > entry["period_ns"] * 1000 + 0.05:
+    fail(f"constraints: period {period} ps above the limit of {entry['period_ns'] * 1000:.0f} ps")
+hold_limit, setup_limit = (value * 1000 for value in entry["uncertainty_ns"])
+for side, limit in (("setup", setup_limit), ("hold", hold_limit)):
+    found = re.search(rf"^set_clock_uncertainty -{side} ([\d.]+)", sdc, re.M)
+    if not found or float(found.group(1)) < limit - 0.05:
+        fail(f"constraints: {side} uncertainty below {limit:.0f} ps")
+say(f"period {period:.0f} ps, uncertainty {setup_limit:.0f} ps setup and {hold_limit:.0f} ps hold, derates 5% read back")
+
+# slack
+setup_wns = figure("setup_wns_ps")
+setup_tns = figure("setup_tns_ps")
+hold_wns = figure("hold_wns_ps")
+hold_tns = figure("hold_tns_ps")
+if None not in (setup_wns, setup_tns, hold_wns, hold_tns):
+    say(f"setup WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps")
+    say(f"hold WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps")
+    if setup_wns < 0:
+        fail(f"setup WNS {setup_wns:.1f} ps")
+    if hold_wns < 0:
+        fail(f"hold WNS {hold_wns:.1f} ps")
+for report in ("setup_paths.rpt", "hold_paths.rpt", "boundary_paths.rpt"):
+    if "Startpoint" not in (out / report).read_text():
+        fail(f"{report} holds no path")
+
+# Clock arrival
+# Port budgets count from the mean clock arrival at a partition's registers, as in sign-off.
+late_by_pin = {}
+unclocked = figure("unclocked_clock_pins")
+if unclocked:
+    if args.mode == "func":
+        fail(f"{unclocked:.0f} clock pins of registers, SRAMs or the PHY see no clock")
+    else:
+        say(f"note: {unclocked:.0f} clock pins see no clock in shift (behind clock gates whose test enable is held)")
+mean_latency = {}
+for kind, pin, cell, late, early in clock_pins:
+    late, early = number(late), number(early)
+    if kind != "register" or late is None or early is None:
+        continue
+    owner = pin.split("/")[0] if pin.startswith("u_channel_") else "top"
+    mean_latency.setdefault(owner, []).append((late + early) / 2)
+mean_latency = {owner: sum(values) / len(values) for owner, values in mean_latency.items()}
+if args.ideal_clocks:
+    mean_latency = {owner: 0.0 for owner in mean_latency}
+
+
+# Partition boundaries
+# Budgets per port group come from the partition's sign-off configuration: the first
+# [[timing.port]] entry whose name matches, in this mode.
+def budget(port):
+    base = port.split("[")[0]
+    for entry in partition_config.get("timing", {}).get("port", []):
+        if args.mode in entry.get("modes", [args.mode]) and fnmatch.fnmatch(base, entry["name"]):
+            return entry["name"], entry
+    return None, None
+
+
+groups = {}
+untimed = 0
+for partition, port, direction, pin, rise, fall, early_rise, early_fall, setup_slack, hold_slack in boundary:
+    if port == "clk":
+        continue
+    late = [value for value in (number(rise), number(fall)) if value is not None]
+    early = [value for value in (number(early_rise), number(early_fall)) if value is not None]
+    setup_slack, hold_slack = number(setup_slack), number(hold_slack)
+    if not late or setup_slack is None:
+        untimed += 1
+        continue
+    name, entry = budget(port)
+    if entry is None:
+        fail(f"boundary: {port} matches no [[timing.port]] entry")
+        continue
+    key = (partition, name, direction)
+    latency = mean_latency.get(partition)
+    if latency is None:
+        fail(f"boundary: no clocked register in {partition}")
+        continue
+    if direction == "input":
+        used = max(late) - latency
+        allowed = entry["input_ns"][1] * 1000
+        early_used = min(early) - latency if early else None
+    else:
+        required = max(late) + setup_slack
+        used = period + latency - setup_limit - required
+        allowed = entry["output_ns"][1] * 1000
+        early_used = None
+    group = groups.setdefault(key, {"pins": 0, "setup": None, "hold": None, "used": None, "early": None,
+                                    "arrival": None, "allowed": allowed})
+    group["pins"] += 1
+    group["setup"] = setup_slack if group["setup"] is None else min(group["setup"], setup_slack)
+    if hold_slack is not None:
+        group["hold"] = hold_slack if group["hold"] is None else min(group["hold"], hold_slack)
+    group["used"] = used if group["used"] is None else max(group["used"], used)
+    group["arrival"] = max(late) if group["arrival"] is None else max(group["arrival"], max(late))
+    if early_used is not None:
+        group["early"] = early_used if group["early"] is None else min(group["early"], early_used)
+if not groups:
+    fail("boundary: no timed partition port")
+
+with open(out / "boundary.tsv", "w") as table:
+    table.write("partition\tgroup\tdirection\tpins\tsetup_slack_ps\thold_slack_ps\tlatest_arrival_ps"
+                "\tmean_clock_ps\toutside_used_ps\tbudget_ps\tearliest_input_after_clock_ps\n")
+    for (partition, name, direction), group in sorted(groups.items()):
+        def cell(value):
+            return "" if value is None else f"{value:.1f}"
+        table.write(f"{partition}\t{name}\t{direction}\t{group['pins']}\t{cell(group['setup'])}\t{cell(group['hold'])}"
+                    f"\t{cell(group['arrival'])}\t{cell(mean_latency[partition])}\t{cell(group['used'])}"
+                    f"\t{group['allowed']:.0f}\t{cell(group['early'])}\n")
+say(f"partition boundaries: {len(groups)} port groups, {untimed} leaf pins without timing (constants), table in boundary.tsv")
+worst = min(groups.values(), key=lambda group: group["setup"]) if groups else None
+for (partition, name, direction), group in sorted(groups.items()):
+    over = group["used"] > group["allowed"]
+    say(f"  {partition} {name} {direction}s: setup {group['setup']:.1f} ps, hold "
+        f"{'-' if group['hold'] is None else format(group['hold'], '.1f')} ps, outside uses "
+        f"{group['used']:.1f} of {group['allowed']:.0f} ps{' (over the budget)' if over else ''}")
+finish()

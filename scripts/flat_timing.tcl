@@ -1,0 +1,185 @@
+# Flat timing of crayfish_sb with the eight partitions read as netlists, one corner and one mode a session
+# Run by scripts/flat_timing.py, which sets the FLAT_* variables and judges the facts written here.
+set out $::env(FLAT_OUT)
+set corner $::env(FLAT_CORNER)
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+catch {suppress_msg 1212}
+
+proc need {path} {
+  if {![file readable $path]} {
+    error "flat_timing: $path is missing"
+  }
+  return $path
+}
+
+# kit, SRAM and PHY views at the one corner
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    set found [lsort [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_*.lib*]]
+    if {![llength $found]} {
+      error "flat_timing: no $group $vt Liberty at $corner"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach macro {fakeram7_64x256 fakeram7_128x64} {
+  read_liberty [need $nldm/$macro.lib]
+}
+read_liberty [need views/d2d_phy_[string tolower $corner].lib]
+
+# both levels, linked at the top
+read_verilog [need $::env(FLAT_PARTITION_NETLIST)]
+read_verilog [need $::env(FLAT_TOP_NETLIST)]
+if {![link_design crayfish_sb]} {
+  error "flat_timing: crayfish_sb does not link"
+}
+set partitions [get_cells -quiet -filter "ref_name == crayfish_channel" *]
+if {[llength $partitions] != 8} {
+  error "flat_timing: [llength $partitions] partition instances, 8 expected"
+}
+if {[llength [get_cells -quiet u_phy]] != 1} {
+  error "flat_timing: no u_phy instance"
+}
+
+# Parasitics
+# The partition's SPEF goes on each copy, then the top's. Sign-off writes a flat layout's SPEF
+# with the divider '|' so that a slash stays part of a name. OpenSTA finds such names from '/'
+# as well, and it needs '/' to join them to the instance path, so a copy with '/' is read then.
+proc spef_with_slash {path} {
+  set channel [open [need $path]]
+  set header [read $channel 4000]
+  close $channel
+  if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+    error "flat_timing: $path has no *DIVIDER line"
+  }
+  if {$divider eq "/"} {
+    return $path
+  }
+  set copy $::out/[file rootname [file tail $path]]_[file tail [file dirname [file dirname $path]]].spef
+  exec sed -e "1,/^\\*DIVIDER/s|^\\*DIVIDER.*|*DIVIDER /|" $path >$copy
+  return $copy
+}
+
+set parasitics [expr {$::env(FLAT_PARASITICS) ne "none"}]
+if {$parasitics} {
+  set partition_spef [spef_with_slash $::env(FLAT_PARTITION_SPEF)]
+  set top_spef [spef_with_slash $::env(FLAT_TOP_SPEF)]
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $partition_spef
+  }
+  read_spef $top_spef
+}
+
+# constraints of the top, read as sign-off reads them
+set ::MODE $::env(FLAT_MODE)
+set ::SIGNOFF_MODE $::env(FLAT_MODE)
+# A placed database has no tree yet, so its clocks can be left ideal on request.
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+source [need flow/top/crayfish_sb.sdc]
+if {$propagated} {
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+}
+write_sdc -no_timestamp $out/constraints.sdc
+
+set facts [open $out/facts.tsv w]
+proc fact {args} {
+  puts $::facts [join $args \t]
+}
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+fact figure instances [llength [get_cells -hierarchical *]]
+
+if {$parasitics} {
+  sta::with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat_timing: report_parasitic_annotation gave no count"
+  }
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  fact figure unannotated_drivers $unannotated
+  fact figure partially_annotated_drivers $partial
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+}
+
+# slack over the whole block
+fact figure setup_wns_ps [ps [sta::worst_slack_cmd max]]
+fact figure setup_tns_ps [ps [sta::total_negative_slack_cmd max]]
+fact figure hold_wns_ps [ps [sta::worst_slack_cmd min]]
+fact figure hold_tns_ps [ps [sta::total_negative_slack_cmd min]]
+
+set fields {slew cap input_pins fanout}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1 > $out/hold_paths.rpt
+
+# Partition boundaries
+# Each port of each copy is seen at the leaf pins next to it: the cells that the inner net of
+# an input drives, and the cell that drives the inner net of an output.
+set boundary_pins 0
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  foreach port [get_pins $name/*] {
+    set port_name [get_full_name $port]
+    set direction [get_property $port direction]
+    set net [get_nets -quiet $port_name]
+    if {$net eq ""} {
+      error "flat_timing: no inner net for $port_name"
+    }
+    set leaves {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} continue
+      if {[string first $name/ [get_full_name $pin]] != 0} continue
+      set leaf_direction [get_property $pin direction]
+      if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
+        lappend leaves $pin
+      }
+    }
+    foreach pin $leaves {
+      fact boundary $name [string range $port_name [string length $name/] end] $direction [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall] \
+        [get_property $pin slack_max] [get_property $pin slack_min]
+      incr boundary_pins
+    }
+  }
+}
+fact figure boundary_leaf_pins $boundary_pins
+
+# worst setup and hold path across the link edge of each copy
+file delete $out/boundary_paths.rpt
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  foreach {group patterns} {input {link_rx_* link_tx_credit link_clear} output {link_tx_* slot_free rx_empty rx_error*}} {
+    set through [get_pins [lmap pattern $patterns { string cat $name/ $pattern }]]
+    foreach side {max min} {
+      report_checks -path_delay $side -through $through -fields $fields -digits 1 >> $out/boundary_paths.rpt
+    }
+  }
+}
+
+# Clock arrival at every sampling point
+# Registers and SRAMs come from the timer's register list, the PHY by its instance. A pin that
+# the clock does not reach is written with empty times.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set cell [[[$pin instance] cell] name]
+  if {[string match fakeram7_* $cell]} {
+    set kind sram
+  } elseif {$cell eq "d2d_phy"} {
+    set kind phy
+  } else {
+    set kind register
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $late eq "INF" || $late eq "-INF"} {
+    incr unclocked
+  }
+  fact clock_pin $kind [get_full_name $pin] $cell $late $early
+}
+fact figure unclocked_clock_pins $unclocked
+
+close $facts
+puts "flat_timing: done"
