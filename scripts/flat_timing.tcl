@@ -92,6 +92,9 @@ proc ps {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
 fact figure instances [llength [get_cells -hierarchical *]]
+fact figure corner $corner
+fact figure mode $::env(FLAT_MODE)
+fact figure clocks $::env(FLAT_CLOCKS)
 
 if {$parasitics} {
   sta::with_output_to_variable annotation { report_parasitic_annotation }
