@@ -1,0 +1,185 @@
+# Full sign-off: both levels rebuilt to GDS, `signoff run` at each level, then the project's own checks
+#   make signoff                 everything, summary in build/signoff_summary.txt (hours)
+#   make flat-timing             flat timing of both levels, func and shift at SS and FF
+#   make clock-insertion         insertion delay and skew from the func SS flat run
+#   make slvt-share              SLVT share per level and over the block
+#   make partition-channels      channels between partitions in the top database
+#   make own-checks-placed       the same scripts on the placed databases, estimated parasitics
+#   make own-checks-bad          each script on its bad case, which must fail
+
+OWN := $(BUILD)/own
+OWN_THREADS ?= 2
+SIGNOFF_JOBS ?= 2
+CHANNEL_FULL := $(BUILD)/signoff/channel_full
+SB_FULL := $(BUILD)/signoff/sb_full
+
+# Sign-off writes each level's final netlist and its SPEF from the same database, so the flat
+# run reads both from the sign-off folders, where their names agree.
+FLAT_TOP_NETLIST ?= $(SB_FULL)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(CHANNEL_FULL)/layout/final.v
+FLAT_TOP_SPEF_DIR ?= $(SB_FULL)/parasitics
+FLAT_PARTITION_SPEF_DIR ?= $(CHANNEL_FULL)/parasitics
+FLAT_DIR := $(OWN)/flat
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+
+# The IR script at the PHY supply pins is run through its own target in mk/power.mk.
+IR_PHY_PINS_TARGET ?= ir-phy-pins
+
+# $(call flat_run,mode,corner)
+flat_run = python3 scripts/flat_timing.py --mode $(1) --corner $(2) --threads $(OWN_THREADS) \
+  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
+  --top-spef $(FLAT_TOP_SPEF_DIR)/$(2).spef --partition-spef $(FLAT_PARTITION_SPEF_DIR)/$(2).spef \
+  --out $(FLAT_DIR)/$(1)_$(2)
+
+# own checks
+$(foreach run,$(FLAT_RUNS),$(eval flat-timing-$(run): ; $$(call flat_run,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))))))
+
+# Every run goes ahead when an earlier one fails, and the target fails after the last.
+flat-timing:
+	@failed=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || failed=1; done; test $$failed -eq 0
+
+clock-insertion:
+	python3 scripts/clock_insertion.py $(FLAT_DIR)/func_SS/facts.tsv --out $(OWN)/clock_insertion.txt
+
+slvt-share:
+	python3 scripts/slvt_share.py --top $(FLAT_TOP_NETLIST) --partition $(FLAT_PARTITION_NETLIST) --out $(OWN)/slvt_share.txt
+
+partition-channels:
+	openroad -python -no_splash -exit scripts/partition_channels.py $(BUILD)/top/final.odb
+
+partition-utilization-final:
+	set -o pipefail; openroad -python -no_splash -exit scripts/partition_utilization.py $(BUILD)/partition/final.odb \
+	  2>/dev/null | tee $(OWN)/partition_utilization.txt
+	grep -E '^utilization_pct [0-9.]+$$' $(OWN)/partition_utilization.txt
+
+.PHONY: flat-timing $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization-final
+
+# Trial inputs from the placed databases
+# Netlists and SPEF estimated from placement stand in for the routed ones. With no clock tree
+# the clock net is one wire, so the flat run leaves the clock ideal and the insertion run shows
+# only that the figures are read.
+PLACED_INPUTS := $(OWN)/placed
+
+# The placed databases are read as they stand: naming them as prerequisites would let make rerun
+# the placement stages of both levels.
+$(PLACED_INPUTS)/partition.spef: scripts/flat_placed_inputs.tcl
+	@mkdir -p $(@D)
+	test -f $(BUILD)/partition/place.odb
+	PLACED_DB=$(BUILD)/partition/place.odb PLACED_LEVEL=partition PLACED_OUT=$(@D) \
+	  openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/flat_placed_inputs.tcl >$(@D)/partition.log 2>&1
+
+$(PLACED_INPUTS)/top.spef: scripts/flat_placed_inputs.tcl
+	@mkdir -p $(@D)
+	test -f $(BUILD)/top/place.odb
+	PLACED_DB=$(BUILD)/top/place.odb PLACED_LEVEL=top PLACED_OUT=$(@D) PARTITION_LIB_SS=$(BUILD)/partition/abstract/crayfish_channel_ss.lib \
+	  openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/flat_placed_inputs.tcl >$(@D)/top.log 2>&1
+
+placed_flat = python3 scripts/flat_timing.py --threads $(OWN_THREADS) \
+  --top-netlist $(PLACED_INPUTS)/top.v --partition-netlist $(PLACED_INPUTS)/partition.v \
+  --top-spef $(PLACED_INPUTS)/top.spef --partition-spef $(PLACED_INPUTS)/partition.spef
+
+own-checks-placed: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
+	-$(placed_flat) --mode func --corner SS --ideal-clocks --out $(OWN)/placed_flat/func_SS
+	-$(placed_flat) --mode func --corner FF --ideal-clocks --out $(OWN)/placed_flat/func_FF
+	-$(placed_flat) --mode shift --corner SS --ideal-clocks --out $(OWN)/placed_flat/shift_SS
+	-$(placed_flat) --mode func --corner SS --out $(OWN)/placed_flat/func_SS_propagated
+	-python3 scripts/clock_insertion.py $(OWN)/placed_flat/func_SS_propagated/facts.tsv
+	-python3 scripts/slvt_share.py --top $(PLACED_INPUTS)/top.v --partition $(PLACED_INPUTS)/partition.v
+	-openroad -python -no_splash -exit scripts/partition_channels.py $(BUILD)/top/place.odb
+
+.PHONY: own-checks-placed
+
+# Bad cases
+# Each script must fail on its case, with the reason named here.
+flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
+	! $(placed_flat) --partition-spef tests/cases/flat_timing_stray.spef --mode func --corner SS --ideal-clocks \
+	  --out $(OWN)/bad/flat_timing >$(OWN)/flat_timing_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_timing_bad.log
+	grep -q "^FAIL parasitics: [0-9]* names of the SPEF not found" $(OWN)/flat_timing_bad.log
+	grep -q "^FAIL parasitics: [0-9]* drivers have none" $(OWN)/flat_timing_bad.log
+
+clock-insertion-bad:
+	@mkdir -p $(OWN)
+	! python3 scripts/clock_insertion.py tests/cases/clock_insertion_late.tsv >$(OWN)/clock_insertion_bad.log 2>&1
+	grep "^FAIL" $(OWN)/clock_insertion_bad.log
+	grep -q "^FAIL insertion 640.0 ps at u_channel_7/u_landing/_200_/CLK above 595" $(OWN)/clock_insertion_bad.log
+	grep -q "^FAIL skew 210.0 ps above 100" $(OWN)/clock_insertion_bad.log
+
+slvt-share-bad:
+	@mkdir -p $(OWN)
+	! python3 scripts/slvt_share.py --top tests/cases/slvt_heavy.v --partition tests/cases/slvt_heavy.v >$(OWN)/slvt_share_bad.log 2>&1
+	grep "^FAIL" $(OWN)/slvt_share_bad.log
+	grep -q "^FAIL partition: SLVT share 75.0% above 25%" $(OWN)/slvt_share_bad.log
+
+partition-channels-bad:
+	@mkdir -p $(OWN)
+	openroad -python -no_splash -exit tests/cases/wide_channel.py $(BUILD)/top/place.odb $(OWN)/wide_channel.odb >$(OWN)/wide_channel.log 2>&1
+	! openroad -python -no_splash -exit scripts/partition_channels.py $(OWN)/wide_channel.odb >$(OWN)/partition_channels_bad.log 2>&1
+	grep "^FAIL" $(OWN)/partition_channels_bad.log
+	grep -q "^FAIL channel u_channel_4 to u_channel_5 is 14.10 um, above 12 um" $(OWN)/partition_channels_bad.log
+
+own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-timing-bad
+
+.PHONY: flat-timing-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
+
+# Full sign-off
+# The parts run one after another, since each flow stage and sign-off run is heavy. A part that
+# fails stops none of the later ones, and the summary gives each outcome and its time.
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+SIGNOFF_PARTS_DIR := $(OWN)/signoff
+SIGNOFF_PARTS := build-partition build-top signoff-channel signoff-sb \
+  $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization \
+  scan-sim-channel scan-sim-sb ir-phy-pins
+
+# Stage by stage, because a stage's stamp hashes the previous stage's database, which a clean
+# checkout does not have when make reaches the stamp.
+signoff_build-partition = $(foreach stage,synth.v synth.odb floorplan.odb pdn.odb scan.odb place.odb,\
+  $(MAKE) --no-print-directory $(PARTITION)/$(stage) &&) \
+  $(MAKE) --no-print-directory partition-final && $(MAKE) --no-print-directory partition-abstract
+signoff_build-top = $(MAKE) --no-print-directory synth LEVEL=top && $(MAKE) --no-print-directory top-final
+
+# `signoff run` exits 0 on PASS and OPEN, so the verdict itself is read.
+signoff_signoff-channel = signoff run signoff/crayfish_channel.toml -j $(SIGNOFF_JOBS) --out $(CHANNEL_FULL); \
+  grep -q '"verdict": "PASS"' $(CHANNEL_FULL)/report.json
+signoff_signoff-sb = signoff run signoff/crayfish_sb.toml -j $(SIGNOFF_JOBS) --out $(SB_FULL); \
+  grep -q '"verdict": "PASS"' $(SB_FULL)/report.json
+
+$(foreach run,$(FLAT_RUNS),$(eval signoff_flat-timing-$(run) = $$(MAKE) --no-print-directory flat-timing-$(run)))
+signoff_clock-insertion = $(MAKE) --no-print-directory clock-insertion
+signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
+signoff_partition-channels = $(MAKE) --no-print-directory partition-channels
+signoff_partition-utilization = $(MAKE) --no-print-directory partition-utilization-final
+signoff_scan-sim-channel = $(MAKE) --no-print-directory scan-sim-channel
+signoff_scan-sim-sb = $(MAKE) --no-print-directory scan-sim-sb
+signoff_ir-phy-pins = $(MAKE) --no-print-directory $(IR_PHY_PINS_TARGET)
+
+# Lines of a part's log that carry its figures or its failure
+SIGNOFF_FIGURES := ^FAIL|SIGNOFF|WNS|insertion (max|min)|^skew|PHY clock pin|share|widest channel|utilization_pct|PASS$$
+
+# A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures.
+$(SIGNOFF_PARTS_DIR)/%.result: FORCE
+	@mkdir -p $(@D)
+	@echo "start $* $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if ( set -o pipefail; $(signoff_$*) ) >$(SIGNOFF_PARTS_DIR)/$*.log 2>&1; then result=pass; else result=fail; fi; \
+	{ echo "$$result $* $$(( $$(date +%s) - start )) s"; \
+	  grep -E "$(SIGNOFF_FIGURES)" $(SIGNOFF_PARTS_DIR)/$*.log | grep -v '^start ' | tail -n 8 | sed 's/^/    /'; \
+	  if [ $$result = fail ] && ! grep -qE "$(SIGNOFF_FIGURES)" $(SIGNOFF_PARTS_DIR)/$*.log; then \
+	    tail -n 3 $(SIGNOFF_PARTS_DIR)/$*.log | sed 's/^/    /'; fi; } | tee $@
+
+# One part at a time, in the order of the list. A sign-off run empties its --out folder, so the
+# channel's run ends before the top's, whose levels check reads it.
+signoff:
+	@rm -f $(SIGNOFF_PARTS_DIR)/*.result
+	@mkdir -p $(SIGNOFF_PARTS_DIR)
+	@date +%s >$(SIGNOFF_PARTS_DIR)/start
+	@$(MAKE) --no-print-directory -j 1 $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result)
+	@{ echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u -d @$$(cat $(SIGNOFF_PARTS_DIR)/start) '+%Y-%m-%d %H:%M UTC')"; \
+	  cat $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result); \
+	  passed=$$(cat $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result) | grep -c '^pass '); \
+	  echo "$$passed passed, $$(( $(words $(SIGNOFF_PARTS)) - passed )) failed, $$(( $$(date +%s) - $$(cat $(SIGNOFF_PARTS_DIR)/start) )) s in all"; \
+	} >$(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY)
+	@test $$(grep -c '^pass ' $(SIGNOFF_SUMMARY)) -eq $(words $(SIGNOFF_PARTS))
+
+.PHONY: signoff
