@@ -1,8 +1,11 @@
 # Channel partition physical flow: each stage reads the previous database
 #   make partition-place        synthesis through timing-driven placement
 #   make partition-report       slow-corner timing, utilization and congestion of the placed partition
-#   make partition-abstract     LEF and Liberty at each corner of the placed partition for the top
-#   make partition-picture      layout picture of the placed partition in runs/
+#   make partition-cts          scan stitching slot, clock tree and repair at the slow and fast corners
+#   make partition-route        global route, antenna repair, fill and detailed route
+#   make partition-final        final database, netlists, GDS and the routed report
+#   make partition-abstract     LEF and Liberty at each corner of the routed partition for the top
+#   make partition-picture      layout pictures of the placed and the routed partition in runs/
 
 PARTITION := $(BUILD)/partition
 export FLOW_THREADS ?= 6
@@ -26,6 +29,12 @@ export STRAP_M5_SPACING := 0.072
 # placement
 export PLACE_DENSITY := 0.62
 export PARTITION_SDC ?= flow/crayfish_channel.sdc
+
+# clock tree and repair
+export CTS_HOLD_MARGIN := 8
+
+# routing
+export ROUTE_LAYER_ADJUSTMENT := 0.25
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -53,6 +62,29 @@ $(eval $(call stage,scan,$(PARTITION)/pdn.odb,,scripts/scan_swap.py,\
 $(eval $(call stage,place,$(PARTITION)/scan.odb,$(PLACE_DENSITY),\
   flow/partition/place.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/place.tcl))
 
+# Scan chains by location. Until scripts/scan_stitch.py lands, the stage passes the placed
+# database on, and its stamp changes when the script appears.
+scan_stitch := $(wildcard scripts/scan_stitch.py)
+$(eval $(call stage,stitch,$(PARTITION)/place.odb,$(if $(scan_stitch),4 0,copy),$(scan_stitch),\
+  $(if $(scan_stitch),SCAN_CHAINS=4 SCAN_FIRST_PORT=0 $(OPENROAD_PYTHON) scripts/scan_stitch.py,\
+  cp $(PARTITION)/place.odb $(PARTITION)/stitch.odb.tmp)))
+$(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN),\
+  flow/partition/cts.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/cts.tcl))
+$(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT),\
+  flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
+$(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))
+$(eval $(call stage,final,$(PARTITION)/route.odb,,\
+  flow/partition/final.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/final.tcl))
+
+# GDS of the routed partition with the kit's cells
+$(PARTITION)/final.gds.stamp: $(PARTITION)/final.odb FORCE
+	$(call stamp,,$(PARTITION)/final.odb scripts/partition_gds.py)
+
+$(PARTITION)/final.gds: $(PARTITION)/final.gds.stamp $(PARTITION)/final.odb
+	$(PYTHON_EXE) scripts/partition_gds.py $(PARTITION)/final.def $@.tmp >$(PARTITION)/gds.log 2>&1 \
+	  || { tail -20 $(PARTITION)/gds.log; exit 1; }
+	mv $@.tmp $@
+
 # reports of the placed partition
 $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.tcl scripts/partition_utilization.py
 	STAGE_INPUT=$< REPORT_DIR=$(@D) $(OPENROAD) flow/partition/report.tcl >$(PARTITION)/report.log 2>&1 \
@@ -64,7 +96,7 @@ $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.t
 # abstract for the top, one corner a session
 ABSTRACT := $(PARTITION)/abstract
 
-$(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/place.odb flow/partition/abstract.tcl $(PARTITION_SDC)
+$(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/final.odb flow/partition/abstract.tcl $(PARTITION_SDC)
 	@mkdir -p $(@D)
 	CORNER=$(shell echo $* | tr a-z A-Z) STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl \
 	  >$(PARTITION)/abstract_$*.log 2>&1 || { tail -20 $(PARTITION)/abstract_$*.log; exit 1; }
@@ -75,10 +107,18 @@ runs/partition_place.png: $(PARTITION)/place.odb scripts/partition_picture.py
 	$(OPENROAD_PYTHON) scripts/partition_picture.py $< $(PARTITION)/picture.def >$(PARTITION)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/partition_picture.py --render $(PARTITION)/picture.def $@
 
+runs/partition_route.png: $(PARTITION)/final.odb scripts/partition_picture.py
+	$(OPENROAD_PYTHON) scripts/partition_picture.py $< $(PARTITION)/picture_route.def >$(PARTITION)/picture_route.log 2>&1
+	$(PYTHON_EXE) scripts/partition_picture.py --render $(PARTITION)/picture_route.def $@
+
 partition-synth: $(PARTITION)/synth.odb
 partition-place: $(PARTITION)/place.odb
+partition-cts: $(PARTITION)/cts.odb
+partition-route: $(PARTITION)/route.odb
+partition-final: $(PARTITION)/final.odb $(PARTITION)/final.gds
 partition-report: $(PARTITION)/reports/summary.txt
 partition-abstract: $(ABSTRACT)/crayfish_channel.lef $(ABSTRACT)/crayfish_channel_tt.lib $(ABSTRACT)/crayfish_channel_ff.lib
-partition-picture: runs/partition_place.png
+partition-picture: runs/partition_place.png runs/partition_route.png
 
-.PHONY: partition-synth partition-place partition-report partition-abstract partition-picture
+.PHONY: partition-synth partition-place partition-cts partition-route partition-final partition-report \
+  partition-abstract partition-picture
