@@ -211,20 +211,24 @@ def budget(port):
 
 groups = {}
 untimed = 0
-for partition, port, direction, pin, rise, fall, early_rise, early_fall, setup_slack, hold_slack in boundary:
+for partition, port, direction, pin, rise, fall, early_rise, early_fall, slack_rise, slack_fall, hold_slack in boundary:
     if port == "clk":
         continue
+    # required time of each transition, where it is timed
+    required = [number(arrival) + number(slack) for arrival, slack in ((rise, slack_rise), (fall, slack_fall))
+                if number(arrival) is not None and number(slack) is not None]
     late = [value for value in (number(rise), number(fall)) if value is not None]
     early = [value for value in (number(early_rise), number(early_fall)) if value is not None]
-    setup_slack, hold_slack = number(setup_slack), number(hold_slack)
-    if not late or setup_slack is None:
+    setup_slack = min((number(value) for value in (slack_rise, slack_fall) if number(value) is not None), default=None)
+    hold_slack = number(hold_slack)
+    if not late or not required or setup_slack is None:
         untimed += 1
         continue
     name, entry = budget(port)
     if entry is None:
         fail(f"boundary: {port} matches no [[timing.port]] entry")
         continue
-    key = (partition, name, direction)
+    key = (partition, "mesh" if name == "mesh_*" else "link", direction)
     latency = mean_latency.get(partition)
     if latency is None:
         fail(f"boundary: no clocked register in {partition}")
@@ -234,8 +238,7 @@ for partition, port, direction, pin, rise, fall, early_rise, early_fall, setup_s
         allowed = entry["input_ns"][1] * 1000
         early_used = min(early) - latency if early else None
     else:
-        required = max(late) + setup_slack
-        used = period + latency - setup_limit - required
+        used = period + latency - setup_limit - min(required)
         allowed = entry["output_ns"][1] * 1000
         early_used = None
     group = groups.setdefault(key, {"pins": 0, "setup": None, "hold": None, "used": None, "early": None,
@@ -264,7 +267,7 @@ say(f"partition boundaries: {len(groups)} port groups, {untimed} leaf pins witho
 worst = min(groups.values(), key=lambda group: group["setup"]) if groups else None
 for (partition, name, direction), group in sorted(groups.items()):
     over = group["used"] > group["allowed"]
-    say(f"  {partition} {name} {direction}s: setup {group['setup']:.1f} ps, hold "
+    say(f"  {partition} {name} side {direction}s: setup {group['setup']:.1f} ps, hold "
         f"{'-' if group['hold'] is None else format(group['hold'], '.1f')} ps, outside uses "
         f"{group['used']:.1f} of {group['allowed']:.0f} ps{' (over the budget)' if over else ''}")
 finish()

@@ -143,7 +143,7 @@ foreach partition $partitions {
       fact boundary $name [string range $port_name [string length $name/] end] $direction [get_full_name $pin] \
         [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall] \
-        [get_property $pin slack_max] [get_property $pin slack_min]
+        [get_property $pin slack_max_rise] [get_property $pin slack_max_fall] [get_property $pin slack_min]
       incr boundary_pins
     }
   }
