@@ -84,6 +84,19 @@ if {$propagated} {
 }
 write_sdc -no_timestamp $out/constraints.sdc
 
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which would leave
+# every gated register untimed in shift. Sign-off times them, so here the hold moves from the
+# scan_en port to the scan flops' SE pins, and the gates' test enables stay free.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input"]
+  set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables { get_full_name $pin }] */SE]
+  if {![llength $scan_enables]} {
+    error "flat_timing: no scan flop SE pin to hold in shift"
+  }
+  set_case_analysis 1 [get_pins $scan_enables]
+}
+
 set facts [open $out/facts.tsv w]
 proc fact {args} {
   puts $::facts [join $args \t]
