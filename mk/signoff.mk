@@ -133,7 +133,8 @@ SIGNOFF_PARTS := build-partition build-top signoff-channel signoff-sb \
 
 # Stage by stage, because a stage's stamp hashes the previous stage's database, which a clean
 # checkout does not have when make reaches the stamp.
-signoff_build-partition = $(foreach stage,synth.v synth.odb floorplan.odb pdn.odb scan.odb place.odb,\
+PARTITION_STAGES := synth.v synth.odb floorplan.odb pdn.odb scan.odb place.odb stitch.odb cts.odb groute.odb route.odb final.odb
+signoff_build-partition = $(foreach stage,$(PARTITION_STAGES),\
   $(MAKE) --no-print-directory $(PARTITION)/$(stage) &&) \
   $(MAKE) --no-print-directory partition-final && $(MAKE) --no-print-directory partition-abstract
 signoff_build-top = $(MAKE) --no-print-directory synth LEVEL=top && $(MAKE) --no-print-directory top-final
