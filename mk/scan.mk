@@ -93,6 +93,10 @@ scan-bad: $(SCAN)/partition_stitched.v
 	! SCAN_LENGTHS="1 1 1 1" SCAN_SHIFT_DIR=$(SCAN_BAD)/sim_lengths \
 	  scripts/scan_shift.sh channel $(SCAN)/partition_stitched.v >$(SCAN_BAD)/lengths.log 2>&1
 	grep -E "chain 0: [0-9]+ flops, 1 expected" $(SCAN_BAD)/lengths.log
-	@echo "scan-bad: 6 of 6 cases refused"
+	sed 's/SE ? SI : D/SE ? D : SI/' tb/scan_cells.v >$(SCAN_BAD)/swapped_cells.v
+	! SCAN_CELL_MODELS=$(SCAN_BAD)/swapped_cells.v SCAN_SHIFT_DIR=$(SCAN_BAD)/sim_cells \
+	  scripts/scan_shift.sh channel $(SCAN)/partition_stitched.v >$(SCAN_BAD)/cells.log 2>&1
+	grep "the cell models differ from the kit's" $(SCAN_BAD)/cells.log
+	@echo "scan-bad: 7 of 7 cases refused"
 
 .PHONY: scan-sim-channel scan-sim-sb scan-placed scan-bad

@@ -3,6 +3,7 @@
 #   scripts/scan_shift.sh channel PARTITION_NETLIST
 #   scripts/scan_shift.sh sb TOP_NETLIST PARTITION_NETLIST
 # SCAN_LENGTHS, if set, lists the expected length of every chain in port order.
+# SCAN_CELL_MODELS replaces tb/scan_cells.v, for the case that must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,6 +21,7 @@ esac
 out=${SCAN_SHIFT_DIR:-build/scan/sim_$level}
 threads=${SCAN_SHIFT_THREADS:-2}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+own_cells=${SCAN_CELL_MODELS:-tb/scan_cells.v}
 
 command -v verilator > /dev/null || fail "verilator not found"
 for file in "${@:2}"; do
@@ -35,6 +37,15 @@ for file in "${models[@]}"; do
 done
 rm -rf "$out"
 mkdir -p "$out"
+
+# The bench's sequential models must behave as the kit's, which Icarus runs as they stand.
+command -v iverilog > /dev/null || fail "iverilog not found"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_OWN/' "$own_cells" > "$out/own_cells.v"
+iverilog -g2012 -s scan_cells_tb -o "$out/cells.vvp" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$out/own_cells.v" tb/scan_cells_tb.sv > "$out/cells.log" 2>&1 || fail "Icarus could not build tb/scan_cells_tb.sv"
+vvp -n "$out/cells.vvp" >> "$out/cells.log" 2>&1 || true
+grep "^SCAN_CELLS" "$out/cells.log" | head -n 11
+grep -q "^SCAN_CELLS PASS" "$out/cells.log" || fail "the cell models differ from the kit's"
 
 # The kit's Verilog models are RVT only, and a cell's function is the same in every flavour.
 netlists=()
@@ -73,16 +84,16 @@ echo "scan flops: partition $partition_flops, top $top_flops; flush $max_length 
 start=$(date +%s)
 if ! verilator --binary --timing -j "$threads" --top-module "$top" -Mdir "$out/obj" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
-    --output-split 20000 -CFLAGS -O1 \
-    "${models[@]}" tb/scan_cells.v tb/scan_shift_check.sv "${sources[@]}" > "$out/build.log" 2>&1; then
+    --x-initial unique --output-split 20000 -CFLAGS -O1 \
+    "${models[@]}" "$own_cells" tb/scan_shift_check.sv "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -n 20
   fail "Verilator could not build the bench (see $out/build.log)"
 fi
 echo "build: $(( $(date +%s) - start )) s"
 
-# run
+# run, every flop and memory starting from a random value
 start=$(date +%s)
-"$out/obj/V$top" "+max_length=$max_length" > "$out/run.log" 2>&1 || true
+"$out/obj/V$top" "+max_length=$max_length" +verilator+seed+7 +verilator+rand+reset+2 > "$out/run.log" 2>&1 || true
 echo "run: $(( $(date +%s) - start )) s"
 grep -E "^SCAN_SHIFT" "$out/run.log" | head -n 30
 grep -q "^SCAN_SHIFT PASS" "$out/run.log" || fail "the bench did not pass (see $out/run.log)"
