@@ -145,17 +145,17 @@ signoff_signoff-channel = signoff run signoff/crayfish_channel.toml -j $(SIGNOFF
 signoff_signoff-sb = signoff run signoff/crayfish_sb.toml -j $(SIGNOFF_JOBS) --out $(SB_FULL); \
   grep -q '"verdict": "PASS"' $(SB_FULL)/report.json
 
-$(foreach run,$(FLAT_RUNS),$(eval signoff_flat-timing-$(run) = $$(MAKE) --no-print-directory flat-timing-$(run)))
-signoff_clock-insertion = $(MAKE) --no-print-directory clock-insertion
-signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
-signoff_partition-channels = $(MAKE) --no-print-directory partition-channels
-signoff_partition-utilization = $(MAKE) --no-print-directory partition-utilization-final
-signoff_scan-sim-channel = $(MAKE) --no-print-directory scan-sim-channel
-signoff_scan-sim-sb = $(MAKE) --no-print-directory scan-sim-sb
-signoff_ir-phy-pins = $(MAKE) --no-print-directory $(IR_PHY_PINS_TARGET)
+$(foreach run,$(FLAT_RUNS),$(eval signoff_flat-timing-$(run) = $$(MAKE) --no-print-directory -s flat-timing-$(run)))
+signoff_clock-insertion = $(MAKE) --no-print-directory -s clock-insertion
+signoff_slvt-share = $(MAKE) --no-print-directory -s slvt-share
+signoff_partition-channels = $(MAKE) --no-print-directory -s partition-channels
+signoff_partition-utilization = $(MAKE) --no-print-directory -s partition-utilization-final
+signoff_scan-sim-channel = $(MAKE) --no-print-directory -s scan-sim-channel
+signoff_scan-sim-sb = $(MAKE) --no-print-directory -s scan-sim-sb
+signoff_ir-phy-pins = $(MAKE) --no-print-directory -s $(IR_PHY_PINS_TARGET)
 
 # Lines of a part's log that carry its figures or its failure
-SIGNOFF_FIGURES := ^FAIL|SIGNOFF|WNS|insertion (max|min)|^skew|PHY clock pin|share|widest channel|utilization_pct|PASS$$
+SIGNOFF_FIGURES := ^FAIL|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|PASS$$
 
 # A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures.
 $(SIGNOFF_PARTS_DIR)/%.result: FORCE

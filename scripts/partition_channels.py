@@ -1,4 +1,5 @@
 # Channels between neighbouring partitions in the top database, against the specification's 12 um
+import os
 import sys
 
 from openroad import Design, Tech
@@ -16,6 +17,10 @@ def fail(text):
 
 if len(sys.argv) < 2:
     fail("usage: partition_channels.py TOP.odb")
+    sys.exit(1)
+
+if not os.path.isfile(sys.argv[1]):
+    fail(f"{sys.argv[1]} missing")
     sys.exit(1)
 
 tech = Tech()
