@@ -34,7 +34,7 @@ export PARTITION_SDC ?= flow/crayfish_channel.sdc
 export CTS_HOLD_MARGIN := 8
 
 # routing
-export ROUTE_LAYER_ADJUSTMENT := 0.25
+export ROUTE_LAYER_ADJUSTMENT := 0.10
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -85,6 +85,13 @@ $(PARTITION)/final.gds: $(PARTITION)/final.gds.stamp $(PARTITION)/final.odb
 	  || { tail -20 $(PARTITION)/gds.log; exit 1; }
 	mv $@.tmp $@
 
+# routed figures with the specification's utilization
+$(PARTITION)/reports/final_summary.txt: $(PARTITION)/final.odb scripts/partition_utilization.py
+	cp $(PARTITION)/reports/final.txt $@.tmp
+	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z_]+ ' >>$@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # reports of the placed partition
 $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.tcl scripts/partition_utilization.py
 	STAGE_INPUT=$< REPORT_DIR=$(@D) $(OPENROAD) flow/partition/report.tcl >$(PARTITION)/report.log 2>&1 \
@@ -115,7 +122,7 @@ partition-synth: $(PARTITION)/synth.odb
 partition-place: $(PARTITION)/place.odb
 partition-cts: $(PARTITION)/cts.odb
 partition-route: $(PARTITION)/route.odb
-partition-final: $(PARTITION)/final.odb $(PARTITION)/final.gds
+partition-final: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION)/reports/final_summary.txt
 partition-report: $(PARTITION)/reports/summary.txt
 partition-abstract: $(ABSTRACT)/crayfish_channel.lef $(ABSTRACT)/crayfish_channel_tt.lib $(ABSTRACT)/crayfish_channel_ff.lib
 partition-picture: runs/partition_place.png runs/partition_route.png

@@ -3,9 +3,9 @@
 source flow/partition/setup.tcl
 read_db $::env(STAGE_INPUT)
 set abstract_views 1
+set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef [file rootname $::env(STAGE_INPUT)].spef
 
 set name crayfish_channel_[string tolower $corner]
 write_timing_model -library_name $name $::env(ABSTRACT_DIR)/$name.lib
