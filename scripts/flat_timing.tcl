@@ -198,4 +198,11 @@ foreach pin [all_registers -clock_pins] {
 fact figure unclocked_clock_pins $unclocked
 
 close $facts
+if {$parasitics} {
+  foreach copy [list $partition_spef $top_spef] {
+    if {[file dirname $copy] eq $out} {
+      file delete $copy
+    }
+  }
+}
 puts "flat_timing: done"
