@@ -15,3 +15,6 @@ top_place_01 third,top,place,-250.1,-24516.1,-111.8,,,8246
 top_place_02 first,top,global_place,-10257.6,-14955012.0,,,,
 top_place_02 second,top,place,-88.8,-3910.9,-111.8,,,9086
 top_place_03 repair after legalization,top,place,-27.1,-111.9,-111.8,,,
+scan partition placed,partition,stitch,,,,,,
+scan top placed copy,top,stitch,,,,,,
+scan top flow placement,top,stitch,,,,,,

@@ -38,7 +38,7 @@ def single_output(inst):
     return outputs[0] if len(outputs) == 1 else None
 
 
-# plain OpenDB without the timer, whose callbacks crashed on removing a tie cell
+# plain OpenDB, since stitching needs no timer
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["STAGE_INPUT"])
 block = database.getChip().getBlock()

@@ -1,7 +1,7 @@
 // Sequential ASAP7 cells for the scan shift simulation
-// The kit's models of these cells update QN through a UDP in the active region, so a flop
-// behind a zero-delay clock buffer or gate can sample its neighbour's new value. These
-// models update with non-blocking assignments and keep the kit's functions
+// The kit's models of these cells are UDP tables, which update in the active region, so in a
+// zero-delay netlist a flop behind a clock buffer or gate may sample its neighbour's new value.
+// These update with non-blocking assignments and keep the kit's functions
 // (QN = !(SE ? SI : D), GCLK = CLK & latched (ENA | SE)).
 `timescale 1ns/10ps
 
