@@ -18,3 +18,4 @@ top_place_03 repair after legalization,top,place,-27.1,-111.9,-111.8,,,
 scan partition placed,partition,stitch,,,,,,
 scan top placed copy,top,stitch,,,,,,
 scan top flow placement,top,stitch,,,,,,
+scan top stitch stage,top,stitch,,,,,,

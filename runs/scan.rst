@@ -49,7 +49,7 @@ The partition's 3,535 flops take 5,421 um of chain wire, about 1.5 um a flop, in
 since its flops stand in a column between the SRAMs. The top's 11,442 flops take 22,072 um
 (20,728 um on the flow's placement). About 6 mm of that is the way from the band edges to the
 hub and back, because chains 32 to 35 enter and leave on the west edge and 36 to 39 on the east,
-335 um or more from the hub. The partition flow's own stitch stage gave the same four chains.
+335 um or more from the hub. The stitch stages of both flows have since run the script and gave the same chains.
 
 Shift simulation
 ----------------
@@ -79,6 +79,7 @@ partition, after the flow's clock tree (2,634    4      2,434  15 s    pass
 hold buffers, 12 clock inverters)
 top and 8 partitions, stitched placements        40     3,800  78 s    pass
 top (flow's placement) and partition after tree  40     3,800  81 s    pass
+top stitch stage, partition after global route  40     3,800  80 s    pass
 ================================================ ====== ====== ======= =======
 
 Every run measured 884, 884, 883, 884 on each partition copy and 1,430 or 1,431 on the top's
