@@ -75,15 +75,15 @@ two at most. ``SCAN_LENGTHS`` can list exact lengths.
 netlists                                         chains cycles build   result
 ================================================ ====== ====== ======= =======
 partition, stitched placement                    4      2,434  20 s    pass
-partition, after the flow's clock tree (2,634    4      2,434  15 s    pass
-hold buffers, 12 clock inverters)
+partition after the flow's clock tree            4      2,434  15 s    pass
 top and 8 partitions, stitched placements        40     3,800  78 s    pass
 top (flow's placement) and partition after tree  40     3,800  81 s    pass
-top stitch stage, partition after global route  40     3,800  80 s    pass
+top stitch stage, partition after global route   40     3,800  80 s    pass
 ================================================ ====== ====== ======= =======
 
-Every run measured 884, 884, 883, 884 on each partition copy and 1,430 or 1,431 on the top's
-chains, equal to what the stitch script printed. The runs use the make targets
+The partition netlist after the clock tree holds 2,634 ``HB4xp67`` buffers from hold repair
+and 12 clock inverters. Every run measured 884, 884, 883 and 884 flops on each partition copy
+and 1,430 or 1,431 on the top's chains, equal to what the stitch script printed. The runs use the make targets
 ``scan-sim-channel`` and ``scan-sim-sb`` with ``SCAN_CHANNEL_NETLIST`` and ``SCAN_SB_NETLIST``
 pointing at the netlists above (``make scan-placed`` repeats the first and third).
 
