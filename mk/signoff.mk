@@ -22,7 +22,7 @@ FLAT_PARTITION_SPEF_DIR ?= $(CHANNEL_FULL)/parasitics
 FLAT_DIR := $(OWN)/flat
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
-# The IR script at the PHY supply pins is run through its own target in mk/power.mk.
+# The drop at the PHY supply pins is read from the top's full run, which includes sign-off's ir check.
 IR_PHY_PINS_TARGET ?= ir-phy-pins
 
 # $(call flat_run,mode,corner)
@@ -152,10 +152,10 @@ signoff_partition-channels = $(MAKE) --no-print-directory -s partition-channels
 signoff_partition-utilization = $(MAKE) --no-print-directory -s partition-utilization-final
 signoff_scan-sim-channel = $(MAKE) --no-print-directory -s scan-sim-channel
 signoff_scan-sim-sb = $(MAKE) --no-print-directory -s scan-sim-sb
-signoff_ir-phy-pins = $(MAKE) --no-print-directory -s $(IR_PHY_PINS_TARGET)
+signoff_ir-phy-pins = $(MAKE) --no-print-directory -s $(IR_PHY_PINS_TARGET) SIGNOFF_IR_DIR=$(SB_FULL)
 
 # Lines of a part's log that carry its figures or its failure
-SIGNOFF_FIGURES := ^FAIL|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|PASS$$
+SIGNOFF_FIGURES := ^FAIL|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|^IR_PHY_PINS|^SCAN|PASS$$
 
 # A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures.
 $(SIGNOFF_PARTS_DIR)/%.result: FORCE
