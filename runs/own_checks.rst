@@ -147,13 +147,13 @@ partition SPEF, ``flat-timing-bad``     the netlists`` and ``FAIL parasitics: 10
 A missing input fails each script too, as the trial of ``make signoff`` on the placed netlists
 showed: ``partition_channels.py`` without ``build/top/final.odb``, the insertion check on an
 ideal-clock run (``FAIL run has clocks ideal, propagated needed``), and the drop at the PHY
-supply pins, whose target does not exist yet.
+supply pins without the top's full run (``IR_PHY_PINS FAIL``, no ``VDD.voltage.csv``).
 
 Not run yet
 -----------
 
-``make signoff`` has not run as a whole: neither level has a final database, no full sign-off run
-has written SPEF, and the PHY drop target is not in the Makefile yet. Flat timing in ``shift`` at
+``make signoff`` has not run as a whole: neither level has a final database, and no full sign-off
+run has written SPEF or the drop files that ``make ir-phy-pins`` reads (from the top's full run). Flat timing in ``shift`` at
 FF, and every figure on routed data, wait for those. ``make handoff`` has been run on the LEF,
 Liberty and SDC parts only (the top's abstract written from the placed database); GDS, netlists
 and SPEF wait for the final outputs, and a timing view of the whole block per corner is not
