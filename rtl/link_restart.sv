@@ -182,14 +182,14 @@ module link_restart
   logic [1:0]          sent_in_flight_next [CHANNELS];
   logic [CHANNELS-1:0] landing_in_flight;
   logic [CHANNELS-1:0] landing_in_flight_next;
-  logic [5:0]          drops_next;
+  logic [5:0]          drops;
 
   always_comb begin
-    drops_next = '0;
+    drops = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       sent_in_flight_next[c] = sent_in_flight[c] + 2'(header_pushed[c]) - 2'(token_sent[c]);
       landing_in_flight_next[c] = header_received[c] || (landing_in_flight[c] && !token_received[c]);
-      drops_next = drops_next + 6'(sent_in_flight_next[c]) + 6'(landing_in_flight_next[c]);
+      drops = drops + 6'(sent_in_flight[c]) + 6'(landing_in_flight[c]);
     end
   end
 
@@ -207,13 +207,20 @@ module link_restart
     end
   end
 
+  // The drops are summed a cycle after the entry, from the in-flight counts
+  // that the entry cycle still updated, since header_pushed crosses the band
+  // from the far partitions and leaves no time for the sum behind it.
+  logic entry_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_held <= 1'b0;
       restart_entry <= 1'b1;
       restart_drops <= '0;
     end else begin
-      restart_entry <= entry;
-      restart_drops <= entry ? drops_next : '0;
+      entry_held <= entry;
+      restart_entry <= entry_held;
+      restart_drops <= entry_held ? drops : '0;
     end
   end
 
