@@ -454,6 +454,8 @@ including the one at reset release and each time a side restarts again (see
 stores whose header flit has entered the hub queue and whose token has not
 been placed in a beat, and the store (at most one) whose header was received
 in RUN and whose token was not. Events of the entry cycle itself are included.
+``RESTART_DROPS`` and the restart count take an entry in two cycles, since the
+sum is formed from registered counts.
 Seen from the ports once traffic has drained, the register therefore equals
 the sum, since reset, of
 
