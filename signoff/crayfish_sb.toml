@@ -1,4 +1,5 @@
-include = "signoff/crayfish_sb.limits.toml"
+# IR sources at the bumps: signoff/crayfish_sb.bumps.toml, written by scripts/bump_plan.py
+include = ["signoff/crayfish_sb.limits.toml", "signoff/crayfish_sb.bumps.toml"]
 design = "designs/crayfish_sb.json"
 patience = 4
 
