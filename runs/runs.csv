@@ -19,3 +19,5 @@ scan partition placed,partition,stitch,,,,,,
 scan top placed copy,top,stitch,,,,,,
 scan top flow placement,top,stitch,,,,,,
 scan top stitch stage,top,stitch,,,,,,
+top_pdn_02 first grid at sign-off resistances,top,pdn,,,,,,
+top_pdn_02 bump plan,top,pdn,,,,,,
