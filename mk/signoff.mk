@@ -47,8 +47,10 @@ slvt-share:
 partition-channels:
 	openroad -python -no_splash -exit scripts/partition_channels.py $(BUILD)/top/final.odb
 
+UTILIZATION_ODB ?= $(BUILD)/partition/final.odb
+
 partition-utilization-final:
-	set -o pipefail; openroad -python -no_splash -exit scripts/partition_utilization.py $(BUILD)/partition/final.odb \
+	set -o pipefail; openroad -python -no_splash -exit scripts/partition_utilization.py $(UTILIZATION_ODB) \
 	  2>/dev/null | tee $(OWN)/partition_utilization.txt
 	grep -E '^utilization_pct [0-9.]+$$' $(OWN)/partition_utilization.txt
 
