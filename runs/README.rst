@@ -20,9 +20,13 @@ record                           what it decided
 ``partition_place_timing.rst``   placement at 943 ps after the reset register
 ``partition_place_ci.rst``       clean build in CI, stamps and open supply pins
 ``top_pdn_01.rst``               top grid and bumps, drop at the PHY supply pins
+``top_pdn_02.rst``               grid on the bump plan, PHY pins within 2%
 ``top_place_01.rst``             first top placement
 ``top_place_02.rst``             broadcast repeaters, tie fanout, the hub's grant fanout
 ``top_place_03.rst``             a second repair on the legal placement, top within target
+``partition_route.rst``          clock tree, routing, GDS and views of the partition
+``scan.rst``                     chains of both levels and the scan shift simulation
+``own_checks.rst``               flat timing, insertion, SLVT share and channels
 ================================ ==================================================
 
 Layout pictures: ``partition_place.png`` and ``top_place.png``.
