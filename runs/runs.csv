@@ -21,3 +21,4 @@ scan top flow placement,top,stitch,,,,,,
 scan top stitch stage,top,stitch,,,,,,
 top_pdn_02 first grid at sign-off resistances,top,pdn,,,,,,
 top_pdn_02 bump plan,top,pdn,,,,,,
+scan partition routed,partition,scan_shift,,,,,,

@@ -79,6 +79,8 @@ partition after the flow's clock tree            4      2,434  15 s    pass
 top and 8 partitions, stitched placements        40     3,800  78 s    pass
 top (flow's placement) and partition after tree  40     3,800  81 s    pass
 top stitch stage, partition after global route   40     3,800  80 s    pass
+partition routed (``build/partition/final.odb``)  4      2,434  17 s    pass
+top stitch stage, partition routed               40     3,800  86 s    pass
 ================================================ ====== ====== ======= =======
 
 The partition netlist after the clock tree holds 2,634 ``HB4xp67`` buffers from hold repair
@@ -123,5 +125,6 @@ Not checked
 
 Verilator runs two states, so an unknown value on a gated output or a chain can't be seen here.
 The random start stands in for it. Capture mode and the timing of shift at 100 MHz are not
-simulated (sign-off times the shift mode). The final routed netlists of both levels did not
-exist yet, so ``scan-sim-channel`` and ``scan-sim-sb`` have run only on the netlists above.
+simulated (sign-off times the shift mode). The routed partition passed with the default
+``make scan-sim-channel``. The top had not been routed yet, so ``scan-sim-sb`` has not run on
+the default ``build/top/final.odb``.
