@@ -2,7 +2,8 @@
 #   make partition-place        synthesis through timing-driven placement
 #   make partition-report       slow-corner timing, utilization and congestion of the placed partition
 #   make partition-cts          scan stitching slot, clock tree and repair at the slow and fast corners
-#   make partition-route        global route, antenna repair, fill and detailed route
+#   make partition-route        global route, antenna repair, fill, detailed route and a repair
+#                               round on extracted parasitics
 #   make partition-final        final database, netlists, GDS and the routed report
 #   make partition-abstract     LEF and Liberty at each corner of the routed partition for the top
 #   make partition-picture      layout pictures of the placed and the routed partition in runs/
@@ -35,6 +36,7 @@ export CTS_HOLD_MARGIN := 8
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT := 0.10
+export ROUTE_SETUP_MARGIN := 10
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -73,7 +75,10 @@ $(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN),\
 $(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT),\
   flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
 $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))
-$(eval $(call stage,final,$(PARTITION)/route.odb,,\
+$(eval $(call stage,repair,$(PARTITION)/route.odb,$(ROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
+  flow/partition/extract.tcl flow/partition/route_repair.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
+  sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/route_repair.tcl'))
+$(eval $(call stage,final,$(PARTITION)/repair.odb,,\
   flow/partition/final.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/final.tcl))
 
 # GDS of the routed partition with the kit's cells
@@ -121,7 +126,7 @@ runs/partition_route.png: $(PARTITION)/final.odb scripts/partition_picture.py
 partition-synth: $(PARTITION)/synth.odb
 partition-place: $(PARTITION)/place.odb
 partition-cts: $(PARTITION)/cts.odb
-partition-route: $(PARTITION)/route.odb
+partition-route: $(PARTITION)/repair.odb
 partition-final: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION)/reports/final_summary.txt
 partition-report: $(PARTITION)/reports/summary.txt
 partition-abstract: $(ABSTRACT)/crayfish_channel.lef $(ABSTRACT)/crayfish_channel_tt.lib $(ABSTRACT)/crayfish_channel_ff.lib

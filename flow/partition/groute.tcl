@@ -30,10 +30,11 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
 
 # Legalizing the new buffers moves their neighbours and the reroute lengthens a few nets, so
-# setup gets a second round on the new routes.
+# setup gets a second round on the new routes. The first reroute once left overflow, so only
+# the last one, which detailed routing follows, must end without any.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0

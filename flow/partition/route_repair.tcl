@@ -1,0 +1,51 @@
+source flow/partition/corners.tcl
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set reports [file dirname $::env(STAGE_OUTPUT)]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+}
+
+puts "routed, before repair"
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    puts "$corner corner, $delay delay"
+    report_checks -scenes $corner -path_delay $delay -format slack_only -digits 1
+  }
+}
+
+# Extracted wires came out slower than the global-route estimate, so the routed partition
+# gets a round of repair on its own parasitics, then an incremental reroute.
+remove_fillers
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+check_placement -verbose
+
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type:} [exec cat $reports/route_drc.rpt]]
+}
+puts "router violations $markers"
+check_antennas -verbose
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,107 @@
+Channel partition: clock tree, routing and GDS
+==============================================
+
+This run takes the placed channel partition through the stitched scan chains, the clock tree,
+global and detailed routing, fill and the GDS, with ``make partition-final``. Repair works on
+the slow and fast corners in one session. Every figure below rests on the typical-only fakeram
+views, derated by 10%, so each is an estimate where a path touches an SRAM.
+
+Clock tree
+----------
+
+The tree is built from the ``clk`` pin at the middle of the north edge with SLVT buffers
+(``BUFx12`` at the root, ``BUFx4`` to ``BUFx12`` below) and with clock wires estimated on M5.
+The ten clock gates each get a subtree of their own. The six SRAM clock pins are taken off the
+net before the tree is built and put back afterwards, and where they went decided the hold
+repair.
+
+First, each SRAM joined the leaf net of the nearest register on the ungated clock. Those
+registers sit in the middle of the core, up to 65 um from the far SRAMs, and the slow corner
+read::
+
+  370.3 network latency u_landing/g_bank[1].u_bank/u_macro/clk
+  [INFO RSZ-0046] Found 3056 endpoints with hold violations.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The SRAMs were clocked about 110 ps after the registers around them, and their 50 ps hold time
+came on top. Hold repair stopped at 2,951 buffers with -106 ps left.
+
+Each SRAM now gets a twin of the nearest leaf buffer of the ungated register tree, placed at its
+clock pin. What feeds the twin sets the SRAM's latency:
+
+======================================= ============== =========== ============ ==========
+twin fed from                           SRAM latency   setup WNS   hold WNS     utilization
+======================================= ============== =========== ============ ==========
+leaf buffers' own net                   about +50 ps   -6.1 ps     -32.2 ps     not read
+one level above                         +10 to +23 ps  +1.9 ps     -9.3 ps      58.7%
+two levels above (kept)                 -23 to -2 ps   +2.5 ps     +2.9 ps      57.4%
+======================================= ============== =========== ============ ==========
+
+The latency is the SRAM's against the registers' mean at the slow corner, and the slacks are
+after repair with placement parasitics. The kept form clocks the SRAMs a little ahead of the
+registers. That spares hold buffers on their inputs and takes the 172 ps delay cell off the
+deepest write path, which the first forms had to put on the same ``wd_in`` pin that
+``rx_lanes`` drives. The SRAM reads have about 500 ps to spare, so the earlier launch costs
+nothing there.
+
+Global route
+------------
+
+With the kit's usual 25% capacity reserve on M2 to M6 the router was still removing overflow
+after 14 extra rounds of about 15 s each, and it was stopped. Trials at 20% (still overflowing
+after 15 rounds) and 15% (3 overflows on M6 after 15 rounds) followed. At 10% it routed without
+overflow and without extra rounds::
+
+  M3              223241        151745           67.97%             0 /  0 /  0
+  M5              251615        140243           55.74%             0 /  0 /  0
+  Total          1064136        449664           42.26%             0 /  0 /  0
+
+The vertical layers carry the north-south buses between the SRAM columns, as at placement.
+
+Repair on the global routes ran in two incremental rounds. The first met setup, but legalizing
+its 128 hold buffers moved neighbours by up to 35 um, and the reroute left a flit output at
+-44.5 ps. A second setup round on the new routes closed that.
+
+==================== ============ ============ ============
+figure               before       one round    two rounds
+==================== ============ ============ ============
+setup WNS (slow)     -54.9 ps     -44.5 ps     +0.1 ps
+setup TNS (slow)     -483.3 ps    -75.4 ps     0 ps
+hold WNS (fast)      -2.6 ps      +1.2 ps      +1.2 ps
+hold WNS (slow)                                +9.4 ps
+==================== ============ ============ ============
+
+Detailed route
+--------------
+
+Fill and decap cells of each threshold voltage went in before detailed routing, so the router
+worked around their rails. Detailed routing took 35 minutes on six threads (peak 10.4 GB). The
+router's counts by round were::
+
+  [INFO DRT-0199]   Number of violations = 9490.
+  [INFO DRT-0199]   Number of violations = 2605.
+  [INFO DRT-0199]   Number of violations = 2419.
+  [INFO DRT-0199]   Number of violations = 260.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+Most of the early markers were on M3 (512 spacing and 224 shorts in the third round), the layer
+that the global route had filled to 68%. The routed partition has 261,890 um of wire and
+209,837 vias. ASAP7's technology LEF carries no antenna rules, so the antenna check has
+nothing to find and no repair ran.
+
+Extracted timing
+----------------
+
+Extracted parasitics read slower than the global-route estimate, not faster as the closing
+notes lead one to expect::
+
+  setup_wns_ps_slow -25.2
+  setup_tns_ps_slow -522.7
+  hold_wns_ps_fast -2.4
+
+The worst paths run from the registered link inputs of the partition's top module through the
+``tx_stream`` and ``ingress`` write select into the staging header SRAM's ``wd_in``. The
+launching register is clocked at 289 ps and the SRAM at 217 ps, so this path pays for clocking
+the SRAMs early. Hold missed on two mesh data inputs by 2.4 and 1.1 ps.
