@@ -1,15 +1,23 @@
-# crayfish_sb physical flow: floorplan, power grid, drop estimate, placement
+# crayfish_sb physical flow: floorplan, power grid, drop estimate, placement, clock tree, routing
 #   make top-place      build/top/place.odb and its timing report
 #   make top-ir         static drop estimate on build/top/pdn.odb
-#   make top-picture    runs/top_place.png from the placed database
+#   make top-stitch     top scan chains on the placed database
+#   make top-cts        clock trunk, register tree and repair at the slow and fast corners
+#   make top-route      global route, antenna repair, detailed route and fill
+#   make top-final      final database, netlist, GDS with the partitions, report
+#   make top-picture    runs/top_route.png from the final GDS
 
 TOP_DIR := $(BUILD)/top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_IR_NETS ?= VDD VSS
 PARTITION_LEF ?= $(BUILD)/partition/abstract/crayfish_channel.lef
 PARTITION_LIB_SS ?= $(BUILD)/partition/abstract/crayfish_channel_ss.lib
 PARTITION_LIB_TT ?= $(BUILD)/partition/abstract/crayfish_channel_tt.lib
-TOP_VIEWS := views/d2d_phy.lef views/d2d_phy_ss.lib $(PARTITION_LEF) $(PARTITION_LIB_SS)
+PARTITION_LIB_FF ?= $(BUILD)/partition/abstract/crayfish_channel_ff.lib
+PARTITION_GDS ?= $(BUILD)/partition/final.gds
+TOP_LEFS := views/d2d_phy.lef $(PARTITION_LEF)
+TOP_VIEWS := $(TOP_LEFS) views/d2d_phy_ss.lib $(PARTITION_LIB_SS)
+TOP_FAST_VIEWS := views/d2d_phy_ff.lib $(PARTITION_LIB_FF)
 
 # outline settings in um
 TOP_CHANNEL ?= 10
@@ -17,68 +25,158 @@ TOP_BAND ?= 92
 TOP_STRIP ?= 8
 TOP_OUTLINE := TOP_CHANNEL=$(TOP_CHANNEL) TOP_BAND=$(TOP_BAND) TOP_STRIP=$(TOP_STRIP)
 
-TOP_ENV := TOP_THREADS=$(TOP_THREADS) TOP_IR_NETS="$(TOP_IR_NETS)" PARTITION_LEF=$(PARTITION_LEF) \
+# The thread count stays out of the stamps, since it does not change a result.
+TOP_SETTINGS := TOP_IR_NETS="$(TOP_IR_NETS)" PARTITION_LEF=$(PARTITION_LEF) \
   PARTITION_LIB_SS=$(PARTITION_LIB_SS) PARTITION_LIB_TT=$(PARTITION_LIB_TT) \
-  TOP_NETLIST=$(TOP_DIR)/synth.v $(TOP_OUTLINE)
+  PARTITION_LIB_FF=$(PARTITION_LIB_FF) TOP_NETLIST=$(TOP_DIR)/synth.v $(TOP_OUTLINE)
+TOP_ENV := TOP_THREADS=$(TOP_THREADS) $(TOP_SETTINGS)
 
 # A stage reruns when the hash of its inputs or settings changes, never on a date alone.
+# Partition views are hashed but are no prerequisites, so that this flow never starts the
+# partition's own stages. A view that is missing stops the stamp.
 # $(call top_stamp,settings,files)
 define top_stamp
 	@mkdir -p $(@D)
 	@{ echo '$(1)'; sha256sum $(2); } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
+top_prerequisites = $(filter-out $(BUILD)/partition/%,$(1))
 
-TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth.v $(TOP_VIEWS) flow/top/setup.tcl flow/top/floorplan.py mk/top.mk
-TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/pdn.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth.v $(TOP_LEFS) flow/top/setup.tcl flow/top/floorplan.py
+TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_LEFS) flow/top/setup.tcl flow/top/pdn.tcl
 TOP_IR_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) views/d2d_phy_tt.lib $(PARTITION_LIB_TT) flow/top/setup.tcl flow/top/ir.tcl
-TOP_PLACE_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/crayfish_sb.sdc
+TOP_SCAN_INPUTS := $(TOP_DIR)/pdn.odb scripts/scan_swap.py
+TOP_PLACE_INPUTS := $(TOP_DIR)/scan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/crayfish_sb.sdc
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
-	$(call top_stamp,$(TOP_ENV),$(TOP_FLOORPLAN_INPUTS))
+$(TOP_DIR)/floorplan.stamp: $(call top_prerequisites,$(TOP_FLOORPLAN_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FLOORPLAN_INPUTS))
 
-$(TOP_DIR)/pdn.stamp: $(TOP_PDN_INPUTS) FORCE
-	$(call top_stamp,$(TOP_ENV),$(TOP_PDN_INPUTS))
+$(TOP_DIR)/pdn.stamp: $(call top_prerequisites,$(TOP_PDN_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS),$(TOP_PDN_INPUTS))
 
-$(TOP_DIR)/ir.stamp: $(TOP_IR_INPUTS) FORCE
-	$(call top_stamp,$(TOP_ENV),$(TOP_IR_INPUTS))
+$(TOP_DIR)/ir.stamp: $(call top_prerequisites,$(TOP_IR_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS),$(TOP_IR_INPUTS))
 
-$(TOP_DIR)/place.stamp: $(TOP_PLACE_INPUTS) FORCE
-	$(call top_stamp,$(TOP_ENV),$(TOP_PLACE_INPUTS))
+$(TOP_DIR)/scan.stamp: $(call top_prerequisites,$(TOP_SCAN_INPUTS)) FORCE
+	$(call top_stamp,,$(TOP_SCAN_INPUTS))
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_FLOORPLAN_INPUTS)
+$(TOP_DIR)/place.stamp: $(call top_prerequisites,$(TOP_PLACE_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS),$(TOP_PLACE_INPUTS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(call top_prerequisites,$(TOP_FLOORPLAN_INPUTS))
 	set -o pipefail; $(TOP_ENV) STAGE_OUTPUT=$@ openroad -python -no_splash -exit flow/top/floorplan.py 2>&1 | tee $(TOP_DIR)/floorplan.log
 	test -s $@
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp $(TOP_PDN_INPUTS)
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp $(call top_prerequisites,$(TOP_PDN_INPUTS))
 	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/floorplan.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
 	test -s $@
 
-$(TOP_DIR)/ir.rpt: $(TOP_DIR)/ir.stamp $(TOP_IR_INPUTS)
+$(TOP_DIR)/ir.rpt: $(TOP_DIR)/ir.stamp $(call top_prerequisites,$(TOP_IR_INPUTS))
 	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/pdn.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/ir.tcl 2>&1 | tee $(TOP_DIR)/ir.log
 	test -s $@
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_PLACE_INPUTS)
-	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/pdn.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/place.log
+# plain flops to SDFHx1 ahead of placement, SI on the flop's own QN until stitching
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.stamp $(call top_prerequisites,$(TOP_SCAN_INPUTS))
+	set -o pipefail; STAGE_INPUT=$(TOP_DIR)/pdn.odb STAGE_OUTPUT=$@ openroad -python -no_splash -threads $(TOP_THREADS) -exit scripts/scan_swap.py 2>&1 | tee $(TOP_DIR)/scan.log
 	test -s $@
 
-# layout picture for the run records, drawn with the klayout module
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(call top_prerequisites,$(TOP_PLACE_INPUTS))
+	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/scan.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/place.log
+	test -s $@
+
+# Scan chains by location. Until scripts/scan_stitch.py lands the stage copies the placed
+# database, and its stamp changes when the script appears.
+TOP_SCAN_STITCH := $(wildcard scripts/scan_stitch.py)
+TOP_STITCH_SETTINGS := $(if $(TOP_SCAN_STITCH),SCAN_CHAINS=8 SCAN_FIRST_PORT=32,copy)
+TOP_STITCH_INPUTS := $(TOP_DIR)/place.odb $(TOP_SCAN_STITCH)
+
+# Partition clock latency in ps for the tree's balance. Empty: the partition Liberty's own figure.
+PARTITION_CLOCK_LATENCY ?=
+TOP_HOLD_MARGIN ?= 5
+TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
+  flow/top/crayfish_sb.sdc
+
+TOP_LAYER_ADJUSTMENT ?= 0.3
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl \
+  flow/top/crayfish_sb.sdc
+
+TOP_FINAL_INPUTS := $(TOP_DIR)/route.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
+  flow/top/crayfish_sb.sdc
+TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
+
+$(TOP_DIR)/stitch.stamp: $(call top_prerequisites,$(TOP_STITCH_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_STITCH_SETTINGS),$(TOP_STITCH_INPUTS))
+
+$(TOP_DIR)/cts.stamp: $(call top_prerequisites,$(TOP_CTS_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_CTS_SETTINGS),$(TOP_CTS_INPUTS))
+
+$(TOP_DIR)/route.stamp: $(call top_prerequisites,$(TOP_ROUTE_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_INPUTS))
+
+$(TOP_DIR)/final.stamp: $(call top_prerequisites,$(TOP_FINAL_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FINAL_INPUTS))
+
+$(TOP_DIR)/gds.stamp: $(call top_prerequisites,$(TOP_GDS_INPUTS)) FORCE
+	$(call top_stamp,PARTITION_GDS=$(PARTITION_GDS),$(TOP_GDS_INPUTS))
+
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.stamp $(call top_prerequisites,$(TOP_STITCH_INPUTS))
+ifneq ($(TOP_SCAN_STITCH),)
+	set -o pipefail; SCAN_CHAINS=8 SCAN_FIRST_PORT=32 STAGE_INPUT=$(TOP_DIR)/place.odb STAGE_OUTPUT=$@ \
+	  openroad -python -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/scan_stitch.py 2>&1 | tee $(TOP_DIR)/stitch.log
+else
+	cp $(TOP_DIR)/place.odb $@
+endif
+	test -s $@
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPUTS))
+	set -o pipefail; $(TOP_ENV) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  STAGE_INPUT=$(TOP_DIR)/stitch.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
+	test -s $@
+
+# Detailed routing takes most of the stage: run make in the background and follow route.log.
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUTE_INPUTS))
+	set -o pipefail; $(TOP_ENV) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  STAGE_INPUT=$(TOP_DIR)/cts.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/route.tcl >$(TOP_DIR)/route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/route.log; exit 1; }
+	test -s $@
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(call top_prerequisites,$(TOP_FINAL_INPUTS))
+	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/route.odb STAGE_OUTPUT=$@ \
+	  openroad -no_splash -exit flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
+	test -s $@
+
+# GDS from the final DEF with the kit's cells and the routed partitions. The PHY is a black box
+# with no layout of its own.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp $(call top_prerequisites,$(TOP_GDS_INPUTS))
+	PARTITION_GDS=$(PARTITION_GDS) $(PYTHON_EXE) flow/top/gds.py $(TOP_DIR)/final.def $@ 2>&1 | tee $(TOP_DIR)/gds.log
+	test -s $@
+
+# layout pictures for the run records, drawn with the klayout module
 PYTHON_EXE ?= python3
 TOP_PICTURE_INPUTS := $(TOP_DIR)/place.odb flow/top/shapes.tcl flow/top/picture.py
 
-$(TOP_DIR)/picture.stamp: $(TOP_PICTURE_INPUTS) FORCE
+$(TOP_DIR)/picture.stamp: $(call top_prerequisites,$(TOP_PICTURE_INPUTS)) FORCE
 	$(call top_stamp,,$(TOP_PICTURE_INPUTS))
 
 runs/top_place.png: $(TOP_DIR)/picture.stamp $(TOP_PICTURE_INPUTS)
 	STAGE_INPUT=$(TOP_DIR)/place.odb STAGE_OUTPUT=$(TOP_DIR)/place.shapes openroad -no_init -no_splash -exit flow/top/shapes.tcl
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/place.shapes $@
 
+runs/top_route.png: $(TOP_DIR)/final.gds flow/top/picture.py
+	$(PYTHON_EXE) flow/top/picture.py $< $@
+
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-ir: $(TOP_DIR)/ir.rpt
 top-place: $(TOP_DIR)/place.odb
-top-picture: runs/top_place.png
+top-stitch: $(TOP_DIR)/stitch.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-final top-picture
 
 FORCE:

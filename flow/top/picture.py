@@ -1,10 +1,23 @@
-# Layout picture from the rectangles that flow/top/shapes.tcl lists
+# Layout picture from the rectangles that flow/top/shapes.tcl lists, or from a final GDS
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 shapes, picture = sys.argv[1], sys.argv[2]
+
+# routed layout in the kit's layer colours
+if shapes.endswith(".gds"):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(shapes, True)
+    view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "KLayout", "asap7.lyp"))
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(picture, 1600, 600)
+    sys.exit(0)
 
 # kind: layer, frame colour, fill colour, dither pattern (0 solid, 1 hollow)
 style = {

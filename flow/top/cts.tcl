@@ -1,0 +1,370 @@
+# crayfish_sb clock: trunk to the partitions, branch to the hub and the PHY, register trees, repair
+read_db $::env(STAGE_INPUT)
+source flow/top/corners.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform's clock wire is 51 ohm/um, while the trunk and the trees run on M5 at 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set ::MODE flow
+source flow/top/crayfish_sb.sdc
+# Scan flops stay SDFHx1 but may change threshold voltage.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFHx2* SDFHx3* SDFHx4* SDFL* ICG* DFFHQx4*}
+set_max_transition 320 [current_design]
+
+# partition clock latency
+# The partition Liberty gives its insertion delay as the max_clock_tree_path arc of clk, and a
+# view written with the tree propagated carries it in every arc too. The budget inside a
+# partition is 250 ps, and a larger figure means a view without a tree, whose arcs assume an
+# ideal clock at the pin. PARTITION_CLOCK_LATENCY then stands in (0 for such a view).
+set budget 250
+set liberty [open $::env(PARTITION_LIB_SS)]
+set text [read $liberty]
+close $liberty
+set start [string first {pin("clk")} $text]
+set start [string first max_clock_tree_path $text $start]
+if {$start < 0 || ![regexp -start $start {cell_rise[^\{]*\{\s*values\("([0-9.]+)"\)} $text -> liberty_latency]} {
+  error "no max_clock_tree_path on clk in $::env(PARTITION_LIB_SS)"
+}
+if {$::env(PARTITION_CLOCK_LATENCY) ne ""} {
+  set partition_latency $::env(PARTITION_CLOCK_LATENCY)
+  puts "cts: partition clock latency $partition_latency ps as set, the Liberty gives $liberty_latency ps"
+} elseif {$liberty_latency > $budget} {
+  error "partition Liberty gives $liberty_latency ps of clock latency against a $budget ps budget"
+} else {
+  set partition_latency $liberty_latency
+  puts "cts: partition clock latency $partition_latency ps from the Liberty"
+}
+
+# macro clock pins
+set clock_net [[$block findBTerm clk] getNet]
+set partition_pins {}
+set phy_iterm ""
+foreach iterm [$clock_net getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq "crayfish_channel"} {
+    lappend partition_pins [list [expr {[[$iterm getBBox] xCenter] / double($dbu)}] $iterm]
+  } elseif {$master eq "d2d_phy"} {
+    set phy_iterm $iterm
+  }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+if {[llength $partition_pins] != 8 || $phy_iterm eq ""} {
+  error "clk net: [llength $partition_pins] partition pins and PHY pin '$phy_iterm'"
+}
+
+# register tree
+# The tree builder would put the partitions and the PHY on a macro tree of their own, clocked
+# apart from the registers, so their pins wait off the net. Built from the port, the tree
+# balances the clock gates' branches with the free registers.
+foreach partition $partition_pins {
+  [lindex $partition 1] disconnect
+}
+$phy_iterm disconnect
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set tree_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+foreach partition $partition_pins {
+  [lindex $partition 1] connect $clock_net
+}
+puts "cts: register tree from [llength $tree_roots] root pins"
+
+# Each buffer takes the given loads from the net and drives them from the given place. The
+# tool appends a number to the buffer's name.
+suppress_message RSZ 69
+proc clock_buffer {name cell net loads x y} {
+  global last_buffer
+  set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  set last_buffer [get_full_name $inst]
+  return [get_full_name [get_nets -of_objects [get_pins $last_buffer/Y]]]
+}
+proc centre_x {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [lindex $pin 0]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc pin_list {pins} {
+  set list {}
+  foreach pin $pins {
+    set iterm [lindex $pin 1]
+    lappend list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $list
+}
+
+# trunk
+# The root sits in the port strip under the clk pin. Each half of the row of partitions gets a
+# repeater, a branch point at its centre, one per pair and one beside each clock pin, so every
+# partition is five buffers and about 380 um from the root.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[$port_box xCenter] / double($dbu)}]
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "crayfish_channel"} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_y [expr {($partition_top + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set root_net [clock_buffer clock_root $trunk_cell clk [get_pins -of_objects [get_nets clk] -filter "direction == input"] \
+  $root_x $strip_y]
+set root_buffer $last_buffer
+
+foreach half {west east} pins [list [lrange $partition_pins 0 3] [lrange $partition_pins 4 7]] {
+  set branch_x [centre_x $pins]
+  set net [clock_buffer clock_${half}_repeater $trunk_cell $root_net [pin_list $pins] \
+    [expr {($root_x + $branch_x) / 2}] $strip_y]
+  set repeater($half) $last_buffer
+  set net [clock_buffer clock_${half} $trunk_cell $net [pin_list $pins] $branch_x $strip_y]
+  foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    set pair_net [clock_buffer clock_${half}_pair $trunk_cell $net [pin_list $pair] [centre_x $pair] $strip_y]
+    foreach partition $pair {
+      set pin [pin_list [list $partition]]
+      set index [string index [lindex [split [get_full_name $pin] /] 0] end]
+      clock_buffer clock_u_channel_$index $trunk_cell $pair_net $pin [lindex $partition 0] $strip_y
+      set leaf_buffer($index) $last_buffer
+    }
+  }
+}
+
+# branch to the hub
+# It runs south down the channel between partitions 3 and 4 to the root of the register tree.
+# Its last buffer drives that root and the PHY pin, so the PHY and the rx_beat and tx_beat
+# registers branch from one buffer.
+set tree_box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $tree_roots 0]]] getBBox]
+set hub_x [expr {([$tree_box xMin] + [$tree_box xMax]) / 2.0 / $dbu}]
+set hub_y [expr {[$tree_box yMax] / double($dbu) + 2.0}]
+set branch_loads {}
+foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+  if {![string match clock_*_repeater*/A [get_full_name $pin]]} {
+    lappend branch_loads $pin
+  }
+}
+set step [expr {($strip_y - $hub_y) / 3}]
+set net [clock_buffer clock_south_repeater $trunk_cell $root_net $branch_loads $root_x [expr {$strip_y - $step}]]
+set net [clock_buffer clock_south_repeater $trunk_cell $net $branch_loads $root_x [expr {$strip_y - 2 * $step}]]
+set net [clock_buffer clock_hub $trunk_cell $net $branch_loads $hub_x $hub_y]
+set hub_buffer $last_buffer
+$phy_iterm connect [$block findNet $net]
+set phy_net $net
+
+set ::clock_tree_built 1
+source flow/top/crayfish_sb.sdc
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# arrivals at the slow corner
+set registers {hub {} rx {} tx {}}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[string match u_rx_beat/* [$inst getName]]} {
+    dict lappend registers rx $pin
+  } elseif {[string match u_tx_beat/* [$inst getName]]} {
+    dict lappend registers tx $pin
+  } else {
+    dict lappend registers hub $pin
+  }
+}
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc group_arrival {group} {
+  global registers
+  return [mean_arrival [dict get $registers $group]]
+}
+proc partition_arrival {index} {
+  global partition_latency
+  return [expr {[arrival [get_pins u_channel_$index/clk]] + $partition_latency}]
+}
+proc latest_partition {} {
+  return [tcl::mathfunc::max {*}[lmap index {0 1 2 3 4 5 6 7} {partition_arrival $index}]]
+}
+proc earliest_partition {} {
+  return [tcl::mathfunc::min {*}[lmap index {0 1 2 3 4 5 6 7} {partition_arrival $index}]]
+}
+
+# Delay buffers go in front of the given loads, one at a time, until the measured arrival
+# reaches the target. Each is placed beside the first load, or beside the given cell.
+set delay_count 0
+proc delay_loads {net loads measure target {beside ""}} {
+  global delay_count
+  set before [uplevel #0 $measure]
+  set now $before
+  set step 0
+  if {$beside eq ""} {
+    set beside [get_cells -of_objects [lindex $loads 0]]
+  }
+  set box [[sta::sta_to_db_inst $beside] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  while {$now + $step / 2 < $target && [incr added] <= 20} {
+    set name clock_delay[incr delay_count]
+    set net [clock_buffer $name BUFx4_ASAP7_75t_SL $net $loads \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    estimate_parasitics -placement
+    set last $now
+    set now [uplevel #0 $measure]
+    set step [expr {$now - $last}]
+  }
+  puts [format "cts: %s from %.1f to %.1f ps, target %.1f" [get_full_name [lindex $loads 0]] $before $now $target]
+  return $net
+}
+
+proc report_balance {title} {
+  global registers partition_latency
+  puts "cts: $title (slow corner, ps)"
+  puts [format "  %-24s %8s %8s %8s" group mean early late]
+  set all {}
+  foreach group {hub rx tx} {
+    set values [lmap pin [dict get $registers $group] {arrival $pin}]
+    lappend all {*}$values
+    puts [format "  %-24s %8.1f %8.1f %8.1f" "$group registers" [group_arrival $group] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  foreach index {0 1 2 3 4 5 6 7} {
+    lappend all [partition_arrival $index]
+    puts [format "  %-24s %8.1f" "partition $index registers" [partition_arrival $index]]
+  }
+  set sampling [expr {[arrival [get_pins u_phy/clk]] + 150}]
+  lappend all $sampling
+  puts [format "  %-24s %8.1f" "PHY pin" [arrival [get_pins u_phy/clk]]]
+  puts [format "  %-24s %8.1f" "PHY sampling" $sampling]
+  puts [format "  insertion %.1f ps at most, skew %.1f ps, rx_beat %+.1f, tx_beat %+.1f, PHY pin %+.1f against the hub" \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+    [expr {[group_arrival rx] - [group_arrival hub]}] [expr {[group_arrival tx] - [group_arrival hub]}] \
+    [expr {[arrival [get_pins u_phy/clk]] - [group_arrival hub]}]]
+}
+report_balance "arrivals before balance"
+
+# Balance
+# The side that arrives early gets delay: the hub branch ahead of clock_hub, which the PHY
+# shares, or the partitions, first at the root of their row and then each at its own leaf.
+# The PHY pin then gets its own delay to lead the hub registers by the 150 ps of its internal
+# clock.
+set tolerance 10.0
+if {[latest_partition] > [group_arrival hub] + $tolerance} {
+  delay_loads [get_full_name [get_nets -of_objects [get_pins $hub_buffer/A]]] [get_pins $hub_buffer/A] \
+    {group_arrival hub} [latest_partition]
+}
+set target [tcl::mathfunc::max [group_arrival hub] [latest_partition]]
+if {[earliest_partition] < $target - $tolerance} {
+  delay_loads $root_net [get_pins [list $repeater(west)/A $repeater(east)/A]] earliest_partition $target \
+    [get_cells $root_buffer]
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set pin [get_pins $leaf_buffer($index)/A]
+  if {[partition_arrival $index] < $target - $tolerance} {
+    delay_loads [get_full_name [get_nets -of_objects $pin]] $pin "partition_arrival $index" $target
+  }
+}
+set target [group_arrival hub]
+if {[arrival [get_pins u_phy/clk]] < $target - 150 - $tolerance} {
+  delay_loads $phy_net [get_pins u_phy/clk] {arrival [get_pins u_phy/clk]} [expr {$target - 150}]
+}
+
+# Useful skew at the PHY
+# tx_beat may launch up to 40 ps late, which gives the TX pins hold against the PHY's early
+# pin and the grant paths into tx_beat more time. Each leaf net of tx_beat's free registers and
+# clock gates gets one buffer in front of those loads, a round at a time, aiming at 20 ps.
+# rx_beat may run up to 40 ps early, but only delay can be added here, so it stays with the hub.
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        dict set gated [$load getName] 1
+      }
+    }
+  }
+}
+set tx_roots {}
+foreach inst [$block getInsts] {
+  if {![string match u_tx_beat/* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
+  if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+    lappend tx_roots [get_pins [$inst getName]/CLK]
+  }
+}
+set round 0
+while {[group_arrival tx] < [group_arrival hub] + 15 && [incr round] <= 3} {
+  set by_net [dict create]
+  foreach pin $tx_roots {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net loads} $by_net {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
+    clock_buffer clock_tx_skew BUFx4_ASAP7_75t_SL $net $loads \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    incr delay_count
+  }
+  estimate_parasitics -placement
+  puts [format "cts: tx_beat skew round %d, %d nets, %+.1f ps against the hub" $round [dict size $by_net] \
+    [expr {[group_arrival tx] - [group_arrival hub]}]]
+}
+puts "cts: $delay_count delay buffers"
+report_balance "arrivals after balance"
+
+# Port budgets follow the registers' mean arrival, so the constraints are read again.
+source flow/top/crayfish_sb.sdc
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+puts "cts: tree before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair at both corners
+# Hold keeps a few ps of margin, because flat timing reads hold a few ps worse than the views.
+# The flow mode leaves scan_en free, so the shift paths through SI are repaired too.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_connect
+write_db $::env(STAGE_OUTPUT)
+
+# reports
+estimate_parasitics -placement
+report_balance "arrivals after repair"
+set rpt [file rootname $::env(STAGE_OUTPUT)].timing.rpt
+set report [open $rpt w]
+puts $report "slow and fast corners, placement parasitics"
+close $report
+report_worst_slack -max -digits 1 >> $rpt
+report_worst_slack -min -digits 1 >> $rpt
+report_tns -digits 1 >> $rpt
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 5 -digits 1 >> $rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout >> $rpt
+report_checks -path_delay max -digits 1 >> $rpt
+report_checks -path_delay min -digits 1 >> $rpt
+report_checks -path_delay max -through [get_pins u_phy/rx_beat*] -digits 1 >> $rpt
+report_checks -path_delay min -through [get_pins u_phy/rx_beat*] -digits 1 >> $rpt
+report_checks -path_delay min -to [get_pins u_phy/tx_beat*] -digits 1 >> $rpt
+report_clock_skew -setup -digits 1 >> $rpt
+report_design_area >> $rpt

@@ -1,0 +1,65 @@
+# crayfish_sb final database, netlist and DEF, then extracted timing at both corners
+read_db $::env(STAGE_INPUT)
+source flow/top/corners.tcl
+set block [ord::get_db_block]
+set out [file rootname $::env(STAGE_OUTPUT)]
+
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_db $::env(STAGE_OUTPUT)
+write_def $out.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out.v
+
+# extracted parasitics
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out.spef
+}
+
+set ::MODE flow
+set ::clock_tree_built 1
+source flow/top/crayfish_sb.sdc
+
+# report
+set rpt $out.rpt
+set report [open $rpt w]
+puts $report "crayfish_sb final: extracted parasitics, flow mode (scan_en free), slow and fast corners"
+close $report
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
+    set report [open $rpt a]
+    if {[llength $path]} {
+      puts $report [format "%s %s worst slack %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property [lindex $path 0] slack]]
+    }
+    close $report
+  }
+}
+report_tns -max -digits 1 >> $rpt
+report_tns -min -digits 1 >> $rpt
+
+# global route overflow and router markers, from the route stage's log
+set log [open [file rootname $::env(STAGE_INPUT)].log]
+set text [read $log]
+close $log
+set report [open $rpt a]
+foreach line [split $text "\n"] {
+  if {[regexp {Total overflow|Final number of vias|Number of violations =|GRT-0096|Total wire length} $line]} {
+    puts $report "route: [string trim $line]"
+  }
+}
+close $report
+
+report_cell_usage -verbose >> $rpt
+report_design_area >> $rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $rpt
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 10 -digits 1 >> $rpt
+  report_checks -scenes $corner -path_delay max -digits 1 >> $rpt
+  report_checks -scenes $corner -path_delay min -digits 1 >> $rpt
+}
+report_clock_skew -setup -digits 1 >> $rpt
+report_clock_skew -hold -digits 1 >> $rpt

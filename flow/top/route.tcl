@@ -1,0 +1,60 @@
+# crayfish_sb routing: global route to M7, repair on its wires, antennas, detailed route, fill
+read_db $::env(STAGE_INPUT)
+source flow/top/corners.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+set ::MODE flow
+set ::clock_tree_built 1
+source flow/top/crayfish_sb.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFHx2* SDFHx3* SDFHx4* SDFL* ICG* DFFHQx4*}
+set_max_transition 320 [current_design]
+
+# Signals route M2 to M7, as in the kit's own flow, with M1 left to the cells' pins and rails.
+# M8 and M9 carry the grid alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
+
+# global route
+set rpt [file rootname $::env(STAGE_OUTPUT)]
+global_route -congestion_iterations 50 -congestion_report_file $rpt.congestion.rpt -verbose
+write_guides $rpt.guide
+estimate_parasitics -global_routing
+puts "route: timing on the global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair on the global routes
+# Slew and capacitance follow the real wires now, and hold moves with them. Repaired nets are
+# routed again within the same session.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $rpt.congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: timing after repair on the global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# antennas
+# The kit's technology LEF has no antenna rules, so the check reads zero; it still runs, so that
+# a rule in a later LEF is seen.
+check_antennas -report_file $rpt.antenna.rpt
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $rpt.drc.rpt \
+  -save_guide_updates -verbose 1
+
+# fill every row
+# Plain fillers only: decap cells added after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+write_db $::env(STAGE_OUTPUT)
