@@ -105,3 +105,55 @@ The worst paths run from the registered link inputs of the partition's top modul
 ``tx_stream`` and ``ingress`` write select into the staging header SRAM's ``wd_in``. The
 launching register is clocked at 289 ps and the SRAM at 217 ps, so this path pays for clocking
 the SRAMs early. Hold missed on two mesh data inputs by 2.4 and 1.1 ps.
+
+A repair round on the extracted parasitics, with an incremental reroute, reached +14.9 ps of
+setup (18 cells resized, 17 of them to a faster threshold voltage) and +8.0 ps of hold (76
+buffers) before routing. Its detailed route then stopped on a pin that the repair had not
+touched, as the closing notes warn::
+
+  [ERROR DRT-1231] Pin u_rx_lanes/_1809_/SI does not have access point
+
+That round is the ``repair`` stage of the flow, and it has not yet completed. The final
+database, GDS and views below come from the routed database without it.
+
+The electrical report also lists 142 pins over the 320 ps slew limit, up to 527 ps, all on one
+net of ``rx_lanes`` with 131 loads. It had 55 loads after the tree. Buffer removal in the global
+route's setup round joined it with its neighbour, and no ``repair_design`` followed, so that
+step now follows each setup round. This is not yet rerun.
+
+Final figures
+-------------
+
+Figures of ``build/partition/final.odb``, with extracted parasitics at each corner:
+
+================================= =================== ===================
+figure                            placement           routed
+================================= =================== ===================
+setup WNS, slow corner            +36.1 ps (ideal)    -25.2 ps
+setup TNS, slow corner            0 ps                -522.7 ps
+hold WNS, fast corner                                 -2.4 ps
+hold WNS, slow corner             +18.3 ps (ideal)    +2.5 ps
+clock latency, slow corner        ideal               195 to 295 ps
+cells (no fill)                   13,945              17,531
+SLVT share                        0%                  4.2%
+standard-cell area                2,049.2 um2         2,467.4 um2
+utilization (specification)       48.0%               57.8%
+global-route overflow             655                 0
+router violations                                     0
+================================= =================== ===================
+
+The clock latency is the early and late arrival at the registers, with the 5% derates, from
+``report_clock_latency``. Hold buffers are most of the growth in area (2,762 cells, 282 um2),
+and the utilization is 3.8 points over the specification's 54%. Scan shift paths through SI
+are repaired with the functional paths, since the flow leaves ``scan_en`` free.
+
+What is open
+------------
+
+- Setup at the slow corner misses by 25.2 ps into the staging header SRAM, and hold at the fast
+  corner by 2.4 ps on two mesh inputs. The ``repair`` stage closes both before routing, but its
+  detailed route stopped on DRT-1231.
+- 142 slew violations on one ``rx_lanes`` net, fixed in the flow but not rerun.
+- Utilization 57.8% against 54%.
+- The flow was not rerun from a clean state after the scan stitching script changed a comment,
+  so the stamps of the stitch, tree and global-route stages no longer match this database.

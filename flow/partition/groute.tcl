@@ -36,8 +36,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # setup gets a second round on the new routes. The first reroute once left overflow, so only
 # the last one, which detailed routing follows, must end without any.
 estimate_parasitics -global_routing
+# Buffer removal in repair_timing joined a 55-load net of rx_lanes into one of 131 loads and
+# 527 ps of slew, so repair_design follows it.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
+repair_design
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 check_placement -verbose
