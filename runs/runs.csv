@@ -22,3 +22,9 @@ scan top stitch stage,top,stitch,,,,,,
 top_pdn_02 first grid at sign-off resistances,top,pdn,,,,,,
 top_pdn_02 bump plan,top,pdn,,,,,,
 scan partition routed,partition,scan_shift,,,,,,
+partition_route SRAMs on leaf nets,partition,cts,18.9,0.0,-106.3,,,
+partition_route twin one level up,partition,cts,1.9,0.0,-9.3,,,2506.3
+partition_route twin two levels up,partition,cts,2.5,0.0,2.9,,,2452.6
+partition_route reserve 15%,partition,global_route,,,,3,,
+partition_route reserve 10%,partition,global_route,0.1,0.0,1.2,0,,2467.4
+partition_route detailed route,partition,route,-25.2,-522.7,-2.4,0,0,2467.4
