@@ -147,13 +147,54 @@ The clock latency is the early and late arrival at the registers, with the 5% de
 and the utilization is 3.8 points over the specification's 54%. Scan shift paths through SI
 are repaired with the functional paths, since the flow leaves ``scan_en`` free.
 
+Sign-off
+--------
+
+The full sign-off run on this database (``signoff run signoff/crayfish_channel.toml -j 4``)
+took about ten minutes and ended ``SIGNOFF FAIL``. Every check passed its own items except
+these::
+
+  fail setup/func/SS: -0.025224 ns (at least 0), _17_/QN to u_staging/u_header/u_macro/wd_in[9]; 83 of 8282 endpoints miss, by 0.527 ns in all
+  fail slew/func/SS: 142 pins over; worst u_rx_lanes/_1257_/A1 0.5271 ns (at most 0.32)
+  fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[2], scan_in[3]
+  fail final/test=scan: ... BENCH FAIL scan cycle 795: mesh_out_valid[0] high inside reset or scan shift
+
+The slew misses repeat in both modes at every corner (142, 88 and 83 pins). The other failures
+are rows of the pending list under which nothing fails any more. Hold passed at every corner,
+but by only 3.4 ps (fast corner, functional mode), which leaves nothing for the 4 to 6 ps that
+flat timing takes off hold inside a block.
+
+The scan failure comes from the stitched chains. The partition's registered reset
+(``reset_n``) is itself a scan flop, so after a shift it holds chain data for the cycle after
+``scan_en`` falls, while ``rst_n`` is still low. ``mesh_out_valid`` and ``mesh_in_ready`` are
+gated by that flop and by ``scan_en``, so both can rise for that cycle. The synthesized netlist,
+which has no chains, passes the same test.
+
+============================ =================
+sign-off figure              value
+============================ =================
+setup slack, slow corner     -25.2 ps
+hold slack, fast corner      +3.4 ps
+clock latency                250.6 ps
+clock skew                   62.8 ps
+clock slew                   25.1 ps
+port skew                    39.4 ps
+static drop                  0.51%
+power                        40.2 mW
+router violations            0
+DRC markers judged           0
+============================ =================
+
 What is open
 ------------
 
-- Setup at the slow corner misses by 25.2 ps into the staging header SRAM, and hold at the fast
-  corner by 2.4 ps on two mesh inputs. The ``repair`` stage closes both before routing, but its
+- Setup at the slow corner misses by 25.2 ps into the staging header SRAM, and the flow's own
+  hold report misses by 2.4 ps on two mesh inputs (sign-off reads +3.4 ps). The ``repair`` stage closes both before routing, but its
   detailed route stopped on DRT-1231.
 - 142 slew violations on one ``rx_lanes`` net, fixed in the flow but not rerun.
 - Utilization 57.8% against 54%.
+- ``scan_in[2]`` and ``scan_in[3]`` reach their first flops with no port buffer, since the chains
+  are stitched after ``buffer_ports``.
+- The scan shift test on the final netlist, from the registered reset inside the chains.
 - The flow was not rerun from a clean state after the scan stitching script changed a comment,
   so the stamps of the stitch, tree and global-route stages no longer match this database.

@@ -28,3 +28,4 @@ partition_route twin two levels up,partition,cts,2.5,0.0,2.9,,,2452.6
 partition_route reserve 15%,partition,global_route,,,,3,,
 partition_route reserve 10%,partition,global_route,0.1,0.0,1.2,0,,2467.4
 partition_route detailed route,partition,route,-25.2,-522.7,-2.4,0,0,2467.4
+partition_route full sign-off,partition,signoff,-25.2,-527.0,3.4,0,0,2431.8
