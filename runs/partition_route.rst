@@ -164,11 +164,12 @@ are rows of the pending list under which nothing fails any more. Hold passed at 
 but by only 3.4 ps (fast corner, functional mode), which leaves nothing for the 4 to 6 ps that
 flat timing takes off hold inside a block.
 
-The scan failure comes from the stitched chains. The partition's registered reset
-(``reset_n``) is itself a scan flop, so after a shift it holds chain data for the cycle after
-``scan_en`` falls, while ``rst_n`` is still low. ``mesh_out_valid`` and ``mesh_in_ready`` are
-gated by that flop and by ``scan_en``, so both can rise for that cycle. The synthesized netlist,
-which has no chains, passes the same test.
+The scan failure appears with the stitched chains. In the netlist ``mesh_out_valid`` is an AND
+of ``egress_valid``, ``!scan_en`` and the partition's registered reset (``reset_n``), which is
+itself a scan flop. After a shift that flop holds chain data for the cycle after ``scan_en``
+falls, while ``rst_n`` is still low, so the output can rise in that cycle. ``mesh_in_ready`` is
+gated the same way. We have not traced the failing cycle to confirm this. The synthesized
+netlist, which has no chains, passes the same test.
 
 ============================ =================
 sign-off figure              value
