@@ -98,6 +98,41 @@ off_enable = [inst.getName() for inst in flops
 if off_enable:
     fail(f"{len(off_enable)} scan flops with SE off scan_en, first {off_enable[0]}")
 
+# reset path
+# The flops that carry rst_n to the block's reset (through buffers, inverters and flops only)
+# stay off the chains as plain flops. They keep sampling rst_n while scan_en is high, so the
+# block is in reset the moment shift ends and a shifted value never releases the port gates.
+RESET_PORT = "rst_n"
+reset_port = block.findBTerm(RESET_PORT)
+if reset_port is None or reset_port.getNet() is None:
+    fail(f"no {RESET_PORT} port or net")
+reset_path = {}
+pending = [(reset_port.getNet(), 0)]
+seen_nets = set()
+while pending:
+    net, depth = pending.pop()
+    if net.getName() in seen_nets or depth > 16:
+        continue
+    seen_nets.add(net.getName())
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal():
+            continue
+        master = inst.getMaster().getName()
+        if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "D":
+            reset_path[inst.getName()] = inst
+            output = inst.findITerm("QN").getNet()
+            if output is not None:
+                pending.append((output, depth + 1))
+        elif re.match(r"(INV|BUF|HB)", master):
+            output = single_output(inst)
+            if output is not None and output.getNet() is not None:
+                pending.append((output.getNet(), depth + 1))
+if not reset_path:
+    fail(f"no flop takes {RESET_PORT} through buffers and inverters")
+flops = [inst for inst in flops if inst.getName() not in reset_path]
+print(f"reset path kept off the chains: {', '.join(sorted(reset_path))}")
+
 # synchronizers
 # Instance paths of every synchronizer come from the RTL hierarchy below this block. Cells of a
 # hardened child are not in this database, so the walk stops at a block master.
@@ -149,6 +184,9 @@ for path in synchronizer_paths(block.getName(), []):
         if pattern.match(inst.getName()):
             groups.setdefault(inst.getName().rsplit("/", 1)[0], []).append(inst)
     if not groups:
+        if any(pattern.match(name) for name in reset_path):
+            print(f"synchronizer {'/'.join(path)}: on the reset path, off the chains")
+            continue
         fail(f"synchronizer {'/'.join(path)}: no flops of that name in the netlist")
     for prefix, members in groups.items():
         if len(members) != 2:
@@ -338,5 +376,48 @@ for chain, bit, sequence, inner, legs in summary:
 lengths = [len(entry[2]) for entry in summary]
 print(f"lengths {min(lengths)} to {max(lengths)}, "
       f"wire {sum(entry[3] + entry[4] for entry in summary):.0f} um in all")
+
+# A scan_in port that meets a flop directly gets a port buffer, as every other input has.
+buffer_master = database.findMaster("BUFx2_ASAP7_75t_R")
+if buffer_master is None:
+    fail("no BUFx2_ASAP7_75t_R master")
+for chain, (in_net, in_location, tie, tie_net, sink, out_location) in enumerate(ends):
+    port = ports[chain][1]
+    if in_net.getName() != port.getNet().getName():
+        continue
+    bit = ports[chain][0]
+    buffer = odb.dbInst_create(block, buffer_master, f"scan_in_buffer_{bit}")
+    chain_net = odb.dbNet_create(block, f"scan_in_buffered_{bit}")
+    for iterm in list(in_net.getITerms()):
+        iterm.disconnect()
+        iterm.connect(chain_net)
+    buffer.findITerm("A").connect(in_net)
+    buffer.findITerm("Y").connect(chain_net)
+    x, y = in_location
+    die = block.getDieArea()
+    width = buffer_master.getWidth()
+    height = buffer_master.getHeight()
+    buffer.setLocation(min(max(int(x * dbu), die.xMin()), die.xMax() - width),
+                       min(max(int(y * dbu), die.yMin()), die.yMax() - height))
+    buffer.setPlacementStatus("PLACED")
+    print(f"scan_in[{bit}]: port buffer {buffer.getName()} added")
+
+# reset-path flops back to plain flops of the same threshold voltage
+for name, inst in reset_path.items():
+    match = re.match(r"SDFHx1_ASAP7_75t_(\w+)$", inst.getMaster().getName())
+    if not match:
+        fail(f"reset-path flop {name} is {inst.getMaster().getName()}, not SDFHx1")
+    plain_master = database.findMaster("DFFHQNx1_ASAP7_75t_" + match.group(1))
+    nets = {term.getMTerm().getName(): term.getNet() for term in inst.getITerms()
+            if term.getNet() is not None}
+    location = inst.getLocation()
+    status = inst.getPlacementStatus()
+    odb.dbInst_destroy(inst)
+    plain_flop = odb.dbInst_create(block, plain_master, name)
+    plain_flop.setLocation(*location)
+    plain_flop.setPlacementStatus(status)
+    for pin in ("D", "CLK", "QN", "VDD", "VSS"):
+        if pin in nets:
+            plain_flop.findITerm(pin).connect(nets[pin])
 
 odb.write_db(database, os.environ["STAGE_OUTPUT"])
