@@ -37,6 +37,7 @@ export CTS_HOLD_MARGIN := 8
 # routing
 export ROUTE_LAYER_ADJUSTMENT := 0.10
 export ROUTE_SETUP_MARGIN := 10
+export GROUTE_SETUP_MARGIN := 25
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -72,7 +73,7 @@ $(eval $(call stage,stitch,$(PARTITION)/place.odb,$(if $(scan_stitch),4 0,copy),
   cp $(PARTITION)/place.odb $(PARTITION)/stitch.odb.tmp)))
 $(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN),\
   flow/partition/cts.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/cts.tcl))
-$(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT),\
+$(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_SETUP_MARGIN),\
   flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
 $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))
 $(eval $(call stage,repair,$(PARTITION)/route.odb,$(ROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\

@@ -23,9 +23,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair on the routed estimate, both corners
+# Extracted wires read 25 ps slower than this estimate on the first routed partition, so setup
+# keeps that much in hand here.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
@@ -39,7 +41,7 @@ estimate_parasitics -global_routing
 # Buffer removal in repair_timing joined a 55-load net of rx_lanes into one of 131 loads and
 # 527 ps of slew, so repair_design follows it.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 repair_design
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt

@@ -41,7 +41,24 @@ foreach vt {R L SL} {
 filler_placement $fill_masters
 global_connect
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net
+# that repair never touched. The wires of every net on that cell are then removed and the
+# router runs again from the global routes.
+set attempt 0
+while {[catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1} message]} {
+  incr attempt
+  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> cell_name pin_name]} {
+    error $message
+  }
+  puts "detailed route stopped at $cell_name/$pin_name, attempt $attempt: removing the cell's wires"
+  set cell [[ord::get_db_block] findInst $cell_name]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [regexp -all -line {^violation type:} [exec cat $reports/route_drc.rpt]]
