@@ -124,6 +124,31 @@ SLVT share                         top 211 of 46,344 (0.5%), partition 0 of 12,7
 channels between partitions        9.52 to 10.10 um; die edges 9.79 um west, 10.10 um east
 ================================== ========================================================
 
+Routed partition with the placed top
+------------------------------------
+
+The routed partition (``build/partition/final.v`` with the SPEF of its final stage, tree
+included) was then timed flat with the same placed top, still with an ideal clock. Its tree's
+2,664 dummy loads drive no net, and the first version of the script failed on them as drivers
+without parasitics. The script now fails only on a driver whose net has loads.
+
+================================== ============ ============
+flat run (routed partition)        func SS      func FF
+================================== ============ ============
+setup WNS                          -184.2 ps    +159.2 ps
+setup TNS                          -1,318.5 ps  0
+hold WNS                           -111.8 ps    -146.5 ps
+SLVT share, partition              734 of 16,304 (4.5%)
+SLVT share, block                  6,083 of 176,776 (3.4%)
+partition utilization (routed)     57.8%
+================================== ============ ============
+
+The worst path is the same one from ``u_channel_0`` into ``u_link_restart``. With the scan chains
+stitched in the partition, ``scan_in[17]`` into the first flop of chain 1 of ``u_channel_4`` now
+reads -132.6 ps in ``func``, because the SI setup check stays timed with ``scan_en`` held at 0.
+Link inputs of four copies miss by up to that figure, and link outputs of six copies miss by up
+to 184.2 ps.
+
 Failures on bad input
 ---------------------
 

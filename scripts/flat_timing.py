@@ -94,6 +94,7 @@ if lost:
 figures = {}
 boundary = []
 clock_pins = []
+listed = []
 for line in (out / "facts.tsv").read_text().splitlines():
     fields = line.split("\t")
     if fields[0] == "figure":
@@ -102,6 +103,8 @@ for line in (out / "facts.tsv").read_text().splitlines():
         boundary.append(fields[1:])
     elif fields[0] == "clock_pin":
         clock_pins.append(fields[1:])
+    elif fields[0] == "unannotated":
+        listed.append(fields[1:3])
 
 
 def number(text):
@@ -122,20 +125,20 @@ def figure(name):
 clocks = "ideal" if args.ideal_clocks else "propagated"
 say(f"corner {args.corner}, mode {args.mode}, parasitics {parasitics}, clocks {clocks}, {figures.get('instances')} instances")
 if parasitics == "extracted":
-    # Top ports that drive nothing (unstitched scan inputs on a placed database) have no net to
-    # annotate. Any other driver without parasitics fails. Nets that cross into a partition are
-    # split between the two files, so the timer calls them partly annotated.
+    # Drivers on no net, or on a net without loads (a tree's dummy loads, unstitched scan inputs
+    # on a placed database), have nothing to annotate. Any other driver without parasitics fails.
+    # Nets that cross into a partition are split between the two files, so the timer calls them
+    # partly annotated.
     unannotated = figure("unannotated_drivers")
-    listing = (out / "annotation.rpt").read_text().split("partially unannotated")[0]
-    drivers = [line.strip() for line in listing.splitlines() if line.startswith(" ")]
-    bare_ports = [driver for driver in drivers if "/" not in driver]
-    inner = [driver for driver in drivers if "/" in driver]
-    say(f"drivers without parasitics: {len(inner)}, top ports that drive nothing: {len(bare_ports)}, "
+    loaded = [name for name, loads in listed if loads != "0"]
+    say(f"drivers without parasitics: {len(loaded)}, drivers with no load: {len(listed) - len(loaded)}, "
         f"partly annotated (nets across a partition edge): {figures.get('partially_annotated_drivers')}")
-    if unannotated is not None and len(drivers) != unannotated:
-        fail("parasitics: the list of unannotated drivers was not read")
-    if inner:
-        fail(f"parasitics: {len(inner)} drivers have none, first {inner[0]}")
+    unchecked = figure("unannotated_unchecked")
+    if unannotated is not None and unchecked is not None and len(listed) + unchecked != unannotated:
+        fail(f"parasitics: {len(listed)} of {unannotated:.0f} unannotated drivers were read")
+    if loaded:
+        more = f" (and {unchecked:.0f} more not looked at)" if unchecked else ""
+        fail(f"parasitics: {len(loaded)} drivers have none{more}, first {loaded[0]}")
 
 # Constraints as read
 # Sign-off wants 5% derates early and late on cells and nets, and the clock's period and

@@ -118,6 +118,45 @@ if {$parasitics} {
   fact figure unannotated_drivers $unannotated
   fact figure partially_annotated_drivers $partial
   report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+  # A driver without a net (a tree's dummy load, an unstitched scan input) has nothing to annotate.
+  # The search stops at 50 drivers that have loads, since one already fails the run.
+  sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set loaded 0
+  set unchecked 0
+  set listed 0
+  foreach line [split $listing "\n"] {
+    if {[string match "Found * partially unannotated*" $line]} break
+    if {[string match "Found * unannotated drivers*" $line]} {
+      set listed 1
+      continue
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} continue
+    if {$loaded >= 50} {
+      incr unchecked
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    set loads 0
+    if {$net ne ""} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+          incr loads
+        }
+      }
+    }
+    fact unannotated $name $loads
+    if {$loads} {
+      incr loaded
+    }
+  }
+  fact figure unannotated_unchecked $unchecked
 }
 
 # slack over the whole block
