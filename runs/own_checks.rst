@@ -159,8 +159,8 @@ Each script was run once on an input that must fail, kept in ``tests/cases/`` an
 case and target                         the script's lines
 ======================================= ======================================================
 ``flat_timing_stray.spef`` as the       ``FAIL parasitics: 24 names of the SPEF not found in
-partition SPEF, ``flat-timing-bad``     the netlists`` and ``FAIL parasitics: 103720 drivers
-                                        have none, first u_channel_0/_08_/Y``
+partition SPEF, ``flat-timing-bad``     the netlists`` and ``FAIL parasitics: 50 drivers have
+                                        none (and 103670 more not looked at)``
 ``clock_insertion_late.tsv``,           ``FAIL insertion 640.0 ps at
 ``clock-insertion-bad``                 u_channel_7/u_landing/_200_/CLK above 595`` and
                                         ``FAIL skew 210.0 ps above 100``
