@@ -15,6 +15,28 @@ right before its second stage ``_4_``. After stitching, the first stage's QN fee
 stage's SI and nothing else of a chain, and no chain ends on it. The script traces every chain
 back from its ports before it writes the database.
 
+Reset path off the chains
+-------------------------
+
+The first routed partition's sign-off run failed its gate simulation in the bench's scan run
+(channel_full1)::
+
+  fail final/test=scan: fails from seed1, seed2, seed3: BENCH FAIL scan cycle 795:
+  mesh_out_valid[0] high inside reset or scan shift
+
+The partition's ``reset_n`` register was a scan flop, so it held chain data when ``scan_en``
+fell, and ``mesh_out_valid``, which ``reset_n`` and ``!scan_en`` gate, rose while ``rst_n`` was
+still low. The same holds for the top's four reset flops. The stitch script now follows
+``rst_n`` through buffers, inverters and flops, and keeps every flop on that path off the
+chains as a plain ``DFFHQNx1`` of its threshold voltage (``_18_`` in the partition, the four
+flops of ``u_reset_sync`` in the top). These keep sampling ``rst_n`` during shift, so the block
+is in reset when shift ends. The top's synchronizer is then wholly off the chains. The same
+run found ``scan_in[2]`` and ``scan_in[3]`` reaching their flops without a port buffer, so the
+script now puts a ``BUFx2`` at every ``scan_in`` port that meets a flop directly. With both
+changes the restitched placed levels pass ``make scan-placed`` (40 chains; 3,534 flops in each
+partition and 11,438 in the top) and ``make scan-bad`` refuses 7 of 7 cases. The shift bench
+has a model of the plain flop, compared with the kit's like the others.
+
 Chains
 ------
 
