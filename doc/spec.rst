@@ -327,7 +327,19 @@ low, and the link restarts afterwards. ``tx_valid``, ``mesh_out_valid`` and
 ``mesh_in_ready`` are gated low while ``scan_en`` is high. Flops are swapped to
 ``SDFHx1`` and stitched by location with our own OpenDB script, because
 ``scan_replace`` fails on ASAP7. Each partition has four chains and the top
-eight of its own, 40 in all.
+eight of its own, 40 in all. The chains snake across the long side of each
+level's flop area, their lengths differ by one or two flops, and each
+``scan_in`` port has a buffer. ``SDFHx1`` has only QN, so a chain of odd
+length inverts.
+
+The flops that carry ``rst_n`` to the reset (the four of ``reset_sync`` and
+each partition's edge register) stay plain flops off the chains. They keep
+sampling ``rst_n`` during shift, so the block is in reset when ``scan_en``
+falls, and no shifted value can lift the gates on the ports. The partition
+gate simulation failed in the bench's scan run while its edge register was
+on a chain. The scan shift simulation (``make scan-sim-channel`` and
+``make scan-sim-sb``) shifts a pattern through every chain and checks the
+gated outputs in every shift cycle.
 
 Floorplan
 =========
