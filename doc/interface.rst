@@ -63,7 +63,8 @@ is carried opaque, and the block never interprets it.
 
 Scan bit 4\ *p*\ +\ *c* is chain *c* of partition *p* (chains 0 to 31), and
 bits 39 to 32 are the top level's own chains. The chains are stitched in the
-netlist. In the RTL ``scan_out`` is tied to zero.
+netlist. In the RTL ``scan_out`` is tied to zero. ``scan_out`` is defined only
+while ``scan_en`` is high, and ``scan_in`` is read only then.
 
 PHY pins
 --------

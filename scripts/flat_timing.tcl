@@ -77,6 +77,9 @@ set ::SIGNOFF_MODE $::env(FLAT_MODE)
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
 source [need flow/top/crayfish_sb.sdc]
+if {$::env(FLAT_MODE) eq "func"} {
+  source [need flow/top/scan_ports_func.sdc]
+}
 if {$propagated} {
   foreach clock [all_clocks] {
     set_propagated_clock $clock

@@ -10,7 +10,7 @@ gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/top/crayfish_sb.sdc"]
+sdc = ["flow/top/crayfish_sb.sdc", "flow/top/scan_ports_func.sdc"]
 vars = { MODE = "func" }
 
 [[mode]]
