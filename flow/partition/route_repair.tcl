@@ -17,6 +17,16 @@ foreach corner {slow fast} {
   }
 }
 
+# A routed partition that meets setup and hold at both corners goes on as it is. The repair's
+# incremental global route once stopped on a net it could not rebuild (RSZ-0074).
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
+if {$routed_setup >= 0 && $routed_hold >= 0} {
+  puts [format "routed timing met (setup %.1f ps, hold %.1f ps): no repair" $routed_setup $routed_hold]
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
 # Extracted wires came out slower than the global-route estimate, so the routed partition
 # gets a round of repair on its own parasitics, then an incremental reroute.
 remove_fillers
