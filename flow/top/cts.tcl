@@ -16,27 +16,33 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFHx2* SDFHx3* SDFHx4* SDFL* ICG* DFFHQx
 set_max_transition 320 [current_design]
 
 # partition clock latency
-# The partition Liberty gives its insertion delay as the max_clock_tree_path arc of clk, and a
-# view written with the tree propagated carries it in every arc too. The budget inside a
-# partition is 250 ps, and a larger figure means a view without a tree, whose arcs assume an
-# ideal clock at the pin. PARTITION_CLOCK_LATENCY then stands in (0 for such a view).
+# The partition Liberty gives the earliest and latest insertion inside it as the min_ and
+# max_clock_tree_path arcs of clk, and a view written with the tree propagated carries them in
+# its arcs too. We balance the middle of that spread against the hub, so that the skew across
+# the boundary splits evenly. The budget inside a partition is 250 ps, and a larger figure means
+# a view without a tree, whose arcs assume an ideal clock at the pin. PARTITION_CLOCK_LATENCY
+# then stands in (0 for such a view).
 set budget 250
 set liberty [open $::env(PARTITION_LIB_SS)]
 set text [read $liberty]
 close $liberty
-set start [string first {pin("clk")} $text]
-set start [string first max_clock_tree_path $text $start]
-if {$start < 0 || ![regexp -start $start {cell_rise[^\{]*\{\s*values\("([0-9.]+)"\)} $text -> liberty_latency]} {
-  error "no max_clock_tree_path on clk in $::env(PARTITION_LIB_SS)"
+foreach kind {min max} {
+  set start [string first {pin("clk")} $text]
+  set start [string first ${kind}_clock_tree_path $text $start]
+  if {$start < 0 || ![regexp -start $start {cell_rise[^\{]*\{\s*values\("([0-9.]+)"\)} $text -> tree($kind)]} {
+    error "no ${kind}_clock_tree_path on clk in $::env(PARTITION_LIB_SS)"
+  }
 }
 if {$::env(PARTITION_CLOCK_LATENCY) ne ""} {
   set partition_latency $::env(PARTITION_CLOCK_LATENCY)
-  puts "cts: partition clock latency $partition_latency ps as set, the Liberty gives $liberty_latency ps"
-} elseif {$liberty_latency > $budget} {
-  error "partition Liberty gives $liberty_latency ps of clock latency against a $budget ps budget"
+  set partition_spread [list $partition_latency $partition_latency]
+  puts "cts: partition clock latency $partition_latency ps as set, the Liberty gives $tree(min) to $tree(max) ps"
+} elseif {$tree(max) > $budget} {
+  error "partition Liberty gives $tree(max) ps of clock latency against a $budget ps budget"
 } else {
-  set partition_latency $liberty_latency
-  puts "cts: partition clock latency $partition_latency ps from the Liberty"
+  set partition_latency [expr {($tree(min) + $tree(max)) / 2}]
+  set partition_spread [list $tree(min) $tree(max)]
+  puts "cts: partition clock latency $tree(min) to $tree(max) ps from the Liberty, balanced at $partition_latency"
 }
 
 # macro clock pins
@@ -227,7 +233,7 @@ proc delay_loads {net loads measure target {beside ""}} {
 }
 
 proc report_balance {title} {
-  global registers partition_latency
+  global registers partition_latency partition_spread
   puts "cts: $title (slow corner, ps)"
   puts [format "  %-24s %8s %8s %8s" group mean early late]
   set all {}
@@ -238,8 +244,11 @@ proc report_balance {title} {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
   foreach index {0 1 2 3 4 5 6 7} {
-    lappend all [partition_arrival $index]
-    puts [format "  %-24s %8.1f" "partition $index registers" [partition_arrival $index]]
+    set pin [arrival [get_pins u_channel_$index/clk]]
+    lassign $partition_spread early late
+    lappend all [expr {$pin + $early}] [expr {$pin + $late}]
+    puts [format "  %-24s %8.1f %8.1f %8.1f" "partition $index registers" [partition_arrival $index] \
+      [expr {$pin + $early}] [expr {$pin + $late}]]
   }
   set sampling [expr {[arrival [get_pins u_phy/clk]] + 150}]
   lappend all $sampling
@@ -329,6 +338,20 @@ report_balance "arrivals after balance"
 # Port budgets follow the registers' mean arrival, so the constraints are read again.
 source flow/top/crayfish_sb.sdc
 detailed_placement -max_displacement {2000 400}
+
+# The legalization after repair moved leaf and trunk buffers by up to tens of um in the first
+# run, which shifted tx_beat from +32 to +45 ps and half the partitions by 23 ps. The clock
+# cells are fixed where they are now.
+set fixed 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  set clock_net [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+  if {$clock_net || [regexp {(^|/)(clock_|clkbuf_|delaybuf_)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts: $fixed clock cells fixed in place"
 estimate_parasitics -placement
 puts "cts: tree before repair"
 report_worst_slack -max -digits 1
@@ -341,6 +364,12 @@ report_tns -digits 1
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement {2000 400}
+
+# Legalizing the hold buffers cost setup (-163 to -251 ps in the first run), so setup is
+# repaired once more on the legal placement.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

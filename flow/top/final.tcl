@@ -29,7 +29,7 @@ puts $report "crayfish_sb final: extracted parasitics, flow mode (scan_en free),
 close $report
 foreach corner {slow fast} {
   foreach delay {max min} {
-    set path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
+    set path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
     set report [open $rpt a]
     if {[llength $path]} {
       puts $report [format "%s %s worst slack %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
