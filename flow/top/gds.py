@@ -68,12 +68,21 @@ if complete:
 else:
     print(f"gds: no partition GDS at '{partition_gds}', the assembly is incomplete")
 
+# Cells that come empty from the partition's GDS (the kit's SRAM stubs) stay as they are there.
+from_partition = {layout.cell(index).name for index in copied.values()} if complete else set()
 empty = sorted(cell.name for cell in layout.each_cell()
-               if cell.is_empty() and cell.name != "d2d_phy" and not cell.name.upper().startswith("VIA"))
+               if cell.is_empty() and cell.name != "d2d_phy" and cell.name not in from_partition
+               and not cell.name.upper().startswith("VIA"))
 if empty:
     print(f"gds: cells without layout: {' '.join(empty[:10])}")
     if complete:
         sys.exit(1)
+
+# The kit's GDS brings every cell of the library, so cells that nothing places are pruned and
+# the design's own cell stays the only top cell.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
 
 layout.write(output)
 print(f"gds: wrote {output}")
