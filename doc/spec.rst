@@ -370,7 +370,8 @@ strip along the north edge above the SRAM columns to keep M3 free under the
 mesh pins. The block's die follows from that partition outline, the 10 um
 channels, the 92 um band and the 8 um port strip, and is 880.128 x 307.530 um.
 These figures come from the run records "Channel partition floorplan and
-port budgets" and "First top placement", and they stay open until the outline freezes with the RTL.
+port budgets" and "First top placement". The outlines frozen with the RTL are
+given in `RTL freeze`_.
 
 Partitions are 10 um apart, inside the 12 um limit. Mesh ports sit on the
 north edge over their partition's mesh pins, which use M3 and M5 (1,284 mesh
@@ -491,6 +492,38 @@ from the activity of the bench's workload run. In the top's IR analysis the
 eight partitions are entered as macros whose power is drawn at their M6 pins,
 each with its own run's power. Without them the top grid would carry only its
 own cells and the PHY, and its drop would be understated.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that declares it in the README. It
+includes the last change that the first full pass called for. Flat timing
+at placement had ``header_pushed`` from the outer partitions crossing the
+band into the sum of restart drops at -171.6 ps, so ``link_restart`` now sums
+the drops a cycle later from registered counts (run record "Own sign-off
+checks"). Any later RTL change needs a reason from a report, a review or a
+failing test, and goes in with that reason.
+
+The partition's routed standard cells take 2,465.2 um² by the definition in
+`Utilization`_, which is 57.7% of the first outline's 4,271.2 um² free core
+(second routed partition, run record "Channel partition: clock tree,
+routing and GDS"). Hold buffers are most of the growth over the 20% that the
+floorplan allowed. At 54% they need 4,565.2 um², so the core widens by
+2.35 um at its 125.28 um height. The frozen outlines are these.
+
+============== ======================== ============== ======================
+level          outline (um)             die area (um²) status
+============== ======================== ============== ======================
+partition      101.142 x 127.440        12,889.5       frozen, 54% routed
+top            899.136 x 307.530        276,511.3      frozen, from the above
+partition      98.766 x 127.440         12,586.7       first full pass
+top            880.128 x 307.530        270,665.8      first full pass
+============== ======================== ============== ======================
+
+The top's width is eight partitions, seven 10 um channels and 10 um at each
+end. Its height is unchanged. The first full pass was laid out on the earlier
+outlines, and the next pass takes the frozen ones, with the floorplan's
+allowance for cells added after synthesis raised from 20% to 25%.
 
 Timing targets
 ==============

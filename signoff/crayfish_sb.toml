@@ -3,10 +3,14 @@ include = ["signoff/crayfish_sb.limits.toml", "signoff/crayfish_sb.bumps.toml"]
 design = "designs/crayfish_sb.json"
 patience = 4
 
+# the top's build folder; another run of the stages can be judged with -D top_dir=FOLDER
+[vars]
+top_dir = "build/top"
+
 [files]
 synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"
