@@ -186,16 +186,67 @@ router violations            0
 DRC markers judged           0
 ============================ =================
 
+Second pass
+-----------
+
+The first pass left four misses, and the second pass takes each one into the flow before the
+clock tree, so ``make partition-final partition-abstract`` rebuilt the partition from the
+stitch stage on six threads:
+
+* the scan gate simulation and the unbuffered ``scan_in`` ports, through the stitch script
+  (record "Scan chains and shift simulation"): the reset register stays off the chains;
+* the 131-load ``rx_lanes`` net, through ``repair_design`` after each setup round;
+* the 25 ps that extraction lost against the global-route estimate, through a setup margin of
+  25 ps in the global-route repair (``GROUTE_SETUP_MARGIN``);
+* the repair after routing, which now passes a routed database that meets setup and hold on as
+  it is, since its incremental global route stopped on a net it could not rebuild::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_landing/place3246/Y' and
+    net 'u_landing/net3246' at grid (75525, 65835): found route to 1 pins, expected 7
+
+The global route had no overflow at the 10% reserve and detailed routing ended clean in about
+33 minutes::
+
+  Total          1064139        450274           42.31%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 0.
+
+================================== ============ ============
+figure (flow, extracted)           first pass   second pass
+================================== ============ ============
+setup WNS, slow corner             -25.2 ps     +12.6 ps
+setup TNS, slow corner             -522.7 ps    0 ps
+hold WNS, fast corner              -2.4 ps      +0.3 ps
+cells                              17,531       17,514
+utilization (specification)        57.8%        57.7%
+router violations                  0            0
+================================== ============ ============
+
+The full sign-off of the second pass (``signoff run signoff/crayfish_channel.toml -j 4 --record
+--out build/signoff/channel_full2``) passed 24 checks. It failed ``gatesim``, ``slack`` and
+``record`` only through pending rows that no longer had a miss under them, which are now
+removed, and its figures are the first row set of ``runs/signoff.csv``. One check stays open::
+
+  OPEN  electrical   11 of 13 items passed, 105 s
+          fail slew/func/SS: 40 pins over; worst u_publisher/u_word0_gate/u_icg/ENA 0.3819 ns
+          (at most 0.32), output1946/A 0.3765 ns (at most 0.32)
+
+====================== ==================
+sign-off figure        second pass
+====================== ==================
+setup slack            +12.6 ps
+hold slack             +0.6 ps
+checks passed          24
+checks open            electrical (slew)
+====================== ==================
+
+Hold inside the partition is only 0.6 ps at sign-off, which is less than the 4 to 6 ps that
+flat timing may take off it. Utilization stays at 57.7% on the first outline. The
+specification's frozen outline, 2.35 um wider, gives 54% for the same cells.
+
 What is open
 ------------
 
-- Setup at the slow corner misses by 25.2 ps into the staging header SRAM, and the flow's own
-  hold report misses by 2.4 ps on two mesh inputs (sign-off reads +3.4 ps). The ``repair`` stage closes both before routing, but its
-  detailed route stopped on DRT-1231.
-- 142 slew violations on one ``rx_lanes`` net, fixed in the flow but not rerun.
-- Utilization 57.8% against 54%.
-- ``scan_in[2]`` and ``scan_in[3]`` reach their first flops with no port buffer, since the chains
-  are stitched after ``buffer_ports``.
-- The scan shift test on the final netlist, from the registered reset inside the chains.
-- The flow was not rerun from a clean state after the scan stitching script changed a comment,
-  so the stamps of the stitch, tree and global-route stages no longer match this database.
+- 40 pins over the slew limit at the slow corner (second pass sign-off), which a scripted
+  repair on the routed database is to close.
+- Hold inside the partition has 0.6 ps at sign-off.
+- Utilization 57.7% against 54% on the first outline.

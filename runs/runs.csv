@@ -31,3 +31,5 @@ partition_route detailed route,partition,route,-25.2,-522.7,-2.4,0,0,2467.4
 partition_route full sign-off,partition,signoff,-25.2,-527.0,3.4,0,0,2431.8
 top_route placement with scan flops,top,place,-124.2,-39117.7,,,,10012
 top_route first clock tree,top,cts,-251.4,-55227.6,-7.6,,,11425
+partition_route second pass,partition,route,12.6,0.0,0.3,0,0,2465.2
+partition_route second pass sign-off,partition,signoff,12.6,0.0,0.6,0,0,2429.6
