@@ -97,8 +97,12 @@ TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LA
 TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
   flow/top/crayfish_sb.sdc
 
-TOP_LAYER_ADJUSTMENT ?= 0.3
-TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_LAYER_ADJUSTMENT ?= 0.10
+TOP_CONGESTION_ITERATIONS ?= 5
+TOP_ALLOW_CONGESTION ?= 1
+TOP_REPAIR_TNS ?= 0
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl \
   flow/top/crayfish_sb.sdc
 
@@ -137,7 +141,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPU
 
 # Detailed routing takes most of the stage: run make in the background and follow route.log.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUTE_INPUTS))
-	set -o pipefail; $(TOP_ENV) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	set -o pipefail; $(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
 	  STAGE_INPUT=$(TOP_DIR)/cts.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/route.tcl >$(TOP_DIR)/route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	test -s $@

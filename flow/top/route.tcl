@@ -18,7 +18,13 @@ set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 
 # global route
 set rpt [file rootname $::env(STAGE_OUTPUT)]
-global_route -congestion_iterations 50 -congestion_report_file $rpt.congestion.rpt -verbose
+# The first full run of the top still overflowed after 13 extra rounds at either reserve, so the
+# rounds are bounded and detailed routing takes what is left.
+set congestion_args [list -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS)]
+if {$::env(TOP_ALLOW_CONGESTION)} {
+  lappend congestion_args -allow_congestion
+}
+global_route {*}$congestion_args -congestion_report_file $rpt.congestion.rpt -verbose
 write_guides $rpt.guide
 estimate_parasitics -global_routing
 puts "route: timing on the global routes"
@@ -31,12 +37,12 @@ report_tns -digits 1
 # routed again within the same session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $rpt.congestion_repair.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $rpt.congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "route: timing after repair on the global routes"
 report_worst_slack -max -digits 1
