@@ -79,7 +79,12 @@ $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OP
 $(eval $(call stage,repair,$(PARTITION)/route.odb,$(ROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
   flow/partition/extract.tcl flow/partition/route_repair.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
   sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/route_repair.tcl'))
-$(eval $(call stage,final,$(PARTITION)/repair.odb,,\
+# Slew ECO on the routed database: repair_design on extracted wires, the changed cells
+# legalized around the held ones, and their nets routed again.
+$(eval $(call stage,eco,$(PARTITION)/repair.odb,$(ROUTE_LAYER_ADJUSTMENT),\
+  flow/partition/extract.tcl flow/partition/eco.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
+  sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/eco.tcl'))
+$(eval $(call stage,final,$(PARTITION)/eco.odb,,\
   flow/partition/final.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/final.tcl))
 
 # GDS of the routed partition with the kit's cells
