@@ -16,6 +16,15 @@ set_max_transition 320 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 
+# Non-default rules off
+# With the tree's double-spacing rules on 1,879 clock nets, the global router gave up a few rules
+# after each five rounds and started again, and had not ended after 25 minutes (GRT-0273).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 set rpt [file rootname $::env(STAGE_OUTPUT)]
 # The first full run of the top still overflowed after 13 extra rounds at either reserve, so the
@@ -37,7 +46,9 @@ report_tns -digits 1
 # routed again within the same session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
+if {$::env(TOP_ROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
+}
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
