@@ -125,15 +125,67 @@ hold buffers                                 13,487
 cell area (macros excluded)     10,012 um2   11,425 um2
 =============================== ============ ============
 
+First global route
+------------------
+
+The make run that rebuilt the top on the second partition's views would not have reached
+routing in this session, so global routing ran by hand on the tree database of the run above
+(``build/top_alt/cts.odb``, first partition views), with ``flow/top/route.tcl`` as committed
+and the partition's latest views. Three tries decided the stage's settings:
+
+================================ ===================================================
+try                              outcome
+================================ ===================================================
+30% reserve, 50 extra rounds     still overflowing after 13 rounds (about 20 min),
+                                 stopped
+10% reserve, 50 extra rounds     still overflowing after 4 rounds, stopped
+10%, 5 rounds, congestion        the router took a few non-default rules off after
+allowed                          every five rounds and began again (GRT-0273 on 34
+                                 nets), not ended after 25 min, stopped
+10%, 5 rounds, rules taken off   ended with overflow
+================================ ===================================================
+
+The last try ended so::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             5030704       1109063           22.05%            15 /  1 / 115526
+  M3             5984276        911015           15.22%             0 / 13 / 110937
+  M4             4726718        953725           20.18%            13 /  1 / 49938
+  Total         27129646       4094796           15.09%            40 / 33 / 316344
+  [WARNING GRT-0115] Global routing finished with congestion.
+
+The usage is 15% over the die, so the overflow is local. Of the 73,499 overflowing tracks in
+the congestion report, 71,001 lie between y = 240 and 310 um, which is the upper part of the
+partitions, the channels between them and the port strip. The nets named there are mesh
+inputs and repair buffer nets. A count of the tree database's cells by region shows why:
+
+============================== ============ =================
+region (y)                     cells        hold buffers
+============================== ============ =================
+port strip (above 299.5 um)    10,272       0
+channels between partitions    5,902        5,464
+band (80 to 172 um)            44,985       6,266
+south of the band              2,187        892
+============================== ============ =================
+
+Hold repair at the tree put 5,464 buffers in the seven 10 um channels between the
+partitions, which are only 10 um wide and have no free signal layer beside them. Three mesh
+inputs named in the report each run from a port buffer in the strip to a hold buffer in the
+nearest channel (``hold28577`` at x = 767.0 um, y = 291.6 um for ``mesh_in_data[3863]``) and
+back to their partition's north pin. The hold misses come from the balance: the mesh inputs'
+minimum delay of 0 counts from the hub's mean clock arrival, and the partition registers
+behind them are clocked up to 75 ps later.
+
+Detailed routing did not start, and the top has no routed database, GDS or sign-off run in
+this pass. The fix for the next pass is in the tree, not the router: clock the partitions' mesh
+registers at the hub's mean arrival (the skew target of 100 ps asks for that too), so that the
+mesh inputs need no hold buffers, and keep the channels free of cells with placement
+blockages, so that any buffer left goes to the port strip.
+
 Open
 ----
 
-The partition views were written again after a second routed partition while the next run
-had started, so the top is being rebuilt from its floorplan with them and with the fixes
-above (clock cells fixed before repair, setup repaired after the hold buffers, balance on the
-middle of the partition's spread, shared delay at the row root). Global route, antenna check,
-detailed route, fill, the final database and netlist, the GDS merged with
-``build/partition/final.gds`` (the PHY left a black box with no layout) and the top's full
-sign-off run come after it. None of them has run yet, so there is no overflow, router marker
-count or sign-off figure, and skew (158.5 ps against 100) and ``tx_beat`` (+44.7 ps against
-+40) are open at the tree.
+The top has no routed database, GDS or sign-off run in this pass. The make run on the second
+partition's views was stopped before its placement ended, so that the global route above could
+use the machine. Skew (158.5 ps against 100), ``tx_beat`` (+44.7 ps against +40), the arbiter
+grant path (-115.9 ps) and the hold buffers in the channels are the open items of the tree.

@@ -8,25 +8,28 @@ The placed top level (run record "Third top placement"): the eight channel parti
 
 ## Status
 
-The RTL, testbench, protocol models, PHY views, constraints and the flow through placement of the partition are in place. The top level is synthesized and placed with its power grid, within the placement timing target. Clock trees, routing, GDS and the full sign-off run are the next pass, so **the block is not signed off**. Every open item is listed in `signoff/pending` and below.
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS and through a full sign-off run. The top level has its scan chains, clock tree and power grid on the bump plan, and its first routing is the open step. **The block is not signed off**: every open item is in `signoff/pending` with its figure.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| stores per cycle, transmit | at least 0.55 | 0.625 | bench run `test=workload` in `make test`, commit a536420 |
-| stores per cycle, receive | at least 0.55 | 0.624 | bench run `test=workload` in `make test`, commit a536420 |
-| commit token to publish | at most 7 cycles | 6 (worst, all runs) | bench, largest over the twelve runs, commit a536420 |
-| freed slot to credit | at most 5 cycles | 3 | bench, largest over the twelve runs, commit a536420 |
-| throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit a536420 |
-| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, commit 3fcc04c; in CI (`make test`) from this commit on |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` in `make test`, commit a536420 |
-| partition setup slack at placement, slow corner | at least -47 ps | +36.1 ps (ideal clock) | run record "Channel partition placement from a clean build in CI", commit 99cbb08 |
-| partition utilization (specification's definition) | 54% routed | 48.0% placed | same record and commit |
-| channels between partitions | at most 12 um | 10.1 um | `scripts/check_targets.py` on the top floorplan, commit 117ded1 |
-| static IR drop at the PHY supply pins | at most 2% | 7.2% (first grid, estimate) | run record "Top power grid and first static drop estimate", commit 034d76c |
-| top setup slack at placement, slow corner | at least -47 ps | -27.1 ps (ideal clock), TNS -111.9 ps | run record "Third top placement", commit b98c107 |
-| insertion delay, skew, SLVT share, routed timing, DRC, LVS | see `doc/spec.rst` | not run yet | next pass |
+| stores per cycle, transmit | at least 0.55 | 0.625 | bench run `test=workload`, sign-off run channel_full, commit 65d10a1 |
+| stores per cycle, receive | at least 0.55 | 0.624 | same run |
+| commit token to publish | at most 7 cycles | 6 (worst, all runs) | same run |
+| freed slot to credit | at most 5 cycles | 3 | same run |
+| throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
+| line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 (top) and run channel_full (partition) |
+| partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
+| partition sign-off | SIGNOFF PASS | see below | run channel_full |
+| partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
+| channels between partitions | at most 12 um | 9.52 to 10.10 um | `scripts/partition_channels.py` on the placed top, record "Own sign-off checks" |
+| static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
+| partition IR drop | at most 1% | 0.51% | sign-off run channel_full1 |
+| top insertion delay and skew | 595 ps, 100 ps | 566.3 ps, 158.5 ps (tree, placement parasitics) | record "Top clock tree, first pass" |
+| SLVT share | at most 25% | partition 4.4%; block 3.4% with the placed top | partition final report; record "Own sign-off checks" |
+| top routing, GDS, full sign-off, flat timing | see `doc/spec.rst` | not finished | next step |
 
-The figures from the bench are cycle counts of the RTL and hold for any layout. Timing figures rest on typical-only SRAM views and an ideal clock, so they are estimates.
+The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
 ## Layout of the repository
 
