@@ -7,20 +7,20 @@ both levels together. Four short scripts cover what the specification asks beyon
 written for the routed outputs of both levels and have so far run only on the placed databases,
 so every figure below is from placement and none of it judges the design.
 
-================================ ================================================ ===================
-script                           what it measures                                 limit
-================================ ================================================ ===================
-``scripts/flat_timing.py``       setup and hold over both levels in OpenSTA, one  WNS at least 0 ps
-(with ``flat_timing.tcl``)       corner and one mode a session, the worst paths,
-                                 and the slack and arrival at every partition
-                                 port group of every copy
-``scripts/clock_insertion.py``   clock arrival at every register, SRAM and the    595 ps insertion,
-                                 PHY's sampling point, from the flat run at SS    100 ps skew
-``scripts/slvt_share.py``        SLVT cells at each level and over the block      25% of cells
-                                 (top plus eight partitions)
-``scripts/partition_channels.py`` gaps between neighbouring partitions in the     12 um
-                                 top database
-================================ ================================================ ===================
+================================== ================================================ ===================
+script                             what it measures                                 limit
+================================== ================================================ ===================
+``scripts/flat_timing.py``         setup and hold over both levels in OpenSTA, one  WNS at least 0 ps
+(with ``flat_timing.tcl``)         corner and one mode a session, the worst paths,
+                                   and the slack and arrival at every partition
+                                   port group of every copy
+``scripts/clock_insertion.py``     clock arrival at every register, SRAM and the    595 ps insertion,
+                                   PHY's sampling point, from the flat run at SS    100 ps skew
+``scripts/slvt_share.py``          SLVT cells at each level and over the block      25% of cells
+                                   (top plus eight partitions)
+``scripts/partition_channels.py``  gaps between neighbouring partitions in the      12 um
+                                   top database
+================================== ================================================ ===================
 
 How they run
 ------------
@@ -138,9 +138,9 @@ flat run (routed partition)        func SS      func FF
 setup WNS                          -184.2 ps    +159.2 ps
 setup TNS                          -1,318.5 ps  0
 hold WNS                           -111.8 ps    -146.5 ps
-SLVT share, partition              734 of 16,304 (4.5%)
-SLVT share, block                  6,083 of 176,776 (3.4%)
-partition utilization (routed)     57.8%
+SLVT share, partition              n/a          734 of 16,304 (4.5%)
+SLVT share, block                  n/a          6,083 of 176,776 (3.4%)
+partition utilization (routed)     n/a          57.8%
 ================================== ============ ============
 
 The worst path is the same one from ``u_channel_0`` into ``u_link_restart``. With the scan chains
@@ -158,15 +158,15 @@ Each script was run once on an input that must fail, kept in ``tests/cases/`` an
 ======================================= ======================================================
 case and target                         the script's lines
 ======================================= ======================================================
-``flat_timing_stray.spef`` as the       ``FAIL parasitics: 24 names of the SPEF not found in
-partition SPEF, ``flat-timing-bad``     the netlists`` and ``FAIL parasitics: 50 drivers have
-                                        none (and 103670 more not looked at)``
-``clock_insertion_late.tsv``,           ``FAIL insertion 640.0 ps at
-``clock-insertion-bad``                 u_channel_7/u_landing/_200_/CLK above 595`` and
-                                        ``FAIL skew 210.0 ps above 100``
-``slvt_heavy.v``, ``slvt-share-bad``    ``FAIL partition: SLVT share 75.0% above 25%``
-``wide_channel.py`` (``u_channel_5``    ``FAIL channel u_channel_4 to u_channel_5 is 14.10 um,
-4 um east), ``partition-channels-bad``  above 12 um``
+``flat_timing_stray.spef`` as the       "FAIL parasitics: 24 names of the SPEF not found in
+partition SPEF, ``flat-timing-bad``     the netlists" and "FAIL parasitics: 50 drivers have
+                                        none (and 103670 more not looked at)"
+``clock_insertion_late.tsv``,           "FAIL insertion 640.0 ps at
+``clock-insertion-bad``                 u_channel_7/u_landing/_200_/CLK above 595" and
+                                        "FAIL skew 210.0 ps above 100"
+``slvt_heavy.v``, ``slvt-share-bad``    "FAIL partition: SLVT share 75.0% above 25%"
+``wide_channel.py`` (``u_channel_5``    "FAIL channel u_channel_4 to u_channel_5 is 14.10 um,
+4 um east), ``partition-channels-bad``  above 12 um"
 ======================================= ======================================================
 
 A missing input fails each script too, as the trial of ``make signoff`` on the placed netlists
@@ -183,3 +183,42 @@ FF, and every figure on routed data, wait for those. ``make handoff`` has been r
 Liberty and SDC parts only (the top's abstract written from the placed database); GDS, netlists
 and SPEF wait for the final outputs, and a timing view of the whole block per corner is not
 written.
+
+Trial on the top's tree
+-----------------------
+
+The top has no routed database in this pass, so the flat run was tried once more on the best
+pair there is: the routed partition from its passing sign-off run (``layout/final.v`` and the
+SS and FF SPEF of ``build/signoff/channel_full``) and the top's tree database
+(``build/top_alt/cts.odb``) with parasitics estimated from placement by
+``scripts/flat_placed_inputs.tcl``. Both clocks are propagated. The top's side is an estimate,
+so no figure here judges the design, and the run fails its own parasitics check on 493 SPEF
+names of the estimate that the netlist lacks::
+
+  FAIL parasitics: 493 names of the SPEF not found in the netlists
+  setup WNS -293.7 ps, TNS -115263.7 ps            (func, SS)
+  hold WNS -78.8 ps, TNS -76831.5 ps               (func, FF)
+
+``scripts/clock_insertion.py`` on the SS run::
+
+  insertion max 633.3 ps at u_channel_1/u_rx_lanes/_1577_/CLK (register), limit 595
+  insertion min 443.7 ps at g_queue[1].u_queue/_2665_/CLK (register)
+  skew 189.7 ps, limit 100
+  PHY clock pin 365.2 ps, -197.8 ps from the register mean of 562.9 ps (planned about -150)
+
+The odd partitions are clocked about 50 ps after the even ones (562 to 633 ps against 508 to
+583 ps), and the hub's registers start at 444 ps. The partition boundaries read:
+
+=================== ======================= ======================= =================
+port group          outside uses (SS)       budget                  worst slack (SS)
+=================== ======================= ======================= =================
+mesh inputs         723 to 949 ps           350 ps                  -293.7 ps
+mesh outputs        350 to 401 ps           350 ps                  +133.3 ps
+link inputs         489 to 743 ps           500 ps                  -30.0 ps
+link outputs        323 to 652 ps           500 ps                  +46.6 ps
+=================== ======================= ======================= =================
+
+The mesh inputs carry the hold buffers that the top's tree repair put on them (record "Top
+clock tree, first pass"), which is where their setup goes. On the link side the partition's own
+budget holds on the near channels and is exceeded on the outer ones, where the top's tree
+clocks the hub early against the partitions.
