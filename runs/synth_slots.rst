@@ -48,12 +48,12 @@ inverted output, so synthesis adds 1,777 inverters, about a fifth of the cells.
 Both levels at SLOTS = 48
 -------------------------
 
-========= ================================ ====== ======== ===== ===========
-level     synthesized as                   cells  area um2 flops clock gates
-========= ================================ ====== ======== ===== ===========
-partition ``crayfish_channel``, one copy   9,606  1,509.3  3,531 10
+========= ================================ ====== ======== ====== ===========
+level     synthesized as                   cells  area um2 flops  clock gates
+========= ================================ ====== ======== ====== ===========
+partition ``crayfish_channel``, one copy   9,606  1,509.3  3,531  10
 top       ``crayfish_sb``, own logic only  25,991 4,989.9  11,442 58
-========= ================================ ====== ======== ===== ===========
+========= ================================ ====== ======== ====== ===========
 
 At the top the partitions and the PHY are black boxes, and the port buffers (about 10,300) come
 later in placement. Eight partitions and the top give about 103,000 synthesized cells before

@@ -75,14 +75,14 @@ Steps
 The steps were run on a database that holds only the PHY and the M8 and M9 grid on the top's
 outline (about 2 minutes a run), then once on the full grid from a fresh floorplan.
 
-=============================================== ============ ============
-PHY supply pins, PHY alone                      VDD          VSS
-=============================================== ============ ============
-pins in 10 um pieces, north row outside         12.5 mV      13.9 mV
-pins in 5 um pieces                             11.2 mV      12.7 mV
-north row across the border, five points a strap 7.6 mV      10.8 mV
-west and east rows starting with VSS             7.9 mV      10.1 mV
-=============================================== ============ ============
+================================================= ============ ============
+PHY supply pins, PHY alone                        VDD          VSS
+================================================= ============ ============
+pins in 10 um pieces, north row outside           12.5 mV      13.9 mV
+pins in 5 um pieces                               11.2 mV      12.7 mV
+north row across the border, five points a strap  7.6 mV       10.8 mV
+west and east rows starting with VSS              7.9 mV       10.1 mV
+================================================= ============ ============
 
 Result
 ------
