@@ -551,6 +551,43 @@ Both are assumptions written into the PHY views.
 Timing is signed off per partition against its budgets, and flat across both
 levels with extracted parasitics.
 
+Partition port budgets
+----------------------
+
+The partition is timed alone against port budgets that follow from the
+floorplan. Mesh ports keep the block's 350 ps outside, since a partition's
+mesh pins lie under the block's mesh ports with only the port strip between.
+The link-side ports face the hub, and the outer channels sit about 480 um
+from it, so their budget counts the hub register's clock to output and the
+repeated wire.
+
+================================ ============ =============
+part of the 943 ps cycle         inputs (ps)  outputs (ps)
+================================ ============ =============
+hub register clock to output     60
+repeated wire, outer channel     400          400
+hub register setup and margin                 100
+budget outside the partition     500          500
+uncertainty                      28           28
+left inside the partition        415          415
+================================ ============ =============
+
+Minimum delays are 0 ps on every port, which is the hold case of the nearest
+channel. In ``shift`` every port gets 30% of the 10 ns period outside, as at
+the top. The budgets stand in ``signoff/crayfish_channel.toml`` and the
+channel SDC, and the routed partition meets them (sign-off run
+channel_full, SIGNOFF PASS).
+
+Flat timing checks the budgets from the other side, by how much of the cycle
+the top uses outside each partition. It has run only with the top's tree
+database and placement parasitics, since the top is not routed yet (run
+record "Own sign-off checks"). There the link side used 489 to 743 ps on
+inputs and 323 to 652 ps on outputs against 500, and the mesh inputs 723 to
+949 ps against 350, behind hold buffers of the top's tree repair. The budgets
+hold only once the top's tree clocks the hub and the partitions within the
+skew limit, which is the first work of the next pass, and they are checked
+again on the routed top.
+
 ========== ================== ===================
 level      signal layers      power layers
 ========== ================== ===================
