@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_place.png" width="640" alt="placed top level">
 
-The placed top level (run record "Third top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The partition itself is in `runs/partition_place.png`.
+The placed top level (run record "Third top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The routed partition, after its slew ECO, is in `runs/partition_route.png`.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS and through a full sign-off run. The top level has its scan chains, clock tree and power grid on the bump plan, and its first routing is the open step. **The block is not signed off**: every open item is in `signoff/pending` with its figure.
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). The top level has its scan chains, clock tree and power grid on the bump plan. Its first global route overflowed in the channels between partitions, where hold repair at the tree had put its buffers, so it has no routed database, GDS or full sign-off run yet (run record "Top clock tree, first pass"). **The block is not signed off**: every open item is in `signoff/pending` with its figure.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -20,14 +20,16 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 (top) and run channel_full (partition) |
 | partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
-| partition sign-off | SIGNOFF PASS | see below | run channel_full |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
 | channels between partitions | at most 12 um | 9.52 to 10.10 um | `scripts/partition_channels.py` on the placed top, record "Own sign-off checks" |
 | static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full1 |
-| top insertion delay and skew | 595 ps, 100 ps | 566.3 ps, 158.5 ps (tree, placement parasitics) | record "Top clock tree, first pass" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 633.3 ps, 189.7 ps (routed partition, top tree with placement parasitics) | `scripts/clock_insertion.py`, record "Own sign-off checks" |
 | SLVT share | at most 25% | partition 4.4%; block 3.4% with the placed top | partition final report; record "Own sign-off checks" |
-| top routing, GDS, full sign-off, flat timing | see `doc/spec.rst` | not finished | next step |
+| flat timing across both levels | no negative slack | setup -293.7 ps, hold -78.8 ps (same inputs) | `scripts/flat_timing.py`, record "Own sign-off checks" |
+| scan shift, 40 chains | every chain passes | pass on the routed partition and the restitched placed levels | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
+| top routing, GDS, full top sign-off, `make signoff` | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
@@ -57,7 +59,14 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 | `make test` | the CI checks: sign-off of sources, bench, coverage and mutants at both levels, reference-model tests, the partition flow through placement, early sign-off of both levels, the floorplan and scan target check, the four-state check and the SLOTS sweep |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make partition-place`, `make partition-report` | the channel partition through placement and its reports |
+| `make partition-final`, `make partition-abstract` | the partition through scan stitching, clock tree, routing, the slew ECO and GDS, and its LEF and per-corner Liberty views (about an hour on six threads) |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top level's synthesis, floorplan with its power grid, static drop estimate and placement |
+| `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS |
+| `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop with the PHY pin figure |
+| `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | the scan shift simulation of each level's final netlist, and its refused cases |
+| `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on the final outputs of both levels |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` at each level and the own checks, with a summary in `build/signoff_summary.txt` (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block in `build/handoff/` with a manifest, none of it signed off yet |
 | `make place` | both levels through placement |
 | `make views`, `make views-check` | the PHY views and the check that the committed ones are current |
 
