@@ -182,6 +182,10 @@ registers at the hub's mean arrival (the skew target of 100 ps asks for that too
 mesh inputs need no hold buffers, and keep the channels free of cells with placement
 blockages, so that any buffer left goes to the port strip.
 
+The tree database passes sign-off's early run (``signoff run signoff/crayfish_sb.toml --early
+build/top_alt/cts.odb``): lock, placement (taps on all 63,374 cells), exceptions, constrained
+and sdc, with 76,147 timed endpoints and 6 exceptions.
+
 Open
 ----
 
