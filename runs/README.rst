@@ -7,8 +7,8 @@ hold slack, global-route overflow, DRC count and standard-cell area. An empty fi
 measured in that run. Hold before a clock tree is read against ideal clocks and decides nothing.
 
 Each record (``*.rst``) gives the tool's own lines, the diagnosis, the fix that followed and the
-figures before and after. All timing figures rest on typical-only SRAM views and ideal clocks,
-so they are estimates.
+figures before and after. Figures on SRAM paths rest on typical-only views, and those before a clock tree on ideal
+clocks, so they are estimates.
 
 ================================ ==================================================
 record                           what it decided
@@ -27,6 +27,7 @@ record                           what it decided
 ``partition_route.rst``          clock tree, routing, GDS and views of the partition
 ``scan.rst``                     chains of both levels and the scan shift simulation
 ``own_checks.rst``               flat timing, insertion, SLVT share and channels
+``top_route.rst``                top scan, clock tree and the first global route
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png`` and ``top_place.png``.
+Layout pictures: ``partition_place.png``, ``partition_route.png`` and ``top_place.png``.
