@@ -94,8 +94,8 @@ nothing to find and no repair ran.
 Extracted timing
 ----------------
 
-Extracted parasitics read slower than the global-route estimate, not faster as the closing
-notes lead one to expect::
+Extracted parasitics read slower than the global-route estimate, not faster as ``signoff help
+closing`` leads one to expect::
 
   setup_wns_ps_slow -25.2
   setup_tns_ps_slow -522.7
