@@ -243,10 +243,33 @@ Hold inside the partition is only 0.6 ps at sign-off, which is less than the 4 t
 flat timing may take off it. Utilization stays at 57.7% on the first outline. The
 specification's frozen outline, 2.35 um wider, gives 54% for the same cells.
 
+Slew ECO
+--------
+
+The last miss of the second pass, 40 pins over the slew limit, was closed on the routed
+database by a scripted stage (``flow/partition/eco.tcl``, stage ``eco`` between ``repair`` and
+``final``). It repairs slew on the extracted wires, legalizes only new and resized cells around
+the held ones, and routes again the nets of every changed cell. It ran once by hand on four
+threads from a copy of ``repair.odb``, with the stage's stamp written to match, and make then
+built the final database, GDS and views from it::
+
+  [INFO RSZ-0034] Found 23 slew violations.
+  [INFO RSZ-0039] Resized 2 instances.
+  [INFO RSZ-0038] Inserted 21 buffers in 23 nets.
+  eco: 23 cells new, resized or moved
+  eco: 25 nets to route again
+  router violations 0
+
+The final report read setup +14.1 ps at the slow corner and hold +0.7 ps at the fast corner, on
+17,535 cells (4.4% SLVT). The full sign-off run that followed
+(``signoff run signoff/crayfish_channel.toml -j 4 --out build/signoff/channel_full``) ended::
+
+  SIGNOFF PASS crayfish_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 What is open
 ------------
 
-- 40 pins over the slew limit at the slow corner (second pass sign-off), which a scripted
-  repair on the routed database is to close.
-- Hold inside the partition has 0.6 ps at sign-off.
+- Hold inside the partition has 0.6 to 0.7 ps, less than flat timing may take off it.
 - Utilization 57.7% against 54% on the first outline.
+- The ECO ran on four threads and make's default is six, so a rebuild may route those 25 nets
+  a little differently.
