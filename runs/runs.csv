@@ -34,4 +34,4 @@ top_route first clock tree,top,cts,-251.4,-55227.6,-7.6,,,11425
 partition_route second pass,partition,route,12.6,0.0,0.3,0,0,2465.2
 partition_route second pass sign-off,partition,signoff,12.6,0.0,0.6,0,0,2429.6
 top_route first global route,top,global_route,,,,316344,,
-partition_route slew ECO sign-off,partition,signoff,14.1,0.0,0.7,0,0,2429.6
+partition_route slew ECO sign-off,partition,signoff,14.1,0.0,0.7,0,0,2431.2
