@@ -150,3 +150,15 @@ The random start stands in for it. Capture mode and the timing of shift at 100 M
 simulated (sign-off times the shift mode). The routed partition passed with the default
 ``make scan-sim-channel``. The top had not been routed yet, so ``scan-sim-sb`` has not run on
 the default ``build/top/final.odb``.
+
+Final partition
+---------------
+
+After the second routed pass and the slew ECO, ``make scan-sim-channel`` on the final partition
+netlist passed::
+
+  SCAN_SHIFT 4 chains, 2434 cycles, 0 failures
+  partition: chains 0 to 3, 883 to 884 flops, 3534 of 3534 scan flops
+  SCAN_SHIFT_CHECK PASS: channel, 4 chains
+
+The routed top does not exist yet, so ``make scan-sim-sb`` has not run on a final top netlist.

@@ -24,11 +24,11 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
 | channels between partitions | at most 12 um | 9.52 to 10.10 um | `scripts/partition_channels.py` on the placed top, record "Own sign-off checks" |
 | static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
-| partition IR drop | at most 1% | 0.51% | sign-off run channel_full1 |
+| partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 633.3 ps, 189.7 ps (routed partition, top tree with placement parasitics) | `scripts/clock_insertion.py`, record "Own sign-off checks" |
 | SLVT share | at most 25% | partition 4.4%; block 3.4% with the placed top | partition final report; record "Own sign-off checks" |
 | flat timing across both levels | no negative slack | setup -293.7 ps, hold -78.8 ps (same inputs) | `scripts/flat_timing.py`, record "Own sign-off checks" |
-| scan shift, 40 chains | every chain passes | pass on the routed partition and the restitched placed levels | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
+| scan shift, 40 chains | every chain passes | pass on the final partition (4 chains) and the restitched placed levels (40) | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
 | top routing, GDS, full top sign-off, `make signoff` | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
