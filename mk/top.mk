@@ -92,8 +92,11 @@ TOP_STITCH_INPUTS := $(TOP_DIR)/place.odb $(TOP_SCAN_STITCH)
 
 # Partition clock latency in ps for the tree's balance. Empty: the partition Liberty's own figure.
 PARTITION_CLOCK_LATENCY ?=
+# Lead of the partitions' registers on the hub's mean arrival in ps. Empty: the tree script's 60.
+PARTITION_CLOCK_LEAD ?=
 TOP_HOLD_MARGIN ?= 5
-TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
+  PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
   flow/top/crayfish_sb.sdc
 
@@ -138,7 +141,8 @@ endif
 	test -s $@
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPUTS))
-	set -o pipefail; $(TOP_ENV) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	set -o pipefail; $(TOP_ENV) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) \
+	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  STAGE_INPUT=$(TOP_DIR)/stitch.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 	test -s $@
 

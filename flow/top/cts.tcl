@@ -198,11 +198,16 @@ proc partition_arrival {index} {
   global partition_latency
   return [expr {[arrival [get_pins u_channel_$index/clk]] + $partition_latency}]
 }
+# A partition's balance point is the middle of its registers' spread plus its lead.
+proc partition_point {index} {
+  global partition_lead
+  return [expr {[partition_arrival $index] + $partition_lead}]
+}
 proc latest_partition {} {
-  return [tcl::mathfunc::max {*}[lmap index {0 1 2 3 4 5 6 7} {partition_arrival $index}]]
+  return [tcl::mathfunc::max {*}[lmap index {0 1 2 3 4 5 6 7} {partition_point $index}]]
 }
 proc earliest_partition {} {
-  return [tcl::mathfunc::min {*}[lmap index {0 1 2 3 4 5 6 7} {partition_arrival $index}]]
+  return [tcl::mathfunc::min {*}[lmap index {0 1 2 3 4 5 6 7} {partition_point $index}]]
 }
 
 # Delay buffers go in front of the given loads, one at a time, until the measured arrival
@@ -266,6 +271,20 @@ report_balance "arrivals before balance"
 # shares, or the partitions, first at the root of their row and then each at its own leaf.
 # The PHY pin then gets its own delay to lead the hub registers by the 150 ps of its internal
 # clock.
+#
+# The partitions lead the hub. Their mesh inputs count hold from the hub's mean arrival with a
+# minimum input delay of 0, and the partition's view holds them up to 85 ps past its clock pin
+# at the fast corner. With the middle of the partition's spread on the hub's mean, partition 3
+# missed hold on them by 28 ps at the fast corner, and repair put 5,582 buffers on the mesh
+# inputs, most in the channels between partitions, where global routing then overflowed. A lead
+# of 60 ps at the slow corner (about 35 at the fast) leaves the partitions at the trunk's own
+# arrival, and the mesh inputs about 20 ps of hold.
+if {[info exists ::env(PARTITION_CLOCK_LEAD)] && $::env(PARTITION_CLOCK_LEAD) ne ""} {
+  set partition_lead $::env(PARTITION_CLOCK_LEAD)
+} else {
+  set partition_lead 60
+}
+puts "cts: partitions balanced $partition_lead ps ahead of the hub's mean"
 set tolerance 10.0
 if {[latest_partition] > [group_arrival hub] + $tolerance} {
   delay_loads [get_full_name [get_nets -of_objects [get_pins $hub_buffer/A]]] [get_pins $hub_buffer/A] \
@@ -278,8 +297,8 @@ if {[earliest_partition] < $target - $tolerance} {
 }
 foreach index {0 1 2 3 4 5 6 7} {
   set pin [get_pins $leaf_buffer($index)/A]
-  if {[partition_arrival $index] < $target - $tolerance} {
-    delay_loads [get_full_name [get_nets -of_objects $pin]] $pin "partition_arrival $index" $target
+  if {[partition_point $index] < $target - $tolerance} {
+    delay_loads [get_full_name [get_nets -of_objects $pin]] $pin "partition_point $index" $target
   }
 }
 set target [group_arrival hub]
