@@ -106,7 +106,10 @@ TOP_ALLOW_CONGESTION ?= 1
 TOP_REPAIR_TNS ?= 0
 # setup repair on the global routes is left to the next pass, for the first full pass's time
 TOP_ROUTE_SETUP_REPAIR ?= 0
+# repair on the global routes, left out since it made no step in 25 minutes (flow/top/route.tcl)
+TOP_ROUTE_REPAIR ?= 0
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
   TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl \

@@ -43,22 +43,29 @@ report_tns -digits 1
 
 # repair on the global routes
 # Slew and capacitance follow the real wires now, and hold moves with them. Repaired nets are
-# routed again within the same session.
-global_route -start_incremental
-repair_design
-if {$::env(TOP_ROUTE_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
+# routed again within the same session. In the second full run repair_design had made no step
+# through 71,246 nets after 25 minutes, so the repair is left out unless TOP_ROUTE_REPAIR is 1,
+# and the routed top carries the misses that it would have mended (setup -322.3 ps and hold
+# -37.5 ps on the global routes of that run).
+if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  if {$::env(TOP_ROUTE_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
+  }
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  detailed_placement -max_displacement {2000 400}
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental {*}$congestion_args -congestion_report_file $rpt.congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "route: timing after repair on the global routes"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+} else {
+  puts "route: no repair on the global routes (TOP_ROUTE_REPAIR is not 1)"
 }
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-detailed_placement -max_displacement {2000 400}
-check_placement -verbose
-global_connect
-global_route -end_incremental {*}$congestion_args -congestion_report_file $rpt.congestion_repair.rpt
-estimate_parasitics -global_routing
-puts "route: timing after repair on the global routes"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
 # antennas
 # The kit's technology LEF has no antenna rules, so the check reads zero; it still runs, so that
