@@ -73,8 +73,8 @@ if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
 check_antennas -report_file $rpt.antenna.rpt
 
 # detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $rpt.drc.rpt \
-  -save_guide_updates -verbose 1
+# The layers come from set_routing_layers above: this router refuses its own layer flags (DRT-0509).
+detailed_route -output_drc $rpt.drc.rpt -save_guide_updates -verbose 1
 
 # fill every row
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
