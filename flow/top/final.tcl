@@ -53,8 +53,11 @@ foreach line [split $text "\n"] {
 }
 close $report
 
-report_cell_usage -verbose >> $rpt
-report_design_area >> $rpt
+# report_cell_usage takes no redirection of its own (STA-0566)
+sta::redirect_file_append_begin $rpt
+report_cell_usage
+report_design_area
+sta::redirect_file_end
 report_check_types -max_slew -max_capacitance -max_fanout >> $rpt
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min_max -format end -group_path_count 10 -digits 1 >> $rpt
