@@ -112,7 +112,7 @@ TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMEN
   TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
   TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR)
-TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl \
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl flow/top/route_def.tcl \
   flow/top/crayfish_sb.sdc
 
 TOP_FINAL_INPUTS := $(TOP_DIR)/route.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
@@ -151,8 +151,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPU
 
 # Detailed routing takes most of the stage: run make in the background and follow route.log.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUTE_INPUTS))
+	STAGE_INPUT=$(TOP_DIR)/cts.odb STAGE_OUTPUT=$(TOP_DIR)/route_input.def \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/route_def.tcl >$(TOP_DIR)/route_def.log 2>&1
 	set -o pipefail; $(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
-	  STAGE_INPUT=$(TOP_DIR)/cts.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/route.tcl >$(TOP_DIR)/route.log 2>&1 \
+	  STAGE_INPUT=$(TOP_DIR)/route_input.def STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/route.tcl >$(TOP_DIR)/route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	test -s $@
 

@@ -39,7 +39,12 @@ PIN_STEP = 0.144
 TRACK_OFFSET = 0.012
 TRACK_PITCH = 0.048
 CLOCK_GAP = 1.0
-PIN_SHAPES = {"M5": (0.024, 0.096), "M6": (0.032, 0.072)}
+# An M6 pin is reached by a via up to M7, whose 0.064 um tracks miss a pin of M6's own width
+# (DRT-0073 at the top), so M6 pins are 0.080 wide and always hold an M7 track.
+PIN_SHAPES = {"M5": (0.024, 0.096), "M6": (0.080, 0.072)}
+# M7's obstruction stops short of the north edge by this much, for the via onto each M6 pin.
+# M7 runs north and south, so no wire can run along the macro in that strip.
+M7_PIN_ACCESS = 0.2
 
 # supply straps on M8, each written as abutting 5 um pieces
 STRAP_WIDTH = 2.4
@@ -126,7 +131,8 @@ def write_lef(path):
     # no routing over the macro below M8
     lines.append("  OBS")
     for level in range(1, 8):
-        lines += [f"    LAYER M{level} ;", f"      RECT 0.000 0.000 {WIDTH:.3f} {HEIGHT:.3f} ;"]
+        top = HEIGHT - M7_PIN_ACCESS if level == 7 else HEIGHT
+        lines += [f"    LAYER M{level} ;", f"      RECT 0.000 0.000 {WIDTH:.3f} {top:.3f} ;"]
     lines += ["  END", f"END {MACRO}", "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 

@@ -1,6 +1,19 @@
 # crayfish_sb routing: global route to M7, repair on its wires, antennas, detailed route, fill
-read_db $::env(STAGE_INPUT)
 source flow/top/corners.tcl
+
+# The database carries each macro as the floorplan read it. The PHY's M6 pins were widened after
+# the first tree (DRT-0073, no access point), so the stage reads the LEFs afresh and the placed
+# design from the tree's DEF, and joins the supplies again.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef views/d2d_phy.lef
+read_lef $::env(PARTITION_LEF)
+read_def $::env(STAGE_INPUT)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
