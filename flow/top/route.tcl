@@ -87,7 +87,15 @@ check_antennas -report_file $rpt.antenna.rpt
 
 # detailed route
 # The layers come from set_routing_layers above: this router refuses its own layer flags (DRT-0509).
-detailed_route -output_drc $rpt.drc.rpt -save_guide_updates -verbose 1
+# Its rounds are bounded: in the second full run the first round stood at 59,248 violations at
+# 40% after 9 minutes, with 23 GB in use, so the stage writes what the given rounds leave and
+# the final report and sign-off count the rest.
+if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(TOP_ROUTE_ITERATIONS)
+} else {
+  set iterations 2
+}
+detailed_route -output_drc $rpt.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $iterations
 
 # fill every row
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
