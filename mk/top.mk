@@ -108,7 +108,7 @@ TOP_REPAIR_TNS ?= 0
 TOP_ROUTE_SETUP_REPAIR ?= 0
 # repair on the global routes, left out since it made no step in 25 minutes (flow/top/route.tcl)
 TOP_ROUTE_REPAIR ?= 0
-# detailed routing rounds (flow/top/route.tcl)
+# last detailed routing round, counted from 0 (flow/top/route.tcl)
 TOP_ROUTE_ITERATIONS ?= 2
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \

@@ -89,7 +89,7 @@ check_antennas -report_file $rpt.antenna.rpt
 # The layers come from set_routing_layers above: this router refuses its own layer flags (DRT-0509).
 # Its rounds are bounded: in the second full run the first round stood at 59,248 violations at
 # 40% after 9 minutes, with 23 GB in use, so the stage writes what the given rounds leave and
-# the final report and sign-off count the rest.
+# the final report and sign-off count the rest. The router runs rounds 0 to the given number.
 if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne ""} {
   set iterations $::env(TOP_ROUTE_ITERATIONS)
 } else {
