@@ -97,9 +97,18 @@ if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne
 }
 detailed_route -output_drc $rpt.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $iterations
 
+# The routed database is kept before filling, since the second full run lost 80 minutes of
+# routing when filling stopped.
+write_db [file rootname $::env(STAGE_OUTPUT)]_unfilled.odb
+
 # fill every row
-# Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only: decap cells added after routing can break spacing to the wires. Each
+# threshold voltage needs its own fillers (DPL-0050, no fillers found for LVTN).
+set fill_masters {}
+foreach vt {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
