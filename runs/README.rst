@@ -28,6 +28,8 @@ record                           what it decided
 ``scan.rst``                     chains of both levels and the scan shift simulation
 ``own_checks.rst``               flat timing, insertion, SLVT share and channels
 ``top_route.rst``                top scan, clock tree and the first global route
+``top_route_02.rst``             the tree's lead, PHY pin access, detailed route
+``make_signoff.rst``             ``make signoff`` from a clean checkout
 ================================ ==================================================
 
 Layout pictures: ``partition_place.png``, ``partition_route.png`` and ``top_place.png``.

@@ -35,3 +35,7 @@ partition_route second pass,partition,route,12.6,0.0,0.3,0,0,2465.2
 partition_route second pass sign-off,partition,signoff,12.6,0.0,0.6,0,0,2429.6
 top_route first global route,top,global_route,,,,316344,,
 partition_route slew ECO sign-off,partition,signoff,14.1,0.0,0.7,0,0,2431.2
+top_route_02 tree middle on hub mean,top,cts,-135.5,-65768.4,-6.9,,,11403
+top_route_02 tree 60 ps lead,top,cts,-166.0,-54057.7,-8.1,,,11043
+top_route_02 global route,top,global_route,-322.3,-182260.8,-37.5,11618,,
+top_route_02 detailed route round 2,top,detailed_route,,,,,131471,

@@ -93,3 +93,89 @@ Timing on the global routes read setup -322.3 ps and hold -37.5 ps. The repair o
 routes (``repair_design`` first) had made no step through 71,246 nets after 25 minutes, so the
 run was stopped and the stage now leaves that repair out unless ``TOP_ROUTE_REPAIR`` is 1. The
 routed top carries those misses.
+
+Pin access on the PHY
+---------------------
+
+Detailed routing first stopped at pin access::
+
+  [ERROR DRT-0073] No access point for u_phy/tx_beat[1] (d2d_phy).
+
+The PHY's M6 pins were 0.032 um wide on M5's track grid. M6 runs east and west, so the only way
+out of such a pin is a via up to M7, whose tracks (0.064 um apart, from x = 0.016 um) missed
+every pin, and M7's obstruction covered the via. Pin access on the tree's DEF, run alone in a
+separate session, decided the fix:
+
+=================================================== ==================================
+PHY LEF                                             pin access
+=================================================== ==================================
+as written                                          DRT-0073 on tx_beat[1]
+M5 and M7 obstructions 0.2 um short of the edge     DRT-0073 on tx_beat[1]
+M5, M6 and M7 obstructions 0.2 um short             DRT-0073 on tx_beat[1]
+M6 pins 0.080 um wide, M7 obstruction 0.2 um short  every pin reached (``#macroNoAp = 0``)
+=================================================== ==================================
+
+``scripts/phy_views.py`` now writes the last of these. The tree's database carries the PHY as
+the floorplan read it, so the route stage writes the tree's DEF and reads it back with the
+current LEFs (``flow/top/route_def.tcl``). The floorplan to tree stages of this run were built
+with the earlier LEF, whose pins differ only in width, so make would rebuild them; the route
+stage of this run was started by hand with the stage's own commands on 14 threads.
+
+Detailed route
+--------------
+
+The first round stood at 59,248 violations at 40% after 9 minutes with 23 GB in use, so the
+rounds are now bounded (``TOP_ROUTE_ITERATIONS``, last round 2). The three rounds took 23, 27
+and about 25 minutes::
+
+  [INFO DRT-0199]   Number of violations = 142837.
+  [INFO DRT-0199]   Number of violations = 123814.
+  [INFO DRT-0199]   Number of violations = 131471.
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0   7591   1087  13824    418   7872    405   5071    136   2156    133    626
+  eolKeepOut           0  10038      0  10482      0  17655      0   8473      0   2673      0    792
+  Metal Spacing        9   1914      0   5038      0   1663      0   2683      0   1537      0    256
+  Rect Only            0      0      0      0      0      0      0      0      0    819      0      0
+
+(second round). The router's report lists 54,117 markers, at most 10,000 of a kind. 49,849 of
+them (92%) lie in the band between x = 300 and 500 um, the hub's centre where the global route
+overflowed, and 1,129 over the PHY's north edge. All 819 ``Rect Only`` markers sit on the PHY's
+M6 pins (y = 69.9 to 70.0 um): the via's landing on the widened pin is not a plain rectangle,
+so the M6 pin needs a shape that holds the via's enclosure whole in the next pass.
+
+The stage then stopped at filling, before it wrote its database::
+
+  [ERROR DPL-0050] No fillers found for LVTN.
+  Error: route.tcl, 102 DPL-0050
+
+The filler list named only the RVT fillers. The stage now names the fillers of every threshold
+voltage and writes the routed database before filling. There was no time left in this pass to
+route again, so the top has no routed database, GDS or sign-off run.
+
+What the next pass needs
+------------------------
+
+* The hub's centre: the eight queues, the arbiter and ``tx_beat`` are packed at the hub
+  region's density where their buses meet. A lower density or a wider hub region there, and the
+  arbiter change in the first pass's record (which also takes the grant's fanout tree away),
+  are the candidates; the global route's overflow is the figure to judge them by.
+* The PHY's M6 pins, as above, with the owner's agreement.
+* A rebuild of the top from its floorplan on the current PHY LEF, then routing, the final
+  database, GDS and the full sign-off run.
+
+Figures
+-------
+
+=============================== ============== ============== ================
+figure (slow corner)            tree, middle   tree, 60 ps    global route
+                                on hub mean    lead
+=============================== ============== ============== ================
+setup WNS                       -135.5 ps      -166.0 ps      -322.3 ps
+setup TNS                       -65,768 ps     -54,058 ps     -182,261 ps
+hold WNS (both corners)         -6.9 ps        -8.1 ps        -37.5 ps
+hold buffers                    13,661         8,244
+global-route overflow                                         11,618
+detailed-route violations                                     131,471 (round 2)
+cell area (macros excluded)     11,403 um2     11,043 um2
+=============================== ============== ============== ================
