@@ -8,7 +8,7 @@ The placed top level (run record "Third top placement"): the eight channel parti
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). The top level has its scan chains, clock tree and power grid on the bump plan. Its first global route overflowed in the channels between partitions, where hold repair at the tree had put its buffers, so it has no routed database, GDS or full sign-off run yet (run record "Top clock tree, first pass"). **The block is not signed off**: every open item is in `signoff/pending` with its figure.
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). The top level has its scan chains, clock tree and power grid on the bump plan. In its second pass the partitions' clocks lead the hub by 60 ps, which took the hold buffers off the mesh inputs and the global route's overflow from 316,344 to 11,618 tracks, all in the hub's centre. Detailed routing then left 131,471 violations after three rounds, and the stage stopped at filling before it wrote its database, so the top has no routed database, GDS or full sign-off run yet (run records "Top clock tree, first pass" and "Top, second pass"). `make signoff` has run once from a clean checkout: the partition goes to GDS and SIGNOFF PASS in 73 minutes, and the top stopped at the PHY's pins, which were fixed after (record "`make signoff` from a clean checkout"). **The block is not signed off**: every open item is in `signoff/pending` with its figure.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -25,11 +25,14 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | channels between partitions | at most 12 um | 9.52 to 10.10 um | `scripts/partition_channels.py` on the placed top, record "Own sign-off checks" |
 | static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 633.3 ps, 189.7 ps (routed partition, top tree with placement parasitics) | `scripts/clock_insertion.py`, record "Own sign-off checks" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 633.3 ps, 189.7 ps (routed partition, first top tree with placement parasitics); the second tree's own report reads 585.4 ps and 176.9 ps | `scripts/clock_insertion.py`, record "Own sign-off checks"; tree stage, record "Top, second pass" |
 | SLVT share | at most 25% | partition 4.4%; block 3.4% with the placed top | partition final report; record "Own sign-off checks" |
 | flat timing across both levels | no negative slack | setup -293.7 ps, hold -78.8 ps (same inputs) | `scripts/flat_timing.py`, record "Own sign-off checks" |
 | scan shift, 40 chains | every chain passes | pass on the final partition (4 chains) and the restitched placed levels (40) | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
-| top routing, GDS, full top sign-off, `make signoff` | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
+| top global route | no overflow | 11,618 overflowing tracks, all in the hub's centre | record "Top, second pass" |
+| top detailed route | 0 violations | 131,471 after three rounds; no routed database written | record "Top, second pass" |
+| top GDS, full top sign-off | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
+| `make signoff` from a clean checkout | runs to its summary | 8,682 s, 4 of 15 parts pass (partition SIGNOFF PASS; top stopped at DRT-0073, since fixed) | record "`make signoff` from a clean checkout", commit 8b276c0 |
 
 The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
