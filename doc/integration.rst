@@ -79,12 +79,17 @@ We wrote the PHY's views from its data sheet (``scripts/phy_views.py`` writes
 the LEF and the Liberty at the slow, typical and fast corners). The LEF is 180
 x 70 um with signal pins on M5 and M6 along its north edge, obstructions on M1
 to M7 over the whole macro, a 10 um placement keep-out, and ``VDD`` and ``VSS``
-pins on M8 inside its footprint. The M6 pins are 0.080 um wide so that each
-holds an M7 track, and M7's obstruction stops 0.2 um short of the north edge
-for the via onto them. The router found no access point on M6 pins of M6's own
-width. The PHY's owner should confirm that its layout allows both. The Liberty has TX pins with 120 ps setup and
-25 ps hold against the clock pin plus 150 ps, and RX pins valid 260 ps after
-the clock pin. The PHY draws 60 mA from the core supply.
+pins on M8 inside its footprint. The M6 pins are 0.080 um wide and centred
+on the top's M7 tracks (x = 0.016 + k * 0.064 um from the macro's origin, which
+the floorplan puts on a 0.576 um grid), and M7's obstruction stops 0.2 um short
+of the north edge for the via onto them. The router found no access point on M6
+pins of M6's own width, and a via off the pin's centre left an M6 shape that is
+not a rectangle, which M6 forbids. The PHY's owner should confirm that its
+layout allows these pins and the opening in M7.
+
+The Liberty has TX pins with 120 ps setup and 25 ps hold against the clock pin
+plus 150 ps, and RX pins valid 260 ps after the clock pin. The PHY draws 60 mA
+from the core supply.
 
 Two figures in the views are assumptions. The RX pins' earliest change is
 taken as 150 ps after the clock pin, because they launch from the PHY's

@@ -46,7 +46,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth.v $(TOP_LEFS) flow/top/setup.tcl flow/t
 TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_LEFS) flow/top/setup.tcl flow/top/pdn.tcl flow/top/bumps.tcl
 TOP_IR_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) views/d2d_phy_tt.lib $(PARTITION_LIB_TT) flow/top/setup.tcl flow/top/ir.tcl flow/top/bumps.tcl
 TOP_SCAN_INPUTS := $(TOP_DIR)/pdn.odb scripts/scan_swap.py
-TOP_PLACE_INPUTS := $(TOP_DIR)/scan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/crayfish_sb.sdc
+TOP_PLACE_INPUTS := $(TOP_DIR)/scan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/hub_group.tcl flow/top/crayfish_sb.sdc
 
 $(TOP_DIR)/floorplan.stamp: $(call top_prerequisites,$(TOP_FLOORPLAN_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FLOORPLAN_INPUTS))
@@ -97,7 +97,7 @@ PARTITION_CLOCK_LEAD ?=
 TOP_HOLD_MARGIN ?= 5
 TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
   PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
-TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
+TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl flow/top/hub_group.tcl \
   flow/top/crayfish_sb.sdc
 
 TOP_LAYER_ADJUSTMENT ?= 0.10

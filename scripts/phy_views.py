@@ -40,8 +40,12 @@ TRACK_OFFSET = 0.012
 TRACK_PITCH = 0.048
 CLOCK_GAP = 1.0
 # An M6 pin is reached by a via up to M7, whose 0.064 um tracks miss a pin of M6's own width
-# (DRT-0073 at the top), so M6 pins are 0.080 wide and always hold an M7 track.
+# (DRT-0073 at the top), so M6 pins are 0.080 wide and centred on an M7 track. Off the track,
+# the via's M6 landing (0.054 um) stuck out of the pin, and M6 allows only plain rectangles
+# (819 Rect Only markers in the second top pass).
 PIN_SHAPES = {"M5": (0.024, 0.096), "M6": (0.080, 0.072)}
+M7_TRACK_OFFSET = 0.016
+M7_TRACK_PITCH = 0.064
 # M7's obstruction stops short of the north edge by this much, for the via onto each M6 pin.
 # M7 runs north and south, so no wire can run along the macro in that strip.
 M7_PIN_ACCESS = 0.2
@@ -56,6 +60,11 @@ STRAP_PIECES = 36
 def snap(value):
     steps = round((value - TRACK_OFFSET) / TRACK_PITCH)
     return round(TRACK_OFFSET + steps * TRACK_PITCH, 3)
+
+
+def on_m7_track(value):
+    steps = round((value - M7_TRACK_OFFSET) / M7_TRACK_PITCH)
+    return round(M7_TRACK_OFFSET + steps * M7_TRACK_PITCH, 3)
 
 
 def pin_names():
@@ -74,7 +83,10 @@ def pin_places():
     for start, names in ((west, transmit), (east, receive)):
         for index, name in enumerate(names):
             layer = "M5" if index % 2 == 0 else "M6"
-            places.append((name, layer, round(start + index * PIN_STEP, 3)))
+            x = round(start + index * PIN_STEP, 3)
+            if layer == "M6":
+                x = on_m7_track(x)
+            places.append((name, layer, x))
     assert min(x for _, _, x in places) > 1.0
     assert max(x for _, _, x in places) < WIDTH - 1.0
     return sorted(places, key=lambda place: place[2])

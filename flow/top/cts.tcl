@@ -1,6 +1,7 @@
 # crayfish_sb clock: trunk to the partitions, branch to the hub and the PHY, register trees, repair
 read_db $::env(STAGE_INPUT)
 source flow/top/corners.tcl
+source flow/top/hub_group.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -356,6 +357,7 @@ report_balance "arrivals after balance"
 
 # Port budgets follow the registers' mean arrival, so the constraints are read again.
 source flow/top/crayfish_sb.sdc
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 
 # The legalization after repair moved leaf and trunk buffers by up to tens of um in the first
@@ -384,12 +386,14 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 
 # Legalizing the hold buffers cost setup (-163 to -251 ps in the first run), so setup is
 # repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect

@@ -1,6 +1,7 @@
 # crayfish_sb placement with repair, timed at the slow corner
 read_db $::env(STAGE_INPUT)
 source flow/top/setup.tcl
+source flow/top/hub_group.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
@@ -42,6 +43,7 @@ foreach bterm [$block getBTerms] {
 puts "place: $port_buffers port buffers in the strip"
 
 # global placement
+hub_adopt
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 write_db [file rootname $::env(STAGE_OUTPUT)]_global.odb
 estimate_parasitics -placement
@@ -60,14 +62,17 @@ estimate_parasitics -placement
 # The broadcast and flit buses cross up to 400 um of band, so repeaters go in every 180 um.
 # Below 151 um the resizer warns that repeaters add delay.
 repair_design -max_wire_length 180
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 
 # Legalization after repair cost the hub 89 ps in the second run (repair ended at +0.45 ps,
 # the fresh estimate read -88.8), so we repair once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+hub_adopt
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
