@@ -109,7 +109,7 @@ TOP_ROUTE_SETUP_REPAIR ?= 0
 # repair on the global routes, left out since it made no step in 25 minutes (flow/top/route.tcl)
 TOP_ROUTE_REPAIR ?= 0
 # last detailed routing round, counted from 0 (flow/top/route.tcl)
-TOP_ROUTE_ITERATIONS ?= 2
+TOP_ROUTE_ITERATIONS ?= 4
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
@@ -117,7 +117,14 @@ TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMEN
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl flow/top/route_def.tcl \
   flow/top/crayfish_sb.sdc
 
-TOP_FINAL_INPUTS := $(TOP_DIR)/route.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
+# ECO on the routed top: hold repair on its extracted wires, then further routing rounds
+TOP_ECO_ITERATIONS ?= 8
+TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  TOP_ECO_ITERATIONS=$(TOP_ECO_ITERATIONS)
+TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
+  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/crayfish_sb.sdc
+
+TOP_FINAL_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
   flow/top/crayfish_sb.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
 
@@ -129,6 +136,9 @@ $(TOP_DIR)/cts.stamp: $(call top_prerequisites,$(TOP_CTS_INPUTS)) FORCE
 
 $(TOP_DIR)/route.stamp: $(call top_prerequisites,$(TOP_ROUTE_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_INPUTS))
+
+$(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
 
 $(TOP_DIR)/final.stamp: $(call top_prerequisites,$(TOP_FINAL_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FINAL_INPUTS))
@@ -160,8 +170,19 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUT
 	  || { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	test -s $@
 
+# The route stage writes its database before filling too, and the ECO starts from that one.
+$(TOP_DIR)/route_unfilled.odb: $(TOP_DIR)/route.odb ;
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPUTS))
+	$(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$(TOP_DIR)/eco_input.spef \
+	  openroad -no_splash -exit flow/top/extract.tcl >$(TOP_DIR)/extract.log 2>&1 || { tail -20 $(TOP_DIR)/extract.log; exit 1; }
+	set -o pipefail; $(TOP_ENV) $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_DIR)/eco_input.spef \
+	  STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/eco.tcl >$(TOP_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
+	test -s $@
+
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(call top_prerequisites,$(TOP_FINAL_INPUTS))
-	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/route.odb STAGE_OUTPUT=$@ \
+	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/eco.odb STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 	test -s $@
 
@@ -192,9 +213,10 @@ top-place: $(TOP_DIR)/place.odb
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-final top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-eco top-final top-picture
 
 FORCE:

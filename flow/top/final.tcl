@@ -4,6 +4,23 @@ source flow/top/corners.tcl
 set block [ord::get_db_block]
 set out [file rootname $::env(STAGE_OUTPUT)]
 
+# Nets named after cells
+# The tree stage gave each buffer that it inserted and its output net one name, and Verilog
+# keeps cells and nets in one name space (the gate-level simulation's reader stopped on it).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set fresh ${name}_net
+    if {[$block findNet $fresh] ne "NULL"} {
+      error "final: cannot rename net $name, $fresh exists"
+    }
+    $net rename $fresh
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed after the cells that drive them"
+
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_db $::env(STAGE_OUTPUT)
 write_def $out.def
@@ -41,17 +58,27 @@ foreach corner {slow fast} {
 report_tns -max -digits 1 >> $rpt
 report_tns -min -digits 1 >> $rpt
 
-# global route overflow and router markers, from the route stage's log
-set log [open [file rootname $::env(STAGE_INPUT)].log]
-set text [read $log]
-close $log
-set report [open $rpt a]
-foreach line [split $text "\n"] {
-  if {[regexp {Total overflow|Final number of vias|Number of violations =|GRT-0096|Total wire length} $line]} {
-    puts $report "route: [string trim $line]"
+# global route overflow and router markers, from the logs of the route and ECO stages
+set stages {}
+foreach stage {route eco} {
+  set path [file dirname $::env(STAGE_INPUT)]/$stage.log
+  if {[file exists $path]} {
+    lappend stages $stage
+    set log [open $path]
+    set text [read $log]
+    close $log
+    set report [open $rpt a]
+    foreach line [split $text "\n"] {
+      if {[regexp {Total overflow|Final number of vias|Number of violations =|GRT-0096|Total wire length =} $line]} {
+        puts $report "$stage: [string trim $line]"
+      }
+    }
+    close $report
   }
 }
-close $report
+if {"route" ni $stages} {
+  error "final: no route stage log beside [file tail $::env(STAGE_INPUT)]"
+}
 
 # report_cell_usage takes no redirection of its own (STA-0566)
 sta::redirect_file_append_begin $rpt

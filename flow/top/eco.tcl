@@ -1,0 +1,130 @@
+# crayfish_sb ECO on the routed top: hold repair on extracted wires, then the router's further rounds
+source flow/top/corners.tcl
+source flow/top/hub_group.tcl
+read_db $::env(STAGE_INPUT)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [file rootname $::env(STAGE_OUTPUT)]
+
+set ::MODE flow
+set ::clock_tree_built 1
+source flow/top/crayfish_sb.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_max_transition 320 [current_design]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
+
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# cells as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# hold repair
+# The routed top of the third pass read hold -42.7 ps at the fast corner on the mesh inputs of
+# the odd partitions, which the tree stage had met on placement parasitics. The repair runs
+# without the incremental global route: in its first run every changed net had lost its wires
+# by the time they were counted, and the incremental route stopped with GRT-0116.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# Only new and resized cells move: the rest are held while they are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+# New cells in or just under the port strip join its group, or the legalizer would move them
+# away from the partitions' mesh pins, which sit on the strip's south edge.
+set strip [$block findGroup port_buffers]
+set strip_box [lindex [[$strip getRegion] getBoundaries] 0]
+set strip_cells 0
+foreach inst $changed {
+  if {[$inst getGroup] ne "NULL"} continue
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= [$strip_box yMin] - 3 * $dbu && $y <= [$strip_box yMax]} {
+    $strip addInst $inst
+    incr strip_cells
+  }
+}
+puts "eco: $strip_cells new cells joined the port strip"
+hub_adopt
+detailed_placement -max_displacement {2000 400}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]
+      && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
+check_placement -verbose
+global_connect
+puts "eco: [llength $changed] cells new, resized or moved"
+
+# The wires of every net on a changed cell are removed and routed again.
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+# Repair itself leaves the nets that it splits without wires.
+set routed 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  } else {
+    incr unrouted
+  }
+}
+puts "eco: wires removed from [dict size $rerouted] nets, $unrouted nets to route, $routed keep their wires"
+if {$unrouted == 0 && [llength $changed] > 0} {
+  error "eco: [llength $changed] cells changed but every net keeps its wires"
+}
+
+# Global routing gives guides to the nets without wires. Its overflow is reported, and the
+# detailed router takes what is left.
+global_route -allow_congestion -congestion_report_file $out.congestion.rpt -verbose
+
+# detailed route
+# The router keeps the routed wires and takes up the markers that the route stage left.
+detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ECO_ITERATIONS)
+write_db ${out}_unfilled.odb
+
+# fill every row
+set fill_masters {}
+foreach vt {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $::env(STAGE_OUTPUT)

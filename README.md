@@ -18,7 +18,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | freed slot to credit | at most 5 cycles | 3 | same run |
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 (top) and run channel_full (partition) |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
 | partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
@@ -34,7 +34,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | top GDS, full top sign-off | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
 | `make signoff` from a clean checkout | runs to its summary | 8,682 s, 4 of 15 parts pass (partition SIGNOFF PASS; top stopped at DRT-0073, since fixed) | record "`make signoff` from a clean checkout", commit 8b276c0 |
 
-The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
+The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
 ## Layout of the repository
 
