@@ -114,9 +114,59 @@ if {$unrouted == 0 && [llength $changed] > 0} {
 # detailed router takes what is left.
 global_route -allow_congestion -congestion_report_file $out.congestion.rpt -verbose
 
+write_db ${out}_placed.odb
+
 # detailed route
-# The router keeps the routed wires and takes up the markers that the route stage left.
-detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ECO_ITERATIONS)
+# The router keeps the routed wires and takes up the markers that the route stage left. In the
+# third pass it stopped at pin access on a flop that the ECO had not touched (DRT-1231): that
+# cell's nets lose their wires, are given guides again, and the router runs once more. The
+# error's own text names the pin only in the log, so the router's output is teed into a string.
+proc route_detailed {block out attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ECO_ITERATIONS)} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return 1
+  }
+  if {$attempt >= 10 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell_name pin_name]} {
+    error "eco: detailed route failed: $message"
+  }
+  puts "eco: detailed route stopped at $cell_name/$pin_name, attempt [expr {$attempt + 1}]: the cell's nets are routed again"
+  set cell [$block findInst $cell_name]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $cell_name"
+  }
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -allow_congestion -congestion_report_file $out.congestion_$attempt.rpt
+  return 0
+}
+
+# Both stops of the third pass were on a flop's scan enable, whose nets kept their wires, so
+# every net on a scan enable pin is routed again from the start.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set enable_nets [$net getName] 1
+  }
+}
+puts "eco: [dict size $enable_nets] scan enable nets routed again"
+if {[dict size $enable_nets]} {
+  global_route -allow_congestion -congestion_report_file $out.congestion_enable.rpt
+}
+
+set attempt 0
+while {![route_detailed $block $out $attempt]} {
+  incr attempt
+}
 write_db ${out}_unfilled.odb
 
 # fill every row
