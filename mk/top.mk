@@ -124,7 +124,11 @@ TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco.tcl flow/top/hub_group.tcl flow/top/crayfish_sb.sdc
 
-TOP_FINAL_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
+# The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
+# with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
+TOP_ECO ?= 0
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
+TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
   flow/top/crayfish_sb.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
 
@@ -182,7 +186,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPU
 	test -s $@
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(call top_prerequisites,$(TOP_FINAL_INPUTS))
-	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/eco.odb STAGE_OUTPUT=$@ \
+	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_FINAL_SOURCE) STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 	test -s $@
 

@@ -60,7 +60,8 @@ report_tns -min -digits 1 >> $rpt
 
 # global route overflow and router markers, from the logs of the route and ECO stages
 set stages {}
-foreach stage {route eco} {
+set logged [expr {[file tail $::env(STAGE_INPUT)] eq "eco.odb" ? {route eco} : {route}}]
+foreach stage $logged {
   set path [file dirname $::env(STAGE_INPUT)]/$stage.log
   if {[file exists $path]} {
     lappend stages $stage
