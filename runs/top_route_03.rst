@@ -167,3 +167,48 @@ this pass signs off the route stage's database with its hold misses. The ECO's r
 a figure: it brought hold from -47.7 to -17.2 ps on the stage's own extraction. Its routing
 needs the reason for the rise before it runs again: the 4,058 hold buffers in the 8 um port
 strip, right at the partitions' mesh pins, are the first suspect.
+
+Final stage
+-----------
+
+The final stage read the route stage's database (``TOP_ECO`` = 0), renamed the 17 nets and
+extracted it. Its own report (flow mode, scan enable free)::
+
+  slow setup worst slack -139.1 ps
+  slow hold worst slack -16.5 ps
+  fast setup worst slack 69.8 ps
+  fast hold worst slack -41.9 ps
+
+The GDS (``flow/top/gds.py``) is 486 MB, with the routed partitions' layout and the PHY as a
+black box. ``runs/top_route.png`` is drawn from it; filler cells cover every row, so the
+picture is mostly their outline.
+
+Own checks
+----------
+
+On the final netlists and sign-off's parasitics of both levels (run sb_full for the top and
+channel_full for the partition):
+
+================================ =========================================== ========
+check                            figure                                      outcome
+================================ =========================================== ========
+flat timing, func, SS            setup -108.2 ps, hold -50.7 ps              fail
+flat timing, func, FF            setup +237.5 ps, hold -66.5 ps              fail
+flat timing, shift, SS           setup -1,251.8 ps, hold -28.2 ps            fail
+flat timing, shift, FF           setup +612.0 ps, hold -50.4 ps              fail
+insertion and skew (func, SS)    insertion 544.9 ps, skew 163.9 ps           fail
+PHY clock pin                    -155.7 ps from the register mean            (about -150)
+SLVT share                       top 3.8%, partition 4.7%, block 4.4%        pass
+channels between partitions      widest 10.10 um                             pass
+scan shift simulation, 40 chains every chain                                 pass
+================================ =========================================== ========
+
+The worst functional setup path runs from a queue head (``g_queue[5].u_queue/_1932_``) into
+``tx_beat``, the grant-to-pop path of the earlier records. The hold misses are the mesh
+inputs: each partition's mesh-side input budget is overspent, most on the odd partitions::
+
+  u_channel_4 mesh side inputs: setup 326.7 ps, hold -21.0 ps, outside uses 392.8 of 350 ps
+  u_channel_5 mesh side inputs: setup 355.9 ps, hold -66.5 ps, outside uses 431.6 of 350 ps
+
+The shift mode's setup miss runs from ``scan_en`` to ``mesh_out_valid[7]``, the gating of
+finding 6; it was not examined further in this pass.

@@ -49,6 +49,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, synchronised by two flops in reset_sync"
 
+# The top's scan inputs pass straight to the partitions' scan_in pins, which feed only the SI
+# pins of scan flops. The functional mode holds scan_en at 0, so those pins select nothing.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel_*.scan_in"]
+modes = ["func"]
+reason = "scan data, held by the tester outside shift; with scan_en at 0 the partitions' scan flops take D, not SI"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -4,11 +4,13 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_place.png" width="640" alt="placed top level">
 
-The placed top level (run record "Third top placement"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. The routed partition, after its slew ECO, is in `runs/partition_route.png`.
+<img src="runs/top_route.png" width="640" alt="routed top level">
+
+The placed top level of the third top pass (run record "Top, third pass"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the same pass, drawn from its GDS. The routed partition, after its slew ECO, is in `runs/partition_route.png`.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). The top level has its scan chains, clock tree and power grid on the bump plan. In its second pass the partitions' clocks lead the hub by 60 ps, which took the hold buffers off the mesh inputs and the global route's overflow from 316,344 to 11,618 tracks, all in the hub's centre. Detailed routing then left 131,471 violations after three rounds, and the stage stopped at filling before it wrote its database, so the top has no routed database, GDS or full sign-off run yet (run records "Top clock tree, first pass" and "Top, second pass"). `make signoff` has run once from a clean checkout: the partition goes to GDS and SIGNOFF PASS in 73 minutes, and the top stopped at the PHY's pins, which were fixed after (record "`make signoff` from a clean checkout"). **The block is not signed off**: every open item is in `signoff/pending` with its figure.
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Detailed routing left 603 violations after five rounds. An ECO stage for hold was written and run, but its routing did not converge and was stopped, so the routed database is signed off without it. The top's full sign-off run (run sb_full) does not pass: its misses are listed in `signoff/pending` with their figures. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -22,16 +24,16 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
-| channels between partitions | at most 12 um | 9.52 to 10.10 um | `scripts/partition_channels.py` on the placed top, record "Own sign-off checks" |
+| channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, third pass" |
 | static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 633.3 ps, 189.7 ps (routed partition, first top tree with placement parasitics); the second tree's own report reads 585.4 ps and 176.9 ps | `scripts/clock_insertion.py`, record "Own sign-off checks"; tree stage, record "Top, second pass" |
-| SLVT share | at most 25% | partition 4.4%; block 3.4% with the placed top | partition final report; record "Own sign-off checks" |
-| flat timing across both levels | no negative slack | setup -293.7 ps, hold -78.8 ps (same inputs) | `scripts/flat_timing.py`, record "Own sign-off checks" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 544.9 ps, skew 163.9 ps; PHY pin -155.7 ps from the register mean | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, third pass" |
+| SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, third pass" |
+| flat timing across both levels | no negative slack | func: setup -108.2 ps (SS), hold -50.7 ps (SS) and -66.5 ps (FF); shift: setup -1,251.8 ps (SS), hold -50.4 ps (FF) | `scripts/flat_timing.py` on both routed levels with sign-off's parasitics, record "Top, third pass" |
 | scan shift, 40 chains | every chain passes | pass on the final partition (4 chains) and the restitched placed levels (40) | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
-| top global route | no overflow | 11,618 overflowing tracks, all in the hub's centre | record "Top, second pass" |
-| top detailed route | 0 violations | 131,471 after three rounds; no routed database written | record "Top, second pass" |
-| top GDS, full top sign-off | see `doc/spec.rst` | not reached in this pass | `signoff/pending` |
+| top global route | no overflow | 1 overflowing track (11,618 in the second pass) | record "Top, third pass" |
+| top detailed route | 0 violations | 603 after five rounds | record "Top, third pass" |
+| top GDS, full top sign-off | SIGNOFF PASS | GDS written; the full run fails, see `signoff/pending` | run sb_full, record "Top, third pass" |
 | `make signoff` from a clean checkout | runs to its summary | 8,682 s, 4 of 15 parts pass (partition SIGNOFF PASS; top stopped at DRT-0073, since fixed) | record "`make signoff` from a clean checkout", commit 8b276c0 |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
@@ -64,7 +66,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 | `make partition-place`, `make partition-report` | the channel partition through placement and its reports |
 | `make partition-final`, `make partition-abstract` | the partition through scan stitching, clock tree, routing, the slew ECO and GDS, and its LEF and per-corner Liberty views (about an hour on six threads) |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top level's synthesis, floorplan with its power grid, static drop estimate and placement |
-| `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS |
+| `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS (`TOP_ECO=1` puts the hold ECO, `make top-eco`, between routing and the final stage) |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop with the PHY pin figure |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | the scan shift simulation of each level's final netlist, and its refused cases |
 | `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on the final outputs of both levels |
