@@ -30,6 +30,7 @@ record                           what it decided
 ``top_route.rst``                top scan, clock tree and the first global route
 ``top_route_02.rst``             the tree's lead, PHY pin access, detailed route
 ``make_signoff.rst``             ``make signoff`` from a clean checkout
+``top_route_03.rst``             the hub group, routing, GDS, the hold ECO and the top's sign-off
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png``, ``partition_route.png`` and ``top_place.png``.
+Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (its routed GDS).

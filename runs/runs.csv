@@ -39,3 +39,8 @@ top_route_02 tree middle on hub mean,top,cts,-135.5,-65768.4,-6.9,,,11403
 top_route_02 tree 60 ps lead,top,cts,-166.0,-54057.7,-8.1,,,11043
 top_route_02 global route,top,global_route,-322.3,-182260.8,-37.5,11618,,
 top_route_02 detailed route round 2,top,detailed_route,,,,,131471,
+top_route_03 placement,top,place,-80.4,,,,,
+top_route_03 tree,top,cts,-186.1,-1013.9,4.9,,,
+top_route_03 global route,top,global_route,-163.3,-27235.4,-16.2,1,,
+top_route_03 detailed route round 4,top,detailed_route,,,,,603,
+top_route_03 final,top,final,-139.1,-1555.4,-41.9,1,603,

@@ -1,5 +1,5 @@
 Top, third pass: the hub group, a clean global route, routing, GDS and sign-off
-===========================================================================
+===============================================================================
 
 This pass rebuilds the top from its floorplan with ``make top-final`` on 14 threads, on the
 views of the signed-off partition (run channel_full) and the PHY LEF with its M6 pins on M7
