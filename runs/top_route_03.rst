@@ -212,3 +212,38 @@ inputs: each partition's mesh-side input budget is overspent, most on the odd pa
 
 The shift mode's setup miss runs from ``scan_en`` to ``mesh_out_valid[7]``, the gating of
 finding 6; it was not examined further in this pass.
+
+Sign-off
+--------
+
+``signoff run signoff/crayfish_sb.toml -j 12 --out build/signoff/sb_full`` ran on the final
+database and GDS of this pass. Checks reported so far:
+
+============ ======== ====================================================================
+check        outcome  figure
+============ ======== ====================================================================
+lock, size,  pass     25,975 synthesized cells; 29 of 30 mutants and 20 of 20 in control
+design,               logic caught
+bench,
+coverage,
+mutants
+structure,   pass     scan_en held at 0 for the comparisons
+equiv, rtl,
+gatesim
+placement,   pass
+grid, power,
+corners
+antenna      N/A      the kit has no antenna rules
+crossings    open     32 scan_in bits into the partitions' scan_in pins, unlisted in func
+drc          open     94,556 V6.S.1-2-3 markers on 552 of 2,759 windows (the grid's M2 to M7
+                      via stacks, placed without a cut pitch); 58 M4, M5, V4 and V5
+                      spacing markers east of the PHY's keep-out
+lvs          open     60 shorts, most on tx_beat nets
+slack        open     setup -108.2 ps (SS, g_queue[5] head into tx_beat, 892 endpoints);
+                      hold -35.6 ps (FF, mesh inputs of partition 5, 1,085 endpoints)
+============ ======== ====================================================================
+
+The V6 markers come from ``add_pdn_connect -grid core -layers {M2 M7}`` in
+``flow/top/pdn.tcl``, whose via arrays keep pdngen's default cut spacing. The partitions'
+connection from M6 to M7 already has ``-cut_pitch 0.078``. Fixing that needs a rebuild from the
+grid stage, which this pass had no time for.
