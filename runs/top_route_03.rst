@@ -239,6 +239,8 @@ drc          open     94,556 V6.S.1-2-3 markers on 552 of 2,759 windows (the gri
                       via stacks, placed without a cut pitch); 58 M4, M5, V4 and V5
                       spacing markers east of the PHY's keep-out
 lvs          open     60 shorts, most on tx_beat nets
+parasitics   pass     every loaded net annotated after the renaming
+electrical   open     352 pins over the 320 ps slew limit at SS, worst 405.4 ps in tx_beat
 slack        open     setup -108.2 ps (SS, g_queue[5] head into tx_beat, 892 endpoints);
                       hold -35.6 ps (FF, mesh inputs of partition 5, 1,085 endpoints)
 ============ ======== ====================================================================
@@ -247,3 +249,7 @@ The V6 markers come from ``add_pdn_connect -grid core -layers {M2 M7}`` in
 ``flow/top/pdn.tcl``, whose via arrays keep pdngen's default cut spacing. The partitions'
 connection from M6 to M7 already has ``-cut_pitch 0.078``. Fixing that needs a rebuild from the
 grid stage, which this pass had no time for.
+
+The run had not finished when the session ended. Its audits of the timing modes took about an
+hour each, and clocks, sdc, constrained, exceptions, ir, routing, levels, goals, faults and
+record had not reported. Their pending rows say so.

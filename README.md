@@ -10,7 +10,7 @@ The placed top level of the third top pass (run record "Top, third pass"): the e
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Detailed routing left 603 violations after five rounds. An ECO stage for hold was written and run, but its routing did not converge and was stopped, so the routed database is signed off without it. The top's full sign-off run (run sb_full) does not pass: its misses are listed in `signoff/pending` with their figures. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Detailed routing left 603 violations after five rounds. An ECO stage for hold was written and run, but its routing did not converge and was stopped, so the routed database is signed off without it. The top's full sign-off run (run sb_full) does not pass, and it had not finished its last checks when the session ended: its misses and the checks not yet reported are listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
