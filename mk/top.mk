@@ -106,15 +106,22 @@ TOP_ALLOW_CONGESTION ?= 1
 TOP_REPAIR_TNS ?= 0
 # setup repair on the global routes is left to the next pass, for the first full pass's time
 TOP_ROUTE_SETUP_REPAIR ?= 0
-# repair on the global routes, left out since it made no step in 25 minutes (flow/top/route.tcl)
-TOP_ROUTE_REPAIR ?= 0
+# slew and hold repair on the global routes (flow/top/route.tcl), slew margin in percent,
+# hold margin in ps
+TOP_ROUTE_REPAIR ?= 1
+TOP_ROUTE_SLEW_MARGIN ?= 30
+TOP_ROUTE_HOLD_MARGIN ?= 15
+TOP_ROUTE_HOLD_REPAIR ?= 0
 # last detailed routing round, counted from 0 (flow/top/route.tcl)
-TOP_ROUTE_ITERATIONS ?= 4
+TOP_ROUTE_ITERATIONS ?= 20
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+  TOP_ROUTE_HOLD_REPAIR=$(TOP_ROUTE_HOLD_REPAIR) \
   TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl flow/top/route_def.tcl \
+  flow/top/grid_vias.tcl flow/top/hub_group.tcl \
   flow/top/crayfish_sb.sdc
 
 # ECO on the routed top: hold repair on its extracted wires, then further routing rounds

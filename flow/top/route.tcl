@@ -14,9 +14,15 @@ read_def $::env(STAGE_INPUT)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set block [ord::get_db_block]
+
+# grid V6 arrays at the deck's cut spacing, before the router reads them
+source flow/top/grid_vias.tcl
+grid_v6_repitch $block
+source flow/top/hub_group.tcl
+
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set block [ord::get_db_block]
 
 set ::MODE flow
 set ::clock_tree_built 1
@@ -56,17 +62,45 @@ report_tns -digits 1
 
 # repair on the global routes
 # Slew and capacitance follow the real wires now, and hold moves with them. Repaired nets are
-# routed again within the same session. In the second full run repair_design had made no step
-# through 71,246 nets after 25 minutes, so the repair is left out unless TOP_ROUTE_REPAIR is 1,
-# and the routed top carries the misses that it would have mended (setup -322.3 ps and hold
-# -37.5 ps on the global routes of that run).
+# routed again within the same session. In the second full run, with 11,618 overflowing tracks,
+# repair_design had made no step through 71,246 nets after 25 minutes. The third run routed
+# globally with one overflow and no repair, and sign-off then found 352 pins over the slew limit
+# (queue heads driving 105 um into tx_beat from x1 gates) and hold 20 ps worse at the mesh
+# inputs than this stage's own figure. The slew margin and the wider hold margin stand for
+# that difference between global routes and extraction.
 if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN)
+  puts "route: after repair_design"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
   if {$::env(TOP_ROUTE_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS)
   }
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  # Hold repair here runs the incremental global route again after every buffer: in the fourth
+  # pass it had not ended its first pass through 7,538 endpoints after 35 minutes, with each
+  # sample of its stack inside FastRoute. It is left out unless TOP_ROUTE_HOLD_REPAIR is 1.
+  if {$::env(TOP_ROUTE_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+  }
+
+  # New cells in or just under the port strip join its group, and those in the hub's region
+  # join the hub's, or the legalizer would move them out of both regions.
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [$block findGroup port_buffers]
+  set strip_box [lindex [[$strip getRegion] getBoundaries] 0]
+  set strip_cells 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= [$strip_box yMin] - 3 * $dbu && $y <= [$strip_box yMax]} {
+      $strip addInst $inst
+      incr strip_cells
+    }
+  }
+  puts "route: $strip_cells new cells joined the port strip"
+  hub_adopt
   detailed_placement -max_displacement {2000 400}
   check_placement -verbose
   global_connect
