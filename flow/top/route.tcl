@@ -85,13 +85,15 @@ if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
   }
 
   # New cells in or just under the port strip join its group, and those in the hub's region
-  # join the hub's, or the legalizer would move them out of both regions.
+  # join the hub's, or the legalizer would move them out of both regions. The clock trunk's
+  # fixed buffers in the strip stay out of it, as the tree stage left them.
   set dbu [$block getDbUnitsPerMicron]
   set strip [$block findGroup port_buffers]
   set strip_box [lindex [[$strip getRegion] getBoundaries] 0]
   set strip_cells 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
+        || [$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$y >= [$strip_box yMin] - 3 * $dbu && $y <= [$strip_box yMax]} {
