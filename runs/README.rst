@@ -31,6 +31,7 @@ record                           what it decided
 ``top_route_02.rst``             the tree's lead, PHY pin access, detailed route
 ``make_signoff.rst``             ``make signoff`` from a clean checkout
 ``top_route_03.rst``             the hub group, routing, GDS, the hold ECO and the top's sign-off
+``top_route_04.rst``             grid V6 arrays, slew repair on global routes, 21 routing rounds
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (its routed GDS).
+Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of the fourth pass).

@@ -44,3 +44,6 @@ top_route_03 tree,top,cts,-186.1,-1013.9,4.9,,,
 top_route_03 global route,top,global_route,-163.3,-27235.4,-16.2,1,,
 top_route_03 detailed route round 4,top,detailed_route,,,,,603,
 top_route_03 final,top,final,-139.1,-1555.4,-41.9,1,603,
+top_route_04 global route after slew repair,top,global_route,-159.2,-25429.0,-16.2,,,
+top_route_04 detailed route round 20,top,detailed_route,,,,,1,
+top_route_04 final,top,final,-124.9,-1590.8,-40.1,1,1,

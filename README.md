@@ -6,11 +6,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="640" alt="routed top level">
 
-The placed top level of the third top pass (run record "Top, third pass"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the same pass, drawn from its GDS. The routed partition, after its slew ECO, is in `runs/partition_route.png`.
+The placed top level of the third top pass (run record "Top, third pass"; the fourth pass reran only its routing): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the same pass, drawn from its GDS. The routed partition, after its slew ECO, is in `runs/partition_route.png`.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Detailed routing left 603 violations after five rounds. An ECO stage for hold was written and run, but its routing did not converge and was stopped, so the routed database is signed off without it. The top's full sign-off run (run sb_full) does not pass, and it had not finished its last checks when the session ended: its misses and the checks not yet reported are listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. In the top's full sign-off run of that pass (run sb_full) drc, lvs, electrical and crossings pass, and slack still fails: setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner. Every miss is listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -24,16 +24,16 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
-| channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, third pass" |
+| channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, fourth pass" |
 | static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 544.9 ps, skew 163.9 ps; PHY pin -155.7 ps from the register mean | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, third pass" |
-| SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, third pass" |
-| flat timing across both levels | no negative slack | func: setup -108.2 ps (SS), hold -50.7 ps (SS) and -66.5 ps (FF); shift: setup -1,251.8 ps (SS), hold -50.4 ps (FF) | `scripts/flat_timing.py` on both routed levels with sign-off's parasitics, record "Top, third pass" |
-| scan shift, 40 chains | every chain passes | pass on the final partition (4 chains) and the restitched placed levels (40) | `make scan-sim-channel`, `make scan-placed`, record "Scan chains and shift simulation" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 544.0 ps, skew 163.0 ps | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fourth pass" |
+| SLVT share | at most 25% | top 3.7%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fourth pass" |
+| flat timing across both levels | no negative slack | func: setup -118.2 ps (SS), hold -45.4 ps (SS) and -61.8 ps (FF); shift: setup -1,266.3 ps (SS), hold -44.3 ps (FF) | `scripts/flat_timing.py` on both routed levels, record "Top, fourth pass" |
+| scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains) | `make scan-sim-sb`, record "Top, fourth pass" |
 | top global route | no overflow | 1 overflowing track (11,618 in the second pass) | record "Top, third pass" |
-| top detailed route | 0 violations | 603 after five rounds | record "Top, third pass" |
-| top GDS, full top sign-off | SIGNOFF PASS | GDS written; the full run fails, see `signoff/pending` | run sb_full, record "Top, third pass" |
+| top detailed route | 0 violations | 1 (M3 spacing in the hub region) after 21 rounds | record "Top, fourth pass" |
+| top GDS, full top sign-off | SIGNOFF PASS | drc, lvs, electrical and crossings now pass; slack fails (setup -118.2 ps, hold -30.6 ps); see `signoff/pending` | run sb_full, record "Top, fourth pass" |
 | `make signoff` from a clean checkout | runs to its summary | 8,682 s, 4 of 15 parts pass (partition SIGNOFF PASS; top stopped at DRT-0073, since fixed) | record "`make signoff` from a clean checkout", commit 8b276c0 |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
