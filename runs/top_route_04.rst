@@ -147,5 +147,20 @@ slack        open     setup -118.2 ps (SS, func, 860 endpoints); hold -30.6 ps (
                       and TT on one config_regs scan input
 ============ ======== ====================================================================
 
+Later in the same run, after the timing audits (about three hours in):
+
+============ ======== ====================================================================
+check        outcome  figure
+============ ======== ====================================================================
+sdc,         pass
+constrained,
+exceptions
+clocks       open     5 of 7 items; clock slew 92.0 ps against 60 at TT on
+                      ``u_link_restart/_854_/CLK``, in both modes
+============ ======== ====================================================================
+
+ir, routing, levels, goals, faults and record had not reported when this record was last
+written.
+
 drc, lvs, electrical and macros report FAIL in this run only because their pending rows were
 still in place, and nothing under them fails. Those rows are removed.
