@@ -6,6 +6,7 @@
 #   make top-route      global route, antenna repair, detailed route and fill
 #   make top-final      final database, netlist, GDS with the partitions, report
 #   make top-picture    runs/top_route.png from the final GDS
+#   make top-clock-probe  partition clock pins and mesh-input hold of PROBE_DIR/cts.odb (PROBE_WIRES placement or global)
 
 TOP_DIR := $(BUILD)/top
 TOP_THREADS ?= 6
@@ -95,8 +96,13 @@ PARTITION_CLOCK_LATENCY ?=
 # Lead of the partitions' registers on the hub's mean arrival in ps. Empty: the tree script's 60.
 PARTITION_CLOCK_LEAD ?=
 TOP_HOLD_MARGIN ?= 5
+# 1: the trunk's buffers in the port strip join its group, so they stay above their pins
+TOP_TRUNK_IN_STRIP ?= 0
+# 1: a register that the tree builder left on a net of buffers moves to the nearest one's output
+TOP_SINKS_ON_LEAVES ?= 0
 TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
-  PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES)
 TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl flow/top/hub_group.tcl \
   flow/top/crayfish_sb.sdc
 
@@ -168,7 +174,7 @@ endif
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPUTS))
 	set -o pipefail; $(TOP_ENV) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) \
-	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES) \
 	  STAGE_INPUT=$(TOP_DIR)/stitch.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 	test -s $@
 
@@ -231,3 +237,15 @@ top-picture: runs/top_route.png
 .PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-eco top-final top-picture
 
 FORCE:
+
+# Partition clock pins and mesh-input hold of a tree database, on placement or global routes
+PROBE_DIR ?= $(TOP_DIR)
+PROBE_WIRES ?= global
+top-clock-probe:
+	test -s $(PROBE_DIR)/cts.odb
+	test -s $(PROBE_DIR)/route_input.def || STAGE_INPUT=$(PROBE_DIR)/cts.odb STAGE_OUTPUT=$(PROBE_DIR)/route_input.def \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/route_def.tcl >$(PROBE_DIR)/route_def.log 2>&1
+	set -o pipefail; $(TOP_ENV) PROBE_DEF=$(PROBE_DIR)/route_input.def PROBE_WIRES=$(PROBE_WIRES) \
+	  openroad -no_splash -exit scripts/partition_clock_probe.tcl 2>&1 | tee $(PROBE_DIR)/clock_probe_$(PROBE_WIRES).log
+	grep -c '^probe: u_channel_' $(PROBE_DIR)/clock_probe_$(PROBE_WIRES).log | grep -qx 8
+.PHONY: top-clock-probe

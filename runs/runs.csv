@@ -47,3 +47,7 @@ top_route_03 final,top,final,-139.1,-1555.4,-41.9,1,603,
 top_route_04 global route after slew repair,top,global_route,-159.2,-25429.0,-16.2,,,
 top_route_04 detailed route round 20,top,detailed_route,,,,,1,
 top_route_04 final,top,final,-124.9,-1590.8,-40.1,1,1,
+top_cts_05 trial 6 tree,top,cts,-192.8,-1315.1,4.9,,,
+top_cts_05 trial 7 tree (hold margin 15),top,cts,-192.8,-1315.1,-47.0,,,
+top_cts_05 baseline global route (probe),top,global_route,-163.3,,-16.2,1,,
+top_cts_05 trial 6 global route (probe),top,global_route,-144.7,,-13.1,0,,

@@ -81,14 +81,78 @@ foreach partition $partition_pins {
 }
 puts "cts: register tree from [llength $tree_roots] root pins"
 
+# registers on branch nets
+# The tree builder left u_link_restart/_854_ on a third-level net of 189 um with six buffers, and
+# its clock pin saw 92 ps of slew at the typical corner, against 60. With TOP_SINKS_ON_LEAVES at 1
+# such a register moves to the output of the nearest buffer on that net.
+if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "1"} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $buffers] < 2} continue
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set best ""
+      foreach buffer $buffers {
+        set other [$buffer getBBox]
+        set distance [expr {abs([$other xMin] + [$other xMax] - [$box xMin] - [$box xMax])
+          + abs([$other yMin] + [$other yMax] - [$box yMin] - [$box yMax])}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $buffer
+          set nearest $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts "cts: [[$iterm getInst] getName] moved from [$net getName] to the output of [$best getName]"
+      incr moved
+    }
+  }
+  puts "cts: $moved registers moved off branch nets"
+}
+
+# port strip group
+# The port strip is a region of its own, so the legalizer moves a buffer that is left out of its
+# group to the nearest free row outside it. With TOP_TRUNK_IN_STRIP at 0 the trunk landed in the
+# channels beside the partitions, one channel east of its pin each, and every odd partition's
+# leaf hung a channel away from its pair buffer, 20 to 38 ps late at the fast corner. A buffer
+# placed in the strip joins the strip's group when TOP_TRUNK_IN_STRIP is 1.
+set strip_group [$block findGroup port_buffers]
+set trunk_in_strip [expr {[info exists ::env(TOP_TRUNK_IN_STRIP)] && $::env(TOP_TRUNK_IN_STRIP) eq "1"}]
+if {$trunk_in_strip && $strip_group eq "NULL"} {
+  error "cts: no port_buffers group for the trunk"
+}
+set strip_floor 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "crayfish_channel"} {
+    set strip_floor [expr {max($strip_floor, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set strip_buffers 0
+
 # Each buffer takes the given loads from the net and drives them from the given place. The
 # tool appends a number to the buffer's name.
 suppress_message RSZ 69
 proc clock_buffer {name cell net loads x y} {
-  global last_buffer
+  global last_buffer trunk_in_strip strip_group strip_floor strip_buffers
   set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name $name]
   set last_buffer [get_full_name $inst]
+  if {$trunk_in_strip && $y > $strip_floor} {
+    $strip_group addInst [sta::sta_to_db_inst $inst]
+    incr strip_buffers
+  }
   return [get_full_name [get_nets -of_objects [get_pins $last_buffer/Y]]]
 }
 proc centre_x {pins} {
@@ -352,7 +416,7 @@ while {[group_arrival tx] < [group_arrival hub] + 15 && [incr round] <= 3} {
   puts [format "cts: tx_beat skew round %d, %d nets, %+.1f ps against the hub" $round [dict size $by_net] \
     [expr {[group_arrival tx] - [group_arrival hub]}]]
 }
-puts "cts: $delay_count delay buffers"
+puts "cts: $delay_count delay buffers, $strip_buffers clock buffers in the port strip's group"
 report_balance "arrivals after balance"
 
 # Port budgets follow the registers' mean arrival, so the constraints are read again.
