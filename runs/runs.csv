@@ -51,3 +51,4 @@ top_cts_05 trial 6 tree,top,cts,-192.8,-1315.1,4.9,,,
 top_cts_05 trial 7 tree (hold margin 15),top,cts,-192.8,-1315.1,-47.0,,,
 top_cts_05 baseline global route (probe),top,global_route,-163.3,,-16.2,1,,
 top_cts_05 trial 6 global route (probe),top,global_route,-144.7,,-13.1,0,,
+top_route_04 sign-off run sb_full,top,signoff,-118.2,-35740.0,-30.6,,1,

@@ -159,8 +159,43 @@ clocks       open     5 of 7 items; clock slew 92.0 ps against 60 at TT on
                       ``u_link_restart/_854_/CLK``, in both modes
 ============ ======== ====================================================================
 
-ir, routing, levels, goals, faults and record had not reported when this record was last
-written.
+ir, routing, levels, goals, faults and record had not reported when that session ended, and
+the run stopped with it.
 
 drc, lvs, electrical and macros report FAIL in this run only because their pending rows were
 still in place, and nothing under them fails. Those rows are removed.
+
+Second full run
+---------------
+
+The full run was repeated on the same database and GDS, with the same command and output
+folder, from 18:32 to about 23:05. It ended::
+
+  SIGNOFF OPEN crayfish_sb (not signed off): 25 passed; open: routing, ir, slack, clocks;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that the first run had reported gave the same outcome and figures, now with drc,
+lvs, electrical and macros as plain passes. The rest:
+
+============ ======== ====================================================================
+check        outcome  figure
+============ ======== ====================================================================
+ir           open     VSS 2.18% (15.3 mV) against 2%, at (276.90, 235.68) um inside
+                      partition 2, at its clock pin column; VDD 1.81%, within the limit
+routing      open     5 of 6 items; one M3 spacing, VSS to ``net21060`` at (326.853,
+                      111.264) um, the router's own last marker
+levels       pass     the partition's run channel_full passed on the same GDS and RTL
+goals        pass     4 of 4 (transmit 0.625 and receive 0.624 stores per cycle, token to
+                      publish 6 cycles, freed slot to credit 3)
+faults       N/A      no [[fault]] is listed for the top
+record       N/A      20 figures written to ``runs/signoff.csv`` (``--record``), not compared
+============ ======== ====================================================================
+
+``make ir-phy-pins SIGNOFF_IR_DIR=build/signoff/sb_full`` reads this run's drop at the PHY's
+supply pins: 4.05 mV VDD (0.58%) and 5.16 mV VSS (0.74%), within 2%. The flow's estimate on the
+bump plan had given 0.56% and 0.72%. At the partitions the flow's estimate (1.03% VDD,
+1.23% VSS) reads low against sign-off's 1.81% and 2.18%.
+
+The run's timing audits took about an hour each, and the routing check, which tiles the die
+three times at shifted sizes, about 45 minutes. The run took close to four hours on 12 jobs. The tree trial of the fifth pass ran beside it (record
+"Top, tree trial for the fifth pass").

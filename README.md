@@ -10,7 +10,7 @@ The placed top level of the third top pass (run record "Top, third pass"; the fo
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. In the top's full sign-off run of that pass (run sb_full) drc, lvs, electrical and crossings pass, and slack still fails: setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner. Every miss is listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. The top's full sign-off run of that pass (run sb_full) ends in SIGNOFF OPEN with 25 checks passed, drc, lvs, electrical and crossings among them. Four stay open: slack (setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner), clocks (one clock pin's slew), ir (VSS 2.18% inside partition 2) and routing (one M3 spacing). A tree trial for the next pass keeps the clock trunk in the port strip, and on global routes it gives every mesh input at least 17.7 ps of hold (record "Top, tree trial for the fifth pass"). It has not been routed. Every miss is listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -25,7 +25,8 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
 | channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, fourth pass" |
-| static IR drop at the PHY supply pins | at most 2% | 0.56% VDD, 0.72% VSS (flow estimate) | record "Top power grid on the bump plan", commit 2cf302c |
+| static IR drop at the PHY supply pins | at most 2% | 0.58% VDD, 0.74% VSS | `make ir-phy-pins` on sign-off's drop, run sb_full, record "Top, fourth pass" |
+| static IR drop of the top | at most 2% | VDD 1.81%, VSS 2.18% (inside partition 2) | sign-off run sb_full, record "Top, fourth pass" |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 544.0 ps, skew 163.0 ps | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fourth pass" |
 | SLVT share | at most 25% | top 3.7%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fourth pass" |
@@ -33,7 +34,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains) | `make scan-sim-sb`, record "Top, fourth pass" |
 | top global route | no overflow | 1 overflowing track (11,618 in the second pass) | record "Top, third pass" |
 | top detailed route | 0 violations | 1 (M3 spacing in the hub region) after 21 rounds | record "Top, fourth pass" |
-| top GDS, full top sign-off | SIGNOFF PASS | drc, lvs, electrical and crossings now pass; slack fails (setup -118.2 ps, hold -30.6 ps); see `signoff/pending` | run sb_full, record "Top, fourth pass" |
+| top GDS, full top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (setup -118.2 ps, hold -30.6 ps), clocks, ir and routing open; see `signoff/pending` | run sb_full (second full run), record "Top, fourth pass" |
 | `make signoff` from a clean checkout | runs to its summary | 8,682 s, 4 of 15 parts pass (partition SIGNOFF PASS; top stopped at DRT-0073, since fixed) | record "`make signoff` from a clean checkout", commit 8b276c0 |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
