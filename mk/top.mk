@@ -96,10 +96,10 @@ PARTITION_CLOCK_LATENCY ?=
 # Lead of the partitions' registers on the hub's mean arrival in ps. Empty: the tree script's 60.
 PARTITION_CLOCK_LEAD ?=
 TOP_HOLD_MARGIN ?= 5
-# 1: the trunk's buffers in the port strip join its group, so they stay above their pins
-TOP_TRUNK_IN_STRIP ?= 0
+# 1 (fifth pass on): the trunk's buffers in the port strip join its group, so they stay above their pins
+TOP_TRUNK_IN_STRIP ?= 1
 # 1: a register that the tree builder left on a net of buffers moves to the nearest one's output
-TOP_SINKS_ON_LEAVES ?= 0
+TOP_SINKS_ON_LEAVES ?= 1
 TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
   PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES)

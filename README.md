@@ -67,7 +67,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 | `make partition-place`, `make partition-report` | the channel partition through placement and its reports |
 | `make partition-final`, `make partition-abstract` | the partition through scan stitching, clock tree, routing, the slew ECO and GDS, and its LEF and per-corner Liberty views (about an hour on six threads) |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top level's synthesis, floorplan with its power grid, static drop estimate and placement |
-| `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS (`TOP_ECO=1` puts the hold ECO, `make top-eco`, between routing and the final stage; `TOP_TRUNK_IN_STRIP=1` and `TOP_SINKS_ON_LEAVES=1` are the tree fixes of the fifth pass's trial, off in the signed-off database) |
+| `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS (`TOP_ECO=1` puts the hold ECO, `make top-eco`, between routing and the final stage; `TOP_TRUNK_IN_STRIP` and `TOP_SINKS_ON_LEAVES`, the tree fixes of the fifth pass, are 1 by default; 0 gives the fourth pass's tree) |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | each partition's clock pin arrival and the worst mesh-input hold at FF of a tree database, on placement or global-route parasitics (a diagnostic, not a check) |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop with the PHY pin figure |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | the scan shift simulation of each level's final netlist, and its refused cases |
