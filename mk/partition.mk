@@ -121,7 +121,12 @@ $(ABSTRACT)/crayfish_channel_%.lib: $(PARTITION)/final.odb flow/partition/abstra
 	CORNER=$(shell echo $* | tr a-z A-Z) STAGE_INPUT=$< ABSTRACT_DIR=$(@D) $(OPENROAD) flow/partition/abstract.tcl \
 	  >$(PARTITION)/abstract_$*.log 2>&1 || { tail -20 $(PARTITION)/abstract_$*.log; exit 1; }
 
-$(ABSTRACT)/crayfish_channel.lef: $(ABSTRACT)/crayfish_channel_ss.lib
+$(ABSTRACT)/crayfish_channel_whole.lef: $(ABSTRACT)/crayfish_channel_ss.lib
+
+# Supply pins in pieces of at most 5.4 um, so that the drop analyses at the top draw a partition's
+# current along its M6 straps, not at one column of nodes at its centre (record "Top, fifth pass").
+$(ABSTRACT)/crayfish_channel.lef: $(ABSTRACT)/crayfish_channel_whole.lef scripts/split_supply_pins.py
+	python3 scripts/split_supply_pins.py $< $@
 
 runs/partition_place.png: $(PARTITION)/place.odb scripts/partition_picture.py
 	$(OPENROAD_PYTHON) scripts/partition_picture.py $< $(PARTITION)/picture.def >$(PARTITION)/picture.log 2>&1

@@ -9,6 +9,8 @@ read_spef [file rootname $::env(STAGE_INPUT)].spef
 
 set name crayfish_channel_[string tolower $corner]
 write_timing_model -library_name $name $::env(ABSTRACT_DIR)/$name.lib
+# The LEF as OpenROAD writes it; scripts/split_supply_pins.py cuts its supply pins into pieces
+# for the top (mk/partition.mk).
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/crayfish_channel.lef
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/crayfish_channel_whole.lef
 }
