@@ -33,6 +33,7 @@ record                           what it decided
 ``top_route_03.rst``             the hub group, routing, GDS, the hold ECO and the top's sign-off
 ``top_route_04.rst``             grid V6 arrays, slew repair on global routes, 21 routing rounds
 ``top_cts_05.rst``               trunk buffers in the port strip, a register off a branch net
+``top_route_05.rst``             clean rebuild, tree settings on, partition supply pins in pieces
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of the fourth pass).
+Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of the fifth pass).

@@ -52,3 +52,10 @@ top_cts_05 trial 7 tree (hold margin 15),top,cts,-192.8,-1315.1,-47.0,,,
 top_cts_05 baseline global route (probe),top,global_route,-163.3,,-16.2,1,,
 top_cts_05 trial 6 global route (probe),top,global_route,-144.7,,-13.1,0,,
 top_route_04 sign-off run sb_full,top,signoff,-118.2,-35740.0,-30.6,,1,
+top_route_05 partition clean rebuild,partition,final,14.1,0.0,0.7,,0,
+top_route_05 tree,top,cts,-192.8,-1315.1,5.0,,,
+top_route_05 global route,top,global_route,-144.7,-31757.1,-13.1,0,,
+top_route_05 detailed route round 20,top,detailed_route,,,,,6,
+top_route_05 final,top,final,-171.2,-1413.9,-49.7,0,6,
+top_route_05 flat func SS,top,signoff,-162.0,-46455.0,-41.3,,,
+top_route_05 sign-off run sb_fifth (--only),top,signoff,-162.0,-54280.0,-12.3,,,
