@@ -80,7 +80,7 @@ The eight partitions' mean register arrivals lie within 2.5 ps of one another. T
 -13.1 ps; ``repair_design`` then inserted 1,199 buffers on 684 nets for slew.
 
 Detailed routing took 21 rounds in 70 minutes on 12 threads, with 26.3 GB at the peak; the whole
-route stage took 88 minutes. Violations after each round::
+route stage took 89 minutes. Violations after each round::
 
   35,695  9,006  7,591  1,648  1,074  838  783  728  690  666  514
   155  113  37  22  19  19  32  12  6  6
