@@ -748,15 +748,16 @@ run               covers
                   figures, activity for power
 ``top_rate``      one channel at its top rate both ways
 ``token_atomic``  token placement and atomic publish at full load
-``config``        config requests during traffic, register map, order cases,
-                  five outstanding
+``config``        config requests during traffic, register map, unmapped
+                  addresses with high bits set, order cases, five outstanding
 ``reset_local``   reset of this block in mid-traffic, access in the first
                   cycle after reset
 ``reset_far``     far die reset in mid-traffic, restart with PHY stalls
 ``ring_errors``   each ring error, recovery, config outstanding at restart
 ``far_slots``     far ``SLOTS`` of 32 and 64 against 48 here
 ``backpressure``  egress backpressure with waiting tokens, restart while
-                  committed stores wait
+                  committed stores wait, far restarts with every channel held
+                  and each released last once
 ``disable``       channel disabled mid-store, reserved bits, idle beats
 ``scan``          ``scan_en`` gating of the three outputs
 ``reference``     replay of the reference vectors

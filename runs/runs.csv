@@ -59,3 +59,5 @@ top_route_05 detailed route round 20,top,detailed_route,,,,,6,
 top_route_05 final,top,final,-171.2,-1413.9,-49.7,0,6,
 top_route_05 flat func SS,top,signoff,-162.0,-46455.0,-41.3,,,
 top_route_05 sign-off run sb_fifth (--only),top,signoff,-162.0,-54280.0,-12.3,,,
+top_grant_trial place (branch grant-pop),top,place,-657.5,-419901.3,,,,
+top_grant_trial hold ECO on the fifth pass round 8,top,eco,,,-22.4,,1097,

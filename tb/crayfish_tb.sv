@@ -20,6 +20,10 @@ module crayfish_tb;
   localparam logic [15:0] REG_SENT = 16'h0010;
   localparam logic [15:0] REG_LANDED = 16'h0018;
 
+  // addresses for the decode checks
+  localparam logic [15:0] MAPPED_ADDRESSES [8] = '{REG_ID, REG_SCRATCH, REG_ENABLE, REG_ERRORS, REG_DROPS, REG_LINK, REG_SENT + 16'd3, REG_LANDED + 16'd6};
+  localparam logic [15:0] UNMAPPED_ADDRESSES [9] = '{16'h0200, 16'h0201, 16'h0212, 16'h021a, 16'hfe01, 16'h8002, 16'haa03, 16'h5555, 16'hffff};
+
   // config response checks
   localparam int CHECK_NONE = 0;
   localparam int CHECK_EXACT = 1;
@@ -2054,6 +2058,25 @@ module crayfish_tb;
     end
     wait_requests(4000);
 
+    // unmapped addresses with high bits set
+    // Each is a mapped address with one or more bits above bit 4 added, so a
+    // decode that ignores those bits answers for the register instead.
+    for (int bit_index = 5; bit_index < 16; bit_index++) begin
+      logic [15:0] address;
+      address = (16'd1 << bit_index) | MAPPED_ADDRESSES[bit_index % 8];
+      void'(request(2'd1, address, {$urandom, $urandom} | 64'h1, CHECK_EXACT, '0));
+      void'(request(2'd0, address, '0, CHECK_EXACT, '0));
+    end
+    foreach (UNMAPPED_ADDRESSES[i]) begin
+      void'(request(2'd1, UNMAPPED_ADDRESSES[i], '1, CHECK_EXACT, '0));
+      void'(request(2'd0, UNMAPPED_ADDRESSES[i], '0, CHECK_EXACT, '0));
+    end
+    void'(request(2'd0, REG_SCRATCH, '0, CHECK_SCRATCH, '0));
+    void'(request(2'd0, REG_ENABLE, '0, CHECK_ENABLE, '0));
+    void'(request(2'd0, REG_ID, '0, CHECK_EXACT, ID_VALUE));
+    wait_requests(4000);
+    check_register(REG_ERRORS, errors_expected, '1, "ERROR_STATUS after unmapped accesses");
+
     // two requests in one beat: lane 1 is dropped
     id = request(2'd1, REG_SCRATCH, 64'haaaa_0000_0000_5555, CHECK_SCRATCH, '0);
     request_queue[request_queue.size() - 1].pair = 1'b1;
@@ -2393,7 +2416,81 @@ module crayfish_tb;
     far_ready_mode = 1;
   endtask
 
+  function automatic int committed_waiting(int channel, longint token_limit);
+    int count;
+    count = 0;
+    foreach (rx_expect[channel][i])
+      if (rx_expect[channel][i].drop == KEEP && rx_expect[channel][i].token_cycle < token_limit)
+        count++;
+    return count;
+  endfunction
+
+  // Every channel holds committed stores when the far die restarts, after
+  // more than 32 stores have landed on it since the last restart, one more
+  // each round so the rings stop at other slots. The stores must all be
+  // published in order, and bit 29 waits for the channel released last.
+  task automatic restart_all_held(int last, inout int fewest);
+    longint start;
+    longint landed_from [CHANNELS];
+    bit waiting;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      landed_from[channel] = presented[channel];
+    start = phy_pkg::cycle;
+    do begin
+      wait_cycles(1);
+      waiting = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (presented[channel] - landed_from[channel] < 36 + last)
+          waiting = 1'b1;
+    end while (waiting && phy_pkg::cycle - start < 2000);
+    if (waiting)
+      fail($sformatf("backpressure: not every channel landed %0d stores before the held restart", 36 + last));
+
+    // every egress held
+    for (int channel = 0; channel < CHANNELS; channel++)
+      out_ready_percent[channel] = 0;
+    start = phy_pkg::cycle;
+    do begin
+      wait_cycles(1);
+      waiting = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (committed_waiting(channel, phy_pkg::cycle) < 8)
+          waiting = 1'b1;
+    end while (waiting && phy_pkg::cycle - start < 1000);
+    if (waiting)
+      fail("backpressure: not every channel holds 8 committed stores before the held restart");
+
+    far_reset(10, far_slots);
+    errors_expected[42] = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (committed_waiting(channel, far_event_pin) < fewest)
+        fewest = committed_waiting(channel, far_event_pin);
+    wait_cycles(200);
+
+    // the other channels released one at a time
+    for (int step = 1; step < CHANNELS; step++) begin
+      int channel;
+      channel = (last + step) % CHANNELS;
+      out_ready_percent[channel] = 100;
+      start = phy_pkg::cycle;
+      while (committed_waiting(channel, far_event_pin) > 0 && phy_pkg::cycle - start < 400)
+        wait_cycles(1);
+      wait_cycles(4);
+    end
+    wait_cycles(40);
+    if (monitor_state == MONITOR_RUN || monitor_go_ever)
+      fail($sformatf("backpressure: restart completed, or bit 29 sent, while channel %0d holds %0d committed stores", last,
+                     committed_waiting(last, far_event_pin)));
+    out_ready_percent[last] = 100;
+    wait_link(3000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (committed_waiting(channel, far_event_pin) > 0)
+        fail($sformatf("backpressure: channel %0d still owes %0d stores committed before the restart, which has completed",
+                       channel, committed_waiting(channel, far_event_pin)));
+  endtask
+
   task automatic run_backpressure();
+    int fewest;
     set_load(1'b1, 1'b1);
     for (int channel = 0; channel < CHANNELS; channel++)
       out_ready_percent[channel] = 60;
@@ -2426,6 +2523,11 @@ module crayfish_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       out_ready_percent[channel] = 100;
     wait_cycles(600);
+    fewest = SLOTS;
+    for (int last = 0; last < CHANNELS; last++)
+      restart_all_held(last, fewest);
+    $display("backpressure: %0d far restarts with every channel held, at least %0d committed stores waiting on each", CHANNELS, fewest);
+    wait_cycles(400);
 
     // Channel 1 alone at its top rate, every other store with its token in
     // the beat of the next header. The egress register is full, then ready is

@@ -1,0 +1,128 @@
+Top, grant stage trial
+======================
+
+Sign-off of the fifth top pass (record "Top, fifth pass", run sb_fifth) failed setup by
+162.0 ps at the slow corner on 1,023 endpoints, all on one path shape::
+
+  g_queue[5].u_queue/_1932_/CLK      0.5087   launch, behind nine delay buffers of the register tree
+  u_tx_arbiter/_1758_/Y (AND2x6)     1.0087   nine levels of the arbiter's search
+  u_tx_beat/load_slew10390/Y         1.2681   three BUFx16f in series, 44, 37 and 62 loads
+  u_tx_beat/_8676_/D                 1.5055   AO222, OR3, AO21 of the lane select
+  slack                             -0.1620
+
+The grant leaves the arbiter 500 ps into the cycle and still has to fan out to every lane select
+of ``tx_beat``. The capture flop's clock (behind the beat's clock gate) also arrives 73.6 ps
+before the launching queue flop's in this report, early against late with the 5% derates.
+
+RTL change, kept on a branch
+----------------------------
+
+The change that the earlier records called for is on branch ``grant-pop`` (commit fd44717), not
+on ``main``:
+
+* ``tx_beat`` registers the lane grants, the response grant and flit, the ring pointers, the
+  token mask and the restart fields in the grant cycle, and builds the beat from them in the
+  next cycle. Credits join the beat when it is built, so free to credit gains no cycle.
+* ``flit_queue`` registers its grant and pops in the next cycle, when ``tx_beat`` reads the head.
+  Meanwhile it offers the arbiter the entry behind the head, whose valid bit and kind it keeps in
+  flops, so one channel can still be granted in consecutive cycles.
+* The TX buffer has a third entry for the beat in the stage, and in reset the stage holds the
+  first restart beat, so ``tx_valid`` still rises with it in the first cycle after reset.
+
+What it was checked with, on the branch:
+
+============================================ ===========================================
+check                                        result
+============================================ ===========================================
+testbench (12 runs, 15 items)                pass; transmit 0.624 and receive 0.624
+                                             stores per cycle, token to publish 6,
+                                             free to credit 4 cycles (was 3, limit 5)
+coverage                                     pass
+mutants                                      29 of 30 (96.7%), control logic 20 of 20
+four-state check, SLOTS 32 and 64 runs       pass
+``.ci/run`` on a clean clone of the branch   11 passed, 0 failed
+============================================ ===========================================
+
+The first version failed the testbench twice: ``tx_valid`` came one cycle late after reset, and a
+one-cycle reset of the hub left a normal beat in the stage. The stage now resets to the first
+restart beat. Free to credit first read 5 cycles, because the credits were taken in the grant
+cycle and then waited in the deeper buffer; they now join the beat when it is built.
+
+Placement with the change
+-------------------------
+
+The top was rebuilt on the branch from synthesis (12,187 flops against 11,443) through placement.
+Global placement looked like the fifth pass, but the legalizer after ``repair_design`` did not::
+
+                          fifth pass     grant stage
+  average displacement    0.4 um         18.7 um
+  max displacement        10.4 um        143.3 um
+  delta HPWL              2 %            76 %
+
+The picture (``top_place_grant_trial.png``) shows the hub region's cells packed into two wedges
+at its ends and its middle above the PHY nearly empty. That is the legalizer's fallback for a
+region whose first pass fails on some cell: it places the whole group again from the region's
+corners. Timing repair then ran from -218.3 ps on 110 endpoints to -655.6 ps on 2,047, worst on
+``u_tx_arbiter``, whose cells now lie up to 140 um apart.
+
+What was tried, each on the database just before that legalization:
+
+* The same steps on the fifth pass's netlist legalize with 0.4 um average displacement, and
+  with a 100 um limit. On the grant stage netlist the 100 um limit stops at
+  ``g_queue[4].u_queue/_2294_`` (DPL-0017), a flop at the region's north edge.
+* Cell masters, row occupancy and local overlap in the region match the fifth pass within a
+  few percent. Both have cells piled on the region's north rows (up to 195% in one row),
+  which global placement leaves at the region edge nearest the partitions.
+* A placement density of 0.45 in place of 0.55 spreads the hub more evenly, but legalization
+  still displaced 18.5 um on average (+73% HPWL).
+* The region 5 um taller stops at another flop, on its west edge (DPL-0016). With the region
+  10 um larger all round, or with the group taken away for legalization, the legalizer had not
+  finished after 10 and 47 minutes and was stopped.
+
+The cause is not found. The branch stays unmerged, since ``make`` on it builds a top that is
+worse than the fifth pass. The next step is to find the cell that fails the legalizer's first
+pass and why, with the legalizer's debug output, or to legalize the hub in smaller regions.
+
+Tests added on ``main``
+-----------------------
+
+The testbench changes of the branch are on ``main`` too, since they follow the interface
+document and do not depend on the change: the ``config`` run writes and reads mapped addresses
+with one high address bit added and nine wider unmapped addresses, and checks each whole
+response, and the ``backpressure`` run restarts the far die eight times with every egress held
+and at least eight committed stores on each channel, after each channel has landed more than 32
+stores, releasing the channels one at a time. Each was seen to fail on a faulty copy of the RTL
+that the old bench passes (response address bit 9 dropped, address decode ignoring bit 9,
+channel 4's ``rx_empty`` forced high). On ``main`` the function checks pass with them (run
+sb_function_tb): testbench 15 of 15, mutants 29 of 30 (96.7%).
+
+Mutant survivors that no test can catch, on either RTL:
+
+* ``landing.sv``: bit 5 of the next slot inverted in channel 4's commit pointer. The pointer is
+  read only while ``link_clear`` is high, and the ring is reset before the link resumes, so only
+  the idle header memory's address differs. The prover timed out on it.
+* ``tx_arbiter.sv``: ``credit_above_one`` stuck at 1 matters only in a header grant cycle, where
+  the spacing wait clears the header-ready flag anyway (proved equivalent).
+* ``tx_beat.sv`` on the branch: lane 0's store flit stuck at 0 where the response is ORed in; the
+  arbiter never grants a response and a store to lane 0 together (proved equivalent).
+
+Hold ECO on the fifth pass
+--------------------------
+
+The ECO stage (``make build/top/eco.odb``, 8 threads) ran alone this time. Repair took hold from
+-49.6 to -22.4 ps on its own extraction with 1,960 cells new, resized or moved and 3,973 nets to
+route. Its first routing attempt stopped after round 1 at a pin without access
+(``g_queue[4].u_queue/_2932_/SI``); the second ran the 8 allowed rounds::
+
+  round        0       1      2      3      4      5      6      7      8
+  violations   11,634  2,470  2,138  1,176  1,111  1,103  1,094  1,093  1,097
+
+The stage was stopped after the last allowed round, about two hours after it started (24.7 GB
+at the peak), before it wrote its database, since a database with 1,097 violations is of no use. ``TOP_ECO`` stays 0. An ECO this size is a
+re-route of the hub, and hold is better taken up in the route stage's own repair.
+
+Not done
+--------
+
+The grant stage was not routed or signed off, and the branch's top never reached a clock tree.
+The fifth pass's figures in the README stay those of ``main``.

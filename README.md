@@ -10,7 +10,7 @@ The placed top level of the third top pass (run record "Top, third pass"; the fo
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. The top's full sign-off run of that pass (run sb_full) ends in SIGNOFF OPEN with 25 checks passed, drc, lvs, electrical and crossings among them. Four stay open: slack (setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner), clocks (one clock pin's slew), ir (VSS 2.18% inside partition 2) and routing (one M3 spacing). The fifth pass rebuilt both levels from the committed files into an empty build folder (record "Top, fifth pass"): the partition came out figure for figure as before and passed its full sign-off again (run channel_full), and the top took the tree fixes (clock trunk in the port strip, no register on a branch net) and a partition LEF whose supply pins come in 5.4 um pieces, since the drop inside partition 2 was the model of a whole-strap pin. Sign-off of that pass, run in part (run sb_fifth), passes lvs, grid, parasitics, electrical and power; its hold misses shrink to -12.3 ps on a few hundred queue scan inputs and PHY pins, with every mesh input met, while setup on the grant-to-pop path reads -162.0 ps. Its clocks, ir, routing and macros checks had not reported when these figures were committed, and its router left six M3 spacings. Every miss is listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. The top's full sign-off run of that pass (run sb_full) ends in SIGNOFF OPEN with 25 checks passed, drc, lvs, electrical and crossings among them. Four stay open: slack (setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner), clocks (one clock pin's slew), ir (VSS 2.18% inside partition 2) and routing (one M3 spacing). The fifth pass rebuilt both levels from the committed files into an empty build folder (record "Top, fifth pass"): the partition came out figure for figure as before and passed its full sign-off again (run channel_full), and the top took the tree fixes (clock trunk in the port strip, no register on a branch net) and a partition LEF whose supply pins come in 5.4 um pieces, since the drop inside partition 2 was the model of a whole-strap pin. Sign-off of that pass, run in part (run sb_fifth), passes lvs, grid, parasitics, electrical and power; its hold misses shrink to -12.3 ps on a few hundred queue scan inputs and PHY pins, with every mesh input met, while setup on the grant-to-pop path reads -162.0 ps. Its clocks, ir, routing and macros checks had not reported when these figures were committed, and its router left six M3 spacings. The RTL change for the setup path (the beat built a cycle after the grant, the queues popping then) passes the testbench, the mutants and CI on branch `grant-pop`, but is not merged: with it the top's legalizer moved hub cells up to 143 um and setup at placement fell to -657.5 ps, for a cause not yet found (record "Top, grant stage trial"). The testbench checks added with it (unmapped addresses, far restarts with every egress held) are on `main`. The hold ECO run alone left 1,097 routing violations after its eight rounds and stays off. Every miss is listed in `signoff/pending`. `make signoff` has run once from a clean checkout, before the top could be routed (record "`make signoff` from a clean checkout"). **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
