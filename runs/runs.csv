@@ -61,3 +61,7 @@ top_route_05 flat func SS,top,signoff,-162.0,-46455.0,-41.3,,,
 top_route_05 sign-off run sb_fifth (--only),top,signoff,-162.0,-54280.0,-12.3,,,
 top_grant_trial place (branch grant-pop),top,place,-657.5,-419901.3,,,,
 top_grant_trial hold ECO on the fifth pass round 8,top,eco,,,-22.4,,1097,
+top_signoff_05 sign-off run sb_full,top,signoff,-162.0,-54280.0,-12.3,,6,
+top_grant_trial place, region released (branch grant-pop),top,place,-79.9,-132.9,-105.4,,,
+top_grant_trial tree (branch grant-pop),top,cts,-183.7,-1075.7,2.3,,,
+top_grant_trial global route (branch grant-pop),top,global_route,-184.7,-15514.0,-5.5,2,,

@@ -79,9 +79,73 @@ What was tried, each on the database just before that legalization:
   10 um larger all round, or with the group taken away for legalization, the legalizer had not
   finished after 10 and 47 minutes and was stopped.
 
-The cause is not found. The branch stays unmerged, since ``make`` on it builds a top that is
-worse than the fifth pass. The next step is to find the cell that fails the legalizer's first
-pass and why, with the legalizer's debug output, or to legalize the hub in smaller regions.
+The cause was not found then; the next section has it.
+
+The cause: the hub group in the legalizer
+-----------------------------------------
+
+Three more trials followed, on 4 threads each. The first and the third legalized the same
+database (``exp_predpl.odb``, the state just before the place stage's first
+``detailed_placement``); the second ran the place stage again from the scan database:
+
+=============================================== ==============================================
+trial                                           result
+=============================================== ==============================================
+region edges moved onto the row and site grid   stops at ``g_queue[2].u_queue/_2422_`` (DPL-0017,
+(80.19 to 139.86 um, 290.088 to 590.058 um)     cannot place instance), a flop at the region's
+                                                north-west corner
+region 5 um smaller on each side for global     the same error on the same flop
+placement only, whole for legalization
+region and group removed after global           12 s; average 0.4 um, largest 10.4 um, HPWL
+placement                                       +2%, as in the fifth pass
+=============================================== ==============================================
+
+The region is 34% full (6,096 of 18,000 um\ :sup:`2`) and the failing flops lie where their
+10 by 5 um neighbourhood is 28% and 43% full, so the region has room. What fails is the
+legalizer's pass for the group itself, which then packs the group from its corners or stops.
+Without the region every cell is legalized near where global placement put it, and global
+placement had already kept the hub's cells inside the region. The earlier attempt "with the group
+taken away" had kept the region, so that every cell inside it had to move out.
+
+The fix, on branch ``grant-pop`` (commits 93606c4 and 2b6b934): the place stage releases the region after
+global placement (``hub_release`` in ``flow/top/hub_group.tcl``), and ``hub_adopt`` has no group
+to fill from then on. The branch's top was then built again from placement (12 threads):
+
+=============================== =================== ===================
+placement                       fifth pass          grant stage, region
+                                (``main``)          released
+=============================== =================== ===================
+legalizer after repair_design   0.4 / 10.4 um, +2%  0.4 / 10.4 um, +2%
+(average / largest move, HPWL)
+setup at SS, placement          -80.4 ps            -79.9 ps
+worst path                      ``scan_in[3]`` of   ``scan_in[19]`` into
+                                a partition, before a partition, before
+                                stitching           stitching
+=============================== =================== ===================
+
+The legalized placement is in ``top_place_grant_released.png`` (drawn by ``flow/top/shapes.tcl``
+and ``flow/top/picture.py`` from the branch's ``place.odb``): the hub's cells fill the region's
+rectangle above the PHY, drawn grey since they no longer belong to a group, with a column of
+cells between the region and the partitions above its middle; there are no wedges at its ends.
+
+The tree and the global route on the branch (12 threads), against the fifth pass:
+
+=============================== =================== ===================
+stage, setup / TNS / hold       fifth pass          grant stage, region
+                                                    released
+=============================== =================== ===================
+tree, placement parasitics      -192.8 / -1,315.1   -183.7 / -1,075.7
+                                / +4.9 ps           / +2.3 ps
+global route, before repair     -144.7 / -31,757.1  -184.7 / -15,514.0
+                                / -13.1 ps          / -5.5 ps
+global route overflow           0                   2 (one on M3, one on M4)
+=============================== =================== ===================
+
+After the tree the worst setup paths are the partition scan inputs after stitching in both
+passes (``u_channel_4/scan_in[3]``). The route stage's first attempt on the branch stopped at
+``hub_adopt``, since the stage reads the tree's DEF, which carries no database property; it
+now marks the release again when the DEF has neither the hub region nor its group, and was
+started again.
 
 Tests added on ``main``
 -----------------------
@@ -124,5 +188,6 @@ re-route of the hub, and hold is better taken up in the route stage's own repair
 Not done
 --------
 
-The grant stage was not routed or signed off, and the branch's top never reached a clock tree.
-The fifth pass's figures in the README stay those of ``main``.
+The grant stage was not routed to its end or signed off; its route stage was still running when
+this record was committed, and the branch stays unmerged until a routed pass shows the setup
+path gained. The fifth pass's figures in the README stay those of ``main``.

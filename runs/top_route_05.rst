@@ -185,7 +185,9 @@ slack        open     23 of 30 items pass; see below
 ============ ======== ====================================================================
 
 clocks, ir, routing and macros had not reported when this record was committed (the run went on
-in the background and is not recorded here); a full run of this pass is still to come.
+in the background and is not recorded here). The full run of this pass came later (run sb_full,
+record "Top, fifth pass: full sign-off"): clocks, ir and macros pass there, routing keeps the six
+M3 spacings.
 
 Slack in sign-off's own words::
 
