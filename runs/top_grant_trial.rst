@@ -139,13 +139,45 @@ tree, placement parasitics      -192.8 / -1,315.1   -183.7 / -1,075.7
 global route, before repair     -144.7 / -31,757.1  -184.7 / -15,514.0
                                 / -13.1 ps          / -5.5 ps
 global route overflow           0                   2 (one on M3, one on M4)
+global route, after slew        -144.7 / -29,469.6  -184.7 / -14,139.8
+repair                          / -13.1 ps          / -5.5 ps
+                                (1,199 buffers)     (1,038 buffers)
 =============================== =================== ===================
 
-After the tree the worst setup paths are the partition scan inputs after stitching in both
-passes (``u_channel_4/scan_in[3]``). The route stage's first attempt on the branch stopped at
-``hub_adopt``, since the stage reads the tree's DEF, which carries no database property; it
-now marks the release again when the DEF has neither the hub region nor its group, and was
-started again.
+After the tree the worst setup path is a partition scan input after stitching in both passes
+(``u_channel_4/scan_in[3]``, 21 and 24 endpoints missing, from the tree stage's repair table).
+The worst path on the branch's global routes was not read, so it is not known yet whether the
+-184.7 ps there is that scan input or the hub; the setup TNS on the global routes is half the
+fifth pass's. The hub's own paths on the two tree databases, at SS with placement parasitics
+(``report_checks -to`` the D pins of ``u_tx_beat`` and of the queues, script in ``/tmp``, not
+committed)::
+
+                             fifth pass                       grant stage
+  worst into tx_beat         +0.0 ps, from g_queue[1] head    +24.1 ps, from u_tx_beat/_13395_
+  worst into the queues      +0.3 ps                          +72.2 ps
+
+In the fifth pass the grant-to-beat path lost about 145 ps between the tree (0.0 ps) and the
+routed database (-162.0 ps at sign-off); the branch's 24 ps at the tree is not enough to meet
+it after routing if it loses as much. The branch's worst path into ``tx_beat``, in the
+report's own lines (shortened)::
+
+  531.5   clock network delay (propagated)
+      9  117.1  648.6 ^ u_tx_beat/_13395_/QN (SDFHx1_ASAP7_75t_L)
+     11   43.9  692.5 ^ u_tx_beat/load_slew16319/Y (BUFx6f_ASAP7_75t_L)
+     ...  (16 more buffers in series, 7 to 13 loads each)
+     13   33.3 1243.0 ^ u_tx_beat/load_slew16240/Y (BUFx6f_ASAP7_75t_L)
+      1   11.6 1254.7 v u_tx_beat/_11225_/Y (NAND2x1_ASAP7_75t_L)
+      1   45.0 1299.7 v u_tx_beat/_11226_/Y (OA211x2_ASAP7_75t_L)
+      1   35.4 1335.2 v u_tx_beat/_11227_/Y (AO21x1_ASAP7_75t_L)
+  943.0  clock core_clk (rise edge)
+  437.6  1380.6   clock network delay (propagated)
+
+One register of the stage drives about 190 loads through a chain of 18 buffers in series, which
+repair built, 594 ps from its output to the last one; and the capturing flop's clock arrives
+94 ps before the launching one's. The next steps are a copy of that register for each group of
+lanes, so that no copy drives more than a few dozen loads, and the capture clock's branch. The route stage's first attempt on the branch stopped at ``hub_adopt``, since the
+stage reads the tree's DEF, which carries no database property; it now marks the release again
+when the DEF has neither the hub region nor its group, and was started again.
 
 Tests added on ``main``
 -----------------------
