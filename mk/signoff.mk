@@ -125,8 +125,10 @@ own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-t
 .PHONY: flat-timing-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
 
 # Full sign-off
-# The parts run one after another, since each flow stage and sign-off run is heavy. A part that
-# fails stops none of the later ones, and the summary gives each outcome and its time.
+# The parts run side by side where their inputs allow: the partition's sign-off and scan run
+# beside the top's build, and the own checks after the top's sign-off. A part that fails stops
+# none of the later ones, and the summary gives each outcome and its time. The thread counts are
+# those of the fifth pass, so that the stages repeat its results.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_PARTS_DIR := $(OWN)/signoff
 SIGNOFF_PARTS := build-partition build-top signoff-channel signoff-sb \
@@ -136,10 +138,14 @@ SIGNOFF_PARTS := build-partition build-top signoff-channel signoff-sb \
 # Stage by stage, because a stage's stamp hashes the previous stage's database, which a clean
 # checkout does not have when make reaches the stamp.
 PARTITION_STAGES := synth.v synth.odb floorplan.odb pdn.odb scan.odb place.odb stitch.odb cts.odb groute.odb route.odb final.odb
+SIGNOFF_FLOW_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 12
 signoff_build-partition = $(foreach stage,$(PARTITION_STAGES),\
-  $(MAKE) --no-print-directory $(PARTITION)/$(stage) &&) \
-  $(MAKE) --no-print-directory partition-final && $(MAKE) --no-print-directory partition-abstract
-signoff_build-top = $(MAKE) --no-print-directory synth LEVEL=top && $(MAKE) --no-print-directory top-final
+  $(MAKE) --no-print-directory $(PARTITION)/$(stage) FLOW_THREADS=$(SIGNOFF_FLOW_THREADS) &&) \
+  $(MAKE) --no-print-directory partition-final FLOW_THREADS=$(SIGNOFF_FLOW_THREADS) && \
+  $(MAKE) --no-print-directory partition-abstract FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
+signoff_build-top = $(MAKE) --no-print-directory synth LEVEL=top && \
+  $(MAKE) --no-print-directory top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
 # `signoff run` exits 0 on PASS and OPEN, so the verdict itself is read.
 signoff_signoff-channel = signoff run signoff/crayfish_channel.toml -j $(SIGNOFF_JOBS) --out $(CHANNEL_FULL); \
@@ -170,13 +176,27 @@ $(SIGNOFF_PARTS_DIR)/%.result: FORCE
 	  if [ $$result = fail ] && ! grep -qE "$(SIGNOFF_FIGURES)" $(SIGNOFF_PARTS_DIR)/$*.log; then \
 	    tail -n 3 $(SIGNOFF_PARTS_DIR)/$*.log | sed 's/^/    /'; fi; } | tee $@
 
-# One part at a time, in the order of the list. A sign-off run empties its --out folder, so the
-# channel's run ends before the top's, whose levels check reads it.
+# What each part waits for. A sign-off run empties its --out folder, so the channel's run ends
+# before the top's, whose levels check reads it. The flat runs and the checks on the sign-off
+# netlists read the top's run, and the insertion figures the flat run at SS.
+SIGNOFF_AFTER_build-top := build-partition
+SIGNOFF_AFTER_signoff-channel := build-partition
+SIGNOFF_AFTER_scan-sim-channel := build-partition
+SIGNOFF_AFTER_partition-utilization := build-partition
+SIGNOFF_AFTER_signoff-sb := build-top signoff-channel
+SIGNOFF_AFTER_clock-insertion := flat-timing-func-SS
+SIGNOFF_LATE := $(FLAT_RUNS:%=flat-timing-%) slvt-share partition-channels scan-sim-sb ir-phy-pins
+$(foreach part,$(SIGNOFF_LATE),$(eval SIGNOFF_AFTER_$(part) := signoff-sb))
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(SIGNOFF_PARTS_DIR)/$(part).result: | \
+  $(SIGNOFF_AFTER_$(part):%=$(SIGNOFF_PARTS_DIR)/%.result)))
+
+# At most SIGNOFF_SIDE parts at once
+SIGNOFF_SIDE ?= 3
 signoff:
 	@rm -f $(SIGNOFF_PARTS_DIR)/*.result
 	@mkdir -p $(SIGNOFF_PARTS_DIR)
 	@date +%s >$(SIGNOFF_PARTS_DIR)/start
-	@$(MAKE) --no-print-directory -j 1 $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result)
 	@{ echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u -d @$$(cat $(SIGNOFF_PARTS_DIR)/start) '+%Y-%m-%d %H:%M UTC')"; \
 	  cat $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result); \
 	  passed=$$(cat $(SIGNOFF_PARTS:%=$(SIGNOFF_PARTS_DIR)/%.result) | grep -c '^pass '); \

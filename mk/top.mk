@@ -127,7 +127,7 @@ TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMEN
   TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/route.tcl flow/top/route_def.tcl \
-  flow/top/grid_vias.tcl flow/top/hub_group.tcl \
+  flow/top/grid_vias.tcl flow/top/hub_group.tcl flow/top/fill.tcl \
   flow/top/crayfish_sb.sdc
 
 # ECO on the routed top: hold repair on its extracted wires, then further routing rounds
@@ -135,7 +135,7 @@ TOP_ECO_ITERATIONS ?= 8
 TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_ECO_ITERATIONS=$(TOP_ECO_ITERATIONS)
 TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
-  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/crayfish_sb.sdc
+  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/crayfish_sb.sdc
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").

@@ -25,14 +25,16 @@ script                             what it measures                             
 How they run
 ------------
 
-``make signoff`` builds the partition stage by stage to its final database and abstract, then the
-top to its final database, runs ``signoff run`` for the channel (``build/signoff/channel_full``)
-and then for the top (``build/signoff/sb_full``), and then the scripts: flat timing in ``func``
-and ``shift`` at SS and FF, insertion and skew, SLVT share, channels,
-``scripts/partition_utilization.py`` on the routed partition, both scan shift simulations and the
-drop at the PHY supply pins. The parts run one after another, a failed part stops none of the
-others, and ``build/signoff_summary.txt`` gives each outcome with its time and figure lines. The
-target fails unless every part passes, and a sign-off run counts as passed only on SIGNOFF PASS.
+``make signoff`` builds the partition stage by stage to its final database and abstract (8
+threads), then the top to its final database (12 threads). Beside the top's build it runs
+``signoff run`` for the channel (``build/signoff/channel_full``), the partition's scan shift
+simulation and ``scripts/partition_utilization.py`` on the routed partition. Once both are done
+it runs ``signoff run`` for the top (``build/signoff/sb_full``), and then the scripts: flat timing
+in ``func`` and ``shift`` at SS and FF, insertion and skew, SLVT share, channels, the top's scan
+shift simulation and the drop at the PHY supply pins. At most three parts run at once
+(``SIGNOFF_SIDE``), a failed part stops none of the others, and ``build/signoff_summary.txt``
+gives each outcome with its time and figure lines. The target fails unless every part passes, and
+a sign-off run counts as passed only on SIGNOFF PASS.
 
 The flat session reads the kit's Liberty at one corner, the SRAM views, the PHY's view, the
 partition netlist once and the top netlist, links ``crayfish_sb``, reads the partition's SPEF

@@ -169,12 +169,9 @@ while {![route_detailed $block $out $attempt]} {
 }
 write_db ${out}_unfilled.odb
 
-# fill every row
-set fill_masters {}
-foreach vt {R L SL} {
-  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_masters
+# fillers where cells stand, as in the route stage
+source flow/top/fill.tcl
+fill_rows $block
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)

@@ -137,14 +137,9 @@ detailed_route -output_drc $rpt.drc.rpt -save_guide_updates -verbose 1 -droute_e
 # routing when filling stopped.
 write_db [file rootname $::env(STAGE_OUTPUT)]_unfilled.odb
 
-# fill every row
-# Plain fillers only: decap cells added after routing can break spacing to the wires. Each
-# threshold voltage needs its own fillers (DPL-0050, no fillers found for LVTN).
-set fill_masters {}
-foreach vt {R L SL} {
-  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_masters
+# fillers where cells stand (flow/top/fill.tcl)
+source flow/top/fill.tcl
+fill_rows $block
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
