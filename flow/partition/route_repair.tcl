@@ -32,6 +32,10 @@ if {$routed_setup >= 0 && $routed_hold >= 0} {
 remove_fillers
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
+# The global routes are made again first. With those that the database keeps, the repair's tree
+# builder found a route to 1 of the 7 pins of a placement buffer's net in a clean rebuild, and
+# repair_design stopped (RSZ-0074). Nets that keep their wires keep them in detailed routing.
+global_route -allow_congestion -congestion_report_file $reports/route_repair_groute_congestion.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_design
