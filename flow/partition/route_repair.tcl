@@ -32,13 +32,18 @@ if {$routed_setup >= 0 && $routed_hold >= 0} {
 remove_fillers
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
-# The global routes are made again first. With those that the database keeps, the repair's tree
-# builder found a route to 1 of the 7 pins of a placement buffer's net in a clean rebuild, and
-# repair_design stopped (RSZ-0074). Nets that keep their wires keep them in detailed routing.
-global_route -allow_congestion -congestion_report_file $reports/route_repair_groute_congestion.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_design
+# repair_design builds a tree from the global routes of every net, and in a clean rebuild it
+# stopped on a placement buffer's net whose route reached 1 of its 7 pins (RSZ-0074), with the
+# database's guides and with global routes made afresh alike. It runs only where a slew,
+# capacitance or fanout limit is broken.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "electrical violations before repair_design: $electrical"
+if {$electrical > 0} {
+  repair_design
+}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
