@@ -28,65 +28,22 @@ if {$routed_setup >= 0 && $routed_hold >= 0} {
 }
 
 # Extracted wires came out slower than the global-route estimate, so the routed partition
-# gets a round of repair on its own parasitics. The repair works as the slew ECO does: on the
-# extracted wires, with no global routes, the changed cells legalized around the held ones and
-# their nets routed again. With an incremental global route instead, repair_design stopped in a
-# clean rebuild on a net whose route reached 1 of its 7 pins (RSZ-0074), with the database's
-# guides and with global routes made afresh alike. Slew is left to the ECO stage that follows.
-set block [ord::get_db_block]
+# gets a round of repair on its own parasitics, then an incremental reroute.
 remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# No repair_design here: the slew ECO stage that follows repairs slew on the extracted wires.
+# In a clean rebuild repair_design stopped here on a net whose global route reached 1 of its 7
+# pins (RSZ-0074), with the database's guides and with global routes made afresh alike; and
+# repair without the incremental global route crashed in its database callback.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-
-# Only new and resized cells move: the rest are held while they are legalized.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
 detailed_placement -max_displacement {2000 400}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]
-      && [lsearch -exact $changed $inst] < 0} {
-    lappend changed $inst
-  }
-}
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 check_placement -verbose
-puts "repair: [llength $changed] cells new, resized or moved"
-
-# The wires of every net on a changed cell are removed and routed again.
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-puts "repair: $rerouted nets to route again"
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
-global_route -congestion_report_file $reports/route_repair_congestion.rpt
 
 set fill_masters {}
 foreach vt {R L SL} {
