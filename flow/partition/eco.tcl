@@ -84,9 +84,13 @@ global_connect
 
 # A pin without an access point (DRT-1231) has its cell's wires removed, and the router runs again.
 set attempt 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+# The error carries only its number, so the router's output is kept in a file as well and the
+# pin is read from there.
+set route_log $reports/eco_drc_attempt.log
+while {[catch {tee -file $route_log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} {
   incr attempt
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> cell_name pin_name]} {
+  set text [exec cat $route_log]
+  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell_name pin_name]} {
     error $message
   }
   puts "detailed route stopped at $cell_name/$pin_name, attempt $attempt: removing the cell's wires"
