@@ -66,3 +66,4 @@ top_grant_trial place, region released (branch grant-pop),top,place,-79.9,-132.9
 top_grant_trial tree (branch grant-pop),top,cts,-183.7,-1075.7,2.3,,,
 top_grant_trial global route (branch grant-pop),top,global_route,-184.7,-15514.0,-5.5,2,,
 top_grant_trial global route after slew repair (branch grant-pop),top,global_route,-184.7,-14139.8,-5.5,2,,
+top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
