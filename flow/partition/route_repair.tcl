@@ -33,14 +33,21 @@ remove_fillers
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# Each side is repaired only where it misses. In a clean rebuild, setup missed by 7.8 ps and
+# hold met by 0.5 ps; the hold margin then added 51 buffers, and the router, working around the
+# cells that legalization moved for them, still had 952 violations after 12 rounds.
+if {$routed_setup < 0} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 # No repair_design here: the slew ECO stage that follows repairs slew on the extracted wires.
 # In a clean rebuild repair_design stopped here on a net whose global route reached 1 of its 7
 # pins (RSZ-0074), with the database's guides and with global routes made afresh alike; and
 # repair without the incremental global route crashed in its database callback.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+if {$routed_hold < 0} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+}
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 check_placement -verbose
