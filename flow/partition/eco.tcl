@@ -87,7 +87,7 @@ set attempt 0
 # The error carries only its number, so the router's output is kept in a file as well and the
 # pin is read from there.
 set route_log $reports/eco_drc_attempt.log
-while {[catch {tee -file $route_log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} {
+while {[catch {tee -file $route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} {
   incr attempt
   set text [exec cat $route_log]
   if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell_name pin_name]} {
