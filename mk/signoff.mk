@@ -165,7 +165,8 @@ signoff_ir-phy-pins = $(MAKE) --no-print-directory -s $(IR_PHY_PINS_TARGET) SIGN
 # Lines of a part's log that carry its figures or its failure
 SIGNOFF_FIGURES := ^FAIL|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|^IR_PHY_PINS|^SCAN|PASS$$
 
-# A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures.
+# A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures, and for
+# a failed part the last three lines of its log (a table header with WNS once hid a stage's error).
 $(SIGNOFF_PARTS_DIR)/%.result: FORCE
 	@mkdir -p $(@D)
 	@echo "start $* $$(date -u +%H:%M:%S)"
@@ -173,8 +174,7 @@ $(SIGNOFF_PARTS_DIR)/%.result: FORCE
 	if ( set -o pipefail; $(signoff_$*) ) >$(SIGNOFF_PARTS_DIR)/$*.log 2>&1; then result=pass; else result=fail; fi; \
 	{ echo "$$result $* $$(( $$(date +%s) - start )) s"; \
 	  grep -E "$(SIGNOFF_FIGURES)" $(SIGNOFF_PARTS_DIR)/$*.log | grep -v '^start ' | tail -n 8 | sed 's/^/    /'; \
-	  if [ $$result = fail ] && ! grep -qE "$(SIGNOFF_FIGURES)" $(SIGNOFF_PARTS_DIR)/$*.log; then \
-	    tail -n 3 $(SIGNOFF_PARTS_DIR)/$*.log | sed 's/^/    /'; fi; } | tee $@
+	  if [ $$result = fail ]; then tail -n 3 $(SIGNOFF_PARTS_DIR)/$*.log | sed 's/^/    last: /'; fi; } | tee $@
 
 # What each part waits for. A sign-off run empties its --out folder, so the channel's run ends
 # before the top's, whose levels check reads it. The flat runs and the checks on the sign-off
