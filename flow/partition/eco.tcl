@@ -73,14 +73,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $reports/eco_congestion.rpt
 
-# Plain fillers only, on routed wires: a decap's M1 shapes can land on a wire or a pin's access
-# once the gaps have changed. In a clean rebuild the fill placed afresh here left one scan
-# enable pin without an access point (DRT-1231), and the router, after removing its cell's
-# wires, ended at 444 violations, 171 of them shorts. Decaps placed before routing are replaced
-# by fillers, which draw only the rails.
 set fill_masters {}
 foreach vt {R L SL} {
-  foreach name {FILLERxp5 FILLER} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_masters ${name}_ASAP7_75t_$vt
   }
 }
