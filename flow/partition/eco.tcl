@@ -83,6 +83,9 @@ filler_placement $fill_masters
 global_connect
 
 # A pin without an access point (DRT-1231) has its cell's wires removed, and the router runs again.
+# In a clean rebuild whose partition came out slightly different from the fifth pass, the ECO
+# stopped at u_rx_lanes/_1976_/SE, and the second run ended at 444 violations (171 shorts) spread
+# over the partition; the fifth pass's ECO routed clean on its first run. That case is open.
 set attempt 0
 # The error carries only its number, so the router's output is kept in a file as well and the
 # pin is read from there.
