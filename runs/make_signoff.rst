@@ -1,10 +1,11 @@
 ``make signoff`` from a clean checkout
 ======================================
 
-``make signoff`` rebuilds both levels and then runs sign-off and the project's own checks, one
-part after another (``mk/signoff.mk``). We ran it in a fresh clone of the repository, with an
-empty ``build`` folder and an empty ``HOME``, as
-``make signoff FLOW_THREADS=6 TOP_THREADS=6 SIGNOFF_JOBS=4``.
+``make signoff`` rebuilds both levels and then runs sign-off and the project's own checks
+(``mk/signoff.mk``). The first two runs below were made in a fresh clone of the repository, with
+an empty ``build`` folder and an empty ``HOME``, as
+``make signoff FLOW_THREADS=6 TOP_THREADS=6 SIGNOFF_JOBS=4``, when the parts ran one after
+another.
 
 First run, at commit 8985dfb
 ----------------------------
@@ -59,3 +60,77 @@ then stopped in detailed routing at the PHY's pins::
 Every part that reads the top's final database or its sign-off run then failed for want of its
 input, as each should. The PHY views were changed for that fault afterwards (record "Top, second
 pass"), and ``make signoff`` has not been run from a clean checkout since.
+
+Third run, from commit a7275e1
+------------------------------
+
+By then the parts ran side by side where their inputs allow (the partition's sign-off beside
+the top's build), at the fifth pass's thread counts (8 for the partition, 12 for the top), and
+the top's fill had shrunk its database from 1.18 GB to 264 MB (record "Top fill: fillers where
+cells stand"), so that the top's sign-off could run its tools side by side. The run was started
+in a fresh clone under ``/var/cache`` as ``make signoff SIGNOFF_JOBS=6``, while the same
+machine ran the fill trial's sign-off and a branch's synthesis, tree and function checks.
+
+The partition did not come out as in the fifth pass. Every stage up to the tree matched the
+fifth pass's log line for line; the tree stage's legalization then differed after mirroring, and
+from there on every figure drifted::
+
+  fifth pass    [INFO DPL-0022] HPWL after           220234.6 u
+  clean run     [INFO DPL-0022] HPWL after           220234.9 u
+
+The stages ran on 8 threads in both. The routed partition then missed setup at the slow corner
+by 7.8 ps (``u_landing/g_bank[1].u_bank/u_macro/wd_in[34]``), where the fifth pass met it and
+skipped its repair after routing, and hold met by 0.5 ps. That repair, run for the first time
+since the partition's second pass, stopped::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_landing/place3246/Y' and net 'u_landing/net3246' at grid (75525, 65835): found route to 1 pins, expected 7
+
+The summary read ``fail build-partition 2392 s``. Each of the following fixes was committed and
+pulled into the clone, and ``make signoff`` started again; the stages before the repair were
+kept by their stamps:
+
+======================================================== ===================================
+change                                                   what the repair stage did next
+======================================================== ===================================
+global routes made afresh before the incremental round   the same RSZ-0074
+repair_design only where a slew, capacitance or fanout   the same RSZ-0074 (36 such
+limit is broken                                          violations on the extracted wires)
+repair on the extracted wires with no global routes      crash in the global router's
+                                                         database callback (``addDirtyNet``
+                                                         from ``swapMaster``)
+no repair_design in this stage (the slew ECO follows)    setup mended by one threshold-voltage
+                                                         swap, 51 hold buffers; the router
+                                                         stopped at a pin without access
+                                                         (DRT-1231 at u_rx_lanes/_1976_/SE)
+the retry that removes that cell's wires reads the pin   the retry ran, and the router stood at
+from the router's output (the Tcl error carries only     952 violations after 12 rounds; the
+the message number, so the retry had never matched)      run was stopped
+each side repaired only where it misses                  one swap, no hold buffers; DRT-1231
+                                                         again, then 83 violations up to the
+                                                         router's last round, and the report
+                                                         path reached tee unsubstituted
+                                                         (ODB-0269)
+the router not run when repair only swapped threshold    router not run; the stage passed
+voltages; the report path passed to tee as a list
+======================================================== ===================================
+
+The slew ECO stage then stopped at the same pin (``DRT-1231`` at ``u_rx_lanes/_1976_/SE``), and
+its second router run ended at 444 violations, 171 of them shorts, spread over the partition
+(the fifth pass's ECO routed clean in six rounds on its first run). Plain fillers in place of
+decaps after routing gave the same 444 and were reverted. The build part passes despite router
+violations (``pass build-partition 1388 s``), since only sign-off judges them; the partition's
+scan shift simulation and utilization passed beside the top's build (57.8%). The run was then
+stopped, since a partition with 444 violations fails sign-off's routing check, and the top's
+build and sign-off would have ended after the session.
+
+So ``make signoff`` has still not run through from a clean checkout. Open:
+
+* The partition's stages do not repeat exactly at a fixed thread count: the tree stage's
+  legalization differed by 0.3 um of wire length with the machine shared by other runs. The
+  fourth and fifth passes, built on quiet machines, agreed figure for figure. That the load is
+  the cause is a guess, not a finding.
+* When the routed partition misses, its repair and slew ECO can meet a pin without access
+  (DRT-1231), and the router's second run does not recover.
+* The three parts are about 54 minutes (partition), 2 hours 17 minutes (top) and, from the
+  trial's checks, perhaps one to two hours for the top's sign-off with the smaller database,
+  which is to be started at the beginning of a session on an otherwise idle machine.
