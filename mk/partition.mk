@@ -79,12 +79,12 @@ $(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT) $(GROU
   flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
 $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))
 $(eval $(call stage,repair,$(PARTITION)/route.odb,$(ROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
-  flow/partition/extract.tcl flow/partition/route_repair.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
+  flow/partition/extract.tcl flow/partition/route_repair.tcl flow/partition/reroute.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
   sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/route_repair.tcl'))
 # Slew ECO on the routed database: repair_design on extracted wires, the changed cells
 # legalized around the held ones, and their nets routed again.
 $(eval $(call stage,eco,$(PARTITION)/repair.odb,$(ROUTE_LAYER_ADJUSTMENT),\
-  flow/partition/extract.tcl flow/partition/eco.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
+  flow/partition/extract.tcl flow/partition/eco.tcl flow/partition/reroute.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
   sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/eco.tcl'))
 $(eval $(call stage,final,$(PARTITION)/eco.odb,,\
   flow/partition/final.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/final.tcl))

@@ -82,34 +82,9 @@ foreach vt {R L SL} {
 filler_placement $fill_masters
 global_connect
 
-# A pin without an access point (DRT-1231) has its cell's wires removed, and the router runs again.
-# In a clean rebuild whose partition came out slightly different from the fifth pass, the ECO
-# stopped at u_rx_lanes/_1976_/SE, and the second run ended at 444 violations (171 shorts) spread
-# over the partition; the fifth pass's ECO routed clean on its first run. That case is open.
-set attempt 0
-# The error carries only its number, so the router's output is kept in a file as well and the
-# pin is read from there.
-set route_log $reports/eco_drc_attempt.log
-while {[catch {tee -file $route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} {
-  incr attempt
-  set text [exec cat $route_log]
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell_name pin_name]} {
-    error $message
-  }
-  puts "detailed route stopped at $cell_name/$pin_name, attempt $attempt: removing the cell's wires"
-  set cell [$block findInst $cell_name]
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set markers [regexp -all -line {^violation type:} [exec cat $reports/eco_drc.rpt]]
-}
-puts "router violations $markers"
+# Only the removed wires are routed again; where that fails, every net is (reroute.tcl).
+source flow/partition/reroute.tcl
+route_changed_nets $reports eco
 check_antennas -verbose
 
 write_db $::env(STAGE_OUTPUT)

@@ -99,33 +99,9 @@ if {$moved == 0} {
   exit
 }
 
-# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net
-# that repair never touched. The wires of every net on that cell are then removed and the
-# router runs again from the global routes.
-set attempt 0
-# The error carries only its number, so the router's output is kept in a file as well and the
-# pin is read from there.
-set route_log $reports/route_drc_attempt.log
-while {[catch {tee -file $route_log [list detailed_route -output_drc $reports/route_drc.rpt -verbose 1]} message]} {
-  incr attempt
-  set text [exec cat $route_log]
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell_name pin_name]} {
-    error $message
-  }
-  puts "detailed route stopped at $cell_name/$pin_name, attempt $attempt: removing the cell's wires"
-  set cell [[ord::get_db_block] findInst $cell_name]
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type:} [exec cat $reports/route_drc.rpt]]
-}
-puts "router violations $markers"
+# Only the removed wires are routed again; where that fails, every net is (reroute.tcl).
+source flow/partition/reroute.tcl
+route_changed_nets $reports route
 check_antennas -verbose
 
 write_db $::env(STAGE_OUTPUT)
