@@ -134,3 +134,45 @@ So ``make signoff`` has still not run through from a clean checkout. Open:
 * The three parts are about 54 minutes (partition), 2 hours 17 minutes (top) and, from the
   trial's checks, perhaps one to two hours for the top's sign-off with the smaller database,
   which is to be started at the beginning of a session on an otherwise idle machine.
+
+Fourth run, from commit 0c2e648
+-------------------------------
+
+Commit 0c2e648 changed the repair and the slew ECO after routing: where the router, run on the
+routed wires, stops at a pin without access or leaves violations, every signal wire is removed
+and the partition is routed again on the global routes (``flow/partition/reroute.tcl``).
+
+That path was tried first on the third run's repaired partition, whose slew ECO had ended at 444
+violations (openroad ``flow/partition/eco.tcl`` on a copy of its ``repair.odb``, 4 threads).
+The first router run stopped as before::
+
+  [ERROR DRT-1231] Pin u_rx_lanes/_1976_/SE does not have access point
+  reroute: detailed route on the routed wires stopped at pin u_rx_lanes/_1976_/SE without an access point (DRT-1231)
+  reroute: wires of 18267 nets removed; every net is routed again on the global routes
+
+and the second, from no wires at all, ended at ``router violations 444`` after 65 rounds: the
+same figure: 171 shorts, 105 end-of-line keep-outs, 96 spacings and 72 others. The nets most
+often named are the ECO's new ones (the wire buffers that repair_design put on long nets to the
+north edge's output buffers, ``net7009`` to ``net7026``), and 133 of the 444 lie in the 1.08 um
+margin east of the SRAM column. So the cause lies
+in the ECO's buffers and global routes for that placement, not in where the router starts; the
+case stays open, and the comment in ``reroute.tcl`` says so.
+
+The run itself was started in a fresh clone under ``/var/cache`` as
+``make signoff SIGNOFF_JOBS=6`` at the start of a session, at 22:32:56 UTC. Beside it ran the
+trial above (until 23:48), a branch's function checks (about 25 minutes) and, from 23:49, a
+partition build of a branch on 4 threads.
+
+* Partition: every stage's log matched the fifth pass's line for line, apart from times and
+  memory (``HPWL after 220234.6 u`` at the tree, where the third run had 220234.9). The routed
+  partition met timing (``routed timing met (setup 12.6 ps, hold 0.3 ps): no repair``), and the
+  slew ECO routed clean (``router violations 0``). ``pass build-partition 3865 s``.
+* Beside the top's build: ``pass partition-utilization`` (57.8%), ``pass scan-sim-channel``
+  (4 chains, 2,434 cycles, 0 failures), and ``pass signoff-channel 565 s``:
+  ``SIGNOFF PASS crayfish_channel: 27 passed``.
+* Top: every stage's log matched the fifth pass's up to the route stage's fill, which is now the
+  smaller one (``fill: 5334 rows cut into 20709 stretches to fill, 442726 fillers``, as in the
+  fill trial); the router's rounds gave the same counts, ending at 6 violations.
+  ``pass build-top 9364 s`` (2 hours 36 minutes, the route stage about 1 hour 45 minutes of it
+  with the branch's partition build on 4 threads beside it). The final database is 264 MB.
+

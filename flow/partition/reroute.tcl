@@ -10,6 +10,13 @@
 # So where the first run stops or leaves violations, every signal wire is removed and the router
 # runs again on the global routes of this session, as the route stage does. That takes about as
 # long as the route stage, and is only run when the first run fails.
+#
+# Tried on that clean rebuild's repaired database (record "make signoff from a clean checkout",
+# fourth run), this second run also ended at 444 violations (171 shorts), the ECO's new nets
+# most often named, 133 of them in the 1.08 um margin east of the SRAM column. So the
+# cause lies in the ECO's buffers and global routes, not in where the router starts, and that
+# case stays open; the stage then passes with the violations counted, and sign-off's routing
+# check fails on them.
 proc count_router_markers {drc_report} {
   if {![file exists $drc_report]} {
     return 0
