@@ -175,4 +175,55 @@ partition build of a branch on 4 threads.
   fill trial); the router's rounds gave the same counts, ending at 6 violations.
   ``pass build-top 9364 s`` (2 hours 36 minutes, the route stage about 1 hour 45 minutes of it
   with the branch's partition build on 4 threads beside it). The final database is 264 MB.
+* Top sign-off (``signoff run signoff/crayfish_sb.toml -j 6``, 5,351 s, from 02:13): on the
+  264 MB database the tools ran side by side (lvs 1,390 s, drc's 552 windows about 80 minutes
+  with up to six at once, the timing audits about 50 minutes each). It ended in SIGNOFF OPEN,
+  every miss on a pending row::
+
+    SIGNOFF OPEN crayfish_sb (not signed off): 26 passed; open: routing, slack, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  slack gave the fifth pass's figures (setup -162.0 ps on 1,023 endpoints, hold -12.3 ps at SS,
+  -12.1 ps at FF), routing the six M3 spacings, and record the setup figure that differs from
+  the fourth pass's recorded one. ``make signoff`` counts the part as failed, since it asks for
+  SIGNOFF PASS.
+* The own checks after it, three at a time: flat timing in both modes at SS and FF (143 to 166 s
+  each, the fifth pass's figures: func setup -162.0 ps, hold -41.3 ps at SS and -37.2 ps at FF;
+  shift setup -1,188.9 ps at SS, hold -32.0 ps at FF), insertion and skew (549.0 ps, skew 193.6
+  ps against 100), SLVT share (block 4.4%), channels (10.10 um), the top's scan shift (40 chains,
+  3,798 cycles, 0 failures) and the drop at the PHY pins (0.74%).
+
+Its summary (``build/signoff_summary.txt``, figure lines left out)::
+
+  make signoff at commit 0c2e648, started 2026-12-24 22:32 UTC
+  pass build-partition 3865 s
+  pass build-top 9364 s
+  pass signoff-channel 565 s
+  fail signoff-sb 5351 s
+  fail flat-timing-func-SS 166 s
+  fail flat-timing-func-FF 154 s
+  fail flat-timing-shift-SS 146 s
+  fail flat-timing-shift-FF 143 s
+  fail clock-insertion 1 s
+  pass slvt-share 2 s
+  pass partition-channels 5 s
+  pass partition-utilization 2 s
+  pass scan-sim-channel 34 s
+  pass scan-sim-sb 134 s
+  pass ir-phy-pins 3 s
+  9 passed, 6 failed, 18877 s in all
+
+So ``make signoff`` ran through from a clean checkout in 5 hours 15 minutes: both levels rebuilt
+to GDS and views, each sign-off run and each own check made, every failure one of the misses
+that ``signoff/pending`` lists (slack, routing, record, flat timing, skew). The partition's
+utilization part passes because it reports the figure; the 57.8% against 54% stays a pending
+row. ``make`` exits 2 on the failed parts, as it should while the block is not signed off.
+
+Still open from these runs:
+
+* A partition that comes out otherwise than the fifth pass can need the repair and slew ECO
+  after routing, and on the third run's partition that ECO ends at 444 router violations
+  whichever way the router starts. On the frozen outline (branch ``grant-pop``, record "Channel
+  partition on the frozen outline") the repair and the ECO both routed to 0 violations.
+* The third run's drift at the tree stage (0.3 um of wire length) was not seen again on a quiet
+  machine; its cause is not known.
 

@@ -67,3 +67,4 @@ top_grant_trial tree (branch grant-pop),top,cts,-183.7,-1075.7,2.3,,,
 top_grant_trial global route (branch grant-pop),top,global_route,-184.7,-15514.0,-5.5,2,,
 top_grant_trial global route after slew repair (branch grant-pop),top,global_route,-184.7,-14139.8,-5.5,2,,
 top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
+make_signoff fourth run from commit 0c2e648 (clean checkout),top,signoff,-162.0,-54280.0,-12.3,,6,
