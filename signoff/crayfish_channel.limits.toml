@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 24,000 cells of one partition
-cells = 48000
+# ceiling, twice the 9,600 cells that the trial synthesis counted for one partition
+cells = 19200
 
 # core clock, 1.06 GHz at the slow corner
 [[timing.clock]]
@@ -33,3 +33,8 @@ ir_drop_pct = 1.0
 [power]
 macro_mw.fakeram7_64x256 = 3.5
 macro_mw.fakeram7_128x64 = 1.4
+
+# frozen outline, 101.142 x 127.440 um, sized for 54% utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12890

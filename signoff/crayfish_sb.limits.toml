@@ -78,3 +78,8 @@ max = 7
 [[goal]]
 figure = "bench_max_free_to_credit_cycles"
 max = 5
+
+# frozen outline, 899.136 x 307.530 um: eight frozen partitions, 10 um channels and edges
+[[goal]]
+figure = "die_area_um2"
+max = 276512
