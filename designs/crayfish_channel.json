@@ -34,6 +34,7 @@
       "rtl/link_restart.sv",
       "rtl/flit_queue.sv",
       "rtl/tx_arbiter.sv",
+      "rtl/select_copy.sv",
       "rtl/tx_beat.sv",
       "rtl/rx_beat.sv",
       "rtl/config_regs.sv",

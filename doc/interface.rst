@@ -745,7 +745,7 @@ after a counted beat with bit 29 set        resume in the same cycle
 restart beat in the quiet window after      ignored, apart from a reserved bit
 reset                                       (bit 40)
 ``tx_ready`` low                            the beat is held, and production
-                                            pauses once the two-entry buffer
-                                            is full
+                                            pauses once the three-entry
+                                            buffer is full
 first cycle after reset                     see `Reset`_
 =========================================== ====================================

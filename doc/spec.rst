@@ -30,7 +30,9 @@ channel 2 is enabled, has a far credit, and sent its last header at least five
 beats earlier. In the same cycle it takes the credit, advances the channel's
 far ring pointer and writes the slot number into the header. The data flits
 follow in later beats, and the token bit goes in the beat right after data 1.
-``tx_beat`` holds the beat in a two-entry buffer in front of the PHY.
+The beat is built in the next cycle from a registered copy of the grants, and
+the granted queue heads leave their queues in that cycle. ``tx_beat`` holds
+the beat in a three-entry buffer in front of the PHY.
 
 On the far die the beat arrives in ``rx_beat`` and is broadcast to all eight
 partitions. Partition 2 takes its lane, writes the header words and the data
@@ -174,12 +176,15 @@ unit             job
 ``link_restart`` Runs the restart handshake and holds ``link_clear`` high
                  until it completes.
 ``flit_queue``   One four-entry queue a channel beside the arbiter, as deep as
-                 the credit round trip to the partition.
+                 the credit round trip to the partition. A granted head
+                 leaves in the next cycle, and meanwhile the arbiter is
+                 offered the entry behind it.
 ``tx_arbiter``   Grants up to two lanes a beat among the queue heads and the
                  config response, keeps each channel's far credit count and
                  ring pointer, and enforces rule 2 and the channel enables.
-``tx_beat``      Builds the beat with its token and credit masks and holds it
-                 in a two-entry buffer, so ``tx_ready`` reaches only local
+``tx_beat``      Registers the grants, builds the beat from them in the next
+                 cycle with its token and credit masks, and holds it in a
+                 three-entry buffer, so ``tx_ready`` reaches only local
                  flops.
 ``rx_beat``      Registers the PHY's RX beat, adds received credits to the
                  counts, sends config lanes to ``config_regs`` and broadcasts
@@ -190,6 +195,18 @@ unit             job
 The queue heads sit beside the arbiter because the grant and the credit
 count update must happen in one cycle. Moving the queues into the partitions
 would put 480 um of wire inside that cycle.
+
+Each lane grant drives a 256-bit select over the eight queue heads, through a
+buffer tree of several hundred loads. The beat is therefore built one cycle after
+the grant, from a registered copy of the grants and of the beat's other
+fields, while the arbiter's search and count updates stay in the grant cycle.
+A granted head stays in its queue until that next cycle, when ``tx_beat``
+reads it and the queue pops. Each queue keeps the valid bit and kind of the
+entry behind its head in flops, and offers that entry to the arbiter while
+the head is leaving, so one channel can still be granted in consecutive
+cycles. The beat in the stage is one more in flight, so the TX buffer has a
+third entry, and the PHY's full rate is kept. In reset the stage holds the
+first restart beat, which the buffer shows in the first cycle after reset.
 
 Throughput
 ==========
@@ -236,8 +253,8 @@ Latency
 The limits are 7 cycles from a commit token at the PHY RX pins to the publish
 beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. Token
 to publish takes 5 cycles in the usual case and 6 at worst, and freed slot to
-credit takes 3. The largest figures over all runs of the testbench are 5 and
-3, and the 6-cycle case comes from the landing pipeline model. The usual paths
+credit takes 3. The largest figures in the testbench's runs are 6 and 4. The
+6-cycle case was first found by the landing pipeline model. The usual paths
 are below.
 
 ========= ================================== ====== ==============================
@@ -264,9 +281,12 @@ starts one cycle late. The one cycle left under the limit pays for a pipeline
 station on the broadcast to the outer partitions if placement needs one, and
 nothing is left in hand after that.
 
-The two spare cycles of free to credit cover a beat that the PHY holds back
-(the credit then waits one beat in the second buffer entry) and a station on
-the outer partitions' ``slot_free`` path. Token to publish is
+The two spare cycles of free to credit cover the beats ahead of the credit
+in the TX buffer after the PHY holds one back, and a station on the outer
+partitions' ``slot_free`` path. Credits join a beat when it is built, after
+the grant stage, so the stage adds no cycle to this loop. After a stall the
+buffer can hold two beats ahead of a new one, and the testbench then sees 4
+cycles, which leaves one for the station. Token to publish is
 counted with ``mesh_out_ready`` high, since mesh backpressure is outside the
 block. The interface document defines both figures and the exact condition
 on ``mesh_out_ready`` as the bench measures them.
@@ -503,6 +523,36 @@ band into the sum of restart drops at -171.6 ps, so ``link_restart`` now sums
 the drops a cycle later from registered counts (run record "Own sign-off
 checks"). Any later RTL change needs a reason from a report, a review or a
 failing test, and goes in with that reason.
+
+Changes after the freeze:
+
+* Grant stage. Sign-off of the fifth top pass (run record "Top, fifth pass")
+  failed setup by 162.0 ps at the slow corner, from a queue head's valid flop
+  through the arbiter's search and the grant's buffer tree into the lane
+  selects of ``tx_beat``, on 1,023 endpoints. The beat is now built in the
+  cycle after the grant, the queues pop then and offer the entry behind the
+  head meanwhile, and the TX buffer has a third entry (see `Top`_). Free to
+  credit in the testbench rose from 3 to 4 cycles, against the limit of 5.
+* Copies of the TX buffer's head selects. With the grant stage, the top's
+  slowest path at its clock tree ran from the buffer's read pointer, one
+  register that drove 1,085 select inputs of the head through 18 buffers in
+  series (run record "Top, grant stage trial"). Each 64 bits of the head now
+  take their selects from a copy of their own, nine in all, which hold what
+  the spare count and the read pointer hold; an assertion in ``tx_beat``
+  checks each copy in every cycle. The queue heads then led the same path
+  from their read selects through ten buffers in series, and each 64 bits of
+  a queue head take the one-hot read select from a copy of their own, four a
+  queue, each checked by an assertion in ``flit_queue``.
+* Copies of the receive valid. With both sets of copies, sign-off of the
+  routed branch (run record "Top, grant stage trial", run sb_branch_slack)
+  missed setup by 174.4 ps from ``link_restart``'s running register through
+  ``rx_beat``'s processed valid, one net broadcast to all eight partitions,
+  to partition 0's ``link_rx_valid`` at the west end. Each partition's
+  ``link_rx_valid`` now comes from registers of its own: a copy of
+  ``running`` in ``link_restart`` and a copy of the received valid with the
+  restart bit in ``rx_beat``, eight of each. Assertions check in every cycle
+  that each copy of ``running`` holds what ``running`` holds and that each
+  partition's valid equals the processed valid.
 
 The partition's routed standard cells take 2,465.2 um² by the definition in
 `Utilization`_, which is 57.7% of the first outline's 4,271.2 um² free core

@@ -16,6 +16,9 @@ OPENROAD_PYTHON := openroad -python -threads $(FLOW_THREADS) -exit
 # floorplan
 export PARTITION_UTILIZATION := 0.54
 export PARTITION_GROWTH := 1.20
+# The frozen outline of the specification ("RTL freeze"): 101.142 x 127.440 um, 54% of its free
+# core in routed standard cells. The die height follows from the SRAM columns as before.
+export PARTITION_DIE_WIDTH := 101.142
 export MACRO_HALO := 2.0
 export CORE_MARGIN := 1.08
 export PIN_STRIP := 6.0
@@ -39,7 +42,7 @@ export ROUTE_LAYER_ADJUSTMENT := 0.10
 export ROUTE_SETUP_MARGIN := 10
 export GROUTE_SETUP_MARGIN := 25
 
-floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
+floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(PARTITION_DIE_WIDTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
 
 # $(call stage,name,previous output,settings,scripts,command)

@@ -35,7 +35,7 @@ module crayfish_sb
   logic [1:0]                   link_tx_kind [CHANNELS];
   logic [FLIT_BITS-1:0]         link_tx_flit [CHANNELS];
   logic [CHANNELS-1:0]          link_tx_credit;
-  logic                         link_rx_valid;
+  logic [CHANNELS-1:0]          link_rx_valid;
   logic [2*LANE_FIELD_BITS-1:0] link_rx_lane;
   logic [2*FLIT_BITS-1:0]       link_rx_flit;
   logic [CHANNELS-1:0]          link_rx_token;
@@ -61,7 +61,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[0]),
     .link_tx_flit    (link_tx_flit[0]),
     .link_tx_credit  (link_tx_credit[0]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[0]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -90,7 +90,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[1]),
     .link_tx_flit    (link_tx_flit[1]),
     .link_tx_credit  (link_tx_credit[1]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[1]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -119,7 +119,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[2]),
     .link_tx_flit    (link_tx_flit[2]),
     .link_tx_credit  (link_tx_credit[2]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[2]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -148,7 +148,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[3]),
     .link_tx_flit    (link_tx_flit[3]),
     .link_tx_credit  (link_tx_credit[3]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[3]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -177,7 +177,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[4]),
     .link_tx_flit    (link_tx_flit[4]),
     .link_tx_credit  (link_tx_credit[4]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[4]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -206,7 +206,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[5]),
     .link_tx_flit    (link_tx_flit[5]),
     .link_tx_credit  (link_tx_credit[5]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[5]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -235,7 +235,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[6]),
     .link_tx_flit    (link_tx_flit[6]),
     .link_tx_credit  (link_tx_credit[6]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[6]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -264,7 +264,7 @@ module crayfish_sb
     .link_tx_kind    (link_tx_kind[7]),
     .link_tx_flit    (link_tx_flit[7]),
     .link_tx_credit  (link_tx_credit[7]),
-    .link_rx_valid   (link_rx_valid),
+    .link_rx_valid   (link_rx_valid[7]),
     .link_rx_lane    (link_rx_lane),
     .link_rx_flit    (link_rx_flit),
     .link_rx_token   (link_rx_token),
@@ -281,7 +281,10 @@ module crayfish_sb
   assign scan_out[39:32] = '0;
 
   // hub flit queues
-  logic [CHANNELS-1:0]  head_valid;
+  // The arbiter sees each queue's offer; a granted head leaves in the next
+  // cycle, when tx_beat reads it.
+  logic [CHANNELS-1:0]  offer_valid;
+  logic [1:0]           offer_kind [CHANNELS];
   logic [1:0]           head_kind [CHANNELS];
   logic [FLIT_BITS-1:0] head_flit [CHANNELS];
   logic [CHANNELS-1:0]  lane0_grant;
@@ -290,18 +293,19 @@ module crayfish_sb
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
     flit_queue u_queue (
-      .clk        (clk),
-      .rst_n      (released_rst_n),
-      .scan_en    (scan_en),
-      .clear      (link_clear),
-      .push       (link_tx_valid[c]),
-      .push_kind  (link_tx_kind[c]),
-      .push_flit  (link_tx_flit[c]),
-      .credit     (link_tx_credit[c]),
-      .pop        (lane0_grant[c] || lane1_grant[c]),
-      .head_valid (head_valid[c]),
-      .head_kind  (head_kind[c]),
-      .head_flit  (head_flit[c])
+      .clk         (clk),
+      .rst_n       (released_rst_n),
+      .scan_en     (scan_en),
+      .clear       (link_clear),
+      .push        (link_tx_valid[c]),
+      .push_kind   (link_tx_kind[c]),
+      .push_flit   (link_tx_flit[c]),
+      .credit      (link_tx_credit[c]),
+      .grant       (lane0_grant[c] || lane1_grant[c]),
+      .offer_valid (offer_valid[c]),
+      .offer_kind  (offer_kind[c]),
+      .head_kind   (head_kind[c]),
+      .head_flit   (head_flit[c])
     );
 
     assign header_pushed[c] = link_tx_valid[c] && (link_tx_kind[c] == KIND_HEADER) && !link_clear;
@@ -309,6 +313,7 @@ module crayfish_sb
 
   // link restart
   logic                  running;
+  logic [CHANNELS-1:0]   running_copy;
   logic                  own_seen;
   logic                  own_epoch;
   logic                  far_epoch;
@@ -348,6 +353,7 @@ module crayfish_sb
     .header_received       (header_received),
     .token_received        (token_received),
     .running               (running),
+    .running_copy          (running_copy),
     .link_clear            (link_clear),
     .own_seen              (own_seen),
     .own_epoch             (own_epoch),
@@ -378,8 +384,8 @@ module crayfish_sb
     .produce         (produce),
     .channel_enable  (channel_enable),
     .response_valid  (response_valid),
-    .head_valid      (head_valid),
-    .head_kind       (head_kind),
+    .head_valid      (offer_valid),
+    .head_kind       (offer_kind),
     .credit_received (credit_received),
     .credit_error    (credit_error),
     .response_grant  (response_grant),
@@ -439,6 +445,7 @@ module crayfish_sb
     .rst_n           (released_rst_n),
     .scan_en         (scan_en),
     .running         (running),
+    .running_copy    (running_copy),
     .rx_beat         (rx_beat),
     .rx_valid        (rx_valid),
     .link_rx_valid   (link_rx_valid),

@@ -36,6 +36,7 @@ module link_restart
 
   // state
   output logic                    running,
+  output logic [CHANNELS-1:0]     running_copy,
   output logic                    link_clear,
   output logic                    own_seen,
   output logic                    own_epoch,
@@ -171,6 +172,28 @@ module link_restart
       if (own_taken_now) begin
         own_taken <= 1'b1;
       end
+    end
+  end
+
+  // One copy of running for each partition's receive valid (rx_beat), so that
+  // each long wire to a partition has a register of its own in place of one
+  // broadcast net.
+  logic running_next;
+
+  assign running_next = entry ? 1'b0 : (resume ? 1'b1 : running);
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_running
+    select_copy u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (running_next),
+      .q     (running_copy[c])
+    );
+
+    // every copy holds what running holds
+    always_ff @(posedge clk) begin
+      assert (rst_n !== 1'b1 || running_copy[c] == running)
+        else $error("link_restart: running copy %0d differs from running", c);
     end
   end
 

@@ -1,7 +1,10 @@
 // Registers the PHY RX beat and drives the broadcast to every partition from
 // that register. Restart beats go to link_restart, config lanes to
 // config_regs and the credit mask to the arbiter. During a restart all other
-// beats are discarded, so link_rx_valid stays low.
+// beats are discarded, so link_rx_valid stays low. Each partition's
+// link_rx_valid comes from registers of its own (copies of beat_valid with
+// the restart bit and of link_restart's running), since one broadcast net to
+// the far partitions was the block's worst setup path.
 module rx_beat
   import crayfish_pkg::*;
 (
@@ -9,13 +12,14 @@ module rx_beat
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic                         running,
+  input  logic [CHANNELS-1:0]          running_copy,
 
   // PHY
   input  logic [BEAT_BITS-1:0]         rx_beat,
   input  logic                         rx_valid,
 
   // broadcast to the partitions
-  output logic                         link_rx_valid,
+  output logic [CHANNELS-1:0]          link_rx_valid,
   output logic [2*LANE_FIELD_BITS-1:0] link_rx_lane,
   output logic [2*FLIT_BITS-1:0]       link_rx_flit,
   output logic [CHANNELS-1:0]          link_rx_token,
@@ -72,8 +76,26 @@ module rx_beat
   assign restart_beat = sideband[28];
   assign processed = beat_valid && running && !restart_beat;
 
-  // broadcast
-  assign link_rx_valid = processed;
+  // broadcast; a beat is processed when it is valid, no restart beat and
+  // the link runs, so the copy registers valid and the restart bit together
+  logic [CHANNELS-1:0] valid_copy;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_valid
+    select_copy u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (rx_valid && !rx_beat[2*FLIT_BITS + 28]),
+      .q     (valid_copy[c])
+    );
+
+    assign link_rx_valid[c] = valid_copy[c] && running_copy[c];
+
+    // every copy gives what the broadcast gave
+    always_ff @(posedge clk) begin
+      assert (rst_n !== 1'b1 || link_rx_valid[c] == processed)
+        else $error("rx_beat: receive valid copy %0d differs from the processed beat", c);
+    end
+  end
   assign link_rx_lane = sideband[11:0];
   assign link_rx_flit = beat[2*FLIT_BITS-1:0];
   assign link_rx_token = sideband[19:12];

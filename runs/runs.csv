@@ -66,5 +66,7 @@ top_grant_trial place, region released (branch grant-pop),top,place,-79.9,-132.9
 top_grant_trial tree (branch grant-pop),top,cts,-183.7,-1075.7,2.3,,,
 top_grant_trial global route (branch grant-pop),top,global_route,-184.7,-15514.0,-5.5,2,,
 top_grant_trial global route after slew repair (branch grant-pop),top,global_route,-184.7,-14139.8,-5.5,2,,
+top_grant_trial routed with select copies (branch grant-pop),top,route,-193.7,-15218.2,-4.3,2,0,
+top_grant_trial sign-off slack run sb_branch_slack (branch grant-pop),top,signoff,-174.4,-11370.0,-7.7,,,
 top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
 make_signoff fourth run from commit 0c2e648 (clean checkout),top,signoff,-162.0,-54280.0,-12.3,,6,

@@ -179,6 +179,115 @@ lanes, so that no copy drives more than a few dozen loads, and the capture clock
 stage reads the tree's DEF, which carries no database property; it now marks the release again
 when the DEF has neither the hub region nor its group, and was started again.
 
+Copies of the head selects
+--------------------------
+
+The register in that path is the TX buffer's read pointer: its inverted output went to 1,085
+select inputs of the head (541 NAND2 and 541 OA211 of the 542 bits). ``tx_beat`` now takes the
+head's two selects for each 64 bits from a copy of its own (``rtl/select_copy.sv``, nine
+instances; synthesis merges equal registers within a module, and the hierarchy keeps the copies
+apart), with an assertion that every copy equals the spare count and the read pointer in each
+cycle. The function checks pass on the branch (run sb_function_rep: testbench 15 of 15, coverage,
+mutants 29 of 30 with the same survivor). The branch's top was built again from synthesis to the
+tree on 3 threads, with ``main`` merged (placement releases the hub region as before)::
+
+  slow and fast corners, placement parasitics
+  worst slack max -189.4
+  worst slack min 3.6
+  tns max -1200.9
+  u_channel_4/scan_in[3] (crayfish_channel) 1053.1 1242.5 -189.4 (VIOLATED)
+
+=============================== =========== ============= ==================
+hub path at the tree (SS)       no copies   TX buffer's   and the queues'
+=============================== =========== ============= ==================
+worst into ``tx_beat``          +24.1 ps    +38.8 ps      +63.5 ps
+worst into the queues           +72.2 ps    +30.5 ps      +55.5 ps
+=============================== =========== ============= ==================
+
+The worst path into ``tx_beat`` now starts at a queue's read pointer (``g_queue[0].u_queue/_2004_``),
+which drives its head's selects through ten buffers in series (343 ps from its output to the
+last one) before the lane select in ``tx_beat``; the capture clock arrives 48.5 ps before the
+launch clock. The queue heads have the same fanout as the TX buffer had, so each 64 bits of a
+queue head now take the one-hot read select from a copy of their own too (four copies a queue,
+checked by an assertion; run sb_function_rep2: testbench 15 of 15, coverage, mutants 29 of 30).
+At the tree, again from synthesis on 3 threads, the hub's worst paths read +63.5 ps into
+``tx_beat`` (now the reset synchroniser's output into the select copies) and +55.5 ps into the
+queues, and the design's worst stays a partition scan input (-194.2 ps, TNS -1,355.8 ps; hold
++3.8 ps). The tree also shows a path-delay miss of 1.4 ps into the reset synchroniser
+(``u_reset_sync/u_sync/_5_/D``). Routed with the copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The branch's route and final stages ran on 10 threads from its tree (``make top-route
+top-final``, 20:08 to 21:41 UTC), with ``main``'s new fill. The global route read setup
+-193.7 ps, TNS -15,218.2 ps and hold -4.3 ps after its repair, with an overflow of 2 (fifth
+pass: -144.7 ps, -29,469.6 ps, -13.1 ps, 0). Detailed routing reached 0 violations in 15 rounds
+and 72 minutes (fifth pass: 6 left after 21 rounds)::
+
+  31,896  5,394  4,052  273  57  23  23  6  11  1  1  1  1  1  0
+
+The router reported a peak of 45.6 GB, against 26.3 GB for the fifth pass on 12 threads, so
+that no other large run can share the machine with it. The fill placed 464,163 fillers.
+
+The final stage's report (flow mode, ``scan_en`` free)::
+
+  slow setup worst slack -218.3 ps
+  slow hold worst slack -26.1 ps
+  fast setup worst slack 45.3 ps
+  fast hold worst slack -32.5 ps
+  u_channel_4/scan_in[3] (crayfish_channel) 1012.2 1230.5 -218.3 (VIOLATED)
+
+Its ten worst setup endpoints are partition scan inputs and mesh inputs, as in the fifth pass's
+final report (-171.2 ps on the same scan input); neither lists a path of the hub. That report's
+SPEF reading misses the instance pins whose names are escaped (STA-1648, over a thousand in
+either pass), so its figures leave those wires out, and sign-off's slack, from its own
+extraction, is the figure that decides the merge. Sign-off's slack check on the branch's routed
+top (run sb_branch_slack, ``signoff run signoff/crayfish_sb.toml --only slack -j 8``, 371 s)::
+
+  OPEN  slack        27 of 30 items passed, 371 s
+        fail setup/func/SS: -0.1744 ns (at least 0), u_link_restart/_801_/QN to u_channel_0/link_rx_valid; 387 of 34678 endpoints miss, by 11.37 ns in all
+        fail hold/func/FF: -0.007747 ns (at least 0), u_rx_beat/_1553_/QN to g_queue[6].u_queue/_4060_/SI; 40 of 34677 endpoints miss, by 0.05001 ns in all
+        fail hold/shift/FF: -0.007747 ns (at least 0), u_rx_beat/_1553_/QN to g_queue[6].u_queue/_4060_/SI; 40 of 34716 endpoints miss, by 0.05001 ns in all
+
+=============================== =========================== ===========================
+slack, sign-off                 fifth pass (run sb_full)    branch (run sb_branch_slack)
+=============================== =========================== ===========================
+setup, func SS                  -162.0 ps, 1,023 endpoints, -174.4 ps, 387 endpoints,
+                                54.28 ns in all             11.37 ns in all
+worst setup path                queue head through the      link_restart's state through
+                                grant's select fanout into  rx_beat's valid to partition
+                                ``tx_beat``                 0's ``link_rx_valid``
+hold                            -12.3 ps (SS func), -12.1   -7.7 ps (FF), 40 endpoints
+                                ps (FF, 243 endpoints)
+=============================== =========================== ===========================
+
+No path of the grant stage or of the queues is among the branch's misses now. Its worst path
+carries the receive valid, gated by the restart state, from the hub to partition 0 at the west
+end: the launch flop's clock arrives at 489 ps and partition 0's clock pin at 190 ps (the
+partition's own insertion lies in its view's setup figure, -69 ps), and on the way three
+buffers on long wires take 136, 91 and 74 ps.
+The branch stays unmerged: its worst setup is 12.4 ps worse than ``main``'s, although the
+misses add up to a fifth. The broadcast of ``link_rx_valid`` to the far partitions is the next
+path to take up, by a register stage near the partitions or by the tree's lead.
+
+Copies of the receive valid
+---------------------------
+
+The branch then took up that path in the RTL (specification, "Changes after the freeze"). Each
+partition's ``link_rx_valid`` now comes from registers of its own: eight copies of ``running``
+in ``link_restart``, loaded from its next state, and eight copies of the received valid with
+the restart bit in ``rx_beat``, each ANDed with its own copy of ``running``. Assertions check in
+every cycle that each copy of ``running`` holds what ``running`` holds and that each partition's
+valid equals the processed valid that the broadcast carried.
+
+* Function checks on the branch (run sb_function_rx): design 14 of 14, coverage, testbench 15
+  of 15, mutants 29 of 30 with the same survivor as before.
+* Each assertion was seen to fail on a faulty copy: copy 5 of the valid without the restart bit
+  (run sb_bad_copy) and copy 2 of ``running`` loaded from ``running`` instead of its next state
+  (run sb_bad_copy2) failed every bench run with the assertion's message.
+
+Not run: the top's layout with this change. The setup figure it gains is therefore not known;
+the next routed pass of the branch is to show it.
+
 Tests added on ``main``
 -----------------------
 

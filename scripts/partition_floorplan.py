@@ -98,6 +98,16 @@ for inst in west:
     y += height + halo
 blocked_area = 2 * union_area(halo_boxes)
 core_width = snap_up((free_area + blocked_area) // core_height, site_width)
+# The frozen outline (specification, "RTL freeze") fixes the die's width; the estimate above is
+# then only printed beside it.
+fixed_width = os.environ.get("PARTITION_DIE_WIDTH", "")
+if fixed_width:
+    estimate = core_width
+    core_width = to_dbu(float(fixed_width)) - 2 * margin
+    if core_width % site_width:
+        raise SystemExit(f"partition die width {fixed_width} um leaves a core that is no whole number of sites")
+    print(f"core width {to_um(core_width):.3f} um from the fixed die width {fixed_width} um "
+          f"(estimate from synthesis {to_um(estimate):.3f} um)")
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 design.evalTclString(

@@ -71,7 +71,16 @@ puts "eco: $rerouted nets to route again"
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
-global_route -congestion_report_file $reports/eco_congestion.rpt
+# The same global routing as the global-route stage. On the frozen outline it left one gcell over
+# by one track (capacity 0, usage 1, at u_ingress/_1438_) and stopped the stage (GRT-0116), for a
+# round that only the ECO's dozen nets need: overflow is allowed and counted, and the detailed
+# router, which judges the wires, follows.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+set overflow 0
+if {[file exists $reports/eco_congestion.rpt]} {
+  set overflow [regexp -all -line {^violation type:} [exec cat $reports/eco_congestion.rpt]]
+}
+puts "eco: global route overflow regions $overflow"
 
 set fill_masters {}
 foreach vt {R L SL} {

@@ -10,6 +10,10 @@ proc hub_adopt {{reach 10.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set group [$block findGroup hub_cells]
   if {$group eq "NULL"} {
+    if {[odb::dbBoolProperty_find $block hub_released] ne "NULL"} {
+      puts "hub: region released after global placement, no group to join"
+      return 0
+    }
     error "hub_adopt: no group hub_cells"
   }
   set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -43,4 +47,28 @@ proc hub_adopt {{reach 10.0}} {
   }
   puts "hub: $adopted cells joined the hub group, [llength [$group getInsts]] in all"
   return $adopted
+}
+
+# Releasing the region after global placement
+# With the hub group in place, the legalizer's group pass failed on the grant stage's netlist
+# (26,814 members) and fell back to packing the group from the region's corners: hub cells moved
+# 18.5 um on average and up to 141 um, HPWL +73%. With the region and group removed, the same
+# database legalized in 12 s with 0.4 um average and 10.4 um largest moves, HPWL +2% (record
+# "Top, grant stage trial"). Global placement has already put the hub's cells in the region, so
+# every later step keeps them there by legalizing near where they lie.
+proc hub_release {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup hub_cells]
+  if {$group eq "NULL"} {
+    error "hub_release: no group hub_cells"
+  }
+  set region [$group getRegion]
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  odb::dbBoolProperty_create $block hub_released 1
+  puts "hub: region released, [llength $members] cells left the group"
 }

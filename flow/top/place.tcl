@@ -46,6 +46,7 @@ puts "place: $port_buffers port buffers in the strip"
 hub_adopt
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 write_db [file rootname $::env(STAGE_OUTPUT)]_global.odb
+hub_release
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

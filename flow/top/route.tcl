@@ -20,6 +20,13 @@ set block [ord::get_db_block]
 source flow/top/grid_vias.tcl
 grid_v6_repitch $block
 source flow/top/hub_group.tcl
+# The DEF carries regions and groups but not the database's properties, so a design whose hub
+# region was released at placement (hub_release) is marked again here.
+if {[$block findGroup hub_cells] eq "NULL" && [$block findRegion hub] eq "NULL"
+    && [odb::dbBoolProperty_find $block hub_released] eq "NULL"} {
+  odb::dbBoolProperty_create $block hub_released 1
+  puts "route: no hub region in the tree's DEF, released at placement"
+}
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
