@@ -142,7 +142,7 @@ TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) f
 TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
 TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
-  flow/top/crayfish_sb.sdc
+  flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
 
 $(TOP_DIR)/stitch.stamp: $(call top_prerequisites,$(TOP_STITCH_INPUTS)) FORCE

@@ -21,6 +21,27 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed after the cells that drive them"
 
+# Plain slashes in names
+# The tree builder writes the slash of a kept module's name escaped (clknet_0_u_config_regs\/drop_clk),
+# while the cells and nets from synthesis keep it plain. A SPEF reader takes one form only, and the
+# netlist prints both alike, so the escaped ones are made plain.
+set unescaped 0
+foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {
+  foreach object $objects {
+    set name [$object getName]
+    if {[string first "\\/" $name] < 0} {
+      continue
+    }
+    set plain [string map {"\\/" /} $name]
+    if {[$block find$kind $plain] ne "NULL"} {
+      error "final: cannot rename $name, $plain exists"
+    }
+    $object rename $plain
+    incr unescaped
+  }
+}
+puts "final: $unescaped escaped names made plain"
+
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_db $::env(STAGE_OUTPUT)
 write_def $out.def
@@ -31,18 +52,37 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out.spef
+
+# Names hold slashes, so the SPEF's divider becomes a bar, as sign-off reads it. With the slash as
+# divider the reader looked for a cell u_config_regs inside the top, and missed every cell and net
+# of a kept module (STA-1648, STA-1650).
+set file [open $out.spef]
+set text [read $file]
+close $file
+if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+  error "final: no divider line in $out.spef"
+}
+set file [open $out.spef w]
+puts -nonewline $file $text
+close $file
+unset text
+sta::set_path_divider |
 foreach corner {slow fast} {
   read_spef -corner $corner $out.spef
 }
+sta::set_path_divider /
 
-set ::MODE flow
+# Sign-off's functional mode, so that the report predicts its figures. The flow mode also times
+# the scan ports at 350 ps, which only shift uses, at 10 ns.
+set ::MODE func
 set ::clock_tree_built 1
 source flow/top/crayfish_sb.sdc
+source flow/top/scan_ports_func.sdc
 
 # report
 set rpt $out.rpt
 set report [open $rpt w]
-puts $report "crayfish_sb final: extracted parasitics, flow mode (scan_en free), slow and fast corners"
+puts $report "crayfish_sb final: extracted parasitics, mode func, slow and fast corners"
 close $report
 foreach corner {slow fast} {
   foreach delay {max min} {
@@ -57,6 +97,7 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 1 >> $rpt
 report_tns -min -digits 1 >> $rpt
+report_parasitic_annotation >> $rpt
 
 # global route overflow and router markers, from the logs of the route and ECO stages
 set stages {}
