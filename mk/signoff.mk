@@ -99,6 +99,10 @@ flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
 	grep "^FAIL" $(OWN)/flat_timing_bad.log
 	grep -q "^FAIL parasitics: [0-9]* names of the SPEF not found" $(OWN)/flat_timing_bad.log
 	grep -q "^FAIL parasitics: [0-9]* drivers have none" $(OWN)/flat_timing_bad.log
+	! $(placed_flat) --limits tests/cases/flat_timing_shift_20ns.limits.toml --mode shift --corner SS --ideal-clocks \
+	  --out $(OWN)/bad/flat_timing_period >$(OWN)/flat_timing_period_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_timing_period_bad.log
+	grep -q "^FAIL constraints: period 10000 ps is not the shift clock's 20000 ps" $(OWN)/flat_timing_period_bad.log
 
 clock-insertion-bad:
 	@mkdir -p $(OWN)

@@ -38,6 +38,7 @@ record                           what it decided
 ``top_signoff_05.rst``           the fifth pass's full sign-off: clocks and ir pass, routing open
 ``top_fill.rst``                 fillers only where cells stand: the top's database 1.18 GB to 264 MB
 ``top_final_report.rst``         the final report's SPEF names and mode, now as sign-off reads them
+``flat_timing_shift.rst``        shift timing with scan_en held, partition port budgets against flat use
 ================================ ==================================================
 
 Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of the fifth pass), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement).

@@ -59,8 +59,10 @@ These are choices that the documents leave open.
   been compared with a flat extraction.
 * In ``shift`` the top SDC holds ``scan_en`` at 1. OpenSTA then passes no clock edge through an
   ICG whose test enable is constant, and 38,232 of 39,771 clock pins had no clock. The flat run
-  in ``shift`` therefore moves the case analysis from the port to the SE pins of the scan flops,
-  so that the gated registers are timed as sign-off times them.
+  in ``shift`` at first moved the case analysis from the port to the SE pins of the scan flops.
+  That left ``scan_en`` free and gave shift a setup of -1,188.9 ps on paths that no mode has. It
+  now keeps the hold on the port and reads the ICG's falling clock arc without its condition, as
+  sign-off does (record "Flat timing in shift, and the partition port budgets").
 * Insertion is the late arrival at the slow corner with the 5% derate, since that is what setup
   sees. The PHY samples 150 ps after its pin, so its sampling point is its pin's arrival plus
   150 ps, and this point joins the registers and SRAMs in the 595 ps and 100 ps checks. The

@@ -69,3 +69,4 @@ top_grant_trial global route after slew repair (branch grant-pop),top,global_rou
 top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
 make_signoff fourth run from commit 0c2e648 (clean checkout),top,signoff,-162.0,-54280.0,-12.3,,6,
 top_final_report final stage on the fourth make signoff run's routed top (names plain and mode func),top,final,-162.0,-54250.7,-12.3,,,
+flat_timing_shift flat shift SS with scan_en held,top,signoff,6327.7,0.0,-41.3,,,

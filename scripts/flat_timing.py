@@ -155,14 +155,21 @@ if not clock:
     finish()
 period = float(clock.group(2))
 entry = next(entry for entry in limits["timing"]["clock"] if args.mode in entry.get("modes", [args.mode]))
-if period > entry["period_ns"] * 1000 + 0.05:
-    fail(f"constraints: period {period} ps above the limit of {entry['period_ns'] * 1000:.0f} ps")
+if abs(period - entry["period_ns"] * 1000) > 0.05:
+    fail(f"constraints: period {period:.0f} ps is not the {args.mode} clock's {entry['period_ns'] * 1000:.0f} ps")
+
+# The mode's own hold on scan_en, as sign-off times it. A free scan_en starts paths that no mode
+# has, through its repeater tree into the gated outputs.
+held = {"func": "0", "shift": "1"}[args.mode]
+if figures.get("scan_en") != held:
+    fail(f"constraints: scan_en is {figures.get('scan_en')} in {args.mode}, not held at {held}")
 hold_limit, setup_limit = (value * 1000 for value in entry["uncertainty_ns"])
 for side, limit in (("setup", setup_limit), ("hold", hold_limit)):
     found = re.search(rf"^set_clock_uncertainty -{side} ([\d.]+)", sdc, re.M)
     if not found or float(found.group(1)) < limit - 0.05:
         fail(f"constraints: {side} uncertainty below {limit:.0f} ps")
-say(f"period {period:.0f} ps, uncertainty {setup_limit:.0f} ps setup and {hold_limit:.0f} ps hold, derates 5% read back")
+say(f"period {period:.0f} ps, uncertainty {setup_limit:.0f} ps setup and {hold_limit:.0f} ps hold, derates 5% read back, "
+    f"scan_en at {figures.get('scan_en')}")
 
 # slack
 setup_wns = figure("setup_wns_ps")
@@ -188,7 +195,8 @@ if unclocked:
     if args.mode == "func":
         fail(f"{unclocked:.0f} clock pins of registers, SRAMs or the PHY see no clock")
     else:
-        say(f"note: {unclocked:.0f} clock pins see no clock in shift (behind clock gates whose test enable is held)")
+        say(f"note: {unclocked:.0f} clock pins see no clock in shift (behind clock gates whose enable is constant 0 "
+            f"there, which OpenSTA takes as closed whatever the test enable)")
 mean_latency = {}
 for kind, pin, cell, late, early in clock_pins:
     late, early = number(late), number(early)

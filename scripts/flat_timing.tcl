@@ -12,6 +12,29 @@ proc need {path} {
   return $path
 }
 
+# Clock gates
+# The kit's ICG gives its falling clock arc the condition "(ENA) + (!ENA * SE)". With SE held at 1
+# in shift, OpenSTA passes no clock through a gate with that condition, and 38,232 of the block's
+# 39,771 clock pins went untimed. Sign-off reads that arc without its condition, and this session
+# reads copies of the SEQ views without it too. The function of the gate is unchanged.
+set gate_copies {}
+proc ungated_view {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {cell \(ICG} $text]
+  set edits [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+  if {$edits != $gates} {
+    error "flat_timing: $edits clock gate arcs changed in $path, $gates gates"
+  }
+  set copy $::out/[file tail $path]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  lappend ::gate_copies $copy
+  return $copy
+}
+
 # kit, SRAM and PHY views at the one corner
 foreach vt {LVT RVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -19,7 +42,11 @@ foreach vt {LVT RVT SLVT} {
     if {![llength $found]} {
       error "flat_timing: no $group $vt Liberty at $corner"
     }
-    read_liberty [lindex $found 0]
+    set view [lindex $found 0]
+    if {$group eq "SEQ"} {
+      set view [ungated_view $view]
+    }
+    read_liberty $view
   }
 }
 foreach macro {fakeram7_64x256 fakeram7_128x64} {
@@ -87,19 +114,6 @@ if {$propagated} {
 }
 write_sdc -no_timestamp $out/constraints.sdc
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which would leave
-# every gated register untimed in shift. Sign-off times them, so here the hold moves from the
-# scan_en port to the scan flops' SE pins, and the gates' test enables stay free.
-if {$::env(FLAT_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input"]
-  set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables { get_full_name $pin }] */SE]
-  if {![llength $scan_enables]} {
-    error "flat_timing: no scan flop SE pin to hold in shift"
-  }
-  set_case_analysis 1 [get_pins $scan_enables]
-}
-
 set facts [open $out/facts.tsv w]
 proc fact {args} {
   puts $::facts [join $args \t]
@@ -111,6 +125,7 @@ fact figure instances [llength [get_cells -hierarchical *]]
 fact figure corner $corner
 fact figure mode $::env(FLAT_MODE)
 fact figure clocks $::env(FLAT_CLOCKS)
+fact figure scan_en [sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports scan_en]]]
 
 if {$parasitics} {
   sta::with_output_to_variable annotation { report_parasitic_annotation }
@@ -247,4 +262,5 @@ if {$parasitics} {
     }
   }
 }
+file delete {*}$gate_copies
 puts "flat_timing: done"
