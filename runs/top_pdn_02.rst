@@ -109,6 +109,30 @@ worst elsewhere, VSS                   not run            8.60 mV (1.23%)    2.0
 Both rails hold the top's 2% share with margin, and the PHY's pins read better than the
 partitions, because the border rows feed its M8 straps from three sides.
 
+PHY power on the routed top
+---------------------------
+
+Sign-off's ``power`` check on the routed top of the fourth ``make signoff`` run (run sb_full,
+commit 0c2e648, record "``make signoff`` from a clean checkout") counts the PHY once. The views
+there are the ones that ``scripts/phy_views.py`` writes now (``make views-check``: "4 views match
+the generator"). The timer's line for the instance in ``power/instances.tsv`` has no internal or
+leakage power, only 0.59 mW of switching on the nets that its RX pins drive::
+
+  u_phy   d2d_phy   0.0   0.0005924578872509301   0.0   0.0005924578872509301
+
+The check adds the locked ``macro_mw`` of 42 mW to that, and its macro figure is the eight
+partitions at 40.17 mW each, the PHY's 42.0 mW and those 0.59 mW:
+
+================================== ============= ====================
+figure, run sb_full                value         of which the PHY
+================================== ============= ====================
+``macro_power_mw``                 363.97 mW     42.59 mW
+``power_mw``                       401.22 mW     42.59 mW
+================================== ============= ====================
+
+With the Liberty's former 42 mW of leakage the PHY would have counted 84.6 mW. The power check was
+not run again here, since none of its inputs changed.
+
 Open
 ----
 
