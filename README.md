@@ -30,7 +30,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 549.0 ps, skew 193.6 ps | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fifth pass" |
 | SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fifth pass" |
-| flat timing across both levels | no negative slack | func: setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF); shift: setup -1,188.9 ps (SS), hold -32.0 ps (FF) | `scripts/flat_timing.py` on both routed levels, record "Top, fifth pass" |
+| flat timing across both levels | no negative slack | func: setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF); shift: setup +6,327.7 ps (SS), hold -41.3 ps (SS) and -32.0 ps (FF) | `scripts/flat_timing.py` on both routed levels, records "Top, fifth pass" and "Flat timing in shift" (the earlier -1,188.9 ps came from the script freeing scan_en) |
 | scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains, 3,798 cycles) | `make scan-sim-sb`, record "Top, fifth pass" |
 | top global route | no overflow | 0 (1 in the third and fourth passes) | record "Top, fifth pass" |
 | top detailed route | 0 violations | 6 (M3 spacing to the grid's via stacks in the hub) after 21 rounds, the same six in sign-off's routing check; 1 in the fourth pass | record "Top, fifth pass"; run sb_full, record "Top, fifth pass: full sign-off" |
