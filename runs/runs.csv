@@ -70,3 +70,5 @@ top_grant_trial routed with select copies (branch grant-pop),top,route,-193.7,-1
 top_grant_trial sign-off slack run sb_branch_slack (branch grant-pop),top,signoff,-174.4,-11370.0,-7.7,,,
 top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
 make_signoff fourth run from commit 0c2e648 (clean checkout),top,signoff,-162.0,-54280.0,-12.3,,6,
+top_final_report final stage on the fourth make signoff run's routed top (names plain and mode func),top,final,-162.0,-54250.7,-12.3,,,
+flat_timing_shift flat shift SS with scan_en held,top,signoff,6327.7,0.0,-41.3,,,
