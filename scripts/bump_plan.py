@@ -15,8 +15,8 @@ PAD_CLEARANCE = 4.0
 # M9 straps: pdngen keeps straps of 1 um or more only when the gap is at least their width
 STRAP_WIDTH = 1.0
 STRAP_STEP = BUMP_PITCH / 24
-# gap straps that carry VDD: one between the columns at 10 um, three on the side of the keep-out
-# border rows (x = 40.2 mod 50 here), so that those pads have straps of both nets
+# gap straps that carry VDD, so that the pads of the border rows west and east of the PHY (x = 41.4
+# and 7.4 mod 50 here) have straps of both nets under them
 GAP_VDD = (5, 16, 18, 19)
 
 # IR source points along each strap under a pad
@@ -66,9 +66,11 @@ def plan(die_width, die_height, core, phy):
         bumps.append(("VSS" if math.fmod(x, BUMP_PITCH) == 0 else "VDD", x, phy_north + half))
         x += BORDER_PITCH
 
-    # West and east rows on the border, from the north corner down to the die edge. They start with
-    # VSS, since the PHY's six VSS straps each carry more current than its seven VDD straps.
-    for x in (guard_west, guard_east):
+    # West and east rows just outside the border, from the north corner down to the die edge. They
+    # start with VSS, since the PHY's six VSS straps each carry more current than its seven VDD
+    # straps. A pad centred on the border sat over VSS straps alone once the PHY, centred on a
+    # die of 899.136 um, put the border 0.6 um west of the VSS bump columns.
+    for x in (guard_west - half, guard_east + half):
         y = guard_north - BORDER_PITCH
         net = "VSS"
         while y >= core[1] + half - BORDER_PITCH / 2:
