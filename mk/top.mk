@@ -41,7 +41,9 @@ define top_stamp
 	@{ echo '$(1)'; sha256sum $(2); } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
-top_prerequisites = $(filter-out $(BUILD)/partition/%,$(1))
+# Only the top's own earlier outputs are prerequisites: a committed file that a fresh checkout
+# gives a new date reruns nothing unless its hash changes.
+top_prerequisites = $(filter $(BUILD)/%,$(filter-out $(BUILD)/partition/%,$(1)))
 
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth.v $(TOP_LEFS) flow/top/setup.tcl flow/top/floorplan.py
 TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_LEFS) flow/top/setup.tcl flow/top/pdn.tcl flow/top/bumps.tcl
@@ -88,20 +90,25 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(call top_prerequisites,$(TOP_PLAC
 # Scan chains by location. Until scripts/scan_stitch.py lands the stage copies the placed
 # database, and its stamp changes when the script appears.
 TOP_SCAN_STITCH := $(wildcard scripts/scan_stitch.py)
-TOP_STITCH_SETTINGS := $(if $(TOP_SCAN_STITCH),SCAN_CHAINS=8 SCAN_FIRST_PORT=32,copy)
+TOP_SCAN_CHAINS := SCAN_CHAINS=8 SCAN_FIRST_PORT=32
+TOP_STITCH_SETTINGS := $(if $(TOP_SCAN_STITCH),$(TOP_SCAN_CHAINS),copy)
 TOP_STITCH_INPUTS := $(TOP_DIR)/place.odb $(TOP_SCAN_STITCH)
 
 # Partition clock latency in ps for the tree's balance. Empty: the partition Liberty's own figure.
 PARTITION_CLOCK_LATENCY ?=
-# Lead of the partitions' registers on the hub's mean arrival in ps. Empty: the tree script's 60.
-PARTITION_CLOCK_LEAD ?=
-TOP_HOLD_MARGIN ?= 5
+# Hold margin in ps at the tree stage, against placement parasitics. Sign-off's extraction read
+# the fifth pass's hold 17 ps worse than this stage had repaired it to.
+TOP_HOLD_MARGIN ?= 20
+# the same for the QN-to-SI hops of the scan chains, held inside one leaf of the tree
+TOP_SCAN_HOLD_MARGIN ?= 8
+# hold margin in ps that the mesh inputs' delay cells behind the port buffers aim at, fast corner
+TOP_MESH_HOLD_MARGIN ?= 15
 # 1 (fifth pass on): the trunk's buffers in the port strip join its group, so they stay above their pins
 TOP_TRUNK_IN_STRIP ?= 1
 # 1: a register that the tree builder left on a net of buffers moves to the nearest one's output
 TOP_SINKS_ON_LEAVES ?= 1
-TOP_CTS_SETTINGS := $(TOP_SETTINGS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
-  PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+TOP_CTS_SETTINGS := $(TOP_SETTINGS) $(TOP_SCAN_CHAINS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) \
+  TOP_MESH_HOLD_MARGIN=$(TOP_MESH_HOLD_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN) \
   TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES)
 TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl flow/top/hub_group.tcl \
   flow/top/crayfish_sb.sdc
@@ -165,7 +172,7 @@ $(TOP_DIR)/gds.stamp: $(call top_prerequisites,$(TOP_GDS_INPUTS)) FORCE
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.stamp $(call top_prerequisites,$(TOP_STITCH_INPUTS))
 ifneq ($(TOP_SCAN_STITCH),)
-	set -o pipefail; SCAN_CHAINS=8 SCAN_FIRST_PORT=32 STAGE_INPUT=$(TOP_DIR)/place.odb STAGE_OUTPUT=$@ \
+	set -o pipefail; $(TOP_SCAN_CHAINS) STAGE_INPUT=$(TOP_DIR)/place.odb STAGE_OUTPUT=$@ \
 	  openroad -python -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/scan_stitch.py 2>&1 | tee $(TOP_DIR)/stitch.log
 else
 	cp $(TOP_DIR)/place.odb $@
@@ -173,8 +180,8 @@ endif
 	test -s $@
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(call top_prerequisites,$(TOP_CTS_INPUTS))
-	set -o pipefail; $(TOP_ENV) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) PARTITION_CLOCK_LEAD=$(PARTITION_CLOCK_LEAD) \
-	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES) \
+	set -o pipefail; $(TOP_ENV) $(TOP_SCAN_CHAINS) PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY) TOP_MESH_HOLD_MARGIN=$(TOP_MESH_HOLD_MARGIN) \
+	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN) TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES) \
 	  STAGE_INPUT=$(TOP_DIR)/stitch.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/cts.log
 	test -s $@
 
