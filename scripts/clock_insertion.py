@@ -61,6 +61,24 @@ def level(pin):
     return pin.split("/")[0] if pin.startswith("u_channel_") else "top"
 
 
+# groups of the tree's balance, by instance name
+GROUPS = (
+    ("partitions", ("u_channel_",)),
+    ("queues", ("g_queue[",)),
+    ("arbiter", ("u_tx_arbiter/",)),
+    ("tx_beat", ("u_tx_beat/",)),
+    ("rx_beat", ("u_rx_beat/",)),
+    ("PHY sampling point", ("u_phy/",)),
+)
+
+
+def group(pin):
+    for name, prefixes in GROUPS:
+        if pin.startswith(prefixes):
+            return name
+    return "other hub"
+
+
 sampling = []
 phy = []
 for kind, pin, cell, late, early in pins:
@@ -99,6 +117,13 @@ lines.append(f"skew {skew:.1f} ps, limit {SKEW_LIMIT:.0f}")
 for name in sorted({level(entry[2]) for entry in sampling}):
     times = [entry[0] for entry in sampling if level(entry[2]) == name]
     lines.append(f"  {name}: {len(times)} sampling points, {min(times):.1f} to {max(times):.1f} ps")
+lines.append("by group (sampling points, mean, earliest, latest in ps):")
+for name in [entry[0] for entry in GROUPS] + ["other hub"]:
+    times = [entry[0] for entry in sampling if group(entry[2]) == name]
+    if not times:
+        fail(f"no clock pin in group {name}")
+        continue
+    lines.append(f"  {name:<20} {len(times):6d} {sum(times) / len(times):8.1f} {min(times):8.1f} {max(times):8.1f}")
 phy_pin, phy_late, phy_early = phy[0]
 lines.append(f"PHY clock pin {phy_late:.1f} ps, {phy_late - mean:+.1f} ps from the register mean of {mean:.1f} ps "
              f"(planned about -{PHY_INTERNAL_LATENCY:.0f}); its sampling point {phy_late + PHY_INTERNAL_LATENCY:.1f} ps")

@@ -6,8 +6,11 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform's clock wire is 51 ohm/um, while the trunk and the trees run on M5 at 19.
-set_wire_rc -clock -layer M5
+# The platform's clock wire is 51 ohm/um, while the trunk and the trees run on M4 to M7 at
+# about 19. Routed with its own spacing, a trunk wire extracted at 0.093 fF/um against the
+# layer's 0.172, and the whole row of partitions came out 15 to 40 ps earlier than this stage
+# had balanced it (record "Top clock tree on the frozen outline").
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.093
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set ::MODE flow
@@ -41,8 +44,10 @@ if {$::env(PARTITION_CLOCK_LATENCY) ne ""} {
 } elseif {$tree(max) > $budget} {
   error "partition Liberty gives $tree(max) ps of clock latency against a $budget ps budget"
 } else {
-  set partition_latency [expr {($tree(min) + $tree(max)) / 2}]
-  set partition_spread [list $tree(min) $tree(max)]
+  # The views' arcs leave out the late derate that the top's own cells get.
+  set derate 1.05
+  set partition_latency [expr {$derate * ($tree(min) + $tree(max)) / 2}]
+  set partition_spread [list [expr {$derate * $tree(min)}] [expr {$derate * $tree(max)}]]
   puts "cts: partition clock latency $tree(min) to $tree(max) ps from the Liberty, balanced at $partition_latency"
 }
 
@@ -121,6 +126,108 @@ if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "
   }
   puts "cts: $moved registers moved off branch nets"
 }
+
+# scan chains by clock leaf
+# Stitched by location, a third of the hub's QN-to-SI hops crossed from one leaf of the tree to
+# another, and hold repair put 4,150 buffers on them. Each chain keeps its flops, but those on
+# one leaf now follow each other, the leaves in the order in which the chain first met them.
+set chain_bits {}
+for {set bit $::env(SCAN_FIRST_PORT)} {$bit < $::env(SCAN_FIRST_PORT) + $::env(SCAN_CHAINS)} {incr bit} {
+  lappend chain_bits $bit
+}
+set crossings_before 0
+set crossings_after 0
+foreach bit $chain_bits {
+  set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set net $port_net
+  # a port buffer stands in front of the first flop
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  set first_net $net
+  set chain {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {$next ne ""} {
+          error "scan chain $bit: net [$net getName] feeds two SI pins"
+        }
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    if {[string match SDFH* [[$next getMaster] getName]] == 0} {
+      error "scan chain $bit: SI of [$next getName] is not a scan flop's"
+    }
+    if {[string match */u_sync/* [$next getName]]} {
+      error "scan chain $bit: synchronizer flop [$next getName] would be reordered"
+    }
+    lappend chain $next
+    set net [[$next findITerm QN] getNet]
+    if {[llength $chain] > 100000} {
+      error "scan chain $bit: no end"
+    }
+  }
+  # the chain's last QN feeds the scan_out port's buffer
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] getFirstOutput] getNet]
+      foreach bterm [$output getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$bit\]"} {
+          lappend sinks $iterm
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$bit\]"} {
+      error "scan chain $bit: scan_out without a port buffer"
+    }
+  }
+  if {[llength $sinks] != 1 || [llength $chain] < 2} {
+    error "scan chain $bit: [llength $chain] flops, [llength $sinks] scan_out buffers"
+  }
+  set out_sink [lindex $sinks 0]
+
+  # order by leaf
+  set leaves {}
+  set previous ""
+  foreach inst $chain {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_before
+    }
+    set previous $leaf
+    dict lappend leaves $leaf $inst
+  }
+  set ordered {}
+  dict for {leaf members} $leaves {
+    lappend ordered {*}$members
+  }
+
+  # stitch
+  set net $first_net
+  set previous ""
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_after
+    }
+    set previous $leaf
+  }
+  $out_sink disconnect
+  $out_sink connect $net
+  puts "cts: scan chain $bit, [llength $ordered] flops on [dict size $leaves] leaves"
+}
+puts "cts: scan hops between leaves from $crossings_before to $crossings_after"
 
 # port strip group
 # The port strip is a region of its own, so the legalizer moves a buffer that is left out of its
@@ -263,10 +370,9 @@ proc partition_arrival {index} {
   global partition_latency
   return [expr {[arrival [get_pins u_channel_$index/clk]] + $partition_latency}]
 }
-# A partition's balance point is the middle of its registers' spread plus its lead.
+# A partition's balance point is the middle of its registers' spread.
 proc partition_point {index} {
-  global partition_lead
-  return [expr {[partition_arrival $index] + $partition_lead}]
+  return [partition_arrival $index]
 }
 proc latest_partition {} {
   return [tcl::mathfunc::max {*}[lmap index {0 1 2 3 4 5 6 7} {partition_point $index}]]
@@ -332,28 +438,23 @@ proc report_balance {title} {
 report_balance "arrivals before balance"
 
 # Balance
-# The side that arrives early gets delay: the hub branch ahead of clock_hub, which the PHY
-# shares, or the partitions, first at the root of their row and then each at its own leaf.
-# The PHY pin then gets its own delay to lead the hub registers by the 150 ps of its internal
-# clock.
-#
-# The partitions lead the hub. Their mesh inputs count hold from the hub's mean arrival with a
-# minimum input delay of 0, and the partition's view holds them up to 85 ps past its clock pin
-# at the fast corner. With the middle of the partition's spread on the hub's mean, partition 3
-# missed hold on them by 28 ps at the fast corner, and repair put 5,582 buffers on the mesh
-# inputs, most in the channels between partitions, where global routing then overflowed. A lead
-# of 60 ps at the slow corner (about 35 at the fast) leaves the partitions at the trunk's own
-# arrival, and the mesh inputs about 20 ps of hold.
-if {[info exists ::env(PARTITION_CLOCK_LEAD)] && $::env(PARTITION_CLOCK_LEAD) ne ""} {
-  set partition_lead $::env(PARTITION_CLOCK_LEAD)
-} else {
-  set partition_lead 60
-}
-puts "cts: partitions balanced $partition_lead ps ahead of the hub's mean"
+# The partitions' registers and the hub's share one mean arrival, and the PHY pin leads them by
+# the 150 ps of its internal clock. The side that arrives early gets delay: the partitions at
+# the root of their row and then each at its own leaf, the PHY at its pin. The hub's branch gets
+# at most two delay buffers, because every hub register would sit behind them.
 set tolerance 10.0
+set hub_delay_limit 2
 if {[latest_partition] > [group_arrival hub] + $tolerance} {
-  delay_loads [get_full_name [get_nets -of_objects [get_pins $hub_buffer/A]]] [get_pins $hub_buffer/A] \
-    {group_arrival hub} [latest_partition]
+  set hub_input [get_pins $hub_buffer/A]
+  set before [group_arrival hub]
+  set net [get_full_name [get_nets -of_objects $hub_input]]
+  for {set added 0} {$added < $hub_delay_limit && [group_arrival hub] < [latest_partition] - $tolerance} {incr added} {
+    set net [clock_buffer clock_delay[incr delay_count] BUFx4_ASAP7_75t_SL $net $hub_input \
+      $hub_x [expr {$hub_y + 2.0}]]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: hub branch from %.1f to %.1f ps with %d delay buffers, latest partition %.1f" \
+    $before [group_arrival hub] $added [latest_partition]]
 }
 set target [tcl::mathfunc::max [group_arrival hub] [latest_partition]]
 if {[earliest_partition] < $target - $tolerance} {
@@ -370,57 +471,62 @@ set target [group_arrival hub]
 if {[arrival [get_pins u_phy/clk]] < $target - 150 - $tolerance} {
   delay_loads $phy_net [get_pins u_phy/clk] {arrival [get_pins u_phy/clk]} [expr {$target - 150}]
 }
-
-# Useful skew at the PHY
-# tx_beat may launch up to 40 ps late, which gives the TX pins hold against the PHY's early
-# pin and the grant paths into tx_beat more time. Each leaf net of tx_beat's free registers and
-# clock gates gets one buffer in front of those loads, a round at a time, aiming at 20 ps.
-# rx_beat may run up to 40 ps early, but only delay can be added here, so it stays with the hub.
-set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } else {
-        dict set gated [$load getName] 1
-      }
-    }
-  }
-}
-set tx_roots {}
-foreach inst [$block getInsts] {
-  if {![string match u_tx_beat/* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
-  if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-    lappend tx_roots [get_pins [$inst getName]/CLK]
-  }
-}
-set round 0
-while {[group_arrival tx] < [group_arrival hub] + 15 && [incr round] <= 3} {
-  set by_net [dict create]
-  foreach pin $tx_roots {
-    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net loads} $by_net {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
-    clock_buffer clock_tx_skew BUFx4_ASAP7_75t_SL $net $loads \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
-    incr delay_count
-  }
-  estimate_parasitics -placement
-  puts [format "cts: tx_beat skew round %d, %d nets, %+.1f ps against the hub" $round [dict size $by_net] \
-    [expr {[group_arrival tx] - [group_arrival hub]}]]
-}
 puts "cts: $delay_count delay buffers, $strip_buffers clock buffers in the port strip's group"
 report_balance "arrivals after balance"
 
 # Port budgets follow the registers' mean arrival, so the constraints are read again.
 source flow/top/crayfish_sb.sdc
+
+# Mesh input hold
+# The mesh inputs count hold from the registers' mean arrival with a minimum input delay of 0,
+# while a partition holds them up to 85 ps past its clock pin at the fast corner. A port short
+# of the margin gets a delay cell behind its port buffer, in the strip, a round at a time, so
+# that no hold buffer lands in the channels between the partitions. A port without setup slack
+# for another cell is left to the repair below.
+set mesh_margin $::env(TOP_MESH_HOLD_MARGIN)
+set mesh_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match mesh_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] eq "port_buffers" && [$iterm isInputSignal]} {
+      set mesh_port([$bterm getName]) [[$inst getFirstOutput] getNet]
+    }
+  }
+}
+puts "cts: [array size mesh_port] mesh input ports with a port buffer"
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  foreach port [array names mesh_port] {
+    set net $mesh_port($port)
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+    set setup [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+    if {$hold >= $mesh_margin} continue
+    incr short
+    if {$setup < 80} continue
+    set cell [expr {$mesh_margin - $hold > 20 ? "HB4xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set inst [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name mesh_hold -net_name mesh_hold]
+    set db_inst [sta::sta_to_db_inst $inst]
+    $strip_group addInst $db_inst
+    set mesh_port($port) [[$db_inst getFirstOutput] getNet]
+    incr mesh_cells
+  }
+  puts "cts: mesh hold round $round, $short ports short of $mesh_margin ps, $mesh_cells delay cells in all"
+  if {$short == 0} break
+}
+
 hub_adopt
 detailed_placement -max_displacement {2000 400}
 
@@ -446,9 +552,27 @@ report_tns -digits 1
 # repair at both corners
 # Hold keeps a few ps of margin, because flat timing reads hold a few ps worse than the views.
 # The flow mode leaves scan_en free, so the shift paths through SI are repaired too.
+# The kit's delay cells, barred from the rest of the flow, serve hold alone: with plain
+# BUFx2 the first tree run took 11,945 hold buffers.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Functional paths get the full hold margin and the scan hops a smaller one, since a hop now
+# stays on one leaf and its short wire moves little after routing. With the full margin on
+# every path, 8,135 of the queues' 8,360 hops took a delay cell.
+# The kit's scan flops check SI whatever SE holds, so the hops are set apart by a false path
+# for the first round.
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [get_pins [$inst getName]/SI]
+  }
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+reset_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(TOP_SCAN_HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 hub_adopt
 detailed_placement -max_displacement {2000 400}

@@ -29,7 +29,7 @@ if {[$block findGroup hub_cells] eq "NULL" && [$block findRegion hub] eq "NULL"
 }
 
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.093
 
 set ::MODE flow
 set ::clock_tree_built 1
@@ -50,6 +50,22 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Trunk spacing
+# The trunk folds back on itself in the port strip, and in the fifth pass the router packed
+# the west repeater's net beside the west branch for 108 um: 11 fF of coupling made the west
+# partitions 30 to 40 ps later than the east. The trunk's own nets get twice the width and
+# spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {([$net getName] eq "clk") || ($driver ne "NULL" && [string match clock_* [[$driver getInst] getName]])} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    incr trunk_nets
+  }
+}
+puts "route: $trunk_nets trunk nets at twice the width and spacing"
 
 # global route
 set rpt [file rootname $::env(STAGE_OUTPUT)]
