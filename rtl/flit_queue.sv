@@ -129,6 +129,16 @@ module flit_queue
 
   assign read_select_next = clear ? QUEUE_DEPTH'(1) : (read ? next_select : read_select);
 
+  // Registers start at arbitrary values in simulation, so the checks below
+  // wait until a reset has been applied. Only assertions read the flag, and
+  // synthesis removes it with them.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+  end
+
   for (genvar k = 0; k < HEAD_COPIES; k++) begin : g_head
     logic [QUEUE_DEPTH-1:0] select;
 
@@ -149,7 +159,7 @@ module flit_queue
 
     // every copy holds what read_select holds
     always_ff @(posedge clk) begin
-      assert (rst_n !== 1'b1 || select == read_select)
+      assert (!reset_applied || rst_n !== 1'b1 || select == read_select)
         else $error("flit_queue: head select copy %0d differs from the read select", k);
     end
   end

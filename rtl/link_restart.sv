@@ -182,6 +182,16 @@ module link_restart
 
   assign running_next = entry ? 1'b0 : (resume ? 1'b1 : running);
 
+  // Registers start at arbitrary values in simulation, so the checks below
+  // wait until a reset has been applied. Only assertions read the flag, and
+  // synthesis removes it with them.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_running
     select_copy u_copy (
       .clk   (clk),
@@ -192,7 +202,7 @@ module link_restart
 
     // every copy holds what running holds
     always_ff @(posedge clk) begin
-      assert (rst_n !== 1'b1 || running_copy[c] == running)
+      assert (!reset_applied || rst_n !== 1'b1 || running_copy[c] == running)
         else $error("link_restart: running copy %0d differs from running", c);
     end
   end

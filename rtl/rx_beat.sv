@@ -76,6 +76,16 @@ module rx_beat
   assign restart_beat = sideband[28];
   assign processed = beat_valid && running && !restart_beat;
 
+  // Registers start at arbitrary values in simulation, so the checks below
+  // wait until a reset has been applied. Only assertions read the flag, and
+  // synthesis removes it with them.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+  end
+
   // broadcast; a beat is processed when it is valid, no restart beat and
   // the link runs, so the copy registers valid and the restart bit together
   logic [CHANNELS-1:0] valid_copy;
@@ -92,7 +102,7 @@ module rx_beat
 
     // every copy gives what the broadcast gave
     always_ff @(posedge clk) begin
-      assert (rst_n !== 1'b1 || link_rx_valid[c] == processed)
+      assert (!reset_applied || rst_n !== 1'b1 || link_rx_valid[c] == processed)
         else $error("rx_beat: receive valid copy %0d differs from the processed beat", c);
     end
   end

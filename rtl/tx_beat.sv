@@ -297,6 +297,16 @@ module tx_beat
 
   assign spare_read_next = spare_take ? !spare_read : spare_read;
 
+  // Registers start at arbitrary values in simulation, so the checks below
+  // wait until a reset has been applied. Only assertions read the flag, and
+  // synthesis removes it with them.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+  end
+
   for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_select
     localparam int LOW = k * SELECT_GROUP;
     localparam int HIGH = (LOW + SELECT_GROUP < BEAT_BITS) ? LOW + SELECT_GROUP : BEAT_BITS;
@@ -314,7 +324,7 @@ module tx_beat
 
     // every copy holds what the registers it stands for hold
     always_ff @(posedge clk) begin
-      assert (rst_n !== 1'b1 || (from_spare[k] == (spare_count != '0) && read_entry[k] == spare_read))
+      assert (!reset_applied || rst_n !== 1'b1 || (from_spare[k] == (spare_count != '0) && read_entry[k] == spare_read))
         else $error("tx_beat: select copy %0d differs from the spare count or read pointer", k);
     end
   end
