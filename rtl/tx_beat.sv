@@ -319,7 +319,12 @@ module tx_beat
     );
 
     always_ff @(posedge head_clk) begin
-      tx_beat[HIGH-1:LOW] <= from_spare[k] ? spare_beat[read_entry[k]][HIGH-1:LOW] : beat[HIGH-1:LOW];
+      if (!from_spare[k])
+        tx_beat[HIGH-1:LOW] <= beat[HIGH-1:LOW];
+      else if (read_entry[k])
+        tx_beat[HIGH-1:LOW] <= spare_beat[1][HIGH-1:LOW];
+      else
+        tx_beat[HIGH-1:LOW] <= spare_beat[0][HIGH-1:LOW];
     end
 
     // every copy holds what the registers it stands for hold
