@@ -6,6 +6,7 @@ module crayfish_tb;
 
   localparam int TOKEN_LIMIT = 7;
   localparam int CREDIT_LIMIT = 5;
+  localparam int CREDIT_BEATS = 3;
   localparam int BACKLOG_CYCLES = 2 * SLOTS + 8;
   localparam longint NEVER = -64'sd1000000;
   localparam logic [63:0] ID_VALUE = 64'h4352_4159_5342_0100;
@@ -242,6 +243,10 @@ module crayfish_tb;
   bit out_ready_script [CHANNELS][$];
   int credit_latency_max = 0;
   longint credit_check_after = 0;
+  int stall_credits = 0;
+  int stall_latency_max = 0;
+  longint last_credit_freed [CHANNELS];
+  int last_credit_latency [CHANNELS];
   bit rx_drop_window = 1'b0;
   int rx_drop_kind = MAY_DROP_RESTART;
   longint last_activity = 0;
@@ -253,6 +258,25 @@ module crayfish_tb;
   longint window_taken = 0;
 
   // protocol monitor at the TX pins
+
+  // cycles in which the PHY took a beat, and recent credits of each channel
+  longint taken_cycles [$];
+  longint history_freed [CHANNELS][$];
+  longint history_pin [CHANNELS][$];
+
+  // the last normal beat, and restarts that followed a grant at once
+  int last_beat_flits = 0;
+  bit last_beat_credit = 1'b0;
+  bit last_beat_data1 = 1'b0;
+  int entries_after_grant = 0;
+  int entries_after_grant_credit = 0;
+  int entries_after_grant_data1 = 0;
+
+  // our own turnaround after a far clear restart beat in RUN
+  bit time_turnaround = 1'b0;
+  int turnaround_min = 1000;
+  int turnaround_max = 0;
+  int turnaround_count = 0;
 
   int monitor_state = MONITOR_RESET;
   longint monitor_beat = 0;
@@ -501,6 +525,76 @@ module crayfish_tb;
 
   // monitor of every cycle at the TX pins
 
+  function automatic int beats_taken(longint first, longint last);
+    int count;
+    count = 0;
+    for (int i = taken_cycles.size() - 1; i >= 0 && taken_cycles[i] >= first; i--)
+      if (taken_cycles[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  // Under any tx_ready pattern a credit is on the pins by the cycle after the
+  // PHY has taken three beats, counted from the cycle before the free, and
+  // one beat later for each earlier credit of the channel still waiting in
+  // the cycle of the free.
+  task automatic check_credit(int channel, longint freed);
+    int latency;
+    int waiting;
+    int taken_before;
+    latency = int'(beat_first_cycle - freed);
+    waiting = 0;
+    foreach (history_freed[channel][i])
+      if (history_freed[channel][i] < freed && history_pin[channel][i] > freed)
+        waiting++;
+    taken_before = beats_taken(freed - 1, beat_first_cycle - 2);
+    if (taken_before > CREDIT_BEATS - 1 + waiting)
+      fail($sformatf("TX channel %0d: free to credit %0d cycles, after the PHY took %0d beats from the cycle before the free with %0d earlier credits waiting, due after %0d",
+                     channel, latency, taken_before, waiting, CREDIT_BEATS + waiting));
+    history_freed[channel].push_back(freed);
+    history_pin[channel].push_back(beat_first_cycle);
+    if (history_freed[channel].size() > 32) begin
+      void'(history_freed[channel].pop_front());
+      void'(history_pin[channel].pop_front());
+    end
+    last_credit_freed[channel] = freed;
+    last_credit_latency[channel] = latency;
+
+    // the limit holds with the PHY's framing drops, not under longer stalls
+    if (freed > credit_check_after) begin
+      if (latency > credit_latency_max)
+        credit_latency_max = latency;
+      if (latency > CREDIT_LIMIT)
+        fail($sformatf("TX channel %0d: free to credit %0d cycles, limit %0d", channel, latency, CREDIT_LIMIT));
+    end else begin
+      stall_credits++;
+      if (latency > stall_latency_max)
+        stall_latency_max = latency;
+    end
+  endtask
+
+  // From a far clear restart beat on the RX pins in RUN, our first restart
+  // beat is on the TX pins by the cycle after the PHY has taken three beats,
+  // counted from the cycle after that far beat.
+  task automatic check_turnaround();
+    int turnaround;
+    int taken_before;
+    if (far_first_pin == NEVER || far_first_pin > beat_first_cycle) begin
+      fail($sformatf("restart beat on the TX pins in cycle %0d before any far clear restart beat on the RX pins", beat_first_cycle));
+      return;
+    end
+    turnaround = int'(beat_first_cycle - far_first_pin);
+    taken_before = beats_taken(far_first_pin + 1, beat_first_cycle - 2);
+    if (taken_before > CREDIT_BEATS - 1)
+      fail($sformatf("first restart beat on the TX pins %0d cycles after the far clear restart beat on the RX pins, after the PHY took %0d beats, due after %0d",
+                     turnaround, taken_before, CREDIT_BEATS));
+    turnaround_count++;
+    if (turnaround < turnaround_min)
+      turnaround_min = turnaround;
+    if (turnaround > turnaround_max)
+      turnaround_max = turnaround;
+  endtask
+
   task automatic monitor_restart_entry(logic [543:0] beat);
     if (monitor_state == MONITOR_RUN) begin
       longint lower;
@@ -526,6 +620,18 @@ module crayfish_tb;
             rx_expect[channel][i].drop = MAY_DROP_RESTART;
       rx_drop_window = 1'b1;
       rx_drop_kind = MAY_DROP_RESTART;
+
+      // The last normal beat was built after the link state fell, from the
+      // grants of the cycle before, and still carries that cycle's credits.
+      if (last_beat_flits > 0) begin
+        entries_after_grant++;
+        if (last_beat_credit)
+          entries_after_grant_credit++;
+        if (last_beat_data1)
+          entries_after_grant_data1++;
+      end
+      if (time_turnaround)
+        check_turnaround();
     end else begin
       monitor_epoch = 1'b1;
     end
@@ -697,22 +803,16 @@ module crayfish_tb;
         fail($sformatf("TX channel %0d: credit in the beat first on the pins in cycle %0d, before its store was presented on mesh_out", channel, beat_first_cycle));
         credit_ahead[channel]++;
       end else begin
-        longint freed;
-        int latency;
-        freed = free_cycles[channel].pop_front();
-        latency = int'(beat_first_cycle - freed);
-        if (freed > credit_check_after) begin
-          if (latency > credit_latency_max)
-            credit_latency_max = latency;
-          if (latency > CREDIT_LIMIT)
-            fail($sformatf("TX channel %0d: free to credit %0d cycles, limit %0d", channel, latency, CREDIT_LIMIT));
-        end
+        check_credit(channel, free_cycles[channel].pop_front());
       end
     end
 
     // lanes
     used = '0;
     enable_next = monitor_enable;
+    last_beat_flits = 0;
+    last_beat_data1 = 1'b0;
+    last_beat_credit = sideband[27:20] != '0;
     if (lane_field(beat, 1) != '0 && !lane_field(beat, 0)[5])
       fail("TX beat: lane 1 used while lane 0 is empty");
     for (int lane = 0; lane < 2; lane++) begin
@@ -743,6 +843,7 @@ module crayfish_tb;
       if (used[channel])
         fail($sformatf("TX channel %0d: both lanes in one beat (rule 1)", channel));
       used[channel] = 1'b1;
+      last_beat_flits++;
       case (monitor_phase[channel])
         SEND_IDLE: begin
           if (!field[3]) begin
@@ -783,6 +884,7 @@ module crayfish_tb;
             fail($sformatf("TX channel %0d: header where data 1 is due", channel));
           monitor_data[channel][511:256] = flit;
           monitor_phase[channel] = SEND_IDLE;
+          last_beat_data1 = 1'b1;
           monitor_token_due[channel] = monitor_beat + 1;
         end
       endcase
@@ -824,6 +926,9 @@ module crayfish_tb;
       previous_beat = beat;
 
       if (valid === 1'b1 && ready === 1'b1 && !in_quiet(cycle)) begin
+        taken_cycles.push_back(cycle);
+        if (taken_cycles.size() > 2048)
+          void'(taken_cycles.pop_front());
         if (beat[540])
           monitor_restart_beat(beat);
         else
@@ -1710,6 +1815,8 @@ module crayfish_tb;
   task automatic print_latency();
     $display("FIGURE token_to_publish_cycles %0d", token_latency_max);
     $display("FIGURE free_to_credit_cycles %0d", credit_latency_max);
+    if (stall_credits > 0)
+      $display("free to credit with the PHY stalling: %0d credits held to the bound on beats taken, largest %0d cycles", stall_credits, stall_latency_max);
   endtask
 
   // error injection by the far die, and the block's recovery
@@ -2025,6 +2132,8 @@ module crayfish_tb;
     credit_check_after = 64'h7fff_ffff_ffff;
     wait_cycles(1000);
     drain(4000);
+    if (stall_credits < 200)
+      fail($sformatf("token_atomic: only %0d credits checked while the PHY took about half the beats", stall_credits));
     phy_pkg::ready_mode = 1;
     credit_check_after = phy_pkg::cycle;
     set_load(1'b1, 1'b1);
@@ -2256,6 +2365,27 @@ module crayfish_tb;
       fail("reset_far: the block did not restart again after the far die's second reset");
     wait_cycles(600);
 
+    // Far restarts at full load both ways, each a few cycles later in the
+    // traffic than the last. The beat granted in the last cycle of RUN is
+    // built after the link state falls and still carries that cycle's
+    // credits, and a data 1 in it leaves its store without a token.
+    time_turnaround = 1'b1;
+    entries_after_grant = 0;
+    entries_after_grant_credit = 0;
+    entries_after_grant_data1 = 0;
+    for (int round = 0; round < 16; round++) begin
+      entries = restart_entries;
+      far_reset(0, far_slots);
+      wait_resumed(entries, 3000);
+      wait_link(3000);
+      wait_cycles(80 + 3 * round);
+    end
+    $display("reset_far: of 16 far restarts at full load, %0d had a granted flit in the last normal beat, %0d of them with a credit and %0d with a data 1",
+             entries_after_grant, entries_after_grant_credit, entries_after_grant_data1);
+    if (entries_after_grant < 12 || entries_after_grant_credit < 4 || entries_after_grant_data1 < 2)
+      fail($sformatf("reset_far: %0d restarts right after a grant, %0d with a credit and %0d with a data 1 in the last normal beat, expected at least 12, 4 and 2",
+                     entries_after_grant, entries_after_grant_credit, entries_after_grant_data1));
+
     // A restart that begins as a header flit of channel 0 reaches the hub
     // queue. The hub drops that flit, so the store must stay staged and go
     // out after the restart. On an idle link the header reaches the TX pins
@@ -2274,6 +2404,12 @@ module crayfish_tb;
       wait_link(3000);
       wait_cycles(100);
     end
+    time_turnaround = 1'b0;
+    $display("reset_far: far clear restart beat on the RX pins to our first restart beat on the TX pins, %0d to %0d cycles over %0d restarts",
+             turnaround_min, turnaround_max, turnaround_count);
+    $display("FIGURE restart_turnaround_cycles %0d", turnaround_max);
+    if (turnaround_count < 20)
+      fail($sformatf("reset_far: only %0d restarts timed from the far clear restart beat", turnaround_count));
     drain(4000);
     check_counters();
     print_latency();
@@ -2489,6 +2625,77 @@ module crayfish_tb;
                        channel, committed_waiting(channel, far_event_pin)));
   endtask
 
+  // One PHY ready drop, or two 1 to 4 cycles apart, placed around the free of
+  // one store at a time on an idle link, at every offset from 4 cycles before
+  // the free to 4 after. The slot is free 4 cycles after the token is on the
+  // RX pins, and the hub collects it a cycle later. With drops in the cycle
+  // before the free and 3 cycles later, the credit is collected in the stage's
+  // bubble after the first drop, and its beat then waits behind a spare
+  // during the second.
+  task automatic ready_drop_phase(int channel);
+    int latency [5][9];
+    int three_apart_max;
+    set_load(1'b0, 1'b0);
+    wait_cycles(100);
+    phy_pkg::ready_mode = 0;
+    far_ready_mode = 0;
+    wait_cycles(40);
+    for (int gap = 0; gap <= 4; gap++)
+      for (int offset = 0; offset < 9; offset++)
+        latency[gap][offset] = -1;
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        longint last_pin;
+        longint first_drop;
+        longint start;
+        longint position;
+        last_pin = far_token_pin[channel];
+        start = phy_pkg::cycle;
+        far_send(channel, 1);
+        while (far_token_pin[channel] == last_pin && phy_pkg::cycle - start < 100)
+          wait_cycles(1);
+        first_drop = far_token_pin[channel] + 4 + offset;
+        phy_pkg::ready_low_at.push_back(first_drop);
+        if (gap > 0)
+          phy_pkg::ready_low_at.push_back(first_drop + gap);
+        while (last_credit_freed[channel] < start && phy_pkg::cycle - start < 200)
+          wait_cycles(1);
+        if (last_credit_freed[channel] < start) begin
+          fail($sformatf("backpressure: no credit for the store of channel %0d sent in cycle %0d", channel, start));
+          continue;
+        end
+        position = first_drop - last_credit_freed[channel];
+        if (position >= -4 && position <= 4)
+          latency[gap][position + 4] = last_credit_latency[channel];
+        wait_cycles(20);
+      end
+    end
+    phy_pkg::ready_mode = 1;
+    far_ready_mode = 1;
+
+    for (int gap = 0; gap <= 4; gap++) begin
+      string row;
+      row = "";
+      for (int offset = 0; offset < 9; offset++) begin
+        row = {row, latency[gap][offset] < 0 ? " -" : $sformatf(" %0d", latency[gap][offset])};
+      end
+      $display("backpressure: free to credit with %s, first drop 4 before to 4 after the free:%s",
+               gap == 0 ? "one ready drop" : $sformatf("two ready drops %0d apart", gap), row);
+    end
+    three_apart_max = 0;
+    for (int offset = 0; offset < 9; offset++)
+      if (latency[3][offset] > three_apart_max)
+        three_apart_max = latency[3][offset];
+    $display("FIGURE free_to_credit_two_drops_cycles %0d", three_apart_max);
+    if (latency[3][3] < 0)
+      fail("backpressure: no store had ready drops in the cycle before its free and 3 cycles later, so that case was not run");
+    for (int gap = 0; gap <= 4; gap++)
+      for (int offset = 2; offset <= 6; offset++)
+        if (latency[gap][offset] < 0)
+          fail($sformatf("backpressure: %s with the first %0d cycles from the free was not run",
+                         gap == 0 ? "one drop" : $sformatf("two drops %0d apart", gap), offset - 4));
+  endtask
+
   task automatic run_backpressure();
     int fewest;
     set_load(1'b1, 1'b1);
@@ -2558,6 +2765,8 @@ module crayfish_tb;
     for (int offset = -1; offset <= 1; offset++)
       buffered_flit_round(3, offset);
     drain(5000);
+    ready_drop_phase(4);
+    drain(2000);
     check_counters();
     print_latency();
   endtask
@@ -2672,6 +2881,8 @@ module crayfish_tb;
       out_last_data[channel] = '0;
       ready_low_cycle[channel] = NEVER;
       credit_ahead[channel] = 0;
+      last_credit_freed[channel] = NEVER;
+      last_credit_latency[channel] = 0;
       presented[channel] = 0;
       taken[channel] = 0;
       extra_tokens[channel] = 0;

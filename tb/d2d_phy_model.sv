@@ -49,6 +49,10 @@ module d2d_phy (
       ready_next = 1'b0;
     if (ready_mode == 2 && random_state[7])
       ready_next = 1'b0;
+    while (ready_low_at.size() > 0 && ready_low_at[0] < cycle)
+      void'(ready_low_at.pop_front());
+    if (ready_low_at.size() > 0 && ready_low_at[0] == cycle)
+      ready_next = 1'b0;
     if (ready_hold_low > 0) begin
       ready_next = 1'b0;
       ready_hold_low = ready_hold_low - 1;

@@ -12,6 +12,9 @@ package phy_pkg;
   int unsigned ready_seed = 32'h2545_f491;
   int ready_hold_low = 0;
 
+  // further cycles with tx_ready low, in rising order
+  longint ready_low_at [$];
+
   // TX pins, one entry per cycle
   longint tx_pin_cycle [$];
   logic tx_pin_valid [$];
