@@ -255,3 +255,124 @@ section Protocol models).
        and ``landing_latency`` (finds the 6-cycle case); bench
        ``backpressure`` for the overflow, ``top_rate`` and ``token_atomic``
        for the limit
+
+Grant stage and copies
+======================
+
+Two later changes to the hub were reviewed against the specification in the
+same way: the grant stage, in which the beat is built a cycle after the grant
+and the queues pop then, and the copies of the select registers and of the
+receive valid (the Crayfish-SB specification, section RTL freeze). No
+functional fault was found, and every copy holds its original's value after
+reset, restart, clear and scan. The review counted free to credit from the
+cycle in which the publisher decides to free a slot, one cycle before the
+interface document's count, so its figures were one higher (5 cycles for row
+1). The rows below use the interface's count, as the testbench does. Runs are
+bench runs as above, all passed in sign-off run tb_review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two PHY ready drops 3 cycles apart, the first in the cycle before a
+       free. The first drop fills the TX buffer, so the stage has no beat in
+       the cycle the credit is collected, and the next beat waits behind a
+       spare during the second drop. Free to credit is 4 cycles, against 3
+       before the stage. A station on the outer partitions' ``slot_free``
+       path would make it 5, the limit.
+     - medium
+     - None in the RTL. The specification gives 4 cycles as the worst case
+       and says that a station on the ``slot_free`` path leaves no cycle in
+       hand. Merging a waiting credit into a beat as it moves from a spare to
+       the head would remove the cycle.
+     - ``backpressure``, which places one drop and two drops 1 to 4 cycles
+       apart at every offset around a free (``FIGURE
+       free_to_credit_two_drops_cycles`` 4), and ``workload`` (4)
+   * - 2
+     - The credit loop of the specification counted one cycle from a grant
+       to the TX pins, which is now two. The loop is 2\ *L* + 13 cycles, so
+       32 slots cover a one-way latency of 73 cycles, not 74, and 48 slots
+       113, not 114.
+     - low
+     - Figures corrected. The loop's parts are also corrected to two cycles
+       from the free to the credit and two to register the credit and count
+       it, which were three and one.
+     - derivation only
+   * - 3
+     - The flit queue was described as deep as its credit round trip, which
+       the pop in the cycle after the grant lengthens from 4 to 5 cycles.
+       Four entries then carry 0.8 flits a cycle for a channel.
+     - low
+     - Described as it is. The per-channel limits list the queue at 0.27
+       stores a cycle, above a channel's 0.2 under rule 2.
+     - ``top_rate``, which checks a header every fifth beat for each channel
+       alone, and ``workload``
+   * - 4
+     - The specification explained the rise of free to credit from 3 to 4
+       cycles by beats held after a stall. One drop gives 3 cycles with and
+       without the stage, and the rise comes from the case of row 1.
+     - low
+     - Explanation rewritten, with the table of drops and offsets.
+     - ``backpressure``; the same phase on the RTL before the change gives 3
+       for drops 3 apart and 4 for drops 1 or 2 apart
+   * - 5
+     - The receive valid copies in ``rx_beat`` stay in the hub region, so
+       each partition's ``link_rx_valid`` still starts at the hub and crosses
+       about 480 um to partition 0 with the same clock offset. If it does
+       not close, a station on the broadcast spends the only spare cycle of
+       token to publish.
+     - high
+     - None yet. The branch is to be routed and its slack read on
+       ``u_channel_0/link_rx_valid``.
+     - not run
+   * - 6
+     - The copy assertions in ``tx_beat`` and ``flit_queue`` had not been
+       seen to fail, and the four-state check and the scan shift simulation
+       had not been run with the copies.
+     - medium
+     - A copy of ``from_spare`` loaded from the present spare count, and a
+       queue select copy that ignores the clear, were each planted in a
+       scratch copy of the RTL, and each assertion fired. The four-state
+       check does not build on this RTL, since Icarus rejects the spare
+       select by a copy register in ``tx_beat`` (array index not constant),
+       so it stays open with the scan shift simulation.
+     - the assertions in every bench run; the four-state check and the scan
+       shift simulation of the branch netlist are open
+   * - 7
+     - Stale figures: the README's free to credit, the band wire count (one
+       receive valid per partition now, 535 and 1,336 in all), the
+       ``rx_beat`` row, and the top's cell counts, which predate the change
+       by about 900 flops.
+     - low
+     - Corrected. The cell counts are marked as made before the change.
+     - documentation only
+   * - 8
+     - The block's own turnaround grew by one cycle, since the stage and the
+       third buffer entry hold one more beat. Two Crayfish-SB dies fit a
+       shorter PHY latency in the quiet window after reset.
+     - low
+     - The interface document states the turnaround (4 cycles with every
+       beat taken, bounded by beats taken under stalls) and the PHY latency
+       it allows with another Crayfish-SB (58 cycles both ways).
+     - ``reset_far``, which times 23 restarts against the bound
+       (``FIGURE restart_turnaround_cycles`` 5 with framing drops)
+   * - 9
+     - The testbench left free to credit unchecked while the PHY held the
+       TX buffer full, had no case for row 1, and none for a restart that
+       begins in the cycle right after a grant, when the stage still builds
+       a normal beat with that cycle's credits.
+     - medium
+     - Free to credit is held in every run to the interface's bound on beats
+       taken, and to the limit of 5 under framing drops. The far die restarts
+       16 times at full load, and the bench checks that the last normal
+       beats carried granted flits, credits and data 1 flits.
+     - ``token_atomic``, ``config`` and ``reset_far`` for the bound under
+       stalls (648, 41 and 18 credits, up to 40 cycles), ``backpressure``
+       for row 1, ``reset_far`` for the restarts (16 of 16 after a grant, 6
+       with a credit, 6 with a data 1)

@@ -273,7 +273,7 @@ beat   channel 3 flit           token mask bit 3
 If beat *n*\+3 is on the far die's ``rx_beat`` pins in cycle *c*, and that
 die has the planned latencies of `Latency`_, the first store is presented on
 its ``mesh_out[3]`` in cycle *c*\+5, and the credit bit for slot 0 is on its
-``tx_beat`` in cycle *c*\+7 when its PHY takes every beat.
+``tx_beat`` in cycle *c*\+6 when its PHY takes every beat.
 
 At full load, with every channel offering a store in every cycle and every
 mesh stop taking stores, the block carries at least 0.55 stores per cycle in
@@ -636,6 +636,17 @@ received our first restart beat, which is on ``tx_beat`` in cycle *R*\ +4.
 With the PHY taking that beat, this holds when the PHY's latency in both
 directions plus the far side's turnaround is at most 62 cycles.
 
+The far side's turnaround is the time from a beat on its ``rx_beat`` to the
+first beat on its ``tx_beat`` that was produced after it. For Crayfish-SB
+itself, a restart beat with bit 29 clear on ``rx_beat`` in cycle *r* in RUN
+puts the first restart beat on ``tx_beat`` in cycle *r*\ +4 when the PHY
+takes every beat. With ``tx_ready`` low it comes later, but at the latest in
+the cycle after the PHY has taken three beats counted from cycle *r*\ +1.
+With another Crayfish-SB as the far die, and both PHYs taking every beat,
+the window therefore holds for a PHY latency of up to 58 cycles in both
+directions together, less the cycles that stalls add to the far side's
+turnaround.
+
 Scan shift
 ==========
 
@@ -672,7 +683,7 @@ end.
        ``mesh_out`` of channel *c* (its slot is free then)
      - the first cycle in which the matching credit bit of channel *c* is
        on ``tx_beat`` with ``tx_valid`` high
-     - 3
+     - 2
      - 5
 
 The token to publish limit holds for a store whose channel has had
@@ -689,7 +700,16 @@ store's token while that store's publish read started. The header then waits
 in the write buffer, and the publish of its own store waits for it.
 
 Credits of a channel are matched to freed slots in order. A ``tx_ready``
-stall can delay a credit, and free to credit includes that delay.
+stall can delay a credit, and free to credit includes that delay. One cycle
+with ``tx_ready`` low near the free gives 3 cycles, and two such cycles 1 to 3
+cycles apart give up to 4. The limit of 5 applies while ``tx_ready`` is low about
+one cycle in 16, as the PHY's framing has it.
+
+Under any ``tx_ready`` pattern, count the beats that the PHY takes, starting
+with the cycle before the free. The credit is on ``tx_beat`` at the latest
+in the cycle after the third of them, and one beat later for each earlier
+credit of the channel that is not yet on ``tx_beat`` in the cycle of the
+free. With every beat taken this gives the typical 2 cycles.
 
 Where requests meet
 ===================

@@ -85,7 +85,7 @@ the testbench, repeated at other values by ``scripts/bench_slots.sh``, gives
 0.624 stores per cycle in each direction at both 32 and 64 slots, so
 throughput does not choose either. We keep 48, the plan's value.
 It costs 9 cells more than 32, and it lets one channel at its rule 2 limit
-cover a one-way PHY latency of up to 114 cycles instead of 74 (see
+cover a one-way PHY latency of up to 113 cycles instead of 73 (see
 `Throughput`_), which leaves room in the loop that the far die sizes its slot
 pools to.
 
@@ -122,6 +122,12 @@ first synthesis replaces both.
      - about 211,000
      - about 86,000 with the port buffers
      - about 106,000, and about 133,000 with port buffers
+
+These counts were made before the grant stage and the select and receive
+valid copies (see `RTL freeze`_), and they have not been made again. The
+changes add about 900 flops to the top. The flow's synthesis counted 12,187
+flops with the grant stage against 11,443 before it (run record "Top, grant
+stage trial"), and the copies add 162 more.
 
 The block figure adds the eight partitions to the top. Port buffers are
 about 10,300 at the top's mesh ports and about 2,100 in each partition, one
@@ -175,10 +181,10 @@ unit             job
                  partition on the same cycle through equal stages.
 ``link_restart`` Runs the restart handshake and holds ``link_clear`` high
                  until it completes.
-``flit_queue``   One four-entry queue a channel beside the arbiter, as deep as
-                 the credit round trip to the partition. A granted head
-                 leaves in the next cycle, and meanwhile the arbiter is
-                 offered the entry behind it.
+``flit_queue``   One four-entry queue a channel beside the arbiter, filled by
+                 the partition on flit credits. A granted head leaves in the
+                 next cycle, and meanwhile the arbiter is offered the entry
+                 behind it.
 ``tx_arbiter``   Grants up to two lanes a beat among the queue heads and the
                  config response, keeps each channel's far credit count and
                  ring pointer, and enforces rule 2 and the channel enables.
@@ -186,9 +192,11 @@ unit             job
                  cycle with its token and credit masks, and holds it in a
                  three-entry buffer, so ``tx_ready`` reaches only local
                  flops.
-``rx_beat``      Registers the PHY's RX beat, adds received credits to the
-                 counts, sends config lanes to ``config_regs`` and broadcasts
-                 the beat to the partitions.
+``rx_beat``      Registers the PHY's RX beat, passes received credits to the
+                 arbiter's counts and config lanes to ``config_regs``, and
+                 broadcasts the lanes and the token mask to the partitions.
+                 Each partition takes its receive valid from registers of
+                 its own.
 ``config_regs``  The registers, with a four-entry response queue.
 ================ ============================================================
 
@@ -207,6 +215,13 @@ the head is leaving, so one channel can still be granted in consecutive
 cycles. The beat in the stage is one more in flight, so the TX buffer has a
 third entry, and the PHY's full rate is kept. In reset the stage holds the
 first restart beat, which the buffer shows in the first cycle after reset.
+
+A flit takes 5 cycles to return its credit to the partition: the push, the
+queue write, the grant, the pop in the cycle after the grant, and the credit
+flop. Before the grant stage it took 4, and the four entries then covered the
+whole loop. They now carry at most 0.8 flits a cycle for a channel, which is
+still more than a channel can use (0.6 under rule 2, and 0.75 from
+``tx_stream``), so the queue depth costs no throughput.
 
 Throughput
 ==========
@@ -234,15 +249,18 @@ landing header memory  2 writes, 2 reads             0.25 (80% busy at
                                                      0.2)
 each data bank         1 write, 1 read               0.5
 publisher              2 cycles a store              0.5
+hub flit queue         3 flits, 4 entries on a       0.27
+                       5-cycle credit loop
 ====================== ============================= ===================
 
 The credit loop sets the least number of slots. Let *L* be the PHY pair's
-one-way latency in cycles. From a header grant to the credit that returns its
-slot there are about 2\ *L* + 12 cycles. Besides the two trips over the link,
-that is one cycle to the TX pins, three from header to token, four from the
-token to the freed slot, three to the credit and one to add it to the count. A
-channel at its rule 2 limit of 0.2 stores per cycle then needs 0.2 (2\ *L* +
-12) slots, so 32 slots cover a one-way latency of up to 74 cycles. At full load
+one-way latency in cycles. From a header grant to the first grant that can
+use the credit returning its slot there are about 2\ *L* + 13 cycles.
+Besides the two trips over the link, that is two cycles to the TX pins, three
+from header to token, four from the token to the freed slot, two to the
+credit, and two to register the credit and add it to the count. A channel at
+its rule 2 limit of 0.2 stores per cycle then needs 0.2 (2\ *L* + 13) slots,
+so 32 slots cover a one-way latency of up to 73 cycles. At full load
 a channel needs less than half of that, because its share of the link is about
 0.078 stores per cycle. Throughput therefore holds over the whole range of
 ``SLOTS`` and for far dies with 32 to 64 slots.
@@ -252,26 +270,33 @@ Latency
 
 The limits are 7 cycles from a commit token at the PHY RX pins to the publish
 beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. Token
-to publish takes 5 cycles in the usual case and 6 at worst, and freed slot to
-credit takes 3. The largest figures in the testbench's runs are 6 and 4. The
-6-cycle case was first found by the landing pipeline model. The usual paths
-are below.
+to publish takes 5 cycles in the usual case and 6 at worst. Freed slot to
+credit takes 2 cycles when the PHY takes every beat and 4 at worst with the
+PHY's framing drops. The largest figures in the testbench's runs are 6 and 4
+(sign-off run tb_review). The 6-cycle case was first found by the landing
+pipeline model. The usual paths are below.
 
 ========= ================================== ====== ==============================
 token to publish                             freed slot to credit
 -------------------------------------------- -------------------------------------
 edge      event                              edge   event
 ========= ================================== ====== ==============================
-0         token at the PHY RX pins           0      ``slot_free`` raised inside
-                                                    the partition
-1         ``rx_beat`` register               1      partition output register
-2         partition input register           2      hub collection register
-3         header word 0 and data read        3      ``tx_beat`` register, at the
-                                                    PHY TX pins
+0         token at the PHY RX pins           0      ``slot_free`` raised by the
+                                                    publisher's register, at the
+                                                    partition output
+1         ``rx_beat`` register               1      hub collection register, the
+                                                    beat is built
+2         partition input register           2      ``tx_beat`` head register, at
+                                                    the PHY TX pins
+3         header word 0 and data read
 4         header word 1 read
 5         egress register,
           ``mesh_out_valid``
 ========= ================================== ====== ==============================
+
+``slot_free`` is high in the cycle that loads the egress register, which is
+the cycle before the store is presented, so the partition needs no register
+of its own for it.
 
 The worst case of token to publish comes from the rule that a publish starts
 only when the landing header buffer is empty. When a store's header shares
@@ -281,15 +306,26 @@ starts one cycle late. The one cycle left under the limit pays for a pipeline
 station on the broadcast to the outer partitions if placement needs one, and
 nothing is left in hand after that.
 
-The two spare cycles of free to credit cover the beats ahead of the credit
-in the TX buffer after the PHY holds one back, and a station on the outer
-partitions' ``slot_free`` path. Credits join a beat when it is built, after
-the grant stage, so the stage adds no cycle to this loop. After a stall the
-buffer can hold two beats ahead of a new one, and the testbench then sees 4
-cycles, which leaves one for the station. Token to publish is
-counted with ``mesh_out_ready`` high, since mesh backpressure is outside the
-block. The interface document defines both figures and the exact condition
-on ``mesh_out_ready`` as the bench measures them.
+Credits join a beat when it is built, after the grant stage, so the stage adds
+no cycle to free to credit while the PHY takes every beat. A ready drop holds
+the head beat, and the beats behind it wait in the buffer. One drop from the
+cycle before the free to the cycle after it gives 3 cycles. Two drops 1 to 3
+cycles apart give up to 4, which is the worst case while the PHY drops ready
+about once in 16 cycles. For drops 3 cycles apart the fourth cycle comes from
+the grant stage. When the first drop falls in the cycle before the free, the
+buffer fills, so the stage has no beat in the cycle the credit is collected.
+The credit waits for the next beat, and the second drop holds that beat behind
+a spare. Drops 4 or more cycles apart give 3 cycles. The testbench's
+backpressure run places one and two drops at every offset around a free and
+prints the table (sign-off run tb_review).
+
+Free to credit can therefore reach 4 cycles. A station on the outer
+partitions' ``slot_free`` path would make that 5, which is the limit, and
+leave no cycle in hand. Token to publish is counted with
+``mesh_out_ready`` high, since mesh backpressure is outside the block. The
+interface document defines both figures and the exact condition on
+``mesh_out_ready`` as the bench measures them, and it bounds free to credit
+under longer stalls.
 
 Clocking
 ========
@@ -421,8 +457,9 @@ wires at the hub's east edge                          count
 flit push, three partitions x (256 + 1 + 2)           777
 credit, slot free, empty, errors and clear,           24
 three partitions x (1 + 1 + 1 + 4 + 1)
-broadcast beat, one copy (512 + 12 + 8 + 1)           533
-total                                                 1,334
+broadcast lanes and token mask (512 + 12 + 8)         532
+receive valid, three partitions x 1                   3
+total                                                 1,336
 ===================================================== =========
 
 The band is 92 um tall. M4 (48 nm pitch) gives 1,916 horizontal tracks and M6
@@ -531,8 +568,11 @@ Changes after the freeze:
   through the arbiter's search and the grant's buffer tree into the lane
   selects of ``tx_beat``, on 1,023 endpoints. The beat is now built in the
   cycle after the grant, the queues pop then and offer the entry behind the
-  head meanwhile, and the TX buffer has a third entry (see `Top`_). Free to
-  credit in the testbench rose from 3 to 4 cycles, against the limit of 5.
+  head meanwhile, and the TX buffer has a third entry (see `Top`_). The
+  largest free to credit in the testbench's runs rose from 3 to 4 cycles,
+  against the limit of 5. One ready drop gives 3 cycles with and without the
+  stage. The stage adds a cycle when two drops fall 3 cycles apart, the
+  closest that the PHY model's framing drops come (see `Latency`_).
 * Copies of the TX buffer's head selects. With the grant stage, the top's
   slowest path at its clock tree ran from the buffer's read pointer, one
   register that drove 1,085 select inputs of the head through 18 buffers in
@@ -797,17 +837,20 @@ run               covers
 ``workload``      all channels at full load both ways, throughput and latency
                   figures, activity for power
 ``top_rate``      one channel at its top rate both ways
-``token_atomic``  token placement and atomic publish at full load
+``token_atomic``  token placement and atomic publish at full load, free to
+                  credit with the PHY taking about half the beats
 ``config``        config requests during traffic, register map, unmapped
                   addresses with high bits set, order cases, five outstanding
 ``reset_local``   reset of this block in mid-traffic, access in the first
                   cycle after reset
-``reset_far``     far die reset in mid-traffic, restart with PHY stalls
+``reset_far``     far die reset in mid-traffic, restart with PHY stalls, far
+                  restarts at full load right after a grant, own turnaround
 ``ring_errors``   each ring error, recovery, config outstanding at restart
 ``far_slots``     far ``SLOTS`` of 32 and 64 against 48 here
 ``backpressure``  egress backpressure with waiting tokens, restart while
                   committed stores wait, far restarts with every channel held
-                  and each released last once
+                  and each released last once, one and two PHY ready drops
+                  at every offset around a freed slot
 ``disable``       channel disabled mid-store, reserved bits, idle beats
 ``scan``          ``scan_en`` gating of the three outputs
 ``reference``     replay of the reference vectors

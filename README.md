@@ -17,7 +17,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | stores per cycle, transmit | at least 0.55 | 0.625 | bench run `test=workload`, sign-off run channel_full, commit 65d10a1 |
 | stores per cycle, receive | at least 0.55 | 0.624 | same run |
 | commit token to publish | at most 7 cycles | 6 (worst, all runs) | same run |
-| freed slot to credit | at most 5 cycles | 3 | same run |
+| freed slot to credit | at most 5 cycles | 4 (worst, all runs; 2 with every beat taken, 4 with two PHY ready drops 1 to 3 cycles apart) | bench runs `test=workload` and `test=backpressure`, sign-off run tb_review on the grant stage |
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
