@@ -2,8 +2,8 @@
 #   make partition-place        synthesis through timing-driven placement
 #   make partition-report       slow-corner timing, utilization and congestion of the placed partition
 #   make partition-cts          scan stitching slot, clock tree and repair at the slow and fast corners
-#   make partition-route        global route, antenna repair, fill, detailed route and a repair
-#                               round on extracted parasitics
+#   make partition-route        global route and the last repair, antenna repair, fill, detailed
+#                               route, and a check on extracted parasitics
 #   make partition-final        final database, netlists, GDS and the routed report
 #   make partition-abstract     LEF and Liberty at each corner of the routed partition for the top
 #   make partition-picture      layout pictures of the placed and the routed partition in runs/
@@ -40,7 +40,7 @@ export CTS_HOLD_MARGIN := 8
 # routing
 export ROUTE_LAYER_ADJUSTMENT := 0.10
 export ROUTE_SETUP_MARGIN := 10
-export GROUTE_SETUP_MARGIN := 25
+export GROUTE_SETUP_MARGIN := 40
 
 floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(PARTITION_DIE_WIDTH) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_STRIP)
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
@@ -78,18 +78,13 @@ $(eval $(call stage,stitch,$(PARTITION)/place.odb,$(if $(scan_stitch),4 0,copy),
   cp $(PARTITION)/place.odb $(PARTITION)/stitch.odb.tmp)))
 $(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN),\
   flow/partition/cts.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/cts.tcl))
-$(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_SETUP_MARGIN),\
+$(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
   flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
 $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))
 $(eval $(call stage,repair,$(PARTITION)/route.odb,$(ROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
   flow/partition/extract.tcl flow/partition/route_repair.tcl flow/partition/reroute.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
   sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/route_repair.tcl'))
-# Slew ECO on the routed database: repair_design on extracted wires, the changed cells
-# legalized around the held ones, and their nets routed again.
-$(eval $(call stage,eco,$(PARTITION)/repair.odb,$(ROUTE_LAYER_ADJUSTMENT),\
-  flow/partition/extract.tcl flow/partition/eco.tcl flow/partition/reroute.tcl flow/partition/corners.tcl $(PARTITION_SDC),\
-  sh -c '$(OPENROAD) flow/partition/extract.tcl && $(OPENROAD) flow/partition/eco.tcl'))
-$(eval $(call stage,final,$(PARTITION)/eco.odb,,\
+$(eval $(call stage,final,$(PARTITION)/repair.odb,,\
   flow/partition/final.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/final.tcl))
 
 # GDS of the routed partition with the kit's cells
@@ -104,7 +99,7 @@ $(PARTITION)/final.gds: $(PARTITION)/final.gds.stamp $(PARTITION)/final.odb
 # routed figures with the specification's utilization
 $(PARTITION)/reports/final_summary.txt: $(PARTITION)/final.odb scripts/partition_utilization.py
 	cp $(PARTITION)/reports/final.txt $@.tmp
-	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z_]+ ' >>$@.tmp
+	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z0-9_]+ ' >>$@.tmp
 	mv $@.tmp $@
 	cat $@
 
@@ -112,7 +107,7 @@ $(PARTITION)/reports/final_summary.txt: $(PARTITION)/final.odb scripts/partition
 $(PARTITION)/reports/summary.txt: $(PARTITION)/place.odb flow/partition/report.tcl scripts/partition_utilization.py
 	STAGE_INPUT=$< REPORT_DIR=$(@D) $(OPENROAD) flow/partition/report.tcl >$(PARTITION)/report.log 2>&1 \
 	  || { tail -20 $(PARTITION)/report.log; exit 1; }
-	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z_]+ ' >>$@
+	$(OPENROAD_PYTHON) scripts/partition_utilization.py $< 2>/dev/null | grep -E '^[a-z0-9_]+ ' >>$@
 	grep -E 'Total|overflow' $(PARTITION)/report.log | tail -3 >>$@
 	cat $@
 

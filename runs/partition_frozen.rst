@@ -38,8 +38,156 @@ Sign-off (run channel_frozen): SIGNOFF FAIL, 21 checks passed
   at ones and pass.
 * record: the figures differ from the recorded ones, as they should for a new outline.
 
-Open
-----
+Open after the first build
+--------------------------
 
 * A larger outline or fewer cells for 54%; the GDS and a full sign-off of this partition; the
   assertions' guard; the top on the frozen outline has not been built.
+
+Where the area went
+-------------------
+
+The partition's netlist did not change. ``build/partition/synth.v`` of this branch is the same
+file, byte for byte, as that of the first outline's second routed partition (the fourth clean
+run's as well), because the select-register copies sit in the top's queues and TX buffer, not in
+the channel. So the growth is all in the physical flow. We listed the cells of both final
+databases by origin, from the stage at which each cell first appears and from its name
+(``hold*``, ``input*``, ``output*``, the tree's buffers, and so on). Fill and decap are left out,
+as the specification's definition does, and neither database has tie cells. The first
+outline's final database holds 2,466.8 um², its slew ECO's 1.6 um² of buffers more than the
+routed 2,465.2 um² above.
+
+============================================ ========== ========== ===========
+cells (area in um²)                          first      branch     difference
+============================================ ========== ========== ===========
+synthesis cells as mapped (9,613)            1,510.6    1,510.6    0.0
+scan flops (swap to SDFHx1)                  257.7      257.7      0.0
+resizing and VT swaps of synthesis cells     0.3        0.3        0.0
+port buffers (2,089)                         152.4      152.4      0.0
+repair buffers at placement                  92.5       92.1       -0.4
+clock tree                                   134.9      130.4      -4.5
+hold buffers after the tree                  268.7      338.9      +70.2
+hold buffers at global route                 10.9       52.1       +41.2
+hold buffers after routing                   0.0        8.3        +8.3
+other repair buffers (slew, setup)           3.1        1.4        -1.7
+taps and row ends (1,221)                    35.6       35.6       0.0
+total                                        2,466.8    2,579.8    +113.1
+============================================ ========== ========== ===========
+
+The hold buffers rose from 2,740 to 3,915 ("first" is the first outline's partition). Following
+each one's output to its registers or SRAM pins, 1,358 of the first outline's and 2,502 of the
+branch's lead to an SRAM's write data or address. The others barely moved (978 against 944 on
+data paths, 404 against 469 on scan inputs only). So 1,144 more buffers, 116.5 um², went into
+holding the SRAMs' write data.
+
+The cause is the SRAMs' clock. Each SRAM is clocked by a twin of the nearest leaf buffer of the
+register tree, which ``cts.tcl`` fed from a fixed two levels up that leaf's branch. On the first
+outline that net was ``delaynet_11_core_clk`` and the SRAMs were clocked 2 to 24 ps ahead of the
+registers' mean arrival at the slow corner (13 ps on average, placement estimates after the
+tree). The frozen outline's tree has one level less above its leaves, the same rule then picked
+``clk_regs``, and the SRAMs were clocked from 1 ps ahead to 29 ps behind that mean (14 ps
+behind on average). At the fast corner the landing bank 0 clock arrived at 165.0 ps
+against 140.9 before. The tree's hold repair started from -67.6 ps instead of -42.7 ps, and the
+worst of the 2,941 endpoints was an SRAM's ``wd_in``.
+
+Fix
+---
+
+Area. ``cts.tcl`` now chooses each twin's feed by timing, not by level count. After
+legalization it tries the nets of the leaf's branch from the leaf upwards and keeps the first at
+which hold on the SRAM's inputs is met with the repair's 8 ps margin, at placement estimates. It
+stops one level short of where the worst setup slack into those inputs would fall below -25 ps,
+which the tree's setup repair recovers by threshold-voltage swaps. The landing memories, whose
+writes from ``rx_lanes`` are tight both ways, stop at ``delaynet_11_core_clk`` for that reason,
+while the staging memories, with 100 ps or more of write setup to spare, go up to
+``delaynet_8_core_clk``::
+
+  u_landing/g_bank\[0\].u_bank/u_macro clocked from delaynet_11_core_clk, 3 levels above the leaf, at 233.3 ps
+  u_landing/g_bank\[1\].u_bank/u_macro clocked from delaynet_11_core_clk, 3 levels above the leaf, at 254.2 ps
+  u_landing/u_header/u_macro clocked from delaynet_11_core_clk, 3 levels above the leaf, at 253.4 ps
+  u_staging/u_bank0/u_macro clocked from delaynet_9_core_clk, 5 levels above the leaf, at 193.9 ps
+  u_staging/u_bank1/u_macro clocked from delaynet_8_core_clk, 6 levels above the leaf, at 172.5 ps
+  u_staging/u_header/u_macro clocked from delaynet_10_core_clk, 4 levels above the leaf, at 228.0 ps
+
+The registers' mean arrival is 277.7 ps there. We also tried to aim every SRAM at 15 ps ahead of
+that mean, as on the first outline. That gave 2,914 hold buffers after the tree, against 2,292
+with the rule above. Hold buffers that lead to SRAM pins fell from 2,502 to 829.
+
+No repair after routing. ``groute.tcl`` now makes the last repair, on the global routes. We read
+every endpoint's slack on the branch's global routes and again on its routed, extracted database
+(whose worst path the flow's extraction read within 0.8 ps of sign-off's). Setup lost up to 36
+ps between the two, on the landing memories' write data and ``link_tx_flit`` outputs. Hold lost
+up to 12 ps, on a few ``rx_lanes`` registers. Slews came out about 22% higher when extracted
+(295.8 ps estimated at ``output1901/A``, 362.2 ps extracted). So global-route repair now keeps
+40 ps of setup (``GROUTE_SETUP_MARGIN``, 25 before) and repairs slew 25% below sign-off's 320
+ps, in both of its rounds, and its second round repairs hold again after the setup and slew
+moves. We tried an 11 ps hold margin there as well. The repair could not mend a few scan inputs
+within it and kept adding buffers (2,489.0 um² against 2,450.9, and 10.5 ps of setup slack at
+the end against 43.8), so hold keeps the tree's 8 ps. The slew ECO stage is removed, and
+``final`` reads the repair stage's database. That stage still repairs a routed partition that
+misses setup or hold, and now reports slew and capacitance misses.
+
+Second build (run channel_frozen2)
+----------------------------------
+
+We rebuilt from the clock tree to the GDS and views on 4 threads (``make partition-final
+partition-abstract FLOW_THREADS=4``), about 55 minutes; the stages up to scan stitching were
+unchanged. The global route ended at setup +43.8 ps and hold +7.2 ps, with its worst slew at
+243.1 ps (``output1779/A``). The router reached 0 violations, and the repair stage found nothing
+to do::
+
+  routed timing met (setup 13.9 ps, hold 1.0 ps): no repair
+
+``make partition-utilization-final`` gives 2,450.9 um² of standard cells on 4,568.9 um² of free
+core, 53.6%. ``runs/partition_route.png`` is drawn from this database (``make
+runs/partition_route.png``).
+
+=================================== ======================= =======================
+figure                              branch, channel_frozen  channel_frozen2
+=================================== ======================= =======================
+standard cells (um²)                2,579.8                 2,450.9
+utilization                         56.5%                   53.6%
+hold buffers                        3,915                   2,521
+cells (fill and decap excluded)     18,638                  17,350
+SLVT share                          4.0%                    4.5%
+global route after repair           setup +25.9, hold +3.6  setup +43.8, hold +7.2
+routed, before repair               setup -6.1, hold -1.8   setup +13.9, hold +1.0
+repair after routing                6 VT swaps, 81 buffers  none
+slew ECO                            ran (global route       removed
+                                    overflow allowed)
+sign-off setup, func SS (ps)        -14.0                   +13.9
+sign-off hold, func FF (ps)         +1.0                    +1.6
+slews over 320 ps at sign-off       1 (322.5 ps)            0
+=================================== ======================= =======================
+
+The branch's worst setup path at sign-off ran from ``link_rx_flit[484]`` through
+``hold8199``, a hold buffer that the repair after routing had put at the port, which drove the
+port's 12.9 fF wire with a slew of 307 ps. This build has no such buffer.
+
+The full sign-off (``signoff run signoff/crayfish_channel.toml -j 3 --out
+build/signoff/channel_frozen2``) ends in SIGNOFF FAIL with 26 checks passed, among them slack,
+electrical, drc, lvs, routing, clocks and goals (die area 12,890 um²). Setup is +13.9 ps at the
+slow corner, from ``u_tx_stream/_2045_/QN`` to the staging header memory's ``wd_in[15]``, and
+hold +1.6 ps at the fast corner (+2.3 ps in shift). The worst slew is 312.7 ps at
+``output1934/A``, against 320. Two checks fail:
+
+* gatesim: every run that starts with all registers at one still fails at time 0 on the TX
+  buffer's select-copy assertion (``tx_beat.sv:318``), on the synthesized and the final netlist
+  alike. This is the assertion fault noted above, in RTL outside the partition, and no flow
+  change touches it.
+* record: the die and core areas, the wire length and the free-to-credit latency differ from
+  ``runs/signoff.csv``, which still holds the first outline's run. This run was made without
+  ``--record``.
+
+Open
+----
+
+* Hold at the fast corner is +1.6 ps at sign-off. Flat timing has read hold inside a block 4 to
+  6 ps worse than the block alone, so the top's flat run may show misses in this partition.
+  The global-route estimate read +7.2 ps, and a higher hold margin there cost area without
+  reaching it.
+* Hold buffers on scan inputs alone rose from 469 to 745, about 28 um². A likely cause, not
+  checked, is that the twins now load nets higher in the tree: its latency at the slowest
+  register rose from 320.2 to 328.4 ps before repair.
+* The gatesim assertion guard and the sign-off record, as above. The README still describes the
+  slew ECO and the earlier partition's figures, and the top has not been built on these views.

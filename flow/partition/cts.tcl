@@ -41,10 +41,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL
   -sink_clustering_enable -repair_clock_nets
 
 # SRAMs onto the register tree
-# Each SRAM gets a twin of the nearest leaf buffer of the ungated register tree, fed two levels
-# above the leaf buffers' own net. The wire out to the SRAM takes about one level's delay, so
-# the SRAMs are clocked about 15 ps ahead of the registers. That spares most of the hold
-# buffers that their 50 ps hold time asks for on every input, and gives the reads the time.
+# Each SRAM gets a twin of the nearest leaf buffer of the ungated register tree, placed at its
+# clock pin. The twin's feed is chosen up that leaf's branch, below, so that the SRAM is clocked
+# about 15 ps ahead of the registers. That spares most of the hold buffers that their 50 ps hold
+# time asks for on every input, and gives the reads the time.
 set leaf_buffers {}
 foreach register $free_registers {
   set driver [[[$register findITerm CLK] getNet] getFirstOutput]
@@ -54,6 +54,7 @@ foreach register $free_registers {
 }
 set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
 set offset [expr {3 * [$block getDbUnitsPerMicron]}]
+set twins {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set box [$pin getBBox]
@@ -69,10 +70,16 @@ foreach sram $srams {
       set best $distance
     }
   }
-  set leaf_input [[$nearest findITerm A] getNet]
-  set feed $leaf_input
-  foreach level {1 2} {
-    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  # tree nets from the leaf buffer's input up to the root buffer's, nearest first
+  set branch {}
+  set feed [[$nearest findITerm A] getNet]
+  while {[$feed getFirstOutput] ne "NULL"} {
+    lappend branch $feed
+    set input [[[$feed getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set feed [$input getNet]
   }
 
   set name [string map {/ _ \\ "" [ "" ] "" . _} [$sram getName]]_clock
@@ -81,18 +88,58 @@ foreach sram $srams {
   $twin setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$twin findITerm A] connect $feed
+  [$twin findITerm A] connect [lindex $branch 0]
   [$twin findITerm Y] connect $net
   $pin connect $net
-  puts "[$sram getName] clocked from [$feed getName] by a twin of [$nearest getName]"
+  lappend twins [list $sram $twin $branch $name]
+  puts "[$sram getName] clocked by a twin of [$nearest getName]"
 }
 
 # propagated clock and port budgets against the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
+
 detailed_placement
 estimate_parasitics -placement
+
+# SRAM twins' feeds
+# A fixed two levels up the branch clocked the SRAMs 14 ps ahead of the registers on the first
+# outline's tree, and 14 ps behind them on the frozen outline's, whose branches are one level
+# shorter above the leaves, which cost about 1,100 hold buffers on the SRAMs' write data. So the
+# levels are tried from the leaf up, and the twin stays on the first that meets hold on the
+# SRAM's inputs with the repair's margin. It stops one level short where the inputs' setup
+# would fall below -25 ps, which the setup repair below recovers by threshold-voltage swaps.
+set setup_floor -25.0
+foreach twin $twins {
+  lassign $twin sram buffer branch clock_net
+  set sram_clock [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"]
+  set inputs [get_pins -of_objects [get_cells -of_objects $sram_clock] -filter "direction == input"]
+  set best 0
+  for {set level 0} {$level < [llength $branch]} {incr level} {
+    [$buffer findITerm A] connect [lindex $branch $level]
+    estimate_parasitics -placement
+    set setup 1e9
+    set hold 1e9
+    foreach pin $inputs {
+      if {[get_name $pin] ne [get_name $sram_clock] && [get_property $pin slack_max] ne ""} {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+    }
+    if {$level > 0 && $setup < $setup_floor} {
+      break
+    }
+    set best $level
+    if {$hold >= $::env(CTS_HOLD_MARGIN)} {
+      break
+    }
+  }
+  [$buffer findITerm A] connect [lindex $branch $best]
+  estimate_parasitics -placement
+  puts [format "%s clocked from %s, %d levels above the leaf, at %.1f ps" [$sram getName] \
+    [[lindex $branch $best] getName] $best [get_property $sram_clock arrival_max_rise]]
+}
 
 puts "tree before repair"
 report_clock_latency -clocks core_clk -scenes slow -digits 1

@@ -23,10 +23,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair on the routed estimate, both corners
-# Extracted wires read 25 ps slower than this estimate on the first routed partition, so setup
-# keeps that much in hand here.
+# This is the last repair: the routed partition goes to sign-off as routed. Against the extracted
+# wires of a routed partition, this estimate read setup up to 36 ps optimistic and slews 22% low,
+# so setup keeps 40 ps in hand and slew 25% below sign-off's 320 ps. Hold keeps the tree's 8 ps:
+# at 11 ps the repair could not mend a few scan paths and went on adding buffers (38 um2 more,
+# and less setup slack in the end).
+set_max_transition 320 [current_design]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10
@@ -40,9 +44,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 # Buffer removal in repair_timing joined a 55-load net of rx_lanes into one of 131 loads and
 # 527 ps of slew, so repair_design follows it.
+# Hold is checked again on the new routes for the same reason.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
-repair_design
+repair_design -slew_margin 25
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 check_placement -verbose
@@ -70,5 +78,6 @@ foreach corner {slow fast} {
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/groute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(STAGE_OUTPUT)

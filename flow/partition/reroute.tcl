@@ -1,4 +1,4 @@
-# Detailed routing after a change on a routed partition (repair after routing, slew ECO).
+# Detailed routing after a change on a routed partition (repair after routing).
 #
 # The router first runs on the routed database, so that only the nets whose wires were removed
 # are routed anew. In a clean rebuild whose partition came out slightly different from the fifth
@@ -14,9 +14,9 @@
 # Tried on that clean rebuild's repaired database (record "make signoff from a clean checkout",
 # fourth run), this second run also ended at 444 violations (171 shorts), the ECO's new nets
 # most often named, 133 of them in the 1.08 um margin east of the SRAM column. So the
-# cause lies in the ECO's buffers and global routes, not in where the router starts, and that
-# case stays open; the stage then passes with the violations counted, and sign-off's routing
-# check fails on them.
+# cause lay in the ECO's buffers and global routes, not in where the router starts. That slew
+# ECO is gone (slew is repaired on the global routes). Where this second run still leaves
+# violations, the stage passes with them counted, and sign-off's routing check fails on them.
 proc count_router_markers {drc_report} {
   if {![file exists $drc_report]} {
     return 0

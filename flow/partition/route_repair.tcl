@@ -16,6 +16,10 @@ foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay $delay -format slack_only -digits 1
   }
 }
+# Slew is repaired on the global routes with a margin for this extraction; a miss is only
+# reported here, and sign-off fails on it.
+set_max_transition 320 [current_design]
+report_check_types -max_slew -max_capacitance -violators
 
 # A routed partition that meets setup and hold at both corners goes on as it is. The repair's
 # incremental global route once stopped on a net it could not rebuild (RSZ-0074).
@@ -44,7 +48,7 @@ global_route -start_incremental
 if {$routed_setup < 0} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
-# No repair_design here: the slew ECO stage that follows repairs slew on the extracted wires.
+# No repair_design here: slew is repaired on the global routes, with a margin for extraction.
 # In a clean rebuild repair_design stopped here on a net whose global route reached 1 of its 7
 # pins (RSZ-0074), with the database's guides and with global routes made afresh alike; and
 # repair without the incremental global route crashed in its database callback.
