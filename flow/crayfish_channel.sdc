@@ -77,8 +77,17 @@ set_input_delay {*}$outside -min 0 $mesh_inputs
 set_output_delay {*}$outside -max $mesh_budget $mesh_outputs
 set_output_delay {*}$outside -min 0 $mesh_outputs
 
+# A link input comes from a hub register across the band, so its earliest change lies well after
+# the partition's registers clock. At the fast corner on the frozen outline's tree, the nearest
+# partitions' link inputs changed 36 ps after the middle of their registers' spread at the
+# earliest (link_rx_valid of partition 3), and the outer ones 160 ps or more. With a minimum of 0
+# the partition's hold repair put a delay cell on 485 of the 512 flit inputs, 143 ps each at the
+# slow corner, on the band's slowest paths (record "Top clock tree on the frozen outline").
+set link_hold_budget 30
+set link_data_inputs [get_ports {link_tx_credit link_rx_valid link_rx_lane[*] link_rx_flit[*] link_rx_token[*] link_clear}]
 set_input_delay {*}$outside -max $link_budget $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $link_hold_budget $link_data_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

@@ -11,6 +11,16 @@ output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# link inputs come from hub registers across the band and change 36 ps after the
+# partition's register mean at the earliest, at the fast corner; 30 ps is their hold budget
+[[timing.port]]
+name = "link_*"
+modes = ["func", "shift"]
+input_ns = [0.03, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # link-side ports and the reset cross up to 480 um to the hub: 60 ps of hub
 # clock-to-output and 400 ps of repeated wire, or the mirror on outputs
 [[timing.port]]
