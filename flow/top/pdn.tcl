@@ -61,6 +61,10 @@ add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# M2 to M7 stacks onto the M3 tracks (flow/top/grid_vias.tcl)
+source flow/top/grid_vias.tcl
+grid_stack_m3 $block
+
 # pdngen stops the core M8 straps short of the PHY's pins. Short M8 pieces on each pin's ends
 # reach back across the keep-out to the core straps of the same net, so that the bumps on the
 # west and east borders feed the pins directly.
