@@ -46,7 +46,7 @@ endef
 top_prerequisites = $(filter $(BUILD)/%,$(filter-out $(BUILD)/partition/%,$(1)))
 
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth.v $(TOP_LEFS) flow/top/setup.tcl flow/top/floorplan.py
-TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_LEFS) flow/top/setup.tcl flow/top/pdn.tcl flow/top/bumps.tcl
+TOP_PDN_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_LEFS) flow/top/setup.tcl flow/top/pdn.tcl flow/top/grid_vias.tcl flow/top/bumps.tcl
 TOP_IR_INPUTS := $(TOP_DIR)/pdn.odb $(TOP_VIEWS) views/d2d_phy_tt.lib $(PARTITION_LIB_TT) flow/top/setup.tcl flow/top/ir.tcl flow/top/bumps.tcl
 TOP_SCAN_INPUTS := $(TOP_DIR)/pdn.odb scripts/scan_swap.py
 TOP_PLACE_INPUTS := $(TOP_DIR)/scan.odb $(TOP_VIEWS) flow/top/setup.tcl flow/top/place.tcl flow/top/hub_group.tcl flow/top/crayfish_sb.sdc
