@@ -191,3 +191,61 @@ Open
   register rose from 320.2 to 328.4 ps before repair.
 * The gatesim assertion guard and the sign-off record, as above. The README still describes the
   slew ECO and the earlier partition's figures, and the top has not been built on these views.
+
+Link input hold budget
+----------------------
+
+The top's routed paths that missed setup worst on the branch were the flits from ``rx_beat``
+to the outer partitions. Inside the partition each of them passed a delay cell (HB4xp67, about
+143 ps at the slow corner) that the partition's hold repair had put behind 466 of the 512
+``link_rx_flit`` port buffers, because the partition's constraints gave its link inputs a
+minimum input delay of 0.
+
+A link input comes from a hub register across the band. On the frozen outline's top tree (tree
+run 3 of record "Top clock tree on the frozen outline", placement parasitics, fast corner) the
+earliest change at each partition's link inputs, against the middle of its registers' clock
+spread, was:
+
+============  =============  ===========  =============  ==============
+partition     ``link_rx_``   ``link_rx_`` ``link_rx_``   ``link_clear``
+              ``flit``       ``valid``    ``token``
+============  =============  ===========  =============  ==============
+0 (outer)     238.8 ps       173.9 ps     302.1 ps       256.5 ps
+3             78.5 ps        36.3 ps      130.2 ps       67.3 ps
+4             51.0 ps        40.1 ps      68.7 ps        67.9 ps
+7 (outer)     216.6 ps       161.7 ps     195.1 ps       248.5 ps
+============  =============  ===========  =============  ==============
+
+So the link data inputs (``link_rx_*``, ``link_tx_credit``, ``link_clear``) now carry a 30 ps
+hold budget in ``flow/crayfish_channel.sdc``, with its limit in
+``signoff/crayfish_channel.toml``. The reset, scan and channel-number inputs keep 0. Any
+shortfall at the nearest partitions is the top's to repair, where the real arrival is known.
+
+Built on top of the changes above (``make partition-final partition-abstract
+FLOW_THREADS=4``, rerun from placement), the partition came out at:
+
+==================================  ==================  ==================
+figure                              channel_frozen2     with the budget
+==================================  ==================  ==================
+delay cells at global route         (not counted)       2,228
+delay cells on ``link_rx_flit``     466 (branch run)    0
+standard-cell area, utilization     2,450.9 um², 53.6%  2,422.0 um², 53.0%
+routed, before repair, setup        +13.9 ps            -29.6 ps (3 SRAM
+                                                        data inputs)
+repair after routing                none                2 threshold-voltage
+                                                        swaps, rerouted to
+                                                        0 violations
+final setup (SS) / hold (FF)        +13.9 / +1.6 ps     +36.2 / +4.7 ps
+                                                        (flow's extraction)
+==================================  ==================  ==================
+
+The repair stage was needed again here, for three SRAM write-data inputs of the landing memory
+that routing left 29.6 ps short; two threshold-voltage swaps cured them and the router on the
+routed wires reached 0 violations. The partition's sign-off run on this build is
+channel_combined.
+
+The run ended in SIGNOFF FAIL on record alone (27 checks passed: setup +36.2 ps at SS, hold
++5.7 ps at FF, cell area 2,386.4 um² as sign-off counts it), since ``runs/signoff.csv`` held the
+first outline's figures. The same run with ``--record`` (channel_combined_rec, commit ade66c3)
+wrote this outline's figures and ends in ``SIGNOFF PASS crayfish_channel: 27 passed``.
+``runs/partition_route.png`` is this build's layout.

@@ -21,9 +21,9 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
-| partition setup and hold slack, routed, extracted | at least 0 | setup +14.1 ps (SS), hold +0.7 ps (FF) | run channel_full after the slew ECO, commit 65d10a1 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/crayfish_channel.toml`, run channel_full, commit 65d10a1 |
-| partition utilization (specification's definition) | 54% routed | 57.7% | record "Channel partition: clock tree, routing and GDS", second pass |
+| partition setup and hold slack, routed, extracted | at least 0 | setup +36.2 ps (SS), hold +5.7 ps (FF) on the frozen outline | run channel_combined_rec, commit ade66c3, record "Channel partition on the frozen outline" |
+| partition sign-off | SIGNOFF PASS | on the frozen outline: 27 checks pass, record failed until the run with `--record` (channel_combined_rec); first-pass outline: SIGNOFF PASS | `signoff run signoff/crayfish_channel.toml`, runs channel_combined and channel_combined_rec at commit ade66c3; run channel_full at 65d10a1 |
+| partition utilization (specification's definition) | 54% routed | 53.0% on the frozen outline (2,422.0 um² of cells); 57.7% on the first-pass outline | `reports/final_summary.txt` of the build at commit ade66c3, record "Channel partition on the frozen outline" |
 | channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, fourth pass" |
 | static IR drop at the PHY supply pins | at most 2% | 0.58% VDD, 0.74% VSS | `make ir-phy-pins` on sign-off's drop, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | static IR drop of the top | at most 2% | VDD 1.66%, VSS 1.11% (fourth pass: VSS 2.18% inside partition 2, the model of a whole-strap pin) | sign-off's ir check, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 | `make test` | the CI checks: sign-off of sources, bench, coverage and mutants at both levels, reference-model tests, the partition flow through placement, early sign-off of both levels, the floorplan and scan target check, the four-state check and the SLOTS sweep |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make partition-place`, `make partition-report` | the channel partition through placement and its reports |
-| `make partition-final`, `make partition-abstract` | the partition through scan stitching, clock tree, routing, the slew ECO and GDS, and its LEF and per-corner Liberty views (about an hour on six threads) |
+| `make partition-final`, `make partition-abstract` | the partition through scan stitching, clock tree, routing, the repair stage (a guard that acts only on routed misses) and GDS, and its LEF and per-corner Liberty views (about an hour on six threads) |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top level's synthesis, floorplan with its power grid, static drop estimate and placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's scan stitching and clock tree, routing, and final database with GDS (`TOP_ECO=1` puts the hold ECO, `make top-eco`, between routing and the final stage; `TOP_TRUNK_IN_STRIP` and `TOP_SINKS_ON_LEAVES`, the tree fixes of the fifth pass, are 1 by default; 0 gives the fourth pass's tree) |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | each partition's clock pin arrival and the worst mesh-input hold at FF of a tree database, on placement or global-route parasitics (a diagnostic, not a check) |
