@@ -72,3 +72,8 @@ top_fill trial on the fifth pass's routed database,top,signoff,,,,,6,
 make_signoff fourth run from commit 0c2e648 (clean checkout),top,signoff,-162.0,-54280.0,-12.3,,6,
 top_final_report final stage on the fourth make signoff run's routed top (names plain and mode func),top,final,-162.0,-54250.7,-12.3,,,
 flat_timing_shift flat shift SS with scan_en held,top,signoff,6327.7,0.0,-41.3,,,
+partition_frozen channel_frozen2 sign-off (SRAM twins by timing),partition,signoff,13.9,,1.6,,0,2450.9
+partition_frozen channel_combined_rec sign-off (link hold budget),partition,signoff,36.2,0.0,5.7,,0,2386.4
+top_clock_frozen tree run 4 (placement parasitics),top,cts,-98.0,-387.5,8.8,,,
+top_clock_frozen tree run 4 global route before repair,top,global_route,-177.8,-24867.3,2.2,0,,
+top_clock_frozen tree run 4 global route after slew repair,top,global_route,-164.3,-23274.2,-11.4,0,,

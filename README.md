@@ -6,11 +6,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="640" alt="routed top level">
 
-The placed top level of the third top pass (run record "Top, third pass"; the fourth pass reran only its routing): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the fifth pass, drawn from its GDS (record "Top, fifth pass"). The routed partition, after its slew ECO, is in `runs/partition_route.png`.
+The placed top level of the third top pass (run record "Top, third pass"; the fourth pass reran only its routing): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the fifth pass, drawn from its GDS (record "Top, fifth pass"). The routed partition on its frozen outline is in `runs/partition_route.png`.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that added this paragraph. Later RTL changes need a reason from a report, a review or a failing test. The channel partition has been through the whole flow to GDS, a slew ECO on its routed database and a full sign-off run that ends in SIGNOFF PASS (run channel_full at commit 65d10a1). In its third pass the top went from its floorplan to a routed, filled database and a GDS for the first time (run record "Top, third pass"). The hub's flops had left their placement group at the scan swap, and putting them back took the global route's overflow from 11,618 to 1. Its fourth pass reran only the route stage (record "Top, fourth pass"): the grid's V6 arrays were rebuilt at the deck's spacing, repair on the global routes mended the slew misses, and 21 routing rounds left one violation. The top's full sign-off run of that pass (run sb_full) ends in SIGNOFF OPEN with 25 checks passed, drc, lvs, electrical and crossings among them. Four stay open: slack (setup -118.2 ps on the grant-to-pop path, which needs an RTL change, and hold -30.6 ps on the mesh inputs at the fast corner), clocks (one clock pin's slew), ir (VSS 2.18% inside partition 2) and routing (one M3 spacing). The fifth pass rebuilt both levels from the committed files into an empty build folder (record "Top, fifth pass"): the partition came out figure for figure as before and passed its full sign-off again (run channel_full), and the top took the tree fixes (clock trunk in the port strip, no register on a branch net) and a partition LEF whose supply pins come in 5.4 um pieces, since the drop inside partition 2 was the model of a whole-strap pin. The full sign-off run of that pass (run sb_full, record "Top, fifth pass: full sign-off") passes 25 checks, clocks and ir now among them (worst drop VDD 1.66%, VSS 1.11%); its hold misses shrink to -12.3 ps on a few hundred queue scan inputs and PHY pins, with every mesh input met, while setup on the grant-to-pop path reads -162.0 ps, and routing keeps the six M3 spacings that the router left. It ends in SIGNOFF FAIL because the clocks and ir rows of `signoff/pending` no longer matched a miss (they are removed) and because the recorded setup figure is the fourth pass's (a pending row until the next run with `--record`). The RTL change for the setup path (the beat built a cycle after the grant, the queues popping then) passes the testbench, the mutants and CI on branch `grant-pop`, but is not merged yet: with it the top's legalizer moved hub cells up to 143 um and setup at placement fell to -657.5 ps. The cause is the hub's placement group in the legalizer; with the region released after global placement the branch's top legalizes as the fifth pass does (0.4 um average moves) and reads -79.9 ps at placement, and its routing has not been run to its end (record "Top, grant stage trial"). The testbench checks added with it (unmapped addresses, far restarts with every egress held) are on `main`. The hold ECO run alone left 1,097 routing violations after its eight rounds and stays off. Every miss is listed in `signoff/pending`. The top's route stage now fills only where cells stand, so that each cell's n-well still reaches a tap: on the fifth pass's routed database that took the fillers from 4.6 million to 443,000 and the database from 1.18 GB to 264 MB, and placement, lvs and drc passed on it (record "Top fill: fillers where cells stand"); sign-off, which runs its tools side by side only while their memory, estimated from the database's size, fits, could not do so on the old one. `make signoff` has run through from a clean checkout (record "`make signoff` from a clean checkout", fourth run, commit 0c2e648): both levels rebuilt to GDS with every stage's log as in the fifth pass apart from the smaller fill, the partition's sign-off in SIGNOFF PASS, the top's in SIGNOFF OPEN with every miss on a pending row, and every own check made, in 5 hours 15 minutes. A partition that comes out otherwise can still need the slew ECO after routing, which on the third run's partition ends at 444 router violations even when every net is routed again. On branch `grant-pop`, copies of the TX buffer's and the queue heads' select registers took the hub's worst path at the tree from +24.1 to +55.5 ps, and the branch's routed top (0 router violations) reads setup -174.4 ps at sign-off on 387 endpoints (54.28 ns of misses fall to 11.37 ns) with no hub path among them, the worst now the receive valid to partition 0, and hold -7.7 ps (run sb_branch_slack, record "Top, grant stage trial" on the branch); the branch stays unmerged while its worst setup is 12.4 ps worse than main's. **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change has a reason from a report, a review or a failing test. After the freeze the beat is built a cycle after the grant (the grant stage), and the TX buffer's and queue heads' select registers and each partition's receive valid got register copies, for the top's worst setup path. The change was reviewed against the specification, with a row for each finding in `doc/design_review.rst` ("Grant stage and copies") and a bench case or assertion for each. It passes the bench, coverage, mutants and the four-state check, and the copies' assertions now wait for a first reset, so that gate-level runs from random start values pass. The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.0% utilization. Its SRAM clocks are fed by timing, its last repair is on the global routes, and its link inputs carry a 30 ps hold budget; it signs off with SIGNOFF PASS (run channel_combined_rec, record "Channel partition on the frozen outline"). The top has been rebuilt through its clock tree on its frozen outline (899.136 x 307.530 um) with a tree that has no deliberate skew and scan chains ordered by clock leaf. Its tree stage estimates 58.7 ps of skew and 436.0 ps of insertion, and its global route has no overflow (record "Top clock tree on the frozen outline"). That top has not been routed to the end: both attempts ran out of memory in the detailed router's round 8. The top has also not yet been built on the partition with the link hold budget, nor on the grid whose stacks keep their M3 bars on the tracks (record "Top grid: M2 to M7 stacks on the M3 tracks"). The last top sign-off is the fourth clean `make signoff` (commit 0c2e648), on the first-pass outlines: SIGNOFF OPEN, with setup -162.0 ps, hold -12.3 ps and six M3 spacings (record "`make signoff` from a clean checkout"). Every open item is in `signoff/pending`. **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -28,14 +28,14 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`) from the commit that adde
 | static IR drop at the PHY supply pins | at most 2% | 0.58% VDD, 0.74% VSS | `make ir-phy-pins` on sign-off's drop, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | static IR drop of the top | at most 2% | VDD 1.66%, VSS 1.11% (fourth pass: VSS 2.18% inside partition 2, the model of a whole-strap pin) | sign-off's ir check, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 549.0 ps, skew 193.6 ps | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fifth pass" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 549.0 ps, skew 193.6 ps routed (fifth pass); the tree without deliberate skew estimates 436.0 ps and 58.7 ps at its tree stage, not yet routed | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fifth pass"; tree run 4, record "Top clock tree on the frozen outline" |
 | SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fifth pass" |
 | flat timing across both levels | no negative slack | func: setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF); shift: setup +6,327.7 ps (SS), hold -41.3 ps (SS) and -32.0 ps (FF) | `scripts/flat_timing.py` on both routed levels, records "Top, fifth pass" and "Flat timing in shift" (the earlier -1,188.9 ps came from the script freeing scan_en) |
 | scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains, 3,798 cycles) | `make scan-sim-sb`, record "Top, fifth pass" |
 | top global route | no overflow | 0 (1 in the third and fourth passes) | record "Top, fifth pass" |
 | top detailed route | 0 violations | 6 (M3 spacing to the grid's via stacks in the hub) after 21 rounds, the same six in sign-off's routing check; 1 in the fourth pass | record "Top, fifth pass"; run sb_full, record "Top, fifth pass: full sign-off" |
 | top GDS, full top sign-off | SIGNOFF PASS | fifth pass: SIGNOFF FAIL, 25 checks pass, clocks and ir among them; slack (setup -162.0 ps, hold -12.3 ps) and routing (six M3 spacings) open; clocks and ir failed only on their pending rows, which are removed, and record on the setup figure, which has a pending row now; see `signoff/pending` | run sb_full of the fifth pass (4 hours 9 minutes, 8 jobs), record "Top, fifth pass: full sign-off" |
-| `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648 |
+| `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648; at the current commit the top's route stage runs out of memory in round 8 (`signoff/pending`, row make_signoff) |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
