@@ -249,3 +249,18 @@ The run ended in SIGNOFF FAIL on record alone (27 checks passed: setup +36.2 ps 
 first outline's figures. The same run with ``--record`` (channel_combined_rec, commit ade66c3)
 wrote this outline's figures and ends in ``SIGNOFF PASS crayfish_channel: 27 passed``.
 ``runs/partition_route.png`` is this build's layout.
+
+Clock spread inside the partition
+---------------------------------
+
+The views of this build give the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` at the slow corner as 103.5 and 253.4 ps, against 187.7 and 242.4 ps in
+the branch's earlier build. The SRAM clock twins, now fed from the tree level where the SRAMs'
+input hold is met, clock the SRAMs up to about 85 ps before the earliest register. That spread
+alone is 150 ps, above the specification's 100 ps of skew across both levels, and the latest
+path is 3.4 ps over the 250 ps that a partition may take. The top's tree stage refuses such a
+view (``partition Liberty gives 253.43456 ps of clock latency against a 250 ps budget``), so
+the top has not been built on it. The hold buffers that the early SRAM clock saves are most of
+the area recovered above, so the outline's 54% and the skew limit now pull against each other.
+A bound on how early a twin may clock its SRAM, with the area found elsewhere, is the next
+step; it has not been tried.

@@ -10,7 +10,7 @@ The placed top level of the third top pass (run record "Top, third pass"; the fo
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change has a reason from a report, a review or a failing test. After the freeze the beat is built a cycle after the grant (the grant stage), and the TX buffer's and queue heads' select registers and each partition's receive valid got register copies, for the top's worst setup path. The change was reviewed against the specification, with a row for each finding in `doc/design_review.rst` ("Grant stage and copies") and a bench case or assertion for each. It passes the bench, coverage, mutants and the four-state check, and the copies' assertions now wait for a first reset, so that gate-level runs from random start values pass. The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.0% utilization. Its SRAM clocks are fed by timing, its last repair is on the global routes, and its link inputs carry a 30 ps hold budget; it signs off with SIGNOFF PASS (run channel_combined_rec, record "Channel partition on the frozen outline"). The top has been rebuilt through its clock tree on its frozen outline (899.136 x 307.530 um) with a tree that has no deliberate skew and scan chains ordered by clock leaf. Its tree stage estimates 58.7 ps of skew and 436.0 ps of insertion, and its global route has no overflow (record "Top clock tree on the frozen outline"). That top has not been routed to the end: both attempts ran out of memory in the detailed router's round 8. The top has also not yet been built on the partition with the link hold budget, nor on the grid whose stacks keep their M3 bars on the tracks (record "Top grid: M2 to M7 stacks on the M3 tracks"). The last top sign-off is the fourth clean `make signoff` (commit 0c2e648), on the first-pass outlines: SIGNOFF OPEN, with setup -162.0 ps, hold -12.3 ps and six M3 spacings (record "`make signoff` from a clean checkout"). Every open item is in `signoff/pending`. **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change has a reason from a report, a review or a failing test. After the freeze the beat is built a cycle after the grant (the grant stage), and the TX buffer's and queue heads' select registers and each partition's receive valid got register copies, for the top's worst setup path. The change was reviewed against the specification, with a row for each finding in `doc/design_review.rst` ("Grant stage and copies") and a bench case or assertion for each. It passes the bench, coverage, mutants and the four-state check, and the copies' assertions now wait for a first reset, so that gate-level runs from random start values pass. The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.0% utilization. Its SRAM clocks are fed by timing, its last repair is on the global routes, and its link inputs carry a 30 ps hold budget; it signs off with SIGNOFF PASS (run channel_combined_rec, record "Channel partition on the frozen outline"). To save hold buffers it clocks its SRAMs early, so its own clock spread is 103.5 to 253.4 ps at the slow corner, which is above the 100 ps skew limit and 3.4 ps over its 250 ps latency budget, and the top's tree stage refuses its views. The top has been rebuilt through its clock tree on its frozen outline (899.136 x 307.530 um) with a tree that has no deliberate skew and scan chains ordered by clock leaf. Its tree stage estimates 58.7 ps of skew and 436.0 ps of insertion, and its global route has no overflow (record "Top clock tree on the frozen outline"). That top has not been routed to the end: both attempts ran out of memory in the detailed router's round 8. The top has also not yet been built on the partition with the link hold budget, nor on the grid whose stacks keep their M3 bars on the tracks (record "Top grid: M2 to M7 stacks on the M3 tracks"). The last top sign-off is the fourth clean `make signoff` (commit 0c2e648), on the first-pass outlines: SIGNOFF OPEN, with setup -162.0 ps, hold -12.3 ps and six M3 spacings (record "`make signoff` from a clean checkout"). Every open item is in `signoff/pending`. **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
