@@ -144,12 +144,9 @@ Not run
 -------
 
 * The tree stage with the scan inputs set apart by a false path (the committed form).
-* The top on the partition built with the link hold budget: its tree stage stopped at the
-  partition's clock budget (253.4 ps against 250, record "Channel partition on the frozen
-  outline"), after floorplan, grid (52,807 stacks reshaped), placement and stitching had run (record "Channel partition on the
+* The top on the partition built with the link hold budget (record "Channel partition on the
   frozen outline") and on the grid with its M3 bars on the tracks (record "Top grid: M2 to M7
-  stacks on the M3 tracks"). Both were tried together: the tree stage stopped at the
-  partition's clock budget (253.4 ps against 250, record "Channel partition on the frozen
-  outline"), after the floorplan, the grid (52,807 stacks reshaped), placement and stitching
-  had run.
+  stacks on the M3 tracks"). Both were tried together: the floorplan, the grid (52,807 stacks
+  reshaped), placement and stitching ran, and the tree stage stopped at the partition's clock
+  budget (253.4 ps against 250).
 * Flat timing, ``make clock-insertion`` and sign-off of any top built with this tree.
