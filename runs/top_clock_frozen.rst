@@ -140,10 +140,28 @@ The layout of tree run 4 is ``runs/top_cts_frozen.png`` (``flow/top/shapes.tcl``
 ``flow/top/picture.py`` on its tree database): the hub region's cells above the PHY, the port
 strip along the north edge, and no cell in the channels between the partitions.
 
+Tree run on the new partition (trial)
+-------------------------------------
+
+To see the committed tree stage run at all, the top on the partition with the link hold budget
+and on the reshaped grid was taken through its tree stage once more with the partition latency
+set by hand (``PARTITION_CLOCK_LATENCY=187.4``, the views' derated midpoint), which the
+partition's 253.4 ps would otherwise refuse. The balance then treats every partition register
+as arriving at one time, so its skew figure (41.9 ps, insertion 384.9 ps) leaves out the
+partition's own spread and decides nothing. The run did show:
+
+* ``reset_path``, which the stage first used to end the scan inputs' false path, does not exist
+  in this OpenROAD. The stage stopped there (``invalid command name "reset_path"``) and now uses
+  ``unset_path_exceptions -hold``.
+* With the scan inputs set apart, the functional hold pass took 3,064 delay cells and the scan
+  hops' pass 463, against 12,424 in one pass in tree run 4.
+* The new partition's views hold the mesh inputs longer, and 2,170 ports took a delay cell
+  behind their port buffer (100 in tree run 4).
+* Tree stage: setup -94.5 ps (scan ports in the flow mode), hold +8.0 ps.
+
 Not run
 -------
 
-* The tree stage with the scan inputs set apart by a false path (the committed form).
 * The top on the partition built with the link hold budget (record "Channel partition on the
   frozen outline") and on the grid with its M3 bars on the tracks (record "Top grid: M2 to M7
   stacks on the M3 tracks"). Both were tried together: the floorplan, the grid (52,807 stacks

@@ -570,7 +570,7 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-reset_path -hold -to $scan_inputs
+unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(TOP_SCAN_HOLD_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -repair_tns 100
