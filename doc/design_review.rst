@@ -5,9 +5,17 @@ Crayfish-SB design review
 The plan of the store bridge was reviewed before any design work by working
 concrete cases through it: traffic at its limits, errors and mode changes, and
 the budgets for area, timing, clock and power. Each finding below has the case
-that failed, its severity, the fix now in the specification, and the bench run,
-model property or run record that covers it. Runs are bench runs of
-``crayfish_tb`` (``+test=NAME``).
+that failed, its severity, the fix now in the specification, and what covers
+it today. Names in code type are bench runs of ``crayfish_tb``
+(``+test=NAME``), runs of ``make model``, or assertions by file and line. Run
+records are named by their titles.
+
+All twelve bench runs passed at commit 6c63559 in sign-off run doc_bench
+(``signoff run signoff/crayfish_sb.toml --only bench -j 2``, 15 of 15 items).
+Figures from the bench below come from that run. Figures from a layout that
+rest on the PHY's abstract and timing views, which are written from its data
+sheet, or on paths through the SRAMs, whose views are typical only and
+derated, are estimates.
 
 Plan review
 ===========
@@ -31,7 +39,9 @@ Plan review
        buffer. The landing pipeline model later showed that a publish must
        start only with the header buffer empty (see the protocol model rows
        below), which leaves no read to serve from a buffer.
-     - ``top_rate``, and the data property of the landing pipeline model
+     - ``top_rate`` (token to publish 6 cycles at most), model
+       ``landing_pipeline``, and the buffer assertions at
+       ``rtl/landing.sv:134`` and ``rtl/landing.sv:215`` in every bench run
    * - 2
      - A token in the beat of its own data 1, or several beats behind it. At
        full load the publish read of bank 1 met the data 1 write of the same
@@ -40,7 +50,7 @@ Plan review
      - high
      - Rule 4. The token goes in the beat right after data 1, and any other
        placement is a ring error.
-     - ``token_atomic``, and the data property of the landing pipeline model
+     - ``token_atomic``, and model ``landing_pipeline``
    * - 3
      - Two config reads a beat during full load. There was no flow control
        and one response slot, and the RX side cannot be held off, so
@@ -57,8 +67,8 @@ Plan review
      - Rule 6. A restart handshake after every reset, which carries
        ``SLOTS`` and discards everything received until both sides have
        seen it.
-     - ``reset_local``, ``reset_far``, and the completion property of the
-       link protocol model
+     - ``reset_local``, ``reset_far``, and models ``link_safety`` and
+       ``link_live_resets``
    * - 5
      - A header that broke the spacing rule was dropped, and every later
        header of that channel named the wrong slot, so the channel stopped
@@ -66,8 +76,8 @@ Plan review
      - high
      - Ring errors set a sticky bit and start a restart, which drops the
        stores in flight and counts them.
-     - ``ring_errors``, and the completion property of the link protocol
-       model
+     - ``ring_errors``, and models ``link_safety`` and
+       ``link_live_stores``
    * - 6
      - Scan shift with chain data on the flops behind ``tx_valid``,
        ``mesh_out_valid`` and ``mesh_in_ready`` offered random beats to the
@@ -75,7 +85,11 @@ Plan review
      - medium
      - The three outputs are gated low by ``scan_en``, ``rst_n`` is held
        through shift, and the link restarts afterwards.
-     - ``scan``
+     - ``scan`` for the gating, and the scan shift simulation
+       (``make scan-sim-channel``, ``make scan-sim-sb``), which checks the
+       three outputs in every shift cycle. It last passed on the fifth pass's final
+       netlists of both levels (record "Top, fifth pass"). It has not run on
+       the frozen partition or on a top with the grant stage.
    * - 7
      - 32 slots here and 48 on the far die. The far pool was sized by the
        local ``SLOTS``, so the 33rd store named the wrong slot on each side.
@@ -91,7 +105,12 @@ Plan review
      - A row of VDD and VSS bumps lines the keep-out border, and M9 over the
        PHY is nearly solid. The PHY pin drop is estimated at the first power
        grid.
-     - ``runs/top_pdn_01.rst``
+     - Record "Top power grid and first static drop estimate" found 7.16% at
+       the PHY pins before the bump plan, and record "Top power grid on the
+       bump plan" 0.56% (VDD) and 0.72% (VSS) after it. Sign-off's drop on
+       the routed fifth pass gives 0.58% and 0.74% (``make ir-phy-pins`` on
+       run sb_full, record "Top, fifth pass: full sign-off"). All are
+       estimates, since the PHY's current and pins come from its data sheet.
    * - 9
      - Counting the plan's units gave about 7,000 synthesized cells a
        partition against 24,000, which filled 30% of the planned outline,
@@ -101,17 +120,28 @@ Plan review
        planned sizes and outline are corrected from that count. The flit
        queues stay at the top, because a one-cycle grant needs their heads
        beside the arbiter.
-     - the run record Trial synthesis over SLOTS for the count, and
-       ``runs/partition_floorplan.rst`` for the outline
+     - Record "Trial synthesis over SLOTS" for the count, record "Channel
+       partition floorplan and port budgets" for the first outline, and
+       record "Channel partition on the frozen outline" for the frozen one
+       (53.0% routed, sign-off run channel_combined_rec)
    * - 10
      - The PHY pin is clocked 150 ps early, so RX data may change (about
        -45 ps of hold) and TX data must hold (about -30 ps at the fast
        corner) right at the registers' edge.
      - medium
      - The PHY pin and the ``rx_beat`` and ``tx_beat`` registers share one
-       branch buffer. ``rx_beat`` may be clocked up to 40 ps early and
-       ``tx_beat`` up to 40 ps late, and hold cells close the rest.
-     - ``runs/clock_tree_01.rst``, not run yet
+       branch buffer, and the PHY pin leads the hub by about 150 ps through
+       delay buffers of its own. Hold cells close the rest. The first trees
+       also clocked ``rx_beat`` up to 40 ps early and ``tx_beat`` up to 40 ps
+       late, and the tree on the frozen outline dropped that skew to meet the
+       skew limit.
+     - Open. The fifth pass's sign-off (run sb_full, record "Top, fifth
+       pass: full sign-off") still missed hold by 12.3 ps at the slow corner
+       from ``u_phy/tx_ready`` into ``tx_beat`` and by 1.2 ps in shift from
+       ``u_phy/rx_valid`` into ``rx_beat``. The tree without the skew leads
+       the PHY pin by 132.6 ps at its tree stage (record "Top clock tree on
+       the frozen outline") and has not been routed or signed off. These
+       figures rest on the PHY's views and are estimates.
    * - 11
      - A trunk of 622 um through the band to partition 0, about 283 ps in LVT
        and 340 ps in RVT against 330 ps. With 230 ps inside a partition the
@@ -120,21 +150,45 @@ Plan review
      - The trunk runs in the north port strip to clock pins on the
        partitions' north edges (about 430 um), the hub and PHY get their own
        branch, and clock cells are SLVT. The split is 250 plus 250 ps.
-     - ``runs/clock_tree_01.rst``, not run yet
+     - Record "Top clock tree, first pass" for the trunk (five SLVT buffers,
+       about 380 um to each partition). Flat timing of the routed fifth pass
+       gives 549.0 ps of insertion at most (``make clock-insertion``, record
+       "Top, fifth pass"), within 595, an estimate since it counts the PHY's
+       sampling point from its data sheet and the SRAMs' clock pins from
+       typical views. Still open: the skew there was
+       193.6 ps against 100, the tree on the frozen outline estimates 58.7
+       ps but has not been routed, and the frozen partition's views give
+       253.4 ps inside the partition against its 250 ps (record "Channel
+       partition on the frozen outline"), so the top's tree stage refuses
+       them.
    * - 12
      - The plan's 54% counted standard cells only, while the tools count
        macros too. The same outline read 54% one way and 77% the other.
      - medium
      - Utilization is standard-cell area over the core less SRAM footprints
        and halos, on the routed partition, computed by our own script.
-     - ``runs/partition_place_timing.rst`` for the placed figure (47.7%), and
-       ``runs/partition_route_01.rst``, not run yet, for the routed one
+     - ``scripts/partition_utilization.py`` computes it. On the routed
+       partition it gives 57.7% on the first outline (record "Channel
+       partition: clock tree, routing and GDS") and 53.0% on the frozen one
+       (``make partition-utilization-final``, record "Channel partition on
+       the frozen outline"). In CI, ``scripts/check_targets.py`` holds the
+       placed partition and its setting to 54%.
 
 These were worked through and held: 0.625 stores per cycle at full load with
 both lanes filled, four-entry hub queues, the 3-cycle credit path, the band's
 routing capacity (about 1,300 wires against 3,000 tracks), the pin counts on
 every edge, about 480 um of repeated wire in one cycle at the slow corner, and
 the SRAM read paths with their 10% derate.
+
+Three of these have moved since. The grant stage made the credit path 4 cycles
+at worst and the queues' credit loop 5 cycles (rows 1 and 3 of the grant stage
+review). The crossing of about 480 um in one cycle has not closed in layout
+yet. Flat timing of the fourth ``make signoff`` run (commit 0c2e648,
+first-pass outlines) had the outer partitions' link inputs use up to 725.7 ps
+against their 500 ps budget (record "Flat timing in shift, and the partition
+port budgets"), and on the frozen outline's tree run the flits from
+``rx_beat`` to partitions 0 and 7 missed setup by about 150 ps at global route
+(record "Top clock tree on the frozen outline").
 
 Second review
 =============
@@ -161,7 +215,8 @@ were found.
      - A side resumes only when it has received a counted bit 29 beat and
        the PHY has taken one of its own. Restart beats carry an epoch and
        an echo, so beats of an earlier restart are ignored.
-     - ``reset_far``, and the completion property of the link protocol model
+     - ``reset_far`` (23 restarts timed), and models ``link_safety`` and
+       ``link_live_resets``
    * - 2
      - Restart with committed stores waiting. A side sent bit 29 while its
        landing still held committed stores, the far side resumed, and its
@@ -172,7 +227,8 @@ were found.
        stores are still published during a restart. A mesh stop that holds
        ``mesh_out_ready`` low therefore holds the restart, and this is
        intended.
-     - ``backpressure``
+     - ``backpressure`` (far restarts with every channel held), and
+       ``reset_far`` (two far resets while channel 3 holds committed stores)
    * - 3
      - Idle beats and RX gaps. The rules counted beats without saying which.
        After a PHY stall a sender counting cycles and a receiver counting
@@ -190,7 +246,11 @@ were found.
      - medium
      - The eight partitions are entered at the top as macros whose power is
        drawn at their M6 pins, each with its own run's power.
-     - ``runs/top_pdn_01.rst``
+     - Record "Top power grid and first static drop estimate" entered the
+       partitions this way first. Sign-off's ``ir`` check on the routed fifth
+       pass gives 1.66% (VDD) and 1.11% (VSS) against the top's 2% (run
+       sb_full, record "Top, fifth pass: full sign-off"). Both are estimates,
+       since the PHY's current comes from its data sheet.
    * - 5
      - Config requests outstanding at a restart. A request discarded in the
        restart, or a response still queued, left the requester waiting, or
@@ -199,7 +259,7 @@ were found.
      - A restart cancels every outstanding request at both ends. The
        response queue and the outstanding count are cleared on entry, the
        requester reissues, and a cancelled write may have taken effect.
-     - ``ring_errors``
+     - ``ring_errors``, which has config requests outstanding at a restart
 
 Protocol models
 ===============
@@ -253,8 +313,10 @@ section Protocol models).
        header read-through of plan finding 1 was removed.
      - models ``landing_planned`` (fails as expected), ``landing_pipeline``
        and ``landing_latency`` (finds the 6-cycle case); bench
-       ``backpressure`` for the overflow, ``top_rate`` and ``token_atomic``
-       for the limit
+       ``backpressure`` with the assertion at ``rtl/landing.sv:134`` for the
+       overflow. Every bench run holds token to publish to the limit, and
+       ``workload``, ``top_rate`` and ``backpressure`` reach the 6-cycle
+       case.
 
 Grant stage and copies
 ======================
@@ -268,7 +330,8 @@ reset, restart, clear and scan. The review counted free to credit from the
 cycle in which the publisher decides to free a slot, one cycle before the
 interface document's count, so its figures were one higher (5 cycles for row
 1). The rows below use the interface's count, as the testbench does. Runs are
-bench runs as above, all passed in sign-off run tb_review.
+bench runs as above. They first passed in sign-off run tb_review and again in
+run doc_bench, and the figures are those of run doc_bench.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +393,13 @@ bench runs as above, all passed in sign-off run tb_review.
      - high
      - None yet. The branch is to be routed and its slack read on
        ``u_channel_0/link_rx_valid``.
-     - not run
+     - Open. No top with the copies has been routed. Before the copies,
+       sign-off's slack on the routed branch missed setup by 174.4 ps on this
+       path (run sb_branch_slack, record "Top, grant stage trial"). On the
+       frozen outline's tree run, with the copies, the worst functional setup
+       paths at global route were flits from ``rx_beat`` to partitions 0 and
+       7 (-150 ps, record "Top clock tree on the frozen outline"), and the
+       slack of ``link_rx_valid`` was not read.
    * - 6
      - The copy assertions in ``tx_beat`` and ``flit_queue`` had not been
        seen to fail, and the four-state check and the scan shift simulation
@@ -338,12 +407,19 @@ bench runs as above, all passed in sign-off run tb_review.
      - medium
      - A copy of ``from_spare`` loaded from the present spare count, and a
        queue select copy that ignores the clear, were each planted in a
-       scratch copy of the RTL, and each assertion fired. The four-state
-       check does not build on this RTL, since Icarus rejects the spare
-       select by a copy register in ``tx_beat`` (array index not constant),
-       so it stays open with the scan shift simulation.
-     - the assertions in every bench run; the four-state check and the scan
-       shift simulation of the branch netlist are open
+       scratch copy of the RTL, and each assertion fired. The head's select
+       between the spares in ``tx_beat`` is now written as an if-else, which
+       Icarus builds, and the copy assertions wait for a first reset, so
+       that gate-level runs from random start values pass.
+     - The assertions at ``rtl/tx_beat.sv:332``, ``rtl/flit_queue.sv:162``,
+       ``rtl/link_restart.sv:205`` and ``rtl/rx_beat.sv:105`` in every bench
+       run, and the planted copies of record "Top, grant stage trial" (runs
+       sb_bad_copy and sb_bad_copy2). The four-state check
+       (``scripts/xcheck.sh``, in ``make test``) passes with 404 cycles in
+       which every control output is known. The partition's gate-level runs
+       pass in sign-off run channel_combined_rec. Still open: the scan shift
+       simulation has not run on a netlist with the copies, since no such
+       top has been routed.
    * - 7
      - Stale figures: the README's free to credit, the band wire count (one
        receive valid per partition now, 535 and 1,336 in all), the
@@ -360,8 +436,8 @@ bench runs as above, all passed in sign-off run tb_review.
      - The interface document states the turnaround (4 cycles with every
        beat taken, bounded by beats taken under stalls) and the PHY latency
        it allows with another Crayfish-SB (58 cycles both ways).
-     - ``reset_far``, which times 23 restarts against the bound
-       (``FIGURE restart_turnaround_cycles`` 5 with framing drops)
+     - ``reset_far``, which times 23 restarts against the bound (4 to 5
+       cycles, ``FIGURE restart_turnaround_cycles`` 5 with framing drops)
    * - 9
      - The testbench left free to credit unchecked while the PHY held the
        TX buffer full, had no case for row 1, and none for a restart that

@@ -76,14 +76,14 @@ have 6 bits and counts 7 bits over the whole range, so ``SLOTS`` changes the
 cell count very little. The lower bound keeps the credit loop covered (see
 `Throughput`_). Nothing is added to reach a size.
 
-The trial synthesis (run record Trial synthesis over SLOTS) confirmed this.
-From 32 to 64 slots the partition moves
-from 10,016 to 10,084 cells, under 1%, and the memories are the same at
-every value, so no value of ``SLOTS`` brings the partition near its planned
-size and the choice comes down to throughput and area. The workload run of
-the testbench, repeated at other values by ``scripts/bench_slots.sh``, gives
-0.624 stores per cycle in each direction at both 32 and 64 slots, so
-throughput does not choose either. We keep 48, the plan's value.
+The trial synthesis (run record "Trial synthesis over SLOTS") confirmed this.
+From 32 to 64 slots the partition moves from 10,016 to 10,084 cells, under
+1%, and the memories are the same at every value, so no value of ``SLOTS``
+brings the partition near its planned size and the choice comes down to
+throughput and area. The workload run of the testbench, repeated at other
+values by ``scripts/bench_slots.sh``, gives 0.624 stores per cycle in each
+direction at 32 slots, and 0.624 sent and 0.625 received at 64 (run at commit
+6c63559), so throughput does not choose either. We keep 48, the plan's value.
 It costs 9 cells more than 32, and it lets one channel at its rule 2 limit
 cover a one-way PHY latency of up to 113 cycles instead of 73 (see
 `Throughput`_), which leaves room in the loop that the far die sizes its slot
@@ -95,12 +95,11 @@ Cell counts
 The planned counts came from the requirements, and they were wrong for this
 design. The partition synthesizes to about 10,000 cells, not 24,000, and the
 top's own logic maps to about 26,000, not 19,000. The planned sizes are
-corrected to the counts below, and the partition outline is sized from them.
-Partition counts are from the run record Trial synthesis over SLOTS, at
+corrected to the counts below, and the partition outline was sized from them.
+Partition counts are from the run record "Trial synthesis over SLOTS", at
 ``SLOTS`` = 48. The top count is from mapping the hub RTL on its own, with
-the partitions and the PHY as black boxes. That run record lists 32,124 for
-the top from the flow's synthesis, and the flow's figure at the top's own
-first synthesis replaces both.
+the partitions and the PHY as black boxes, and the same record lists 32,124
+for the top from the flow's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +126,8 @@ These counts were made before the grant stage and the select and receive
 valid copies (see `RTL freeze`_), and they have not been made again. The
 changes add about 900 flops to the top. The flow's synthesis counted 12,187
 flops with the grant stage against 11,443 before it (run record "Top, grant
-stage trial"), and the copies add 162 more.
+stage trial"), and the copies add 162 more. The partition's netlist did not
+change (run record "Channel partition on the frozen outline").
 
 The block figure adds the eight partitions to the top. Port buffers are
 about 10,300 at the top's mesh ports and about 2,100 in each partition, one
@@ -205,16 +205,16 @@ count update must happen in one cycle. Moving the queues into the partitions
 would put 480 um of wire inside that cycle.
 
 Each lane grant drives a 256-bit select over the eight queue heads, through a
-buffer tree of several hundred loads. The beat is therefore built one cycle after
-the grant, from a registered copy of the grants and of the beat's other
+buffer tree of several hundred loads. The beat is therefore built one cycle
+after the grant, from a registered copy of the grants and of the beat's other
 fields, while the arbiter's search and count updates stay in the grant cycle.
 A granted head stays in its queue until that next cycle, when ``tx_beat``
 reads it and the queue pops. Each queue keeps the valid bit and kind of the
-entry behind its head in flops, and offers that entry to the arbiter while
-the head is leaving, so one channel can still be granted in consecutive
-cycles. The beat in the stage is one more in flight, so the TX buffer has a
-third entry, and the PHY's full rate is kept. In reset the stage holds the
-first restart beat, which the buffer shows in the first cycle after reset.
+entry behind its head in flops, and offers that entry to the arbiter while the
+head is leaving, so one channel can still be granted in consecutive cycles.
+The beat in the stage is one more in flight, so the TX buffer has a third
+entry, and the PHY's full rate is kept. In reset the stage holds the first
+restart beat, which the buffer shows in the first cycle after reset.
 
 A flit takes 5 cycles to return its credit to the partition: the push, the
 queue write, the grant, the pop in the cycle after the grant, and the credit
@@ -232,7 +232,9 @@ beats in 16. The link limit in each direction is therefore 2/3 x 15/16 =
 
 The target of 0.55 stores per cycle is 88% of that limit. The remaining 12%
 covers config responses and beats in which a lane stays empty because every
-waiting head is a header held back by rule 2 or by credits.
+waiting head is a header held back by rule 2 or by credits. The testbench's
+workload run measures 0.624 stores per cycle in each direction (sign-off run
+doc_bench).
 
 No other resource limits the sum over channels. Rule 2 lets one channel send
 one store every five beats, so eight channels could offer 1.6 stores a beat,
@@ -273,7 +275,7 @@ beat, and 5 cycles from a freed slot to its credit at the PHY TX pins. Token
 to publish takes 5 cycles in the usual case and 6 at worst. Freed slot to
 credit takes 2 cycles when the PHY takes every beat and 4 at worst with the
 PHY's framing drops. The largest figures in the testbench's runs are 6 and 4
-(sign-off run tb_review). The 6-cycle case was first found by the landing
+(sign-off run doc_bench). The 6-cycle case was first found by the landing
 pipeline model. The usual paths are below.
 
 ========= ================================== ====== ==============================
@@ -317,7 +319,7 @@ buffer fills, so the stage has no beat in the cycle the credit is collected.
 The credit waits for the next beat, and the second drop holds that beat behind
 a spare. Drops 4 or more cycles apart give 3 cycles. The testbench's
 backpressure run places one and two drops at every offset around a free and
-prints the table (sign-off run tb_review).
+prints the table (sign-off run doc_bench).
 
 Free to credit can therefore reach 4 cycles. A station on the outer
 partitions' ``slot_free`` path would make that 5, which is the limit, and
@@ -336,9 +338,14 @@ other modes.
 
 The clock enters at ``clk`` on the north edge in the channel between
 partitions 3 and 4. A placed trunk runs east and west in the port strip to
-each partition's clock pin, at the centre of its north edge, about 430 um to
-the outer ones. A branch runs south down the centre channel to the hub and
-the PHY. Clock cells are SLVT. SRAM clock pins hang on the register tree.
+each partition's clock pin, at the centre of its north edge, through five
+buffers and about 380 um to each (run record "Top clock tree, first pass"). A
+branch runs south down the centre channel to the hub and the PHY. Clock cells
+are SLVT. Inside a partition each SRAM is clocked by a twin of its nearest
+leaf buffer, fed from the level of that branch at which the SRAM's input hold
+is met. The SRAMs are then clocked up to about 85 ps before the earliest
+register, which saves hold buffers on their write data (run record "Channel
+partition on the frozen outline").
 
 ======================================== ===============================
 segment (slow corner)                    budget
@@ -355,15 +362,31 @@ pin's placement and for repair. An earlier trunk through the band to partition
 inside a partition came to about 600 ps. That is why the trunk runs in the
 port strip.
 
+The budgets are not all met yet. Flat timing of the routed fifth pass gave
+549.0 ps of insertion at most and 193.6 ps of skew (run record "Top, fifth
+pass"), from a tree that clocked the partitions 60 ps ahead of the hub and
+``tx_beat`` behind it on purpose. The present tree has no deliberate skew, and
+its tree stage on the frozen outline estimates 436.0 ps of insertion and
+58.7 ps of skew, but it has not been routed (run record "Top clock tree on
+the frozen outline"). The frozen partition's views give 103.5 to 253.4 ps
+from its clock pin at the slow corner, 3.4 ps over its budget and a spread of
+150 ps on its own, because of the early SRAM clocks, so the top's tree stage
+refuses them. These figures count the PHY's sampling point from its data sheet
+and the SRAMs' clock pins from their typical views, so they are estimates.
+
 The PHY samples its TX pins and launches its RX pins 150 ps after its clock
 pin, so its pin is clocked about 150 ps before the registers. Both sides of the
 PHY interface then race for hold, because RX data may change and TX data must
 hold right at the registers' edge. The PHY pin and the ``rx_beat`` and
-``tx_beat`` registers branch from one buffer. ``rx_beat`` may be clocked up to
-40 ps early and ``tx_beat`` up to 40 ps late, inside the skew limit, and hold
-cells close the rest. Before this arrangement the review found about 45 ps of
-hold missing on RX and about 30 ps on TX at the fast corner. The flow reports
-how many hold cells it adds.
+``tx_beat`` registers branch from one buffer, and the PHY pin takes delay
+buffers of its own to lead the hub by 150 ps. ``rx_beat`` and ``tx_beat`` are
+balanced with the other hub registers, and hold cells close the race. Before
+this arrangement the review estimated about 45 ps of hold missing on RX and
+about 30 ps on TX at the fast corner. The flow reports how many hold cells it
+adds. The last sign-off of the top, on a tree that still clocked ``tx_beat``
+late, missed hold by 12.3 ps at the slow corner from ``u_phy/tx_ready`` into
+``tx_beat`` (run sb_full, run record "Top, fifth pass: full sign-off"). Both
+figures rest on the PHY's views and are estimates.
 
 Partition timing views are written one corner a session, from an SDC without
 a driving cell on ``clk``.
@@ -378,15 +401,78 @@ beats are discarded, and staged and landed stores are lost. After release
 the link restarts whether or not the far die was reset. The interface
 document gives the exact cycles.
 
+The block has one clock domain and one reset. The far die's reset reaches it
+only as a restart beat, and the block's mesh ports stay in service through
+the restart that follows. The hub and the partitions leave reset in the same
+cycle, so no port between them sees one side in reset while the other runs.
+That follows from ``reset_sync`` and is not checked on its own.
+
+The testbench covers the two resets as follows. Every bench run passed at
+commit 6c63559 in sign-off run doc_bench, and ``reset_local``, ``reset_far``
+and ``scan`` passed again on their own (Verilator with ``--assert``, 2
+threads, ``+test=NAME +period_ns=0.943``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - case
+     - bench run
+     - what the bench checks
+   * - block reset alone, in mid-traffic
+     - ``reset_local``
+     - Seven resets of the block with the far die running and load in both
+       directions. Before the first, every egress register is full and
+       stores wait on ``mesh_in``. Two resets follow each other right after
+       a resume, and three last one cycle and reach the logic in the cycle
+       a publish read starts, one cycle before it, or one after it.
+   * - far die reset alone, in mid-traffic
+     - ``reset_far``
+     - 30 far resets while the block runs. Among them are 16 at full load
+       right after a grant, resets during a handshake, right after a resume
+       and while channel 3 holds committed stores, and seven as a store
+       enters the hub queue.
+   * - reset through scan shift
+     - ``scan``
+     - A reset of 60 cycles with ``scan_en`` high and random ``scan_in``,
+       in mid-traffic.
+   * - no transfer while in reset
+     - every run with a reset
+     - From the third cycle after ``rst_n`` is first sampled low to the
+       third after it is sampled high, every ``mesh_in_ready``,
+       ``mesh_out_valid`` and ``tx_valid`` must be low in every cycle. A far
+       store whose token reached the pins before or during the reset, or
+       before the restart completes, must not be published after it.
+   * - access in the first cycle after reset
+     - ``reset_local``, ``scan``
+     - In the first cycle after reset, ``mesh_in_ready`` must be high on
+       every channel, ``mesh_out_valid`` low and ``tx_valid`` high with a
+       restart beat. A store taken in that cycle must reach the far die
+       unless a later reset discards it. Far beats keep arriving in that
+       cycle and must be ignored, stale restart beats included.
+   * - first beats after a far reset
+     - ``reset_far``
+     - The far die sends restart beats as soon as it leaves reset, and the
+       block must restart on them. A config read that waits for the far
+       die's first normal beat must be answered.
+
+The bench does not check that a store is offered in the first cycle after
+reset. A probe in a scratch copy of the bench showed that in each of the
+seven resets of ``reset_local`` and the one of ``scan``, every channel offers
+a store in that cycle and it is taken. No run sends a config request from the
+far die into the quiet window after the block's reset.
+
 Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high and ``rst_n`` held
 low, and the link restarts afterwards. ``tx_valid``, ``mesh_out_valid`` and
-``mesh_in_ready`` are gated low while ``scan_en`` is high. Flops are swapped to
-``SDFHx1`` and stitched by location with our own OpenDB script, because
-``scan_replace`` fails on ASAP7. Each partition has four chains and the top
-eight of its own, 40 in all. The chains snake across the long side of each
-level's flop area, their lengths differ by one or two flops, and each
-``scan_in`` port has a buffer. ``SDFHx1`` has only QN, so a chain of odd
-length inverts.
+``mesh_in_ready`` are gated low while ``scan_en`` is high. Flops are swapped
+to ``SDFHx1`` and stitched by location with our own OpenDB script, because
+``scan_replace`` fails on ASAP7. The top's tree stage then reorders each of
+its chains by clock leaf, so that most hops stay on one leaf and need no hold
+cell (run record "Top clock tree on the frozen outline"). Each partition has
+four chains and the top eight of its own, 40 in all. The chains snake across
+the long side of each level's flop area, their lengths differ by one or two
+flops, and each ``scan_in`` port has a buffer. ``SDFHx1`` has only QN, so a
+chain of odd length inverts.
 
 The flops that carry ``rst_n`` to the reset (the four of ``reset_sync`` and
 each partition's edge register) stay plain flops off the chains. They keep
@@ -395,7 +481,9 @@ falls, and no shifted value can lift the gates on the ports. The partition
 gate simulation failed in the bench's scan run while its edge register was
 on a chain. The scan shift simulation (``make scan-sim-channel`` and
 ``make scan-sim-sb``) shifts a pattern through every chain and checks the
-gated outputs in every shift cycle.
+gated outputs in every shift cycle. It passed on the final netlists of the
+fifth pass, 40 chains in 3,798 cycles (run record "Top, fifth pass"), and has
+not run on the frozen partition or on a top with the grant stage.
 
 Floorplan
 =========
@@ -404,9 +492,9 @@ The block is a wide rectangle whose south edge is the die edge. The PHY sits
 at the centre of that edge under its bumps, the hub above it, and the eight
 partitions in a row along the north edge, where the mesh stops are. The first
 cut is below, in um from the south-west corner. It was sized for the planned
-24,000 cells a partition, and the flow resizes the partitions from the
+24,000 cells a partition. The partitions were then resized from the
 synthesized netlist (see `Utilization`_), so their width and the positions in
-the row change at the first placement.
+the row differ from it.
 
 ======================================== ============== ==========
 region                                   x              y
@@ -429,21 +517,21 @@ These figures come from the run records "Channel partition floorplan and
 port budgets" and "First top placement". The outlines frozen with the RTL are
 given in `RTL freeze`_.
 
-Partitions are 10 um apart, inside the 12 um limit. Mesh ports sit on the
-north edge over their partition's mesh pins, which use M3 and M5 (1,284 mesh
-pins on 110 um, against about 3,000 M3 tracks and 2,300 M5 tracks). The port
-strip holds one buffer for each mesh port bit, about 10,300. Link-side
-partition pins are on the south edge. Scan ports are on the west and east
-edges in the band.
+Partitions are 10 um apart, inside the 12 um limit. The widest channel on the
+routed fifth pass is 10.10 um (``make partition-channels``, run record "Top,
+fifth pass"). Mesh ports sit on the north edge over their partition's mesh
+pins, which use M3 and M5 (1,284 mesh pins on the frozen partition's 101.1 um,
+against about 2,800 M3 tracks and 2,100 M5 tracks). The port strip holds one
+buffer for each mesh port bit, about 10,300. Link-side partition pins are on
+the south edge. Scan ports are on the west and east edges in the band.
 
 Inside a partition the staging memories form the west column, mirrored so
 that their pins face east, and the landing memories the east column. Each
 column holds data bank 0, the header memory and data bank 1 from south to
 north. A 64x256 bank is 33.25 x 46.8 um and the 128x64 header memory
-16.72 x 21.6 um, so a column is 115.2 um tall in the 130 um height. The two
-columns take 66.5 um of the 110 um width, and the logic sits between them. We may settle
-the partition aspect ratio and SRAM arrangement by annealing placement of
-shapeable blocks before the outline freezes.
+16.72 x 21.6 um, so a column is 115.2 um tall in the frozen core's 125.28 um
+height. The two columns take 66.5 um of the core's 98.982 um width, and the
+logic sits between them.
 
 Band wiring
 -----------
@@ -464,10 +552,14 @@ total                                                 1,336
 
 The band is 92 um tall. M4 (48 nm pitch) gives 1,916 horizontal tracks and M6
 (64 nm pitch) 1,437, about 3,000 after the power straps. The buses use less
-than half, so the band may shrink at the first placement. The outer
-partitions are about 480 um from the hub, and the flit and broadcast buses
-cross that in one cycle with about 225 to 400 ps of repeated wire at the slow
-corner. That is checked at the first placement.
+than half, and the band was kept at 92 um (``TOP_BAND`` in ``mk/top.mk``).
+The outer partitions are about 480 um from the hub, and the flit and
+broadcast buses must cross that in one cycle with about 225 to 400 ps of
+repeated wire at the slow corner. That has not closed yet. On the frozen
+outline's tree run the flits from ``rx_beat`` to partitions 0 and 7 missed
+setup by about 150 ps at global route (run record "Top clock tree on the
+frozen outline"), and the outer partitions' link inputs used more than their
+budget in flat timing (see `Partition port budgets`_).
 
 Utilization
 -----------
@@ -490,15 +582,15 @@ standard-cell area at 54%                        3,062
 ================================================ ==============
 
 The first cut leaves 5,670 um² for standard cells, far more than the count
-needs, so the outline is resized at 54% from the synthesis count. The
-floorplan script (``scripts/partition_floorplan.py``) does this from the
-synthesized netlist each time the flow runs. It counts each flop at the size
-of its scan flop, because scan replacement comes after synthesis, adds a
-buffer at every port, and allows 20% for cells added after synthesis. The
-SRAM columns stand flush with the west and east core edges, so only their
-inner sides and ends carry halos. The core height is that of an SRAM column
-with its halos, and the width follows from the area. At ``SLOTS`` = 48 the
-count gives the following.
+needs, so the outline was resized at 54% from the synthesis count. The
+floorplan script (``scripts/partition_floorplan.py``) makes this estimate from
+the synthesized netlist each time the flow runs. It counts each flop at the
+size of its scan flop, because scan replacement comes after synthesis, adds a
+buffer at every port, and allows 20% for cells added after synthesis. The SRAM
+columns stand flush with the west and east core edges, so only their inner
+sides and ends carry halos. The core height is that of an SRAM column with its
+halos, and the width follows from the area. At ``SLOTS`` = 48 the count gives
+the following.
 
 ================================================ ==============
 from the synthesis count, one partition          area (um²)
@@ -513,9 +605,12 @@ core, 119.34 um tall                             12,086
 ================================================ ==============
 
 That is a core about 101.3 um wide, against 110 um in the first cut. The
-partitions stay at most 12 um apart. The outline that the flow actually used
-is given in the partition's placement run record, and it may differ from this
-estimate where the flow reserves room for pins.
+outline is now frozen (see `RTL freeze`_). The script takes the die width
+from ``PARTITION_DIE_WIDTH`` in ``mk/partition.mk``, 101.142 um for a core of
+98.982 um, and only prints its own estimate beside it. On the frozen outline
+the routed partition's standard cells take 2,422.0 um², which is 53.0% by
+this definition (``make partition-utilization-final``, sign-off run
+channel_combined_rec, run record "Channel partition on the frozen outline").
 
 Power
 =====
@@ -529,8 +624,9 @@ The chip's VDD and VSS bumps each sit on a 50 um grid, offset by 25 um, as
 there. A row of VDD and VSS bumps at 25 um pitch therefore lines the
 keep-out border on its north, east and west sides, and M9 over the PHY is
 nearly solid, alternating VDD and VSS. The PHY's 60 mA reaches its M8 pins
-sideways, so its drop is estimated at the first power grid, before the bump
-plan freezes.
+sideways. The first grid read 7.16% at the PHY's pins (run record "Top power
+grid and first static drop estimate"), and the grid on this bump plan 0.56%
+on VDD and 0.72% on VSS (run record "Top power grid on the bump plan").
 
 The static IR limit of 3% a rail is shared between the levels, because their
 drops add. A partition gets 1.0% and the top 2.0%, which also holds the PHY
@@ -549,6 +645,11 @@ from the activity of the bench's workload run. In the top's IR analysis the
 eight partitions are entered as macros whose power is drawn at their M6 pins,
 each with its own run's power. Without them the top grid would carry only its
 own cells and the PHY, and its drop would be understated.
+
+Sign-off's drop on the routed fifth pass is 1.66% on VDD and 1.11% on VSS for
+the top, and 0.58% and 0.74% at the PHY's supply pins (run sb_full, run
+record "Top, fifth pass: full sign-off"). These figures rest on the PHY's
+abstract and its current from the data sheet, so they are estimates.
 
 RTL freeze
 ==========
@@ -579,20 +680,27 @@ Changes after the freeze:
   series (run record "Top, grant stage trial"). Each 64 bits of the head now
   take their selects from a copy of their own, nine in all, which hold what
   the spare count and the read pointer hold; an assertion in ``tx_beat``
-  checks each copy in every cycle. The queue heads then led the same path
-  from their read selects through ten buffers in series, and each 64 bits of
-  a queue head take the one-hot read select from a copy of their own, four a
-  queue, each checked by an assertion in ``flit_queue``.
+  (``rtl/tx_beat.sv:332``) checks each copy in every cycle. The queue heads
+  then led the same path from their read selects through ten buffers in
+  series, and each 64 bits of a queue head take the one-hot read select from a
+  copy of their own, four a queue, each checked by an assertion in
+  ``flit_queue`` (``rtl/flit_queue.sv:162``).
 * Copies of the receive valid. With both sets of copies, sign-off of the
   routed branch (run record "Top, grant stage trial", run sb_branch_slack)
   missed setup by 174.4 ps from ``link_restart``'s running register through
-  ``rx_beat``'s processed valid, one net broadcast to all eight partitions,
-  to partition 0's ``link_rx_valid`` at the west end. Each partition's
-  ``link_rx_valid`` now comes from registers of its own: a copy of
-  ``running`` in ``link_restart`` and a copy of the received valid with the
-  restart bit in ``rx_beat``, eight of each. Assertions check in every cycle
-  that each copy of ``running`` holds what ``running`` holds and that each
-  partition's valid equals the processed valid.
+  ``rx_beat``'s processed valid, one net broadcast to all eight partitions, to
+  partition 0's ``link_rx_valid`` at the west end. Each partition's
+  ``link_rx_valid`` now comes from registers of its own: a copy of ``running``
+  in ``link_restart`` and a copy of the received valid with the restart bit in
+  ``rx_beat``, eight of each. Assertions (``rtl/link_restart.sv:205`` and
+  ``rtl/rx_beat.sv:105``) check in every cycle that each copy of ``running``
+  holds what ``running`` holds and that each partition's valid equals the
+  processed valid.
+* Copy assertions wait for a reset. Each copy assertion reports only once
+  ``rst_n`` has been low at a clock edge, because gate-level runs start the
+  registers at ones or at random values, and the synchronized reset could
+  read 1 before any reset. The partition's gate-level runs then pass
+  (sign-off run channel_combined_rec).
 
 The partition's routed standard cells take 2,465.2 um² by the definition in
 `Utilization`_, which is 57.7% of the first outline's 4,271.2 um² free core
@@ -604,16 +712,21 @@ floorplan allowed. At 54% they need 4,565.2 um², so the core widens by
 ============== ======================== ============== ======================
 level          outline (um)             die area (um²) status
 ============== ======================== ============== ======================
-partition      101.142 x 127.440        12,889.5       frozen, 54% routed
-top            899.136 x 307.530        276,511.3      frozen, from the above
+partition      101.142 x 127.440        12,889.5       frozen, 53.0% routed
+top            899.136 x 307.530        276,511.3      frozen, to clock tree
 partition      98.766 x 127.440         12,586.7       first full pass
 top            880.128 x 307.530        270,665.8      first full pass
 ============== ======================== ============== ======================
 
 The top's width is eight partitions, seven 10 um channels and 10 um at each
 end. Its height is unchanged. The first full pass was laid out on the earlier
-outlines, and the next pass takes the frozen ones, with the floorplan's
-allowance for cells added after synthesis raised from 20% to 25%.
+outlines. On the frozen outline the partition reached 53.0% once its SRAM
+clocks were fed by timing and its link inputs got a hold budget, and it signs
+off (sign-off run channel_combined_rec, SIGNOFF PASS, run record "Channel
+partition on the frozen outline"). The top was built on the frozen outline
+through its clock tree and global route, on the partition's earlier views,
+and its detailed routing ran out of memory (run record "Top clock tree on the
+frozen outline").
 
 Timing targets
 ==============
@@ -636,7 +749,8 @@ derate at the slow and fast corners, and figures that rest on them are
 estimates. The PHY's TX pins need 120 ps setup and 25 ps hold against its
 clock pin plus 150 ps, and its RX pins are valid 260 ps after the clock pin.
 We take their earliest change as 150 ps after the clock pin at every corner.
-Both are assumptions written into the PHY views.
+Both are assumptions written into the PHY views, and figures on paths to or
+from the PHY's pins are estimates too.
 
 Timing is signed off per partition against its budgets, and flat across both
 levels with extracted parasitics.
@@ -662,21 +776,32 @@ uncertainty                      28           28
 left inside the partition        415          415
 ================================ ============ =============
 
-Minimum delays are 0 ps on every port, which is the hold case of the nearest
-channel. In ``shift`` every port gets 30% of the 10 ns period outside, as at
-the top. The budgets stand in ``signoff/crayfish_channel.toml`` and the
-channel SDC, and the routed partition meets them (sign-off run
-channel_full, SIGNOFF PASS).
+Minimum delays are 0 ps, the hold case of the nearest channel, on every port
+but the link data inputs (``link_rx_*``, ``link_tx_credit`` and
+``link_clear``), which have 30 ps. At the fast corner on the frozen outline's
+top tree, those inputs changed 36 ps after the middle of the partition's
+register spread at the earliest, and with a minimum of 0 the partition put a
+delay cell behind 466 of its 512 flit inputs (run record "Channel partition on
+the frozen outline"). In ``shift`` every port gets 30% of the 10 ns period
+outside, as at the top. The budgets stand in
+``signoff/crayfish_channel.toml`` and the channel SDC. The routed partition
+on the frozen outline meets them, with setup +36.2 ps at the slow corner and
+hold +5.7 ps at the fast corner (sign-off run channel_combined_rec, SIGNOFF
+PASS). Paths into the SRAMs rest on their typical-only views, so these slacks
+are estimates.
 
 Flat timing checks the budgets from the other side, by how much of the cycle
-the top uses outside each partition. It has run only with the top's tree
-database and placement parasitics, since the top is not routed yet (run
-record "Own sign-off checks"). There the link side used 489 to 743 ps on
-inputs and 323 to 652 ps on outputs against 500, and the mesh inputs 723 to
-949 ps against 350, behind hold buffers of the top's tree repair. The budgets
-hold only once the top's tree clocks the hub and the partitions within the
-skew limit, which is the first work of the next pass, and they are checked
-again on the routed top.
+the top uses outside each partition. On both routed levels of the fourth
+``make signoff`` run (commit 0c2e648, first-pass outlines, before the grant
+stage) the link side used 433.2 to 725.7 ps on inputs and 243.5 to 629.7 ps on
+outputs against 500 at the slow corner, and the mesh inputs 449.6 to 486.2 ps
+against 350 (run record "Flat timing in shift, and the partition port
+budgets"). The link input budget held only for partitions 3 and 4, and three
+of the outer partitions missed setup at their link inputs by up to 46.5 ps.
+The mesh inputs use more than 350 ps because the top's port buffer and its
+wire lie outside the partition. They still met setup, and missed hold by up to
+17.1 ps. No flat run has been made on the frozen outlines, since no top on
+them has been routed.
 
 ========== ================== ===================
 level      signal layers      power layers
@@ -707,9 +832,12 @@ the token to publish latency.
 Results
 -------
 
-``make model`` runs all of the following with two threads in about 1 min
-50 s. The runs that hold a rule as planned, or with one fix taken out, must
-fail with the error named below, and ``make model`` fails otherwise.
+``make model`` runs all of the following with two threads. The figures below
+are from its run at commit 6c63559, which took 433 s from a clean build
+folder, most of it compiling the models. The runs that hold a rule as planned,
+or with one fix taken out, must fail with the error named below, and
+``make model`` fails otherwise. A failing run stops at the first error that
+either thread finds, so its state count changes from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -724,12 +852,12 @@ fail with the error named below, and ``make model`` fails otherwise.
      - three stores, two resets, one ring error, link depth 2, ``SLOTS`` 2
        and 1, no liveness
      - 8,510,467
-     - 59 s
+     - 71 s
      - no error
    * - ``link_live_stores``
      - liveness on, one reset
      - 2,995,922
-     - 58 s
+     - 68 s
      - no error
    * - ``link_live_resets``
      - liveness on, two stores, two resets
@@ -743,17 +871,17 @@ fail with the error named below, and ``make model`` fails otherwise.
      - no error
    * - ``link_planned``, ``link_no_quiet``, ``link_no_again``
      - restart rules as planned, or with one of the two fixes taken out
-     - 114k, 126k, 275k
+     - 119k, 124k, 265k
      - 2 s at most
      - fail as expected, data 0 out of sequence
    * - ``landing_planned``
      - write buffer rule as planned
-     - 4,333
+     - 3,514
      - under 1 s
      - fails as expected, header write buffer overflow
    * - ``landing_latency``
      - token to publish limit of 5 cycles
-     - 155
+     - 516
      - under 1 s
      - fails as expected, the worst case is 6
 
@@ -855,3 +983,7 @@ run               covers
 ``scan``          ``scan_en`` gating of the three outputs
 ``reference``     replay of the reference vectors
 ================= ============================================================
+
+All twelve runs passed at commit 6c63559 in sign-off run doc_bench
+(``signoff run signoff/crayfish_sb.toml --only bench -j 2``). Coverage,
+mutants and the gate-level runs were not part of that run.
