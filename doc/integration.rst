@@ -5,72 +5,420 @@ Crayfish-SB integration notes
 Crayfish-SB is a hard block of the compute die that carries atomic 64-byte
 stores between eight mesh stops and the die-to-die PHY. It contains the PHY
 macro, so the chip sees only its mesh, clock, reset and scan ports and its
-supply bumps. The compute die carries four copies of the block, which share
-nothing. These notes give what the chip team needs to place and time it. The
-ports and the protocol are specified in the Crayfish-SB interface document,
-and sizes and budgets in the Crayfish-SB specification.
+supply bumps. The compute die carries four independent copies of the block.
+These notes give what the chip team needs to place, power and time it. The
+ports and the protocol are specified in the Crayfish-SB interface
+document, and sizes and budgets in the Crayfish-SB specification.
+
+The block is not signed off. Figures below name the run or run record that
+made them. The current build on the frozen outline has been taken through its
+clock tree but not yet routed, so several figures still come from the fifth
+pass, which was laid out on the earlier 880.128 um wide outline. Those are
+marked as such.
 
 Views
 =====
 
-``make handoff`` builds the views from the routed database of each level.
+``make handoff`` collects the views in ``build/handoff/`` with a manifest that
+gives each file's source and hash and says whether the build is signed off.
 
-=================================== ==========================================
-view                                content
-=================================== ==========================================
-GDS                                 the block with its partitions, and the PHY
-                                    as a placed instance
-LEF                                 abstract of the block, pins and
-                                    obstructions
-Liberty                             timing views at the slow, typical and fast
-                                    corners
-netlist                             Verilog of the block and the partition
-SPEF                                parasitics of each level at each corner
-SDC                                 one file for each mode, ``func`` and
-                                    ``shift``
-PHY views                           LEF and Liberty of ``d2d_phy`` as we wrote
-                                    them
-partition budgets                   port budgets of ``crayfish_channel``
-flat timing                         setup and hold across both levels with
-                                    extracted parasitics
-=================================== ==========================================
+=================== ==========================================================
+view                content
+=================== ==========================================================
+GDS                 the block with the eight partitions merged in, and the PHY
+                    as a reference cell (``d2d_phy``) without layout
+LEF                 abstract of the block with its signal pins, the M8 and M9
+                    supply pins, and obstructions
+Liberty             timing views of the block at the slow, typical and fast
+                    corners
+netlists            Verilog of the block and of the partition
+SPEF                parasitics of each level at each corner, as sign-off
+                    extracted them
+SDC                 one file for each mode, ``func`` and ``shift``
+PHY views           LEF and Liberty of ``d2d_phy`` as we wrote them from its
+                    data sheet
+partition budgets   port budgets of ``crayfish_channel``
+flat timing         setup and hold across both levels with extracted
+                    parasitics
+=================== ==========================================================
 
-The Liberty views are written one corner a session, from an SDC without a
-driving cell on ``clk``. Figures that rest on the fakeram7 memories, whose
-views have one typical corner, are estimates.
+The view check of ``make handoff`` accepts a difference of at most TOLERANCE.
 
-Placement and pins
-==================
+The Liberty views are written each corner in its own OpenROAD run, from an SDC
+without a driving cell on ``clk``. Figures that rest on the fakeram7 memories, whose views have
+one typical corner, are estimates.
 
-The block is a rectangle of 880.128 x 307.530 um at its first placement,
-down from the first cut of 970 x 310 um, and its size freezes with the RTL. Its south edge is the die edge,
-with the PHY at the centre of it.
+Outline and placement
+=====================
 
-========= ==================================================================
-edge      pins
-========= ==================================================================
-north     mesh ports of each channel over its partition, on M3 and M5,
-          with channel 0 at the west end, and ``clk`` and ``rst_n`` in the
-          channel between partitions 3 and 4
-west      scan ports in the band, shared with the east edge
-east      scan ports in the band, shared with the west edge
-south     none (die edge and PHY)
-========= ==================================================================
+The outlines froze with the RTL (Crayfish-SB specification, "RTL freeze").
 
-The block routes signals on M1 to M7, and M8 and M9 carry power only.
+=========== ============================ ============== ===================
+level       outline (um)                 die area (um²) instances
+=========== ============================ ============== ===================
+block       899.136 x 307.530            276,511.3      ``crayfish_sb``
+partition   101.142 x 127.440            12,889.5       ``u_channel_0`` to
+                                                        ``u_channel_7``
+PHY         180 x 70                     12,600.0       ``u_phy``
+=========== ============================ ============== ===================
 
-Clock and timing
+The block is a wide rectangle whose south edge must lie on the die edge. The
+PHY sits on that edge near its centre, under its own bumps, with the hub above
+it. The eight partitions stand in a row along the north edge, where the mesh
+stops are, channel 0 at the west end. Coordinates below are in um from the
+block's south-west corner.
+
+The table of regions is written by ``scripts/integration_tables.py`` from the
+floorplan database of the frozen outline (``build/top/floorplan.odb``). Its
+last column is the same script's count of the top's standard cells in each
+region of the fifth pass's routed database, on that pass's 880.128 um outline.
+Fill and decap are left out, and taps are counted.
+
+======================================== ================== ================== ========== ====== ===========
+region                                   x (um)             y (um)             area (um²) of die cells, fifth
+                                                                                                 pass (um²)
+======================================== ================== ================== ========== ====== ===========
+partitions, eight                        9.792 to 889.110   171.990 to 299.430 103,116.3  37.3%  0.0
+edges and channels beside the partitions 0.000 to 899.136   171.990 to 299.430 11,469.6   4.1%   272.4
+port strip                               0.000 to 899.136   299.430 to 307.530 7,283.0    2.6%   776.9
+hub region                               299.568 to 599.568 80.000 to 140.000  18,000.0   6.5%   6,627.9
+band outside the hub region              0.000 to 899.136   80.000 to 171.990  64,711.5   23.4%  3,384.1
+PHY                                      359.424 to 539.424 0.000 to 70.000    12,600.0   4.6%   0.0
+PHY keep-out                             349.424 to 549.424 0.000 to 80.000    3,400.0    1.2%   0.0
+unused, beside the keep-out              0.000 to 899.136   0.000 to 80.000    55,930.9   20.2%  227.9
+die                                      0.000 to 899.136   0.000 to 307.530   276,511.3  100.0% 11,289.2
+======================================== ================== ================== ========== ====== ===========
+
+The hub region holds the flit queues, ``tx_arbiter``, ``tx_beat`` and
+``rx_beat``, which the placer keeps inside it. The band carries the flit and
+broadcast buses with their repeaters, and the rest of the top's logic. The port
+strip holds one buffer for each of the 10,272 mesh port bits, the clock trunk
+and the mesh inputs' hold delay cells. The channels carry wires and the clock
+branch to the hub. The two areas beside the PHY keep-out have rows but hold
+little more than taps. In the fifth pass they held 227.9 um² of cells, taps
+included.
+
+Width and height
+----------------
+
+The floorplan (``flow/top/floorplan.py``) builds the outline from the
+partition's size and three settings in ``mk/top.mk``: ``TOP_CHANNEL`` = 10 um
+between partitions, ``TOP_BAND`` = 92 um and ``TOP_STRIP`` = 8 um. The edge
+margin is 10 um. The width is
+
+  2 x 10 + 8 x 101.142 + 7 x 10 = 899.136 um,
+
+which is 1,561 steps of the 0.576 um grid that macro origins snap to, so the
+partitions' and the PHY's edge pins fall on the top's M3, M5, M6 and M7
+tracks. The
+height stacks the PHY, its keep-out, the band, a partition and the strip:
+
+  70 + 10 + 92 + 127.44 + 8 = 307.44 um,
+
+rounded to whole 0.27 um rows, 1,139 of them, which gives 307.53 um. The
+partition row is then placed at 307.53 - 8 - 127.44 = 172.09 um, snapped
+to the nearest row, row 637 at 171.99 um. So the strip comes out 8.10 um tall
+and the band 91.99 um. The partition's own height, 127.44 um, is set by its two
+SRAM columns and a 6 um pin strip above them (Crayfish-SB specification,
+"Floorplan").
+
+The partition origins snap to the same grid, at 9.792 + 111.168 *p* um for
+partition *p*. Each channel between partitions is 10.026 um wide, within the
+specification's 12 um, and the block's west and east margins beside the row
+are 9.792 and 10.026 um. The PHY's origin is at x = 359.424 um, which puts its
+centre 0.144 um west of the block's. The keep-out is cut from the rows rather than made a blockage, and
+M1 to M7 are blocked over the PHY except for the last micron at its north edge,
+where its pins are.
+
+Pins
+====
+
+Every mesh port bit sits on the north edge directly above the partition pin
+that it feeds, on the same layer, so each is a straight wire through the port
+strip. ``clk`` and ``rst_n`` are on M5 in the channel between partitions 3 and
+4. Scan ports are on M4 on the west and east edges in the band, at 0.96 um
+pitch. The chains of partitions 0 to 3 and the top's chains 32 to 35 leave
+west, the rest east. The south edge has no pins.
+
+The table is written by ``scripts/integration_tables.py`` from the frozen
+outline's floorplan database. Pin centres are those of the pin shapes.
+
+===== =========================== ===== ==================== ====================
+edge  interface                   pins  layers               pin centres (um)
+===== =========================== ===== ==================== ====================
+north ``clk``                     1     1 on M5              x 449.436 to 449.436
+north ``mesh_in_*`` of channel 0  642   385 on M3, 257 on M5 x 10.881 to 59.841
+north ``mesh_in_*`` of channel 1  642   385 on M3, 257 on M5 x 122.049 to 171.009
+north ``mesh_in_*`` of channel 2  642   385 on M3, 257 on M5 x 233.217 to 282.177
+north ``mesh_in_*`` of channel 3  642   385 on M3, 257 on M5 x 344.385 to 393.345
+north ``mesh_in_*`` of channel 4  642   385 on M3, 257 on M5 x 455.553 to 504.513
+north ``mesh_in_*`` of channel 5  642   385 on M3, 257 on M5 x 566.721 to 615.681
+north ``mesh_in_*`` of channel 6  642   385 on M3, 257 on M5 x 677.889 to 726.849
+north ``mesh_in_*`` of channel 7  642   385 on M3, 257 on M5 x 789.057 to 838.017
+north ``mesh_out_*`` of channel 0 642   377 on M3, 265 on M5 x 60.849 to 109.809
+north ``mesh_out_*`` of channel 1 642   377 on M3, 265 on M5 x 172.017 to 220.977
+north ``mesh_out_*`` of channel 2 642   377 on M3, 265 on M5 x 283.185 to 332.145
+north ``mesh_out_*`` of channel 3 642   377 on M3, 265 on M5 x 394.353 to 443.313
+north ``mesh_out_*`` of channel 4 642   377 on M3, 265 on M5 x 505.521 to 554.481
+north ``mesh_out_*`` of channel 5 642   377 on M3, 265 on M5 x 616.689 to 665.649
+north ``mesh_out_*`` of channel 6 642   377 on M3, 265 on M5 x 727.857 to 776.817
+north ``mesh_out_*`` of channel 7 642   377 on M3, 265 on M5 x 839.025 to 887.985
+north ``rst_n``                   1     1 on M5              x 449.916 to 449.916
+west  ``scan_en``                 1     1 on M4              y 84.012 to 84.012
+west  ``scan_in``                 20    20 on M4             y 84.972 to 121.452
+west  ``scan_out``                20    20 on M4             y 85.932 to 122.412
+east  ``scan_in``                 20    20 on M4             y 84.012 to 120.492
+east  ``scan_out``                20    20 on M4             y 84.972 to 121.452
+all                               10355
+===== =========================== ===== ==================== ====================
+
+Each channel's 642 ingress bits (``valid``, ``ready``, 128 header and 512 data
+bits) lie over the west half of its partition and its 642 egress bits over the
+east half, with ingress of channel *c* at
+``mesh_in_header[128*c+127:128*c]`` and so on. In all the north edge carries
+10,274 pins, the west edge 41 and the east edge 40. The fifth pass's DEF, on the
+earlier outline, had the same counts per interface and edge, with 442 ingress
+and 391 egress bits on M3 per channel. The M3 and M5 split follows from the
+partition's pin slots and moves with its width.
+
+The block routes signals on M1 to M7, and M8 and M9 carry its power grid and
+bump straps, so every layer over the block is taken.
+
+Clock
+=====
+
+There is one clock, ``clk`` (SDC clock ``core_clk``), at 943 ps in ``func``
+and 10 ns in ``shift``. A trunk in the port strip runs east and west from
+``clk`` to each partition's clock pin, 50.556 um from the west end of its
+north edge, and a branch runs south down the centre channel to the hub and the
+PHY. The budgets
+at the slow corner are 250 ps from ``clk`` to a partition clock pin, 250 ps
+inside a partition, at most 595 ps to every flop, SRAM and the PHY's sampling
+point, and at most 100 ps of skew across both levels.
+
+Insertion by group
+------------------
+
+``scripts/clock_insertion.py`` reports the clock arrival at every sampling
+point of a flat run, in the groups that the top's tree balances. The latest
+routed figures are those of the fourth clean ``make signoff`` run (commit
+0c2e648, the fifth pass's tree on the earlier outline), at the slow corner in
+``func`` (record "Top clock tree on the frozen outline").
+
+==================== ================ ========== ============== ============
+group                sampling points  mean (ps)  earliest (ps)  latest (ps)
+==================== ================ ========== ============== ============
+partitions           28,328           417.9      355.3          465.8
+queues               8,360            477.8      448.1          510.9
+arbiter              160              491.1      484.0          495.6
+``tx_beat``          1,149            497.5      485.5          549.0
+``rx_beat``          545              454.3      444.6          495.5
+PHY sampling point   1                458.7      458.7          458.7
+other hub            1,229            494.1      466.9          510.3
+all                  39,772           436.0      355.3          549.0
+==================== ================ ========== ============== ============
+
+The insertion of 549.0 ps meets the 595 ps limit, but the skew of 193.6 ps
+does not. That tree led the partitions by 60 ps and delayed ``tx_beat`` on
+purpose, and the routed trunk was unbalanced by coupling. The tree on the
+frozen outline has no deliberate skew. At its tree stage (tree run 4 of the
+same record, placement parasitics) it estimates 436.0 ps of insertion and
+58.7 ps of skew. The partitions' registers average 406.0 to 407.3 ps there and
+the hub's registers 403.5 ps (385.4 to 429.2 ps), with ``tx_beat`` 5.9 ps
+ahead of the hub. That tree has not been routed, so no flat figure exists for
+it yet.
+
+Inside the partition, the frozen build's timing views give a clock path of
+103.5 to 253.4 ps at the slow corner (record "Channel partition on the frozen
+outline", run channel_combined_rec). The SRAMs are clocked up to 85 ps ahead of
+the registers to save hold buffers. That spread is over the skew limit on its
+own, and its latest path is 3.4 ps over the partition's 250 ps budget, so the
+top's tree stage refuses these views (see `Open misses`_).
+
+PHY clock pin
+-------------
+
+The PHY samples its TX pins and launches its RX pins 150 ps after its clock
+pin, so its sampling point is its pin's arrival plus 150 ps. The tree
+therefore clocks the PHY pin about 150 ps before the hub's registers, through
+a delay chain of its own, and the sampling point counts in the insertion and
+skew like any register. In the fourth clean run the pin was clocked at
+308.7 ps, 127.3 ps ahead of the register mean of 436.0 ps, and the sampling
+point fell at 458.7 ps (``make clock-insertion`` on that run). The frozen
+outline's tree stage puts the pin 132.6 ps ahead of the hub's mean. Hold at
+the PHY interface depends on this lead and on the RX pins' earliest change,
+which the PHY views take as 150 ps after the pin (see `PHY views`_).
+
+Clock arrival at the block
+--------------------------
+
+The mesh tiles beside the block are built to 595 ps of insertion, and the
+block's 595 ps limit matches them as a ceiling. The block's registers are
+clocked earlier than that, and its mesh port budgets below are counted from the
+mean clock arrival at its own registers, not from the ``clk`` port. The mesh
+registers outside must be clocked at that mean, within the chip's own skew
+budget. When ``clk`` is taken from the tree level that clocks the tiles, the
+clock must therefore reach ``clk`` later than it reaches the tiles' clock
+inputs, by 595 ps less the block's mean insertion. That was 159.0 ps at the
+fourth clean run's mean of 436.0 ps, and it is about 190 ps at the frozen
+tree's estimate of about 405 ps. The figure for the hand-off comes from the
+final run's Liberty views, whose arcs carry the insertion. ``clk`` must be driven at least as strongly as a
+``BUFx2_ASAP7_75t_R``, the driver that the block is timed with.
+
+Mesh port timing
 ================
 
-The clock enters at ``clk`` and reaches every flop, SRAM and the PHY's sampling
-point within 595 ps at the slow corner, with at most 100 ps of skew inside the
-block. That insertion matches the neighbouring mesh tiles, so the chip drives
-``clk`` from the same level of its tree as those tiles. The block has one clock
-and two modes, ``func`` at 943 ps and ``shift`` at 10 ns.
+The block is timed with the budgets below (``flow/top/crayfish_sb.sdc`` and
+the top's limits). Delays outside the block are counted from the clock arrival
+at the block's register nearest the mean, at every corner. The chip team must
+hold its side of every mesh port to them.
 
-The mesh ports are timed with 350 ps of input and output delay outside the
-block. Both ends are registered inside it (the ingress skid and the egress
-register), behind a strip of port buffers along the north edge.
+=============================== ===================================================
+item                            what the chip provides
+=============================== ===================================================
+clock                           ``clk`` at 943 ps in ``func`` and 10 ns in
+                                ``shift``, arriving as in `Clock arrival at the
+                                block`_. The block covers 28 ps of setup and 8 ps
+                                of hold uncertainty inside.
+mesh inputs                     at most 350 ps after the reference edge, and no
+                                change before it (input delay 350 ps max, 0 min)
+mesh outputs                    a path from the port that needs at most 350 ps
+                                before the next reference edge and no hold time
+                                after the reference edge (output delay 350 ps
+                                max, 0 min)
+input drive                     ``BUFx2_ASAP7_75t_R`` or stronger on every input
+output load                     at most 4.0 fF on every output
+``scan_en``                     0 in ``func``, raised and lowered only with the
+                                clock stopped or in ``shift``
+``scan_in``, ``scan_out``       3,000 ps outside in ``shift`` (30% of 10 ns), and
+                                not timed in ``func``, where they carry nothing
+``rst_n``                       asynchronous, low for at least four cycles
+=============================== ===================================================
+
+Both ends of a mesh port are registered inside the partition (the ingress skid
+and the egress register), behind one buffer per bit in the port strip. The
+partition is timed alone with the same 350 ps on its mesh ports and 500 ps on
+its link side (Crayfish-SB specification, "Partition port budgets"), and its
+link inputs carry a 30 ps hold budget.
+
+Flat timing of the fourth clean run's routed levels (record "Flat timing in
+shift, and the partition port budgets") measured the mesh ports from the
+partition's side at the slow corner.
+
+================ ============ ================ ========== ==========
+interface        budget (ps)  used (ps)        setup (ps) hold (ps)
+================ ============ ================ ========== ==========
+mesh inputs      350          449.6 to 486.2   +73.6      -17.1
+mesh outputs     350          331.3 to 369.4   +173.9     +73.6
+================ ============ ================ ========== ==========
+
+The mesh inputs use 100 to 136 ps more than 350 ps at the partition's pins,
+because the port buffer and its wire lie outside the partition but inside the
+block, and still meet setup. Their hold missed by up to 17.1 ps at the slow
+corner and by 37.2 ps at the fast one (partitions 2 and 3). The frozen tree puts
+a delay cell behind the port buffer of each mesh input short of 15 ps of hold
+margin at the fast corner (100 ports in tree run 4, 2,170 in the trial on the
+partition with the link hold budget, record "Top clock tree on the frozen
+outline"). Sign-off of the fifth pass's top alone (run sb_full) found no mesh
+input short of hold.
+
+Power
+=====
+
+There is one supply, ``VDD`` with ``VSS``. The block's grid runs M1 to M9.
+Partitions have straps on M5 and M6 and supply pins on M6. The top's M7 straps
+land on them, M8 straps alternate ``VDD`` and ``VSS`` every 5 um in phase with
+the PHY's own M8 supply straps, and M9 has 24 straps of 1 um in every 50 um,
+placed under the bumps. The PHY's supply pins are on M8 inside its footprint,
+and its current reaches them sideways from the block's grid.
+
+Bump plan
+---------
+
+``scripts/bump_plan.py`` writes the bump plan from the floorplan into
+``flow/top/bumps.tcl`` for the grid and ``signoff/crayfish_sb.bumps.toml`` as
+sign-off's IR sources. Run on the frozen outline's floorplan database it
+gives the committed files unchanged.
+
+The chip's bump grid stays as it is: 16 um pads on M9, ``VSS`` at x and y =
+50 *i* um and ``VDD`` at 25 + 50 *i* um. The PHY's own bumps are over the PHY,
+so no grid bump lies there, and none within 4 um of a border bump. The block
+adds bumps at 25 um pitch around the PHY's keep-out:
+
+==================== ========================= ====== ====== =========================
+row                  pad centres (um)          VDD    VSS    note
+==================== ========================= ====== ====== =========================
+north of the PHY     x 375 to 525, y 78        4      3      pads from y 70 to 86,
+                                                             across the keep-out edge
+west of the PHY      x 341.424, y 55, 30, 8.54 1      2      just outside the keep-out,
+                                                             VSS at the north end
+east of the PHY      x 557.424, y 55, 30, 8.54 1      2      as the west row
+chip grid                                      98     80
+all                                            104    87
+==================== ========================= ====== ====== =========================
+
+M9 over the PHY is nearly solid, alternating ``VDD`` and ``VSS``. The border
+rows start with ``VSS`` at the north corner because the PHY's six ``VSS``
+straps each carry more current than its seven ``VDD`` straps.
+
+Supply current
+--------------
+
+Sign-off's power check runs the testbench's workload on the final netlist and
+adds the specification's macro currents as power at the typical corner's
+0.70 V. Currents below are that power over 0.70 V, and ``VSS`` returns the
+same current as ``VDD``.
+
+==================== ======= ============ ============== ===========================================
+consumer             count   power (mW)   current (mA)   run
+==================== ======= ============ ============== ===========================================
+partition, each      8       40.0         57.1           channel_combined_rec (frozen outline)
+PHY                  1       42.6         60.8           sb_full, fifth pass
+top's own cells      1       37.2         53.2           sb_full, fifth pass
+block                        399.8        571.2          sum of the rows above
+==================== ======= ============ ============== ===========================================
+
+The PHY's figure is the data sheet's 60 mA (42.0 mW) and 0.6 mW of switching
+on the nets that its RX pins drive (record "Top power grid on the bump plan").
+The top's own cells are sign-off's 401.2 mW for the fifth pass less its
+364.0 mW of macros, which held the eight first-pass partitions at 40.2 mW each
+and the PHY. At the average, each of the 104 ``VDD`` bumps carries 5.5 mA and
+each of the 87 ``VSS`` bumps 6.6 mA.
+
+A partition's 40.0 mW holds 34.8 mW for its six SRAMs. That is the
+specification's 24 mA (16.8 mW) added to the 3.0 mW a macro that the fakeram7
+timing views give themselves, 18.0 mW a partition. The block's current is
+therefore counted about 206 mA high against the specification's SRAM currents
+alone, and the drop figures below rest on the higher count.
+
+IR drop
+-------
+
+The static drop limit is 3% of each rail, and the drops of the two levels add,
+so the limit is split between them. The PHY's supply pins are held to 2%
+inside the top's part.
+
+====================== ======= ============ ========================= ==============================
+level                  part    at 0.70 V    measured                  run
+====================== ======= ============ ========================= ==============================
+partition              1.0%    7.0 mV       0.61% (4.30 mV)           channel_combined_rec
+top, bumps to pins     2.0%    14.0 mV      VDD 1.66% (11.6 mV),      sb_full, fifth pass
+                                            VSS 1.11% (7.75 mV)
+PHY supply pins        2.0%    14.0 mV      VDD 0.58% (4.05 mV),      sb_full, fifth pass
+                                            VSS 0.74% (5.16 mV)
+both levels            3.0%    21.0 mV      at most 2.27%             sum of the worst of each level
+====================== ======= ============ ========================= ==============================
+
+The PHY pin figure comes from ``scripts/ir_phy_pins.py`` (``make
+ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (record "Top, fifth pass: full
+sign-off"). The fifth pass had the earlier outline and its bump plan of 99
+``VDD`` and 88 ``VSS`` bumps. On the frozen outline only the flow's drop
+estimate has run, which draws the partitions' and the PHY's currents and
+nothing for the top's cells. It read 0.29% for ``VDD`` and 0.20% for ``VSS``
+at the PHY pins, on the earlier bump plan (record "Top grid: M2 to M7 stacks on
+the M3 tracks"). The drop assumes that the PHY's own grid ties its supply
+pieces together, as sign-off models a macro. A PHY without such a grid would
+read more, and its data sheet says nothing of it.
 
 PHY views
 =========
@@ -80,16 +428,16 @@ the LEF and the Liberty at the slow, typical and fast corners). The LEF is 180
 x 70 um with signal pins on M5 and M6 along its north edge, obstructions on M1
 to M7 over the whole macro, a 10 um placement keep-out, and ``VDD`` and ``VSS``
 pins on M8 inside its footprint. The M6 pins are 0.080 um wide and centred
-on the top's M7 tracks (x = 0.016 + k * 0.064 um from the macro's origin, which
-the floorplan puts on a 0.576 um grid), and M7's obstruction stops 0.2 um short
-of the north edge for the via onto them. The router found no access point on M6
-pins of M6's own width, and a via off the pin's centre left an M6 shape that is
-not a rectangle, which M6 forbids. The PHY's owner should confirm that its
-layout allows these pins and the opening in M7.
+on the top's M7 tracks (x = 0.016 + *k* x 0.064 um from the macro's origin,
+which the floorplan puts on the 0.576 um grid), and M7's obstruction stops
+0.2 um short of the north edge for the via onto them. The router found no
+access point on M6 pins of M6's own width, and a via off the pin's centre left
+an M6 shape that is not a rectangle, which M6 forbids. The PHY's owner should
+confirm that its layout allows these pins and the opening in M7.
 
 The Liberty has TX pins with 120 ps setup and 25 ps hold against the clock pin
-plus 150 ps, and RX pins valid 260 ps after the clock pin. The PHY draws 60 mA
-from the core supply.
+plus 150 ps, and RX pins valid 260 ps after the clock pin. It carries no
+power, and the PHY's 60 mA from the core supply is added by sign-off.
 
 Two figures in the views are assumptions. The RX pins' earliest change is
 taken as 150 ps after the clock pin, because they launch from the PHY's
@@ -118,25 +466,68 @@ restarts after shift.
 The block's registers are reached only in band, by config packets from the far
 die.
 
-Power
-=====
+Open misses
+===========
 
-The chip's VDD and VSS bumps each sit on a 50 um grid, offset by 25 um, as
-16 um pads on M9. There are none over the PHY, because its own bumps are
-there. The block adds a row of VDD and VSS bumps at 25 um pitch along the
-PHY's keep-out border on its north, east and west sides. M9 over the PHY is
-nearly solid, alternating VDD and VSS. The block's M8 and M9 grid connects to
-these bumps.
+Every check stays open until one ``make signoff`` run passes at both levels.
+The misses below stand in ``signoff/pending`` under the key given, with their
+best figure.
 
-The block holds its static IR drop to 3% of each rail from its bumps, shared
-as 1.0% inside a partition and 2.0% at the top, and 2% at the PHY supply
-pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
 
-Open items
-==========
+   * - key
+     - miss and best figure
+     - run or record
+   * - ``crayfish_sb:slack``
+     - Setup -162.0 ps at SS in ``func``, from a queue head through the
+       grant's select fanout into ``tx_beat`` (1,023 endpoints). Hold
+       -12.1 ps at FF on queue scan inputs and -12.3 ps at SS on
+       ``u_phy/tx_ready`` into ``tx_beat``. The grant stage that answers the
+       setup path is in the RTL but has not been routed at the top.
+     - run sb_full, record "Top, fifth pass: full sign-off"
+   * - ``crayfish_sb:routing``
+     - Six M3 spacings between the grid's via stacks and signal wires in the
+       hub. The grid now keeps its stacks' M3 bars on the tracks, which
+       clears the six against the fifth pass's wires, but no top has been
+       routed on it.
+     - run sb_full, record "Top grid: M2 to M7 stacks on the M3 tracks"
+   * - ``crayfish_sb:record``
+     - Sign-off's recorded setup slack is the fourth pass's -118.2 ps against
+       -162.0 ps now, until a full run with ``--record``.
+     - run sb_full
+   * - ``flat_timing``
+     - ``func`` setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF).
+       ``shift`` hold -41.3 ps (SS) and -32.0 ps (FF), with setup met by
+       6,327.7 ps.
+     - records "Top, fifth pass" and "Flat timing in shift, and the partition
+       port budgets"
+   * - ``insertion_and_skew``
+     - Insertion 549.0 ps within 595, skew 193.6 ps against 100 on the routed
+       fifth pass. The frozen tree estimates 58.7 ps but is not routed yet.
+       The frozen partition's own clock spans 103.5 to 253.4 ps.
+     - records "Top clock tree on the frozen outline" and "Channel partition
+       on the frozen outline"
+   * - ``top_eco``
+     - The top's hold ECO took hold from -49.6 to -22.4 ps, but its routing
+       did not converge, so it is off and the database carries the route
+       stage's hold misses.
+     - records "Top, third pass", "Top, fifth pass" and "Top, grant stage
+       trial"
+   * - ``make_signoff``
+     - The top's tree stage refuses the frozen partition's views (253.4 ps
+       against 250), and the top's detailed router on the frozen outline ran
+       out of memory in round 8 twice (37 and 49 GB, 55 violations left). The
+       last clean run that ran through (commit 0c2e648) was on the earlier
+       outlines and ended SIGNOFF OPEN.
+     - records "Top clock tree on the frozen outline" and "``make signoff``
+       from a clean checkout"
 
-The block is not signed off. Every check stays open until one sign-off run
-(``make signoff``) passes at both levels. Until then the open items stand in
-``signoff/pending`` with their figures, and the run records in ``runs/`` give
-what was run and what was not. The clock tree, routed timing, flat timing, the
-power grid's IR drop, and DRC and LVS are not signed off yet.
+Besides these, the top has not yet been built on the partition with the link
+hold budget nor on the reshaped grid together. The partition on the frozen
+outline passes its own sign-off (run channel_combined_rec, SIGNOFF PASS, setup
++36.2 ps at SS and hold +5.7 ps at FF, 53.0% utilization), but the top cannot
+use its views until its clock spread is brought inside the budget. The PHY's
+pin geometry and its RX timing assumption wait for the PHY owner's
+confirmation.
