@@ -42,7 +42,15 @@ flat timing         setup and hold across both levels with extracted
                     parasitics
 =================== ==========================================================
 
-The view check of ``make handoff`` accepts a difference of at most TOLERANCE.
+The view check of ``make handoff`` (``scripts/handoff_check.py``) holds the
+block's Liberty against flat timing on the routed block and accepts a
+difference of at most 10 ps, about 1% of the 943 ps period. The view models
+each partition by its own Liberty, whose arcs were found once with a BUFx2
+driver and a 4 fF load, while flat timing sees the real slews and loads,
+drives ``clk`` through a BUFx2 and credits clock reconvergence. The check
+compares the clock tree paths with the flat clock arrivals and the mesh
+port arcs of the eight channels with each other, so a shift common to all
+channels shows only through the clock insertion.
 
 The Liberty views are written each corner in its own OpenROAD run, from an SDC
 without a driving cell on ``clk``. Figures that rest on the fakeram7 memories, whose views have
