@@ -36,6 +36,10 @@ export PARTITION_SDC ?= flow/crayfish_channel.sdc
 
 # clock tree and repair
 export CTS_HOLD_MARGIN := 8
+# An SRAM's clock twin may lead the registers' mean clock arrival by this much at most, in ps
+# (flow/partition/cts.tcl). The registers span about 55 ps, and the specification allows 100 ps of
+# skew across both levels, so a lead of 40 ps keeps the partition's spread near 80 ps.
+export SRAM_CLOCK_LEAD := 40
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT := 0.10
@@ -76,8 +80,9 @@ scan_stitch := $(wildcard scripts/scan_stitch.py)
 $(eval $(call stage,stitch,$(PARTITION)/place.odb,$(if $(scan_stitch),4 0,copy),$(scan_stitch),\
   $(if $(scan_stitch),SCAN_CHAINS=4 SCAN_FIRST_PORT=0 $(OPENROAD_PYTHON) scripts/scan_stitch.py,\
   cp $(PARTITION)/place.odb $(PARTITION)/stitch.odb.tmp)))
-$(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN),\
-  flow/partition/cts.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/cts.tcl))
+$(eval $(call stage,cts,$(PARTITION)/stitch.odb,$(CTS_HOLD_MARGIN) $(SRAM_CLOCK_LEAD) 4 0,\
+  flow/partition/cts.tcl flow/partition/corners.tcl flow/scan_leaves.tcl $(PARTITION_SDC),\
+  SCAN_CHAINS=4 SCAN_FIRST_PORT=0 $(OPENROAD) flow/partition/cts.tcl))
 $(eval $(call stage,groute,$(PARTITION)/cts.odb,$(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_SETUP_MARGIN) $(CTS_HOLD_MARGIN),\
   flow/partition/groute.tcl flow/partition/corners.tcl $(PARTITION_SDC),$(OPENROAD) flow/partition/groute.tcl))
 $(eval $(call stage,route,$(PARTITION)/groute.odb,,flow/partition/route.tcl,$(OPENROAD) flow/partition/route.tcl))

@@ -111,6 +111,7 @@ TOP_CTS_SETTINGS := $(TOP_SETTINGS) $(TOP_SCAN_CHAINS) PARTITION_CLOCK_LATENCY=$
   TOP_MESH_HOLD_MARGIN=$(TOP_MESH_HOLD_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN) \
   TOP_TRUNK_IN_STRIP=$(TOP_TRUNK_IN_STRIP) TOP_SINKS_ON_LEAVES=$(TOP_SINKS_ON_LEAVES)
 TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/cts.tcl flow/top/hub_group.tcl \
+  flow/scan_leaves.tcl \
   flow/top/crayfish_sb.sdc
 
 TOP_LAYER_ADJUSTMENT ?= 0.10
@@ -126,7 +127,9 @@ TOP_ROUTE_SLEW_MARGIN ?= 30
 TOP_ROUTE_HOLD_MARGIN ?= 15
 TOP_ROUTE_HOLD_REPAIR ?= 0
 # last detailed routing round, counted from 0 (flow/top/route.tcl)
-TOP_ROUTE_ITERATIONS ?= 20
+# Round 8 is the router's first stubborn-tiles round, whose workers grew from 21 to 49 GB at 60%
+# on the frozen outline and ran the machine out of memory twice, with 55 violations left.
+TOP_ROUTE_ITERATIONS ?= 7
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \

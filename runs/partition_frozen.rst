@@ -264,3 +264,53 @@ the top has not been built on it. The hold buffers that the early SRAM clock sav
 the area recovered above, so the outline's 54% and the skew limit now pull against each other.
 A bound on how early a twin may clock its SRAM, with the area found elsewhere, is the next
 step; it has not been tried.
+
+Clock spread bound (builds clock_1 and clock_2)
+-----------------------------------------------
+
+We read the clock arrival at every register and SRAM of the channel_combined build, extracted,
+at the slow corner with sign-off's derates and the views' clock pin without a driver. The
+registers behind the clock gates arrive at 200 to 255 ps. The 125 free registers arrive at 266
+ps, because the tree builder balances them against the gated branches with a chain of six
+delay buffers (``delaybuf_6`` to ``delaybuf_11``, 25 to 30 ps each) and overshot by about 48
+ps. The SRAM twins hang on that chain, so the staging memories were clocked at 110 to 164 ps.
+
+``cts.tcl`` now makes two moves before repair. The buffer below the chain that drives the free
+registers is moved up the chain to the net that brings their mean arrival nearest the gated
+registers' mean (``delaynet_10`` here, one level up, -1.0 ps at placement). The SRAM twins are
+still chosen from the leaf upwards by hold, but no higher than the level that clocks them
+``SRAM_CLOCK_LEAD`` = 40 ps before the registers' mean arrival (``mk/partition.mk``)::
+
+  cts: clkbuf_regs_0_core_clk fed from delaynet_10_core_clk, free registers -1.0 ps from the others' mean
+  cts: registers' mean clock arrival 277.1 ps
+  u_staging/u_bank1/u_macro clocked from clk_regs, 2 levels above the leaf, at 279.9 ps
+
+Built that way (clock_1), the partition's views gave 179.2 to 238.0 ps, but its standard cells
+grew to 2,499.2 um² at global route, 54.7%. Hold cells went from 2,229 to 3,017 (227.5 to 307.9
+um²), 278 more on the SRAMs' write data directly and most of the rest on the gates in front of
+them. About 1,000 of the 3,017 fed scan inputs. So the scan chains are now reordered by clock
+leaf right after the tree, with the procedure that the top already used (now in
+``flow/scan_leaves.tcl`` for both levels). Hops between leaves fell from 1,997 to 433 over the
+four chains.
+
+That build (clock_2, ``make partition-final partition-abstract FLOW_THREADS=5``) ended as
+follows. Routing left one landing-memory write input 54.6 ps short at the slow corner (+6.7 ps at
+global route), and the repair stage cured it with one threshold-voltage swap. The router on the
+routed wires then went from 121 violations to 0.
+
+================================== ================== ================== ==================
+figure                             channel_combined   clock_1            clock_2
+================================== ================== ================== ==================
+clk tree paths in the SS view      103.5 to 253.4 ps  179.2 to 238.0 ps  184.0 to 238.8 ps
+registers, extracted, SS derated   207 to 266 ps      207 to 250 ps      209 to 251 ps
+SRAMs, extracted, SS derated       110 to 217 ps      191 to 220 ps      196 to 225 ps
+hold cells (area)                  2,229 (227.5 um²)  3,017 (307.9 um²)  2,591 (264.4 um²)
+hold cells on scan inputs          about 936          about 936          170
+standard cells, utilization        2,422.0 um², 53.0% 2,499.2 um², 54.7% 2,458.4 um², 53.8%
+                                                      (global route)     (final)
+================================== ================== ================== ==================
+
+The hold cells of channel_combined and clock_1 are counted at global route, those of clock_2
+on its final database, each by following a cell's output to the pins it drives
+(registers' scan inputs, SRAM inputs, gates). So the partition's own clock spread, SRAMs
+included, is now 55 ps at SS, and its latest path 238.8 ps in the view against the 250 ps budget.

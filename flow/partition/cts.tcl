@@ -40,6 +40,99 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets
 
+# Free registers' branch
+# The tree builder balances the ungated registers against the clock gates' branches with a chain
+# of delay buffers (delaybuf_*) above the free registers' subtree. On the frozen outline's tree
+# that chain overshot: the 125 free registers were clocked at 266 ps (slow corner, extracted,
+# sign-off's derate) against 200 to 255 ps for the gated ones, which set the partition's latest
+# clock arrival 3.4 ps over its 250 ps budget. Each subtree root below the chain is moved to the
+# chain net that puts its registers' mean arrival nearest the other registers' mean.
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+estimate_parasitics -placement
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no clocked register among [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# the buffer just below the chain, for each free register
+set free_roots [dict create]
+foreach register $free_registers {
+  set inst $register
+  set pin CLK
+  while 1 {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match delaybuf_* [[$driver getInst] getName]]} {
+      dict set free_roots [$inst getName] [$register getName] 1
+      break
+    }
+    set inst [$driver getInst]
+    set pin A
+  }
+}
+dict for {root registers} $free_roots {
+  set root_inst [$block findInst $root]
+  set chain {}
+  set net [[$root_inst findITerm A] getNet]
+  while 1 {
+    lappend chain $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set register_pins {}
+  set others {}
+  foreach pin [register_clock_pins] {
+    if {[dict exists $registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+      lappend register_pins $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  set best ""
+  foreach net $chain {
+    [$root_inst findITerm A] connect $net
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $register_pins] - [mean_arrival $others]}]
+    puts [format "cts: %s on %s: %d free registers at %+.1f ps from the others' mean" \
+      $root [$net getName] [llength $register_pins] $gap]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $net $gap]
+    }
+  }
+  [$root_inst findITerm A] connect [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "cts: %s fed from %s, free registers %+.1f ps from the others' mean" $root \
+    [[lindex $best 0] getName] [lindex $best 1]]
+}
+
 # SRAMs onto the register tree
 # Each SRAM gets a twin of the nearest leaf buffer of the ungated register tree, placed at its
 # clock pin. The twin's feed is chosen up that leaf's branch, below, so that the SRAM is clocked
@@ -96,12 +189,13 @@ foreach sram $srams {
 }
 
 # propagated clock and port budgets against the tree's mean arrival
-set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
+set register_mean [mean_arrival [register_clock_pins]]
+puts [format "cts: registers' mean clock arrival %.1f ps" $register_mean]
 
 # SRAM twins' feeds
 # A fixed two levels up the branch clocked the SRAMs 14 ps ahead of the registers on the first
@@ -110,7 +204,12 @@ estimate_parasitics -placement
 # levels are tried from the leaf up, and the twin stays on the first that meets hold on the
 # SRAM's inputs with the repair's margin. It stops one level short where the inputs' setup
 # would fall below -25 ps, which the setup repair below recovers by threshold-voltage swaps.
+# It also stops one level short of where the SRAM would be clocked more than SRAM_CLOCK_LEAD
+# before the registers' mean arrival. Without that bound the staging memories went up to six
+# levels and were clocked up to 108 ps before the earliest register (extracted, slow corner),
+# a spread inside the partition above the specification's 100 ps of skew across both levels.
 set setup_floor -25.0
+set earliest [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 foreach twin $twins {
   lassign $twin sram buffer branch clock_net
   set sram_clock [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"]
@@ -127,7 +226,7 @@ foreach twin $twins {
         set hold [expr {min($hold, [get_property $pin slack_min])}]
       }
     }
-    if {$level > 0 && $setup < $setup_floor} {
+    if {$level > 0 && ($setup < $setup_floor || [get_property $sram_clock arrival_max_rise] < $earliest)} {
       break
     }
     set best $level
@@ -140,6 +239,33 @@ foreach twin $twins {
   puts [format "%s clocked from %s, %d levels above the leaf, at %.1f ps" [$sram getName] \
     [[lindex $branch $best] getName] $best [get_property $sram_clock arrival_max_rise]]
 }
+
+# chain buffers that no longer drive anything
+set removed 1
+set dangling 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      incr dangling
+    }
+  }
+}
+puts "cts: $dangling chain buffers without a load removed"
+
+# scan chains by clock leaf
+# With the SRAMs clocked near the registers, 936 of the 3,017 hold cells after global routing
+# fed scan inputs, most of them on hops between leaves of the tree.
+source flow/scan_leaves.tcl
+order_scan_chains_by_leaf $block $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS)
+estimate_parasitics -placement
 
 puts "tree before repair"
 report_clock_latency -clocks core_clk -scenes slow -digits 1

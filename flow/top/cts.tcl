@@ -129,105 +129,9 @@ if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "
 
 # scan chains by clock leaf
 # Stitched by location, a third of the hub's QN-to-SI hops crossed from one leaf of the tree to
-# another, and hold repair put 4,150 buffers on them. Each chain keeps its flops, but those on
-# one leaf now follow each other, the leaves in the order in which the chain first met them.
-set chain_bits {}
-for {set bit $::env(SCAN_FIRST_PORT)} {$bit < $::env(SCAN_FIRST_PORT) + $::env(SCAN_CHAINS)} {incr bit} {
-  lappend chain_bits $bit
-}
-set crossings_before 0
-set crossings_after 0
-foreach bit $chain_bits {
-  set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-  set net $port_net
-  # a port buffer stands in front of the first flop
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set net [[[$iterm getInst] getFirstOutput] getNet]
-    }
-  }
-  set first_net $net
-  set chain {}
-  while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        if {$next ne ""} {
-          error "scan chain $bit: net [$net getName] feeds two SI pins"
-        }
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} break
-    if {[string match SDFH* [[$next getMaster] getName]] == 0} {
-      error "scan chain $bit: SI of [$next getName] is not a scan flop's"
-    }
-    if {[string match */u_sync/* [$next getName]]} {
-      error "scan chain $bit: synchronizer flop [$next getName] would be reordered"
-    }
-    lappend chain $next
-    set net [[$next findITerm QN] getNet]
-    if {[llength $chain] > 100000} {
-      error "scan chain $bit: no end"
-    }
-  }
-  # the chain's last QN feeds the scan_out port's buffer
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[[$iterm getInst] getFirstOutput] getNet]
-      foreach bterm [$output getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$bit\]"} {
-          lappend sinks $iterm
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$bit\]"} {
-      error "scan chain $bit: scan_out without a port buffer"
-    }
-  }
-  if {[llength $sinks] != 1 || [llength $chain] < 2} {
-    error "scan chain $bit: [llength $chain] flops, [llength $sinks] scan_out buffers"
-  }
-  set out_sink [lindex $sinks 0]
-
-  # order by leaf
-  set leaves {}
-  set previous ""
-  foreach inst $chain {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    if {$previous ne "" && $leaf ne $previous} {
-      incr crossings_before
-    }
-    set previous $leaf
-    dict lappend leaves $leaf $inst
-  }
-  set ordered {}
-  dict for {leaf members} $leaves {
-    lappend ordered {*}$members
-  }
-
-  # stitch
-  set net $first_net
-  set previous ""
-  foreach inst $ordered {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $net
-    set net [[$inst findITerm QN] getNet]
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    if {$previous ne "" && $leaf ne $previous} {
-      incr crossings_after
-    }
-    set previous $leaf
-  }
-  $out_sink disconnect
-  $out_sink connect $net
-  puts "cts: scan chain $bit, [llength $ordered] flops on [dict size $leaves] leaves"
-}
-puts "cts: scan hops between leaves from $crossings_before to $crossings_after"
+# another, and hold repair put 4,150 buffers on them.
+source flow/scan_leaves.tcl
+order_scan_chains_by_leaf $block $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS)
 
 # port strip group
 # The port strip is a region of its own, so the legalizer moves a buffer that is left out of its
@@ -441,17 +345,23 @@ report_balance "arrivals before balance"
 # The partitions' registers and the hub's share one mean arrival, and the PHY pin leads them by
 # the 150 ps of its internal clock. The side that arrives early gets delay: the partitions at
 # the root of their row and then each at its own leaf, the PHY at its pin. The hub's branch gets
-# at most two delay buffers, because every hub register would sit behind them.
+# at most two delay buffers, because every hub register would sit behind them. A buffer there
+# moves the hub by about 22 ps, so the next one goes in only while it brings the hub nearer the
+# partitions: with the link-budget partition the second one overshot them by 12 ps, the trunk
+# was then delayed by 44 ps to follow, and the tree ended 51 ps apart (skew 100.4 ps).
 set tolerance 10.0
 set hub_delay_limit 2
 if {[latest_partition] > [group_arrival hub] + $tolerance} {
   set hub_input [get_pins $hub_buffer/A]
   set before [group_arrival hub]
   set net [get_full_name [get_nets -of_objects $hub_input]]
-  for {set added 0} {$added < $hub_delay_limit && [group_arrival hub] < [latest_partition] - $tolerance} {incr added} {
+  set step 0.0
+  for {set added 0} {$added < $hub_delay_limit && [group_arrival hub] + $step / 2 < [latest_partition]} {incr added} {
+    set last [group_arrival hub]
     set net [clock_buffer clock_delay[incr delay_count] BUFx4_ASAP7_75t_SL $net $hub_input \
       $hub_x [expr {$hub_y + 2.0}]]
     estimate_parasitics -placement
+    set step [expr {[group_arrival hub] - $last}]
   }
   puts [format "cts: hub branch from %.1f to %.1f ps with %d delay buffers, latest partition %.1f" \
     $before [group_arrival hub] $added [latest_partition]]
