@@ -51,8 +51,13 @@ if {$mode eq "shift"} {
 
 # scan_en only switches with the clock stopped or in shift at 10 ns, so its setup paths at
 # 943 ps are false in the flow's own sessions. Hold on the shift paths stays checked.
+# The scan ports carry data only in shift, at 10 ns with 3 ns outside, and the chains run up to
+# 440 um to the west and east edges, so at 943 ps their setup paths are false as well. They led
+# every flow report (scan_out[14] at -94.5 ps after the tree) and drew setup repair.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # drivers and loads

@@ -54,9 +54,11 @@ foreach net [$block getNets] {
 # Trunk spacing
 # The trunk folds back on itself in the port strip, and in the fifth pass the router packed
 # the west repeater's net beside the west branch for 108 um: 11 fF of coupling made the west
-# partitions 30 to 40 ps later than the east. The trunk's own nets get twice the width and
-# spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# partitions 30 to 40 ps later than the east. The trunk's own nets get twice the spacing. They
+# had twice the width as well in the first frozen-outline route, and the router then kept 30
+# RECTONLY violations on M5 and 6 to 18 on M4 through every round, since a wide wire's jog is
+# no rectangle; the spacing carries the coupling, so the width stays the layer's own.
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -65,7 +67,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "route: $trunk_nets trunk nets at twice the width and spacing"
+puts "route: $trunk_nets trunk nets at twice the spacing"
 
 # global route
 set rpt [file rootname $::env(STAGE_OUTPUT)]
