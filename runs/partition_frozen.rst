@@ -314,3 +314,9 @@ The hold cells of channel_combined and clock_1 are counted at global route, thos
 on its final database, each by following a cell's output to the pins it drives
 (registers' scan inputs, SRAM inputs, gates). So the partition's own clock spread, SRAMs
 included, is now 55 ps at SS, and its latest path 238.8 ps in the view against the 250 ps budget.
+
+The full sign-off of clock_2 (``signoff run signoff/crayfish_channel.toml -j 3 --out
+build/signoff/channel_clock_rec --record``) ends in ``SIGNOFF PASS crayfish_channel: 27
+passed``, with setup +18.9 ps at SS, hold +4.4 ps at FF and 2,422.8 um² of cells as sign-off
+counts them; ``runs/signoff.csv`` holds its figures. ``runs/partition_route.png`` and
+``runs/partition_place.png`` are drawn from this build. The top has not yet been routed on it.
