@@ -4,6 +4,7 @@
 #   make top-stitch     top scan chains on the placed database
 #   make top-cts        clock trunk, register tree and repair at the slow and fast corners
 #   make top-route      global route, antenna repair, detailed route and fill
+#   make top-route-fix  the nets of the route stage's last markers routed again, and fill
 #   make top-final      final database, netlist, GDS with the partitions, report
 #   make top-picture    runs/top_route.png from the final GDS
 #   make top-clock-probe  partition clock pins and mesh-input hold of PROBE_DIR/cts.odb (PROBE_WIRES placement or global)
@@ -147,10 +148,15 @@ TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/crayfish_sb.sdc
 
+# route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
+TOP_ROUTE_FIX ?= 1
+TOP_ROUTE_FIX_ITERATIONS ?= 7
+TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
+
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
 TOP_ECO ?= 0
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
 TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
   flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
@@ -163,6 +169,9 @@ $(TOP_DIR)/cts.stamp: $(call top_prerequisites,$(TOP_CTS_INPUTS)) FORCE
 
 $(TOP_DIR)/route.stamp: $(call top_prerequisites,$(TOP_ROUTE_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_INPUTS))
+
+$(TOP_DIR)/route_fix.stamp: $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS)) FORCE
+	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS),$(TOP_ROUTE_FIX_INPUTS))
 
 $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
@@ -199,6 +208,14 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUT
 
 # The route stage writes its database before filling too, and the ECO starts from that one.
 $(TOP_DIR)/route_unfilled.odb: $(TOP_DIR)/route.odb ;
+$(TOP_DIR)/route.drc.rpt: $(TOP_DIR)/route.odb ;
+
+$(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.stamp $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS))
+	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) \
+	  ROUTE_DRC=$(TOP_DIR)/route.drc.rpt STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$@ \
+	  openroad -no_splash -exit flow/top/route_fix.tcl >$(TOP_DIR)/route_fix.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/route_fix.log; exit 1; }
+	test -s $@
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPUTS))
 	$(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$(TOP_DIR)/eco_input.spef \
@@ -240,11 +257,12 @@ top-place: $(TOP_DIR)/place.odb
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-route-fix: $(TOP_DIR)/route_fix.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-eco top-final top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-final top-picture
 
 FORCE:
 
