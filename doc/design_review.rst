@@ -151,16 +151,15 @@ Plan review
        partitions' north edges (about 430 um), the hub and PHY get their own
        branch, and clock cells are SLVT. The split is 250 plus 250 ps.
      - Record "Top clock tree, first pass" for the trunk (five SLVT buffers,
-       about 380 um to each partition). Flat timing of the routed fifth pass
-       gives 549.0 ps of insertion at most (``make clock-insertion``, record
-       "Top, fifth pass"), within 595, an estimate since it counts the PHY's
-       sampling point from its data sheet and the SRAMs' clock pins from
-       typical views. Still open: the skew there was
-       193.6 ps against 100, the tree on the frozen outline estimates 58.7
-       ps but has not been routed, and the frozen partition's views give
-       253.4 ps inside the partition against its 250 ps (record "Channel
-       partition on the frozen outline"), so the top's tree stage refuses
-       them.
+       about 380 um to each partition). Flat timing of the routed top on the
+       frozen outline gives 463.1 ps of insertion at most and 77.8 ps of
+       skew (``make clock-insertion``, record "Top routed on the frozen
+       outline"), within 595 and 100 ps; the partition's views give 184.0
+       to 238.8 ps inside it, within its 250 ps (record "Channel partition
+       on the frozen outline", build clock_2). These are estimates, since
+       they count the PHY's sampling point from its data sheet and the
+       SRAMs' clock pins from typical views. The fifth pass had given 549.0
+       and 193.6 ps.
    * - 12
      - The plan's 54% counted standard cells only, while the tools count
        macros too. The same outline read 54% one way and 77% the other.

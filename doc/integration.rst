@@ -208,40 +208,36 @@ Insertion by group
 ------------------
 
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
-point of a flat run, in the groups that the top's tree balances. The latest
-routed figures are those of the fourth clean ``make signoff`` run (commit
-0c2e648, the fifth pass's tree on the earlier outline), at the slow corner in
-``func`` (record "Top clock tree on the frozen outline").
+point of a flat run, in the groups that the top's tree balances. These are the
+routed top's on the frozen outline, at the slow corner in ``func`` (record
+"Top routed on the frozen outline").
 
 ==================== ================ ========== ============== ============
 group                sampling points  mean (ps)  earliest (ps)  latest (ps)
 ==================== ================ ========== ============== ============
-partitions           28,328           417.9      355.3          465.8
-queues               8,360            477.8      448.1          510.9
-arbiter              160              491.1      484.0          495.6
-``tx_beat``          1,149            497.5      485.5          549.0
-``rx_beat``          545              454.3      444.6          495.5
-PHY sampling point   1                458.7      458.7          458.7
-other hub            1,229            494.1      466.9          510.3
-all                  39,772           436.0      355.3          549.0
+partitions           28,328           410.0      385.3          440.9
+queues               8,520            425.9      402.8          463.1
+arbiter              160              425.3      418.2          439.3
+``tx_beat``          1,879            417.4      406.5          445.1
+``rx_beat``          553              403.4      396.5          448.5
+PHY sampling point   1                404.5      404.5          404.5
+other hub            1,237            431.6      412.7          452.7
+all                  40,678           414.3 [1]_  385.3          463.1
 ==================== ================ ========== ============== ============
 
-The insertion of 549.0 ps meets the 595 ps limit, but the skew of 193.6 ps
-does not. That tree led the partitions by 60 ps and delayed ``tx_beat`` on
-purpose, and the routed trunk was unbalanced by coupling. The tree on the
-frozen outline has no deliberate skew. At its tree stage (tree run 4 of the
-same record, placement parasitics) it estimates 436.0 ps of insertion and
-58.7 ps of skew. The partitions' registers average 406.0 to 407.3 ps there and
-the hub's registers 403.5 ps (385.4 to 429.2 ps), with ``tx_beat`` 5.9 ps
-ahead of the hub. That tree has not been routed, so no flat figure exists for
-it yet.
+.. [1] The mean of the registers alone, as the script gives it.
+
+Insertion is 463.1 ps at most and skew 77.8 ps, within 595 and 100 ps. The
+PHY's clock pin arrives at 254.5 ps, 159.8 ps ahead of the register mean, so
+its sampling point falls at 404.5 ps. The tree has no deliberate skew. The
+fifth pass's tree, which led the partitions by 60 ps on purpose, had given
+549.0 ps and 193.6 ps.
 
 Inside the partition, the frozen build's timing views give a clock path of
-103.5 to 253.4 ps at the slow corner (record "Channel partition on the frozen
-outline", run channel_combined_rec). The SRAMs are clocked up to 85 ps ahead of
-the registers to save hold buffers. That spread is over the skew limit on its
-own, and its latest path is 3.4 ps over the partition's 250 ps budget, so the
-top's tree stage refuses these views (see `Open misses`_).
+184.0 to 238.8 ps at the slow corner (record "Channel partition on the frozen
+outline", run channel_clock_rec), within the partition's 250 ps. The SRAMs are
+clocked at most 40 ps ahead of the registers' mean arrival, and the partition's
+own spread, SRAMs included, is 55 ps.
 
 PHY clock pin
 -------------

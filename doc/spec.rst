@@ -343,9 +343,12 @@ buffers and about 380 um to each (run record "Top clock tree, first pass"). A
 branch runs south down the centre channel to the hub and the PHY. Clock cells
 are SLVT. Inside a partition each SRAM is clocked by a twin of its nearest
 leaf buffer, fed from the level of that branch at which the SRAM's input hold
-is met. The SRAMs are then clocked up to about 85 ps before the earliest
-register, which saves hold buffers on their write data (run record "Channel
-partition on the frozen outline").
+is met, but no higher than the level that clocks it 40 ps before the
+registers' mean arrival. The tree builder's delay chain above the ungated
+registers is tapped where their mean arrival meets the gated registers', and
+the scan chains are ordered by clock leaf after the tree. The partition's own
+spread, SRAMs included, is then 55 ps at the slow corner (run record "Channel
+partition on the frozen outline", build clock_2).
 
 ======================================== ===============================
 segment (slow corner)                    budget
@@ -367,11 +370,11 @@ The budgets are not all met yet. Flat timing of the routed fifth pass gave
 pass"), from a tree that clocked the partitions 60 ps ahead of the hub and
 ``tx_beat`` behind it on purpose. The present tree has no deliberate skew, and
 its tree stage on the frozen outline estimates 436.0 ps of insertion and
-58.7 ps of skew, but it has not been routed (run record "Top clock tree on
-the frozen outline"). The frozen partition's views give 103.5 to 253.4 ps
-from its clock pin at the slow corner, 3.4 ps over its budget and a spread of
-150 ps on its own, because of the early SRAM clocks, so the top's tree stage
-refuses them. These figures count the PHY's sampling point from its data sheet
+58.7 ps of skew (run record "Top clock tree on the frozen outline"). The
+frozen partition's views give 184.0 to 238.8 ps from its clock pin at the slow
+corner, within its 250 ps, and the top built on them estimates 432.5 ps of
+insertion and 65.9 ps of skew at its tree stage (run record "Top routed on the
+frozen outline"), where flat timing of the routed top gives 463.1 ps and 77.8 ps. These figures count the PHY's sampling point from its data sheet
 and the SRAMs' clock pins from their typical views, so they are estimates.
 
 The PHY samples its TX pins and launches its RX pins 150 ps after its clock

@@ -79,3 +79,4 @@ top_clock_frozen tree run 4 global route before repair,top,global_route,-177.8,-
 top_clock_frozen tree run 4 global route after slew repair,top,global_route,-164.3,-23274.2,-11.4,0,,
 top_clock_frozen trial tree run on the link-budget partition (latency set by hand),top,cts,-94.5,-320.3,8.0,,,
 partition_frozen channel_clock_rec sign-off (clock spread bound),partition,signoff,18.9,0.0,4.4,,0,2422.8
+top_route_frozen sb_full (timing and routing only),top,signoff,-122.6,-8475.0,-5.6,2,7,

@@ -1,0 +1,187 @@
+Top routed on the frozen outline
+================================
+
+This record builds the top on its frozen outline (899.136 x 307.530 um) with the partition of
+build clock_2 (record "Channel partition on the frozen outline", run channel_clock_rec) and the
+grid whose stacks keep their M3 bars on the tracks (record "Top grid: M2 to M7 stacks on the M3
+tracks"), and routes it to the end for the first time. It was built from the floorplan in the
+work tree of branch ``top-final`` (``make top-cts``, ``make top-route``, ``make top-final``,
+``TOP_THREADS=10``).
+
+Tree stage
+----------
+
+The first tree run on these views placed the hub 51 ps ahead of the partitions. The partitions'
+balance point (their clock pin plus 222 ps, the derated middle of their views' 184.0 to 238.8
+ps) was 33 ps later than the hub's register mean. The hub branch then took two delay buffers of
+about 22 ps each, overshot the partitions by 12 ps, and the trunk was delayed by 44 ps to
+follow. The tree stage estimated 100.4 ps of skew, and 2,702 mesh inputs needed delay cells.
+
+A second delay buffer on the hub branch now goes in only while it brings the hub nearer the
+partitions, so the same stage took one::
+
+  cts: hub branch from 370.0 to 393.5 ps with 1 delay buffers, latest partition 403.5
+  cts: u_phy/clk from 211.1 to 248.2 ps, target 243.5
+  cts: mesh hold round 1, 668 ports short of 15 ps, 668 delay cells in all
+  cts: scan hops between leaves from 10567 to 1672
+  insertion 432.5 ps at most, skew 65.9 ps, rx_beat -14.1, tx_beat -1.3, PHY pin -138.0 against the hub
+
+================================== ============================ ============================
+tree stage (placement parasitics)  trial on channel_combined    this run, on clock_2
+================================== ============================ ============================
+partition latency used             187.4 ps, set by hand        222.0 ps from the views
+skew estimate                      54.9 ps (before balance)     65.9 ps
+insertion estimate                 384.9 ps                     432.5 ps
+mesh input delay cells             2,170                        668
+hold cells, functional / scan      3,064 / 463                  867 / 465
+setup / hold after repair          -94.5 ps (scan ports) / 8.0  0.0 / 8.0 ps
+================================== ============================ ============================
+
+Since this run, the flow's own mode no longer times the scan ports' setup at the functional
+period (``flow/top/crayfish_sb.sdc``): they carry data only in shift, at 10 ns, and they led every
+flow report.
+
+Trial route and the trunk's rule
+--------------------------------
+
+The first top on the frozen outline left 30 RECTONLY violations on M5 and 6 to 18 on M4 through
+all of its rounds. The trunk's nets had twice the width and spacing, and a wide wire's jog is not
+a rectangle. A trial route on the earlier partition's tree (``TOP_ROUTE_ITERATIONS=7``) with twice
+the spacing only had none. Its router ended at 46 markers, 41 of them M3 shorts between signal
+wires and the grid's stacks. The rule now gives the trunk twice the spacing alone.
+
+Route stage
+-----------
+
+The global route ended with 2 overflowing gcells (one vertical). Timing on the global routes, in
+the flow's mode, was setup -110.4 ps and hold -5.9 ps, and -105.9 ps after slew repair (TNS -6,451
+ps). Detailed routing ran rounds 0 to 7 with 10 threads, and stopped there, since round 8 is the
+first of the router's stubborn-tiles rounds, whose workers ran the machine out of memory twice
+before (record "Top clock tree on the frozen outline")::
+
+  rounds 0 to 7: 35,314  6,803  6,044  509  ...  45  43 violations
+  Viol/Layer          M3
+  Short               43
+
+All 43 are shorts between a signal wire on M3 and a supply stack's M3 bar, each on a different
+net.
+
+Route repair stage
+------------------
+
+``flow/top/route_fix.tcl`` (``make top-route-fix``, now read by the final stage) takes the routed
+database before fill, removes the wires of every signal net that the route stage's markers
+name, and runs the router again in a session of its own, rounds 0 to 7. In a new session the
+router's round schedule starts afresh, and its round 7 was a stubborn-tiles round that stayed
+under 30 GB with 10 threads::
+
+  route_fix: 43 markers of the route stage on 43 signal nets
+  rounds 0 to 7: 631  174  139  52  36  35  35  7 violations
+  route_fix: 7 markers left
+
+All seven are again M3 shorts between a signal and a stack's bar, on nets that the repair had
+not touched before (``g_queue[1].u_queue/_2092_``, ``response_flit[6]``, ``head_flit[150]`` and
+four more). So the router does not keep signal wires off the stacks' 24 nm M3 bars in the full
+hub: each reroute moves the conflict rather than removing it. A second pass of the same stage,
+on its own output, was started by hand (``build/top/route_fix2.odb``); its round 0 ended at 50 violations, and it had not ended when this record was written.
+
+Routed timing
+-------------
+
+The final stage's report, on its own extraction in mode func::
+
+  slow setup worst slack -122.6 ps
+  slow hold worst slack 4.4 ps
+  fast setup worst slack 201.1 ps
+  fast hold worst slack -5.6 ps
+  tns max -8511.6
+
+The worst setup endpoints are the reset chain's (``g_queue[2].u_queue/_4870_/D`` at -122.6 ps,
+``u_tx_beat/_12878_/D`` at -98.1 ps), as on the global routes.
+
+Setup on the global routes
+--------------------------
+
+A probe of the global routes (the tree database's DEF routed globally again, slow corner) gives
+the worst endpoints. All twelve worst paths start at ``u_reset_sync/_4_``, the register that
+releases the hub's synchronous reset (``released_rst_n``), whose net reaches every hub register.
+The flow built it as one chain of ten BUFx16f, each driving 20 to 50 loads and the next::
+
+  u_reset_sync/_4_/QN         486.5 +  75.9
+  u_reset_sync/_3_/Y  INVx4                 17.3
+  wire15787 ... load_slew15769, ten BUFx16f 60.8 to 103.0 each, 1322.3 at the last
+  g_queue[2].u_queue/_3973_/Y AND2x2        78.2
+  g_queue[2].u_queue/_4870_/D  slack -109.6 ps
+
+At placement parasitics the same chain met timing (tree stage, setup 0.0 ps); on the global
+routes its ten long wires cost about 110 ps. The queues, ``tx_arbiter``, ``tx_beat``,
+``u_link_restart``'s copies and ``u_config_regs`` are its endpoints down to about -40 ps. The
+first path that does not start at the reset is further down (``u_channel_7/link_clear`` at
+-74.9 ps and ``u_channel_0/link_rx_flit[445]`` at -51.1 ps were not traced). Hold on the global
+routes was -5.7 ps at worst, on three scan inputs.
+
+The cause is the reset's fan-out, not wire distance between the hub and the channels or logic
+depth. Two fixes were not tried in this run: register copies of ``released_rst_n``, one per
+consumer group, each sampling the same ``stage_rst_n`` so that reset release keeps its cycle
+(an RTL change that needs a review row and a bench case), and setup repair on the global routes
+(``TOP_ROUTE_SETUP_REPAIR``), which could rebuffer the chain.
+
+Sign-off, in part
+-----------------
+
+A whole top sign-off took 4 hours 9 minutes in the fifth pass, so this run was signed off for
+timing and routing only (``signoff run signoff/crayfish_sb.toml --only timing,routing -j 6 --out
+build/signoff/sb_full``, SIGNOFF PARTIAL). Its slack agrees with the final stage's to 0.1 ps::
+
+  OPEN  slack        27 of 30 items passed
+        fail setup/func/SS: -0.12262 ns, u_reset_sync/_4_/QN to g_queue[2].u_queue/_4870_/D; 218 of 34710 endpoints miss
+        fail hold/func/FF: -0.005645 ns, g_queue[3].u_queue/_4346_/QN to g_queue[1].u_queue/_4427_/SI; 5 of 34709 endpoints miss
+        fail hold/shift/FF: -0.005645 ns, the same path
+  PASS  corners, electrical, parasitics
+  (the routing check had not ended when this record was written; the router counts 7 markers)
+
+Flat timing and the clock
+-------------------------
+
+``make flat-timing`` and ``make clock-insertion`` on sign-off's netlists and parasitics of this
+top and of the partition's run channel_clock_rec::
+
+  clock pins: 40629 registers, 48 SRAMs, 1 PHY
+  insertion max 463.1 ps at g_queue[1].u_queue/_4449_/CLK (register), limit 595
+  insertion min 385.3 ps at u_channel_6/u_landing/u_header/u_macro/clk (sram)
+  skew 77.8 ps, limit 100
+  by group (sampling points, mean, earliest, latest in ps):
+    partitions            28328    410.0    385.3    440.9
+    queues                 8520    425.9    402.8    463.1
+    arbiter                 160    425.3    418.2    439.3
+    tx_beat                1879    417.4    406.5    445.1
+    rx_beat                 553    403.4    396.5    448.5
+    PHY sampling point        1    404.5    404.5    404.5
+    other hub              1237    431.6    412.7    452.7
+  PHY clock pin 254.5 ps, -159.8 ps from the register mean of 414.3 ps (planned about -150)
+  clock_insertion: PASS
+
+=================== ============================ ============================
+flat run            fifth pass (first outlines)  this run (frozen outlines)
+=================== ============================ ============================
+insertion, skew     549.0 ps, 193.6 ps           463.1 ps, 77.8 ps
+func SS setup       -162.0 ps                    -122.6 ps (reset chain)
+func SS hold        -41.3 ps                     -8.9 ps
+func FF hold        -37.2 ps                     -24.9 ps (mesh inputs)
+shift SS            setup +6,327.7, hold -41.3   setup +6,264.9, hold +4.4 ps
+shift FF hold       -32.0 ps                     -14.4 ps
+=================== ============================ ============================
+
+The skew and insertion limits now hold on a routed top. The flat hold misses at FF are the
+mesh inputs of all eight partitions (-17.4 to -24.9 ps), where the top's own sign-off, which
+times each partition by its views, reads them as met. The top's tree stage gives each mesh
+input 15 ps of hold against those views (668 delay cells), so flat timing reads about 40 ps less
+hold at these pins than the views do. That difference has not been traced yet; the help's
+figure for hold inside a block is 4 to 6 ps.
+
+Not run
+-------
+
+The top's whole sign-off (function, layout decks, power, IR and record), the scan shift
+simulation, the SLVT share, the channel check and the PHY-pin IR on this database, and
+``make signoff`` from a clean checkout.

@@ -6,11 +6,15 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="640" alt="routed top level">
 
-The placed top level of the third top pass (run record "Top, third pass"; the fourth pass reran only its routing): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top of the fifth pass, drawn from its GDS (record "Top, fifth pass"). The routed partition on its frozen outline is in `runs/partition_route.png`.
+The placed top level of the third top pass (run record "Top, third pass"): the eight channel partitions in a row along the north edge, the hub region (blue) above the PHY, and the PHY with its keep-out (red) at the centre of the south edge, which is the die edge. Below it is the routed and filled top on the frozen outline, drawn from its GDS (record "Top routed on the frozen outline"). The routed partition on its frozen outline is in `runs/partition_route.png`.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change has a reason from a report, a review or a failing test. After the freeze the beat is built a cycle after the grant (the grant stage), and the TX buffer's and queue heads' select registers and each partition's receive valid got register copies, for the top's worst setup path. The change was reviewed against the specification, with a row for each finding in `doc/design_review.rst` ("Grant stage and copies") and a bench case or assertion for each. It passes the bench, coverage, mutants and the four-state check, and the copies' assertions now wait for a first reset, so that gate-level runs from random start values pass. The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.0% utilization. Its SRAM clocks are fed by timing, its last repair is on the global routes, and its link inputs carry a 30 ps hold budget; it signs off with SIGNOFF PASS (run channel_combined_rec, record "Channel partition on the frozen outline"). To save hold buffers it clocks its SRAMs early, so its own clock spread is 103.5 to 253.4 ps at the slow corner, which is above the 100 ps skew limit and 3.4 ps over its 250 ps latency budget, and the top's tree stage refuses its views. The top has been rebuilt through its clock tree on its frozen outline (899.136 x 307.530 um) with a tree that has no deliberate skew and scan chains ordered by clock leaf. Its tree stage estimates 58.7 ps of skew and 436.0 ps of insertion, and its global route has no overflow (record "Top clock tree on the frozen outline"). That top has not been routed to the end: both attempts ran out of memory in the detailed router's round 8. The top has also not yet been built on the partition with the link hold budget, nor on the grid whose stacks keep their M3 bars on the tracks (record "Top grid: M2 to M7 stacks on the M3 tracks"). The last top sign-off is the fourth clean `make signoff` (commit 0c2e648), on the first-pass outlines: SIGNOFF OPEN, with setup -162.0 ps, hold -12.3 ps and six M3 spacings (record "`make signoff` from a clean checkout"). Every open item is in `signoff/pending`. **The block is not signed off.**
+The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change has a reason from a report, a review or a failing test. After the freeze the beat is built a cycle after the grant (the grant stage), with register copies of the select registers and of each partition's receive valid, reviewed row by row in `doc/design_review.rst` ("Grant stage and copies").
+
+The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.8% utilization and signs off with SIGNOFF PASS (run channel_clock_rec, record "Channel partition on the frozen outline"). Its SRAM clocks now lead its registers by 40 ps at most and its scan chains follow the clock leaves, so its own clock spread is 55 ps and its views give 184.0 to 238.8 ps at the slow corner, within the 250 ps budget.
+
+The top has been built and routed on its frozen outline (899.136 x 307.530 um) with that partition, the reshaped grid and a tree without deliberate skew (record "Top routed on the frozen outline"). Flat timing of the routed block gives 463.1 ps of insertion and 77.8 ps of skew, within 595 and 100 ps. It still misses setup by 122.6 ps at SS on the hub's synchronous reset, which one register drives through a chain of ten buffers, and hold by 5.6 ps at FF on five scan inputs (24.9 ps flat, at the partitions' mesh inputs). Its router leaves 7 M3 shorts between signal wires and the grid's stacks. Register copies of the reset are built and checked at RTL (section "Reset copies" of `doc/design_review.rst`) but have not been placed, so the routed top predates them. The top was signed off for timing and routing only, and no `make signoff` has run at this commit. Every open item is in `signoff/pending`. **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -21,20 +25,20 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change h
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
-| partition setup and hold slack, routed, extracted | at least 0 | setup +36.2 ps (SS), hold +5.7 ps (FF) on the frozen outline | run channel_combined_rec, commit ade66c3, record "Channel partition on the frozen outline" |
-| partition sign-off | SIGNOFF PASS | on the frozen outline: 27 checks pass, record failed until the run with `--record` (channel_combined_rec); first-pass outline: SIGNOFF PASS | `signoff run signoff/crayfish_channel.toml`, runs channel_combined and channel_combined_rec at commit ade66c3; run channel_full at 65d10a1 |
-| partition utilization (specification's definition) | 54% routed | 53.0% on the frozen outline (2,422.0 um² of cells); 57.7% on the first-pass outline | `reports/final_summary.txt` of the build at commit ade66c3, record "Channel partition on the frozen outline" |
+| partition setup and hold slack, routed, extracted | at least 0 | setup +18.9 ps (SS), hold +4.4 ps (FF) on the frozen outline | run channel_clock_rec (build clock_2), record "Channel partition on the frozen outline" |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the frozen outline, 27 checks pass, with `--record` | `signoff run signoff/crayfish_channel.toml`, run channel_clock_rec, record "Channel partition on the frozen outline" |
+| partition utilization (specification's definition) | 54% routed | 53.8% on the frozen outline (2,458.4 um² of cells) | `scripts/partition_utilization.py` on the final database of build clock_2, record "Channel partition on the frozen outline" |
 | channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, fourth pass" |
 | static IR drop at the PHY supply pins | at most 2% | 0.58% VDD, 0.74% VSS | `make ir-phy-pins` on sign-off's drop, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | static IR drop of the top | at most 2% | VDD 1.66%, VSS 1.11% (fourth pass: VSS 2.18% inside partition 2, the model of a whole-strap pin) | sign-off's ir check, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 549.0 ps, skew 193.6 ps routed (fifth pass); the tree without deliberate skew estimates 436.0 ps and 58.7 ps at its tree stage, not yet routed | `scripts/clock_insertion.py` on the flat run of the routed top (func, SS), record "Top, fifth pass"; tree run 4, record "Top clock tree on the frozen outline" |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 463.1 ps, skew 77.8 ps, routed (PHY pin 159.8 ps ahead of the register mean); fifth pass 549.0 ps and 193.6 ps | `scripts/clock_insertion.py` on the flat run (func, SS) of the routed top on the frozen outline, record "Top routed on the frozen outline" |
 | SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fifth pass" |
-| flat timing across both levels | no negative slack | func: setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF); shift: setup +6,327.7 ps (SS), hold -41.3 ps (SS) and -32.0 ps (FF) | `scripts/flat_timing.py` on both routed levels, records "Top, fifth pass" and "Flat timing in shift" (the earlier -1,188.9 ps came from the script freeing scan_en) |
+| flat timing across both levels | no negative slack | func: setup -122.6 ps (SS, the hub's reset chain), hold -8.9 ps (SS) and -24.9 ps (FF, mesh inputs); shift: setup +6,264.9 ps and hold +4.4 ps (SS), hold -14.4 ps (FF) | `scripts/flat_timing.py` on both routed levels of the frozen outline, record "Top routed on the frozen outline" |
 | scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains, 3,798 cycles) | `make scan-sim-sb`, record "Top, fifth pass" |
-| top global route | no overflow | 0 (1 in the third and fourth passes) | record "Top, fifth pass" |
-| top detailed route | 0 violations | 6 (M3 spacing to the grid's via stacks in the hub) after 21 rounds, the same six in sign-off's routing check; 1 in the fourth pass | record "Top, fifth pass"; run sb_full, record "Top, fifth pass: full sign-off" |
-| top GDS, full top sign-off | SIGNOFF PASS | fifth pass: SIGNOFF FAIL, 25 checks pass, clocks and ir among them; slack (setup -162.0 ps, hold -12.3 ps) and routing (six M3 spacings) open; clocks and ir failed only on their pending rows, which are removed, and record on the setup figure, which has a pending row now; see `signoff/pending` | run sb_full of the fifth pass (4 hours 9 minutes, 8 jobs), record "Top, fifth pass: full sign-off" |
+| top global route | no overflow | 2 overflowing gcells (1 vertical) on the frozen outline; 0 in the fifth pass | route stage log, record "Top routed on the frozen outline" |
+| top detailed route | 0 violations | 7 M3 shorts between signal wires and the grid stacks' M3 bars after the route repair stage (43 after the route stage's rounds 0 to 7) | record "Top routed on the frozen outline" |
+| top GDS, full top sign-off | SIGNOFF PASS | frozen outline, timing and routing only (SIGNOFF PARTIAL): setup -122.6 ps (SS, 218 endpoints), hold -5.6 ps (FF, 5 scan inputs), corners, electrical and parasitics pass, the routing check had not ended when this was written (the router counts 7 markers); the whole run was not made (4 hours 9 minutes in the fifth pass) | run sb_full of record "Top routed on the frozen outline" |
 | `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648; at the current commit the top's route stage runs out of memory in round 8 (`signoff/pending`, row make_signoff) |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
