@@ -13,6 +13,7 @@
     "rtl/landing.sv",
     "rtl/publisher.sv",
     "rtl/crayfish_channel.sv",
+    "rtl/reset_copy.sv",
     "rtl/reset_sync.sv",
     "rtl/link_restart.sv",
     "rtl/flit_queue.sv",

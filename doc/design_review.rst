@@ -452,3 +452,128 @@ run doc_bench, and the figures are those of run doc_bench.
        stalls (648, 41 and 18 credits, up to 40 cycles), ``backpressure``
        for row 1, ``reset_far`` for the restarts (16 of 16 after a grant, 6
        with a credit, 6 with a data 1)
+
+Reset copies
+============
+
+The hub's synchronous reset came from one register in ``reset_sync``, and on
+the top's global routes on the frozen outline the twelve worst setup paths
+started there, down to -109.6 ps at the slow corner (run record "Top routed
+on the frozen outline"). Each group of hub registers now takes its reset from
+a register copy of its own, and every copy loads ``stage_rst_n`` in the same
+cycle (the Crayfish-SB specification, sections Reset and scan and RTL
+freeze). The change was reviewed against the reset sections of the
+specification and the interface document. No cycle of the reset changes, and
+the findings below concern how the copies are checked, kept off the scan
+chains and placed. The bench runs and the planted copies are from sign-off
+run reset_function and from Verilator builds of the bench on a scratch copy
+of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A copy loaded from another stage releases its group a cycle early or
+       late while the rest of the block keeps its cycle. With queue 5's copy
+       loaded from the synchronizer's output, that queue leaves reset one
+       cycle before the partitions and the arbiter. The bench sees the
+       release only at the ports, so ``reset_local`` and ``scan`` still pass
+       with that copy.
+     - medium
+     - Every copy loads ``stage_rst_n``. An assertion holds each copy to the
+       shared register in every cycle after the first reset, and like the
+       other copy assertions it waits for a reset, so that runs from random
+       start values pass.
+     - The assertion at ``rtl/reset_sync.sv:55`` in every bench run. With
+       the planted early copy it stopped ``reset_local`` at 13 ns and fired
+       in the four-state run. Without the assertion, the same copy passed
+       ``reset_local`` and ``scan``. The port cycles of the reset are
+       checked by ``reset_local`` and ``scan``.
+   * - 2
+     - A copy on a scan chain. Built from ``select_copy`` with its reset
+       tied high, a copy keeps an AND2 in front of its data pin in the
+       synthesized netlist. The stitch script's walk from ``rst_n`` passes
+       only buffers, inverters and flop data pins, so every such copy would
+       go on a chain. When ``scan_en`` falls it holds shifted data for a
+       cycle, and ``tx_beat``'s copy gates ``tx_valid`` directly, so
+       ``tx_valid`` could rise while ``rst_n`` is low. The partition's gate
+       run failed this way with its edge register on a chain. A copy behind
+       more than 16 nets of buffers would also be missed, without a word.
+     - high
+     - The copies are ``reset_copy``, a module without a reset, whose data
+       pin is ``stage_rst_n``. The stitch script stops with an error when a
+       flop of a ``reset_copy`` instance is not on the reset path.
+     - A probe ran ``scripts/scan_swap.py`` and ``scripts/scan_stitch.py`` on
+       the synthesized top with made-up locations. 12,361 flops were
+       swapped, and the stitch kept 16 off the chains (the synchronizer's
+       two, ``stage_rst_n`` and the 13 copies, each 6 nets from ``rst_n``).
+       With copy 4's data pin moved to ``scan_en`` it stopped with ``ERROR
+       reset copy u_reset_sync/u_copy: ... is not on the reset path``. Still
+       open: no stitched top with the copies exists, so the scan shift
+       simulation has not run on one.
+   * - 3
+     - The stitch script reads the RTL hierarchy to find synchronizers, and
+       it skipped every instance with a parameter list. With
+       ``reset_sync #(.COPIES(...)) u_reset_sync`` it lost ``u_reset_sync``
+       and its synchronizer without a word. That synchronizer is on the
+       reset path and off the chains anyway, but one below any instance
+       with parameters would be stitched as two unrelated flops.
+     - medium
+     - The script reads an instance's parameter list.
+     - The same probe names ``synchronizer u_reset_sync/u_sync: on the reset
+       path, off the chains``, which its run with the old reading did not
+       print.
+   * - 4
+     - The copies are cells of ``u_reset_sync``, which is not one of the hub
+       region's units (the flow takes cells of ``g_queue``,
+       ``u_tx_arbiter``, ``u_tx_beat`` and ``u_rx_beat`` into the region by
+       name), so global placement keeps them out of the region. The copies
+       of ``tx_beat``, ``rx_beat`` and ``tx_arbiter`` then sit north of the
+       region's edge at y 140 um, about 30 um or more from their registers,
+       which lay between y 80 and 111 um at the global placement of the
+       record above. The queues lay up to the edge, so their copies stay
+       near.
+     - low
+     - None in the RTL. If those paths miss on the next top, the flow's hub
+       units can take these three copies by name.
+     - Open. No top with the copies has been placed.
+   * - 5
+     - ``config_regs`` holds 698 of the hub's 1,011 reset loads, and its
+       copy drives them all. Its registers were among the shared chain's
+       endpoints down to about -40 ps.
+     - medium
+     - None yet. Its tree now stays within its own registers, which lay in
+       about 80 by 17 um. If it still misses, ``config_regs`` can take a
+       copy for each group of its registers.
+     - Open. No top with the copies has been placed.
+   * - 6
+     - A copy stuck at 1 for one flit queue (mutant 19 of run
+       reset_function, queue 6) passes every bench run. Every queue
+       register also clears on ``link_clear``, which rises in the cycle
+       after the hub enters reset and stays high until the restart
+       completes. In the one cycle between, all that the queue drives is in
+       reset too. ``tx_arbiter`` clears the same way, so a stuck copy there
+       would pass as well.
+     - low
+     - None. The queue keeps its own reset, and the bench stays a test of
+       the ports.
+     - None. We found no test at the ports that can see it, by reasoning
+       that was not proved, so it stays listed as a survivor. The run caught
+       28 of 30 mutants and 20 of 20 in control logic.
+
+These were worked through and held. Every copy loads ``stage_rst_n`` as the
+shared register did, so the hub leaves reset at edge *R*\ +3 with the
+partitions' edge registers, and the cycles of the interface document's
+Reset section are unchanged (``reset_local`` and ``scan``). No copy is a
+synchronizer stage, since ``stage_rst_n`` is one flop after the
+synchronizer's second stage. The reset gate on ``tx_valid`` and the
+``!rst_n`` enables of ``config_regs``' clock gates take their own group's
+copy in the same cycle. ``link_restart``'s quiet window counts from its own
+copy, which is released with the others. The four-state check passes with
+the copies, with every control output known in 404 cycles.

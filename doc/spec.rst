@@ -126,7 +126,9 @@ These counts were made before the grant stage and the select and receive
 valid copies (see `RTL freeze`_), and they have not been made again. The
 changes add about 900 flops to the top. The flow's synthesis counted 12,187
 flops with the grant stage against 11,443 before it (run record "Top, grant
-stage trial"), and the copies add 162 more. The partition's netlist did not
+stage trial"), and the copies add 162 more. The copies of the released reset
+add 12, and ``make synth LEVEL=top`` gives 12,361 flops and 36,954 cells with
+them against 12,349 and 36,940 without. The partition's netlist did not
 change (run record "Channel partition on the frozen outline").
 
 The block figure adds the eight partitions to the top. Port buffers are
@@ -178,7 +180,9 @@ Top
 unit             job
 ================ ============================================================
 ``reset_sync``   Synchronizes ``rst_n`` and releases the hub and every
-                 partition on the same cycle through equal stages.
+                 partition on the same cycle through equal stages. Each
+                 hub unit, and each flit queue, takes its reset from a
+                 register copy of its own.
 ``link_restart`` Runs the restart handshake and holds ``link_clear`` high
                  until it completes.
 ``flit_queue``   One four-entry queue a channel beside the arbiter, filled by
@@ -401,11 +405,49 @@ beats are discarded, and staged and landed stores are lost. After release
 the link restarts whether or not the far die was reset. The interface
 document gives the exact cycles.
 
+The partitions take the first of the two stages (``stage_rst_n``) and
+register it at their own edge. The second stage, which releases the hub, is a
+set of register copies, one for each group of hub registers, and every copy
+loads ``stage_rst_n`` in the same cycle. The hub is therefore released in
+the same cycle as the partitions, as it was with one register.
+
+======== ============================================ ==============
+copy     group                                        reset loads
+======== ============================================ ==============
+0 to 7   flit queue of channel 0 to 7 (``g_queue``)   20 each
+8        ``link_restart``, with its copies of running 72
+9        ``tx_arbiter``                               6
+10       ``tx_beat``, with the reset gate on          66
+         ``tx_valid``
+11       ``rx_beat``                                  9
+12       ``config_regs``                              698
+======== ============================================ ==============
+
+The reset loads are the gate inputs behind each copy, counted through
+buffers and inverters in the synthesized top (``make synth LEVEL=top``),
+1,011 in all. With one register, all of them hung on one net. The flow built
+it as a chain of ten BUFx16f across the hub, and on the top's global routes
+on the frozen outline the twelve worst setup paths started at that register,
+down to -109.6 ps at the slow corner (run record "Top routed on the frozen
+outline"). Each copy now drives only the tree of its own group.
+
+The groups follow the hub's units. The eight queues spread over the whole
+width of the hub and the worst paths ended in them, so each queue has a copy
+of its own. ``config_regs`` keeps one copy for its 698 loads, because its
+registers lie together just north of the hub region (80 by 17 um for the
+middle 80% of them in each direction, at the global placement of the same
+record). The shared register stays in the RTL as the reference for an
+assertion (``rtl/reset_sync.sv:55``), which checks in every cycle after the
+first reset that each copy holds what it holds. Nothing else reads it, and
+synthesis removes it.
+
 The block has one clock domain and one reset. The far die's reset reaches it
 only as a restart beat, and the block's mesh ports stay in service through
 the restart that follows. The hub and the partitions leave reset in the same
 cycle, so no port between them sees one side in reset while the other runs.
-That follows from ``reset_sync`` and is not checked on its own.
+That follows from ``reset_sync``. The copy assertion holds every hub copy to
+the shared register, but the partitions' edge registers are not checked
+against the hub on their own.
 
 The testbench covers the two resets as follows. Every bench run passed at
 commit 6c63559 in sign-off run doc_bench, and ``reset_local``, ``reset_far``
@@ -474,16 +516,20 @@ the long side of each level's flop area, their lengths differ by one or two
 flops, and each ``scan_in`` port has a buffer. ``SDFHx1`` has only QN, so a
 chain of odd length inverts.
 
-The flops that carry ``rst_n`` to the reset (the four of ``reset_sync`` and
-each partition's edge register) stay plain flops off the chains. They keep
+The flops that carry ``rst_n`` to the reset (in ``reset_sync`` the
+synchronizer's two, ``stage_rst_n`` and the thirteen copies, and each
+partition's edge register) stay plain flops off the chains. They keep
 sampling ``rst_n`` during shift, so the block is in reset when ``scan_en``
 falls, and no shifted value can lift the gates on the ports. The partition
 gate simulation failed in the bench's scan run while its edge register was
-on a chain. The scan shift simulation (``make scan-sim-channel`` and
-``make scan-sim-sb``) shifts a pattern through every chain and checks the
-gated outputs in every shift cycle. It passed on the final netlists of the
-fifth pass, 40 chains in 3,798 cycles (run record "Top, fifth pass"), and has
-not run on the frozen partition or on a top with the grant stage.
+on a chain. The stitch script finds these flops by following ``rst_n``
+through buffers, inverters and flop data pins, and it stops with an error
+when a copy of the released reset is not among them. The scan shift
+simulation (``make scan-sim-channel`` and ``make scan-sim-sb``) shifts a
+pattern through every chain and checks the gated outputs in every shift
+cycle. It passed on the final netlists of the fifth pass, 40 chains in 3,798
+cycles (run record "Top, fifth pass"), and has not run on the frozen
+partition or on a top with the grant stage or the reset copies.
 
 Floorplan
 =========
@@ -701,6 +747,22 @@ Changes after the freeze:
   registers at ones or at random values, and the synchronized reset could
   read 1 before any reset. The partition's gate-level runs then pass
   (sign-off run channel_combined_rec).
+* Copies of the released reset. On the top's global routes on the frozen
+  outline the twelve worst setup paths, down to -109.6 ps at the slow
+  corner, started at the one register that released the hub's reset, which
+  drove every hub register through a chain of ten BUFx16f (run record "Top
+  routed on the frozen outline"). Each flit queue and each other hub unit
+  now takes its reset from a copy of its own, 13 in all, loaded from
+  ``stage_rst_n`` in the same cycle, so no cycle of the reset changes (see
+  `Reset and scan`_). An assertion in ``reset_sync``
+  (``rtl/reset_sync.sv:55``) checks each copy in every cycle. All twelve
+  bench runs pass with the copies, coverage stays at 100%, and mutants are
+  caught 28 of 30 and 20 of 20 in control logic (sign-off run
+  reset_function). The new survivor holds one queue's copy at 1, which the
+  queue's clear on ``link_clear`` hides (the Crayfish-SB design review,
+  section Reset copies). The four-state check passes too. The top has not
+  been placed with the copies, so the gain on the global routes is not yet
+  measured.
 
 The partition's routed standard cells take 2,465.2 um² by the definition in
 `Utilization`_, which is 57.7% of the first outline's 4,271.2 um² free core

@@ -20,10 +20,19 @@ module crayfish_sb
 );
 
   // reset release
-  logic released_rst_n;
-  logic partition_rst_n;
+  // Each flit queue and each other hub unit takes its reset from a register
+  // copy of its own, all released in the same cycle.
+  localparam int RESET_LINK_RESTART = CHANNELS;
+  localparam int RESET_TX_ARBITER = CHANNELS + 1;
+  localparam int RESET_TX_BEAT = CHANNELS + 2;
+  localparam int RESET_RX_BEAT = CHANNELS + 3;
+  localparam int RESET_CONFIG_REGS = CHANNELS + 4;
+  localparam int RESET_COPIES = CHANNELS + 5;
 
-  reset_sync u_reset_sync (
+  logic [RESET_COPIES-1:0] released_rst_n;
+  logic                    partition_rst_n;
+
+  reset_sync #(.COPIES(RESET_COPIES)) u_reset_sync (
     .clk             (clk),
     .rst_n           (rst_n),
     .released_rst_n  (released_rst_n),
@@ -294,7 +303,7 @@ module crayfish_sb
   for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
     flit_queue u_queue (
       .clk         (clk),
-      .rst_n       (released_rst_n),
+      .rst_n       (released_rst_n[c]),
       .scan_en     (scan_en),
       .clear       (link_clear),
       .push        (link_tx_valid[c]),
@@ -337,7 +346,7 @@ module crayfish_sb
 
   link_restart u_link_restart (
     .clk                   (clk),
-    .rst_n                 (released_rst_n),
+    .rst_n                 (released_rst_n[RESET_LINK_RESTART]),
     .restart_valid         (restart_valid),
     .restart_seen          (restart_seen),
     .restart_slots         (restart_slots),
@@ -378,7 +387,7 @@ module crayfish_sb
 
   tx_arbiter u_tx_arbiter (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (released_rst_n[RESET_TX_ARBITER]),
     .clear           (link_clear),
     .far_slots       (far_slots),
     .produce         (produce),
@@ -405,7 +414,7 @@ module crayfish_sb
 
   tx_beat u_tx_beat (
     .clk                   (clk),
-    .rst_n                 (released_rst_n),
+    .rst_n                 (released_rst_n[RESET_TX_BEAT]),
     .scan_en               (scan_en),
     .running               (running),
     .restart_seen          (own_seen),
@@ -442,7 +451,7 @@ module crayfish_sb
 
   rx_beat u_rx_beat (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (released_rst_n[RESET_RX_BEAT]),
     .scan_en         (scan_en),
     .running         (running),
     .running_copy    (running_copy),
@@ -467,7 +476,7 @@ module crayfish_sb
   // registers
   config_regs u_config_regs (
     .clk             (clk),
-    .rst_n           (released_rst_n),
+    .rst_n           (released_rst_n[RESET_CONFIG_REGS]),
     .scan_en         (scan_en),
     .running         (running),
     .config_valid    (config_valid),

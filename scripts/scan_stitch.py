@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"SDFH")
 PLAIN_STATE = re.compile(r"(DFF|DHL|DLL|SDFL)")
 PASS_CELL = re.compile(r"(BUF|HB)")
 SYNCHRONIZERS = ("sync_2ff",)
+RESET_COPIES = ("reset_copy",)
 RTL_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl")
 
 
@@ -143,23 +144,30 @@ for name in sorted(os.listdir(RTL_DIR)):
     with open(os.path.join(RTL_DIR, name)) as source:
         text = source.read()
     for module in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
-        children[module.group(1)] = re.findall(r"^\s*(\w+)\s+(u_\w+)\s*\(", module.group(2), re.M)
+        # an instance may carry parameters (reset_sync #(.COPIES(...)) u_reset_sync)
+        children[module.group(1)] = re.findall(r"^\s*(\w+)\s+(?:#\s*\([^;]*?\)\s*)?(u_\w+)\s*\(",
+                                                module.group(2), re.M)
 
 hardened = {inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().isBlock()}
 if block.getName() not in children:
     fail(f"module {block.getName()} not found in {RTL_DIR}")
 
 
-def synchronizer_paths(module, path):
+def instance_paths(module, path, wanted):
     found = []
     for child, instance in children.get(module, []):
         if child in hardened:
             continue
-        if child in SYNCHRONIZERS:
+        if child in wanted:
             found.append(path + [instance])
         else:
-            found += synchronizer_paths(child, path + [instance])
+            found += instance_paths(child, path + [instance], wanted)
     return found
+
+
+def instance_pattern(path):
+    # a generate scope may prefix any instance name (g_queue[0].u_queue)
+    return re.compile("/".join(r"(?:[^/]*\.)?" + re.escape(part) for part in path) + r"/[^/]+$")
 
 
 def reaches_data(net, target, depth=4):
@@ -175,10 +183,20 @@ def reaches_data(net, target, depth=4):
     return False
 
 
+# Each copy of the released reset must be on the reset path. On a chain it would hold shifted
+# data when scan_en falls and could lift the port gates for a cycle.
+for path in instance_paths(block.getName(), [], RESET_COPIES):
+    pattern = instance_pattern(path)
+    on_chain = [inst.getName() for inst in flops if pattern.match(inst.getName())]
+    if on_chain:
+        fail(f"reset copy {'/'.join(path)}: {on_chain[0]} is not on the reset path")
+    if not any(pattern.match(name) for name in reset_path):
+        fail(f"reset copy {'/'.join(path)}: no flops of that name in the netlist")
+    print(f"reset copy {'/'.join(path)}: on the reset path, off the chains")
+
 first_stage_of = {}
-for path in synchronizer_paths(block.getName(), []):
-    # a generate scope may prefix any instance name (g_queue[0].u_queue)
-    pattern = re.compile("/".join(r"(?:[^/]*\.)?" + re.escape(part) for part in path) + r"/[^/]+$")
+for path in instance_paths(block.getName(), [], SYNCHRONIZERS):
+    pattern = instance_pattern(path)
     groups = {}
     for inst in flops:
         if pattern.match(inst.getName()):

@@ -20,7 +20,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change h
 | freed slot to credit | at most 5 cycles | 4 (worst, all runs; 2 with every beat taken, 4 with two PHY ready drops 1 to 3 cycles apart) | bench runs `test=workload` and `test=backpressure`, sign-off run tb_review on the grant stage |
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
+| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20 with the reset copies (29 of 30 before); partition 30 of 30, 19 of 20 | signoff `--only mutants`, run reset_function (top, reset copies), at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
 | partition setup and hold slack, routed, extracted | at least 0 | setup +36.2 ps (SS), hold +5.7 ps (FF) on the frozen outline | run channel_combined_rec, commit ade66c3, record "Channel partition on the frozen outline" |
 | partition sign-off | SIGNOFF PASS | on the frozen outline: 27 checks pass, record failed until the run with `--record` (channel_combined_rec); first-pass outline: SIGNOFF PASS | `signoff run signoff/crayfish_channel.toml`, runs channel_combined and channel_combined_rec at commit ade66c3; run channel_full at 65d10a1 |
 | partition utilization (specification's definition) | 54% routed | 53.0% on the frozen outline (2,422.0 um² of cells); 57.7% on the first-pass outline | `reports/final_summary.txt` of the build at commit ade66c3, record "Channel partition on the frozen outline" |
@@ -37,7 +37,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change h
 | top GDS, full top sign-off | SIGNOFF PASS | fifth pass: SIGNOFF FAIL, 25 checks pass, clocks and ir among them; slack (setup -162.0 ps, hold -12.3 ps) and routing (six M3 spacings) open; clocks and ir failed only on their pending rows, which are removed, and record on the setup figure, which has a pending row now; see `signoff/pending` | run sb_full of the fifth pass (4 hours 9 minutes, 8 jobs), record "Top, fifth pass: full sign-off" |
 | `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648; at the current commit the top's route stage runs out of memory in round 8 (`signoff/pending`, row make_signoff) |
 
-The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
+The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. Since each hub unit takes its reset from a copy of its own, a second mutant survives, which holds one flit queue's copy at 1 (sign-off run reset_function). Every queue register also clears on `link_clear`, which rises in the cycle after the hub enters reset, and all that the queue drives is then in reset, so we found no test at the ports that sees it. It is listed too (the Crayfish-SB design review, section "Reset copies"). The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
 ## Layout of the repository
 
