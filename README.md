@@ -14,7 +14,7 @@ The RTL is frozen (see "RTL freeze" in `doc/spec.rst`), and every later change h
 
 The channel partition is on its frozen outline (101.142 x 127.440 um) at 53.8% utilization and signs off with SIGNOFF PASS (run channel_clock_rec, record "Channel partition on the frozen outline"). Its SRAM clocks now lead its registers by 40 ps at most and its scan chains follow the clock leaves, so its own clock spread is 55 ps and its views give 184.0 to 238.8 ps at the slow corner, within the 250 ps budget.
 
-The top has been built and routed on its frozen outline (899.136 x 307.530 um) with that partition, the reshaped grid and a tree without deliberate skew (record "Top routed on the frozen outline"). Flat timing of the routed block gives 463.1 ps of insertion and 77.8 ps of skew, within 595 and 100 ps. It still misses setup by 122.6 ps at SS on the hub's synchronous reset, which one register drives through a chain of ten buffers, and hold by 5.6 ps at FF on five scan inputs (24.9 ps flat, at the partitions' mesh inputs). Its router leaves 7 M3 shorts between signal wires and the grid's stacks. Register copies of the reset are built and checked at RTL (section "Reset copies" of `doc/design_review.rst`) but have not been placed, so the routed top predates them. The top was signed off for timing and routing only, and no `make signoff` has run at this commit. Every open item is in `signoff/pending`. **The block is not signed off.**
+The top has been built and routed on its frozen outline (899.136 x 307.530 um) with that partition, the reshaped grid and a tree without deliberate skew (record "Top routed on the frozen outline"). Flat timing of the routed block gives 463.1 ps of insertion and 77.8 ps of skew, within 595 and 100 ps. It still misses setup by 122.6 ps at SS on the hub's synchronous reset, which one register drives through a chain of ten buffers, and hold by 5.6 ps at FF on five scan inputs (24.9 ps flat, at the partitions' mesh inputs). Its router leaves 7 M3 shorts between signal wires and the grid's stacks. Register copies of the reset are built and checked at RTL (section "Reset copies" of `doc/design_review.rst`) but have not been placed: the routed top was built from the RTL and flow of commit a044dd3, before them. The top was signed off for timing and routing only, and no `make signoff` has run at this commit. Every open item is in `signoff/pending`. **The block is not signed off.**
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The top has been built and routed on its frozen outline (899.136 x 307.530 um) w
 | freed slot to credit | at most 5 cycles | 4 (worst, all runs; 2 with every beat taken, 4 with two PHY ready drops 1 to 3 cycles apart) | bench runs `test=workload` and `test=backpressure`, sign-off run tb_review on the grant stage |
 | throughput at SLOTS 32 and 64 | at least 0.55 | 0.625 / 0.624 and 0.625 / 0.625 | `scripts/bench_slots.sh` in `make test`, commit b3eb468 |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `--only coverage`, in CI (`make test`) since commit 137eb54 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 | signoff `--only mutants` at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
+| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20 with the reset copies (29 of 30 before); partition 30 of 30, 19 of 20 | signoff `--only mutants`, run reset_function (top, reset copies), at commit 97ce733 and again at 22acdc2 (top, run sb_function) and run channel_full (partition) |
 | partition setup and hold slack, routed, extracted | at least 0 | setup +18.9 ps (SS), hold +4.4 ps (FF) on the frozen outline | run channel_clock_rec (build clock_2), record "Channel partition on the frozen outline" |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the frozen outline, 27 checks pass, with `--record` | `signoff run signoff/crayfish_channel.toml`, run channel_clock_rec, record "Channel partition on the frozen outline" |
 | partition utilization (specification's definition) | 54% routed | 53.8% on the frozen outline (2,458.4 um² of cells) | `scripts/partition_utilization.py` on the final database of build clock_2, record "Channel partition on the frozen outline" |
@@ -41,7 +41,7 @@ The top has been built and routed on its frozen outline (899.136 x 307.530 um) w
 | top GDS, full top sign-off | SIGNOFF PASS | frozen outline, timing and routing only (SIGNOFF PARTIAL): setup -122.6 ps (SS, 218 endpoints), hold -5.6 ps (FF, 5 scan inputs), corners, electrical and parasitics pass, the routing check had not ended when this was written (the router counts 7 markers); the whole run was not made (4 hours 9 minutes in the fifth pass) | run sb_full of record "Top routed on the frozen outline" |
 | `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648; at the current commit the top's route stage runs out of memory in round 8 (`signoff/pending`, row make_signoff) |
 
-The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
+The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. Since each hub unit takes its reset from a copy of its own, a second mutant survives, which holds one flit queue's copy at 1 (sign-off run reset_function). Every queue register also clears on `link_clear`, which rises in the cycle after the hub enters reset, and all that the queue drives is then in reset, so we found no test at the ports that sees it. It is listed too (the Crayfish-SB design review, section "Reset copies"). The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
 ## Layout of the repository
 
