@@ -151,6 +151,7 @@ TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) f
 # route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
 TOP_ROUTE_FIX ?= 1
 TOP_ROUTE_FIX_ITERATIONS ?= 7
+TOP_ROUTE_FIX_PASSES ?= 3
 TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
@@ -171,7 +172,7 @@ $(TOP_DIR)/route.stamp: $(call top_prerequisites,$(TOP_ROUTE_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_INPUTS))
 
 $(TOP_DIR)/route_fix.stamp: $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS)) FORCE
-	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS),$(TOP_ROUTE_FIX_INPUTS))
+	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES),$(TOP_ROUTE_FIX_INPUTS))
 
 $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
@@ -211,7 +212,7 @@ $(TOP_DIR)/route_unfilled.odb: $(TOP_DIR)/route.odb ;
 $(TOP_DIR)/route.drc.rpt: $(TOP_DIR)/route.odb ;
 
 $(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.stamp $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS))
-	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) \
+	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) \
 	  ROUTE_DRC=$(TOP_DIR)/route.drc.rpt STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/route_fix.tcl >$(TOP_DIR)/route_fix.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route_fix.log; exit 1; }

@@ -81,9 +81,21 @@ under 30 GB with 10 threads::
 
 All seven are again M3 shorts between a signal and a stack's bar, on nets that the repair had
 not touched before (``g_queue[1].u_queue/_2092_``, ``response_flit[6]``, ``head_flit[150]`` and
-four more). So the router does not keep signal wires off the stacks' 24 nm M3 bars in the full
-hub: each reroute moves the conflict rather than removing it. A second pass of the same stage,
-on its own output, was started by hand (``build/top/route_fix2.odb``); its round 0 ended at 50 violations, and it had not ended when this record was written.
+four more). A second pass of the same stage on its own output (run by hand, as
+``build/top/route_fix2.odb``) went from 7 to 3 markers (round 0 at 50, then 10), two of them on
+nets of the first pass's list (``g_queue[1].u_queue/_2092_`` and ``_1384_``, and
+``g_queue[0].u_queue/_0057_``). A third pass was still running when this was written.
+
+The markers show how the router meets the bars. ``g_queue[1].u_queue/_2092_`` overlaps a VDD bar
+by 5 nm at its east end (x 440.113 to 440.118 um): the bar's last V2 cut sits on one M3 track,
+and the 23 nm of M3 past that cut, which the end-of-line rule asks for, reach 5 nm into the
+next track, which the router still uses. Others, such as ``g_queue[4].u_queue/_0192_`` in the
+route stage's list (x 456.804 to 456.822 um), run on the track of the bar's last cut itself,
+right through the bar. So the router does not take every stack bar as a blockage of the M3
+tracks that it covers. Each pass moves a few of these conflicts rather than removing them, and
+the stage now runs up to three passes in one session (``TOP_ROUTE_FIX_PASSES``). A grid that
+marks the bars' tracks as blocked for the router (an M3 obstruction over each bar and the track
+it grazes), or stacks that leave most of the hub's M3 tracks free, has not been tried.
 
 Routed timing
 -------------
@@ -138,6 +150,10 @@ build/signoff/sb_full``, SIGNOFF PARTIAL). Its slack agrees with the final stage
         fail hold/func/FF: -0.005645 ns, g_queue[3].u_queue/_4346_/QN to g_queue[1].u_queue/_4427_/SI; 5 of 34709 endpoints miss
         fail hold/shift/FF: -0.005645 ns, the same path
   PASS  corners, electrical, parasitics
+  PASS  clocks       7 of 7 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
   (the routing check had not ended when this record was written; the router counts 7 markers)
 
 Flat timing and the clock
@@ -176,8 +192,11 @@ The skew and insertion limits now hold on a routed top. The flat hold misses at 
 mesh inputs of all eight partitions (-17.4 to -24.9 ps), where the top's own sign-off, which
 times each partition by its views, reads them as met. The top's tree stage gives each mesh
 input 15 ps of hold against those views (668 delay cells), so flat timing reads about 40 ps less
-hold at these pins than the views do. That difference has not been traced yet; the help's
-figure for hold inside a block is 4 to 6 ps.
+hold at these pins than the views do. The worst path (``mesh_in_data[1236]`` into
+``u_channel_2/u_ingress/_5582_``) has no delay cell: its input delay of 0 counts from the block's
+mean clock arrival, 238.1 ps at FF, while the flat run clocks that register at 275.2 ps, 37 ps
+later. The tree was balanced at SS, and at FF the partitions' registers sit later against the
+hub than the views' clock paths let the tree stage see. That has not been traced further.
 
 Not run
 -------

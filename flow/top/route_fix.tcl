@@ -8,26 +8,37 @@ set_thread_count $::env(TOP_THREADS)
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 
-# nets named in the route stage's markers
-set nets {}
-set markers 0
-set report [open $::env(ROUTE_DRC)]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-  if {[regexp {srcs:(.*)} $line -> sources]} {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {$name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
+# Each pass reroutes the signal nets that the last markers name. On the frozen outline the
+# first pass took the route stage's 43 shorts to 7, on other nets, and a second pass to 3.
+proc marked_nets {report_file} {
+  set nets {}
+  set markers 0
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+          lappend nets $name
+        }
       }
     }
   }
+  close $report
+  return [list $markers $nets]
 }
-close $report
-puts "route_fix: $markers markers of the route stage on [llength $nets] signal nets"
 
-if {$markers} {
+set_routing_layers -signal M2-M7 -clock M4-M7
+set rpt [file rootname $::env(STAGE_OUTPUT)]
+set report_file $::env(ROUTE_DRC)
+for {set pass 1} {$pass <= $::env(TOP_ROUTE_FIX_PASSES)} {incr pass} {
+  lassign [marked_nets $report_file] markers nets
+  puts "route_fix: pass $pass, $markers markers on [llength $nets] signal nets"
+  if {!$markers} {
+    break
+  }
   set removed 0
   foreach name $nets {
     set net [$block findNet $name]
@@ -40,11 +51,12 @@ if {$markers} {
     }
   }
   puts "route_fix: wires of $removed nets removed"
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set rpt [file rootname $::env(STAGE_OUTPUT)]
-  detailed_route -output_drc $rpt.drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ROUTE_FIX_ITERATIONS)
-  puts "route_fix: [regexp -all -line {^violation type:} [exec cat $rpt.drc.rpt]] markers left"
+  set report_file $rpt.pass$pass.drc.rpt
+  detailed_route -output_drc $report_file -verbose 1 -droute_end_iter $::env(TOP_ROUTE_FIX_ITERATIONS)
 }
+lassign [marked_nets $report_file] markers nets
+puts "route_fix: $markers markers left"
+file copy -force $report_file $rpt.drc.rpt
 write_db [file rootname $::env(STAGE_OUTPUT)]_unfilled.odb
 
 source flow/top/fill.tcl
