@@ -151,7 +151,7 @@ TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) f
 # route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
 TOP_ROUTE_FIX ?= 1
 TOP_ROUTE_FIX_ITERATIONS ?= 7
-TOP_ROUTE_FIX_PASSES ?= 3
+TOP_ROUTE_FIX_PASSES ?= 2
 TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped

@@ -84,7 +84,8 @@ not touched before (``g_queue[1].u_queue/_2092_``, ``response_flit[6]``, ``head_
 four more). A second pass of the same stage on its own output (run by hand, as
 ``build/top/route_fix2.odb``) went from 7 to 3 markers (round 0 at 50, then 10), two of them on
 nets of the first pass's list (``g_queue[1].u_queue/_2092_`` and ``_1384_``, and
-``g_queue[0].u_queue/_0057_``). A third pass was still running when this was written.
+``g_queue[0].u_queue/_0057_``). A third pass on the second's output also ended at 3 (round 0 at
+35).
 
 The markers show how the router meets the bars. ``g_queue[1].u_queue/_2092_`` overlaps a VDD bar
 by 5 nm at its east end (x 440.113 to 440.118 um): the bar's last V2 cut sits on one M3 track,
@@ -93,7 +94,7 @@ next track, which the router still uses. Others, such as ``g_queue[4].u_queue/_0
 route stage's list (x 456.804 to 456.822 um), run on the track of the bar's last cut itself,
 right through the bar. So the router does not take every stack bar as a blockage of the M3
 tracks that it covers. Each pass moves a few of these conflicts rather than removing them, and
-the stage now runs up to three passes in one session (``TOP_ROUTE_FIX_PASSES``). A grid that
+the stage now runs two passes in one session (``TOP_ROUTE_FIX_PASSES``); a third gained nothing. A grid that
 marks the bars' tracks as blocked for the router (an M3 obstruction over each bar and the track
 it grazes), or stacks that leave most of the hub's M3 tracks free, has not been tried.
 
@@ -154,7 +155,10 @@ build/signoff/sb_full``, SIGNOFF PARTIAL). Its slack agrees with the final stage
   PASS  sdc          20 of 20 items passed
   PASS  constrained  19 of 19 items passed
   PASS  exceptions   3 of 3 items passed
-  (the routing check had not ended when this record was written; the router counts 7 markers)
+  OPEN  routing      4 of 6 items passed
+        fail rules/Short/M3: 7, VDD and g_queue[0].u_queue/_0057_ at 429.705 136.350 um, ...
+        fail shorts: 7 shorts, VSS to u_tx_beat/_03809_ on M3 at 391.797 126.360 um, ...
+  SIGNOFF PARTIAL crayfish_sb (not signed off): 7 passed; open: routing, slack
 
 Flat timing and the clock
 -------------------------

@@ -9,7 +9,8 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 
 # Each pass reroutes the signal nets that the last markers name. On the frozen outline the
-# first pass took the route stage's 43 shorts to 7, on other nets, and a second pass to 3.
+# first pass took the route stage's 43 shorts to 7, on other nets, a second pass to 3, and a
+# third left those 3.
 proc marked_nets {report_file} {
   set nets {}
   set markers 0

@@ -38,7 +38,7 @@ The top has been built and routed on its frozen outline (899.136 x 307.530 um) w
 | scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains, 3,798 cycles) | `make scan-sim-sb`, record "Top, fifth pass" |
 | top global route | no overflow | 2 overflowing gcells (1 vertical) on the frozen outline; 0 in the fifth pass | route stage log, record "Top routed on the frozen outline" |
 | top detailed route | 0 violations | 7 M3 shorts between signal wires and the grid stacks' M3 bars after the route repair stage (43 after the route stage's rounds 0 to 7) | record "Top routed on the frozen outline" |
-| top GDS, full top sign-off | SIGNOFF PASS | frozen outline, timing and routing only (SIGNOFF PARTIAL): setup -122.6 ps (SS, 218 endpoints), hold -5.6 ps (FF, 5 scan inputs), clocks, sdc, constrained, exceptions, corners, electrical and parasitics pass, the routing check had not ended when this was written (the router counts 7 markers); the whole run was not made (4 hours 9 minutes in the fifth pass) | run sb_full of record "Top routed on the frozen outline" |
+| top GDS, full top sign-off | SIGNOFF PASS | frozen outline, timing and routing only (SIGNOFF PARTIAL): setup -122.6 ps (SS, 218 endpoints), hold -5.6 ps (FF, 5 scan inputs), clocks, sdc, constrained, exceptions, corners, electrical and parasitics pass, routing open on the same 7 M3 shorts (SIGNOFF PARTIAL, 7 passed); the whole run was not made (4 hours 9 minutes in the fifth pass) | run sb_full of record "Top routed on the frozen outline" |
 | `make signoff` from a clean checkout | runs to its summary | ran through in 18,877 s (5 hours 15 minutes): 9 parts pass, 6 fail on listed misses (top sign-off SIGNOFF OPEN on routing, slack and record; flat timing at four corners and modes; skew); partition 3,865 s, top 9,364 s, top sign-off 5,351 s | record "`make signoff` from a clean checkout", fourth run from commit 0c2e648; at the current commit the top's route stage runs out of memory in round 8 (`signoff/pending`, row make_signoff) |
 
 The top's surviving mutant inverts bit 5 of the landing's commit pointer increment (`rtl/landing.sv`, `next_slot`). We found no test that can catch it, by reasoning that was not proved: the commit pointer is read only while `clear` is high, and a restart holds `clear` until every landing is empty, so the ring reset sets all three pointers to zero before any new store lands. It stays listed here as a survivor. Since each hub unit takes its reset from a copy of its own, a second mutant survives, which holds one flit queue's copy at 1 (sign-off run reset_function). Every queue register also clears on `link_clear`, which rises in the cycle after the hub enters reset, and all that the queue drives is then in reset, so we found no test at the ports that sees it. It is listed too (the Crayfish-SB design review, section "Reset copies"). The figures from the bench are cycle counts of the RTL and hold for any layout. SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
