@@ -202,9 +202,16 @@ mean clock arrival, 238.1 ps at FF, while the flat run clocks that register at 2
 later. The tree was balanced at SS, and at FF the partitions' registers sit later against the
 hub than the views' clock paths let the tree stage see. That has not been traced further.
 
+Own checks
+----------
+
+On this database, ``make slvt-share`` gives 2.7% SLVT in the top, 4.7% in the partition and 4.0%
+over the block (PASS), ``make partition-channels`` a widest channel of 10.03 um (PASS), and the
+scan shift simulation of both final netlists passes (``SCAN_SHIFT_CHECK PASS: sb, 40 chains``, the
+partition's chains now ordered by clock leaf).
+
 Not run
 -------
 
-The top's whole sign-off (function, layout decks, power, IR and record), the scan shift
-simulation, the SLVT share, the channel check and the PHY-pin IR on this database, and
-``make signoff`` from a clean checkout.
+The top's whole sign-off (function, layout decks, power, IR and record), the PHY-pin IR on this
+database, and ``make signoff`` from a clean checkout.

@@ -28,14 +28,14 @@ The top has been built and routed on its frozen outline (899.136 x 307.530 um) w
 | partition setup and hold slack, routed, extracted | at least 0 | setup +18.9 ps (SS), hold +4.4 ps (FF) on the frozen outline | run channel_clock_rec (build clock_2), record "Channel partition on the frozen outline" |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the frozen outline, 27 checks pass, with `--record` | `signoff run signoff/crayfish_channel.toml`, run channel_clock_rec, record "Channel partition on the frozen outline" |
 | partition utilization (specification's definition) | 54% routed | 53.8% on the frozen outline (2,458.4 um² of cells) | `scripts/partition_utilization.py` on the final database of build clock_2, record "Channel partition on the frozen outline" |
-| channels between partitions | at most 12 um | widest 10.10 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top, fourth pass" |
+| channels between partitions | at most 12 um | widest 10.03 um, north edge 8.10 um | `scripts/partition_channels.py` on the routed top, record "Top routed on the frozen outline" |
 | static IR drop at the PHY supply pins | at most 2% | 0.58% VDD, 0.74% VSS | `make ir-phy-pins` on sign-off's drop, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | static IR drop of the top | at most 2% | VDD 1.66%, VSS 1.11% (fourth pass: VSS 2.18% inside partition 2, the model of a whole-strap pin) | sign-off's ir check, run sb_full of the fifth pass, record "Top, fifth pass: full sign-off" |
 | partition IR drop | at most 1% | 0.51% | sign-off run channel_full, commit 65d10a1 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 463.1 ps, skew 77.8 ps, routed (PHY pin 159.8 ps ahead of the register mean); fifth pass 549.0 ps and 193.6 ps | `scripts/clock_insertion.py` on the flat run (func, SS) of the routed top on the frozen outline, record "Top routed on the frozen outline" |
-| SLVT share | at most 25% | top 3.8%, partition 4.7%, block 4.4% | `scripts/slvt_share.py` on the final netlists, record "Top, fifth pass" |
+| SLVT share | at most 25% | top 2.7%, partition 4.7%, block 4.0% | `scripts/slvt_share.py` on the final netlists, record "Top routed on the frozen outline" |
 | flat timing across both levels | no negative slack | func: setup -122.6 ps (SS, the hub's reset chain), hold -8.9 ps (SS) and -24.9 ps (FF, mesh inputs); shift: setup +6,264.9 ps and hold +4.4 ps (SS), hold -14.4 ps (FF) | `scripts/flat_timing.py` on both routed levels of the frozen outline, record "Top routed on the frozen outline" |
-| scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains, 3,798 cycles) | `make scan-sim-sb`, record "Top, fifth pass" |
+| scan shift, 40 chains | every chain passes | pass on the final netlists of both levels (40 chains; partition chains ordered by clock leaf) | `make scan-sim-channel scan-sim-sb`, record "Top routed on the frozen outline" |
 | top global route | no overflow | 2 overflowing gcells (1 vertical) on the frozen outline; 0 in the fifth pass | route stage log, record "Top routed on the frozen outline" |
 | top detailed route | 0 violations | 7 M3 shorts between signal wires and the grid stacks' M3 bars after the route repair stage (43 after the route stage's rounds 0 to 7) | record "Top routed on the frozen outline" |
 | top GDS, full top sign-off | SIGNOFF PASS | frozen outline, timing and routing only (SIGNOFF PARTIAL): setup -122.6 ps (SS, 218 endpoints), hold -5.6 ps (FF, 5 scan inputs), clocks, sdc, constrained, exceptions, corners, electrical and parasitics pass, routing open on the same 7 M3 shorts (SIGNOFF PARTIAL, 7 passed); the whole run was not made (4 hours 9 minutes in the fifth pass) | run sb_full of record "Top routed on the frozen outline" |
