@@ -210,6 +210,21 @@ over the block (PASS), ``make partition-channels`` a widest channel of 10.03 um 
 scan shift simulation of both final netlists passes (``SCAN_SHIFT_CHECK PASS: sb, 40 chains``, the
 partition's chains now ordered by clock leaf).
 
+Hand-off views
+--------------
+
+``make handoff`` built the views from this database and its partial sign-off; its check fails
+on 3 of 26 items (tolerance 10 ps)::
+
+  FAIL SS mesh input setup: view arc and flat slack agree across 8 of 8 channels within 126.9 ps
+  FAIL FF clock insertion: view 152.8 to 132.9 ps, flat 150.8 to 299.9 ps
+  FAIL FF mesh input setup: view arc and flat slack agree across 8 of 8 channels within 67.2 ps
+  handoff_check: FAIL, 23 of 26 checks pass, tolerance 10 ps
+
+The block's FF view gives a smaller latest than earliest clock tree path, and its mesh input
+setup arcs differ from flat timing by channel. Neither has been traced; the views are not fit
+to hand over as they stand.
+
 Not run
 -------
 
