@@ -100,10 +100,15 @@ PARTITION_CLOCK_LATENCY ?=
 # Hold margin in ps at the tree stage, against placement parasitics. Sign-off's extraction read
 # the fifth pass's hold 17 ps worse than this stage had repaired it to.
 TOP_HOLD_MARGIN ?= 20
-# the same for the QN-to-SI hops of the scan chains, held inside one leaf of the tree
-TOP_SCAN_HOLD_MARGIN ?= 8
-# hold margin in ps that the mesh inputs' delay cells behind the port buffers aim at, fast corner
-TOP_MESH_HOLD_MARGIN ?= 15
+# the same for the QN-to-SI hops of the scan chains, held inside one leaf of the tree; at 8 ps,
+# five queue hops missed by 5.6 ps at FF in sign-off (record "Top routed on the frozen outline")
+TOP_SCAN_HOLD_MARGIN ?= 16
+# Hold margin in ps that the mesh inputs' delay cells behind the port buffers aim at, worst corner.
+# On the routed top of the frozen outline, flat timing read the mesh inputs' hold 15 ps (FF) and
+# about 40 ps (SS) below what the partition's views without drivers give (record "Top, reset
+# copies"). 30 ps covers the fast corner's gap, where 518 pins missed, and the delay cells that
+# it adds also lift the same pins at SS.
+TOP_MESH_HOLD_MARGIN ?= 30
 # 1 (fifth pass on): the trunk's buffers in the port strip join its group, so they stay above their pins
 TOP_TRUNK_IN_STRIP ?= 1
 # 1: a register that the tree builder left on a net of buffers moves to the nearest one's output
@@ -118,9 +123,12 @@ TOP_CTS_INPUTS := $(TOP_DIR)/stitch.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/
 TOP_LAYER_ADJUSTMENT ?= 0.10
 TOP_CONGESTION_ITERATIONS ?= 5
 TOP_ALLOW_CONGESTION ?= 1
-TOP_REPAIR_TNS ?= 0
-# setup repair on the global routes is left to the next pass, for the first full pass's time
-TOP_ROUTE_SETUP_REPAIR ?= 0
+# Setup repair on the global routes, over every failing endpoint. With the reset copies the
+# global routes missed setup by 98.9 ps (TNS -5,815 ps) on the outer channels' link outputs into
+# the queues' clock gate enables, on u_config_regs and on u_link_restart, which the tree stage's
+# placement parasitics had read as met (record "Top, reset copies").
+TOP_REPAIR_TNS ?= 100
+TOP_ROUTE_SETUP_REPAIR ?= 1
 # slew and hold repair on the global routes (flow/top/route.tcl), slew margin in percent,
 # hold margin in ps
 TOP_ROUTE_REPAIR ?= 1
@@ -151,7 +159,9 @@ TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) f
 # route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
 TOP_ROUTE_FIX ?= 1
 TOP_ROUTE_FIX_ITERATIONS ?= 7
-TOP_ROUTE_FIX_PASSES ?= 2
+TOP_ROUTE_FIX_PASSES ?= 3
+# From the second pass on, signal nets with a pin this near a marker (um) are routed again too.
+TOP_ROUTE_FIX_REACH ?= 1.5
 TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
@@ -172,7 +182,7 @@ $(TOP_DIR)/route.stamp: $(call top_prerequisites,$(TOP_ROUTE_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_INPUTS))
 
 $(TOP_DIR)/route_fix.stamp: $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS)) FORCE
-	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES),$(TOP_ROUTE_FIX_INPUTS))
+	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) TOP_ROUTE_FIX_REACH=$(TOP_ROUTE_FIX_REACH),$(TOP_ROUTE_FIX_INPUTS))
 
 $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
@@ -212,7 +222,7 @@ $(TOP_DIR)/route_unfilled.odb: $(TOP_DIR)/route.odb ;
 $(TOP_DIR)/route.drc.rpt: $(TOP_DIR)/route.odb ;
 
 $(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.stamp $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS))
-	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) \
+	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) TOP_ROUTE_FIX_REACH=$(TOP_ROUTE_FIX_REACH) \
 	  ROUTE_DRC=$(TOP_DIR)/route.drc.rpt STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/route_fix.tcl >$(TOP_DIR)/route_fix.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route_fix.log; exit 1; }

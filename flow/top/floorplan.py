@@ -109,7 +109,9 @@ for level in range(1, 8):
     )
 
 # hub region above the PHY
-hub_units = ("g_queue[", "u_tx_arbiter/", "u_tx_beat/", "u_rx_beat/")
+# The hub's units, and the released reset's copies of the queues (0 to 7), tx_arbiter (9),
+# tx_beat (10) and rx_beat (11); the same pattern as hub_adopt (flow/top/hub_group.tcl).
+hub_units = re.compile(r"^(g_queue\[|u_tx_arbiter/|u_tx_beat/|u_rx_beat/|u_reset_sync/g_copy\[([0-7]|9|1[01])\]\.u_copy/)")
 hub_width = 300.0
 hub_box = (
     to_dbu(die_width / 2 - hub_width / 2),
@@ -122,7 +124,7 @@ odb.dbBox_create(hub, *hub_box)
 hub_group = odb.dbGroup_create(hub, "hub_cells")
 hub_members = 0
 for inst in block.getInsts():
-    if plain(inst.getName()).startswith(hub_units):
+    if hub_units.match(plain(inst.getName())):
         hub_group.addInst(inst)
         hub_members += 1
 print(f"floorplan: {hub_members} cells in the hub region")

@@ -69,7 +69,19 @@ proc grid_v6_repitch {block} {
 # V3 cut's 24 nm, so that such a via clears it by 19 nm, and rebuilds each V2 array on the M3
 # tracks. A 24 nm bar ends in end-of-line edges, whose keep-out reaches 31 nm, so the bar ends
 # 23 nm past its last cut: it covers 5 nm of the next track and clears the one after by 31 nm.
+#
+# With the bars on the tracks, the frozen outline's first route still left 43 M3 shorts, and two
+# repair passes 7 and 3: signal wires across a bar in the hub, where each of the 6,105 stacks
+# took 16 M3 tracks out of the hub's rows (record "Top routed on the frozen outline"). The V3
+# array therefore keeps its middle STACK_V3_CUTS cuts (4 of pdngen's 10), and the bar and the V2
+# array under it shrink with it, to about 7 tracks. V4 above keeps its 9 cuts on M4, which the
+# V3 cuts' M4 joins inside. The stack's path is its single V5 cut (11.8 ohm) in series with the
+# arrays; 4 V3 and about 5 V2 cuts in place of 10 and 14 add a few ohm to its 17.4, under 1 mV
+# at the largest stack current of the fifth pass's sign-off (114 uA). flow/top/ir.tcl estimates
+# the grid's drop.
+set STACK_V3_CUTS 4
 proc grid_stack_m3 {block} {
+  global STACK_V3_CUTS
   set tech [ord::get_db_tech]
   set m3 [$tech findLayer M3]
   set xs [[$block findTrackGrid $m3] getGridX]
@@ -94,7 +106,8 @@ proc grid_stack_m3 {block} {
     }
     set v3_half $half
     # the deck wants 5 nm of M3 past the V3 cuts at the bar's ends
-    set cols [$params getNumCutCols]
+    set cols [expr {min([$params getNumCutCols], $STACK_V3_CUTS)}]
+    $params setNumCutCols $cols
     dict set v3_reach [$via getName] [expr {($cols * [$params getXCutSize] + ($cols - 1) * [$params getXCutSpacing]) / 2
                                             + max([$params getXBottomEnclosure], 5)}]
     $params setYBottomEnclosure 0

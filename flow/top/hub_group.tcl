@@ -26,7 +26,9 @@ proc hub_adopt {{reach 10.0}} {
 
     # units by name
     set name [string map {\\ ""} [$inst getName]]
-    set named [regexp {^(g_queue\[|u_tx_arbiter/|u_tx_beat/|u_rx_beat/)} $name]
+    # The released reset's copies of the queues (0 to 7), tx_arbiter (9), tx_beat (10) and
+    # rx_beat (11) go with their groups (rtl/crayfish_sb.sv, RESET_* indices).
+    set named [regexp {^(g_queue\[|u_tx_arbiter/|u_tx_beat/|u_rx_beat/|u_reset_sync/g_copy\[([0-7]|9|1[01])\]\.u_copy/)} $name]
 
     # An unplaced cell is taken by name alone, a placed one by where it lies.
     if {[$inst getPlacementStatus] eq "NONE"} {
