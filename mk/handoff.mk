@@ -86,7 +86,7 @@ handoff-lef: $(HANDOFF_VIEWS)/crayfish_sb.lef
 
 handoff-lib: $(foreach corner,ss tt ff,$(HANDOFF_VIEWS)/crayfish_sb_$(corner).lib)
 	$(call handoff_start,lib)
-	$(foreach corner,SS TT FF,$(call handoff_copy,lib,$(HANDOFF_VIEWS)/crayfish_sb_$(call lower,$(corner)).lib,crayfish_sb_$(call lower,$(corner)).lib,write_timing_model of $(HANDOFF_TOP_NETLIST) with $(HANDOFF_TOP_SPEF_DIR)/$(corner).spef in mode func))
+	$(foreach corner,SS TT FF,$(call handoff_copy,lib,$(HANDOFF_VIEWS)/crayfish_sb_$(call lower,$(corner)).lib,crayfish_sb_$(call lower,$(corner)).lib,write_timing_model of $(HANDOFF_TOP_NETLIST) with $(HANDOFF_TOP_SPEF_DIR)/$(corner).spef in mode func without port drivers and with clock tree paths through the partition trees))
 	$(foreach corner,SS TT FF,$(call handoff_copy,lib,$(PARTITION_LIB_$(corner)),crayfish_channel_$(call lower,$(corner)).lib))
 	$(foreach corner,ss tt ff,$(call handoff_copy,lib,views/d2d_phy_$(corner).lib,d2d_phy_$(corner).lib))
 

@@ -14,11 +14,13 @@ import sys
 from pathlib import Path
 
 # Tolerance of the timing comparison, 10 ps (about 1% of the 943 ps period). The view times the
-# top's netlist with each partition as its scalar Liberty, whose arcs were found once with a
-# BUFx2 driver and a 4 fF load at its ports, while the flat run times both netlists with the
-# slews and loads that each copy really sees. The flat run also drives clk through a BUFx2 and
-# credits clock reconvergence, which the view leaves out. Both runs read the same sign-off
-# parasitics, so what remains between them should stay within a few picoseconds.
+# top's netlist with each partition as its scalar Liberty and no port driver, and leaves derates
+# out, while the flat run times both netlists with the slews and loads that each copy really
+# sees, derates and a BUFx2 on every input. The flat run also annotates a net that crosses into
+# a partition from the top's parasitics alone, so a partition port whose net runs far inside
+# (up to 26 fF of wire) loads the top's buffer with its pins only, where the view loads it with
+# the port's whole capacitance. Port figures are therefore compared port by port, each against
+# the same partition port in the other channels, which cancels all that the eight copies share.
 TOLERANCE_PS = 10.0
 
 MACRO = "crayfish_sb"
@@ -273,24 +275,34 @@ def read_liberty(path, load):
     return view
 
 
+def slack(text):
+    """A slack in ps, or None for a pin without timing (a constant)."""
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if abs(value) < 1e20 else None
+
+
 def read_flat(folder):
     folder = Path(folder)
-    facts = {"late": None, "early": None}
+    facts = {"late": None, "early": None, "boundary": {}}
     for line in (folder / "facts.tsv").read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "clock_pin" and fields[4] not in ("", "INF", "-INF"):
             late, early = float(fields[4]), float(fields[5])
             facts["late"] = late if facts["late"] is None else max(facts["late"], late)
             facts["early"] = early if facts["early"] is None else min(facts["early"], early)
+        elif fields[0] == "boundary" and fields[2].startswith("mesh_"):
+            # a port's slack is the worst of its leaf pins, and None where no path is timed
+            slacks = facts["boundary"].setdefault((fields[1], fields[2]), [None, None])
+            for side, values in ((0, fields[9:11]), (1, fields[11:12])):
+                for value in filter(lambda value: value is not None, map(slack, values)):
+                    slacks[side] = value if slacks[side] is None else min(slacks[side], value)
     if facts["late"] is None:
         raise ValueError("no clock pin arrivals in facts.tsv")
-    lines = (folder / "boundary.tsv").read_text().splitlines()
-    header = lines[0].split("\t")
-    facts["boundary"] = {}
-    for line in lines[1:]:
-        row = dict(zip(header, line.split("\t")))
-        if row["group"] == "mesh":
-            facts["boundary"][(row["partition"], row["direction"])] = (float(row["setup_slack_ps"]), float(row["hold_slack_ps"]))
+    if not any(None not in slacks for slacks in facts["boundary"].values()):
+        raise ValueError("no mesh port slacks in facts.tsv")
     constraints = (folder / "constraints.sdc").read_text()
     derates = dict(re.findall(r"^set_timing_derate -(early|late) (\S+)$", constraints, re.M))
     loads = set(re.findall(r"^set_load -pin_load (\S+) ", constraints, re.M))
@@ -394,20 +406,18 @@ def check_liberty_ports(corner, view, ports):
            f"{untimed[:3]}, clk insertion {' to '.join(format(view['tree'][key], '.1f') for key in reversed(trees))} ps")
 
 
-def channel_groups(view):
-    """Worst arc of each channel's mesh inputs and outputs."""
-    worst = {}
+def channel_ports(view, direction):
+    """Arcs of each channel's mesh ports by partition port name, {port: {channel: arcs}}."""
+    ports = {}
     for name, arcs in view["arcs"].items():
         match = re.match(r"(\w+)\[(\d+)\]$", name)
-        if not match or match.group(1) not in MESH_BUSES:
+        if not match or match.group(1) not in MESH_BUSES or MESH_BUSES[match.group(1)][0] != direction:
             continue
-        direction, width = MESH_BUSES[match.group(1)]
-        key = (f"u_channel_{int(match.group(2)) // width}", direction)
-        group = worst.setdefault(key, {})
-        for kind, value in arcs.items():
-            pick = min if kind == "early" else max
-            group[kind] = value if kind not in group else pick(group[kind], value)
-    return worst
+        width = MESH_BUSES[match.group(1)][1]
+        index = int(match.group(2))
+        port = match.group(1) if width == 1 else f"{match.group(1)}[{index % width}]"
+        ports.setdefault(port, {})[index // width] = arcs
+    return ports
 
 
 def check_flat(corner, view, flat):
@@ -424,26 +434,43 @@ def check_flat(corner, view, flat):
            f"{driver_early:.1f} ps early and {driver_late:.1f} ps late, apart by at most {TOLERANCE_PS:g}")
 
     # Port groups
-    # Each channel's flat slack plus the view's worst arc of that channel is the same figure for
-    # all eight channels (the port delay against the reference clock pin), so its spread across
-    # the channels measures how far the view's port timing departs from the flat run's.
-    worst = channel_groups(view)
+    # A port's flat slack plus its view arc is the port delay against the reference clock pin,
+    # the same figure in all eight channels, so its spread across the channels measures how far
+    # the view's port timing departs from the flat run's. Each measure is taken at two partition
+    # ports, the one with the worst flat slack and the one with the worst view arc in any
+    # channel. A channel's worst arc and worst slack are often different ports, whose figures
+    # differ by what the two runs model differently (see the tolerance above).
     measures = {
-        "input setup": ("input", lambda arcs, slacks: arcs["setup_rising"] + slacks[0]),
-        "input hold": ("input", lambda arcs, slacks: arcs["hold_rising"] + slacks[1]),
-        "output setup": ("output", lambda arcs, slacks: arcs["late"] + slacks[0]),
-        "output hold": ("output", lambda arcs, slacks: slacks[1] - arcs["early"]),
+        "input setup": ("input", "setup_rising", max, lambda arcs, slacks: arcs["setup_rising"] + slacks[0]),
+        "input hold": ("input", "hold_rising", max, lambda arcs, slacks: arcs["hold_rising"] + slacks[1]),
+        "output setup": ("output", "late", max, lambda arcs, slacks: arcs["late"] + slacks[0]),
+        "output hold": ("output", "early", min, lambda arcs, slacks: slacks[1] - arcs["early"]),
     }
-    for label, (direction, measure) in measures.items():
+    for label, (direction, kind, worst, measure) in measures.items():
+        side = 0 if label.endswith("setup") else 1
+        timed = {}
+        for port, channels in channel_ports(view, direction).items():
+            slacks = {index: flat["boundary"].get((f"u_channel_{index}", port), [None, None]) for index in channels}
+            pairs = {index: (arcs, slacks[index]) for index, arcs in channels.items()
+                     if kind in arcs and slacks[index][side] is not None}
+            if pairs:
+                timed[port] = pairs
+        spread = float("inf")
         figures = {}
-        for index in range(CHANNELS):
-            key = (f"u_channel_{index}", direction)
-            if key in worst and key in flat["boundary"]:
-                figures[index] = measure(worst[key], flat["boundary"][key])
-        spread = max(figures.values()) - min(figures.values()) if figures else float("inf")
+        named = "no port"
+        if timed:
+            by_slack = min(timed, key=lambda port: min(slacks[side] for _, slacks in timed[port].values()))
+            by_arc = worst(timed, key=lambda port: worst(arcs[kind] for arcs, _ in timed[port].values()))
+            spreads = {}
+            for port in (by_slack, by_arc):
+                values = {index: measure(*pair) for index, pair in sorted(timed[port].items())}
+                spreads[port] = (max(values.values()) - min(values.values()) if len(values) == CHANNELS
+                                 else float("inf"), values)
+            named = f"{by_slack} (worst flat slack) and {by_arc} (worst view arc)"
+            spread, figures = max(spreads.values(), key=lambda item: item[0])
         report(len(figures) == CHANNELS and spread <= TOLERANCE_PS,
                f"{corner} mesh {label}: view arc and flat slack agree across {len(figures)} of {CHANNELS} "
-               f"channels within {spread:.1f} ps (at most {TOLERANCE_PS:g}), figures "
+               f"channels within {spread:.1f} ps (at most {TOLERANCE_PS:g}) at {named}, figures "
                f"{' '.join(f'{value:.1f}' for value in figures.values())}")
 
 

@@ -123,16 +123,18 @@ def liberty(name, insertion, setup_shift):
 
 def write_flat(folder, corner):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "facts.tsv").write_text(
-        f"figure\tcorner\t{corner}\n"
-        "clock_pin\tphy\tu_phy/clk\td2d_phy\t300.0\t270.0\n"
-        "clock_pin\tregister\tu_tx_beat/_1_/CLK\tSDFHx1_ASAP7_75t_L\t550.0\t480.0\n")
-    rows = ["partition\tgroup\tdirection\tpins\tsetup_slack_ps\thold_slack_ps"]
+    rows = [f"figure\tcorner\t{corner}",
+            "clock_pin\tphy\tu_phy/clk\td2d_phy\t300.0\t270.0",
+            "clock_pin\tregister\tu_tx_beat/_1_/CLK\tSDFHx1_ASAP7_75t_L\t550.0\t480.0"]
+    # one leaf pin a partition port, with its arrivals left out
     for channel in range(8):
-        rows.append(f"u_channel_{channel}\tmesh\tinput\t642\t{100.0 - 3 * channel:.1f}\t{10.0 - channel:.1f}")
-        rows.append(f"u_channel_{channel}\tmesh\toutput\t642\t{180.0 + 2 * channel:.1f}\t{100.0 + channel:.1f}")
-        rows.append(f"u_channel_{channel}\tlink\tinput\t536\t-40.0\t300.0")
-    (folder / "boundary.tsv").write_text("\n".join(rows) + "\n")
+        for name, direction, width in BUSES:
+            setup, hold = (100.0 - 3 * channel, 10.0 - channel) if direction == "input" else (180.0 + 2 * channel, 100.0 + channel)
+            for index in range(width):
+                port = name if width == 1 else f"{name}[{index}]"
+                rows.append(f"boundary\tu_channel_{channel}\t{port}\t{direction}\tu_channel_{channel}/leaf/A\t\t\t\t\t"
+                            f"{setup:.1f}\t{setup + 2:.1f}\t{hold:.1f}")
+    (folder / "facts.tsv").write_text("\n".join(rows) + "\n")
     (folder / "constraints.sdc").write_text(
         "create_clock -name core_clk -period 943.0000 [get_ports {clk}]\n"
         "set_timing_derate -early 0.9500\nset_timing_derate -late 1.0500\n"
