@@ -42,6 +42,8 @@ record                           what it decided
 ``partition_frozen.rst``         partition on the frozen outline: SRAM clock twins, link hold budget, 53.0%
 ``top_grid_m3.rst``              the grid's M3 stack bars on the M3 tracks, not yet routed
 ``top_clock_frozen.rst``         top on the frozen outline: tree without deliberate skew, scan by leaf
+``top_route_frozen.rst``         top routed on the frozen outline, its partial sign-off and own checks
+``history.rst``                  status history, earlier passes' figures, surviving mutants
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of the fifth pass), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).
+Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS on the frozen outline), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).
