@@ -99,10 +99,20 @@ flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
 	grep "^FAIL" $(OWN)/flat_timing_bad.log
 	grep -q "^FAIL parasitics: [0-9]* names of the SPEF not found" $(OWN)/flat_timing_bad.log
 	grep -q "^FAIL parasitics: [0-9]* drivers have none" $(OWN)/flat_timing_bad.log
+	grep -q "^FAIL stitch: .* has no port nets" $(OWN)/flat_timing_bad.log
 	! $(placed_flat) --limits tests/cases/flat_timing_shift_20ns.limits.toml --mode shift --corner SS --ideal-clocks \
 	  --out $(OWN)/bad/flat_timing_period >$(OWN)/flat_timing_period_bad.log 2>&1
 	grep "^FAIL" $(OWN)/flat_timing_period_bad.log
 	grep -q "^FAIL constraints: period 10000 ps is not the shift clock's 20000 ps" $(OWN)/flat_timing_period_bad.log
+
+# The top's file lacks the pin of one copy's port net, so the stitcher must refuse the pair.
+flat-stitch-bad:
+	@mkdir -p $(OWN)/bad
+	! python3 scripts/flat_stitch.py --top-spef tests/cases/flat_stitch_top.spef \
+	  --partition-spef tests/cases/flat_stitch_partition.spef --top-out $(OWN)/bad/flat_stitch_top.spef \
+	  --partition-out $(OWN)/bad/flat_stitch_partition.spef >$(OWN)/flat_stitch_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_stitch_bad.log
+	grep -q "^FAIL stitch: port net link_tx_credit of u_channel_1 joins no top net" $(OWN)/flat_stitch_bad.log
 
 clock-insertion-bad:
 	@mkdir -p $(OWN)
@@ -124,9 +134,9 @@ partition-channels-bad:
 	grep "^FAIL" $(OWN)/partition_channels_bad.log
 	grep -q "^FAIL channel u_channel_4 to u_channel_5 is 14.10 um, above 12 um" $(OWN)/partition_channels_bad.log
 
-own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-timing-bad
+own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-timing-bad flat-stitch-bad
 
-.PHONY: flat-timing-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
+.PHONY: flat-timing-bad flat-stitch-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
 
 # Full sign-off
 # The parts run side by side where their inputs allow: the partition's sign-off and scan run

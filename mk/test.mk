@@ -12,7 +12,7 @@ TEST_EARLY_JOBS ?= 4
 # The top's mutants take the longest (about 8 minutes on 2 threads), so the channel's function
 # sign-off and the SLOTS runs follow the flow in the first lane.
 FLOW_LANE := top-synth partition-place flow-checks early-channel targets early-sb function-channel bench-slots
-FUNCTION_LANE := function-sb reference-model xcheck handoff-check-bad
+FUNCTION_LANE := function-sb reference-model xcheck handoff-check-bad flat-stitch-bad
 TEST_PARTS := $(FLOW_LANE) $(FUNCTION_LANE)
 
 # The top is synthesized into the CI folder with the rule of `make synth LEVEL=top`, so the
@@ -63,6 +63,8 @@ test_xcheck = scripts/xcheck.sh
 
 test_handoff-check-bad = $(MAKE) --no-print-directory handoff-check-bad
 
+test_flat-stitch-bad = $(MAKE) --no-print-directory flat-stitch-bad
+
 test_bench-slots = BENCH_SLOTS_THREADS=$(TEST_FUNCTION_JOBS) scripts/bench_slots.sh
 
 # A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s".
@@ -85,6 +87,7 @@ $(TEST_DIR)/function-channel.result: | $(TEST_DIR)/early-sb.result
 $(TEST_DIR)/reference-model.result: | $(TEST_DIR)/function-sb.result
 $(TEST_DIR)/xcheck.result: | $(TEST_DIR)/reference-model.result
 $(TEST_DIR)/handoff-check-bad.result: | $(TEST_DIR)/xcheck.result
+$(TEST_DIR)/flat-stitch-bad.result: | $(TEST_DIR)/handoff-check-bad.result
 $(TEST_DIR)/bench-slots.result: | $(TEST_DIR)/function-channel.result
 
 test:

@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 import tomllib
 from pathlib import Path
 
@@ -48,7 +49,7 @@ def finish():
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-for stale in ("facts.tsv", "summary.txt", "constraints.sdc"):
+for stale in ("facts.tsv", "summary.txt", "constraints.sdc", "stitch.txt"):
     (out / stale).unlink(missing_ok=True)
 
 # inputs
@@ -70,15 +71,45 @@ if failures:
 limits = tomllib.loads(Path(args.limits).read_text())
 partition_config = tomllib.loads(Path(args.partition_config).read_text())
 
+# Edge nets
+# Each copy's port nets are joined to the top's nets, so that a net across a partition edge carries
+# the wire on both sides of the pin. A refusal fails the run, and the session still goes ahead on
+# what was joined, so that its other findings are reported too.
+top_spef = partition_spef = ""
+stitch_lines = []
+stitch_seconds = 0.0
+if parasitics == "extracted":
+    top_spef = str(out / "top_stitched.spef")
+    partition_spef = str(out / "partition_internal.spef")
+    start = time.monotonic()
+    stitch = subprocess.run([sys.executable, "scripts/flat_stitch.py", "--top-spef", args.top_spef,
+                             "--partition-spef", args.partition_spef, "--top-out", top_spef,
+                             "--partition-out", partition_spef], capture_output=True, text=True)
+    stitch_seconds = time.monotonic() - start
+    (out / "stitch.txt").write_text(stitch.stdout + stitch.stderr)
+    for line in stitch.stdout.splitlines():
+        if line.startswith("FAIL stitch: "):
+            fail(line[len("FAIL "):])
+        elif line.startswith("stitch: ") and line not in ("stitch: PASS", "stitch: FAIL"):
+            stitch_lines.append(line)
+    if stitch.returncode != 0 and not any(text.startswith("stitch: ") for text in failures):
+        fail(f"stitch: exit {stitch.returncode}, see {out / 'stitch.txt'}")
+    if not (Path(top_spef).is_file() and Path(partition_spef).is_file()):
+        fail("stitch: no joined SPEF written")
+        lines.extend(stitch_lines)
+        finish()
+
 # the session
 environment = dict(os.environ, FLAT_OUT=str(out), FLAT_CORNER=args.corner, FLAT_MODE=args.mode,
                    FLAT_TOP_NETLIST=args.top_netlist, FLAT_PARTITION_NETLIST=args.partition_netlist,
-                   FLAT_TOP_SPEF=args.top_spef or "", FLAT_PARTITION_SPEF=args.partition_spef or "",
+                   FLAT_TOP_SPEF=top_spef, FLAT_PARTITION_SPEF=partition_spef,
                    FLAT_PARASITICS=parasitics, FLAT_CLOCKS="ideal" if args.ideal_clocks else "propagated")
 log_path = out / "sta.log"
+start = time.monotonic()
 with open(log_path, "w") as log:
     result = subprocess.run(["sta", "-no_splash", "-threads", args.threads, "-exit", "scripts/flat_timing.tcl"],
                             stdout=log, stderr=subprocess.STDOUT, env=environment)
+session_seconds = time.monotonic() - start
 log_text = log_path.read_text()
 if result.returncode != 0 or "flat_timing: done" not in log_text:
     errors = [line for line in log_text.splitlines() if "Error" in line or "flat_timing:" in line]
@@ -124,15 +155,19 @@ def figure(name):
 
 clocks = "ideal" if args.ideal_clocks else "propagated"
 say(f"corner {args.corner}, mode {args.mode}, parasitics {parasitics}, clocks {clocks}, {figures.get('instances')} instances")
+say(f"run time: stitch {stitch_seconds:.0f} s, sta session {session_seconds:.0f} s")
+lines.extend(stitch_lines)
 if parasitics == "extracted":
     # Drivers on no net, or on a net without loads (a tree's dummy loads, unstitched scan inputs
-    # on a placed database), have nothing to annotate. Any other driver without parasitics fails.
-    # Nets that cross into a partition are split between the two files, so the timer calls them
-    # partly annotated.
+    # on a placed database), have nothing to annotate. Any other driver without parasitics fails,
+    # and so does a driver whose net the parasitics cover only in part.
     unannotated = figure("unannotated_drivers")
+    partial = figure("partially_annotated_drivers")
     loaded = [name for name, loads in listed if loads != "0"]
     say(f"drivers without parasitics: {len(loaded)}, drivers with no load: {len(listed) - len(loaded)}, "
-        f"partly annotated (nets across a partition edge): {figures.get('partially_annotated_drivers')}")
+        f"partly annotated: {figures.get('partially_annotated_drivers')}")
+    if partial:
+        fail(f"parasitics: {partial:.0f} drivers partly annotated (listed in annotation.rpt)")
     unchecked = figure("unannotated_unchecked")
     if unannotated is not None and unchecked is not None and len(listed) + unchecked != unannotated:
         fail(f"parasitics: {len(listed)} of {unannotated:.0f} unannotated drivers were read")
@@ -177,8 +212,9 @@ setup_tns = figure("setup_tns_ps")
 hold_wns = figure("hold_wns_ps")
 hold_tns = figure("hold_tns_ps")
 if None not in (setup_wns, setup_tns, hold_wns, hold_tns):
-    say(f"setup WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps")
-    say(f"hold WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps")
+    for check, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
+        say(f"{check} WNS {wns:.1f} ps, TNS {tns:.1f} ps, {figures.get(check + '_failing_endpoints')} failing "
+            f"endpoints, worst from {figures.get(check + '_worst_start')} to {figures.get(check + '_worst_end')}")
     if setup_wns < 0:
         fail(f"setup WNS {setup_wns:.1f} ps")
     if hold_wns < 0:

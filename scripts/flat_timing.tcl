@@ -69,28 +69,14 @@ if {[llength [get_cells -quiet u_phy]] != 1} {
 }
 
 # Parasitics
-# The partition's SPEF goes on each copy, then the top's. Sign-off writes a flat layout's SPEF
-# with the divider '|' so that a slash stays part of a name. OpenSTA finds such names from '/'
-# as well, and it needs '/' to join them to the instance path, so a copy with '/' is read then.
-proc spef_with_slash {path} {
-  set channel [open [need $path]]
-  set header [read $channel 4000]
-  close $channel
-  if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
-    error "flat_timing: $path has no *DIVIDER line"
-  }
-  if {$divider eq "/"} {
-    return $path
-  }
-  set copy $::out/[file rootname [file tail $path]]_[file tail [file dirname [file dirname $path]]].spef
-  exec sed -e "1,/^\\*DIVIDER/s|^\\*DIVIDER.*|*DIVIDER /|" $path >$copy
-  return $copy
-}
-
+# scripts/flat_stitch.py has joined each copy's port nets to the top's nets, so a net that crosses
+# a partition edge is one whole D_NET of the top's file. The rest of the partition goes on each
+# copy, then the top's file. Both files use '/' as divider, since OpenSTA joins a -path to a name
+# only with '/'.
 set parasitics [expr {$::env(FLAT_PARASITICS) ne "none"}]
 if {$parasitics} {
-  set partition_spef [spef_with_slash $::env(FLAT_PARTITION_SPEF)]
-  set top_spef [spef_with_slash $::env(FLAT_TOP_SPEF)]
+  set partition_spef [need $::env(FLAT_PARTITION_SPEF)]
+  set top_spef [need $::env(FLAT_TOP_SPEF)]
   foreach partition $partitions {
     read_spef -path [get_full_name $partition] $partition_spef
   }
@@ -182,6 +168,13 @@ fact figure setup_wns_ps [ps [sta::worst_slack_cmd max]]
 fact figure setup_tns_ps [ps [sta::total_negative_slack_cmd max]]
 fact figure hold_wns_ps [ps [sta::worst_slack_cmd min]]
 fact figure hold_tns_ps [ps [sta::total_negative_slack_cmd min]]
+fact figure setup_failing_endpoints [sta::endpoint_violation_count max]
+fact figure hold_failing_endpoints [sta::endpoint_violation_count min]
+foreach {side check} {max setup min hold} {
+  set worst [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  fact figure ${check}_worst_start [get_full_name [get_property $worst startpoint]]
+  fact figure ${check}_worst_end [get_full_name [get_property $worst endpoint]]
+}
 
 set fields {slew cap input_pins fanout}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1 > $out/setup_paths.rpt
