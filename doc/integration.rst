@@ -44,16 +44,20 @@ flat timing         setup and hold across both levels with extracted
 
 The view check of ``make handoff`` (``scripts/handoff_check.py``) holds the
 block's Liberty against flat timing on the routed block and accepts a
-difference of at most 10 ps, about 1% of the 943 ps period. The view models
-each partition by its own Liberty, whose arcs were found once with a BUFx2
-driver and a 4 fF load, while flat timing sees the real slews and loads,
-drives ``clk`` through a BUFx2 and credits clock reconvergence. The check
-compares the clock tree paths with the flat clock arrivals and the mesh
-port arcs of the eight channels with each other, so a shift common to all
-channels shows only through the clock insertion.
+difference of at most 10 ps, about 1% of the 943 ps period. It compares the
+view's clock tree paths with the flat clock arrivals, and each mesh port arc
+with the flat slack of the same partition port in all eight channels, at the
+port with the worst flat slack and at the one with the worst view arc. A
+shift common to all channels therefore shows only through the clock
+insertion, and a fault confined to a third port would pass.
 
-The Liberty views are written each corner in its own OpenROAD run, from an SDC
-without a driving cell on ``clk``. Figures that rest on the fakeram7 memories, whose views have
+The Liberty views are written each corner in its own OpenROAD run. Neither the
+block's views nor the partition's carry a driving cell on any port, since the
+chip drives the pins with its own cells and ``write_timing_model`` would count
+a driver into every arc. Input arcs are scalar and hold for a sharp edge at
+the pin. The clock tree paths are the latencies from ``clk`` to the earliest
+and latest sampling point, partition trees included, without derates.
+Figures that rest on the fakeram7 memories, whose views have
 one typical corner, are estimates.
 
 Outline and placement

@@ -54,8 +54,11 @@ These are choices that the documents leave open.
   (``layout/final.v`` in each run folder), so that every name in the SPEF matches. Sign-off writes
   a flat layout's SPEF with ``*DIVIDER |``. OpenSTA joins a ``-path`` to a name only with ``/``,
   so the script reads a copy with the divider changed (names with a slash are still found).
-* The timer reports 16,449 drivers as partly annotated. These are the nets that cross a partition
-  edge, each SPEF covering its own side of the edge. How OpenSTA joins the two halves has not
+* The timer reported 16,449 drivers as partly annotated: the nets that cross a partition edge,
+  each SPEF covering its own side. OpenSTA kept only the top's side, so a mesh input lost about
+  26 fF of partition wire. Since record "Top, reset copies" the run joins each copy's port nets
+  to the top's nets first (``scripts/flat_stitch.py``) and fails if any driver stays partly
+  annotated. The partition side's coupling is grounded on its own node. The joined nets have not
   been compared with a flat extraction.
 * In ``shift`` the top SDC holds ``scan_en`` at 1. OpenSTA then passes no clock edge through an
   ICG whose test enable is constant, and 38,232 of 39,771 clock pins had no clock. The flat run

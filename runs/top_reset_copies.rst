@@ -1,0 +1,183 @@
+Top, reset copies
+=================
+
+This record builds the top on its frozen outline again, from synthesis, with the register copies
+of the released reset (section "Reset copies" of the design review) and four flow changes that
+the routed top of record "Top routed on the frozen outline" asked for. The partition is that of
+build clock_2 (run channel_clock_rec), unchanged but for its timing views. The stages ran in the
+work tree of branch ``top-final`` with ``TOP_THREADS=8`` (``make top-final``).
+
+Changes
+-------
+
+Partition views without port drivers
+  ``write_timing_model`` counts a port's driving cell into every arc from that port, and the
+  partition's SDC gives each data input a BUFx2. The views' hold arcs on the mesh inputs were
+  therefore shorter by about the driver's delay, and the top's tree stage gave those inputs
+  less hold than flat timing found. ``flow/partition/abstract.tcl`` now reads the SDC without its
+  ``set_driving_cell`` lines, and stops if it finds none. The partition's database and sign-off
+  are untouched.
+
+  ===================================== ================ ================
+  view arc                              with the driver  without
+  ===================================== ================ ================
+  ``mesh_in_valid`` hold, SS (rise)     17.3 ps          80.1 ps
+  ``mesh_in_valid`` hold, FF (rise)     34.9 ps          53.6 ps
+  ``mesh_in_valid`` setup, SS (rise)    241.3 ps         178.2 ps
+  ``link_rx_flit[445]`` hold, SS        75.1 ps          151.7 ps
+  ===================================== ================ ================
+
+  Timed against the routed top of the earlier record with these views, the worst mesh input
+  hold moved from +4.8 to -10.1 ps at FF and from +76.4 to +31.7 ps at SS; 518 of the 5,128
+  mesh input pins missed at FF, 1,763 had less than 15 ps. Flat timing of that top gave -24.9 ps
+  (FF) and -8.9 ps (SS), so the views still read 15 ps (FF) and about 40 ps (SS) more hold than
+  flat timing did. Part of that difference is flat timing's own (section "Flat timing").
+
+Reset copies in the hub
+  The copies of the queues, ``tx_arbiter``, ``tx_beat`` and ``rx_beat`` (indices 0 to 7, 9, 10
+  and 11 of ``released_rst_n``) join the hub group in the floorplan and before each placement,
+  so that global placement puts each copy among its loads. The copies of ``u_link_restart`` and
+  ``u_config_regs`` stay outside the hub with their units.
+
+Grid stacks with four V3 cuts
+  Every M2 to M7 stack took 16 M3 tracks (its 24 nm bar and the track it grazes), and the
+  route stage left 43 shorts where signal wires crossed such bars in the hub. Each stack's V3
+  array now keeps the middle 4 of its 10 cuts, and the V2 array under it follows with 5 or 6
+  cuts on the tracks, so the bar takes about 7 tracks::
+
+    VIA34_1_10_58_52_m3 cut V3 cols 4 encl bot 5/0 top 11/0
+    VIA23_1_5_36_36_m3  cut V2 cols 5 encl bot 5/0 top 23/3
+    VIA23_1_6_36_36_m3  cut V2 cols 6 encl bot 5/0 top 23/3
+
+  V4 keeps its 9 cuts on the same M4. The stack's single V5 cut (11.8 ohm) still dominates its
+  path. The drop estimate of ``flow/top/ir.tcl`` on the new grid gives 4.52 mV (0.65%) at the
+  PHY's VDD pins and 1.79 mV (0.26%) elsewhere, within the specification's 2%. No estimate
+  of the grid with ten V3 cuts on this bump plan was made to compare with.
+
+Margins and repair
+  ``TOP_MESH_HOLD_MARGIN`` is 30 ps (was 15), from the 15 ps that flat timing read below the
+  views at FF. ``TOP_SCAN_HOLD_MARGIN`` is 16 ps (was 8), since five queue scan hops missed by
+  5.6 ps at FF in sign-off with 8. Setup repair on the global routes is on, over every failing
+  endpoint (below). The route repair stage runs three passes, and from the second on it also
+  removes the wires of every signal net with a pin within 1.5 um of a marker.
+
+Tree stage
+----------
+
+::
+
+  cts: hub branch from 371.1 to 394.7 ps with 1 delay buffers, latest partition 403.5
+  cts: u_phy/clk from 212.5 to 248.6 ps, target 244.7
+  cts: mesh hold round 1, 3221 ports short of 30 ps, 3221 delay cells in all
+  cts: mesh hold round 2, 0 ports short of 30 ps, 3221 delay cells in all
+  cts: scan hops between leaves from 10519 to 1695
+  insertion 432.4 ps at most, skew 68.4 ps, rx_beat +21.8, tx_beat +16.8, PHY pin -138.5 against the hub
+
+Before repair, setup was -68.6 ps (``u_link_restart/_775_/D``) and hold -73.8 ps
+(``u_phy/tx_beat[147]``). Repair took setup to +0.6 ps and inserted 2,310 functional and 1,777
+scan hold cells (867 and 465 before). The reset no longer leads the list: the copies each drive
+one group.
+
+Global route
+------------
+
+The global route had no overflow (both directions). On its wires setup was -98.9 ps, TNS -6,290
+ps, over 192 endpoints, which the tree stage's placement parasitics had read as met::
+
+  g_queue[0].u_queue/g_entry[3].u_gate/u_icg/ENA   -98.9 ps
+  u_config_regs/_8603_/D                           -83.3 ps
+  g_queue[0].u_queue/_4057_/D                      -77.0 ps
+  u_link_restart/_775_/D                           -76.3 ps
+  u_channel_0/link_clear                           -54.7 ps
+
+The worst path starts at partition 0's ``link_tx_valid``, whose view gives 448.5 ps from clk at
+the 27.6 fF of its first wire, runs through five BUFx12f repeaters across the band (70 to 77 ps
+each) and ends in an AND4x1 (115 ps) on a queue's clock gate enable, whose setup is 85 ps. A
+first route without setup repair was stopped at its first detailed round, and the stage now
+repairs setup on the global routes::
+
+  Iter  | Removed | Resized | Inserted |    WNS  |  StTNS |  EnTNS | Viol
+      0 |       0 |       0 |        0 | -98.871 | -1948.0 | -6134.9 | 192
+  final |       9 |     197 |        9 | -13.870 |   -12.1 |   -40.7 |   4
+
+It resized 197 cells (164 of them to a faster threshold) and took three minutes. Hold on the
+global routes was -17.0 ps.
+
+Flat timing with whole edge nets
+--------------------------------
+
+Flat timing read the partition's SPEF once for each copy under its instance path and the top's
+SPEF after it. OpenSTA keeps the parasitics of the driver's net, so a net that crosses a
+partition edge carried only the top's part, and 16,484 drivers were partly annotated. A mesh
+input lost about 26 fF: the top's port buffer ``input212`` drove 0.7 fF in flat timing (13.0 ps,
+slew 5.5 ps at FF) and 27.5 fF in the top's analysis with the views (48.3 ps), and the
+partition's SPEF holds 26.16 fF on that net. Flat timing was thus optimistic for setup and
+pessimistic for hold at every partition edge.
+
+``scripts/flat_stitch.py`` now joins each copy's port nets to the top's nets before timing. The
+partition's port node becomes the top's pin node, its subnodes are renumbered per copy and its
+pins get full paths, and the rest of the partition's SPEF is still read once per copy. The two
+files name the far node of a coupling capacitor differently, and OpenSTA drops a grounded
+coupling capacitor at a pin inside a partition, so each partition-side coupling capacitor is
+grounded on its own node (547,928 of them). The run fails if any driver stays partly annotated,
+and the stitcher refuses a partition pin that joins no top net (``make flat-stitch-bad``, a CI
+part)::
+
+  FAIL stitch: port net link_tx_credit of u_channel_1 joins no top net: no pin u_channel_1:link_tx_credit in tests/cases/flat_stitch_top.spef
+
+On the routed top of record "Top routed on the frozen outline" (sign-off run sb_full of that
+record, partition run channel_clock_rec) it joined 16,784 port nets into 16,484 top nets and
+added 69.4 pF of partition wire; no driver is partly annotated afterwards.
+
+========== ================================== ================================== ============================ ==========================
+flat run   setup before                       setup after                        hold before                  hold after
+========== ================================== ================================== ============================ ==========================
+func SS    -122.6 ps, TNS -8,275.9, 206       -122.6 ps, TNS -8,738.8, 221       -8.9 ps, 555 endpoints       +4.4 ps
+func FF    +201.1 ps                          +201.1 ps                          -24.9 ps, 2,335 endpoints    -5.6 ps, 5 endpoints
+shift SS   +6,264.9 ps                        +6,199.4 ps                        +4.4 ps                      +4.4 ps
+shift FF   +6,528.6 ps                        +6,461.9 ps                        -14.4 ps, 763 endpoints      -5.6 ps, 5 endpoints
+========== ================================== ================================== ============================ ==========================
+
+The flat hold misses at the mesh inputs were the lost wire: the worst mesh input hold at FF is
+now +10.2 ps, and the five endpoints left are the queue scan inputs that the top's own sign-off
+reports (``g_queue[3].u_queue/_4346_`` to ``g_queue[1].u_queue/_4427_/SI``). The run now shows
+setup misses on the link edge of ``u_channel_0`` and ``u_channel_7`` that it hid before, down to
+-73.0 ps from ``u_link_restart`` to ``u_channel_7``'s clock gate. Skew falls from 77.8 to 67.8 ps,
+since the partitions' clock pins now carry their side of the clock net (mean arrival 410.0 to
+425.8 ps). Each corner took 12 to 14 s to stitch and about two minutes in OpenSTA.
+
+So the mesh input hold margin of 30 ps above rests on a gap that was mostly flat timing's own.
+With whole edge nets the earlier top met mesh input hold at FF by 10.2 ps on the views with
+drivers and 15 ps of margin, and the margin can come down in the next pass.
+
+Hand-off views
+--------------
+
+The FF view gave a latest clock tree path below its earliest (132.9 against 152.8 ps), and TT
+did too. ``write_timing_model`` picks the latest sink by its whole latency, which for a partition
+adds its own tree, but writes only the top's part of it::
+
+            139.5 network latency u_channel_3/clk
+      0.0   152.2 internal clock latency
+
+At SS the latest sink is a top register, so the figure was right there. ``flow/top/abstract.tcl``
+now writes the four figures from ``report_clock_latency`` with internal latency and no derates,
+and the block's views carry no driving cell on any port, since the chip drives the pins with its
+own cells.
+
+The mesh input setup figures split by channel because the check paired each channel's worst
+view arc with its worst flat slack, which are different ports in channels 0, 1 and 7. The check
+now compares the same partition port across the eight channels, at the port with the worst flat
+slack and at the one with the worst view arc. On the earlier routed top:
+
+================================ ================================ ==========================
+item                             before                           after
+================================ ================================ ==========================
+SS mesh input setup              126.9 ps                         6.7 ps
+FF clock insertion               152.8 to 132.9 ps                152.8 to 285.1 ps
+FF mesh input setup              67.2 ps                          5.3 ps
+check                            23 of 26                         26 of 26
+================================ ================================ ==========================
+
+That check ran against flat timing before the edge nets were stitched. The check looks at two
+ports a measure, so a fault confined to a third port would pass it.
