@@ -149,12 +149,17 @@ TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/c
   flow/top/grid_vias.tcl flow/top/hub_group.tcl flow/top/fill.tcl \
   flow/top/crayfish_sb.sdc
 
-# ECO on the routed top: hold repair on its extracted wires, then further routing rounds
+# ECO on the routed top: slew, setup and hold repair on its extracted wires, then further routing
+# rounds. It starts from the route repair's database where that stage runs. Its hold margin is
+# its own and small, since a post-route ECO is for the last endpoints only: at the tree stage's
+# 20 ps the fifth pass's ECO changed 1,960 cells and did not route clean.
 TOP_ECO_ITERATIONS ?= 8
-TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TOP_ECO_ITERATIONS=$(TOP_ECO_ITERATIONS)
-TOP_ECO_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
-  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/crayfish_sb.sdc
+TOP_ECO_SOURCE := $(TOP_DIR)/$(if $(filter 1,$(TOP_ROUTE_FIX)),route_fix,route)_unfilled.odb
+TOP_ECO_INPUTS := $(TOP_ECO_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
+  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
 # route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
 TOP_ROUTE_FIX ?= 1
@@ -168,7 +173,7 @@ TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt f
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
 TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
-TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
+TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl flow/top/names.tcl \
   flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
 
@@ -229,10 +234,10 @@ $(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.stamp $(call top_prerequisites,$(
 	test -s $@
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPUTS))
-	$(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$(TOP_DIR)/eco_input.spef \
+	$(TOP_ENV) STAGE_INPUT=$(TOP_ECO_SOURCE) STAGE_DB=$(TOP_DIR)/eco_input.odb STAGE_OUTPUT=$(TOP_DIR)/eco_input.spef \
 	  openroad -no_splash -exit flow/top/extract.tcl >$(TOP_DIR)/extract.log 2>&1 || { tail -20 $(TOP_DIR)/extract.log; exit 1; }
 	set -o pipefail; $(TOP_ENV) $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_DIR)/eco_input.spef \
-	  STAGE_INPUT=$(TOP_DIR)/route_unfilled.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/eco.tcl >$(TOP_DIR)/eco.log 2>&1 \
+	  STAGE_INPUT=$(TOP_DIR)/eco_input.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/eco.tcl >$(TOP_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	test -s $@
 

@@ -181,3 +181,100 @@ check                            23 of 26                         26 of 26
 
 That check ran against flat timing before the edge nets were stitched. The check looks at two
 ports a measure, so a fault confined to a third port would pass it.
+
+Route and route repair
+----------------------
+
+Detailed routing ran rounds 0 to 7 with 8 threads::
+
+  rounds 0 to 7: 32,760  6,461  5,204  196  35  10  9  9 violations
+
+Of the 9 left, 5 are M3 shorts between a signal wire and a stack's bar in the hub (43 with the
+ten-cut stacks of the earlier record), and 4 are M2 end-of-line markers between two nets of
+``g_queue[1]`` next to one of them. The route repair stage's first pass routed the 6 nets again
+and ended clean, so the second and third passes did not run::
+
+  route_fix: pass 1, 9 markers on 6 signal nets
+  rounds 0 to 6: 171  69  67  17  16  16  0 violations
+  route_fix: pass 2, 0 markers on 0 signal nets
+  route_fix: 0 markers left
+
+The route stage took 90 minutes and the repair stage 55, most of it the router's start on the
+whole design.
+
+Routed timing
+-------------
+
+The final stage's report, on its own extraction in mode func::
+
+  slow setup worst slack -57.2 ps
+  slow hold worst slack -15.1 ps
+  fast setup worst slack 272.9 ps
+  fast hold worst slack 3.2 ps
+  tns max -159.0
+  tns min -1893.3
+
+================================== ============================ ============================
+final stage, func                  earlier record (a044dd3)     this run
+================================== ============================ ============================
+setup, SS                          -122.6 ps (reset chain)      -57.2 ps (10 endpoints)
+hold, SS                           +4.4 ps                      -15.1 ps (``u_rx_beat``)
+hold, FF                           -5.6 ps (5 scan inputs)      +3.2 ps
+router markers after repair        7                            0
+================================== ============================ ============================
+
+The reset copies took the reset chain off the list. The setup misses left are the link edge of
+the outer channels, from ``rx_beat`` into ``u_channel_0`` (-57.2 ps at ``link_rx_lane[8]``),
+``link_rx_flit[487]`` (-30.8 ps), ``u_channel_7/link_clear`` (-27.0 ps) and three
+``u_tx_arbiter`` registers (-9.6 ps at most). The worst starts at a ``u_rx_beat`` register
+clocked at 464.8 ps, 77 ps after the hub's mean at the tree stage, and drives four BUFx16f
+repeaters across the band (73 to 129 ps each) behind an INVx4 that takes 106 ps::
+
+  464.8  u_rx_beat/_1675_/CLK
+  619.3  u_rx_beat/_1675_/QN        154.4
+  725.4  u_rx_beat/_0577_/Y INVx4   106.1
+  1116.6 wire15450 .. wire15447     four BUFx16f
+  1162.1 u_channel_0/link_rx_lane[8]
+  slack -57.2 ps against u_channel_0/clk at 170.3 ps plus the view's setup
+
+The hold misses at SS are the PHY's receive outputs into ``u_rx_beat``'s registers
+(``u_phy`` to ``u_rx_beat/_1676_/D``, -15.1 ps), about 200 endpoints.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/crayfish_sb.toml --record -j 12 --out build/signoff/sb_full`` on the final
+database of the route repair stage. It agrees with the final stage's report::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 3 pins over; worst u_tx_beat/_07882_/A2 0.3345 ns (at most 0.32)
+  OPEN  slack        27 of 30 items passed
+        fail setup/func/SS: -0.057166 ns, u_rx_beat/_1675_/QN to u_channel_0/link_rx_lane[8]; 10 of 34722 endpoints miss
+        fail hold/func/SS: -0.015112 ns, u_phy/rx_beat[521] to u_rx_beat/_1676_/D; 306 of 34721 endpoints miss
+        fail hold/shift/SS: the same
+  PASS  ir, drc, grid, parasitics, power, macros, corners, gatesim, mutants, equiv, rtl, ...
+
+The DRC deck passes on the stacks of four V3 cuts, and sign-off's drop passes.
+
+The ECO's parasitics
+--------------------
+
+The ECO stage (``flow/top/eco.tcl``) read the SPEF of its own extraction with the slash as the
+divider. A name that holds a slash, as every net of a kept module does, was then looked for as
+a hierarchical path, and the reader missed it: on this database the stage read setup +7.7 ps
+and hold -12.7 ps on 60 endpoints, where sign-off read -57.2 and -15.1 ps on 306. The final
+stage had met the same fault before and reads its SPEF with a bar as the divider. The ECO's
+extraction now makes the names plain as the final stage does (``flow/top/names.tcl``), the ECO
+reads the database written there and its SPEF with the bar, and it stops if any driver is
+unannotated::
+
+  extract: 3221 nets renamed after the cells that drive them
+  extract: 2790 escaped names made plain
+  Found 0 unannotated drivers.
+  Found 0 partially unannotated drivers.
+  eco: before
+  worst slack max -57.4
+  worst slack min -15.1
+
+Every earlier ECO run timed the hub's kept modules without their wires in the same way, which may
+be part of why they changed so many cells (1,960 in the fifth pass).

@@ -16,9 +16,30 @@ set_max_transition 320 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# The kit has one set of extraction rules, so both corners read the same SPEF. Names hold
+# slashes, so the SPEF is read with a bar as its divider, as the final stage reads it. With the
+# slash, the reader missed every net of a kept module, and this stage read setup +7.7 ps where
+# sign-off read -57.2 ps on the same wires (record "Top, reset copies").
+set file [open $::env(ECO_SPEF)]
+set text [read $file]
+close $file
+if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+  error "eco: no divider line in $::env(ECO_SPEF)"
+}
+set spef $out.parasitics.spef
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
+unset text
+sta::set_path_divider |
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $spef
+}
+sta::set_path_divider /
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+puts $annotation
+if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "eco: drivers without parasitics"
 }
 puts "eco: before"
 report_worst_slack -max -digits 1
@@ -30,6 +51,15 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# slew and setup repair
+# The routed top with the reset copies missed setup by 57.2 ps at SS on 10 endpoints of the outer
+# channels' link edge, and the slew limit on 3 pins of tx_beat, in sign-off.
+repair_design -slew_margin 0
+repair_timing -setup -setup_margin 0
+puts "eco: after slew and setup repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # hold repair
 # The routed top of the third pass read hold -42.7 ps at the fast corner on the mesh inputs of
