@@ -11,10 +11,11 @@ ports and the protocol are specified in the Crayfish-SB interface
 document, and sizes and budgets in the Crayfish-SB specification.
 
 The block is not signed off. Figures below name the run or run record that
-made them. The current build on the frozen outline has been taken through its
-clock tree but not yet routed, so several figures still come from the fifth
-pass, which was laid out on the earlier 880.128 um wide outline. Those are
-marked as such.
+made them. The current build is the top on its frozen outline with register
+copies of the hub's reset, routed and signed off in whole (run sb_full,
+record "Top, reset copies"), with the partition of run channel_reset_rec.
+Figures still taken from the fifth pass, which was laid out on the earlier
+880.128 um wide outline, are marked as such.
 
 Views
 =====
@@ -213,29 +214,34 @@ Insertion by group
 
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
 point of a flat run, in the groups that the top's tree balances. These are the
-routed top's on the frozen outline, at the slow corner in ``func`` (record
-"Top routed on the frozen outline").
+routed top's with the reset copies, at the slow corner in ``func`` (record
+"Top, reset copies"). Since that record, flat timing joins the two halves of
+each net across a partition edge, so a partition's clock pin carries its own
+side of the clock net.
 
 ==================== ================ ========== ============== ============
 group                sampling points  mean (ps)  earliest (ps)  latest (ps)
 ==================== ================ ========== ============== ============
-partitions           28,328           410.0      385.3          440.9
-queues               8,520            425.9      402.8          463.1
-arbiter              160              425.3      418.2          439.3
-``tx_beat``          1,879            417.4      406.5          445.1
-``rx_beat``          553              403.4      396.5          448.5
-PHY sampling point   1                404.5      404.5          404.5
-other hub            1,237            431.6      412.7          452.7
-all                  40,678           414.3 [1]_  385.3          463.1
+partitions           28,328           422.0      393.7          453.7
+queues               8,520            430.0      408.5          466.3
+arbiter              160              423.0      414.7          439.8
+``tx_beat``          1,879            450.9      417.9          465.1
+``rx_beat``          553              456.5      418.9          464.9
+PHY sampling point   1                407.4      407.4          407.4
+other hub            1,249            436.9      419.1          457.8
+all                  40,690           426.0 [1]_  393.7          466.3
 ==================== ================ ========== ============== ============
 
 .. [1] The mean of the registers alone, as the script gives it.
 
-Insertion is 463.1 ps at most and skew 77.8 ps, within 595 and 100 ps. The
-PHY's clock pin arrives at 254.5 ps, 159.8 ps ahead of the register mean, so
-its sampling point falls at 404.5 ps. The tree has no deliberate skew. The
+Insertion is 466.3 ps at most and skew 72.6 ps, within 595 and 100 ps. The
+PHY's clock pin arrives at 257.4 ps, 168.6 ps ahead of the register mean, so
+its sampling point falls at 407.4 ps. The tree has no deliberate skew. The
 fifth pass's tree, which led the partitions by 60 ps on purpose, had given
-549.0 ps and 193.6 ps.
+549.0 ps and 193.6 ps. ``tx_beat`` and ``rx_beat`` sit 25 to 30 ps after the
+register mean, later than their tree stage estimated, and that costs the
+setup of the link paths that start in ``rx_beat`` and the hold of the PHY's
+paths into it (see `Open misses`_).
 
 Inside the partition, the frozen build's timing views give a clock path of
 184.0 to 238.8 ps at the slow corner (record "Channel partition on the frozen
@@ -267,11 +273,11 @@ mean clock arrival at its own registers, not from the ``clk`` port. The mesh
 registers outside must be clocked at that mean, within the chip's own skew
 budget. When ``clk`` is taken from the tree level that clocks the tiles, the
 clock must therefore reach ``clk`` later than it reaches the tiles' clock
-inputs, by 595 ps less the block's mean insertion. That was 159.0 ps at the
-fourth clean run's mean of 436.0 ps, and it is about 190 ps at the frozen
-tree's estimate of about 405 ps. The figure for the hand-off comes from the
-final run's Liberty views, whose arcs carry the insertion. ``clk`` must be driven at least as strongly as a
-``BUFx2_ASAP7_75t_R``, the driver that the block is timed with.
+inputs, by 595 ps less the block's mean insertion, 169.0 ps at the routed
+mean of 426.0 ps (record "Top, reset copies"). The figure for the hand-off comes from the
+final run's Liberty views, whose clock tree paths carry the insertion. The
+block is signed off with a ``BUFx2_ASAP7_75t_R`` on ``clk``, so ``clk`` must be
+driven at least as strongly.
 
 Mesh port timing
 ================
@@ -309,26 +315,26 @@ partition is timed alone with the same 350 ps on its mesh ports and 500 ps on
 its link side (Crayfish-SB specification, "Partition port budgets"), and its
 link inputs carry a 30 ps hold budget.
 
-Flat timing of the fourth clean run's routed levels (record "Flat timing in
-shift, and the partition port budgets") measured the mesh ports from the
+Flat timing of the routed top with the reset copies (record "Top, reset
+copies"), with each edge net joined whole, measured the mesh ports from the
 partition's side at the slow corner.
 
-================ ============ ================ ========== ==========
-interface        budget (ps)  used (ps)        setup (ps) hold (ps)
-================ ============ ================ ========== ==========
-mesh inputs      350          449.6 to 486.2   +73.6      -17.1
-mesh outputs     350          331.3 to 369.4   +173.9     +73.6
-================ ============ ================ ========== ==========
+================ ============ ================ ================= ==========
+interface        budget (ps)  used (ps)        setup (ps)        hold (ps)
+================ ============ ================ ================= ==========
+mesh inputs      350          751.7 to 765.9   -18.8 to +14.5    +65.7
+mesh outputs     350          421.7 to 427.0   +171.7            +117.9
+================ ============ ================ ================= ==========
 
-The mesh inputs use 100 to 136 ps more than 350 ps at the partition's pins,
-because the port buffer and its wire lie outside the partition but inside the
-block, and still meet setup. Their hold missed by up to 17.1 ps at the slow
-corner and by 37.2 ps at the fast one (partitions 2 and 3). The frozen tree puts
-a delay cell behind the port buffer of each mesh input short of 15 ps of hold
-margin at the fast corner (100 ports in tree run 4, 2,170 in the trial on the
-partition with the link hold budget, record "Top clock tree on the frozen
-outline"). Sign-off of the fifth pass's top alone (run sb_full) found no mesh
-input short of hold.
+The mesh inputs use about 400 ps more than 350 ps at the partition's pins,
+because the port buffer, the delay cells that the tree stage puts behind it for
+hold and the wire into the partition lie outside the partition but inside the
+block. That run put a delay cell behind 3,221 of the 5,136 mesh inputs for a
+30 ps hold margin, and seven partitions then missed setup at their mesh inputs
+by up to 18.8 ps while their hold stood at 65.7 ps or more. The margin rested
+on flat timing that still lost the partition's side of each edge net, and the
+next build goes back to 15 ps or less. Sign-off of the top, which times the
+partitions by their views, finds no mesh input short of setup or hold.
 
 Power
 =====
@@ -380,18 +386,18 @@ same current as ``VDD``.
 ==================== ======= ============ ============== ===========================================
 consumer             count   power (mW)   current (mA)   run
 ==================== ======= ============ ============== ===========================================
-partition, each      8       40.0         57.1           channel_combined_rec (frozen outline)
+partition, each      8       40.1         57.2           channel_reset_rec (frozen outline)
 PHY                  1       42.6         60.8           sb_full, fifth pass
-top's own cells      1       37.2         53.2           sb_full, fifth pass
-block                        399.8        571.2          sum of the rows above
+top's own cells      1       36.5         52.1           sb_full, reset copies
+block                        399.1        570.1          sign-off's power, sb_full, reset copies
 ==================== ======= ============ ============== ===========================================
 
 The PHY's figure is the data sheet's 60 mA (42.0 mW) and 0.6 mW of switching
 on the nets that its RX pins drive (record "Top power grid on the bump plan").
-The top's own cells are sign-off's 401.2 mW for the fifth pass less its
-364.0 mW of macros, which held the eight first-pass partitions at 40.2 mW each
-and the PHY. At the average, each of the 104 ``VDD`` bumps carries 5.5 mA and
-each of the 87 ``VSS`` bumps 6.6 mA.
+The top's own cells are sign-off's 399.1 mW for the routed top with the reset
+copies less its 362.6 mW of macros, which hold the eight partitions at
+40.06 mW each and the PHY. At the average, each of the 104 ``VDD`` bumps
+carries 5.5 mA and each of the 87 ``VSS`` bumps 6.6 mA.
 
 A partition's 40.0 mW holds 34.8 mW for its six SRAMs. That is the
 specification's 24 mA (16.8 mW) added to the 3.0 mW a macro that the fakeram7
@@ -410,21 +416,17 @@ inside the top's part.
 level                  part    at 0.70 V    measured                  run
 ====================== ======= ============ ========================= ==============================
 partition              1.0%    7.0 mV       0.61% (4.30 mV)           channel_combined_rec
-top, bumps to pins     2.0%    14.0 mV      VDD 1.66% (11.6 mV),      sb_full, fifth pass
-                                            VSS 1.11% (7.75 mV)
-PHY supply pins        2.0%    14.0 mV      VDD 0.58% (4.05 mV),      sb_full, fifth pass
-                                            VSS 0.74% (5.16 mV)
-both levels            3.0%    21.0 mV      at most 2.27%             sum of the worst of each level
+top, bumps to pins     2.0%    14.0 mV      1.15% (8.05 mV)           sb_full, reset copies
+PHY supply pins        2.0%    14.0 mV      VDD 0.65% (4.57 mV),      sb_full, reset copies
+                                            VSS 0.96% (6.73 mV)
+both levels            3.0%    21.0 mV      at most 1.76%             sum of the worst of each level
 ====================== ======= ============ ========================= ==============================
 
 The PHY pin figure comes from ``scripts/ir_phy_pins.py`` (``make
-ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (record "Top, fifth pass: full
-sign-off"). The fifth pass had the earlier outline and its bump plan of 99
-``VDD`` and 88 ``VSS`` bumps. On the frozen outline only the flow's drop
-estimate has run, which draws the partitions' and the PHY's currents and
-nothing for the top's cells. It read 0.29% for ``VDD`` and 0.20% for ``VSS``
-at the PHY pins, on the earlier bump plan (record "Top grid: M2 to M7 stacks on
-the M3 tracks"). The drop assumes that the PHY's own grid ties its supply
+ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (record "Top,
+reset copies"). The grid's M2 to M7 stacks keep 4 of their 10 V3 cuts there,
+so that their M3 bars leave the hub's tracks free, and sign-off's drop passes
+with them. The drop assumes that the PHY's own grid ties its supply
 pieces together, as sign-off models a macro. A PHY without such a grid would
 read more, and its data sheet says nothing of it.
 
@@ -479,63 +481,46 @@ Open misses
 
 Every check stays open until one ``make signoff`` run passes at both levels.
 The misses below stand in ``signoff/pending`` under the key given, with their
-best figure.
+figure on the current build.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 55 25
 
    * - key
-     - miss and best figure
+     - miss and figure
      - run or record
    * - ``crayfish_sb:slack``
-     - Setup -162.0 ps at SS in ``func``, from a queue head through the
-       grant's select fanout into ``tx_beat`` (1,023 endpoints). Hold
-       -12.1 ps at FF on queue scan inputs and -12.3 ps at SS on
-       ``u_phy/tx_ready`` into ``tx_beat``. The grant stage that answers the
-       setup path is in the RTL but has not been routed at the top.
-     - run sb_full, record "Top, fifth pass: full sign-off"
-   * - ``crayfish_sb:routing``
-     - Six M3 spacings between the grid's via stacks and signal wires in the
-       hub. The grid now keeps its stacks' M3 bars on the tracks, which
-       clears the six against the fifth pass's wires, but no top has been
-       routed on it.
-     - run sb_full, record "Top grid: M2 to M7 stacks on the M3 tracks"
-   * - ``crayfish_sb:record``
-     - Sign-off's recorded setup slack is the fourth pass's -118.2 ps against
-       -162.0 ps now, until a full run with ``--record``.
-     - run sb_full
+     - Setup -57.2 ps at SS in ``func`` on 10 endpoints, the link inputs of
+       the outer channels (``u_rx_beat`` through four repeaters to
+       ``u_channel_0``, ``u_channel_7/link_clear``) and three ``u_tx_arbiter``
+       registers. Hold -15.1 ps at SS on 306 paths from the PHY's receive
+       outputs into ``u_rx_beat``.
+     - run sb_full, record "Top, reset copies"
+   * - ``crayfish_sb:electrical``
+     - Three pins of ``u_tx_beat`` over the slew limit at SS (334.5 ps
+       against 320).
+     - run sb_full, record "Top, reset copies"
    * - ``flat_timing``
-     - ``func`` setup -162.0 ps (SS), hold -41.3 ps (SS) and -37.2 ps (FF).
-       ``shift`` hold -41.3 ps (SS) and -32.0 ps (FF), with setup met by
-       6,327.7 ps.
-     - records "Top, fifth pass" and "Flat timing in shift, and the partition
-       port budgets"
-   * - ``insertion_and_skew``
-     - Insertion 549.0 ps within 595, skew 193.6 ps against 100 on the routed
-       fifth pass. The frozen tree estimates 58.7 ps but is not routed yet.
-       The frozen partition's own clock spans 103.5 to 253.4 ps.
-     - records "Top clock tree on the frozen outline" and "Channel partition
-       on the frozen outline"
+     - ``func`` at SS: setup -124.1 ps on 63 endpoints (the outer channels'
+       link inputs, and the mesh inputs of seven partitions by up to
+       18.8 ps), hold -15.1 ps (the PHY into ``u_rx_beat``). ``shift`` at SS
+       has the same hold miss. Both modes pass at FF.
+     - record "Top, reset copies"
    * - ``top_eco``
-     - The top's hold ECO took hold from -49.6 to -22.4 ps, but its routing
-       did not converge, so it is off and the database carries the route
-       stage's hold misses.
-     - records "Top, third pass", "Top, fifth pass" and "Top, grant stage
-       trial"
+     - The ECO stage now reads its parasitics as sign-off does. Its first
+       run on the current build stopped for memory beside sign-off, so the
+       final database is the route repair stage's.
+     - record "Top, reset copies"
    * - ``make_signoff``
-     - The top's tree stage refuses the frozen partition's views (253.4 ps
-       against 250), and the top's detailed router on the frozen outline ran
-       out of memory in round 8 twice (37 and 49 GB, 55 violations left). The
-       last clean run that ran through (commit 0c2e648) was on the earlier
-       outlines and ended SIGNOFF OPEN.
-     - records "Top clock tree on the frozen outline" and "``make signoff``
-       from a clean checkout"
+     - No ``make signoff`` from a clean checkout has run at this commit. Each
+       level was built and signed off by its own commands in one build
+       folder.
+     - record "Top, reset copies"
 
-Besides these, the top has not yet been built on the partition with the link
-hold budget nor on the reshaped grid together. The partition on the frozen
-outline passes its own sign-off (run channel_combined_rec, SIGNOFF PASS, setup
-+36.2 ps at SS and hold +5.7 ps at FF, 53.0% utilization), but the top cannot
-use its views until its clock spread is brought inside the budget. The PHY's
+The top's last sign-off run read the partition's run from before the reset
+copies and failed its ``levels`` item. The partition was signed off again at
+this RTL (run channel_reset_rec, SIGNOFF PASS), and the top has not been signed
+off since. The PHY's
 pin geometry and its RX timing assumption wait for the PHY owner's
 confirmation.

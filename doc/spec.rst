@@ -369,17 +369,15 @@ pin's placement and for repair. An earlier trunk through the band to partition
 inside a partition came to about 600 ps. That is why the trunk runs in the
 port strip.
 
-The budgets are not all met yet. Flat timing of the routed fifth pass gave
-549.0 ps of insertion at most and 193.6 ps of skew (run record "Top, fifth
-pass"), from a tree that clocked the partitions 60 ps ahead of the hub and
-``tx_beat`` behind it on purpose. The present tree has no deliberate skew, and
-its tree stage on the frozen outline estimates 436.0 ps of insertion and
-58.7 ps of skew (run record "Top clock tree on the frozen outline"). The
-frozen partition's views give 184.0 to 238.8 ps from its clock pin at the slow
-corner, within its 250 ps, and the top built on them estimates 432.5 ps of
-insertion and 65.9 ps of skew at its tree stage (run record "Top routed on the
-frozen outline"), where flat timing of the routed top gives 463.1 ps and 77.8 ps. These figures count the PHY's sampling point from its data sheet
-and the SRAMs' clock pins from their typical views, so they are estimates.
+The budgets hold on the routed top. Flat timing of the top rebuilt with the
+reset copies gives 466.3 ps of insertion at most and 72.6 ps of skew at the
+slow corner (run record "Top, reset copies"), from a tree without deliberate
+skew. The fifth pass, whose tree clocked the partitions 60 ps ahead of the hub
+and ``tx_beat`` behind it on purpose, had given 549.0 ps and 193.6 ps (run
+record "Top, fifth pass"). The frozen partition's views give 184.0 to 238.8 ps
+from its clock pin at the slow corner, within its 250 ps. These figures count
+the PHY's sampling point from its data sheet and the SRAMs' clock pins from
+their typical views, so they are estimates.
 
 The PHY samples its TX pins and launches its RX pins 150 ps after its clock
 pin, so its pin is clocked about 150 ps before the registers. Both sides of the
@@ -856,17 +854,19 @@ PASS). Paths into the SRAMs rest on their typical-only views, so these slacks
 are estimates.
 
 Flat timing checks the budgets from the other side, by how much of the cycle
-the top uses outside each partition. On both routed levels of the fourth
-``make signoff`` run (commit 0c2e648, first-pass outlines, before the grant
-stage) the link side used 433.2 to 725.7 ps on inputs and 243.5 to 629.7 ps on
-outputs against 500 at the slow corner, and the mesh inputs 449.6 to 486.2 ps
-against 350 (run record "Flat timing in shift, and the partition port
-budgets"). The link input budget held only for partitions 3 and 4, and three
-of the outer partitions missed setup at their link inputs by up to 46.5 ps.
-The mesh inputs use more than 350 ps because the top's port buffer and its
-wire lie outside the partition. They still met setup, and missed hold by up to
-17.1 ps. No flat run has been made on the frozen outlines, since no top on
-them has been routed.
+the top uses outside each partition. On the routed top with the reset copies
+(run record "Top, reset copies", ``make flat-timing``, func at the slow
+corner, each edge net joined whole) the link side used 426.6 to 860.2 ps on
+inputs and 393.9 to 660.6 ps on outputs against 500, and the mesh inputs 751.7
+to 765.9 ps against 350. The link input budget held for partitions 3 and 4
+only, and the link inputs of partitions 0, 1 and 7 missed setup by up to
+124.1 ps, on paths from ``rx_beat`` across the band. The mesh inputs use more
+than 350 ps because the top's port buffer, its hold delay cells and the wire
+into the partition lie outside the partition. Seven partitions missed setup
+there by up to 18.8 ps, behind delay cells of a 30 ps hold margin that flat
+timing shows to have been too large, while their hold stood at 65.7 ps or
+more. The budgets stay as they are. The misses are the top's to close, by
+clocking ``rx_beat`` at the register mean and by a smaller mesh hold margin.
 
 ========== ================== ===================
 level      signal layers      power layers

@@ -43,6 +43,8 @@ record                           what it decided
 ``top_grid_m3.rst``              the grid's M3 stack bars on the M3 tracks, not yet routed
 ``top_clock_frozen.rst``         top on the frozen outline: tree without deliberate skew, scan by leaf
 ``top_route_frozen.rst``         top routed on the frozen outline, its partial sign-off and own checks
+``top_reset_copies.rst``         top rebuilt with the reset copies, whole sign-off, edge nets in
+                                 flat timing, hand-off view fixes, the ECO's parasitics
 ``history.rst``                  status history, earlier passes' figures, surviving mutants
 ================================ ==================================================
 

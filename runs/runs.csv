@@ -80,3 +80,8 @@ top_clock_frozen tree run 4 global route after slew repair,top,global_route,-164
 top_clock_frozen trial tree run on the link-budget partition (latency set by hand),top,cts,-94.5,-320.3,8.0,,,
 partition_frozen channel_clock_rec sign-off (clock spread bound),partition,signoff,18.9,0.0,4.4,,0,2422.8
 top_route_frozen sb_full (timing and routing only),top,signoff,-122.6,-8475.0,-5.6,2,7,
+top_reset_copies tree stage (mesh hold margin 30 ps),top,cts,0.6,0.0,16.0,,,
+top_reset_copies global route before setup repair,top,global_route,-98.9,-6290.5,-17.0,0,,
+top_reset_copies global route after setup repair,top,global_route,-14.3,-57.6,-17.3,0,,
+top_reset_copies sb_full (whole sign-off),top,signoff,-57.2,-159.0,-15.1,0,0,
+partition_frozen channel_reset_rec sign-off at the reset copies' RTL,partition,signoff,18.9,0.0,4.4,,0,2422.8

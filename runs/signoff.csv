@@ -20,23 +20,25 @@ crayfish_channel,setup_slack_ns,0.01891
 crayfish_channel,synth_cells,9614
 crayfish_channel,timed_endpoints,17055
 crayfish_channel,wire_length_um,261184
-crayfish_sb,bench_cycles,7745
-crayfish_sb,bench_free_to_credit_cycles,3
+crayfish_sb,bench_cycles,7766
+crayfish_sb,bench_free_to_credit_cycles,4
+crayfish_sb,bench_free_to_credit_two_drops_cycles,4
+crayfish_sb,bench_restart_turnaround_cycles,5
 crayfish_sb,bench_rx_stores_per_cycle,0.624
 crayfish_sb,bench_token_to_publish_cycles,6
-crayfish_sb,bench_top_rate_rx_stores_per_cycle,0.188
+crayfish_sb,bench_top_rate_rx_stores_per_cycle,0.185
 crayfish_sb,bench_top_rate_tx_stores_per_cycle,0.188
-crayfish_sb,bench_tx_stores_per_cycle,0.625
-crayfish_sb,cell_area_um2,10701.1
-crayfish_sb,core_area_um2,269373
-crayfish_sb,die_area_um2,270666
+crayfish_sb,bench_tx_stores_per_cycle,0.624
+crayfish_sb,cell_area_um2,11473.2
+crayfish_sb,core_area_um2,275198
+crayfish_sb,die_area_um2,276511
 crayfish_sb,excepted_endpoints,84
 crayfish_sb,exceptions,6
-crayfish_sb,hold_slack_ns,-0.030562
+crayfish_sb,hold_slack_ns,-0.015112
 crayfish_sb,max_delays_ns,10.943
 crayfish_sb,period_ns,0.943
-crayfish_sb,power_mw,401.318
-crayfish_sb,setup_slack_ns,-0.118207
-crayfish_sb,synth_cells,25975
-crayfish_sb,timed_endpoints,76147
-crayfish_sb,wire_length_um,1.56625e+06
+crayfish_sb,power_mw,399.054
+crayfish_sb,setup_slack_ns,-0.057166
+crayfish_sb,synth_cells,36945
+crayfish_sb,timed_endpoints,79795
+crayfish_sb,wire_length_um,1.5324e+06

@@ -244,7 +244,8 @@ Sign-off of the routed top
 --------------------------
 
 ``signoff run signoff/crayfish_sb.toml --record -j 12 --out build/signoff/sb_full`` on the final
-database of the route repair stage. It agrees with the final stage's report::
+database of the route repair stage took 76 minutes, the first whole top sign-off since the
+fifth pass (4 hours 9 minutes at ``-j 2``)::
 
   FAIL  electrical   11 of 13 items passed
         fail slew/func/SS: 3 pins over; worst u_tx_beat/_07882_/A2 0.3345 ns (at most 0.32)
@@ -252,9 +253,31 @@ database of the route repair stage. It agrees with the final stage's report::
         fail setup/func/SS: -0.057166 ns, u_rx_beat/_1675_/QN to u_channel_0/link_rx_lane[8]; 10 of 34722 endpoints miss
         fail hold/func/SS: -0.015112 ns, u_phy/rx_beat[521] to u_rx_beat/_1676_/D; 306 of 34721 endpoints miss
         fail hold/shift/SS: the same
-  PASS  ir, drc, grid, parasitics, power, macros, corners, gatesim, mutants, equiv, rtl, ...
+  FAIL  routing      6 of 7 items passed
+        fail pending/*: nothing fails under the pending row crayfish_sb:routing: remove the row
+  FAIL  levels       0 of 1 items passed
+        fail crayfish_channel: build/signoff/channel_full/report.json says PASS, but changed since: rtl/reset_sync.sv, rtl/crayfish_sb.sv
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row crayfish_sb:record: remove the row
+  SIGNOFF FAIL crayfish_sb (not signed off): 24 passed; failed: routing, electrical, levels, record; open: slack
 
-The DRC deck passes on the stacks of four V3 cuts, and sign-off's drop passes.
+Routing passes with no router violation and no short, so its pending row is removed, and so is
+the record's, since this run wrote its figures to ``runs/signoff.csv``. The partition's sign-off
+predates the reset copies, whose files its bench also reads, so it was run again at this RTL
+(section "Partition sign-off at this RTL"). The DRC deck passes on the stacks of four V3 cuts,
+and so do lvs, grid, ir, power, clocks, sdc, constrained, exceptions, gatesim, mutants, equiv and
+rtl.
+
+========================== ====================================== ======================================
+figure (sign-off)          fifth pass, first outlines             this run, frozen outline
+========================== ====================================== ======================================
+setup, SS                  -162.0 ps                              -57.2 ps, 10 endpoints
+hold                       -12.3 ps (SS)                          -15.1 ps (SS), 306 endpoints; FF +3.2 ps
+router violations          6 M3 spacings                          0
+static drop                VDD 1.66%, VSS 1.11%                   1.15% (8.0 mV)
+clock latency, skew        (not comparable)                       405.0 ps, 54.9 ps
+power                      (not comparable)                       399.1 mW, 362.6 mW of it in macros
+========================== ====================================== ======================================
 
 The ECO's parasitics
 --------------------
@@ -278,3 +301,78 @@ unannotated::
 
 Every earlier ECO run timed the hub's kept modules without their wires in the same way, which may
 be part of why they changed so many cells (1,960 in the fifth pass).
+
+Partition sign-off at this RTL
+------------------------------
+
+The top's ``levels`` check refused the partition's run channel_clock_rec, since the partition's
+bench also reads ``rtl/reset_sync.sv`` and ``rtl/crayfish_sb.sv``. The same partition, unchanged,
+was signed off again at this RTL (``signoff run signoff/crayfish_channel.toml --record -j 4``,
+run channel_reset_rec)::
+
+  SIGNOFF PASS crayfish_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of channel_clock_rec: setup +18.9 ps, hold +4.4 ps, 2,422.8 um² of cells.
+The top's sign-off above ran before it and has not been run again, so its ``levels`` item still
+reads the earlier partition run.
+
+Own checks
+----------
+
+On sign-off's netlists and parasitics of this top (run sb_full) and of the partition:
+
+=========================== ======================================== ======================================
+check                       earlier record (a044dd3)                 this run
+=========================== ======================================== ======================================
+flat func SS                setup -122.6, hold -8.9 ps (halved nets) setup -124.1 ps (63), hold -15.1 ps (306)
+flat func FF                hold -24.9 ps (halved nets)              PASS, setup +263.9, hold +3.2 ps
+flat shift SS               PASS                                     hold -15.1 ps (306), setup +6,215.3 ps
+flat shift FF               hold -14.4 ps (halved nets)              PASS, hold +3.2 ps
+insertion, skew             463.1 ps, 77.8 ps                        466.3 ps, 72.6 ps (PASS)
+PHY clock pin               -159.8 ps from the register mean         -168.6 ps (planned about -150)
+SLVT share                  4.0%                                     4.0% (top 2.6%, partition 4.7%)
+widest channel              10.03 um                                 10.03 um
+scan shift, 40 chains       PASS                                     PASS, 4,084 cycles
+drop at the PHY's pins      0.58% VDD, 0.74% VSS (fifth pass)        0.65% VDD, 0.96% VSS
+=========================== ======================================== ======================================
+
+Flat timing at SS finds what sign-off finds and two things it does not. The link inputs of the
+outer channels miss by more than the views say, since the flat path runs on into the partition
+(``u_rx_beat/_1675_`` to ``u_channel_0/u_rx_lanes/_1586_/D``, -124.1 ps; ``u_channel_1`` -41.8 ps,
+``u_channel_7`` -43.9 ps). The mesh inputs of seven partitions miss setup by 7.7 to 18.8 ps: their
+outside now holds the port buffer, the mesh hold delay cells of the 30 ps margin and the
+partition's own wire, 751.7 to 765.9 ps of the cycle where the specification gives 350, and
+their hold at SS is 65.7 to 70.8 ps. The partition views without a driver read these setup arcs
+63 ps shorter than before, so sign-off does not see them.
+
+============ ================= ================= ======================
+partition    link inputs (ps)  link outputs (ps) mesh inputs (ps)
+============ ================= ================= ======================
+u_channel_0  860.2, -124.1     584.6, +102.6     765.7, -10.2
+u_channel_1  735.1, -41.8      645.7, +52.7      751.7, -13.6
+u_channel_2  625.6, +54.3      455.0, +198.0     760.4, -18.8
+u_channel_3  495.7, +187.3     420.1, +270.2     758.7, -17.0
+u_channel_4  426.6, +271.4     393.9, +256.1     757.4, -7.7
+u_channel_5  566.3, +156.1     418.9, +258.4     763.6, +2.4
+u_channel_6  700.7, +23.8      547.3, +145.9     765.9, -18.2
+u_channel_7  800.7, -43.9      660.6, +24.2      754.5, +14.5
+============ ================= ================= ======================
+
+Each cell gives how much of the cycle the top uses outside the partition, against 500 ps on the
+link side and 350 ps on the mesh side, and the flat setup slack at SS.
+
+What this run decided
+---------------------
+
+* The reset copies removed the reset chain: setup at SS went from -122.6 to -57.2 ps in
+  sign-off, and from 218 to 10 failing endpoints.
+* Stacks of four V3 cuts took the route stage's M3 shorts from 43 to 5, and the route repair
+  stage left none. Sign-off's routing and DRC pass.
+* The 30 ps mesh hold margin was too much. It rested on flat timing that had lost the
+  partitions' side of each edge net, and it costs the mesh inputs their setup in flat timing.
+  The next pass goes back to 15 ps or less.
+* Still open: the outer channels' link inputs (-57.2 ps in sign-off, -124.1 ps flat), the PHY's
+  receive outputs into ``u_rx_beat`` (hold -15.1 ps at SS on 306 endpoints, met at the tree
+  stage with 20 ps), three slew pins in ``u_tx_beat`` and the mesh input setup in flat timing.
+  ``u_rx_beat``'s registers are clocked 456.5 ps on average, 30 ps after the register mean, which
+  costs both the link setup that starts there and the hold of the PHY paths that end there.
