@@ -376,3 +376,24 @@ What this run decided
   stage with 20 ps), three slew pins in ``u_tx_beat`` and the mesh input setup in flat timing.
   ``u_rx_beat``'s registers are clocked 456.5 ps on average, 30 ps after the register mean, which
   costs both the link setup that starts there and the hold of the PHY paths that end there.
+
+Hand-off views of this build
+----------------------------
+
+``make handoff`` on this build first stopped at the Liberty files: the outputs that a large
+buffer drives have load tables from 11.52 fF up, and the check refused to read a table that does
+not span its 4 fF load. It now extends a table along its end segment, as a timer does, and its
+bad case still names all six faults. The check then passes 24 of 26 items::
+
+  PASS SS clock insertion: view 226.1 to 429.1 ps, flat 227.0 to 466.3 ps at derates 0.95 and 1.05
+  PASS FF clock insertion: view 155.2 to 282.2 ps, flat 153.3 to 304.2 ps
+  FAIL SS mesh input setup: ... within 35.5 ps (at most 10) at mesh_in_data[186] and mesh_in_valid
+  FAIL SS mesh input hold: ... within 20.9 ps (at most 10) at mesh_in_data[80]
+  PASS FF mesh input setup, FF mesh input hold, and the mesh outputs at both corners (0.5 to 6.1 ps)
+  handoff_check: FAIL, 24 of 26 checks pass, tolerance 10 ps
+
+The two misses are the mesh inputs at SS, where the channels differ by up to 35.5 ps between the
+view and flat timing. Only some channels' inputs have a hold delay cell behind the port buffer,
+and the view's input arcs are scalar, for a sharp edge at the pin, while flat timing sees each
+channel's own slew. This has not been traced further; the views of this build are not fit for
+hand-off at SS on the mesh inputs.

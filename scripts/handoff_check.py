@@ -224,7 +224,7 @@ def attributes(statements):
 
 
 def table_value(table, load):
-    """A table's value at the load, linear between its points, or its single value."""
+    """A table's value at the load, linear between its points and beyond its ends, or its single value."""
     complexes = {statement[1]: statement[2] for statement in table[3] if statement[0] == "complex"}
     values = [float(value) for value in ",".join(complexes["values"]).split(",")]
     if "index_1" not in complexes:
@@ -232,12 +232,18 @@ def table_value(table, load):
             raise ValueError(f"{table[1]} has {len(values)} values and no index")
         return values[0]
     points = [float(value) for value in complexes["index_1"][0].split(",")]
-    if len(points) != len(values) or not points[0] <= load <= points[-1]:
-        raise ValueError(f"{table[1]} does not span {load} fF")
-    for index in range(len(points) - 1):
-        if points[index] <= load <= points[index + 1]:
-            share = (load - points[index]) / (points[index + 1] - points[index])
-            return values[index] + share * (values[index + 1] - values[index])
+    if len(points) != len(values) or len(points) < 2:
+        raise ValueError(f"{table[1]} has {len(values)} values on {len(points)} points")
+    # A table whose first load lies above the load is extended along its first segment, as a
+    # timer does: ports that a large buffer drives get tables from 11.52 fF up.
+    if load < points[0]:
+        index = 0
+    elif load > points[-1]:
+        index = len(points) - 2
+    else:
+        index = next(index for index in range(len(points) - 1) if points[index] <= load <= points[index + 1])
+    share = (load - points[index]) / (points[index + 1] - points[index])
+    return values[index] + share * (values[index + 1] - values[index])
 
 
 def read_liberty(path, load):
