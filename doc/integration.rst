@@ -58,6 +58,12 @@ chip drives the pins with its own cells and ``write_timing_model`` would count
 a driver into every arc. Input arcs are scalar and hold for a sharp edge at
 the pin. The clock tree paths are the latencies from ``clk`` to the earliest
 and latest sampling point, partition trees included, without derates.
+On the current build the check passes 24 of 26 items. At the slow corner
+the mesh input arcs differ from flat timing by up to 35.5 ps (setup) and
+20.9 ps (hold) between channels, since only some channels' inputs have a hold
+delay cell and the view's scalar arcs ignore the slew it brings (record "Top,
+reset copies"). Until that is closed the block's SS view is not fit for timing
+the mesh inputs.
 Figures that rest on the fakeram7 memories, whose views have
 one typical corner, are estimates.
 

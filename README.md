@@ -8,7 +8,7 @@ The routed top on its frozen outline with the reset copies, drawn from its GDS (
 
 ## Status
 
-**The block is not signed off.** The channel partition signs off on its frozen outline with SIGNOFF PASS (run channel_reset_rec, at this RTL). The top was rebuilt from synthesis on its frozen outline with register copies of the hub's reset and signed off in whole for the first time since the fifth pass (run sb_full, record "Top, reset copies"). It routes clean, and its DRC, LVS, grid, drop, power and clock checks pass. It misses setup by 57.2 ps at the slow corner on 10 link inputs of the outer channels, hold by 15.1 ps at the slow corner on 306 paths from the PHY into `u_rx_beat`, and the slew limit on three pins. Flat timing across both levels also finds mesh input setup misses of up to 18.8 ps. No `make signoff` has run at this commit, so the views that `make handoff` builds are not signed off either. Every open miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** The channel partition signs off on its frozen outline with SIGNOFF PASS (run channel_reset_rec, at this RTL). The top was rebuilt from synthesis on its frozen outline with register copies of the hub's reset and signed off in whole for the first time since the fifth pass (run sb_full, record "Top, reset copies"). It routes clean, and its DRC, LVS, grid, drop, power and clock checks pass. It misses setup by 57.2 ps at the slow corner on 10 link inputs of the outer channels, hold by 15.1 ps at the slow corner on 306 paths from the PHY into `u_rx_beat`, and the slew limit on three pins. Flat timing across both levels also finds mesh input setup misses of up to 18.8 ps. No `make signoff` has run at this commit. `make handoff` builds the views from this build, and its own check passes 24 of 26 items: at the slow corner the mesh input arcs differ from flat timing by up to 35.5 ps between channels, so the views are not fit for hand-off there (record "Top, reset copies"). Every open miss stands in `signoff/pending` with its figure.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
