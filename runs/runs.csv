@@ -85,3 +85,4 @@ top_reset_copies global route before setup repair,top,global_route,-98.9,-6290.5
 top_reset_copies global route after setup repair,top,global_route,-14.3,-57.6,-17.3,0,,
 top_reset_copies sb_full (whole sign-off),top,signoff,-57.2,-159.0,-15.1,0,0,
 partition_frozen channel_reset_rec sign-off at the reset copies' RTL,partition,signoff,18.9,0.0,4.4,,0,2422.8
+top_reset_copies ECO before routing (flow mode, own extraction),top,eco,0.9,,,,,

@@ -397,3 +397,24 @@ view and flat timing. Only some channels' inputs have a hold delay cell behind t
 and the view's input arcs are scalar, for a sharp edge at the pin, while flat timing sees each
 channel's own slew. This has not been traced further; the views of this build are not fit for
 hand-off at SS on the mesh inputs.
+
+ECO on the routed top
+---------------------
+
+With its parasitics read as sign-off reads them, the ECO stage (``make top-eco TOP_ECO=1
+TOP_THREADS=4``, hold margin 4 ps) started from the route repair's database::
+
+  eco: before: setup -57.4 ps, hold -15.1 ps, TNS -312.5 ps
+  eco: after slew and setup repair: setup +0.9 ps (flow mode), 1 slew net buffered
+  Inserted 373 hold buffers.
+  eco: 409 cells new, resized or moved
+  eco: wires removed from 443 nets, 819 nets to route, 79909 keep their wires
+
+Its detailed routing went from 6,922 violations in round 0 to 806 in round 1, then stopped in
+round 2 at a pin without an access point on a cell the ECO had not touched
+(``g_queue[6].u_queue/_4203_/SI``, DRT-1231). The stage removed that cell's wires and started
+the router again, whose round 0 read 7,463. We stopped it there, 80 minutes in, since its end
+and a sign-off of its result did not fit in the time left. The first attempt of the same stage
+had been killed by the kernel for memory while sign-off ran beside it. ``TOP_ECO`` stays 0, and
+whether the stage converges on this database is open. Its setup and hold figures above are the
+flow's, on the ECO's own extraction before routing, and nothing of it was signed off.
