@@ -149,25 +149,34 @@ TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/c
   flow/top/grid_vias.tcl flow/top/hub_group.tcl flow/top/fill.tcl \
   flow/top/crayfish_sb.sdc
 
-# ECO on the routed top: slew, setup and hold repair on its extracted wires, then further routing
-# rounds. It starts from the route repair's database where that stage runs. Its hold margin is
-# its own and small, since a post-route ECO is for the last endpoints only: at the tree stage's
-# 20 ps the fifth pass's ECO changed 1,960 cells and did not route clean.
-TOP_ECO_ITERATIONS ?= 8
-TOP_ECO_HOLD_MARGIN ?= 4
-TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  TOP_ECO_ITERATIONS=$(TOP_ECO_ITERATIONS)
-TOP_ECO_SOURCE := $(TOP_DIR)/$(if $(filter 1,$(TOP_ROUTE_FIX)),route_fix,route)_unfilled.odb
-TOP_ECO_INPUTS := $(TOP_ECO_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
-  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
-
 # route repair: the nets of the route stage's last markers are routed again (flow/top/route_fix.tcl)
+# It comes before the ECO's settings, which name its database: set after them, TOP_ROUTE_FIX was
+# still empty there, and the ECO of the reset copies build started from the route stage's own.
 TOP_ROUTE_FIX ?= 1
 TOP_ROUTE_FIX_ITERATIONS ?= 7
 TOP_ROUTE_FIX_PASSES ?= 3
 # From the second pass on, signal nets with a pin this near a marker (um) are routed again too.
 TOP_ROUTE_FIX_REACH ?= 1.5
 TOP_ROUTE_FIX_INPUTS := $(TOP_DIR)/route_unfilled.odb $(TOP_DIR)/route.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
+
+# ECO on the routed top: slew, setup and hold repair on its extracted wires, then further routing
+# rounds. It starts from the route repair's database where that stage runs. Its hold margin is
+# its own and small, since a post-route ECO is for the last endpoints only: at the tree stage's
+# 20 ps the fifth pass's ECO changed 1,960 cells and did not route clean.
+TOP_ECO_ITERATIONS ?= 8
+TOP_ECO_HOLD_MARGIN ?= 2
+# setup margin in ps for the nets that the ECO routes again
+TOP_ECO_SETUP_MARGIN ?= 5
+# hold in ps that the delay buffers before the PHY's clock pin aim at, from and into the PHY
+TOP_ECO_PHY_HOLD ?= 8
+# 1: every scan enable net is routed again from the start (flow/top/eco.tcl)
+TOP_ECO_ENABLE_NETS ?= 0
+TOP_ECO_SETTINGS := $(TOP_SETTINGS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  TOP_ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  TOP_ECO_PHY_HOLD=$(TOP_ECO_PHY_HOLD) TOP_ECO_ENABLE_NETS=$(TOP_ECO_ENABLE_NETS)
+TOP_ECO_SOURCE := $(TOP_DIR)/$(if $(filter 1,$(TOP_ROUTE_FIX)),route_fix,route)_unfilled.odb
+TOP_ECO_INPUTS := $(TOP_ECO_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
+  flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
@@ -225,6 +234,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(call top_prerequisites,$(TOP_ROUT
 # The route stage writes its database before filling too, and the ECO starts from that one.
 $(TOP_DIR)/route_unfilled.odb: $(TOP_DIR)/route.odb ;
 $(TOP_DIR)/route.drc.rpt: $(TOP_DIR)/route.odb ;
+$(TOP_DIR)/route_fix_unfilled.odb: $(TOP_DIR)/route_fix.odb ;
 
 $(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.stamp $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS))
 	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) TOP_ROUTE_FIX_REACH=$(TOP_ROUTE_FIX_REACH) \

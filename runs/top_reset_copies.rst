@@ -402,7 +402,10 @@ ECO on the routed top
 ---------------------
 
 With its parasitics read as sign-off reads them, the ECO stage (``make top-eco TOP_ECO=1
-TOP_THREADS=4``, hold margin 4 ps) started from the route repair's database::
+TOP_THREADS=4``, hold margin 4 ps) was meant to start from the route repair's database. It
+started from the route stage's own, with its 9 markers: ``mk/top.mk`` chose the database before
+it set ``TOP_ROUTE_FIX``, which was still empty there (found and fixed in record "Top ECO on the
+PHY clock")::
 
   eco: before: setup -57.4 ps, hold -15.1 ps, TNS -312.5 ps
   eco: after slew and setup repair: setup +0.9 ps (flow mode), 1 slew net buffered

@@ -52,11 +52,74 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# PHY clock pin
+# The hub's register tree routed 40 to 50 ps later than the tree stage had estimated it: its
+# nets, at the layer's own spacing, extracted at about twice the capacitance per um that the
+# estimate takes from the trunk's double-spaced nets, while the PHY's branch, which is trunk,
+# routed as estimated. So the PHY pin led the register mean by 168.6 ps against the plan's 150,
+# and hold from the PHY's receive outputs into rx_beat missed by 15.1 ps at SS on 306 paths,
+# while hold into the PHY kept 33.2 ps at FF (record "Top, reset copies"). Delay buffers go in
+# front of the PHY pin, beside the last buffer of its branch, one at a time while hold from the
+# PHY is short of TOP_ECO_PHY_HOLD ps at either corner, as long as hold into it keeps that much.
+# The wire of the new net is not yet extracted, so the figures of this session are estimates
+# for this short net, and sign-off reads the routed result.
+proc phy_hold {direction} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    if {$direction eq "from"} {
+      set ends [find_timing_paths -from [get_cells u_phy] -path_delay min -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -to [get_pins u_phy/*] -path_delay min -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach end $ends {
+      set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+  }
+  if {$worst == 1e9} {
+    error "eco: no hold path $direction the PHY"
+  }
+  return $worst
+}
+set phy_target $::env(TOP_ECO_PHY_HOLD)
+set phy_delays 0
+set from_phy [phy_hold from]
+set into_phy [phy_hold to]
+puts [format "eco: PHY hold, from its outputs %.1f ps, into its inputs %.1f ps" $from_phy $into_phy]
+# A buffer costs hold into the PHY less than it gives hold from it, since the fast corner
+# limits the one and the slow corner the other, so the next buffer is judged by the last one's
+# cost into the PHY.
+set into_step 0.0
+while {$from_phy < $phy_target && $into_phy - $into_step > $phy_target && $phy_delays < 3} {
+  set phy_pin [get_pins u_phy/clk]
+  set phy_net [get_nets -of_objects $phy_pin]
+  set driver [[[sta::sta_to_db_net $phy_net] getFirstOutput] getInst]
+  set box [$driver getBBox]
+  set name clock_phy_delay[incr phy_delays]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_full_name $phy_net] -load_pins $phy_pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+  set last $into_phy
+  set from_phy [phy_hold from]
+  set into_phy [phy_hold to]
+  set into_step [expr {$last - $into_phy}]
+  puts [format "eco: delay buffer %d before the PHY pin beside %s, hold from the PHY %.1f ps, into it %.1f ps" \
+    $phy_delays [$driver getName] $from_phy $into_phy]
+}
+puts "eco: $phy_delays delay buffers before the PHY pin"
+foreach corner {slow fast} {
+  foreach end [find_timing_paths -from [get_cells u_phy] -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    puts [format "eco: setup from the PHY at the %s corner %.1f ps" $corner [expr {[$end slack] * 1e12}]]
+  }
+}
+
 # slew and setup repair
 # The routed top with the reset copies missed setup by 57.2 ps at SS on 10 endpoints of the outer
-# channels' link edge, and the slew limit on 3 pins of tx_beat, in sign-off.
+# channels' link edge, and the slew limit on 3 pins of tx_beat, in sign-off. The setup margin
+# stands for the wires that the changed nets get when routed again.
 repair_design -slew_margin 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 puts "eco: after slew and setup repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -176,10 +239,13 @@ proc route_detailed {block out attempt} {
   return 0
 }
 
-# Both stops of the third pass were on a flop's scan enable, whose nets kept their wires, so
-# every net on a scan enable pin is routed again from the start.
+# Both stops of the third pass were on a flop's scan enable, whose nets kept their wires, so with
+# TOP_ECO_ENABLE_NETS at 1 every net on a scan enable pin is routed again from the start. They are
+# 273 nets across the whole hub, beside the 819 nets that the ECO of the reset copies build
+# routed, and its router's first round ended at 6,922 markers. An ECO of a few cells leaves them
+# as routed, and a stop at a pin without access is retried on that cell's nets as above.
 set enable_nets [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(TOP_ECO_ENABLE_NETS) ? [$block getInsts] : {}}] {
   set iterm [$inst findITerm SE]
   if {$iterm eq "NULL"} continue
   set net [$iterm getNet]
