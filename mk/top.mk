@@ -5,6 +5,8 @@
 #   make top-cts        clock trunk, register tree and repair at the slow and fast corners
 #   make top-route      global route, antenna repair, detailed route and fill
 #   make top-route-fix  the nets of the route stage's last markers routed again, and fill
+#   make top-eco        ECO on the routed top: PHY clock delay, slew, setup and hold repair, routing
+#   make top-eco-vt     faster thresholds of the same footprint on the ECO's last setup paths
 #   make top-final      final database, netlist, GDS with the partitions, report
 #   make top-picture    runs/top_route.png from the final GDS
 #   make top-clock-probe  partition clock pins and mesh-input hold of PROBE_DIR/cts.odb (PROBE_WIRES placement or global)
@@ -178,10 +180,18 @@ TOP_ECO_SOURCE := $(TOP_DIR)/$(if $(filter 1,$(TOP_ROUTE_FIX)),route_fix,route)_
 TOP_ECO_INPUTS := $(TOP_ECO_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
+# threshold swap on the ECO's routed database (flow/top/eco_vt.tcl), setup margin in ps
+TOP_ECO_VT ?= 1
+TOP_ECO_VT_MARGIN ?= 5
+TOP_ECO_VT_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
+  flow/top/eco_vt.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
+
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
-TOP_ECO ?= 0
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
+# On the reset copies build the ECO delays the PHY's clock and repairs setup on 51 cells, and
+# routes clean (record "Top ECO on the PHY clock"), so it is on.
+TOP_ECO ?= 1
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_VT)),eco_vt,eco).odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
 TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl flow/top/names.tcl \
   flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
@@ -200,6 +210,9 @@ $(TOP_DIR)/route_fix.stamp: $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS)) FO
 
 $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
+
+$(TOP_DIR)/eco_vt.stamp: $(call top_prerequisites,$(TOP_ECO_VT_INPUTS)) FORCE
+	$(call top_stamp,$(TOP_SETTINGS) TOP_ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT),$(TOP_ECO_VT_INPUTS))
 
 $(TOP_DIR)/final.stamp: $(call top_prerequisites,$(TOP_FINAL_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FINAL_INPUTS))
@@ -251,6 +264,14 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPU
 	  || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	test -s $@
 
+$(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp $(call top_prerequisites,$(TOP_ECO_VT_INPUTS))
+	$(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/eco.odb STAGE_DB=$(TOP_DIR)/eco_vt_input.odb STAGE_OUTPUT=$(TOP_DIR)/eco_vt_input.spef \
+	  openroad -no_splash -exit flow/top/extract.tcl >$(TOP_DIR)/eco_vt_extract.log 2>&1 || { tail -20 $(TOP_DIR)/eco_vt_extract.log; exit 1; }
+	set -o pipefail; $(TOP_ENV) TOP_ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ECO_SPEF=$(TOP_DIR)/eco_vt_input.spef \
+	  STAGE_INPUT=$(TOP_DIR)/eco_vt_input.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/eco_vt.tcl >$(TOP_DIR)/eco_vt.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_vt.log; exit 1; }
+	test -s $@
+
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(call top_prerequisites,$(TOP_FINAL_INPUTS))
 	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_FINAL_SOURCE) STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
@@ -285,10 +306,11 @@ top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-route-fix: $(TOP_DIR)/route_fix.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-eco-vt: $(TOP_DIR)/eco_vt.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-final top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-eco-vt top-final top-picture
 
 FORCE:
 

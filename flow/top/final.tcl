@@ -66,7 +66,7 @@ report_parasitic_annotation >> $rpt
 
 # global route overflow and router markers, from the logs of the route and ECO stages
 set stages {}
-set logged [expr {[file tail $::env(STAGE_INPUT)] eq "eco.odb" ? {route eco} : {route}}]
+set logged [expr {[string match eco*.odb [file tail $::env(STAGE_INPUT)]] ? {route eco} : {route}}]
 foreach stage $logged {
   set path [file dirname $::env(STAGE_INPUT)]/$stage.log
   if {[file exists $path]} {
