@@ -54,7 +54,26 @@ partition-utilization-final:
 	  2>/dev/null | tee $(OWN)/partition_utilization.txt
 	grep -E '^utilization_pct [0-9.]+$$' $(OWN)/partition_utilization.txt
 
-.PHONY: flat-timing $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization-final
+# Threshold swaps of the top's cells chosen on flat timing at SS in func, from the sign-off run's
+# netlists and parasitics (scripts/flat_vt_swap.tcl). It writes flow/top/eco_flat_swaps.txt, a
+# generated file that is committed, and the top's eco_flat stage makes the swaps.
+FLAT_SWAP_MARGIN ?= 5
+FLAT_SWAP_DIR := $(OWN)/flat_swap
+flat-vt-swaps:
+	rm -rf $(FLAT_SWAP_DIR) && mkdir -p $(FLAT_SWAP_DIR)/session
+	python3 scripts/flat_stitch.py --top-spef $(FLAT_TOP_SPEF_DIR)/SS.spef --partition-spef $(FLAT_PARTITION_SPEF_DIR)/SS.spef \
+	  --top-out $(FLAT_SWAP_DIR)/top_stitched.spef --partition-out $(FLAT_SWAP_DIR)/partition_internal.spef \
+	  >$(FLAT_SWAP_DIR)/stitch.txt
+	FLAT_OUT=$(FLAT_SWAP_DIR)/session FLAT_CORNER=SS FLAT_MODE=func FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_SWAP_DIR)/top_stitched.spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_SWAP_DIR)/partition_internal.spef FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
+	  FLAT_SWAP_MARGIN=$(FLAT_SWAP_MARGIN) FLAT_SWAP_LIST=$(FLAT_SWAP_DIR)/eco_flat_swaps.txt \
+	  sta -no_splash -threads $(OWN_THREADS) -exit scripts/flat_vt_swap.tcl >$(FLAT_SWAP_DIR)/sta.log 2>&1 \
+	  || { tail -20 $(FLAT_SWAP_DIR)/sta.log; exit 1; }
+	grep '^flat_vt_swap:' $(FLAT_SWAP_DIR)/sta.log
+	cp $(FLAT_SWAP_DIR)/eco_flat_swaps.txt flow/top/eco_flat_swaps.txt
+
+.PHONY: flat-vt-swaps flat-timing $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization-final
 
 # Trial inputs from the placed databases
 # Netlists and SPEF estimated from placement stand in for the routed ones. With no clock tree

@@ -7,6 +7,7 @@
 #   make top-route-fix  the nets of the route stage's last markers routed again, and fill
 #   make top-eco        ECO on the routed top: PHY clock delay, slew, setup and hold repair, routing
 #   make top-eco-vt     faster thresholds of the same footprint on the ECO's last setup paths
+#   make top-eco-flat   the same on the paths that flat timing finds short (list by make flat-vt-swaps)
 #   make top-final      final database, netlist, GDS with the partitions, report
 #   make top-picture    runs/top_route.png from the final GDS
 #   make top-clock-probe  partition clock pins and mesh-input hold of PROBE_DIR/cts.odb (PROBE_WIRES placement or global)
@@ -186,12 +187,17 @@ TOP_ECO_VT_MARGIN ?= 5
 TOP_ECO_VT_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco_vt.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
+# threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-vt-swaps
+TOP_ECO_FLAT ?= 1
+TOP_ECO_FLAT_SWAPS := flow/top/eco_flat_swaps.txt
+TOP_ECO_FLAT_INPUTS := $(TOP_DIR)/eco_vt.odb $(TOP_ECO_FLAT_SWAPS) flow/top/eco_flat.tcl
+
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped
 # with the router's third round at 11,723 violations, up from 2,060 (record "Top, third pass").
 # On the reset copies build the ECO delays the PHY's clock and repairs setup on 51 cells, and
 # routes clean (record "Top ECO on the PHY clock"), so it is on.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_VT)),eco_vt,eco).odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_VT)),$(if $(filter 1,$(TOP_ECO_FLAT)),eco_flat,eco_vt),eco).odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
 TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl flow/top/names.tcl \
   flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
@@ -213,6 +219,9 @@ $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 
 $(TOP_DIR)/eco_vt.stamp: $(call top_prerequisites,$(TOP_ECO_VT_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS) TOP_ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT),$(TOP_ECO_VT_INPUTS))
+
+$(TOP_DIR)/eco_flat.stamp: $(call top_prerequisites,$(TOP_ECO_FLAT_INPUTS)) FORCE
+	$(call top_stamp,,$(TOP_ECO_FLAT_INPUTS))
 
 $(TOP_DIR)/final.stamp: $(call top_prerequisites,$(TOP_FINAL_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS),$(TOP_FINAL_INPUTS))
@@ -272,6 +281,12 @@ $(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp $(call top_prerequisites,$(TOP_EC
 	  || { tail -20 $(TOP_DIR)/eco_vt.log; exit 1; }
 	test -s $@
 
+$(TOP_DIR)/eco_flat.odb: $(TOP_DIR)/eco_flat.stamp $(call top_prerequisites,$(TOP_ECO_FLAT_INPUTS))
+	set -o pipefail; ECO_FLAT_SWAPS=$(TOP_ECO_FLAT_SWAPS) STAGE_INPUT=$(TOP_DIR)/eco_vt.odb STAGE_OUTPUT=$@ \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/eco_flat.tcl >$(TOP_DIR)/eco_flat.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_flat.log; exit 1; }
+	test -s $@
+
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(call top_prerequisites,$(TOP_FINAL_INPUTS))
 	set -o pipefail; $(TOP_ENV) STAGE_INPUT=$(TOP_FINAL_SOURCE) STAGE_OUTPUT=$@ \
 	  openroad -no_splash -exit flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
@@ -307,10 +322,11 @@ top-route: $(TOP_DIR)/route.odb
 top-route-fix: $(TOP_DIR)/route_fix.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-eco-vt: $(TOP_DIR)/eco_vt.odb
+top-eco-flat: $(TOP_DIR)/eco_flat.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-eco-vt top-final top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-eco-vt top-eco-flat top-final top-picture
 
 FORCE:
 
