@@ -10,10 +10,12 @@ These notes give what the chip team needs to place, power and time it. The
 ports and the protocol are specified in the Crayfish-SB interface
 document, and sizes and budgets in the Crayfish-SB specification.
 
-The block is not signed off. Figures below name the run or run record that
-made them. The current build is the top on its frozen outline with register
-copies of the hub's reset, routed and signed off in whole (run sb_full,
-record "Top, reset copies"), with the partition of run channel_reset_rec.
+Both levels sign off, but the block is not released as signed off, since no
+``make signoff`` from a clean checkout has run. Figures below name the run or
+run record that made them. The current build is the top on its frozen outline
+with register copies of the hub's reset, routed, then changed by three ECO
+stages on the routed database and signed off in whole (run sb_flat, record
+"Top ECO on the PHY clock"), with the partition of run channel_reset_rec.
 Figures still taken from the fifth pass, which was laid out on the earlier
 880.128 um wide outline, are marked as such.
 
@@ -59,11 +61,11 @@ a driver into every arc. Input arcs are scalar and hold for a sharp edge at
 the pin. The clock tree paths are the latencies from ``clk`` to the earliest
 and latest sampling point, partition trees included, without derates.
 On the current build the check passes 24 of 26 items. At the slow corner
-the mesh input arcs differ from flat timing by up to 35.5 ps (setup) and
-20.9 ps (hold) between channels, since only some channels' inputs have a hold
-delay cell and the view's scalar arcs ignore the slew it brings (record "Top,
-reset copies"). Until that is closed the block's SS view is not fit for timing
-the mesh inputs.
+the mesh input arcs differ from flat timing by up to 21.3 ps (setup) and
+20.7 ps (hold) between channels (35.5 and 20.9 ps before the ECO), since only
+some channels' inputs have a hold delay cell and the view's scalar arcs ignore
+the slew it brings (record "Top ECO on the PHY clock"). Until that is closed
+the block's SS view is not fit for timing the mesh inputs.
 Figures that rest on the fakeram7 memories, whose views have
 one typical corner, are estimates.
 
@@ -220,34 +222,35 @@ Insertion by group
 
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
 point of a flat run, in the groups that the top's tree balances. These are the
-routed top's with the reset copies, at the slow corner in ``func`` (record
-"Top, reset copies"). Since that record, flat timing joins the two halves of
-each net across a partition edge, so a partition's clock pin carries its own
-side of the clock net.
+routed top's after the ECO, at the slow corner in ``func`` (run sb_flat, record
+"Top ECO on the PHY clock"). Flat timing joins the two halves of each net
+across a partition edge, so a partition's clock pin carries its own side of the
+clock net.
 
 ==================== ================ ========== ============== ============
 group                sampling points  mean (ps)  earliest (ps)  latest (ps)
 ==================== ================ ========== ============== ============
-partitions           28,328           422.0      393.7          453.7
-queues               8,520            430.0      408.5          466.3
-arbiter              160              423.0      414.7          439.8
-``tx_beat``          1,879            450.9      417.9          465.1
-``rx_beat``          553              456.5      418.9          464.9
-PHY sampling point   1                407.4      407.4          407.4
-other hub            1,249            436.9      419.1          457.8
-all                  40,690           426.0 [1]_  393.7          466.3
+partitions           28,328           421.6      393.4          453.0
+queues               8,520            430.0      408.5          466.2
+arbiter              160              423.1      414.7          439.7
+``tx_beat``          1,879            450.8      417.9          465.1
+``rx_beat``          553              456.4      418.8          464.8
+PHY sampling point   1                450.9      450.9          450.9
+other hub            1,249            436.8      419.1          457.7
+all                  40,690           425.7 [1]_  393.4          466.2
 ==================== ================ ========== ============== ============
 
 .. [1] The mean of the registers alone, as the script gives it.
 
-Insertion is 466.3 ps at most and skew 72.6 ps, within 595 and 100 ps. The
-PHY's clock pin arrives at 257.4 ps, 168.6 ps ahead of the register mean, so
-its sampling point falls at 407.4 ps. The tree has no deliberate skew. The
+Insertion is 466.2 ps at most and skew 72.9 ps, within 595 and 100 ps. The
+PHY's clock pin arrives at 300.9 ps, 124.8 ps ahead of the register mean, so
+its sampling point falls at 450.9 ps. The tree has no deliberate skew. The
+hub's register tree routed 38 to 48 ps later than the tree stage had estimated
+it, while the PHY's branch, part of the trunk, routed as estimated; the ECO
+therefore put two delay buffers before the PHY's pin, which had led the mean
+by 168.6 ps and missed hold from its receive outputs into ``rx_beat``. The
 fifth pass's tree, which led the partitions by 60 ps on purpose, had given
-549.0 ps and 193.6 ps. ``tx_beat`` and ``rx_beat`` sit 25 to 30 ps after the
-register mean, later than their tree stage estimated, and that costs the
-setup of the link paths that start in ``rx_beat`` and the hold of the PHY's
-paths into it (see `Open misses`_).
+549.0 ps and 193.6 ps.
 
 Inside the partition, the frozen build's timing views give a clock path of
 184.0 to 238.8 ps at the slow corner (record "Channel partition on the frozen
@@ -262,12 +265,15 @@ The PHY samples its TX pins and launches its RX pins 150 ps after its clock
 pin, so its sampling point is its pin's arrival plus 150 ps. The tree
 therefore clocks the PHY pin about 150 ps before the hub's registers, through
 a delay chain of its own, and the sampling point counts in the insertion and
-skew like any register. In the fourth clean run the pin was clocked at
-308.7 ps, 127.3 ps ahead of the register mean of 436.0 ps, and the sampling
-point fell at 458.7 ps (``make clock-insertion`` on that run). The frozen
-outline's tree stage puts the pin 132.6 ps ahead of the hub's mean. Hold at
-the PHY interface depends on this lead and on the RX pins' earliest change,
-which the PHY views take as 150 ps after the pin (see `PHY views`_).
+skew like any register. On the current build the pin is clocked at 300.9 ps,
+124.8 ps ahead of the register mean of 425.7 ps, with the ECO's two delay
+buffers in the chain (record "Top ECO on the PHY clock"); the tree stage had
+put it 138.5 ps ahead of the hub's mean on its estimate. Hold at the PHY
+interface depends on this lead and on the RX pins' earliest change, which the
+PHY views take as 150 ps after the pin (see `PHY views`_). The ECO's own
+timing read hold into the PHY's inputs at 7.1 ps (FF) and out of its outputs
+at 22.1 ps (SS) after the two buffers, before routing; sign-off's worst hold on
+the whole top is 3.2 ps, on a queue scan hop at FF.
 
 Clock arrival at the block
 --------------------------
@@ -279,8 +285,8 @@ mean clock arrival at its own registers, not from the ``clk`` port. The mesh
 registers outside must be clocked at that mean, within the chip's own skew
 budget. When ``clk`` is taken from the tree level that clocks the tiles, the
 clock must therefore reach ``clk`` later than it reaches the tiles' clock
-inputs, by 595 ps less the block's mean insertion, 169.0 ps at the routed
-mean of 426.0 ps (record "Top, reset copies"). The figure for the hand-off comes from the
+inputs, by 595 ps less the block's mean insertion, 169.3 ps at the routed
+mean of 425.7 ps (record "Top ECO on the PHY clock"). The figure for the hand-off comes from the
 final run's Liberty views, whose clock tree paths carry the insertion. The
 block is signed off with a ``BUFx2_ASAP7_75t_R`` on ``clk``, so ``clk`` must be
 driven at least as strongly.
@@ -321,26 +327,32 @@ partition is timed alone with the same 350 ps on its mesh ports and 500 ps on
 its link side (Crayfish-SB specification, "Partition port budgets"), and its
 link inputs carry a 30 ps hold budget.
 
-Flat timing of the routed top with the reset copies (record "Top, reset
-copies"), with each edge net joined whole, measured the mesh ports from the
-partition's side at the slow corner.
+Flat timing of the routed top after the ECO (run sb_flat, record "Top ECO on
+the PHY clock"), with each edge net joined whole, measured the mesh ports from
+the partition's side at the slow corner.
 
 ================ ============ ================ ================= ==========
 interface        budget (ps)  used (ps)        setup (ps)        hold (ps)
 ================ ============ ================ ================= ==========
-mesh inputs      350          751.7 to 765.9   -18.8 to +14.5    +65.7
-mesh outputs     350          421.7 to 427.0   +171.7            +117.9
+mesh inputs      350          749.0 to 764.9   +6.8              +66.1
+mesh outputs     350          421.7 to 426.7   +172.0            +117.8
 ================ ============ ================ ================= ==========
 
 The mesh inputs use about 400 ps more than 350 ps at the partition's pins,
 because the port buffer, the delay cells that the tree stage puts behind it for
 hold and the wire into the partition lie outside the partition but inside the
-block. That run put a delay cell behind 3,221 of the 5,136 mesh inputs for a
-30 ps hold margin, and seven partitions then missed setup at their mesh inputs
-by up to 18.8 ps while their hold stood at 65.7 ps or more. The margin rested
-on flat timing that still lost the partition's side of each edge net, and the
-next build goes back to 15 ps or less. Sign-off of the top, which times the
-partitions by their views, finds no mesh input short of setup or hold.
+block. The tree stage of this build put a delay cell behind 3,221 of the 5,136
+mesh inputs for a 30 ps hold margin, which rested on flat timing that still
+lost the partition's side of each edge net, and the next build goes back to
+15 ps or less. The ECO's setup repair took back the mesh inputs that missed
+setup, and flat timing now finds none short.
+
+The partition's views give each input a scalar setup arc, for a sharp edge at
+the pin. A slow edge at a partition input costs more inside than the view
+says: on the westmost partition's link inputs, flat timing read 60.4 ps less
+setup than the views before the ECO's last stage. A chip team that times the
+block by its Liberty views should keep this in mind for the mesh inputs, and
+the hand-off check compares the views with flat timing for that reason.
 
 Power
 =====
@@ -496,37 +508,24 @@ figure on the current build.
    * - key
      - miss and figure
      - run or record
-   * - ``crayfish_sb:slack``
-     - Setup -57.2 ps at SS in ``func`` on 10 endpoints, the link inputs of
-       the outer channels (``u_rx_beat`` through four repeaters to
-       ``u_channel_0``, ``u_channel_7/link_clear``) and three ``u_tx_arbiter``
-       registers. Hold -15.1 ps at SS on 306 paths from the PHY's receive
-       outputs into ``u_rx_beat``.
-     - run sb_full, record "Top, reset copies"
-   * - ``crayfish_sb:electrical``
-     - Three pins of ``u_tx_beat`` over the slew limit at SS (334.5 ps
-       against 320).
-     - run sb_full, record "Top, reset copies"
-   * - ``flat_timing``
-     - ``func`` at SS: setup -124.1 ps on 63 endpoints (the outer channels'
-       link inputs, and the mesh inputs of seven partitions by up to
-       18.8 ps), hold -15.1 ps (the PHY into ``u_rx_beat``). ``shift`` at SS
-       has the same hold miss. Both modes pass at FF.
-     - record "Top, reset copies"
-   * - ``top_eco``
-     - The ECO stage now reads its parasitics as sign-off does. Its first
-       run on the current build stopped for memory beside sign-off, so the
-       final database is the route repair stage's.
-     - record "Top, reset copies"
+   * - ``handoff_views``
+     - ``make handoff``'s view check passes 24 of 26 items. At SS the mesh
+       input arcs differ from flat timing by up to 21.3 ps (setup) and
+       20.7 ps (hold) between channels, against a 10 ps tolerance.
+     - views from run sb_flat, record "Top ECO on the PHY clock"
    * - ``make_signoff``
-     - No ``make signoff`` from a clean checkout has run at this commit. Each
-       level was built and signed off by its own commands in one build
-       folder.
-     - record "Top, reset copies"
+     - No ``make signoff`` from a clean checkout has run. Each level was
+       built and signed off by its own commands in one build folder: the top
+       with SIGNOFF PASS (run sb_flat), the partition with SIGNOFF PASS (run
+       channel_reset_rec).
+     - record "Top ECO on the PHY clock"
 
-The top's last sign-off run read the partition's run from before the reset
-copies and failed its ``levels`` item. The partition was signed off again at
-this RTL (run channel_reset_rec, SIGNOFF PASS), and the top has not been signed
-off since. The PHY's
+Four more weaknesses are known and stand in no pending row, since no limit
+fails on them. The PHY's clock pin leads the register mean by 124.8 ps, where
+the plan says about 150, after the ECO's two delay buffers. The link inputs of
+the outer partitions take up to 308 ps more of the cycle outside the partition
+than the partition's 500 ps budget gives, and meet setup on the partition's
+own slack behind them, which the partition's views cannot show. Sign-off's
+DRC runs its deck on a sample of the top's windows (558 of 2,790). The PHY's
 pin geometry and its RX timing assumption wait for the PHY owner's
 confirmation.

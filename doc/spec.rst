@@ -370,9 +370,9 @@ inside a partition came to about 600 ps. That is why the trunk runs in the
 port strip.
 
 The budgets hold on the routed top. Flat timing of the top rebuilt with the
-reset copies gives 466.3 ps of insertion at most and 72.6 ps of skew at the
-slow corner (run record "Top, reset copies"), from a tree without deliberate
-skew. The fifth pass, whose tree clocked the partitions 60 ps ahead of the hub
+reset copies, after its ECO, gives 466.2 ps of insertion at most and 72.9 ps
+of skew at the slow corner (run record "Top ECO on the PHY clock"), from a tree
+without deliberate skew. The fifth pass, whose tree clocked the partitions 60 ps ahead of the hub
 and ``tx_beat`` behind it on purpose, had given 549.0 ps and 193.6 ps (run
 record "Top, fifth pass"). The frozen partition's views give 184.0 to 238.8 ps
 from its clock pin at the slow corner, within its 250 ps. These figures count
@@ -855,18 +855,22 @@ are estimates.
 
 Flat timing checks the budgets from the other side, by how much of the cycle
 the top uses outside each partition. On the routed top with the reset copies
-(run record "Top, reset copies", ``make flat-timing``, func at the slow
-corner, each edge net joined whole) the link side used 426.6 to 860.2 ps on
-inputs and 393.9 to 660.6 ps on outputs against 500, and the mesh inputs 751.7
-to 765.9 ps against 350. The link input budget held for partitions 3 and 4
-only, and the link inputs of partitions 0, 1 and 7 missed setup by up to
-124.1 ps, on paths from ``rx_beat`` across the band. The mesh inputs use more
-than 350 ps because the top's port buffer, its hold delay cells and the wire
-into the partition lie outside the partition. Seven partitions missed setup
-there by up to 18.8 ps, behind delay cells of a 30 ps hold margin that flat
-timing shows to have been too large, while their hold stood at 65.7 ps or
-more. The budgets stay as they are. The misses are the top's to close, by
-clocking ``rx_beat`` at the register mean and by a smaller mesh hold margin.
+after its ECO (run record "Top ECO on the PHY clock", ``make flat-timing``,
+func at the slow corner, each edge net joined whole) the link side used 425.3
+to 808.3 ps on inputs and 393.1 to 659.2 ps on outputs against 500, and the
+mesh inputs 749.0 to 764.9 ps against 350. Every partition met setup, with
+6.0 ps at least on the link inputs and 6.8 ps on the mesh inputs. The link
+input budget held for partitions 3 and 4 only: the paths from ``rx_beat``
+across the band to the outer partitions take up to 308 ps more than the budget
+gives them, and they meet setup because the partition's registers behind those
+inputs have the slack. Before the ECO's last stage, which gave 269 of the top's
+cells on those paths faster thresholds, the link inputs of partition 0 missed
+by 60.4 ps in flat timing while the partition's views, whose input arcs are
+scalar, read them as met. The mesh inputs use more than 350 ps because the
+top's port buffer, its hold delay cells and the wire into the partition lie
+outside the partition. The budgets stay as they are; the link inputs of the
+outer partitions rest on the partition's own slack there, which a new
+partition build would have to keep.
 
 ========== ================== ===================
 level      signal layers      power layers

@@ -45,6 +45,9 @@ record                           what it decided
 ``top_route_frozen.rst``         top routed on the frozen outline, its partial sign-off and own checks
 ``top_reset_copies.rst``         top rebuilt with the reset copies, whole sign-off, edge nets in
                                  flat timing, hand-off view fixes, the ECO's parasitics
+``top_eco_phy_clock.rst``        the hub tree's routed lateness, the ECO on the PHY clock, threshold
+                                 swaps on the top's and on flat timing's short paths, both levels
+                                 signed off
 ``history.rst``                  status history, earlier passes' figures, surviving mutants
 ================================ ==================================================
 

@@ -15,9 +15,9 @@ receive valid. These were reviewed row by row in the Crayfish-SB design review, 
 stage and copies".
 
 Register copies of the hub's released reset, one for each hub group, were added later against the
-top's reset chain (design review, section "Reset copies"). They are built and checked at RTL but
-have not been placed. The routed top on the frozen outline was built from the RTL and flow of
-commit a044dd3, before them.
+top's reset chain (design review, section "Reset copies"). The routed top on the frozen outline
+below was built from the RTL and flow of commit a044dd3, before them; the top was then rebuilt
+with them (record "Top, reset copies").
 
 Channel partition on the frozen outline
 ---------------------------------------
@@ -93,6 +93,22 @@ scan shift                         40 chains pass on the final netlists of both 
 Before the route stage stopped after round 7, the top's detailed routing on the frozen outline ran
 out of memory in round 8 twice (record "Top clock tree on the frozen outline"). At that commit
 ``make signoff`` could therefore not reach the top's sign-off.
+
+Top with the reset copies and its ECO
+-------------------------------------
+
+Rebuilt from synthesis with the reset copies, the routed top missed setup by 57.2 ps at SS on 10
+link inputs of the outer channels, hold by 15.1 ps at SS on 306 paths from the PHY into
+``u_rx_beat``, and the slew limit on three pins (run sb_full, record "Top, reset copies"). The
+hub's register tree had routed 38 to 48 ps later than the tree stage estimated it, which cost
+both the PHY's hold into ``rx_beat`` and the link setup out of it.
+
+Three ECO stages on the routed database closed it (record "Top ECO on the PHY clock"): two delay
+buffers before the PHY's clock pin with setup and slew repair (51 cells, routed clean), threshold
+swaps on the last setup paths (21 cells), and threshold swaps on the 36 link inputs of
+``u_channel_0`` that flat timing found 60.4 ps short while the views read them met (269 cells).
+The top then signed off with SIGNOFF PASS (runs sb_full before the last swaps and sb_flat after
+them), and flat timing passed in both modes at SS and FF.
 
 Earlier passes
 --------------

@@ -86,3 +86,9 @@ top_reset_copies global route after setup repair,top,global_route,-14.3,-57.6,-1
 top_reset_copies sb_full (whole sign-off),top,signoff,-57.2,-159.0,-15.1,0,0,
 partition_frozen channel_reset_rec sign-off at the reset copies' RTL,partition,signoff,18.9,0.0,4.4,,0,2422.8
 top_reset_copies ECO before routing (flow mode, own extraction),top,eco,0.9,,,,,
+top_eco_phy_clock ECO after repair (flow mode; own extraction before routing),top,eco,5.1,0.0,3.2,,0,
+top_eco_phy_clock ECO final stage (func),top,final,-0.6,-0.6,3.2,,0,
+top_eco_phy_clock threshold swap final stage (func),top,final,5.3,0.0,3.2,,0,
+top_eco_phy_clock sb_full sign-off of the threshold swap,top,signoff,5.3,0.0,3.2,0,0,
+top_eco_phy_clock flat func SS of the threshold swap,top,flat,-60.4,-644.7,15.7,,,
+top_eco_phy_clock flat swaps final stage (func),top,final,8.9,0.0,3.2,,0,

@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="480" alt="routed top level">
 
-The routed top on its frozen outline with the reset copies, drawn from its GDS (record "Top, reset copies").
+The routed top on its frozen outline after the ECO, drawn from its GDS (record "Top ECO on the PHY clock").
 
 ## Status
 
-**The block is not signed off.** The channel partition signs off on its frozen outline with SIGNOFF PASS (run channel_reset_rec, at this RTL). The top was rebuilt from synthesis on its frozen outline with register copies of the hub's reset and signed off in whole for the first time since the fifth pass (run sb_full, record "Top, reset copies"). It routes clean, and its DRC, LVS, grid, drop, power and clock checks pass. It misses setup by 57.2 ps at the slow corner on 10 link inputs of the outer channels, hold by 15.1 ps at the slow corner on 306 paths from the PHY into `u_rx_beat`, and the slew limit on three pins. Flat timing across both levels also finds mesh input setup misses of up to 18.8 ps. No `make signoff` has run at this commit. `make handoff` builds the views from this build, and its own check passes 24 of 26 items: at the slow corner the mesh input arcs differ from flat timing by up to 35.5 ps between channels, so the views are not fit for hand-off there (record "Top, reset copies"). Every open miss stands in `signoff/pending` with its figure.
+**Both levels sign off, but the block is not released as signed off: no `make signoff` from a clean checkout has run.** The channel partition signs off with SIGNOFF PASS (run channel_reset_rec). The top signs off with SIGNOFF PASS (run sb_flat) on the routed top with the reset copies after three ECO stages on the routed database: two delay buffers before the PHY's clock pin and a setup and slew repair (51 cells, routed clean), threshold swaps on the last setup paths (21 cells), and threshold swaps on the paths that flat timing of both levels finds short (269 cells); the swaps move no wire (record "Top ECO on the PHY clock"). Flat timing across both levels passes in both modes at SS and FF, and insertion, skew, SLVT share, channel width, scan shift and the drop at the PHY's pins pass. Each level was built and signed off by its own commands in one build folder. A clean `make signoff` takes longer than one working session, so it stays open in `signoff/pending`, as do the items listed there. Sign-off's DRC runs its deck on a sample of windows (558 of 2,790 on the top). `make handoff` builds the views from this build, and its own check passes 24 of 26 items: at the slow corner the mesh input arcs differ from flat timing by up to 21.3 ps between channels, so the SS view is not fit for timing the mesh inputs.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -21,30 +21,30 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 | commit token to publish | at most 7 cycles | 6 cycles | channel_full, 65d10a1 |
 | freed slot to credit | at most 5 cycles | 4 cycles | tb_review |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make test` |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors `next_slot` bit 5 and one reset copy) | sb_full, reset copies |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors `next_slot` bit 5 and one reset copy) | sb_flat |
 | mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | channel_full |
 | partition setup slack | at least 0 | +18.9 ps (SS) | channel_reset_rec |
 | partition hold slack | at least 0 | +4.4 ps (FF) | channel_reset_rec |
-| top setup slack | at least 0 | -57.2 ps (SS), 10 endpoints | sb_full, reset copies |
-| top hold slack | at least 0 | -15.1 ps (SS), 306 endpoints | sb_full, reset copies |
+| top setup slack | at least 0 | SB_SETUP | sb_flat |
+| top hold slack | at least 0 | SB_HOLD | sb_flat |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | channel_reset_rec |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (slack, slew, two stale pending rows, partition run older than the RTL) | sb_full, reset copies |
+| top sign-off | SIGNOFF PASS | SB_VERDICT | sb_flat |
 | partition utilization | 54% routed | 53.8% | build clock_2 |
-| channels between partitions | at most 12 um | 10.03 um | own checks, reset copies |
-| static IR drop, top | at most 2% | 1.15% | sb_full, reset copies |
+| channels between partitions | at most 12 um | 10.03 um | own checks, ECO |
+| static IR drop, top | at most 2% | SB_IR | sb_flat |
 | static IR drop, partition | at most 1% | 0.51% | channel_full, 65d10a1 |
-| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, reset copies |
-| clock insertion delay | at most 595 ps | 466.3 ps | flat, reset copies |
-| clock skew across both levels | at most 100 ps | 72.6 ps | flat, reset copies |
-| SLVT share | at most 25% | 4.0% | own checks, reset copies |
-| flat timing, func setup | no negative slack | -124.1 ps (SS), 63 endpoints | flat, reset copies |
-| flat timing, func hold | no negative slack | -15.1 ps (SS), +3.2 ps (FF) | flat, reset copies |
-| flat timing, shift setup | no negative slack | +6,215.3 ps (SS) | flat, reset copies |
-| flat timing, shift hold | no negative slack | -15.1 ps (SS), +3.2 ps (FF) | flat, reset copies |
-| scan shift | every chain passes | 40 of 40 chains | own checks, reset copies |
+| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_flat |
+| clock insertion delay | at most 595 ps | 466.2 ps | flat, ECO |
+| clock skew across both levels | at most 100 ps | 72.9 ps | flat, ECO |
+| SLVT share | at most 25% | 4.2% | own checks, ECO |
+| flat timing, func setup | no negative slack | +6.0 ps (SS), +268.4 ps (FF) | flat, ECO |
+| flat timing, func hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO |
+| flat timing, shift setup | no negative slack | +6,216.0 ps (SS) | flat, ECO |
+| flat timing, shift hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO |
+| scan shift | every chain passes | 40 of 40 chains | own checks, ECO |
 | top global route | no overflow | 0 gcells | top, reset copies |
-| top detailed route | 0 violations | 0 (5 M3 shorts after the route stage, cleared by the route repair stage) | sb_full, reset copies |
-| `make signoff` from a clean checkout | every part passes | not run at this commit | none |
+| top detailed route | 0 violations | 0 (the ECO's 106 nets routed clean in 7 rounds) | sb_flat |
+| `make signoff` from a clean checkout | every part passes | not run | none |
 
 The runs named above are recorded as follows.
 
@@ -53,9 +53,12 @@ The runs named above are recorded as follows.
 | channel_full, 65d10a1 | partition sign-off with the bench | "Channel partition: clock tree, routing and GDS" |
 | tb_review, reset_function | bench and mutant runs on the grant stage and the reset copies | the Crayfish-SB design review, sections "Grant stage and copies" and "Reset copies" |
 | channel_clock_rec, build clock_2 | partition on its frozen outline | "Channel partition on the frozen outline" |
-| sb_full, reset copies | whole top sign-off of the top rebuilt with the reset copies | "Top, reset copies" |
+| sb_flat | whole top sign-off of the ECO's final database, with the threshold swaps chosen on flat timing | "Top ECO on the PHY clock" |
+| sb_full, ECO | whole top sign-off of the same database before those swaps (SIGNOFF PASS, setup +5.3 ps) | "Top ECO on the PHY clock" |
+| flat, ECO; own checks, ECO | flat timing and the project's own checks on the netlists and parasitics of sb_flat | "Top ECO on the PHY clock" |
+| sb_full, reset copies | whole top sign-off of the top rebuilt with the reset copies, before the ECO | "Top, reset copies" |
 | channel_reset_rec | the same partition signed off again at the reset copies' RTL | "Top, reset copies" |
-| flat, reset copies; own checks, reset copies; top, reset copies | flat timing with whole edge nets and the project's own checks on sb_full, and the top's stage logs | "Top, reset copies" |
+| flat, reset copies; top, reset copies | flat timing with whole edge nets on sb_full of that build, and the top's stage logs | "Top, reset copies" |
 | top, frozen outline | routed top on its frozen outline and the project's own checks on it | "Top routed on the frozen outline" |
 | sb_full, frozen outline | top sign-off of that database, timing and routing only | "Top routed on the frozen outline" |
 | flat, frozen outline | flat runs on the netlists of sb_full and channel_clock_rec | "Top routed on the frozen outline" |
@@ -92,6 +95,8 @@ The project's sign-off is the installed `signoff` command. The flow uses OpenROA
 | `make partition-final`, `make partition-abstract` | the partition to GDS, and its LEF and Liberty views |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top's synthesis, floorplan and grid, drop estimate and placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's scan and clock tree, routing, and final database with GDS |
+| `make top-eco`, `make top-eco-vt`, `make top-eco-flat` | the ECO stages on the routed top, which `make top-final` runs in turn |
+| `make flat-vt-swaps` | the threshold swaps chosen on flat timing, written to `flow/top/eco_flat_swaps.txt` (committed) |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | clock pin arrivals and mesh input hold of a tree database, a diagnostic |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop at the PHY pins |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | scan shift simulation of each level's final netlist, and its refused cases |
