@@ -406,14 +406,14 @@ consumer             count   power (mW)   current (mA)   run
 ==================== ======= ============ ============== ===========================================
 partition, each      8       40.1         57.2           channel_reset_rec (frozen outline)
 PHY                  1       42.6         60.8           sb_full, fifth pass
-top's own cells      1       36.5         52.1           sb_full, reset copies
-block                        399.1        570.1          sign-off's power, sb_full, reset copies
+top's own cells      1       36.8         52.6           sb_flat
+block                        399.4        570.5          sign-off's power, sb_flat
 ==================== ======= ============ ============== ===========================================
 
 The PHY's figure is the data sheet's 60 mA (42.0 mW) and 0.6 mW of switching
 on the nets that its RX pins drive (record "Top power grid on the bump plan").
-The top's own cells are sign-off's 399.1 mW for the routed top with the reset
-copies less its 362.6 mW of macros, which hold the eight partitions at
+The top's own cells are sign-off's 399.4 mW for the routed top after the ECO
+(run sb_flat) less its 362.6 mW of macros, which hold the eight partitions at
 40.06 mW each and the PHY. At the average, each of the 104 ``VDD`` bumps
 carries 5.5 mA and each of the 87 ``VSS`` bumps 6.6 mA.
 
@@ -434,15 +434,15 @@ inside the top's part.
 level                  part    at 0.70 V    measured                  run
 ====================== ======= ============ ========================= ==============================
 partition              1.0%    7.0 mV       0.61% (4.30 mV)           channel_combined_rec
-top, bumps to pins     2.0%    14.0 mV      1.15% (8.05 mV)           sb_full, reset copies
-PHY supply pins        2.0%    14.0 mV      VDD 0.65% (4.57 mV),      sb_full, reset copies
+top, bumps to pins     2.0%    14.0 mV      1.15% (8.06 mV)           sb_flat
+PHY supply pins        2.0%    14.0 mV      VDD 0.65% (4.57 mV),      sb_flat
                                             VSS 0.96% (6.73 mV)
 both levels            3.0%    21.0 mV      at most 1.76%             sum of the worst of each level
 ====================== ======= ============ ========================= ==============================
 
 The PHY pin figure comes from ``scripts/ir_phy_pins.py`` (``make
-ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (record "Top,
-reset copies"). The grid's M2 to M7 stacks keep 4 of their 10 V3 cuts there,
+ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (run sb_flat,
+record "Top ECO on the PHY clock"). The grid's M2 to M7 stacks keep 4 of their 10 V3 cuts there,
 so that their M3 bars leave the hub's tracks free, and sign-off's drop passes
 with them. The drop assumes that the PHY's own grid ties its supply
 pieces together, as sign-off models a macro. A PHY without such a grid would

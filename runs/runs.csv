@@ -92,3 +92,5 @@ top_eco_phy_clock threshold swap final stage (func),top,final,5.3,0.0,3.2,,0,
 top_eco_phy_clock sb_full sign-off of the threshold swap,top,signoff,5.3,0.0,3.2,0,0,
 top_eco_phy_clock flat func SS of the threshold swap,top,flat,-60.4,-644.7,15.7,,,
 top_eco_phy_clock flat swaps final stage (func),top,final,8.9,0.0,3.2,,0,
+top_eco_phy_clock flat func SS after the flat swaps (sb_flat),top,flat,6.0,0.0,15.7,,,
+top_eco_phy_clock sb_flat sign-off (whole top),top,signoff,8.9,0.0,3.2,0,0,

@@ -37,8 +37,8 @@ crayfish_sb,exceptions,6
 crayfish_sb,hold_slack_ns,0.003226
 crayfish_sb,max_delays_ns,10.943
 crayfish_sb,period_ns,0.943
-crayfish_sb,power_mw,399.07
-crayfish_sb,setup_slack_ns,0.005294
+crayfish_sb,power_mw,399.362
+crayfish_sb,setup_slack_ns,0.008872
 crayfish_sb,synth_cells,36945
 crayfish_sb,timed_endpoints,79795
 crayfish_sb,wire_length_um,1.53242e+06

@@ -229,7 +229,16 @@ run signoff/crayfish_sb.toml -D top_dir=build/top_flat --record -j 8 --out
 build/signoff/sb_flat``), its final stage run into a folder of its own while the first sign-off
 still read ``build/top``; ``make top-final`` then gave the same netlist in ``build/top``::
 
-SB_FLAT_RESULT
+  PASS  slack        30 of 30 items passed    setup +8.9 ps (SS, u_config_regs/_7925_ to _7956_), hold +3.2 ps (FF)
+  PASS  electrical   13 of 13 items passed    worst slew u_tx_beat/_08671_/A2 0.3079 ns (at most 0.32)
+  PASS  drc          3 of 3 items passed      the deck ran on 558 of the die's 2790 windows
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed      0 of 80357 signal nets open, 0 shorts
+  PASS  ir           2 of 2 items passed      VSS 1.15% (8.06 mV), VDD 1.11%
+  PASS  levels       1 of 1 items passed      partition run channel_reset_rec
+  SIGNOFF PASS crayfish_sb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+It took 78 minutes at ``-j 8``, the first 40 beside the other run. Power reads 399.4 mW.
 
 Own checks
 ----------

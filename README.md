@@ -25,13 +25,13 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 | mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | channel_full |
 | partition setup slack | at least 0 | +18.9 ps (SS) | channel_reset_rec |
 | partition hold slack | at least 0 | +4.4 ps (FF) | channel_reset_rec |
-| top setup slack | at least 0 | SB_SETUP | sb_flat |
-| top hold slack | at least 0 | SB_HOLD | sb_flat |
+| top setup slack | at least 0 | +8.9 ps (SS) | sb_flat |
+| top hold slack | at least 0 | +3.2 ps (FF), +15.7 ps (SS) | sb_flat |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | channel_reset_rec |
-| top sign-off | SIGNOFF PASS | SB_VERDICT | sb_flat |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sb_flat |
 | partition utilization | 54% routed | 53.8% | build clock_2 |
 | channels between partitions | at most 12 um | 10.03 um | own checks, ECO |
-| static IR drop, top | at most 2% | SB_IR | sb_flat |
+| static IR drop, top | at most 2% | 1.15% | sb_flat |
 | static IR drop, partition | at most 1% | 0.51% | channel_full, 65d10a1 |
 | static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_flat |
 | clock insertion delay | at most 595 ps | 466.2 ps | flat, ECO |
