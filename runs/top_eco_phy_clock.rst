@@ -200,7 +200,11 @@ threshold swap's database, on the same footprints, so every wire stays as routed
     1 HB4xp67_ASAP7_75t_R to _SL       1 BUFx3_ASAP7_75t_L to _SL
 
 A first form of the session swapped the cells of one path a round and stopped at 40 rounds with
-flat setup at +1.3 ps; each round now takes every path short of the margin.
+flat setup at +1.3 ps; each round now takes every path short of the margin. Given a list that
+names a cell of another size, the stage stops before it writes anything (run by hand on this
+build, not in CI)::
+
+  eco_flat: BUFx16f_ASAP7_75t_R to BUFx12f_ASAP7_75t_SL is not a threshold swap
 
 This is a correction on flat timing that the views cannot see, made where the path can be made
 faster without moving a wire. It does not remove the cause, which is the views' scalar input arcs
