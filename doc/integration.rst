@@ -487,6 +487,11 @@ completes only once the committed stores of every channel have been taken on
 ``mesh_out``, so a mesh stop that never takes its stores holds the link in
 restart.
 
+The PHY pair's latency in both directions together must be at most 62 cycles
+less the far side's turnaround (58 cycles with another Crayfish-SB as the far
+die). A longer loop can let the restart after a reset resume on a stale beat
+(Crayfish-SB interface, section "Reset").
+
 For scan shift ``rst_n`` is held low with ``scan_en`` high. The block offers
 nothing on the mesh or the link while ``scan_en`` is high, and the link
 restarts after shift.

@@ -58,8 +58,12 @@ and ``mesh_out_valid`` does not depend on ``mesh_out_ready`` in the same
 cycle. The block does not need the mesh stop to hold an offered store until it
 is taken. ``mesh_in_ready`` is low while the channel has no room. A channel
 holds at least ``SLOTS`` stores waiting to be sent, and the exact count is not
-part of the interface. The 128-bit mesh header (address, byte mask and tag)
-is carried opaque, and the block never interprets it.
+part of the interface. A channel offered a store in every cycle takes two in
+consecutive cycles and then at most one every two cycles, because each store
+takes two writes of the staging header memory. Outside reset and scan shift,
+``mesh_in_ready`` is low for at most three cycles in a row while the channel
+has room. The 128-bit mesh header (address, byte mask and tag) is carried
+opaque, and the block never interprets it.
 
 Scan bit 4\ *p*\ +\ *c* is chain *c* of partition *p* (chains 0 to 31), and
 bits 39 to 32 are the top level's own chains. The chains are stitched in the
@@ -157,6 +161,9 @@ response is given under `Link restart`_.
 
 Beat and flit formats
 =====================
+
+A receiver ignores every bit that these formats give as zero, apart from the
+reserved sideband bits.
 
 Beat
 ----
@@ -280,16 +287,16 @@ mesh stop taking stores, the block carries at least 0.55 stores per cycle in
 each direction, summed over the channels. One channel alone carries at most
 0.2 stores per cycle, because of rule 2.
 
-The TX side fills each beat in lane order, so lane 1 is never used while lane
-0 is empty. A waiting config response always takes lane 0. The remaining
-lanes go round robin over the channels whose hub queue holds a flit that may
-be sent now.
+The TX side fills each beat in lane order. A waiting config response always
+takes lane 0. The remaining lanes go round robin over the channels whose hub
+queue holds a flit that may be sent now.
 
 Rules
 -----
 
 1. Per channel, flits go out in store order, and lane 0 of a beat comes before
-   lane 1. A channel uses at most one lane per beat.
+   lane 1. A channel uses at most one lane per beat. Lane 1 is never used
+   while lane 0 is empty, and a receiver's handling of such a beat is free.
 2. A channel's header flits are at least five beats apart. A header in beat
    *n* allows the next one in beat *n*\ +5 at the earliest.
 3. Far slots are allocated in ring order (0, 1, up to the far ``SLOTS`` less
@@ -371,7 +378,7 @@ request beyond rule 5 is dropped (see `Config requests`_). A restart beat
 received in RESTART with a far ``SLOTS`` outside 32 to 64 is not counted and
 sets bit 43, so the link never resumes on it. A restart beat with bit 29
 clear and such a ``SLOTS`` that arrives in RUN starts a restart (bit 42) and
-is not counted either.
+is not counted either. A restart beat received in RUN never sets bit 43.
 
 Config requests
 ===============
@@ -583,7 +590,7 @@ While ``link_clear`` is high, a partition does the following.
   slot is freed and its remaining flits are never pushed. Nothing else is
   pushed, and ``link_tx_credit`` pulses are ignored.
 * Staged stores that have not started stay staged and go out after the
-  restart. ``mesh_in_ready`` stays high while staging has room.
+  restart. The restart does not lower ``mesh_in_ready``.
 * The receive sequence state is cleared, and uncommitted stores (partly
   arrived, or complete without their token) are dropped.
 * Committed stores and the store in the egress register are still published
@@ -622,9 +629,10 @@ first that samples it high again.
   been delivered whole.
 * All registers return to their reset values.
 * In cycle *R*\ +4, the first cycle after reset, ``mesh_in_ready`` is high on
-  every channel and ``tx_valid`` is high with the first restart beat. A store
-  offered in that cycle is taken at edge *R*\ +5 and sent once the restart
-  completes. ``mesh_out_valid`` stays low until a store arrives.
+  every channel and ``tx_valid`` is high with the first restart beat, unless
+  ``rst_n`` is sampled low again at edge *R*\ +1, when the outputs stay low.
+  A store offered in that cycle is taken at edge *R*\ +5 and sent once the
+  restart completes. ``mesh_out_valid`` stays low until a store arrives.
 
 We need the quiet window because a reset returns the restart epoch to its
 reset value. Without it, a far beat with bit 29 set that the far side sent
@@ -651,10 +659,11 @@ Scan shift
 ==========
 
 Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high and ``rst_n`` held
-low. While ``scan_en`` is high, ``tx_valid``, every ``mesh_out_valid`` and
-every ``mesh_in_ready`` are gated low, so shifting never offers a beat or a
-store and never takes one. After shift, ``rst_n`` is released and the link
-restarts as after any reset.
+low. ``scan_en`` stays high until at least three edges have sampled ``rst_n``
+low, so the block is in reset when ``scan_en`` falls. While ``scan_en`` is
+high, ``tx_valid``, every ``mesh_out_valid`` and every ``mesh_in_ready`` are
+gated low, so shifting never offers a beat or a store and never takes one.
+After shift, ``rst_n`` is released and the link restarts as after any reset.
 
 Latency
 =======
@@ -686,12 +695,13 @@ end.
      - 2
      - 5
 
-The token to publish limit holds for a store whose channel has had
-``mesh_out_ready`` high for at least 2 x ``SLOTS`` + 8 cycles before its
-token is on ``rx_beat``, and keeps it high until the store is presented.
-Mesh backpressure is outside the block, and stores committed during an
-earlier stall are published first, two cycles apart, so a store that waited
-behind such a backlog may take longer. The limit applies to no other store.
+The token to publish limit holds for a store whose channel has no earlier
+committed store waiting when its token is on ``rx_beat``, with
+``mesh_out_ready`` high from 2 x ``SLOTS`` + 8 cycles before until the store
+is presented. The limit applies to no other store, because mesh backpressure
+is outside the block. A backlog of committed stores is published two cycles
+apart while no new store arrives, and at about 0.3 stores a cycle while the
+far die sends at the channel's top rate.
 
 A publish starts only when the landing header memory's write buffer is empty.
 A typical store is presented 5 cycles after its token. The worst case, 6

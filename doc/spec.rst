@@ -85,9 +85,10 @@ values by ``scripts/bench_slots.sh``, gives 0.624 stores per cycle in each
 direction at 32 slots, and 0.624 sent and 0.625 received at 64 (run at commit
 6c63559), so throughput does not choose either. We keep 48, the plan's value.
 It costs 9 cells more than 32, and it lets one channel at its rule 2 limit
-cover a one-way PHY latency of up to 113 cycles instead of 73 (see
-`Throughput`_), which leaves room in the loop that the far die sizes its slot
-pools to.
+cover a one-way PHY latency of up to 113 cycles instead of 73. Both are far
+beyond the latency that the reset handshake allows (see `Throughput`_), so
+the extra slots are room in the loop that the far die sizes its slot pools
+to.
 
 Cell counts
 -----------
@@ -266,10 +267,14 @@ Besides the two trips over the link, that is two cycles to the TX pins, three
 from header to token, four from the token to the freed slot, two to the
 credit, and two to register the credit and add it to the count. A channel at
 its rule 2 limit of 0.2 stores per cycle then needs 0.2 (2\ *L* + 13) slots,
-so 32 slots cover a one-way latency of up to 73 cycles. At full load
-a channel needs less than half of that, because its share of the link is about
-0.078 stores per cycle. Throughput therefore holds over the whole range of
-``SLOTS`` and for far dies with 32 to 64 slots.
+so 32 slots cover a one-way latency of up to 73 cycles. That is more than
+the link may have. The quiet window after reset holds only while the PHY pair's
+latency in both directions together is at most 62 cycles less the far side's
+turnaround (Crayfish-SB interface, section "Reset"), and a loop of 62 + 13
+cycles needs 15 slots, so every value of ``SLOTS`` covers more than that
+bound. At full load a channel needs less still, because its share of the link
+is about 0.078 stores per cycle. Throughput therefore holds over the whole
+range of ``SLOTS`` and for far dies with 32 to 64 slots.
 
 Latency
 =======
@@ -329,9 +334,10 @@ Free to credit can therefore reach 4 cycles. A station on the outer
 partitions' ``slot_free`` path would make that 5, which is the limit, and
 leave no cycle in hand. Token to publish is counted with
 ``mesh_out_ready`` high, since mesh backpressure is outside the block. The
-interface document defines both figures and the exact condition on
-``mesh_out_ready`` as the bench measures them, and it bounds free to credit
-under longer stalls.
+interface document defines both figures and the condition on
+``mesh_out_ready`` under which the limit holds, and it bounds free to credit
+under longer stalls. The bench times a wider set, every store whose channel
+had ``mesh_out_ready`` high from 2 x ``SLOTS`` + 8 cycles before its token.
 
 Clocking
 ========
@@ -520,17 +526,17 @@ chain of odd length inverts.
 The flops that carry ``rst_n`` to the reset (in ``reset_sync`` the
 synchronizer's two, ``stage_rst_n`` and the thirteen copies, and each
 partition's edge register) stay plain flops off the chains. They keep
-sampling ``rst_n`` during shift, so the block is in reset when ``scan_en``
-falls, and no shifted value can lift the gates on the ports. The partition
-gate simulation failed in the bench's scan run while its edge register was
-on a chain. The stitch script finds these flops by following ``rst_n``
-through buffers, inverters and flop data pins, and it stops with an error
-when a copy of the released reset is not among them. The scan shift
-simulation (``make scan-sim-channel`` and ``make scan-sim-sb``) shifts a
-pattern through every chain and checks the gated outputs in every shift
-cycle. It passed on the final netlists of the fifth pass, 40 chains in 3,798
-cycles (run record "Top, fifth pass"), and has not run on the frozen
-partition or on a top with the grant stage or the reset copies.
+sampling ``rst_n`` during shift. The interface requires ``scan_en`` to stay
+high until at least three edges have sampled ``rst_n`` low, so the block is
+in reset when ``scan_en`` falls, and no shifted value can lift the gates on
+the ports. The partition gate simulation failed in the bench's scan run while
+its edge register was on a chain. The stitch script finds these flops by
+following ``rst_n`` through buffers, inverters and flop data pins, and it
+stops with an error when a copy of the released reset is not among them. The
+scan shift simulation (``make scan-sim-channel`` and ``make scan-sim-sb``)
+shifts a pattern through every chain and checks the gated outputs in every
+shift cycle. It passes on the final netlists of both levels, 40 chains in
+4,084 cycles (run record "Top ECO on the PHY clock").
 
 Floorplan
 =========

@@ -507,8 +507,7 @@ module crayfish_tb;
                      channel, store_name(expected), reset_cut));
     if (expected.data != data)
       fail($sformatf("mesh_out channel %0d: data torn for %s, expected %h seen %h", channel, store_name(expected), expected.data, data));
-    // A store that waited behind a backlog of earlier backpressure is not timed. The landing
-    // holds at most SLOTS committed stores and publishes one each two cycles.
+    // A store that may have waited behind a backlog of earlier backpressure is not timed.
     if (expected.token_cycle != NEVER && ready_low_cycle[channel] < expected.token_cycle - BACKLOG_CYCLES) begin
       latency = int'(now - expected.token_cycle);
       if (latency > token_latency_max)
