@@ -4,15 +4,17 @@
 TEST_DIR := $(BUILD)/signoff_ci
 TEST_PYTHON ?= python3
 
-# Threads: the flow's OpenROAD stages take 6 in their parallel steps (global placement for about
-# a minute) and the function lane 2, and the early runs come after the flow.
+# Threads: the flow's OpenROAD stages, the top's floorplan among them, take 6 in their parallel
+# steps (global placement for about a minute) and the function lane 2, and the early runs come
+# after the flow.
 TEST_FUNCTION_JOBS ?= 2
 TEST_EARLY_JOBS ?= 4
 
 # The top's mutants take the longest (about 8 minutes on 2 threads), so the channel's function
 # sign-off and the SLOTS runs follow the flow in the first lane.
-FLOW_LANE := top-synth partition-place flow-checks early-channel targets early-sb function-channel bench-slots
-FUNCTION_LANE := function-sb reference-model xcheck handoff-check-bad flat-stitch-bad
+FLOW_LANE := top-synth partition-place flow-checks early-channel top-floorplan targets early-sb function-channel \
+  bench-slots
+FUNCTION_LANE := function-sb reference-model xcheck handoff-check-bad flat-stitch-bad targets-bad
 TEST_PARTS := $(FLOW_LANE) $(FUNCTION_LANE)
 
 # The top is synthesized into the CI folder with the rule of `make synth LEVEL=top`, so the
@@ -43,8 +45,12 @@ test_flow-checks = \
 test_early-channel = signoff run signoff/crayfish_channel.toml -j $(TEST_EARLY_JOBS) \
   --early $(PARTITION)/place.odb --out $(TEST_DIR)/channel_early
 
-test_targets = $(OPENROAD_PYTHON) scripts/check_targets.py $(PARTITION)/place.odb \
-  $(firstword $(wildcard $(BUILD)/top/place.odb $(BUILD)/top/floorplan.odb))
+test_top-floorplan = $(MAKE) --no-print-directory test-top-floorplan
+
+test_targets = $(MAKE) --no-print-directory $(PARTITION)/stitch.odb && \
+  $(OPENROAD_PYTHON) scripts/check_targets.py $(TEST_TARGETS_INPUTS)
+
+test_targets-bad = $(MAKE) --no-print-directory test-targets-bad
 
 test_early-sb = signoff run signoff/crayfish_sb.toml -j $(TEST_EARLY_JOBS) \
   --early $(TEST_TOP_SYNTH)/synth.v --out $(TEST_DIR)/sb_early
@@ -81,13 +87,15 @@ $(TEST_DIR)/%.result: FORCE
 $(TEST_DIR)/partition-place.result: | $(TEST_DIR)/top-synth.result
 $(TEST_DIR)/flow-checks.result: | $(TEST_DIR)/partition-place.result
 $(TEST_DIR)/early-channel.result: | $(TEST_DIR)/flow-checks.result
-$(TEST_DIR)/targets.result: | $(TEST_DIR)/early-channel.result
+$(TEST_DIR)/top-floorplan.result: | $(TEST_DIR)/early-channel.result
+$(TEST_DIR)/targets.result: | $(TEST_DIR)/top-floorplan.result
 $(TEST_DIR)/early-sb.result: | $(TEST_DIR)/targets.result
 $(TEST_DIR)/function-channel.result: | $(TEST_DIR)/early-sb.result
 $(TEST_DIR)/reference-model.result: | $(TEST_DIR)/function-sb.result
 $(TEST_DIR)/xcheck.result: | $(TEST_DIR)/reference-model.result
 $(TEST_DIR)/handoff-check-bad.result: | $(TEST_DIR)/xcheck.result
 $(TEST_DIR)/flat-stitch-bad.result: | $(TEST_DIR)/handoff-check-bad.result
+$(TEST_DIR)/targets-bad.result: | $(TEST_DIR)/flat-stitch-bad.result $(TEST_DIR)/targets.result
 $(TEST_DIR)/bench-slots.result: | $(TEST_DIR)/function-channel.result
 
 test:
@@ -102,13 +110,103 @@ test:
 
 .PHONY: test
 
-# check_targets.py must fail on a placed partition with one SRAM unmirrored and clk moved south
-test-targets-bad: $(PARTITION)/place.odb
-	@mkdir -p $(TEST_DIR)
-	$(OPENROAD_PYTHON) tests/cases/bad_floorplan.py $< $(TEST_DIR)/bad_floorplan.odb >$(TEST_DIR)/bad_floorplan.log 2>&1
-	! $(OPENROAD_PYTHON) scripts/check_targets.py $(TEST_DIR)/bad_floorplan.odb >$(TEST_DIR)/targets_bad.log 2>&1
-	grep "^FAIL" $(TEST_DIR)/targets_bad.log
-	grep -q "^FAIL staging orientation: u_staging/u_bank0/u_macro is R0" $(TEST_DIR)/targets_bad.log
-	grep -q "^FAIL partition pin sides: .*clk on the south edge" $(TEST_DIR)/targets_bad.log
+# Floorplan and scan targets
+# check_targets.py reads the placed partition, its stitch stage and the top's floorplan. CI has
+# no routed partition, so the top's floorplan stage runs in the CI folder on views written from
+# the placed one. The outline and pins are frozen, so the top's floorplan is the flow's own.
+TEST_PARTITION_VIEWS := $(TEST_DIR)/partition_views
+TEST_TOP_FLOORPLAN := $(TEST_TOP_SYNTH)/floorplan.odb
+TEST_TARGETS_INPUTS := $(PARTITION)/place.odb $(PARTITION)/stitch.odb $(TEST_TOP_FLOORPLAN)
 
-.PHONY: test-targets-bad
+$(TEST_PARTITION_VIEWS)/crayfish_channel_ss.lib: $(PARTITION)/place.odb flow/partition/abstract_placed.tcl $(PARTITION_SDC)
+	@mkdir -p $(@D)
+	STAGE_INPUT=$< VIEW_DIR=$(@D) $(OPENROAD) flow/partition/abstract_placed.tcl >$(@D)/views.log 2>&1 \
+	  || { tail -20 $(@D)/views.log; exit 1; }
+
+$(TEST_PARTITION_VIEWS)/crayfish_channel_whole.lef: $(TEST_PARTITION_VIEWS)/crayfish_channel_ss.lib
+
+$(TEST_PARTITION_VIEWS)/crayfish_channel.lef: $(TEST_PARTITION_VIEWS)/crayfish_channel_whole.lef scripts/split_supply_pins.py
+	python3 scripts/split_supply_pins.py $< $@
+
+# The top's floorplan rule with the CI folder and views, which only a new make can take
+test-top-floorplan: $(TEST_PARTITION_VIEWS)/crayfish_channel.lef
+	$(MAKE) --no-print-directory TOP_DIR=$(TEST_TOP_SYNTH) TOP_THREADS=$(FLOW_THREADS) \
+	  PARTITION_LEF=$(TEST_PARTITION_VIEWS)/crayfish_channel.lef \
+	  PARTITION_LIB_SS=$(TEST_PARTITION_VIEWS)/crayfish_channel_ss.lib $(TEST_TOP_FLOORPLAN)
+
+# Cases that check_targets.py must fail, each on the FAIL lines of its fault and no others
+TARGETS_BAD := $(TEST_DIR)/targets_bad
+check_targets = $(OPENROAD_PYTHON) scripts/check_targets.py
+# $(call targets_refused,case,FAIL lines allowed as one extended pattern)
+targets_refused = grep "^FAIL" $(TARGETS_BAD)/$(1).log && \
+  ! grep "^FAIL" $(TARGETS_BAD)/$(1).log | grep -v -E "^FAIL ($(2))"
+
+test-targets-bad: targets-bad-no-top targets-bad-unstitched targets-bad-floorplan targets-bad-chains \
+  targets-bad-top-floorplan targets-bad-layers
+
+# one after the other, since both makes look at the partition's stamps
+targets-bad-inputs:
+	$(MAKE) --no-print-directory $(PARTITION)/stitch.odb
+	$(MAKE) --no-print-directory test-top-floorplan
+	@mkdir -p $(TARGETS_BAD)
+
+# no top database
+targets-bad-no-top: targets-bad-inputs
+	! $(check_targets) $(PARTITION)/place.odb $(PARTITION)/stitch.odb >$(TARGETS_BAD)/no_top.log 2>&1
+	$(call targets_refused,no_top,top database)
+	grep -q "^FAIL top database: not given" $(TARGETS_BAD)/no_top.log
+	grep -q "^pass top routing layers" $(TARGETS_BAD)/no_top.log
+
+# placed partition in place of the stitched one
+targets-bad-unstitched: targets-bad-inputs
+	! $(check_targets) $(PARTITION)/place.odb $(PARTITION)/place.odb $(TEST_TOP_FLOORPLAN) >$(TARGETS_BAD)/unstitched.log 2>&1
+	$(call targets_refused,unstitched,scan chains)
+	grep -q "^FAIL scan chains: database not stitched" $(TARGETS_BAD)/unstitched.log
+
+# one staging SRAM unmirrored and clk moved south
+targets-bad-floorplan: targets-bad-inputs
+	$(OPENROAD_PYTHON) tests/cases/bad_floorplan.py $(PARTITION)/place.odb $(TARGETS_BAD)/floorplan.odb >$(TARGETS_BAD)/floorplan_case.log 2>&1
+	! $(check_targets) $(TARGETS_BAD)/floorplan.odb $(PARTITION)/stitch.odb $(TEST_TOP_FLOORPLAN) >$(TARGETS_BAD)/floorplan.log 2>&1
+	$(call targets_refused,floorplan,staging orientation|staging pins face east|partition pin sides)
+	grep -q "^FAIL staging orientation: u_staging/u_bank0/u_macro is R0" $(TARGETS_BAD)/floorplan.log
+	grep -q "^FAIL partition pin sides: .*clk on the south edge" $(TARGETS_BAD)/floorplan.log
+
+# chains joined, shortened and crossed by the reset path
+targets-bad-chains: targets-bad-inputs
+	$(OPENROAD_PYTHON) tests/cases/bad_chains.py $(PARTITION)/stitch.odb $(TARGETS_BAD)/chains.odb >$(TARGETS_BAD)/chains_case.log 2>&1
+	! $(check_targets) $(PARTITION)/place.odb $(TARGETS_BAD)/chains.odb $(TEST_TOP_FLOORPLAN) >$(TARGETS_BAD)/chains.log 2>&1
+	$(call targets_refused,chains,plain flops on the reset path|scan chain|reset path off the chains)
+	grep -q "^FAIL plain flops on the reset path: 0 of 1 plain flops take rst_n" $(TARGETS_BAD)/chains.log
+	grep -q "^FAIL scan chains: 3 chains from scan_in to scan_out, 4 expected" $(TARGETS_BAD)/chains.log
+	grep -q "^FAIL scan chain coverage" $(TARGETS_BAD)/chains.log
+	grep -q "^FAIL scan chain lengths: " $(TARGETS_BAD)/chains.log
+	grep -q "^FAIL reset path off the chains: 1 of 1" $(TARGETS_BAD)/chains.log
+
+# PHY turned and moved, a cell in its keep-out, partitions off their row, a scan port north
+targets-bad-top-floorplan: targets-bad-inputs
+	$(OPENROAD_PYTHON) tests/cases/bad_top_floorplan.py $(TEST_TOP_FLOORPLAN) $(TARGETS_BAD) >$(TARGETS_BAD)/top_case.log 2>&1
+	! $(check_targets) $(PARTITION)/place.odb $(PARTITION)/stitch.odb $(TARGETS_BAD)/turned.odb >$(TARGETS_BAD)/turned.log 2>&1
+	$(call targets_refused,turned,PHY orientation|PHY keep-out clear|channel between partitions|top scan pins)
+	grep -q "^FAIL PHY orientation: MY, R0 expected" $(TARGETS_BAD)/turned.log
+	grep -q "^FAIL PHY keep-out clear: 1 instances .*keep_out_buffer" $(TARGETS_BAD)/turned.log
+	grep -q "^FAIL channel between partitions: u_channel_6 to u_channel_7 " $(TARGETS_BAD)/turned.log
+	grep -q "^FAIL top scan pins .*scan_in\[0\] on the north edge" $(TARGETS_BAD)/turned.log
+	! $(check_targets) $(PARTITION)/place.odb $(PARTITION)/stitch.odb $(TARGETS_BAD)/moved.odb >$(TARGETS_BAD)/moved.log 2>&1
+	$(call targets_refused,moved,PHY at the south edge centre|PHY keep-out|partitions)
+	grep -q "^FAIL PHY at the south edge centre" $(TARGETS_BAD)/moved.log
+	grep -q "^FAIL PHY keep-out: " $(TARGETS_BAD)/moved.log
+	grep -q "^FAIL PHY keep-out clear: .*TAPCELL" $(TARGETS_BAD)/moved.log
+	grep -q "^FAIL partitions in a row: 2 distinct north edges" $(TARGETS_BAD)/moved.log
+	grep -q "^FAIL partitions along the north edge: " $(TARGETS_BAD)/moved.log
+
+# top scripts that route above M7 or without layers
+targets-bad-layers: targets-bad-inputs
+	tests/cases/bad_route_layers.sh $(TARGETS_BAD)
+	! $(check_targets) $(TEST_TARGETS_INPUTS) --flow $(TARGETS_BAD)/flow >$(TARGETS_BAD)/layers.log 2>&1
+	$(call targets_refused,layers,top routing layers)
+	grep -q "^FAIL top routing layers: route.tcl: signal M2-M8, at most M7" $(TARGETS_BAD)/layers.log
+	grep -q "^FAIL top routing layers: eco_vt.tcl: clock M4-M8, at most M7" $(TARGETS_BAD)/layers.log
+	grep -q "^FAIL top routing layers: eco_flat.tcl routes with no set_routing_layers" $(TARGETS_BAD)/layers.log
+
+.PHONY: test-top-floorplan test-targets-bad targets-bad-inputs targets-bad-no-top targets-bad-unstitched \
+  targets-bad-floorplan targets-bad-chains targets-bad-top-floorplan targets-bad-layers

@@ -1,5 +1,6 @@
-# Floorplan and scan targets of the specification, held to the placed partition and the top
-#   openroad -python -exit scripts/check_targets.py PARTITION_ODB [TOP_ODB]
+# Floorplan and scan targets of the specification, held to the partition, its chains, the top
+# and the flow's routing layers
+#   openroad -python -exit scripts/check_targets.py PLACED_PARTITION STITCHED_PARTITION TOP [--flow DIR]
 import os
 import re
 import sys
@@ -20,6 +21,8 @@ PHY_KEEP_OUT_UM = 10.0
 PARTITION_CHANNEL_UM = 12.0
 PORT_STRIP_UM = 8.0
 SCAN_FLOP = "SDFHx1_ASAP7_75t_"
+FLOP = r"(DFF|SDF|DHL|DLL)"
+CHAIN_LENGTH_SPREAD = 2
 
 # The clock pin takes the M5 slot nearest the centre that is clear of the straps, so it may sit
 # up to half a strap pitch (5.4 um) off the centre.
@@ -62,14 +65,45 @@ def setting(name):
     return float(value)
 
 
-def routing_layers(folder):
-    found = []
-    for script in sorted((ROOT / folder).glob("*.tcl")):
-        for line in script.read_text().splitlines():
-            match = re.match(r"\s*set_routing_layers\b.*-signal\s+(M\d+)-(M\d+)", line)
-            if match:
-                found.append((script.name, match.group(1), match.group(2)))
-    return found
+def code_lines(script):
+    return [line for line in script.read_text().splitlines() if not line.lstrip().startswith("#")]
+
+
+def routing_layers(folder, target, top_layer):
+    scripts = sorted(folder.glob("*.tcl"))
+    layered = set()
+    routers = []
+    for script in scripts:
+        lines = code_lines(script)
+        for line in lines:
+            if not re.match(r"\s*set_routing_layers\b", line):
+                continue
+            layered.add(script.name)
+            ranges = re.findall(r"-(signal|clock)\s+(M\d+)-(M\d+)", line)
+            if not ranges:
+                check(False, target, f"{script.name}: no layer range read from '{line.strip()}'")
+            for kind, bottom, top in ranges:
+                check(layer_number(top) <= layer_number(top_layer), target,
+                      f"{script.name}: {kind} {bottom}-{top}, at most {top_layer} in the specification")
+        if any(re.search(r"(?<![\w-])(global_route|detailed_route)\b", line) for line in lines):
+            routers.append(script)
+    check(bool(layered), target, f"set_routing_layers in {len(layered)} scripts of {folder}")
+
+    # A script that routes without its own layers must be sourced after them by one that sets them.
+    for script in routers:
+        if script.name in layered:
+            continue
+        callers = []
+        for other in scripts:
+            lines = code_lines(other)
+            layers_at = [index for index, line in enumerate(lines) if re.match(r"\s*set_routing_layers\b", line)]
+            sources_at = [index for index, line in enumerate(lines)
+                          if re.match(r"\s*source\s+(\S*/)?" + re.escape(script.name) + r"\s*$", line)]
+            if layers_at and sources_at and layers_at[0] < sources_at[0]:
+                callers.append(other.name)
+        check(bool(callers), target, f"{script.name} routes " + (
+            f"with the layers of {', '.join(callers)}, which sources it" if callers
+            else "with no set_routing_layers of its own or of a script that sources it"))
 
 
 def layer_number(name):
@@ -311,13 +345,8 @@ def partition_pins(block, dbu):
     check(not wrong, "partition pin sides", f"{len(wrong)} pins misplaced" + (f", first: {wrong[0]}" if wrong else ""))
 
 
-def partition_layers():
-    found = routing_layers("flow/partition")
-    check(bool(found), "partition routing layers", "set_routing_layers in flow/partition" if found
-          else "no set_routing_layers -signal in flow/partition")
-    for script, bottom, top in found:
-        check(top == PARTITION_TOP_LAYER, "partition routing layers",
-              f"{script}: signal {bottom}-{top}, top layer {PARTITION_TOP_LAYER} in the specification")
+def partition_layers(flow):
+    routing_layers(flow / "partition", "partition routing layers", PARTITION_TOP_LAYER)
 
 
 def partition_scan(block, dbu):
@@ -327,7 +356,7 @@ def partition_scan(block, dbu):
         master = inst.getMaster().getName()
         if master.startswith(SCAN_FLOP):
             flops.append(inst)
-        elif re.match(r"(DFF|SDF|DHL|DLL)", master):
+        elif re.match(FLOP, master):
             plain.append(f"{inst.getName()} ({master})")
     check(bool(flops), "scan flops", f"{len(flops)} SDFHx1 flops")
     check(not plain, "every flop a scan flop", f"{len(plain)} other flops or latches" + (f", first {plain[0]}" if plain else ""))
@@ -346,57 +375,107 @@ def partition_scan(block, dbu):
     check(not off_enable, "SE on scan_en", f"{len(flops) - len(off_enable)} of {len(flops)} flops"
           + (f", first other: {off_enable[0]}" if off_enable else ""))
 
+
+def reset_path(block):
+    """Flops that take rst_n through buffers, inverters and other flops' data pins."""
+    port = block.findBTerm("rst_n")
+    if port is None or port.getNet() is None:
+        raise ValueError("no rst_n port or net")
+    found = set()
+    pending = [(port.getNet(), 0)]
+    seen = set()
+    while pending:
+        net, depth = pending.pop()
+        if net.getName() in seen or depth > 16:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if re.match(FLOP, master):
+                if iterm.getMTerm().getName() != "D":
+                    continue
+                found.add(inst.getName())
+            elif not master.startswith(("INV", "BUF", "HB")):
+                continue
+            pending += [(term.getNet(), depth + 1) for term in inst.getITerms()
+                        if term.isOutputSignal() and term.getNet() is not None]
+    return found
+
+
+def partition_chains(block, dbu):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP)]
+    plain = [inst for inst in block.getInsts()
+             if re.match(FLOP, inst.getMaster().getName()) and not inst.getMaster().getName().startswith(SCAN_FLOP)]
+    check(bool(flops), "stitched scan flops", f"{len(flops)} SDFHx1 flops")
+
     # Until the flow stitches them, every SI reads its own flop's QN.
     own = sum(1 for inst in flops if inst.findITerm("SI").getNet() is not None
               and source_inst(inst.findITerm("SI").getNet()) == inst)
-    stitched = own < len(flops)
     port_driven = [bterm.getName() for bterm in block.getBTerms()
                    if bterm.getName().startswith("scan_out") and bterm.getNet() is not None
                    and source_master(bterm.getNet()).startswith("SDF")]
-    if not stitched and not port_driven:
-        print(f"note scan chains: not stitched yet ({own} flops read their own QN on SI), "
-              f"chain count not checked", flush=True)
+    if own == len(flops) and not port_driven:
+        check(False, "scan chains", f"database not stitched ({own} flops read their own QN on SI), "
+              f"so the chains cannot be counted")
         return
 
-    # The flow claims chains: each must run from scan_in[c] to scan_out[c].
+    # The reset path stays off the chains as plain flops.
+    resets = reset_path(block)
+    off_path = [f"{inst.getName()} ({inst.getMaster().getName()})" for inst in plain if inst.getName() not in resets]
+    check(not off_path, "plain flops on the reset path",
+          f"{len(plain) - len(off_path)} of {len(plain)} plain flops take rst_n"
+          + (f", first other: {off_path[0]}" if off_path else ""))
+
+    # Each chain must run from scan_in[c] to scan_out[c].
     by_si = {}
     for inst in flops:
         net = inst.findITerm("SI").getNet()
         if net is not None:
             by_si.setdefault(net.getName(), []).append(inst)
-    chains = 0
-    covered = 0
+    lengths = []
+    on_chains = set()
     for index in range(PARTITION_CHAINS):
         start = block.findBTerm(f"scan_in[{index}]")
         end = block.findBTerm(f"scan_out[{index}]")
         if start is None or end is None or start.getNet() is None or end.getNet() is None:
             continue
-        length = 0
         seen = set()
         current = start.getNet()
         for _ in range(len(flops) + 1):
             if current == end.getNet() or trace_to_port_net(end.getNet(), current):
-                chains += 1
-                covered += length
+                lengths.append(len(seen))
+                on_chains.update(seen)
                 break
             followers = forward_flops(current, by_si)
             if len(followers) != 1 or followers[0].getName() in seen:
                 break
             seen.add(followers[0].getName())
-            length += 1
             current = followers[0].findITerm("QN").getNet()
-    check(chains == PARTITION_CHAINS, "scan chains", f"{chains} chains from scan_in to scan_out, {PARTITION_CHAINS} expected")
-    check(covered == len(flops), "scan chain coverage", f"{covered} of {len(flops)} flops on a chain")
+    check(len(lengths) == PARTITION_CHAINS, "scan chains",
+          f"{len(lengths)} chains from scan_in to scan_out, {PARTITION_CHAINS} expected")
+    check(len(on_chains) == len(flops), "scan chain coverage", f"{len(on_chains)} of {len(flops)} flops on a chain")
+    if lengths:
+        check(max(lengths) - min(lengths) <= CHAIN_LENGTH_SPREAD, "scan chain lengths",
+              f"{min(lengths)} to {max(lengths)} flops, at most {CHAIN_LENGTH_SPREAD} apart")
+    on_reset = sorted(resets & on_chains)
+    check(not on_reset, "reset path off the chains", f"{len(on_reset)} of {len(resets)} flops that take rst_n on a chain"
+          + (f", first {on_reset[0]}" if on_reset else ""))
 
 
-def forward_flops(net, by_si):
+def forward_flops(net, by_si, depth=16):
+    """Flops whose SI reads the net, directly or through buffers."""
     found = list(by_si.get(net.getName(), []))
+    if depth == 0:
+        return found
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
         if iterm.isInputSignal() and master.startswith(("BUF", "HB")):
             output = next((term for term in iterm.getInst().getITerms() if term.isOutputSignal()), None)
             if output is not None and output.getNet() is not None:
-                found += by_si.get(output.getNet().getName(), [])
+                found += forward_flops(output.getNet(), by_si, depth - 1)
     return found
 
 
@@ -497,44 +576,45 @@ def top_floorplan(block, dbu):
           f"{len(wrong)} misplaced" + (f", first: {wrong[0]}" if wrong else ""))
 
 
-def top_layers():
-    found = routing_layers("flow/top")
-    check(bool(found), "top routing layers", "set_routing_layers in flow/top" if found
-          else "no set_routing_layers -signal in flow/top")
-    for script, bottom, top in found:
-        check(top == TOP_TOP_LAYER, "top routing layers",
-              f"{script}: signal {bottom}-{top}, top layer {TOP_TOP_LAYER} in the specification")
+def top_layers(flow):
+    routing_layers(flow / "top", "top routing layers", TOP_TOP_LAYER)
+
+
+def level(name, path, checks):
+    """Runs one level's checks on its database, and fails the level when there is none."""
+    if not path:
+        check(False, f"{name} database", "not given, so its targets are not checked")
+        return
+    try:
+        _, block = load(path)
+    except Exception as error:
+        check(False, f"{name} database", f"{path} could not be read ({error})")
+        return
+    print(f"{name} {path}", flush=True)
+    for function in checks:
+        guarded(function, block, block.getDbUnitsPerMicron())
 
 
 def main():
-    if len(sys.argv) < 2:
-        check(False, "arguments", "usage: check_targets.py PARTITION_ODB [TOP_ODB]")
+    arguments = sys.argv[1:]
+    flow = ROOT / "flow"
+    if "--flow" in arguments:
+        index = arguments.index("--flow")
+        flow = Path(arguments[index + 1]) if index + 1 < len(arguments) else None
+        del arguments[index:index + 2]
+    if len(arguments) > 3 or flow is None:
+        check(False, "arguments", "usage: check_targets.py PLACED_PARTITION STITCHED_PARTITION TOP [--flow DIR]")
         return
-    try:
-        _, block = load(sys.argv[1])
-    except Exception as error:
-        check(False, "partition database", f"{sys.argv[1]} could not be read ({error})")
-        return
-    dbu = block.getDbUnitsPerMicron()
-    print(f"partition {sys.argv[1]}", flush=True)
-    guarded(partition_utilization, block, dbu)
-    guarded(partition_macros, block, dbu)
-    guarded(partition_pins, block, dbu)
-    guarded(partition_layers)
-    guarded(partition_scan, block, dbu)
-    guarded(partition_supplies, block, dbu)
+    placed, stitched, top = arguments + [None] * (3 - len(arguments))
 
-    if len(sys.argv) < 3 or not sys.argv[2]:
-        print("note top: no placed or floorplanned database given, top targets not checked", flush=True)
-        return
-    try:
-        _, top_block = load(sys.argv[2])
-    except Exception as error:
-        check(False, "top database", f"{sys.argv[2]} could not be read ({error})")
-        return
-    print(f"top {sys.argv[2]}", flush=True)
-    guarded(top_floorplan, top_block, top_block.getDbUnitsPerMicron())
-    guarded(top_layers)
+    level("partition", placed, (partition_utilization, partition_macros, partition_pins, partition_scan,
+                                partition_supplies))
+    level("stitched partition", stitched, (partition_chains,))
+    level("top", top, (top_floorplan,))
+
+    # The routing layers are settings of the flow and need no database.
+    guarded(partition_layers, flow)
+    guarded(top_layers, flow)
 
 
 main()
