@@ -5,6 +5,7 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/clock_gate.sv",
+    "rtl/late_select.sv",
     "rtl/sync_2ff.sv",
     "rtl/ingress.sv",
     "rtl/staging.sv",

@@ -10,14 +10,17 @@ These notes give what the chip team needs to place, power and time it. The
 ports and the protocol are specified in the Crayfish-SB interface
 document, and sizes and budgets in the Crayfish-SB specification.
 
-Both levels sign off, but the block is not released as signed off, since no
-``make signoff`` from a clean checkout has run. Figures below name the run or
-run record that made them. The current build is the top on its frozen outline
-with register copies of the hub's reset, routed, then changed by three ECO
-stages on the routed database and signed off in whole (run sb_flat, record
-"Top ECO on the PHY clock"), with the partition of run channel_reset_rec.
-Figures still taken from the fifth pass, which was laid out on the earlier
-880.128 um wide outline, are marked as such.
+The block is not signed off at its present RTL. Figures below name the run or
+run record that made them. The partition was last rebuilt with late selects in
+its RTL and port budgets from flat timing, and misses those budgets by up to
+55.8 ps at the slow corner (run channel_full, record "Channel partition on the
+flat budgets"). The top has not been built on that partition. Top figures come
+from the top on its frozen outline at commit 65df67a, with register copies of
+the hub's reset, routed, changed by three ECO stages on the routed database
+and signed off in whole (run sb_flat, record "Top ECO on the PHY clock"), on
+the partition before the change (run channel_reset_rec). Figures still taken
+from the fifth pass, which was laid out on the earlier 880.128 um wide outline,
+are marked as such.
 
 Views
 =====
@@ -323,16 +326,19 @@ output load                     at most 4.0 fF on every output
 
 Both ends of a mesh port are registered inside the partition (the ingress skid
 and the egress register), behind one buffer per bit in the port strip. The
-partition is timed alone with the same 350 ps on its mesh ports and 500 ps on
-its link side (Crayfish-SB specification, "Partition port budgets"), and its
-link inputs carry a 30 ps hold budget.
+partition is timed alone against budgets taken from the flat timing below:
+780 ps outside on its mesh inputs and 440 ps on its mesh outputs, 820 ps on its
+link inputs and 680 ps on its link outputs, with hold budgets of 60 ps on the
+mesh inputs and 80 ps on the link inputs and ``rst_n`` (Crayfish-SB
+specification, "Partition port budgets").
 
-Flat timing of the routed top after the ECO (run sb_flat, record "Top ECO on
-the PHY clock"), with each edge net joined whole, measured the mesh ports from
-the partition's side at the slow corner.
+Flat timing of the routed top after the ECO at commit 65df67a, on the
+partition before the present one (run sb_flat, record "Top ECO on the PHY
+clock"), with each edge net joined whole, measured the mesh ports from the
+partition's side at the slow corner.
 
 ================ ============ ================ ================= ==========
-interface        budget (ps)  used (ps)        setup (ps)        hold (ps)
+interface        budget then  used (ps)        setup (ps)        hold (ps)
 ================ ============ ================ ================= ==========
 mesh inputs      350          749.0 to 764.9   +6.8              +66.1
 mesh outputs     350          421.7 to 426.7   +172.0            +117.8
@@ -341,18 +347,18 @@ mesh outputs     350          421.7 to 426.7   +172.0            +117.8
 The mesh inputs use about 400 ps more than 350 ps at the partition's pins,
 because the port buffer, the delay cells that the tree stage puts behind it for
 hold and the wire into the partition lie outside the partition but inside the
-block. The tree stage of this build put a delay cell behind 3,221 of the 5,136
-mesh inputs for a 30 ps hold margin, which rested on flat timing that still
-lost the partition's side of each edge net, and the next build goes back to
-15 ps or less. The ECO's setup repair took back the mesh inputs that missed
-setup, and flat timing now finds none short.
+block. The tree stage of that build put a delay cell behind 3,221 of the 5,136
+mesh inputs for a 30 ps hold margin. The ECO's setup repair took back the mesh
+inputs that missed setup, and flat timing found none short.
 
 The partition's views give each input a scalar setup arc, for a sharp edge at
 the pin. A slow edge at a partition input costs more inside than the view
 says: on the westmost partition's link inputs, flat timing read 60.4 ps less
-setup than the views before the ECO's last stage. A chip team that times the
-block by its Liberty views should keep this in mind for the mesh inputs, and
-the hand-off check compares the views with flat timing for that reason.
+setup than the views before the ECO's last stage. The present partition has a
+buffer beside each pin that is not over an SRAM column, so a slow edge ends
+there, but no top has been timed on it yet. A chip team that times the block
+by its Liberty views should keep this in mind for the mesh inputs, and the
+hand-off check compares the views with flat timing for that reason.
 
 Power
 =====
@@ -514,23 +520,24 @@ figure on the current build.
      - miss and figure
      - run or record
    * - ``handoff_views``
-     - ``make handoff``'s view check passes 24 of 26 items. At SS the mesh
-       input arcs differ from flat timing by up to 21.3 ps (setup) and
-       20.7 ps (hold) between channels, against a 10 ps tolerance.
+     - ``make handoff`` has not run on this partition. On the build of commit
+       65df67a the view check passed 24 of 26 items. At SS the mesh input
+       arcs differed from flat timing by up to 21.3 ps (setup) and 20.7 ps
+       (hold) between channels, against a 10 ps tolerance.
      - views from run sb_flat, record "Top ECO on the PHY clock"
    * - ``make_signoff``
-     - No ``make signoff`` from a clean checkout has run. Each level was
-       built and signed off by its own commands in one build folder: the top
-       with SIGNOFF PASS (run sb_flat), the partition with SIGNOFF PASS (run
-       channel_reset_rec).
-     - record "Top ECO on the PHY clock"
+     - No ``make signoff`` from a clean checkout has run.
+     - record "Channel partition on the flat budgets"
+   * - ``top_build``
+     - The top has not been built on the partition of this RTL. Its last
+       sign-off (SIGNOFF PASS, run sb_flat) was of the top at commit 65df67a
+       on the earlier partition, and flat timing has not judged the new
+       partition budgets.
+     - record "Channel partition on the flat budgets"
 
-Four more weaknesses are known and stand in no pending row, since no limit
-fails on them. The PHY's clock pin leads the register mean by 124.8 ps, where
-the plan says about 150, after the ECO's two delay buffers. The link inputs of
-the outer partitions take up to 308 ps more of the cycle outside the partition
-than the partition's 500 ps budget gives, and meet setup on the partition's
-own slack behind them, which the partition's views cannot show. Sign-off's
-DRC runs its deck on a sample of the top's windows (558 of 2,790). The PHY's
-pin geometry and its RX timing assumption wait for the PHY owner's
-confirmation.
+Three more weaknesses are known and stand in no pending row, since no limit
+fails on them. On the build of commit 65df67a the PHY's clock pin led the
+register mean by 124.8 ps, where the plan says about 150, after the ECO's two
+delay buffers. Sign-off's DRC runs its deck on a sample of the top's windows
+(558 of 2,790). The PHY's pin geometry and its RX timing assumption wait for
+the PHY owner's confirmation.

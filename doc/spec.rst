@@ -64,7 +64,10 @@ synchronizers are also behind wrappers (``clock_gate``, ``sync_2ff``). The RTL
 uses synchronous resets only, because no ASAP7 scan flop has an asynchronous
 reset. Wide registers that load on one enable (mesh stores, flits, SRAM read
 holding registers) are clock gated, with the gate's test enable on
-``scan_en``.
+``scan_en``. No gate's enable comes from a partition input, because the
+inputs arrive late in the cycle and a gate's clock leads the registers'. So
+the ingress skid loads whenever it could take a store, the transmit flit
+register whenever it could push, and the receive flit pair in every cycle.
 
 Slots per channel
 -----------------
@@ -611,8 +614,8 @@ broadcast buses must cross that in one cycle with about 225 to 400 ps of
 repeated wire at the slow corner. That has not closed yet. On the frozen
 outline's tree run the flits from ``rx_beat`` to partitions 0 and 7 missed
 setup by about 150 ps at global route (run record "Top clock tree on the
-frozen outline"), and the outer partitions' link inputs used more than their
-budget in flat timing (see `Partition port budgets`_).
+frozen outline"), and the outer partitions' link inputs set the partition's
+link input budget (see `Partition port budgets`_).
 
 Utilization
 -----------
@@ -771,6 +774,26 @@ Changes after the freeze:
   been placed with the copies, so the gain on the global routes is not yet
   measured.
 
+* Late partition inputs. With the port budgets taken from flat timing (see
+  `Partition port budgets`_), the partition keeps 95 to 135 ps inside for its
+  inputs. Placed against them, ``mesh_in_valid`` missed setup by 217 ps
+  through the count of held stores, and after the clock tree ``link_clear``
+  and ``link_rx_valid`` missed by up to 210 ps into clock gate enables, whose
+  clocks lead the registers by about 150 ps. The skid's valid bits, ready and
+  the held count in ``ingress``, the credit count in ``tx_stream`` and its
+  state, valid, kind and drop flag are now worked out from registers for
+  either value of the late input, which selects in a ``late_select``
+  instance that synthesis maps on its own. Yosys's equivalence check
+  (``equiv_make``, ``equiv_simple``, ``equiv_induct``) proved each change
+  equal to the RTL before it. No clock gate enable comes from a partition
+  input any more: the ingress skid loads whenever it could take a store, the
+  transmit flit register whenever it could push, and the receive flit pair
+  in every cycle. These three change only what registers hold while their
+  valid bits are low, and the bench passes with the same figures (0.624
+  stores per cycle each way, 6 cycles token to publish, 4 cycles free to
+  credit). The partition's port buffers are also placed at their pins, and
+  ``link_tx_credit`` has moved beside ``link_clear`` on the south edge.
+
 The partition's routed standard cells take 2,465.2 um² by the definition in
 `Utilization`_, which is 57.7% of the first outline's 4,271.2 um² free core
 (second routed partition, run record "Channel partition: clock tree,
@@ -827,56 +850,51 @@ levels with extracted parasitics.
 Partition port budgets
 ----------------------
 
-The partition is timed alone against port budgets that follow from the
-floorplan. Mesh ports keep the block's 350 ps outside, since a partition's
-mesh pins lie under the block's mesh ports with only the port strip between.
-The link-side ports face the hub, and the outer channels sit about 480 um
-from it, so their budget counts the hub register's clock to output and the
-repeated wire.
+The partition is timed alone against port budgets that the routed top keeps.
+Each budget is the most of the cycle that the top uses outside any of the
+eight copies, rounded up with 10 to 20 ps to spare, from flat timing of the
+routed top with the reset copies after its ECO (run record "Top ECO on the PHY
+clock", ``make flat-timing``, func at the slow corner, each edge net joined
+whole). Times count from the mean clock arrival at the partition's registers,
+as in sign-off, and what the budget and the 28 ps of setup uncertainty leave
+of the 943 ps cycle is the partition's.
 
-================================ ============ =============
-part of the 943 ps cycle         inputs (ps)  outputs (ps)
-================================ ============ =============
-hub register clock to output     60
-repeated wire, outer channel     400          400
-hub register setup and margin                 100
-budget outside the partition     500          500
-uncertainty                      28           28
-left inside the partition        415          415
-================================ ============ =============
+================ ================= ============ ================
+port group       used outside (ps) budget (ps)  left inside (ps)
+================ ================= ============ ================
+mesh inputs      749.0 to 764.9    780          135
+mesh outputs     421.7 to 426.7    440          475
+link inputs      425.3 to 808.3    820          95
+link outputs     393.1 to 659.2    680          235
+================ ================= ============ ================
+
+The mesh inputs use about 400 ps more than the block's 350 ps, because the
+top's port buffer, the delay cells that the top's tree stage puts behind it
+for hold, and the wire into the partition lie outside the partition. The link
+inputs of the outer channels come from ``rx_beat`` across about 480 um of the
+band on repeaters, and the link outputs go the same way to the hub's queues.
+The other link-side ports (``rst_n``, ``channel_id``, ``slot_free``,
+``rx_empty`` and ``rx_error``) share the link budget. A new top build must stay
+within these figures, and ``make flat-timing`` fails on any copy whose port
+group uses more.
 
 Minimum delays are 0 ps, the hold case of the nearest channel, on every port
-but the link data inputs (``link_rx_*``, ``link_tx_credit`` and
-``link_clear``), which have 30 ps. At the fast corner on the frozen outline's
-top tree, those inputs changed 36 ps after the middle of the partition's
-register spread at the earliest, and with a minimum of 0 the partition put a
-delay cell behind 466 of its 512 flit inputs (run record "Channel partition on
-the frozen outline"). In ``shift`` every port gets 30% of the 10 ns period
-outside, as at the top. The budgets stand in
-``signoff/crayfish_channel.toml`` and the channel SDC. The routed partition
-on the frozen outline meets them, with setup +36.2 ps at the slow corner and
-hold +5.7 ps at the fast corner (sign-off run channel_combined_rec, SIGNOFF
-PASS). Paths into the SRAMs rest on their typical-only views, so these slacks
-are estimates.
+but the link inputs (``link_rx_*``, ``link_tx_credit`` and ``link_clear``) and
+``rst_n``, which have 80 ps. The registers that take them are clocked up to
+about 80 ps after the partition's mean, and a delay cell behind such an input
+costs about 150 ps at the slow corner, which the outer copies do not have. The
+top delays these inputs on the near copies instead, where setup has room
+(partitions 3 and 4 use 490.3 and 425.3 ps of the 820). ``make flat-timing`` also fails on a copy whose inputs change
+earlier than these minimums. In ``shift`` every port gets 30% of the 10 ns
+period outside, as at the top. The budgets stand in
+``signoff/crayfish_channel.toml`` and the channel SDC.
 
-Flat timing checks the budgets from the other side, by how much of the cycle
-the top uses outside each partition. On the routed top with the reset copies
-after its ECO (run record "Top ECO on the PHY clock", ``make flat-timing``,
-func at the slow corner, each edge net joined whole) the link side used 425.3
-to 808.3 ps on inputs and 393.1 to 659.2 ps on outputs against 500, and the
-mesh inputs 749.0 to 764.9 ps against 350. Every partition met setup, with
-6.0 ps at least on the link inputs and 6.8 ps on the mesh inputs. The link
-input budget held for partitions 3 and 4 only: the paths from ``rx_beat``
-across the band to the outer partitions take up to 308 ps more than the budget
-gives them, and they meet setup because the partition's registers behind those
-inputs have the slack. Before the ECO's last stage, which gave 269 of the top's
-cells on those paths faster thresholds, the link inputs of partition 0 missed
-by 60.4 ps in flat timing while the partition's views, whose input arcs are
-scalar, read them as met. The mesh inputs use more than 350 ps because the
-top's port buffer, its hold delay cells and the wire into the partition lie
-outside the partition. The budgets stay as they are; the link inputs of the
-outer partitions rest on the partition's own slack there, which a new
-partition build would have to keep.
+The routed partition at this RTL misses these budgets by up to 55.8 ps at the
+slow corner, on 175 endpoints behind ``link_tx_credit``, ``link_clear``,
+``mesh_in_valid``, the mesh data inputs and ``link_rx_flit``, and meets hold
+(sign-off run channel_full, record "Channel partition on the flat budgets").
+The miss stands in ``signoff/pending``. Paths into the SRAMs rest on their
+typical-only views, so these slacks are estimates.
 
 ========== ================== ===================
 level      signal layers      power layers

@@ -31,6 +31,15 @@ if {$flow_session} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# The scan ports carry data only in shift, at 10 ns. At 943 ps their setup paths are false:
+# scan_in reaches only the SI pin of its chain's first flop, which scan_en unselects in func,
+# and scan_out is sampled only by the tester in shift. The chain's first flop can lie 100 um
+# from its pin, and these paths drew setup repair. Their hold stays checked.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -58,36 +67,40 @@ set link_outputs [get_ports {link_tx_valid link_tx_kind[*] link_tx_flit[*] slot_
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Mesh ports get the specification's 350 ps outside. The link side faces the hub, and the outer
-# channels sit about 480 um from it, which is 225 to 400 ps of repeated wire at the slow corner.
-# An input carries the hub register's clock to output (about 60 ps) and 400 ps of wire, an output
-# the same wire and the hub register's setup, so both are rounded up to 500 ps. That leaves
-# 415 ps inside for a port buffer and the first register. In shift, every port gets 30% of
-# the period, as at the top.
+# Budgets outside the partition follow what the routed top uses in flat timing: the top's port
+# buffer, its hold delay cells and the wire before the mesh pins, and the band's repeaters
+# before and after the link pins of the outer channels. In shift, every port gets 30% of the
+# period, as at the top.
 if {$mode eq "func"} {
-  set mesh_budget 350
-  set link_budget 500
+  set mesh_input_budget 780
+  set mesh_output_budget 440
+  set link_input_budget 820
+  set link_output_budget 680
 } else {
-  set mesh_budget [expr {0.3 * $period}]
-  set link_budget [expr {0.3 * $period}]
+  set mesh_input_budget [expr {0.3 * $period}]
+  set mesh_output_budget $mesh_input_budget
+  set link_input_budget $mesh_input_budget
+  set link_output_budget $mesh_input_budget
 }
 
-set_input_delay {*}$outside -max $mesh_budget $mesh_inputs
-set_input_delay {*}$outside -min 0 $mesh_inputs
-set_output_delay {*}$outside -max $mesh_budget $mesh_outputs
+# The top's tree stage puts a delay cell behind each mesh input port that is short of hold at
+# the partition's pin, so the partition takes none of its own there, where setup has no room.
+set mesh_hold_budget 60
+set_input_delay {*}$outside -max $mesh_input_budget $mesh_inputs
+set_input_delay {*}$outside -min $mesh_hold_budget $mesh_inputs
+set_output_delay {*}$outside -max $mesh_output_budget $mesh_outputs
 set_output_delay {*}$outside -min 0 $mesh_outputs
 
-# A link input comes from a hub register across the band, so its earliest change lies well after
-# the partition's registers clock. At the fast corner on the frozen outline's tree, the nearest
-# partitions' link inputs changed 36 ps after the middle of their registers' spread at the
-# earliest (link_rx_valid of partition 3), and the outer ones 160 ps or more. With a minimum of 0
-# the partition's hold repair put a delay cell on 485 of the 512 flit inputs, 143 ps each at the
-# slow corner, on the band's slowest paths (record "Top clock tree on the frozen outline").
-set link_hold_budget 30
-set link_data_inputs [get_ports {link_tx_credit link_rx_valid link_rx_lane[*] link_rx_flit[*] link_rx_token[*] link_clear}]
-set_input_delay {*}$outside -max $link_budget $link_inputs
+# The link inputs and the reset come from hub registers across the band, and the channel number
+# is tied at the top. The registers that take them are clocked up to about 80 ps after the
+# partition's mean. A delay cell there would cost each copy about 150 ps at the slow corner,
+# where the outer copies have none to give, so these inputs carry an 80 ps hold budget, and the
+# top delays them on the near copies, where setup has room.
+set link_hold_budget 80
+set hub_inputs [get_ports {link_tx_credit link_rx_valid link_rx_lane[*] link_rx_flit[*] link_rx_token[*] link_clear rst_n channel_id[*]}]
+set_input_delay {*}$outside -max $link_input_budget $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_input_delay {*}$outside -min $link_hold_budget $link_data_inputs
-set_output_delay {*}$outside -max $link_budget $link_outputs
+set_input_delay {*}$outside -min $link_hold_budget $hub_inputs
+set_output_delay {*}$outside -max $link_output_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

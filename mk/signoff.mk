@@ -123,6 +123,13 @@ flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
 	  --out $(OWN)/bad/flat_timing_period >$(OWN)/flat_timing_period_bad.log 2>&1
 	grep "^FAIL" $(OWN)/flat_timing_period_bad.log
 	grep -q "^FAIL constraints: period 10000 ps is not the shift clock's 20000 ps" $(OWN)/flat_timing_period_bad.log
+	sed 's/^input_ns = \[0.0, 0.78\]/input_ns = [0.0, 0.1]/' signoff/crayfish_channel.toml >$(OWN)/bad/tight_budget.toml
+	! cmp -s signoff/crayfish_channel.toml $(OWN)/bad/tight_budget.toml
+	! $(placed_flat) --partition-config $(OWN)/bad/tight_budget.toml --mode func --corner SS --ideal-clocks \
+	  --out $(OWN)/bad/flat_timing_budget >$(OWN)/flat_timing_budget_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_timing_budget_bad.log
+	grep -q "^FAIL budget: u_channel_[0-7] mesh_\* inputs use [0-9.]* ps outside the partition, above the budget of 100 ps" \
+	  $(OWN)/flat_timing_budget_bad.log
 
 # The top's file lacks the pin of one copy's port net, so the stitcher must refuse the pair.
 flat-stitch-bad:
@@ -166,7 +173,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_PARTS_DIR := $(OWN)/signoff
 SIGNOFF_PARTS := build-partition build-top signoff-channel signoff-sb \
   $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization \
-  scan-sim-channel scan-sim-sb ir-phy-pins
+  scan-sim-channel scan-sim-sb ir-phy-pins targets
 
 # Stage by stage, because a stage's stamp hashes the previous stage's database, which a clean
 # checkout does not have when make reaches the stamp.
@@ -193,10 +200,13 @@ signoff_partition-channels = $(MAKE) --no-print-directory -s partition-channels
 signoff_partition-utilization = $(MAKE) --no-print-directory -s partition-utilization-final
 signoff_scan-sim-channel = $(MAKE) --no-print-directory -s scan-sim-channel
 signoff_scan-sim-sb = $(MAKE) --no-print-directory -s scan-sim-sb
+# floorplan and scan targets on the placed and the final partition and the final top
+signoff_targets = $(OPENROAD_PYTHON) scripts/check_targets.py $(PARTITION)/place.odb $(PARTITION)/final.odb \
+  $(BUILD)/top/final.odb
 signoff_ir-phy-pins = $(MAKE) --no-print-directory -s $(IR_PHY_PINS_TARGET) SIGNOFF_IR_DIR=$(SB_FULL)
 
 # Lines of a part's log that carry its figures or its failure
-SIGNOFF_FIGURES := ^FAIL|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|^IR_PHY_PINS|^SCAN|PASS$$
+SIGNOFF_FIGURES := ^FAIL|^check_targets|^SIGNOFF|WNS|^insertion|^skew|^PHY clock pin|SLVT of|^widest channel|^utilization_pct|^IR_PHY_PINS|^SCAN|PASS$$
 
 # A part's result line is "pass NAME SECONDS s" or "fail NAME SECONDS s", then its figures, and for
 # a failed part the last three lines of its log (a table header with WNS once hid a stage's error).
@@ -217,6 +227,7 @@ SIGNOFF_AFTER_signoff-channel := build-partition
 SIGNOFF_AFTER_scan-sim-channel := build-partition
 SIGNOFF_AFTER_partition-utilization := build-partition
 SIGNOFF_AFTER_signoff-sb := build-top signoff-channel
+SIGNOFF_AFTER_targets := build-top
 SIGNOFF_AFTER_clock-insertion := flat-timing-func-SS
 SIGNOFF_LATE := $(FLAT_RUNS:%=flat-timing-%) slvt-share partition-channels scan-sim-sb ir-phy-pins
 $(foreach part,$(SIGNOFF_LATE),$(eval SIGNOFF_AFTER_$(part) := signoff-sb))

@@ -187,8 +187,10 @@ TOP_ECO_VT_MARGIN ?= 5
 TOP_ECO_VT_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco_vt.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
-# threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-vt-swaps
-TOP_ECO_FLAT ?= 1
+# Threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-vt-swaps. The
+# committed list names cells of the build that it was chosen on (commit 65df67a), so the stage is
+# off until flat timing of a new build asks for swaps and the list is written again from it.
+TOP_ECO_FLAT ?= 0
 TOP_ECO_FLAT_SWAPS := flow/top/eco_flat_swaps.txt
 TOP_ECO_FLAT_INPUTS := $(TOP_DIR)/eco_vt.odb $(TOP_ECO_FLAT_SWAPS) flow/top/eco_flat.tcl
 

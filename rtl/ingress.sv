@@ -33,10 +33,17 @@ module ingress
   logic                  main_load;
   logic                  main_from_spare;
   logic                  spare_load;
-  logic                  main_valid_next;
-  logic                  spare_valid_next;
   logic [COUNT_BITS-1:0] held;
-  logic [COUNT_BITS-1:0] held_next;
+  logic [COUNT_BITS-1:0] held_kept;
+  logic [COUNT_BITS-1:0] held_taken;
+  logic                  main_kept;
+  logic                  spare_kept;
+  logic                  spare_taken;
+  logic                  ready_kept;
+  logic                  ready_taken;
+  logic [COUNT_BITS+2:0] control_kept;
+  logic [COUNT_BITS+2:0] control_offered;
+  logic [COUNT_BITS+2:0] control_next;
 
   // Reset and scan shift gate the flop at the port, because the partition
   // reset arrives one cycle before the flop can follow it.
@@ -47,34 +54,47 @@ module ingress
   assign write_first = main_valid && !first_done && !port_busy;
   assign write_second = main_valid && first_done && !port_busy;
 
-  // skid moves
+  // Skid moves. The data registers load whenever they could take a store, offered or not,
+  // since mesh_in_valid arrives too late for a clock gate. Their valid bits say what they hold.
   assign main_from_spare = write_second && spare_valid;
-  assign main_load = main_from_spare || (take && (!main_valid || write_second));
-  assign spare_load = take && main_valid && !write_second;
-  assign main_valid_next = main_load || (main_valid && !write_second);
-  assign spare_valid_next = spare_load || (spare_valid && !main_from_spare);
+  assign main_load = main_from_spare || (mesh_in_ready && (!main_valid || write_second));
+  assign spare_load = mesh_in_ready && main_valid && !write_second;
 
-  // stores taken and not yet freed by tx_stream
-  assign held_next = held + COUNT_BITS'(take) - COUNT_BITS'(free);
+  // Skid state, ready and the count of stores taken and not yet freed by tx_stream.
+  // mesh_in_valid arrives late in the cycle, so their next values are worked out from registers
+  // for a store offered and for none, reset included, and mesh_in_valid only selects. With a
+  // take, the main register always ends up full.
+  assign held_kept = held - COUNT_BITS'(free);
+  assign held_taken = held + COUNT_BITS'(!free);
+  assign main_kept = main_from_spare || (main_valid && !write_second);
+  assign spare_kept = spare_valid && !main_from_spare;
+  assign spare_taken = spare_kept || (main_valid && !write_second);
+  assign ready_kept = !(main_kept && spare_kept) && held_kept < COUNT_BITS'(SLOTS);
+  assign ready_taken = !spare_taken && held_taken < COUNT_BITS'(SLOTS);
+
+  assign control_kept = rst_n ? {ready_kept, main_kept, spare_kept, held_kept} : '0;
+  assign control_offered = mesh_in_ready ? {ready_taken, 1'b1, spare_taken, held_taken} : control_kept;
+
+  late_select #(
+    .WIDTH (COUNT_BITS + 3)
+  ) u_offer_select (
+    .select     (mesh_in_valid),
+    .when_set   (control_offered),
+    .when_clear (control_kept),
+    .result     (control_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      first_done <= 1'b0;
-      held <= '0;
-    end else begin
-      ready <= !(main_valid_next && spare_valid_next) && held_next < COUNT_BITS'(SLOTS);
-      main_valid <= main_valid_next;
-      spare_valid <= spare_valid_next;
-      held <= held_next;
+    {ready, main_valid, spare_valid, held} <= control_next;
+  end
 
-      if (write_first)
-        first_done <= 1'b1;
-      else if (write_second)
-        first_done <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_done <= 1'b0;
+    else if (write_first)
+      first_done <= 1'b1;
+    else if (write_second)
+      first_done <= 1'b0;
   end
 
   // main and spare registers

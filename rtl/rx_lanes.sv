@@ -43,7 +43,6 @@ module rx_lanes
   logic [2*LANE_FIELD_BITS-1:0] lane;
   logic [CHANNELS-1:0]          token_mask;
   logic [2*FLIT_BITS-1:0]       flit_pair;
-  logic                         flit_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,14 +56,9 @@ module rx_lanes
     end
   end
 
-  clock_gate u_flit_gate (
-    .clk         (clk),
-    .enable      (link_rx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (flit_clock)
-  );
-
-  always_ff @(posedge flit_clock) begin
+  // The flit pair is taken in every cycle, since link_rx_valid arrives too late for a clock
+  // gate. It is read only in the cycle after a valid beat.
+  always_ff @(posedge clk) begin
     flit_pair <= link_rx_flit;
   end
 

@@ -47,10 +47,13 @@ module tx_stream
   state_t                 state;
   logic [CREDIT_BITS-1:0] credits;
   logic                   push_ready;
-  logic                   push;
   logic                   chain;
   logic                   abandon;
   logic                   push_dropped;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_returned;
+  logic [CREDIT_BITS-1:0] credits_counted;
+  logic [CREDIT_BITS-1:0] credits_next;
 
   // The hub queue drops a flit that arrives while link_clear is high, so
   // pushes stop on the unregistered link_clear. Everything else follows the
@@ -58,7 +61,6 @@ module tx_stream
   // A data 1 flit held back that way ends its store at once, since the store
   // is abandoned anyway, while a store whose header was dropped stays staged.
   assign push_ready = credits != '0 && !clear && (state == PUSH_HEADER || state == PUSH_DATA0 || state == PUSH_DATA1);
-  assign push = push_ready && !link_clear;
   assign chain = state == PUSH_DATA1 && push_ready && staged_two;
   assign abandon = clear && (state == PUSH_DATA1 || (state == PUSH_DATA0 && !push_dropped));
 
@@ -67,57 +69,118 @@ module tx_stream
   assign read_second = state == READ_WORD1;
   assign free = (state == PUSH_DATA1 && push_ready) || abandon;
 
+  // link_tx_credit and link_clear arrive late in the cycle, so the count is worked out from
+  // registers for a credit and for none, reset included, and each of them only selects. Without
+  // link_clear, push is push_ready.
+  assign credits_kept = rst_n ? credits - CREDIT_BITS'(push_ready) : CREDIT_BITS'(QUEUE_DEPTH);
+  assign credits_returned = rst_n ? credits + CREDIT_BITS'(!push_ready) : CREDIT_BITS'(QUEUE_DEPTH);
+
+  late_select #(
+    .WIDTH (CREDIT_BITS)
+  ) u_credit_select (
+    .select     (link_tx_credit),
+    .when_set   (credits_returned),
+    .when_clear (credits_kept),
+    .result     (credits_counted)
+  );
+
+  late_select #(
+    .WIDTH (CREDIT_BITS)
+  ) u_clear_select (
+    .select     (link_clear),
+    .when_set   (CREDIT_BITS'(QUEUE_DEPTH)),
+    .when_clear (credits_counted),
+    .result     (credits_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      credits <= CREDIT_BITS'(QUEUE_DEPTH);
-      link_tx_valid <= 1'b0;
-      link_tx_kind <= KIND_HEADER;
-      push_dropped <= 1'b0;
-    end else begin
-      link_tx_valid <= push;
-      push_dropped <= link_tx_valid && link_clear;
+    credits <= credits_next;
+  end
 
-      if (link_clear)
-        credits <= CREDIT_BITS'(QUEUE_DEPTH);
-      else
-        credits <= credits + CREDIT_BITS'(link_tx_credit) - CREDIT_BITS'(push);
+  // State, valid, kind and the drop flag, worked out from registers for link_clear low and
+  // high, which selects late in the cycle.
+  localparam int CONTROL_BITS = $bits(state_t) + 4;
 
-      case (state)
-        IDLE:
-          if (read_first)
-            state <= READ_WORD1;
-        READ_WORD1:
-          state <= PUSH_HEADER;
+  logic [CONTROL_BITS-1:0] control_open;
+  logic [CONTROL_BITS-1:0] control_held;
+  logic [CONTROL_BITS-1:0] control_next;
+
+  // Every signal is an argument, so that a simulator re-evaluates the assignments below
+  // whenever one of them changes.
+  function automatic logic [CONTROL_BITS-1:0] control_after(
+    input logic       held,
+    input state_t     now,
+    input logic       ready,
+    input logic       first,
+    input logic       cleared,
+    input logic       chained,
+    input logic [1:0] kind,
+    input logic       valid,
+    input logic       reset_n
+  );
+    state_t     next_state;
+    logic [1:0] next_kind;
+    logic       pushed;
+
+    pushed = ready && !held;
+    next_state = now;
+    next_kind = kind;
+    case (now)
+      IDLE:
+        if (first)
+          next_state = READ_WORD1;
+      READ_WORD1:
+        next_state = PUSH_HEADER;
+      PUSH_HEADER:
+        if (cleared)
+          next_state = IDLE;
+        else if (pushed)
+          next_state = PUSH_DATA0;
+      PUSH_DATA0:
+        if (cleared)
+          next_state = IDLE;
+        else if (pushed)
+          next_state = PUSH_DATA1;
+      // PUSH_DATA1
+      default:
+        if (chained)
+          next_state = READ_WORD1;
+        else if (cleared || ready)
+          next_state = IDLE;
+    endcase
+
+    if (pushed) begin
+      case (now)
         PUSH_HEADER:
-          if (clear)
-            state <= IDLE;
-          else if (push)
-            state <= PUSH_DATA0;
+          next_kind = KIND_HEADER;
         PUSH_DATA0:
-          if (clear)
-            state <= IDLE;
-          else if (push)
-            state <= PUSH_DATA1;
-        // PUSH_DATA1
+          next_kind = KIND_DATA0;
         default:
-          if (chain)
-            state <= READ_WORD1;
-          else if (clear || push_ready)
-            state <= IDLE;
+          next_kind = KIND_DATA1;
       endcase
-
-      if (push) begin
-        case (state)
-          PUSH_HEADER:
-            link_tx_kind <= KIND_HEADER;
-          PUSH_DATA0:
-            link_tx_kind <= KIND_DATA0;
-          default:
-            link_tx_kind <= KIND_DATA1;
-        endcase
-      end
     end
+
+    if (!reset_n)
+      return {IDLE, 1'b0, KIND_HEADER, 1'b0};
+    return {next_state, pushed, next_kind, valid && held};
+  endfunction
+
+  assign control_open = control_after(1'b0, state, push_ready, read_first, clear, chain, link_tx_kind,
+                                      link_tx_valid, rst_n);
+  assign control_held = control_after(1'b1, state, push_ready, read_first, clear, chain, link_tx_kind,
+                                      link_tx_valid, rst_n);
+
+  late_select #(
+    .WIDTH (CONTROL_BITS)
+  ) u_control_select (
+    .select     (link_clear),
+    .when_set   (control_held),
+    .when_clear (control_open),
+    .result     (control_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {state, link_tx_valid, link_tx_kind, push_dropped} <= control_next;
   end
 
   // Flit register in three parts. The low word also takes header word 0 in
@@ -130,7 +193,9 @@ module tx_stream
   logic [FLIT_BITS-1:WORD_BITS]  high_part;
   logic [FLIT_BITS-1:0]          bank_flit;
 
-  assign low_load = state == READ_WORD1 || (push && state != PUSH_HEADER);
+  // The flit register loads on push_ready, since link_clear arrives too late for a clock gate.
+  // A flit that link_clear holds back is loaded again before it is pushed, or abandoned.
+  assign low_load = state == READ_WORD1 || (push_ready && state != PUSH_HEADER);
   assign bank_flit = state == PUSH_DATA0 ? bank0_read_data : bank1_read_data;
 
   always_comb begin
@@ -154,7 +219,7 @@ module tx_stream
 
   clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (push_ready),
     .test_enable (scan_en),
     .gated_clk   (high_clock)
   );

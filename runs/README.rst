@@ -48,7 +48,9 @@ record                           what it decided
 ``top_eco_phy_clock.rst``        the hub tree's routed lateness, the ECO on the PHY clock, threshold
                                  swaps on the top's and on flat timing's short paths, both levels
                                  signed off
+``partition_budgets.rst``        partition port budgets from flat timing, late selects in the RTL,
+                                 port buffers beside their pins, the partition signed off on them
 ``history.rst``                  status history, earlier passes' figures, surviving mutants
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png``, ``partition_route.png``, ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS on the frozen outline), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).
+Layout pictures: ``partition_place.png`` and ``partition_route.png`` (the partition of record "Channel partition on the flat budgets"), ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS on the frozen outline), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).

@@ -174,8 +174,18 @@ Mutants
 
 Mutant figures come from ``signoff --only mutants``. With the reset copies the top catches 28 of 30
 mutants, and 20 of 20 in control logic (run reset_function). Before them it caught 29 of 30, at
-commit 97ce733 and again at 22acdc2 (run sb_function). The partition catches 30 of 30, and 19 of
-20 in control logic (run channel_full).
+commit 97ce733 and again at 22acdc2 (run sb_function). With the late selects the partition
+catches 30 of 30, and 18 of 20 in control logic (run channel_full of record "Channel partition on
+the flat budgets"; before them 19 of 20).
+
+The partition's new survivor inverts bit 1 of the reset value that ``tx_stream`` puts on the
+credit select's "credit returned" input (``rtl/tx_stream.sv``, ``credits_returned``). That input
+is chosen during the partition's reset only if ``link_tx_credit`` is high then, and the hub's
+queue, reset with it, returns no credit in reset. The bench reaches the partition only through the
+top, so no test at the block's ports can raise the credit in that cycle. It stays listed as a
+survivor. The other survivor holds bit 3 of the landing's commit pointer increment at 0
+(``rtl/landing.sv``), and the reasoning given for the top's first survivor below covers it too,
+unproved as there.
 
 The top's first survivor inverts bit 5 of the landing's commit pointer increment
 (``rtl/landing.sv``, ``next_slot``). We found no test that can catch it, by reasoning that was not

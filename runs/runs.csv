@@ -94,3 +94,6 @@ top_eco_phy_clock flat func SS of the threshold swap,top,flat,-60.4,-644.7,15.7,
 top_eco_phy_clock flat swaps final stage (func),top,final,8.9,0.0,3.2,,0,
 top_eco_phy_clock flat func SS after the flat swaps (sb_flat),top,flat,6.0,0.0,15.7,,,
 top_eco_phy_clock sb_flat sign-off (whole top),top,signoff,8.9,0.0,3.2,0,0,
+partition_budgets budgets alone,partition,place,-216.7,-6521.6,,,,
+partition_budgets final build (tree),partition,cts,-45.2,-855.4,,,,
+partition_budgets channel_full sign-off,partition,signoff,-55.8,-1844.0,8.6,,0,2378.8

@@ -8,18 +8,18 @@ crayfish_channel,bench_token_to_publish_cycles,6
 crayfish_channel,bench_top_rate_rx_stores_per_cycle,0.185
 crayfish_channel,bench_top_rate_tx_stores_per_cycle,0.188
 crayfish_channel,bench_tx_stores_per_cycle,0.624
-crayfish_channel,cell_area_um2,2422.77
+crayfish_channel,cell_area_um2,2378.79
 crayfish_channel,core_area_um2,12400.5
 crayfish_channel,die_area_um2,12889.5
-crayfish_channel,excepted_endpoints,0
-crayfish_channel,exceptions,1
-crayfish_channel,hold_slack_ns,0.004423
+crayfish_channel,excepted_endpoints,8
+crayfish_channel,exceptions,3
+crayfish_channel,hold_slack_ns,0.008566
 crayfish_channel,period_ns,0.943
-crayfish_channel,power_mw,40.0564
-crayfish_channel,setup_slack_ns,0.01891
-crayfish_channel,synth_cells,9614
-crayfish_channel,timed_endpoints,17055
-crayfish_channel,wire_length_um,261184
+crayfish_channel,power_mw,40.3254
+crayfish_channel,setup_slack_ns,-0.055786
+crayfish_channel,synth_cells,9507
+crayfish_channel,timed_endpoints,17027
+crayfish_channel,wire_length_um,261182
 crayfish_sb,bench_cycles,7766
 crayfish_sb,bench_free_to_credit_cycles,4
 crayfish_sb,bench_free_to_credit_two_drops_cycles,4

@@ -256,10 +256,18 @@ def budget(port):
     return None, None
 
 
+# The partition's SDC makes setup from and to its scan ports false in func, where they carry
+# nothing, so their budgets are judged in shift only.
+test_ports = [pattern for entry in partition_config.get("inserted", []) for pattern in entry.get("ports", [])]
+
 groups = {}
 untimed = 0
+test_pins = 0
 for partition, port, direction, pin, rise, fall, early_rise, early_fall, slack_rise, slack_fall, hold_slack in boundary:
     if port == "clk":
+        continue
+    if args.mode == "func" and any(fnmatch.fnmatch(port, pattern) for pattern in test_ports):
+        test_pins += 1
         continue
     # required time of each transition, where it is timed
     required = [number(arrival) + number(slack) for arrival, slack in ((rise, slack_rise), (fall, slack_fall))
@@ -275,7 +283,7 @@ for partition, port, direction, pin, rise, fall, early_rise, early_fall, slack_r
     if entry is None:
         fail(f"boundary: {port} matches no [[timing.port]] entry")
         continue
-    key = (partition, "mesh" if name == "mesh_*" else "link", direction)
+    key = (partition, "other" if name == "*" else name, direction)
     latency = mean_latency.get(partition)
     if latency is None:
         fail(f"boundary: no clocked register in {partition}")
@@ -289,7 +297,8 @@ for partition, port, direction, pin, rise, fall, early_rise, early_fall, slack_r
         allowed = entry["output_ns"][1] * 1000
         early_used = None
     group = groups.setdefault(key, {"pins": 0, "setup": None, "hold": None, "used": None, "early": None,
-                                    "arrival": None, "allowed": allowed})
+                                    "arrival": None, "allowed": allowed,
+                                    "allowed_early": entry["input_ns"][0] * 1000 if direction == "input" else None})
     group["pins"] += 1
     group["setup"] = setup_slack if group["setup"] is None else min(group["setup"], setup_slack)
     if hold_slack is not None:
@@ -310,11 +319,22 @@ with open(out / "boundary.tsv", "w") as table:
         table.write(f"{partition}\t{name}\t{direction}\t{group['pins']}\t{cell(group['setup'])}\t{cell(group['hold'])}"
                     f"\t{cell(group['arrival'])}\t{cell(mean_latency[partition])}\t{cell(group['used'])}"
                     f"\t{group['allowed']:.0f}\t{cell(group['early'])}\n")
-say(f"partition boundaries: {len(groups)} port groups, {untimed} leaf pins without timing (constants), table in boundary.tsv")
+say(f"partition boundaries: {len(groups)} port groups, {untimed} leaf pins without timing (constants), "
+    f"{test_pins} scan port pins not judged in func, table in boundary.tsv")
 worst = min(groups.values(), key=lambda group: group["setup"]) if groups else None
 for (partition, name, direction), group in sorted(groups.items()):
-    over = group["used"] > group["allowed"]
-    say(f"  {partition} {name} side {direction}s: setup {group['setup']:.1f} ps, hold "
+    say(f"  {partition} {name} {direction}s: setup {group['setup']:.1f} ps, hold "
         f"{'-' if group['hold'] is None else format(group['hold'], '.1f')} ps, outside uses "
-        f"{group['used']:.1f} of {group['allowed']:.0f} ps{' (over the budget)' if over else ''}")
+        f"{group['used']:.1f} of {group['allowed']:.0f} ps")
+
+# The partition is signed off alone against these budgets, so a group that takes more of the
+# cycle outside, or changes earlier than the hold budget allows, breaks the block on a partition
+# build that meets them.
+for (partition, name, direction), group in sorted(groups.items()):
+    if group["used"] > group["allowed"]:
+        fail(f"budget: {partition} {name} {direction}s use {group['used']:.1f} ps outside the partition, "
+             f"above the budget of {group['allowed']:.0f} ps")
+    if group["allowed_early"] is not None and group["early"] is not None and group["early"] < group["allowed_early"]:
+        fail(f"budget: {partition} {name} {direction}s change {group['early']:.1f} ps after the partition's mean "
+             f"clock at the earliest, before the hold budget of {group['allowed_early']:.0f} ps")
 finish()

@@ -212,9 +212,10 @@ place(ports("mesh_out_valid", "mesh_out_ready", "mesh_out_header", "mesh_out_dat
       [slot for slot in north_slots if slot[0] > clock_slot[0] + to_dbu(0.5)], True)
 
 # South: flits to the hub under staging, the broadcast beat and landing status under landing,
-# scan chains entering in the west and leaving in the east.
-place(ports("scan_in", "link_tx_credit", "link_tx_valid", "link_tx_kind", "link_tx_flit",
-            "rst_n", "channel_id", "scan_en", "link_clear",
+# scan chains entering in the west and leaving in the east. The credit takes a slot in the
+# logic between the columns beside link_clear, since both go to tx_stream late in the cycle.
+place(ports("scan_in", "link_tx_valid", "link_tx_kind", "link_tx_flit",
+            "rst_n", "channel_id", "scan_en", "link_tx_credit", "link_clear",
             "link_rx_valid", "link_rx_token", "link_rx_lane", "link_rx_flit",
             "slot_free", "rx_empty", "rx_error", "scan_out"),
       south_slots, False)

@@ -1,37 +1,60 @@
 include = "signoff/crayfish_channel.limits.toml"
 design = "designs/crayfish_channel.json"
 
-# port budgets of the partition, derived from the floorplan in the specification
-# mesh ports keep the block's 350 ps outside
+# port budgets of the partition, from what the routed top uses outside it in flat timing
+# (specification, "Partition port budgets")
 [[timing.port]]
 name = "mesh_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.06, 0.78]
+output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# link inputs come from hub registers across the band and change 36 ps after the
-# partition's register mean at the earliest, at the fast corner; 30 ps is their hold budget
+# link inputs and the reset come from hub registers across the band, with an 80 ps hold budget
 [[timing.port]]
 name = "link_*"
 modes = ["func", "shift"]
-input_ns = [0.03, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.08, 0.82]
+output_ns = [0.0, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# link-side ports and the reset cross up to 480 um to the hub: 60 ps of hub
-# clock-to-output and 400 ps of repeated wire, or the mirror on outputs
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.08, 0.82]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the channel number is tied at the top
+[[timing.port]]
+name = "channel_id"
+modes = ["func", "shift"]
+input_ns = [0.08, 0.82]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the other link-side ports face the hub too
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # scan shift, 30% of the 10 ns period outside, as at the top
+[[timing.port]]
+name = "mesh_*"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -9,8 +9,60 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_S
 # port buffers
 buffer_ports -inputs -outputs
 
+# Each port buffer starts beside its pin and stays there through global placement, so that the
+# driver outside sees a short net and the buffer drives the wire inside. Left to the placer,
+# they sat by their loads, up to 17 fF of wire from the pin behind the budget's BUFx2 driver.
+# They take every row of a band twelve rows deep in turn, which keeps the band about half full
+# for the router. A pin over an SRAM column leaves its buffer to the placer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_rows 12
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros [$inst getBBox]
+  }
+}
+set port_buffers {}
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match {input*} [$inst getName]] && ![string match {output*} [$inst getName]]} continue
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set row [expr {$index % $band_rows}]
+  if {[$pin yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set y [expr {[$core yMax] - ($row + 1) * $row_height}]
+  } else {
+    set y [expr {[$core yMin] + $row * $row_height}]
+  }
+  set blocked 0
+  foreach box $macros {
+    if {$x + [$master getWidth] > [$box xMin] && $x < [$box xMax] && $y + $row_height > [$box yMin] && $y < [$box yMax]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} continue
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend port_buffers $inst
+  incr index
+}
+puts "place: [llength $port_buffers] port buffers beside their pins"
+
 # timing-driven global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # electrical repair, then setup
 # Legalization once stopped on one cell that lay beyond the default search from a free site

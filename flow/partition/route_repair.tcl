@@ -45,8 +45,16 @@ global_route -start_incremental
 # Each side is repaired only where it misses. In a clean rebuild, setup missed by 7.8 ps and
 # hold met by 0.5 ps; the hold margin then added 51 buffers, and the router, working around the
 # cells that legalization moved for them, still had 952 violations after 12 rounds.
+# On the partition of record "Channel partition on the flat budgets" setup repair stopped on a net
+# whose global route reached too few of its pins (RSZ-0074), after it had changed some cells, and
+# the incremental global route then ended in congestion. The stage then passes the routed
+# database on unchanged, and sign-off judges it.
 if {$routed_setup < 0} {
-  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)} message]} {
+    puts "repair: setup repair stopped ($message), routed database passed on unchanged"
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    exit
+  }
 }
 # No repair_design here: slew is repaired on the global routes, with a margin for extraction.
 # In a clean rebuild repair_design stopped here on a net whose global route reached 1 of its 7
@@ -80,6 +88,12 @@ proc footprint {master} {
 }
 set moved 0
 set swapped 0
+# A cell that repair removed counts as moved too, since its nets were joined.
+dict for {name was} $placed {
+  if {[$block findInst $name] eq "NULL"} {
+    incr moved
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* $master]} continue

@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="480" alt="routed top level">
 
-The routed top on its frozen outline after the ECO, drawn from its GDS (record "Top ECO on the PHY clock").
+The routed top on its frozen outline after the ECO at commit 65df67a, drawn from its GDS (record "Top ECO on the PHY clock").
 
 ## Status
 
-**Both levels sign off, but the block is not released as signed off: no `make signoff` from a clean checkout has run.** The channel partition signs off with SIGNOFF PASS (run channel_reset_rec). The top signs off with SIGNOFF PASS (run sb_flat) on the routed top with the reset copies after three ECO stages on the routed database: two delay buffers before the PHY's clock pin and a setup and slew repair (51 cells, routed clean), threshold swaps on the last setup paths (21 cells), and threshold swaps on the paths that flat timing of both levels finds short (269 cells); the swaps move no wire (record "Top ECO on the PHY clock"). Flat timing across both levels passes in both modes at SS and FF, and insertion, skew, SLVT share, channel width, scan shift and the drop at the PHY's pins pass. Each level was built and signed off by its own commands in one build folder. A clean `make signoff` takes longer than one working session, so it stays open in `signoff/pending`, as do the items listed there. Sign-off's DRC runs its deck on a sample of windows (558 of 2,790 on the top). `make handoff` builds the views from this build, and its own check passes 24 of 26 items: at the slow corner the mesh input arcs differ from flat timing by up to 21.3 ps between channels, so the SS view is not fit for timing the mesh inputs.
+**The block is not signed off at this commit.** The channel partition's RTL changed for port budgets that flat timing of the last routed top measured: its late inputs now only select between values worked out from registers, and no clock gate takes its enable from a partition input (Crayfish-SB specification, "RTL freeze"). The partition was rebuilt and signed off on its own against the new budgets (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner on 175 endpoints behind its late inputs, and one scan input is timed in no mode. Both stand in `signoff/pending`, under which its verdict is SIGNOFF OPEN, and every other check passes. The top has not been rebuilt on this partition. Its last sign-off, SIGNOFF PASS with 28 checks (run sb_flat), was of the top at commit 65df67a on the partition before this change, so it and every top figure below describe that build and not this RTL. The flat runs that judge the new budgets against the top have not run. A clean `make signoff` has not run either, since it needs the top's build (about five hours) after the partition's. These items stay open in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -16,40 +16,42 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, transmit | at least 0.55 stores a cycle | 0.625 | channel_full, 65d10a1 |
-| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, 65d10a1 |
-| commit token to publish | at most 7 cycles | 6 cycles | channel_full, 65d10a1 |
-| freed slot to credit | at most 5 cycles | 4 cycles | tb_review |
+| throughput, transmit | at least 0.55 stores a cycle | 0.624 | channel_full, flat budgets |
+| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, flat budgets |
+| commit token to publish | at most 7 cycles | 6 cycles | channel_full, flat budgets |
+| freed slot to credit | at most 5 cycles | 4 cycles | channel_full, flat budgets |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make test` |
 | mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors `next_slot` bit 5 and one reset copy) | sb_flat |
-| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | channel_full |
-| partition setup slack | at least 0 | +18.9 ps (SS) | channel_reset_rec |
-| partition hold slack | at least 0 | +4.4 ps (FF) | channel_reset_rec |
-| top setup slack | at least 0 | +8.9 ps (SS) | sb_flat |
-| top hold slack | at least 0 | +3.2 ps (FF), +15.7 ps (SS) | sb_flat |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | channel_reset_rec |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sb_flat |
-| partition utilization | 54% routed | 53.8% | build clock_2 |
-| channels between partitions | at most 12 um | 10.03 um | own checks, ECO |
-| static IR drop, top | at most 2% | 1.15% | sb_flat |
+| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, flat budgets |
+| partition setup slack | at least 0 | -55.8 ps (SS), a listed miss | channel_full, flat budgets |
+| partition hold slack | at least 0 | +8.6 ps | channel_full, flat budgets |
+| top setup slack | at least 0 | +8.9 ps (SS) | sb_flat, commit 65df67a |
+| top hold slack | at least 0 | +3.2 ps (FF), +15.7 ps (SS) | sb_flat, commit 65df67a |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 26 checks pass | channel_full, flat budgets |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sb_flat, commit 65df67a |
+| partition utilization | 54% routed | 52.8% | channel_full, flat budgets |
+| channels between partitions | at most 12 um | 10.03 um | own checks, ECO, commit 65df67a |
+| static IR drop, top | at most 2% | 1.15% | sb_flat, commit 65df67a |
 | static IR drop, partition | at most 1% | 0.51% | channel_full, 65d10a1 |
-| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_flat |
-| clock insertion delay | at most 595 ps | 466.2 ps | flat, ECO |
-| clock skew across both levels | at most 100 ps | 72.9 ps | flat, ECO |
-| SLVT share | at most 25% | 4.2% | own checks, ECO |
-| flat timing, func setup | no negative slack | +6.0 ps (SS), +268.4 ps (FF) | flat, ECO |
-| flat timing, func hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO |
-| flat timing, shift setup | no negative slack | +6,216.0 ps (SS) | flat, ECO |
-| flat timing, shift hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO |
-| scan shift | every chain passes | 40 of 40 chains | own checks, ECO |
-| top global route | no overflow | 0 gcells | top, reset copies |
-| top detailed route | 0 violations | 0 (the ECO's 106 nets routed clean in 7 rounds) | sb_flat |
+| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_flat, commit 65df67a |
+| clock insertion delay | at most 595 ps | 466.2 ps | flat, ECO, commit 65df67a |
+| clock skew across both levels | at most 100 ps | 72.9 ps | flat, ECO, commit 65df67a |
+| SLVT share | at most 25% | 4.2% | own checks, ECO, commit 65df67a |
+| flat timing, func setup | no negative slack | +6.0 ps (SS), +268.4 ps (FF) | flat, ECO, commit 65df67a |
+| flat timing, func hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO, commit 65df67a |
+| flat timing, shift setup | no negative slack | +6,216.0 ps (SS) | flat, ECO, commit 65df67a |
+| flat timing, shift hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO, commit 65df67a |
+| scan shift | every chain passes | 40 of 40 chains | own checks, ECO, commit 65df67a |
+| top global route | no overflow | 0 gcells | top, reset copies, commit 65df67a |
+| top detailed route | 0 violations | 0 (the ECO's 106 nets routed clean in 7 rounds) | sb_flat, commit 65df67a |
+| partition port budgets in flat timing | every copy within its budgets | not run on this partition | none |
 | `make signoff` from a clean checkout | every part passes | not run | none |
 
 The runs named above are recorded as follows.
 
 | run | what it is | record |
 |---|---|---|
+| channel_full, flat budgets | partition at the late selects, signed off on its own against the port budgets from flat timing | "Channel partition on the flat budgets" |
 | channel_full, 65d10a1 | partition sign-off with the bench | "Channel partition: clock tree, routing and GDS" |
 | tb_review, reset_function | bench and mutant runs on the grant stage and the reset copies | the Crayfish-SB design review, sections "Grant stage and copies" and "Reset copies" |
 | channel_clock_rec, build clock_2 | partition on its frozen outline | "Channel partition on the frozen outline" |
@@ -90,17 +92,19 @@ The project's sign-off is the installed `signoff` command. The flow uses OpenROA
 | command | what it does |
 |---|---|
 | `make test` | the CI checks of both levels |
+| `make test-targets-bad` | the floorplan and scan target check on its bad cases, which it must refuse (in CI) |
 | `make model` | both Murphi models, outside CI |
 | `make partition-place`, `make partition-report` | the partition through placement, and its reports |
 | `make partition-final`, `make partition-abstract` | the partition to GDS, and its LEF and Liberty views |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top's synthesis, floorplan and grid, drop estimate and placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's scan and clock tree, routing, and final database with GDS |
-| `make top-eco`, `make top-eco-vt`, `make top-eco-flat` | the ECO stages on the routed top, which `make top-final` runs in turn |
-| `make flat-vt-swaps` | the threshold swaps chosen on flat timing, written to `flow/top/eco_flat_swaps.txt` (committed) |
+| `make top-eco`, `make top-eco-vt` | the ECO stages on the routed top, which `make top-final` runs in turn |
+| `make top-eco-flat TOP_ECO_FLAT=1`, `make flat-vt-swaps` | threshold swaps chosen on flat timing: the list in `flow/top/eco_flat_swaps.txt` names cells of the build of commit 65df67a, where the stage ran, so it is off until flat timing of a new build asks for swaps and `make flat-vt-swaps` writes the list again |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | clock pin arrivals and mesh input hold of a tree database, a diagnostic |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop at the PHY pins |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | scan shift simulation of each level's final netlist, and its refused cases |
-| `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on both levels' final outputs |
+| `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on both levels' final outputs; flat timing also fails on a partition port group that uses more than its budget |
+| `make own-checks-bad` | each own check on its bad case, which it must refuse (needs the placed top) |
 | `make signoff` | both levels rebuilt to GDS and signed off, summary in `build/signoff_summary.txt` (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/`, with a manifest and a check |
 | `make handoff-check-bad` | the hand-off check on views with known faults, which it must refuse |
