@@ -42,8 +42,10 @@ test_flow-checks = \
   ! grep -h -E "STA-0(36[0-9]|471)" $(PARTITION)/synth.log $(PARTITION)/floorplan.log $(PARTITION)/pdn.log \
       $(PARTITION)/scan.log $(PARTITION)/place.log && echo "no constraint matched nothing"
 
-test_early-channel = signoff run signoff/crayfish_channel.toml -j $(TEST_EARLY_JOBS) \
-  --early $(PARTITION)/place.odb --out $(TEST_DIR)/channel_early
+# The stitched database, since the SDC's exceptions on the scan ports need the chains.
+test_early-channel = $(MAKE) --no-print-directory $(PARTITION)/stitch.odb && \
+  signoff run signoff/crayfish_channel.toml -j $(TEST_EARLY_JOBS) --early $(PARTITION)/stitch.odb \
+  --out $(TEST_DIR)/channel_early
 
 test_top-floorplan = $(MAKE) --no-print-directory test-top-floorplan
 
