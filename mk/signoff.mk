@@ -123,7 +123,7 @@ flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
 	  --out $(OWN)/bad/flat_timing_period >$(OWN)/flat_timing_period_bad.log 2>&1
 	grep "^FAIL" $(OWN)/flat_timing_period_bad.log
 	grep -q "^FAIL constraints: period 10000 ps is not the shift clock's 20000 ps" $(OWN)/flat_timing_period_bad.log
-	sed 's/^input_ns = \[0.0, 0.78\]/input_ns = [0.0, 0.1]/' signoff/crayfish_channel.toml >$(OWN)/bad/tight_budget.toml
+	sed 's/^input_ns = \[\([0-9.]*\), 0.78\]/input_ns = [\1, 0.1]/' signoff/crayfish_channel.toml >$(OWN)/bad/tight_budget.toml
 	! cmp -s signoff/crayfish_channel.toml $(OWN)/bad/tight_budget.toml
 	! $(placed_flat) --partition-config $(OWN)/bad/tight_budget.toml --mode func --corner SS --ideal-clocks \
 	  --out $(OWN)/bad/flat_timing_budget >$(OWN)/flat_timing_budget_bad.log 2>&1
