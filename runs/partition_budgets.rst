@@ -152,8 +152,14 @@ clock arrival. Both misses stand in ``signoff/pending``.
 Not run
 -------
 
-The top was not built on this partition in the session, so flat timing has not judged the new
-budgets against it, and the budget bad case of ``make own-checks-bad`` (a partition
-configuration whose mesh input budget is 100 ps) needs a placed top and has not been seen to
-fail. The late inputs' remaining misses need the registers behind them clocked later than the
-partition's mean, or fewer gates before them; neither was tried.
+The top's build on this partition was started and reached its tree stage, so flat timing of the
+routed block has not judged the new budgets. On the placed top, ``make flat-timing-bad`` (ideal
+clocks, placement parasitics) refused the case whose mesh input budget is 100 ps, as it must::
+
+  FAIL budget: u_channel_7 mesh_* inputs use 393.9 ps outside the partition, above the budget of 100 ps
+
+The same placed run also read ``u_channel_0``'s link outputs at 699.7 ps against 680 and the
+mesh inputs changing 29.5 ps after the mean against the 60 ps hold budget, before the top's tree
+stage puts its delay cells in. These figures decide nothing yet. The late inputs' remaining
+misses need the registers behind them clocked later than the partition's mean, or fewer gates
+before them; neither was tried.
