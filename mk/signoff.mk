@@ -1,6 +1,6 @@
 # Full sign-off: both levels rebuilt to GDS, `signoff run` at each level, then the project's own checks
 #   make signoff                 everything, summary in build/signoff_summary.txt (hours)
-#   make flat-timing             flat timing of both levels, func and shift at SS and FF
+#   make flat-timing             flat timing of both levels, func, shift and shift with open clock gates, at SS and FF
 #   make clock-insertion         insertion delay and skew from the func SS flat run
 #   make slvt-share              SLVT share per level and over the block
 #   make partition-channels      channels between partitions in the top database
@@ -20,19 +20,24 @@ FLAT_PARTITION_NETLIST ?= $(CHANNEL_FULL)/layout/final.v
 FLAT_TOP_SPEF_DIR ?= $(SB_FULL)/parasitics
 FLAT_PARTITION_SPEF_DIR ?= $(CHANNEL_FULL)/parasitics
 FLAT_DIR := $(OWN)/flat
-FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF shift-open-SS shift-open-FF
 
 # The drop at the PHY supply pins is read from the top's full run, which includes sign-off's ir check.
 IR_PHY_PINS_TARGET ?= ir-phy-pins
 
-# $(call flat_run,mode,corner)
-flat_run = python3 scripts/flat_timing.py --mode $(1) --corner $(2) --threads $(OWN_THREADS) \
+# $(call flat_run,mode,corner,open) for a run name such as func-SS or shift-open-FF
+flat_run = python3 scripts/flat_timing.py --mode $(1) --corner $(2) $(if $(3),--open-gates) --threads $(OWN_THREADS) \
   --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
   --top-spef $(FLAT_TOP_SPEF_DIR)/$(2).spef --partition-spef $(FLAT_PARTITION_SPEF_DIR)/$(2).spef \
-  --out $(FLAT_DIR)/$(1)_$(2)
+  --out $(FLAT_DIR)/$(1)$(if $(3),_open)_$(2)
+flat_words = $(subst -, ,$(1))
 
 # own checks
-$(foreach run,$(FLAT_RUNS),$(eval flat-timing-$(run): ; $$(call flat_run,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))))))
+# The open runs time shift with every clock gate passing its clock, as its test enable makes it do
+# on silicon. OpenSTA shuts a gate whose enable is constant 0 in shift, and the chain paths into
+# the registers behind it are then timed in no mode.
+$(foreach run,$(FLAT_RUNS),$(eval flat-timing-$(run): ; $$(call flat_run,$(firstword $(call flat_words,$(run))),$(lastword \
+  $(call flat_words,$(run))),$(filter open,$(call flat_words,$(run))))))
 
 # Every run goes ahead when an earlier one fails, and the target fails after the last.
 flat-timing:
@@ -131,6 +136,27 @@ flat-timing-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
 	grep -q "^FAIL budget: u_channel_[0-7] mesh_\* inputs use [0-9.]* ps outside the partition, above the budget of 100 ps" \
 	  $(OWN)/flat_timing_budget_bad.log
 
+# The skid's spare gate has its test enable tied low, so it stays shut in shift and the open run
+# must find the registers behind it without a clock. With every scan input tied low, no chain
+# path is left to time behind the gates.
+flat-timing-open-gates-bad: $(PLACED_INPUTS)/partition.spef $(PLACED_INPUTS)/top.spef
+	@mkdir -p $(OWN)/bad
+	python3 tests/cases/tied_test_inputs.py spare-gate-enable $(PLACED_INPUTS)/partition.v $(OWN)/bad/shut_gate_partition.v
+	! $(placed_flat) --partition-netlist $(OWN)/bad/shut_gate_partition.v --mode shift --corner SS --ideal-clocks \
+	  --open-gates --out $(OWN)/bad/flat_timing_shut_gate >$(OWN)/flat_timing_shut_gate_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_timing_shut_gate_bad.log
+	grep -q "^FAIL [0-9]* clock pins of registers, SRAMs or the PHY see no clock" $(OWN)/flat_timing_shut_gate_bad.log
+	grep -q "^FAIL open gates: 8 clock gates have a test enable that is not 1 in shift, first u_channel_0/u_ingress/u_spare_gate/u_icg" \
+	  $(OWN)/flat_timing_shut_gate_bad.log
+	python3 tests/cases/tied_test_inputs.py scan-inputs $(PLACED_INPUTS)/partition.v $(OWN)/bad/no_chain_partition.v
+	python3 tests/cases/tied_test_inputs.py scan-inputs $(PLACED_INPUTS)/top.v $(OWN)/bad/no_chain_top.v
+	! $(placed_flat) --partition-netlist $(OWN)/bad/no_chain_partition.v --top-netlist $(OWN)/bad/no_chain_top.v \
+	  --mode shift --corner SS --ideal-clocks --open-gates --out $(OWN)/bad/flat_timing_no_chain \
+	  >$(OWN)/flat_timing_no_chain_bad.log 2>&1
+	grep "^FAIL" $(OWN)/flat_timing_no_chain_bad.log
+	grep -q "^FAIL open gates: no timed path ends at the SI pin of a register behind a clock gate" \
+	  $(OWN)/flat_timing_no_chain_bad.log
+
 # The top's file lacks the pin of one copy's port net, so the stitcher must refuse the pair.
 flat-stitch-bad:
 	@mkdir -p $(OWN)/bad
@@ -160,9 +186,10 @@ partition-channels-bad:
 	grep "^FAIL" $(OWN)/partition_channels_bad.log
 	grep -q "^FAIL channel u_channel_4 to u_channel_5 is 14.10 um, above 12 um" $(OWN)/partition_channels_bad.log
 
-own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-timing-bad flat-stitch-bad
+own-checks-bad: clock-insertion-bad slvt-share-bad partition-channels-bad flat-timing-bad flat-timing-open-gates-bad \
+  flat-stitch-bad
 
-.PHONY: flat-timing-bad flat-stitch-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
+.PHONY: flat-timing-bad flat-timing-open-gates-bad flat-stitch-bad clock-insertion-bad slvt-share-bad partition-channels-bad own-checks-bad
 
 # Full sign-off
 # The parts run side by side where their inputs allow: the partition's sign-off and scan run

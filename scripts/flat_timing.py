@@ -21,11 +21,16 @@ parser.add_argument("--no-parasitics", action="store_true",
                     help="time without parasitics (placed databases only)")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="leave the clock ideal (placed databases without a tree only)")
+parser.add_argument("--open-gates", action="store_true",
+                    help="in shift, let every clock gate whose test enable is 1 pass its clock")
 parser.add_argument("--limits", default="signoff/crayfish_sb.limits.toml")
 parser.add_argument("--partition-config", default="signoff/crayfish_channel.toml")
 parser.add_argument("--threads", default="2")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+if args.open_gates and args.mode != "shift":
+    parser.error("--open-gates is only allowed with --mode shift")
+run_name = f"{args.mode} {'open gates ' if args.open_gates else ''}{args.corner}"
 
 failures = []
 lines = []
@@ -41,7 +46,7 @@ def say(text):
 
 
 def finish():
-    lines.append(f"flat_timing {args.mode} {args.corner}: " + ("FAIL" if failures else "PASS"))
+    lines.append(f"flat_timing {run_name}: " + ("FAIL" if failures else "PASS"))
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failures else 0)
@@ -103,7 +108,8 @@ if parasitics == "extracted":
 environment = dict(os.environ, FLAT_OUT=str(out), FLAT_CORNER=args.corner, FLAT_MODE=args.mode,
                    FLAT_TOP_NETLIST=args.top_netlist, FLAT_PARTITION_NETLIST=args.partition_netlist,
                    FLAT_TOP_SPEF=top_spef, FLAT_PARTITION_SPEF=partition_spef,
-                   FLAT_PARASITICS=parasitics, FLAT_CLOCKS="ideal" if args.ideal_clocks else "propagated")
+                   FLAT_PARASITICS=parasitics, FLAT_CLOCKS="ideal" if args.ideal_clocks else "propagated",
+                   FLAT_OPEN_GATES="1" if args.open_gates else "0")
 log_path = out / "sta.log"
 start = time.monotonic()
 with open(log_path, "w") as log:
@@ -126,9 +132,14 @@ figures = {}
 boundary = []
 clock_pins = []
 listed = []
-for line in (out / "facts.tsv").read_text().splitlines():
+gates = []
+gated = []
+widths = {"figure": 3, "boundary": 12, "clock_pin": 6, "unannotated": 3, "clock_gate": 4, "gated_register": 6}
+for line_number, line in enumerate((out / "facts.tsv").read_text().splitlines(), 1):
     fields = line.split("\t")
-    if fields[0] == "figure":
+    if widths.get(fields[0]) != len(fields):
+        fail(f"facts: line {line_number} of facts.tsv not understood: {line[:80]}")
+    elif fields[0] == "figure":
         figures[fields[1]] = fields[2]
     elif fields[0] == "boundary":
         boundary.append(fields[1:])
@@ -136,6 +147,10 @@ for line in (out / "facts.tsv").read_text().splitlines():
         clock_pins.append(fields[1:])
     elif fields[0] == "unannotated":
         listed.append(fields[1:3])
+    elif fields[0] == "clock_gate":
+        gates.append(fields[1:])
+    elif fields[0] == "gated_register":
+        gated.append(fields[1:])
 
 
 def number(text):
@@ -154,7 +169,9 @@ def figure(name):
 
 
 clocks = "ideal" if args.ideal_clocks else "propagated"
-say(f"corner {args.corner}, mode {args.mode}, parasitics {parasitics}, clocks {clocks}, {figures.get('instances')} instances")
+gate_state = ", clock gates opened" if args.open_gates else ""
+say(f"corner {args.corner}, mode {args.mode}{gate_state}, parasitics {parasitics}, clocks {clocks}, "
+    f"{figures.get('instances')} instances")
 say(f"run time: stitch {stitch_seconds:.0f} s, sta session {session_seconds:.0f} s")
 lines.extend(stitch_lines)
 if parasitics == "extracted":
@@ -223,16 +240,51 @@ for report in ("setup_paths.rpt", "hold_paths.rpt", "boundary_paths.rpt"):
     if "Startpoint" not in (out / report).read_text():
         fail(f"{report} holds no path")
 
+# Clock gates and the registers behind them
+# In shift, the SI pins behind the gates carry the chains. The plain shift run reports them, and
+# the run with open gates must time them.
+if args.mode == "shift":
+    shut = [name for name, test_enable, enable in gates if enable == "0"]
+    not_in_test = [name for name, test_enable, enable in gates if test_enable != "1"]
+    opened = figure("clock_gates_opened")
+    say(f"clock gates: {len(gates)}, test enable at 1 in {len(gates) - len(not_in_test)}, enable held at 0 in "
+        f"{len(shut)}{' (first ' + shut[0] + ')' if shut else ''}, opened {opened or 0:.0f}")
+    for group, members in (("clock gates", gated), ("gates with the enable held at 0", [
+            register for register in gated if register[1] in shut])):
+        scan_ins = [(name, number(hold), number(setup)) for name, gate, kind, hold, setup in members if kind == "SI"]
+        timed = [(hold, name) for name, hold, setup in scan_ins if hold is not None]
+        text = (f"registers behind {group}: {len(members)}, {len(scan_ins)} with an SI pin, "
+                f"{len(timed)} of those timed in hold")
+        if timed:
+            worst_hold, worst_pin = min(timed)
+            worst_setup = min((setup for name, hold, setup in scan_ins if setup is not None), default=None)
+            text += (f", worst SI hold slack {worst_hold:.1f} ps at {worst_pin}/SI, worst SI setup slack "
+                     f"{'-' if worst_setup is None else format(worst_setup, '.1f')} ps")
+        say(text)
+    if figure("gated_registers") != len(gated):
+        fail(f"facts: {len(gated)} of {figures.get('gated_registers')} registers behind clock gates read")
+    timed = [register for register in gated if register[2] == "SI" and number(register[3]) is not None]
+    if args.open_gates:
+        if not gates:
+            fail("open gates: no clock gate found")
+        if not_in_test:
+            fail(f"open gates: {len(not_in_test)} clock gates have a test enable that is not 1 in shift, "
+                 f"first {not_in_test[0]}")
+        if not timed:
+            fail("open gates: no timed path ends at the SI pin of a register behind a clock gate")
+
 # Clock arrival
 # Port budgets count from the mean clock arrival at a partition's registers, as in sign-off.
 late_by_pin = {}
 unclocked = figure("unclocked_clock_pins")
+if args.open_gates and unclocked is not None:
+    say(f"clock pins without a clock: {unclocked:.0f} of {len(clock_pins)}")
 if unclocked:
-    if args.mode == "func":
+    if args.mode == "func" or args.open_gates:
         fail(f"{unclocked:.0f} clock pins of registers, SRAMs or the PHY see no clock")
     else:
         say(f"note: {unclocked:.0f} clock pins see no clock in shift (behind clock gates whose enable is constant 0 "
-            f"there, which OpenSTA takes as closed whatever the test enable)")
+            f"there, which OpenSTA takes as closed whatever the test enable, and which --open-gates opens)")
 mean_latency = {}
 for kind, pin, cell, late, early in clock_pins:
     late, early = number(late), number(early)

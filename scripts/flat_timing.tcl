@@ -93,6 +93,35 @@ source [need flow/top/crayfish_sb.sdc]
 if {$::env(FLAT_MODE) eq "func"} {
   source [need flow/top/scan_ports_func.sdc]
 }
+
+# Clock gates in shift
+# The skid's spare gate has its enable held at 0 in shift, because spare_load needs mesh_in_ready
+# and scan_en forces that low. OpenSTA then takes GCLK as constant 0 whatever SE is, although the
+# gate passes the clock with SE at 1, so the registers behind it get no clock and their SI paths
+# go untimed. With open gates, ENA is set to 1 on every gate whose SE is 1, which gives the same
+# gate output. A gate whose SE is not held at 1 keeps its enable and may stay shut.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+set gate_facts {}
+foreach gate $gates {
+  set name [get_full_name $gate]
+  lappend gate_facts [list $name [sta::pin_sim_logic_value [get_pins $name/SE]] [sta::pin_sim_logic_value [get_pins $name/ENA]]]
+}
+
+# open gates
+set enables {}
+if {[info exists ::env(FLAT_OPEN_GATES)] && $::env(FLAT_OPEN_GATES)} {
+  foreach gate_fact $gate_facts {
+    lassign $gate_fact name test_enable
+    if {$test_enable eq "1"} {
+      lappend enables [get_pins $name/ENA]
+    }
+  }
+}
+if {[llength $enables]} {
+  set_case_analysis 1 $enables
+}
+set opened [llength $enables]
+
 if {$propagated} {
   foreach clock [all_clocks] {
     set_propagated_clock $clock
@@ -112,6 +141,11 @@ fact figure corner $corner
 fact figure mode $::env(FLAT_MODE)
 fact figure clocks $::env(FLAT_CLOCKS)
 fact figure scan_en [sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports scan_en]]]
+fact figure clock_gates [llength $gates]
+fact figure clock_gates_opened $opened
+foreach gate_fact $gate_facts {
+  fact clock_gate {*}$gate_fact
+}
 
 if {$parasitics} {
   sta::with_output_to_variable annotation { report_parasitic_annotation }
@@ -246,6 +280,51 @@ foreach pin [all_registers -clock_pins] {
   fact clock_pin $kind [get_full_name $pin] $cell $late $early
 }
 fact figure unclocked_clock_pins $unclocked
+
+# Registers behind clock gates
+# Each gate's clock is followed through buffers and inverters to the register clock pins that it
+# reaches. In shift, the worst slack at each such register's SI pin is written, empty where no
+# path ends there.
+if {$::env(FLAT_MODE) eq "shift"} {
+  foreach pin [all_registers -clock_pins] {
+    set register_clock([get_full_name $pin]) 1
+  }
+  set gated {}
+  foreach gate $gates {
+    set gate_name [get_full_name $gate]
+    set pending [list [get_pins $gate_name/GCLK]]
+    while {[llength $pending]} {
+      set driver [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+        set load_name [get_full_name $load]
+        set cell [$load instance]
+        if {[info exists register_clock($load_name)]} {
+          dict set gated [get_full_name $cell] $gate_name
+          continue
+        }
+        set library_cell [get_lib_cells */[[$cell cell] name]]
+        if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend pending $output
+          }
+        }
+      }
+    }
+  }
+  dict for {register gate_name} $gated {
+    set scan_in [get_pins -quiet $register/SI]
+    if {$scan_in eq ""} {
+      fact gated_register $register $gate_name none "" ""
+    } else {
+      fact gated_register $register $gate_name SI [get_property $scan_in slack_min] [get_property $scan_in slack_max]
+    }
+  }
+  fact figure gated_registers [dict size $gated]
+}
 
 close $facts
 if {$parasitics} {
