@@ -181,10 +181,18 @@ TOP_ECO_SOURCE := $(TOP_DIR)/$(if $(filter 1,$(TOP_ROUTE_FIX)),route_fix,route)_
 TOP_ECO_INPUTS := $(TOP_ECO_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco.tcl flow/top/hub_group.tcl flow/top/fill.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
+# route repair after the ECO, by the route repair's script on the ECO's database and markers
+# The ECO of the build on the flat budgets stopped twice at a scan enable pin without access
+# (DRT-1231); with those cells' nets routed again, its router ended at 165 markers in the hub,
+# unchanged from its third round to its eighth.
+TOP_ECO_FIX ?= 1
+TOP_ECO_FIX_INPUTS := $(TOP_DIR)/eco_unfilled.odb $(TOP_DIR)/eco.drc.rpt flow/top/route_fix.tcl flow/top/fill.tcl
+TOP_ECO_ROUTED := $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_FIX)),eco_fix,eco).odb
+
 # threshold swap on the ECO's routed database (flow/top/eco_vt.tcl), setup margin in ps
 TOP_ECO_VT ?= 1
 TOP_ECO_VT_MARGIN ?= 5
-TOP_ECO_VT_INPUTS := $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
+TOP_ECO_VT_INPUTS := $(TOP_ECO_ROUTED) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco_vt.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
 # Threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-vt-swaps. The
@@ -199,7 +207,7 @@ TOP_ECO_FLAT_INPUTS := $(TOP_DIR)/eco_vt.odb $(TOP_ECO_FLAT_SWAPS) flow/top/eco_
 # On the reset copies build the ECO delays the PHY's clock and repairs setup on 51 cells, and
 # routes clean (record "Top ECO on the PHY clock"), so it is on.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_VT)),$(if $(filter 1,$(TOP_ECO_FLAT)),eco_flat,eco_vt),eco).odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_VT)),$(TOP_DIR)/$(if $(filter 1,$(TOP_ECO_FLAT)),eco_flat,eco_vt).odb,$(TOP_ECO_ROUTED)),$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/route.odb))
 TOP_FINAL_INPUTS := $(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/final.tcl flow/top/names.tcl \
   flow/top/crayfish_sb.sdc flow/top/scan_ports_func.sdc
 TOP_GDS_INPUTS := $(TOP_DIR)/final.odb flow/top/gds.py $(wildcard $(PARTITION_GDS))
@@ -218,6 +226,9 @@ $(TOP_DIR)/route_fix.stamp: $(call top_prerequisites,$(TOP_ROUTE_FIX_INPUTS)) FO
 
 $(TOP_DIR)/eco.stamp: $(call top_prerequisites,$(TOP_ECO_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
+
+$(TOP_DIR)/eco_fix.stamp: $(call top_prerequisites,$(TOP_ECO_FIX_INPUTS)) FORCE
+	$(call top_stamp,TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) TOP_ROUTE_FIX_REACH=$(TOP_ROUTE_FIX_REACH),$(TOP_ECO_FIX_INPUTS))
 
 $(TOP_DIR)/eco_vt.stamp: $(call top_prerequisites,$(TOP_ECO_VT_INPUTS)) FORCE
 	$(call top_stamp,$(TOP_SETTINGS) TOP_ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT),$(TOP_ECO_VT_INPUTS))
@@ -275,8 +286,18 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(call top_prerequisites,$(TOP_ECO_INPU
 	  || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	test -s $@
 
+$(TOP_DIR)/eco_unfilled.odb: $(TOP_DIR)/eco.odb ;
+$(TOP_DIR)/eco.drc.rpt: $(TOP_DIR)/eco.odb ;
+
+$(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco_fix.stamp $(call top_prerequisites,$(TOP_ECO_FIX_INPUTS))
+	set -o pipefail; TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_FIX_ITERATIONS=$(TOP_ROUTE_FIX_ITERATIONS) TOP_ROUTE_FIX_PASSES=$(TOP_ROUTE_FIX_PASSES) TOP_ROUTE_FIX_REACH=$(TOP_ROUTE_FIX_REACH) \
+	  ROUTE_DRC=$(TOP_DIR)/eco.drc.rpt STAGE_INPUT=$(TOP_DIR)/eco_unfilled.odb STAGE_OUTPUT=$@ \
+	  openroad -no_splash -exit flow/top/route_fix.tcl >$(TOP_DIR)/eco_fix.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_fix.log; exit 1; }
+	test -s $@
+
 $(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp $(call top_prerequisites,$(TOP_ECO_VT_INPUTS))
-	$(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/eco.odb STAGE_DB=$(TOP_DIR)/eco_vt_input.odb STAGE_OUTPUT=$(TOP_DIR)/eco_vt_input.spef \
+	$(TOP_ENV) STAGE_INPUT=$(TOP_ECO_ROUTED) STAGE_DB=$(TOP_DIR)/eco_vt_input.odb STAGE_OUTPUT=$(TOP_DIR)/eco_vt_input.spef \
 	  openroad -no_splash -exit flow/top/extract.tcl >$(TOP_DIR)/eco_vt_extract.log 2>&1 || { tail -20 $(TOP_DIR)/eco_vt_extract.log; exit 1; }
 	set -o pipefail; $(TOP_ENV) TOP_ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ECO_SPEF=$(TOP_DIR)/eco_vt_input.spef \
 	  STAGE_INPUT=$(TOP_DIR)/eco_vt_input.odb STAGE_OUTPUT=$@ openroad -no_splash -exit flow/top/eco_vt.tcl >$(TOP_DIR)/eco_vt.log 2>&1 \
@@ -323,12 +344,13 @@ top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-route-fix: $(TOP_DIR)/route_fix.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-eco-fix: $(TOP_DIR)/eco_fix.odb
 top-eco-vt: $(TOP_DIR)/eco_vt.odb
 top-eco-flat: $(TOP_DIR)/eco_flat.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-picture: runs/top_route.png
 
-.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-eco-vt top-eco-flat top-final top-picture
+.PHONY: top-floorplan top-pdn top-ir top-place top-stitch top-cts top-route top-route-fix top-eco top-eco-fix top-eco-vt top-eco-flat top-final top-picture
 
 FORCE:
 
