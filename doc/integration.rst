@@ -13,14 +13,12 @@ document, and sizes and budgets in the Crayfish-SB specification.
 The block is not signed off at its present RTL. Figures below name the run or
 run record that made them. The partition was last rebuilt with late selects in
 its RTL and port budgets from flat timing, and misses those budgets by up to
-55.8 ps at the slow corner (run channel_full, record "Channel partition on the
-flat budgets"). The top has not been built on that partition. Top figures come
-from the top on its frozen outline at commit 65df67a, with register copies of
-the hub's reset, routed, changed by three ECO stages on the routed database
-and signed off in whole (run sb_flat, record "Top ECO on the PHY clock"), on
-the partition before the change (run channel_reset_rec). Figures still taken
-from the fifth pass, which was laid out on the earlier 880.128 um wide outline,
-are marked as such.
+55.8 ps at the slow corner on its own (run channel_full, record "Channel
+partition on the flat budgets"). The top was rebuilt on that partition, routed,
+changed by its ECO stages on the routed database and signed off in whole (run
+sb_full, record "Top on the partition of the flat budgets"). Figures still
+taken from earlier builds name their run, and those from the fifth pass, which
+was laid out on the earlier 880.128 um wide outline, are marked as such.
 
 Views
 =====
@@ -225,35 +223,30 @@ Insertion by group
 
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
 point of a flat run, in the groups that the top's tree balances. These are the
-routed top's after the ECO, at the slow corner in ``func`` (run sb_flat, record
-"Top ECO on the PHY clock"). Flat timing joins the two halves of each net
-across a partition edge, so a partition's clock pin carries its own side of the
-clock net.
+routed top's on the partition of the flat budgets, at the slow corner in
+``func`` (runs sb_full and channel_full, record "Top on the partition of the
+flat budgets"). Flat timing joins the two halves of each net across a partition
+edge, so a partition's clock pin carries its own side of the clock net.
 
 ==================== ================ ========== ============== ============
 group                sampling points  mean (ps)  earliest (ps)  latest (ps)
 ==================== ================ ========== ============== ============
-partitions           28,328           421.6      393.4          453.0
-queues               8,520            430.0      408.5          466.2
-arbiter              160              423.1      414.7          439.7
-``tx_beat``          1,879            450.8      417.9          465.1
-``rx_beat``          553              456.4      418.8          464.8
-PHY sampling point   1                450.9      450.9          450.9
-other hub            1,249            436.8      419.1          457.7
-all                  40,690           425.7 [1]_  393.4          466.2
+partitions           28,312           414.7      379.3          449.2
+queues               8,520            429.7      409.8          460.1
+arbiter              160              428.0      423.0          438.9
+``tx_beat``          1,879            417.7      408.6          440.9
+``rx_beat``          553              399.6      392.5          440.7
+PHY sampling point   1                403.1      403.1          403.1
+other hub            1,249            432.8      422.5          447.2
 ==================== ================ ========== ============== ============
 
-.. [1] The mean of the registers alone, as the script gives it.
-
-Insertion is 466.2 ps at most and skew 72.9 ps, within 595 and 100 ps. The
-PHY's clock pin arrives at 300.9 ps, 124.8 ps ahead of the register mean, so
-its sampling point falls at 450.9 ps. The tree has no deliberate skew. The
-hub's register tree routed 38 to 48 ps later than the tree stage had estimated
-it, while the PHY's branch, part of the trunk, routed as estimated; the ECO
-therefore put two delay buffers before the PHY's pin, which had led the mean
-by 168.6 ps and missed hold from its receive outputs into ``rx_beat``. The
-fifth pass's tree, which led the partitions by 60 ps on purpose, had given
-549.0 ps and 193.6 ps.
+Insertion is 460.1 ps at most and skew 80.8 ps, within 595 and 100 ps. The
+PHY's clock pin arrives at 253.1 ps, 165.3 ps ahead of the register mean of
+418.4 ps, so its sampling point falls at 403.1 ps. The tree has no deliberate
+skew. On this build the ECO found hold from the PHY's outputs at 22.2 ps and
+put no delay buffer before its pin. On the build of commit 65df67a the hub's
+register tree had routed 38 to 48 ps later than the tree stage estimated, and
+that ECO put two delay buffers there (record "Top ECO on the PHY clock").
 
 Inside the partition, the frozen build's timing views give a clock path of
 184.0 to 238.8 ps at the slow corner (record "Channel partition on the frozen
@@ -332,31 +325,34 @@ link inputs and 680 ps on its link outputs, with hold budgets of 60 ps on the
 mesh inputs and 80 ps on the link inputs and ``rst_n`` (Crayfish-SB
 specification, "Partition port budgets").
 
-Flat timing of the routed top after the ECO at commit 65df67a, on the
-partition before the present one (run sb_flat, record "Top ECO on the PHY
-clock"), with each edge net joined whole, measured the mesh ports from the
-partition's side at the slow corner.
+Flat timing of the routed top on the present partition (runs sb_full and
+channel_full, record "Top on the partition of the flat budgets"), with each
+edge net joined whole, measured the mesh ports from the partition's side at
+the slow corner.
 
-================ ============ ================ ================= ==========
-interface        budget then  used (ps)        setup (ps)        hold (ps)
-================ ============ ================ ================= ==========
-mesh inputs      350          749.0 to 764.9   +6.8              +66.1
-mesh outputs     350          421.7 to 426.7   +172.0            +117.8
-================ ============ ================ ================= ==========
+================ ============ ================ ================= ===============
+interface        budget (ps)  used (ps)        setup (ps)        hold (ps)
+================ ============ ================ ================= ===============
+mesh inputs      780          645.4 to 656.0   +132.7 to +142.4  +84.5 to +97.2
+mesh outputs     440          362.5 to 369.3   +72.3 to +80.3    +96.7 to +104.7
+================ ============ ================ ================= ===============
 
-The mesh inputs use about 400 ps more than 350 ps at the partition's pins,
-because the port buffer, the delay cells that the tree stage puts behind it for
-hold and the wire into the partition lie outside the partition but inside the
-block. The tree stage of that build put a delay cell behind 3,221 of the 5,136
-mesh inputs for a 30 ps hold margin. The ECO's setup repair took back the mesh
-inputs that missed setup, and flat timing found none short.
+The mesh inputs use about 300 ps more than the block's own 350 ps budget at the
+partition's pins, because the port buffer, the delay cells that the tree stage
+puts behind it for hold and the wire into the partition lie outside the
+partition but inside the block. The tree stage put 8,396 delay cells behind the
+mesh inputs for a 30 ps hold margin on the partition views' arcs. At the fast
+corner those inputs change 16.2 to 24.0 ps after a partition's mean clock,
+short of the 60 ps hold budget that the partition was signed off with (pending
+row ``partition_hold_budgets``), though hold across the edge is met.
 
 The partition's views give each input a scalar setup arc, for a sharp edge at
 the pin. A slow edge at a partition input costs more inside than the view
 says: on the westmost partition's link inputs, flat timing read 60.4 ps less
 setup than the views before the ECO's last stage. The present partition has a
 buffer beside each pin that is not over an SRAM column, so a slow edge ends
-there, but no top has been timed on it yet. A chip team that times the block
+there, and the hand-off check found the views' mesh arcs within 2.9 ps of flat
+timing on this build. A chip team that times the block
 by its Liberty views should keep this in mind for the mesh inputs, and the
 hand-off check compares the views with flat timing for that reason.
 
@@ -440,15 +436,15 @@ inside the top's part.
 level                  part    at 0.70 V    measured                  run
 ====================== ======= ============ ========================= ==============================
 partition              1.0%    7.0 mV       0.61% (4.30 mV)           channel_combined_rec
-top, bumps to pins     2.0%    14.0 mV      1.15% (8.06 mV)           sb_flat
-PHY supply pins        2.0%    14.0 mV      VDD 0.65% (4.57 mV),      sb_flat
+top, bumps to pins     2.0%    14.0 mV      1.12% (7.84 mV)           sb_full, flat budgets
+PHY supply pins        2.0%    14.0 mV      VDD 0.65% (4.57 mV),      sb_full, flat budgets
                                             VSS 0.96% (6.73 mV)
-both levels            3.0%    21.0 mV      at most 1.76%             sum of the worst of each level
+both levels            3.0%    21.0 mV      at most 1.73%             sum of the worst of each level
 ====================== ======= ============ ========================= ==============================
 
 The PHY pin figure comes from ``scripts/ir_phy_pins.py`` (``make
-ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (run sb_flat,
-record "Top ECO on the PHY clock"). The grid's M2 to M7 stacks keep 4 of their 10 V3 cuts there,
+ir-phy-pins``), which reads sign-off's voltage files at ``u_phy`` (run sb_full,
+record "Top on the partition of the flat budgets"). The grid's M2 to M7 stacks keep 4 of their 10 V3 cuts there,
 so that their M3 bars leave the hub's tracks free, and sign-off's drop passes
 with them. The drop assumes that the PHY's own grid ties its supply
 pieces together, as sign-off models a macro. A PHY without such a grid would
@@ -519,25 +515,42 @@ figure on the current build.
    * - key
      - miss and figure
      - run or record
-   * - ``handoff_views``
-     - ``make handoff`` has not run on this partition. On the build of commit
-       65df67a the view check passed 24 of 26 items. At SS the mesh input
-       arcs differed from flat timing by up to 21.3 ps (setup) and 20.7 ps
-       (hold) between channels, against a 10 ps tolerance.
-     - views from run sb_flat, record "Top ECO on the PHY clock"
+   * - ``crayfish_channel:constrained:inputs``
+     - In shift, sign-off's timer gives the 640 registers of each copy behind
+       the skid's spare clock gate no clock, since the gate's enable is held
+       at 0 there while its test enable is 1. ``scan_in[2]`` is then timed in
+       no mode. The project's flat timing with open clock gates times them
+       (SI hold +30.0 ps at SS, +9.6 ps at FF).
+     - run channel_full; record "Top on the partition of the flat budgets"
+   * - ``crayfish_channel:slack:*setup/func/*``
+     - The partition alone misses its port budgets by up to 55.8 ps at SS
+       behind its late inputs, and its bank 1 SRAM address by 4.9 ps.
+     - run channel_full, record "Channel partition on the flat budgets"
+   * - ``flat_timing_setup``
+     - Flat timing in ``func`` at SS misses setup by 4.9 ps on the same SRAM
+       address path in each copy.
+     - record "Top on the partition of the flat budgets"
    * - ``make_signoff``
      - No ``make signoff`` from a clean checkout has run.
-     - record "Channel partition on the flat budgets"
-   * - ``top_build``
-     - The top has not been built on the partition of this RTL. Its last
-       sign-off (SIGNOFF PASS, run sb_flat) was of the top at commit 65df67a
-       on the earlier partition, and flat timing has not judged the new
-       partition budgets.
-     - record "Channel partition on the flat budgets"
+     - record "Top on the partition of the flat budgets"
+   * - ``partition_hold_budgets``
+     - The top does not keep the partition's hold budgets: mesh inputs change
+       16.2 to 24.0 ps after a copy's mean clock at FF against 60 ps, and the
+       link inputs of copies 2 to 5 43.2 to 78.3 ps against 80 ps. Hold across
+       both levels is met (+4.4 ps at FF).
+     - record "Top on the partition of the flat budgets"
+   * - ``sb_routing``
+     - Sign-off's routing check of the top found 83 router markers in the
+       hub, where the ECO's route repair routed nets again, which the route
+       stages' own checks did not report. Its run had not ended.
+     - run sb_full, record "Top on the partition of the flat budgets"
+   * - ``partition_shift_budgets``
+     - In ``shift`` the top uses up to 3,556.9 ps before the partition's
+       pins, against the partition's 3,000 ps (30% of the period).
+     - record "Top on the partition of the flat budgets"
 
 Three more weaknesses are known and stand in no pending row, since no limit
-fails on them. On the build of commit 65df67a the PHY's clock pin led the
-register mean by 124.8 ps, where the plan says about 150, after the ECO's two
-delay buffers. Sign-off's DRC runs its deck on a sample of the top's windows
+fails on them. On this build the PHY's clock pin leads the register mean by
+165.3 ps, where the plan says about 150, with no delay buffer before it. Sign-off's DRC runs its deck on a sample of the top's windows
 (558 of 2,790). The PHY's pin geometry and its RX timing assumption wait for
 the PHY owner's confirmation.

@@ -879,8 +879,10 @@ within these figures, and ``make flat-timing`` fails on any copy whose port
 group uses more.
 
 Minimum delays are 0 ps, the hold case of the nearest channel, on every port
-but the link inputs (``link_rx_*``, ``link_tx_credit`` and ``link_clear``) and
-``rst_n``, which have 80 ps. The registers that take them are clocked up to
+but the mesh inputs, which have 60 ps, and the link inputs (``link_rx_*``,
+``link_tx_credit`` and ``link_clear``), ``rst_n`` and ``channel_id``, which
+have 80 ps. The top's tree stage puts delay cells behind the mesh input ports,
+so the partition needs none there. The registers that take them are clocked up to
 about 80 ps after the partition's mean, and a delay cell behind such an input
 costs about 150 ps at the slow corner, which the outer copies do not have. The
 top delays these inputs on the near copies instead, where setup has room
@@ -893,7 +895,12 @@ The routed partition at this RTL misses these budgets by up to 55.8 ps at the
 slow corner, on 175 endpoints behind ``link_tx_credit``, ``link_clear``,
 ``mesh_in_valid``, the mesh data inputs and ``link_rx_flit``, and meets hold
 (sign-off run channel_full, record "Channel partition on the flat budgets").
-The miss stands in ``signoff/pending``. Paths into the SRAMs rest on their
+The top rebuilt on it keeps every setup budget in ``func``, the outer link
+inputs with 7.1 ps to spare, but not the minimums at the fast corner, where
+the mesh inputs change 16.2 to 24.0 ps after the partition's mean and the link
+inputs of copies 2 to 5 43.2 to 78.3 ps after it. In ``shift`` it uses up to
+3,556.9 ps of the 3,000 (record "Top on the partition of the flat budgets").
+These misses stand in ``signoff/pending``. Paths into the SRAMs rest on their
 typical-only views, so these slacks are estimates.
 
 ========== ================== ===================

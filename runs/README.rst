@@ -51,6 +51,10 @@ record                           what it decided
 ``partition_budgets.rst``        partition port budgets from flat timing, late selects in the RTL,
                                  port buffers beside their pins, the partition signed off on them
 ``history.rst``                  status history, earlier passes' figures, surviving mutants
+``top_flat_budgets.rst``         the top on the partition of the flat budgets, a route repair after
+                                 the ECO, sign-off and flat timing of the budgets
+``partition_late_inputs.rst``    late inputs at their pins, one-gate selects, input clocks (trial,
+                                 changes in ``partition_late_inputs.patch``)
 ================================ ==================================================
 
-Layout pictures: ``partition_place.png`` and ``partition_route.png`` (the partition of record "Channel partition on the flat budgets"), ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS on the frozen outline), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).
+Layout pictures: ``partition_place.png`` and ``partition_route.png`` (the partition of record "Channel partition on the flat budgets"), ``top_place.png`` (third top pass) and ``top_route.png`` (the routed GDS of record "Top on the partition of the flat budgets"), ``top_place_grant_trial.png`` (the grant stage's legalized placement), ``top_place_grant_released.png`` (the same with the hub region released after global placement), ``top_cts_frozen.png`` (the top on its frozen outline after tree run 4, drawn by ``flow/top/shapes.tcl`` and ``flow/top/picture.py`` from its tree database).

@@ -110,6 +110,19 @@ swaps on the last setup paths (21 cells), and threshold swaps on the 36 link inp
 The top then signed off with SIGNOFF PASS (runs sb_full before the last swaps and sb_flat after
 them), and flat timing passed in both modes at SS and FF.
 
+Top on the partition of the flat budgets
+----------------------------------------
+
+The partition was then rebuilt with late selects and signed off alone against budgets from those
+flat figures, 55.8 ps short behind its late inputs (record "Channel partition on the flat
+budgets"). The top rebuilt on it routed clean, and its ECO changed nine cells and needed a
+route repair stage of its own after the router held 165 markers (record "Top on the partition of
+the flat budgets"). Flat timing of that build keeps every setup budget but shows the top
+delivering inputs earlier than the partition's hold budgets at FF, using more than the shift
+budgets, and one SRAM address path 4.9 ps short in each copy. A trial on the late inputs (record
+"Channel partition late inputs (trial)") took the partition from -46.8 to -29.9 ps at global
+route and is kept as a patch, not in the build.
+
 Earlier passes
 --------------
 

@@ -97,3 +97,15 @@ top_eco_phy_clock sb_flat sign-off (whole top),top,signoff,8.9,0.0,3.2,0,0,
 partition_budgets budgets alone,partition,place,-216.7,-6521.6,,,,
 partition_budgets final build (tree),partition,cts,-45.2,-855.4,,,,
 partition_budgets channel_full sign-off,partition,signoff,-55.8,-1844.0,8.6,,0,2378.8
+partition_late_inputs committed scripts,partition,place,-65.0,-1304.0,,,,
+partition_late_inputs A,partition,groute,-74.7,-7018.6,3.9,0,,
+partition_late_inputs B,partition,cts,-33.4,-522.0,6.5,,,
+partition_late_inputs C,partition,cts,-3.4,-16.5,7.0,,,
+partition_late_inputs D,partition,cts,-18.6,-421.9,3.9,,,
+partition_late_inputs E,partition,groute,-29.9,-235.8,6.1,0,,2385.9
+partition_late_inputs F,partition,groute,-29.2,-242.2,7.1,0,,
+top_flat_budgets global route after repair (estimated),top,groute,1.5,0.0,5.5,0,,
+top_flat_budgets ECO after repair (own extraction before routing),top,eco,5.4,0.0,4.6,,165,
+top_flat_budgets route repair after the ECO,top,eco_fix,,,,,0,
+top_flat_budgets threshold swap final stage (func),top,final,7.7,0.0,4.4,,0,
+top_flat_budgets flat func SS on sb_full and channel_full,top,flat,-4.9,-38.9,18.2,,,

@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="480" alt="routed top level">
 
-The routed top on its frozen outline after the ECO at commit 65df67a, drawn from its GDS (record "Top ECO on the PHY clock").
+The routed top on the partition of the flat budgets, drawn from its GDS (record "Top on the partition of the flat budgets").
 
 ## Status
 
-**The block is not signed off at this commit.** The channel partition's RTL changed for port budgets that flat timing of the last routed top measured: its late inputs now only select between values worked out from registers, and no clock gate takes its enable from a partition input (Crayfish-SB specification, "RTL freeze"). The partition was rebuilt and signed off on its own against the new budgets (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner on 175 endpoints behind its late inputs, and one scan input is timed in no mode. Both stand in `signoff/pending`, under which its verdict is SIGNOFF OPEN, and every other check passes. The top has not been rebuilt on this partition. Its last sign-off, SIGNOFF PASS with 28 checks (run sb_flat), was of the top at commit 65df67a on the partition before this change, so it and every top figure below describe that build and not this RTL. The flat runs that judge the new budgets against the top have not run. A clean `make signoff` has not run either, since it needs the top's build (about five hours) after the partition's. These items stay open in `signoff/pending`.
+**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: its run had not ended when this commit landed, but every check that had ended passed, slack included, while its routing check had found 83 router markers in the hub, where the ECO's route repair routed nets again, so the top is not signed off on this build either (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). No clean `make signoff` has run. Every miss stands in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -25,26 +25,26 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 | mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, flat budgets |
 | partition setup slack | at least 0 | -55.8 ps (SS), a listed miss | channel_full, flat budgets |
 | partition hold slack | at least 0 | +8.6 ps | channel_full, flat budgets |
-| top setup slack | at least 0 | +8.9 ps (SS) | sb_flat, commit 65df67a |
-| top hold slack | at least 0 | +3.2 ps (FF), +15.7 ps (SS) | sb_flat, commit 65df67a |
+| top setup slack | at least 0 | +7.7 ps (SS) | sb_full, flat budgets |
+| top hold slack | at least 0 | +4.4 ps (FF), +18.2 ps (SS) | sb_full, flat budgets |
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 26 checks pass | channel_full, flat budgets |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sb_flat, commit 65df67a |
+| top sign-off | SIGNOFF PASS | not reached: every check that had ended passed, and the routing check, still running at landing, had found 83 router markers in the hub (`signoff/pending` row `sb_routing`) | sb_full, flat budgets |
 | partition utilization | 54% routed | 52.8% | channel_full, flat budgets |
-| channels between partitions | at most 12 um | 10.03 um | own checks, ECO, commit 65df67a |
-| static IR drop, top | at most 2% | 1.15% | sb_flat, commit 65df67a |
+| channels between partitions | at most 12 um | 10.03 um | own checks, flat budgets |
+| static IR drop, top | at most 2% | 1.12% | sb_full, flat budgets |
 | static IR drop, partition | at most 1% | 0.51% | channel_full, 65d10a1 |
-| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_flat, commit 65df67a |
-| clock insertion delay | at most 595 ps | 466.2 ps | flat, ECO, commit 65df67a |
-| clock skew across both levels | at most 100 ps | 72.9 ps | flat, ECO, commit 65df67a |
-| SLVT share | at most 25% | 4.2% | own checks, ECO, commit 65df67a |
-| flat timing, func setup | no negative slack | +6.0 ps (SS), +268.4 ps (FF) | flat, ECO, commit 65df67a |
-| flat timing, func hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO, commit 65df67a |
-| flat timing, shift setup | no negative slack | +6,216.0 ps (SS) | flat, ECO, commit 65df67a |
-| flat timing, shift hold | no negative slack | +15.7 ps (SS), +3.2 ps (FF) | flat, ECO, commit 65df67a |
-| scan shift | every chain passes | 40 of 40 chains | own checks, ECO, commit 65df67a |
-| top global route | no overflow | 0 gcells | top, reset copies, commit 65df67a |
-| top detailed route | 0 violations | 0 (the ECO's 106 nets routed clean in 7 rounds) | sb_flat, commit 65df67a |
-| partition port budgets in flat timing | every copy within its budgets | not run on this partition | none |
+| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, flat budgets |
+| clock insertion delay | at most 595 ps | 460.1 ps | flat, flat budgets |
+| clock skew across both levels | at most 100 ps | 80.8 ps | flat, flat budgets |
+| SLVT share | at most 25% | 9.6% (top 2.3%, partition 14.0%) | own checks, flat budgets |
+| flat timing, func setup | no negative slack | -4.9 ps (SS) on 8 endpoints, a listed miss; +275.5 ps (FF) | flat, flat budgets |
+| flat timing, func hold | no negative slack | +18.2 ps (SS), +4.4 ps (FF) | flat, flat budgets |
+| flat timing, shift setup | no negative slack | +6,200.5 ps (SS) | flat, flat budgets |
+| flat timing, shift hold | no negative slack | +18.2 ps (SS), +4.4 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +30.0 ps (SS), +9.6 ps (FF) | flat, flat budgets |
+| scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures | own checks, flat budgets |
+| top global route | no overflow | 0 gcells | top, flat budgets |
+| top detailed route | 0 violations | 0 by the route stages' own checks; 83 markers by sign-off's routing check, a listed miss | sb_full, flat budgets |
+| partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy (outer link inputs 812.9 of 820 ps); hold budgets missed at FF (mesh inputs 16.2 to 24.0 of 60 ps, near link inputs 43.2 to 78.3 of 80 ps) and shift budgets missed (up to 3,556.9 of 3,000 ps), listed misses | flat, flat budgets |
 | `make signoff` from a clean checkout | every part passes | not run | none |
 
 The runs named above are recorded as follows.
@@ -52,6 +52,8 @@ The runs named above are recorded as follows.
 | run | what it is | record |
 |---|---|---|
 | channel_full, flat budgets | partition at the late selects, signed off on its own against the port budgets from flat timing | "Channel partition on the flat budgets" |
+| sb_full, flat budgets | whole top sign-off of the top rebuilt on that partition, after its ECO, route repair and threshold swap | "Top on the partition of the flat budgets" |
+| flat, flat budgets; own checks, flat budgets; top, flat budgets | flat timing and the project's own checks on the netlists and parasitics of sb_full and channel_full, and the top's stage logs | "Top on the partition of the flat budgets" |
 | channel_full, 65d10a1 | partition sign-off with the bench | "Channel partition: clock tree, routing and GDS" |
 | tb_review, reset_function | bench and mutant runs on the grant stage and the reset copies | the Crayfish-SB design review, sections "Grant stage and copies" and "Reset copies" |
 | channel_clock_rec, build clock_2 | partition on its frozen outline | "Channel partition on the frozen outline" |
@@ -98,12 +100,12 @@ The project's sign-off is the installed `signoff` command. The flow uses OpenROA
 | `make partition-final`, `make partition-abstract` | the partition to GDS, and its LEF and Liberty views |
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top's synthesis, floorplan and grid, drop estimate and placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's scan and clock tree, routing, and final database with GDS |
-| `make top-eco`, `make top-eco-vt` | the ECO stages on the routed top, which `make top-final` runs in turn |
+| `make top-eco`, `make top-eco-fix`, `make top-eco-vt` | the ECO stages on the routed top (repair, a route repair on its markers, threshold swaps), which `make top-final` runs in turn |
 | `make top-eco-flat TOP_ECO_FLAT=1`, `make flat-vt-swaps` | threshold swaps chosen on flat timing: the list in `flow/top/eco_flat_swaps.txt` names cells of the build of commit 65df67a, where the stage ran, so it is off until flat timing of a new build asks for swaps and `make flat-vt-swaps` writes the list again |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | clock pin arrivals and mesh input hold of a tree database, a diagnostic |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop at the PHY pins |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | scan shift simulation of each level's final netlist, and its refused cases |
-| `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on both levels' final outputs; flat timing also fails on a partition port group that uses more than its budget |
+| `make flat-timing`, `make clock-insertion`, `make slvt-share`, `make partition-channels` | the project's own checks on both levels' final outputs; flat timing also fails on a partition port group that uses more than its budget, and its runs `shift-open-SS` and `shift-open-FF` time shift with the clock gates open, since sign-off's timer leaves the registers behind the skid's spare gates without a clock there |
 | `make own-checks-bad` | each own check on its bad case, which it must refuse (needs the placed top) |
 | `make signoff` | both levels rebuilt to GDS and signed off, summary in `build/signoff_summary.txt` (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/`, with a manifest and a check |
