@@ -539,11 +539,6 @@ figure on the current build.
        link inputs of copies 2 to 5 43.2 to 78.3 ps against 80 ps. Hold across
        both levels is met (+4.4 ps at FF).
      - record "Top on the partition of the flat budgets"
-   * - ``sb_routing``
-     - Sign-off's routing check of the top found 83 router markers in the
-       hub, where the ECO's route repair routed nets again, which the route
-       stages' own checks did not report. Its run had not ended.
-     - run sb_full, record "Top on the partition of the flat budgets"
    * - ``partition_shift_budgets``
      - In ``shift`` the top uses up to 3,556.9 ps before the partition's
        pins, against the partition's 3,000 ps (30% of the period).

@@ -116,8 +116,9 @@ Top on the partition of the flat budgets
 The partition was then rebuilt with late selects and signed off alone against budgets from those
 flat figures, 55.8 ps short behind its late inputs (record "Channel partition on the flat
 budgets"). The top rebuilt on it routed clean, and its ECO changed nine cells and needed a
-route repair stage of its own after the router held 165 markers (record "Top on the partition of
-the flat budgets"). Flat timing of that build keeps every setup budget but shows the top
+route repair stage of its own after the router held 165 markers. Its sign-off passes every check
+of the top and is OPEN only on the partition's verdict (run sb_full, record "Top on the partition
+of the flat budgets"). Flat timing of that build keeps every setup budget but shows the top
 delivering inputs earlier than the partition's hold budgets at FF, using more than the shift
 budgets, and one SRAM address path 4.9 ps short in each copy. A trial on the late inputs (record
 "Channel partition late inputs (trial)") took the partition from -46.8 to -29.9 ps at global

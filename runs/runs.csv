@@ -109,3 +109,4 @@ top_flat_budgets ECO after repair (own extraction before routing),top,eco,5.4,0.
 top_flat_budgets route repair after the ECO,top,eco_fix,,,,,0,
 top_flat_budgets threshold swap final stage (func),top,final,7.7,0.0,4.4,,0,
 top_flat_budgets flat func SS on sb_full and channel_full,top,flat,-4.9,-38.9,18.2,,,
+top_flat_budgets sb_full sign-off (whole top),top,signoff,7.7,0.0,4.4,0,0,

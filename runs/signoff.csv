@@ -29,16 +29,16 @@ crayfish_sb,bench_token_to_publish_cycles,6
 crayfish_sb,bench_top_rate_rx_stores_per_cycle,0.185
 crayfish_sb,bench_top_rate_tx_stores_per_cycle,0.188
 crayfish_sb,bench_tx_stores_per_cycle,0.624
-crayfish_sb,cell_area_um2,11474.2
+crayfish_sb,cell_area_um2,11745.1
 crayfish_sb,core_area_um2,275198
 crayfish_sb,die_area_um2,276511
 crayfish_sb,excepted_endpoints,84
 crayfish_sb,exceptions,6
-crayfish_sb,hold_slack_ns,0.003226
+crayfish_sb,hold_slack_ns,0.004367
 crayfish_sb,max_delays_ns,10.943
 crayfish_sb,period_ns,0.943
-crayfish_sb,power_mw,399.362
-crayfish_sb,setup_slack_ns,0.008872
+crayfish_sb,power_mw,399.74
+crayfish_sb,setup_slack_ns,0.007663
 crayfish_sb,synth_cells,36945
-crayfish_sb,timed_endpoints,79795
-crayfish_sb,wire_length_um,1.53242e+06
+crayfish_sb,timed_endpoints,79763
+crayfish_sb,wire_length_um,1.50294e+06

@@ -8,7 +8,7 @@ The routed top on the partition of the flat budgets, drawn from its GDS (record 
 
 ## Status
 
-**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: its run had not ended when this commit landed, but every check that had ended passed, slack included, while its routing check had found 83 router markers in the hub, where the ECO's route repair routed nets again, so the top is not signed off on this build either (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). No clean `make signoff` has run. Every miss stands in `signoff/pending`.
+**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: SIGNOFF OPEN with 28 checks passed, slack and routing among them, and only `levels` open, because the partition's own verdict is OPEN (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). No clean `make signoff` has run. Every miss stands in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -21,14 +21,14 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 | commit token to publish | at most 7 cycles | 6 cycles | channel_full, flat budgets |
 | freed slot to credit | at most 5 cycles | 4 cycles | channel_full, flat budgets |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make test` |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors `next_slot` bit 5 and one reset copy) | sb_flat |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors: a landing commit pointer bit and one reset copy) | sb_full, flat budgets |
 | mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, flat budgets |
 | partition setup slack | at least 0 | -55.8 ps (SS), a listed miss | channel_full, flat budgets |
 | partition hold slack | at least 0 | +8.6 ps | channel_full, flat budgets |
 | top setup slack | at least 0 | +7.7 ps (SS) | sb_full, flat budgets |
 | top hold slack | at least 0 | +4.4 ps (FF), +18.2 ps (SS) | sb_full, flat budgets |
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 26 checks pass | channel_full, flat budgets |
-| top sign-off | SIGNOFF PASS | not reached: every check that had ended passed, and the routing check, still running at landing, had found 83 router markers in the hub (`signoff/pending` row `sb_routing`) | sb_full, flat budgets |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open only `levels`, since the partition's verdict is OPEN | sb_full, flat budgets |
 | partition utilization | 54% routed | 52.8% | channel_full, flat budgets |
 | channels between partitions | at most 12 um | 10.03 um | own checks, flat budgets |
 | static IR drop, top | at most 2% | 1.12% | sb_full, flat budgets |
@@ -43,7 +43,7 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 | flat timing, shift hold | no negative slack | +18.2 ps (SS), +4.4 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +30.0 ps (SS), +9.6 ps (FF) | flat, flat budgets |
 | scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures | own checks, flat budgets |
 | top global route | no overflow | 0 gcells | top, flat budgets |
-| top detailed route | 0 violations | 0 by the route stages' own checks; 83 markers by sign-off's routing check, a listed miss | sb_full, flat budgets |
+| top detailed route | 0 violations | 0 (sign-off's routing rules, opens and shorts) | sb_full, flat budgets |
 | partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy (outer link inputs 812.9 of 820 ps); hold budgets missed at FF (mesh inputs 16.2 to 24.0 of 60 ps, near link inputs 43.2 to 78.3 of 80 ps) and shift budgets missed (up to 3,556.9 of 3,000 ps), listed misses | flat, flat budgets |
 | `make signoff` from a clean checkout | every part passes | not run | none |
 
