@@ -659,7 +659,7 @@ Scan shift
 ==========
 
 Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high and ``rst_n`` held
-low. ``scan_en`` stays high until at least three edges have sampled ``rst_n``
+low. ``scan_en`` stays high until at least four edges have sampled ``rst_n``
 low, so the block is in reset when ``scan_en`` falls. While ``scan_en`` is
 high, ``tx_valid``, every ``mesh_out_valid`` and every ``mesh_in_ready`` are
 gated low, so shifting never offers a beat or a store and never takes one.

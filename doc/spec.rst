@@ -530,7 +530,7 @@ The flops that carry ``rst_n`` to the reset (in ``reset_sync`` the
 synchronizer's two, ``stage_rst_n`` and the thirteen copies, and each
 partition's edge register) stay plain flops off the chains. They keep
 sampling ``rst_n`` during shift. The interface requires ``scan_en`` to stay
-high until at least three edges have sampled ``rst_n`` low, so the block is
+high until at least four edges have sampled ``rst_n`` low, so the block is
 in reset when ``scan_en`` falls, and no shifted value can lift the gates on
 the ports. The partition gate simulation failed in the bench's scan run while
 its edge register was on a chain. The stitch script finds these flops by
@@ -539,7 +539,7 @@ stops with an error when a copy of the released reset is not among them. The
 scan shift simulation (``make scan-sim-channel`` and ``make scan-sim-sb``)
 shifts a pattern through every chain and checks the gated outputs in every
 shift cycle. It passes on the final netlists of both levels, 40 chains in
-4,084 cycles (run record "Top ECO on the PHY clock").
+4,084 cycles (run record "Top on the partition of the flat budgets").
 
 Floorplan
 =========
