@@ -42,18 +42,20 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
+# A repair that stops, or whose incremental global route ends in congestion, leaves the cells it
+# changed without wires that can be routed clean. The stage then passes the routed database on
+# unchanged, which the route stage routed clean, and sign-off judges its timing.
+proc pass_routed_unchanged {what message} {
+  puts "repair: $what ($message), routed database passed on unchanged"
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  exit
+}
 # Each side is repaired only where it misses. In a clean rebuild, setup missed by 7.8 ps and
 # hold met by 0.5 ps; the hold margin then added 51 buffers, and the router, working around the
 # cells that legalization moved for them, still had 952 violations after 12 rounds.
-# On the partition of record "Channel partition on the flat budgets" setup repair stopped on a net
-# whose global route reached too few of its pins (RSZ-0074), after it had changed some cells, and
-# the incremental global route then ended in congestion. The stage then passes the routed
-# database on unchanged, and sign-off judges it.
 if {$routed_setup < 0} {
   if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)} message]} {
-    puts "repair: setup repair stopped ($message), routed database passed on unchanged"
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    exit
+    pass_routed_unchanged "setup repair stopped" $message
   }
 }
 # No repair_design here: slew is repaired on the global routes, with a margin for extraction.
@@ -62,11 +64,15 @@ if {$routed_setup < 0} {
 # repair without the incremental global route crashed in its database callback.
 if {$routed_hold < 0} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2
+  if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 2} message]} {
+    pass_routed_unchanged "hold repair stopped" $message
+  }
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 }
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt} message]} {
+  pass_routed_unchanged "incremental global route stopped" $message
+}
 check_placement -verbose
 
 set fill_masters {}
