@@ -50,7 +50,9 @@ floorplan_settings := $(PARTITION_UTILIZATION) $(PARTITION_GROWTH) $(PARTITION_D
 strap_settings := $(STRAP_M5_OFFSET) $(STRAP_M5_PITCH) $(STRAP_M5_WIDTH) $(STRAP_M5_SPACING)
 
 # $(call stage,name,previous output,settings,scripts,command)
-# Stages write their reports under $(PARTITION)/reports, which a clean checkout lacks.
+# Stages write their reports under $(PARTITION)/reports, which a clean checkout lacks. The output
+# is touched before it is moved in place: a stage that passes its input on as a copy (the repair
+# after routing) keeps the input's date, older than the stamp, and make would run it again.
 define stage
 $(PARTITION)/$(1).odb.stamp: $(2) FORCE
 	$$(call stamp,$(3),$(2) $(4) flow/partition/setup.tcl)
@@ -60,6 +62,7 @@ $(PARTITION)/$(1).odb: $(PARTITION)/$(1).odb.stamp $(2)
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@.tmp $(5) >$(PARTITION)/$(1).log 2>&1 \
 	  || { tail -20 $(PARTITION)/$(1).log; exit 1; }
 	! grep -E "STA-036[0-9].* not found" $(PARTITION)/$(1).log
+	touch $$@.tmp
 	mv $$@.tmp $$@
 endef
 
