@@ -227,3 +227,34 @@ Still open from these runs:
 * The third run's drift at the tree stage (0.3 um of wire length) was not seen again on a quiet
   machine; its cause is not known.
 
+
+Fifth run, from commit c6443cf
+------------------------------
+
+At commit 305dde9, ``make signoff`` from a clean checkout stops in the partition's repair after
+routing, at the incremental global route (``route_repair.tcl``, line 69, GRT-0116), and every later
+part then fails for want of its input. The partition's stages were run here from an empty
+``build`` folder on a new machine as ``make build/own/signoff/build-partition.result`` (8 threads,
+the machine otherwise idle). Placement read setup -65.0 ps and the tree stage -45.2 ps (slow
+corner, estimated parasitics), the figures of the committed scripts' earlier runs, and the router
+ended at 0 violations. The routed partition missed setup at the slow corner by 51.9 ps on 508
+endpoints, so the repair ran. Its setup repair, which on the build of record "Channel partition
+on the flat budgets" had stopped on RSZ-0074 and passed the routed database on unchanged, here
+ran to its end: it resized 503 cells and swapped pins on 78, for -50.8 ps, and legalization moved
+cells by up to 4.9 um. The incremental global route then ended in congestion::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+So the stage's outcome hung on where the setup repair happened to stop, which differed between
+this machine and the one of that record at the same commit and thread count. Two fixes:
+
+* Commit c6443cf: where the incremental global route ends in congestion, or the hold repair
+  stops, the repair stage passes the routed database on unchanged, as it already did where the
+  setup repair stopped. This run took that branch::
+
+    repair: incremental global route stopped (GRT-0116), routed database passed on unchanged
+
+* Commit 753485f: that copy kept the routed database's date, older than the stage's stamp, so
+  each later make call ran the repair again (about 3.5 minutes each; ``make signoff`` ran it
+  once more in its partition part). Each partition stage now touches its output before moving it
+  in place. On a copy of this build, a second ``make build/partition/repair.odb`` ran nothing.
