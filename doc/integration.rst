@@ -523,9 +523,12 @@ figure on the current build.
        (SI hold +30.0 ps at SS, +9.6 ps at FF).
      - run channel_full; record "Top on the partition of the flat budgets"
    * - ``crayfish_channel:slack:*setup/func/*``
-     - The partition alone misses its port budgets by up to 55.8 ps at SS
-       behind its late inputs, and its bank 1 SRAM address by 4.9 ps.
-     - run channel_full, record "Channel partition on the flat budgets"
+     - The partition alone misses its port budgets by up to 55.1 ps at SS
+       behind its late inputs, and the staging header SRAM's write data by
+       11.5 ps (55.8 and 4.9 ps, the latter on the bank 1 SRAM address, on
+       the build of record "Channel partition on the flat budgets").
+     - run channel_full of the fifth run of record "``make signoff`` from a
+       clean checkout"
    * - ``flat_timing_setup``
      - Flat timing in ``func`` at SS misses setup by 4.9 ps on the same SRAM
        address path in each copy.

@@ -895,8 +895,11 @@ The routed partition at this RTL misses these budgets by up to 55.8 ps at the
 slow corner, on 175 endpoints behind ``link_tx_credit``, ``link_clear``,
 ``mesh_in_valid``, the mesh data inputs and ``link_rx_flit``, and meets hold
 (sign-off run channel_full, record "Channel partition on the flat budgets").
-The top rebuilt on it keeps every setup budget in ``func``, the outer link
-inputs with 7.1 ps to spare, but not the minimums at the fast corner, where
+The same RTL and flow rebuilt by ``make signoff`` on another machine misses
+them by up to 55.1 ps on 199 endpoints and meets hold by 8.2 ps (record
+"``make signoff`` from a clean checkout", fifth run). The top rebuilt on the
+partition of the first record keeps every setup budget in ``func``, the outer
+link inputs with 7.1 ps to spare, but not the minimums at the fast corner, where
 the mesh inputs change 16.2 to 24.0 ps after the partition's mean and the link
 inputs of copies 2 to 5 43.2 to 78.3 ps after it. In ``shift`` it uses up to
 3,556.9 ps of the 3,000 (record "Top on the partition of the flat budgets").

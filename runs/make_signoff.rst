@@ -258,3 +258,34 @@ this machine and the one of that record at the same commit and thread count. Two
   each later make call ran the repair again (about 3.5 minutes each; ``make signoff`` ran it
   once more in its partition part). Each partition stage now touches its output before moving it
   in place. On a copy of this build, a second ``make build/partition/repair.odb`` ran nothing.
+
+``make signoff SIGNOFF_JOBS=6`` was then started in the same checkout at 06:39 UTC, at commit
+c6443cf, with the machine otherwise idle. The partition's stages were kept by their stamps.
+
+* ``pass build-partition 214 s``, most of it the repair stage run once more (the date fault
+  above, mended by hand in the build folder before the top's build read the views).
+* ``fail signoff-channel 608 s``: ``SIGNOFF OPEN crayfish_channel (not signed off): 27 passed;
+  open: slack, constrained``, both on their pending rows. The record check passed, every figure
+  within 2% of ``runs/signoff.csv`` (a slack within 2% of the period): setup -55.1 ps at SS (-55.8 in that file), hold +8.2 ps
+  (+8.6), 199 setup endpoints missing (175), cell area 2,362.7 um² (2,378.8), wire length
+  260,820 um (261,182), power 40.30 mW (40.33). ``make`` counts the part as failed, since it asks
+  for SIGNOFF PASS.
+* ``pass partition-utilization`` (52.5%, against 52.8% on the earlier build) and
+  ``pass scan-sim-channel`` (4 chains, 2,430 cycles, 0 failures).
+* ``pass build-top 11669 s`` (3 hours 15 minutes on 12 threads). The tree stage read an insertion
+  of 432.3 ps at most and a skew of 79.6 ps, and setup -50.2 ps and hold -88.0 ps before its
+  repair (-50.2 and -87.9 on the earlier build). The global route had no overflow (9.25% of the
+  resources used); setup read -92.7 ps on the global routes and -0.2 ps after repair, hold
+  +5.4 ps. The router ended at 0 violations after eight rounds (32,388, 6,141, 4,945, 265, 24, 7,
+  7, 0) in 61.5 minutes, peak 25.9 GB, and the route repair found no marker. The ECO read setup
+  -27.3 ps and hold +2.4 ps on the extracted wires, resized 16 cells, cloned one and added one
+  slew buffer (setup +15.6 ps); its router stopped twice at a scan enable pin without access
+  (DRT-1231 at ``u_tx_beat/_12965_/SE`` and ``g_queue[5].u_queue/_4330_/SE``) and ended its third
+  attempt at 78 markers. The ECO's route repair routed the 48 nets they name again and its second
+  pass found none (30 minutes). The threshold swap stage swapped no cell. The final stage reads
+  setup +15.4 ps and hold +16.6 ps at SS, hold +2.4 ps at FF, with 0 unannotated drivers.
+* ``pass targets 8 s``: ``check_targets: 118 passed, 0 failed`` on the placed and the final
+  partition and the final top.
+
+Routed partition of this run (``make signoff`` at commit c6443cf), drawn from its database by
+``scripts/partition_picture.py``: ``runs/make_signoff_partition_route.png``.
