@@ -534,8 +534,11 @@ figure on the current build.
        address path in each copy.
      - record "Top on the partition of the flat budgets"
    * - ``make_signoff``
-     - No ``make signoff`` from a clean checkout has run.
-     - record "Top on the partition of the flat budgets"
+     - ``make signoff`` from a clean checkout has rebuilt both levels, but
+       has not passed every part: the partition's sign-off is OPEN on its
+       listed misses, and the top's sign-off and the own checks had not
+       ended when the working session did.
+     - record "``make signoff`` from a clean checkout", fifth run
    * - ``partition_hold_budgets``
      - The top does not keep the partition's hold budgets: mesh inputs change
        16.2 to 24.0 ps after a copy's mean clock at FF against 60 ps, and the

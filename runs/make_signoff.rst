@@ -289,3 +289,15 @@ c6443cf, with the machine otherwise idle. The partition's stages were kept by th
 
 Routed partition of this run (``make signoff`` at commit c6443cf), drawn from its database by
 ``scripts/partition_picture.py``: ``runs/make_signoff_partition_route.png``.
+
+The top's sign-off (``signoff run signoff/crayfish_sb.toml -j 6``) started at 09:57:39 UTC.
+Every check that had ended when this record was written passed: lock, size, structure, design,
+placement, crossings, equiv, bench, coverage, parasitics, electrical, slack (30 of 30 items),
+corners, power, grid, gatesim, macros, rtl, ir and mutants, with antenna, frozen and rebuilt
+not applicable. Its timing audits had run for an hour and its DRC had finished 400 of its 552
+windows. The run had not ended when the working session did, so the top's verdict, the flat
+timing, insertion, SLVT, channel, scan and drop parts after it are not known for this run; the
+pending rows on flat timing still give the earlier build's figures.
+
+The layout of ``make signoff`` itself stays as it was: each part that gives SIGNOFF OPEN counts as
+failed, and the target exits 2 while any miss is listed.
