@@ -291,13 +291,15 @@ Routed partition of this run (``make signoff`` at commit c6443cf), drawn from it
 ``scripts/partition_picture.py``: ``runs/make_signoff_partition_route.png``.
 
 The top's sign-off (``signoff run signoff/crayfish_sb.toml -j 6``) started at 09:57:39 UTC.
-Every check that had ended when this record was written passed: lock, size, structure, design,
-placement, crossings, equiv, bench, coverage, parasitics, electrical, slack (30 of 30 items),
-corners, power, grid, gatesim, macros, rtl, ir and mutants, with antenna, frozen and rebuilt
-not applicable. Its timing audits had run for an hour and its DRC had finished 400 of its 552
-windows. The run had not ended when the working session did, so the top's verdict, the flat
-timing, insertion, SLVT, channel, scan and drop parts after it are not known for this run; the
-pending rows on flat timing still give the earlier build's figures.
+Every check that had ended by 11:31 UTC passed: lock, size, structure, design, placement,
+crossings, equiv, bench, coverage, parasitics, electrical, slack (30 of 30 items), corners, power,
+grid, gatesim, macros, rtl, ir, mutants, exceptions, clocks, constrained, sdc, lvs (5,023 s) and
+drc (5,298 s), 26 checks, with antenna, frozen and rebuilt not applicable. Its routing check was
+then on the tiles of its last strip, and the levels, record and goals checks had not reported.
+The levels check reads the partition's verdict, which is OPEN. The run had not ended when the
+working session did, so the top's verdict is not known for this run. Nor are the flat timing,
+insertion, SLVT, channel, scan and drop parts that run after it. The pending rows on flat timing
+still give the earlier build's figures.
 
-The layout of ``make signoff`` itself stays as it was: each part that gives SIGNOFF OPEN counts as
-failed, and the target exits 2 while any miss is listed.
+``make signoff`` itself is unchanged: a part that gives SIGNOFF OPEN counts as failed, and the
+target exits 2 while any miss is listed.

@@ -8,7 +8,7 @@ The routed top on the partition of the flat budgets, drawn from its GDS (record 
 
 ## Status
 
-**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: SIGNOFF OPEN with 28 checks passed, slack and routing among them, and only `levels` open, because the partition's own verdict is OPEN (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). `make signoff` from a clean checkout now rebuilds both levels to GDS: at commit c6443cf it built the partition (SIGNOFF OPEN on the same two listed misses, setup -55.1 ps at SS) and the top on it (routed clean, final setup +15.4 ps at SS and hold +2.4 ps at FF), and the top's sign-off had passed every finished check when this commit was made; it had not ended, and the own checks after it had not run (record "`make signoff` from a clean checkout", fifth run). Every miss stands in `signoff/pending`.
+**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: SIGNOFF OPEN with 28 checks passed, slack and routing among them, and only `levels` open, because the partition's own verdict is OPEN (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). `make signoff` from a clean checkout now rebuilds both levels to GDS: at commit c6443cf it built the partition (SIGNOFF OPEN on the same two listed misses, setup -55.1 ps at SS) and the top on it (routed clean, final setup +15.4 ps at SS and hold +2.4 ps at FF), and the top's sign-off had passed 26 checks, slack, DRC and LVS among them, when this commit was made; its routing, levels and record checks had not ended, and the own checks after it had not run (record "`make signoff` from a clean checkout", fifth run). Every miss stands in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
