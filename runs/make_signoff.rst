@@ -295,7 +295,11 @@ Every check that had ended by 11:31 UTC passed: lock, size, structure, design, p
 crossings, equiv, bench, coverage, parasitics, electrical, slack (30 of 30 items), corners, power,
 grid, gatesim, macros, rtl, ir, mutants, exceptions, clocks, constrained, sdc, lvs (5,023 s) and
 drc (5,298 s), 26 checks, with antenna, frozen and rebuilt not applicable. Its routing check was
-then on the tiles of its last strip, and the levels, record and goals checks had not reported.
+then on the tiles of its last strip (``tile17-1`` to ``tile17-9``), and the levels, record and
+goals checks had not reported. Some of those tiles' logs report router markers in the hub
+(``MARKERS 58`` in ``tile17-4``, around ``g_queue[3].u_queue`` and ``u_tx_beat``; 2, 8, 4 and 5 in
+four others), where the ECO's route repair had ended at 0; whether the check counts them in its
+verdict is not known, so a routing miss in the hub stays possible on this build.
 The levels check reads the partition's verdict, which is OPEN. The run had not ended when the
 working session did, so the top's verdict is not known for this run. Nor are the flat timing,
 insertion, SLVT, channel, scan and drop parts that run after it. The pending rows on flat timing
