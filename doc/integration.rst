@@ -61,7 +61,8 @@ chip drives the pins with its own cells and ``write_timing_model`` would count
 a driver into every arc. Input arcs are scalar and hold for a sharp edge at
 the pin. The clock tree paths are the latencies from ``clk`` to the earliest
 and latest sampling point, partition trees included, without derates.
-On the current build the check passes 24 of 26 items. At the slow corner
+On the build of record "Top ECO on the PHY clock" the check passed 24 of 26
+items; ``make handoff`` did not run on the present build. At the slow corner
 the mesh input arcs differ from flat timing by up to 21.3 ps (setup) and
 20.7 ps (hold) between channels (35.5 and 20.9 ps before the ECO), since only
 some channels' inputs have a hold delay cell and the view's scalar arcs ignore
@@ -223,28 +224,28 @@ Insertion by group
 
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
 point of a flat run, in the groups that the top's tree balances. These are the
-routed top's on the partition of the flat budgets, at the slow corner in
-``func`` (runs sb_full and channel_full, record "Top on the partition of the
-flat budgets"). Flat timing joins the two halves of each net across a partition
+routed top's that ``make signoff`` built, at the slow corner in ``func`` (runs
+sb_full and channel_full of its sixth run, record "``make signoff`` from a
+clean checkout"). Flat timing joins the two halves of each net across a partition
 edge, so a partition's clock pin carries its own side of the clock net.
 
 ==================== ================ ========== ============== ============
 group                sampling points  mean (ps)  earliest (ps)  latest (ps)
 ==================== ================ ========== ============== ============
-partitions           28,312           414.7      379.3          449.2
-queues               8,520            429.7      409.8          460.1
-arbiter              160              428.0      423.0          438.9
-``tx_beat``          1,879            417.7      408.6          440.9
-``rx_beat``          553              399.6      392.5          440.7
-PHY sampling point   1                403.1      403.1          403.1
-other hub            1,249            432.8      422.5          447.2
+partitions           28,312           410.6      373.9          452.8
+queues               8,520            430.5      411.1          461.3
+arbiter              160              429.4      423.4          440.3
+``tx_beat``          1,879            419.0      408.7          441.9
+``rx_beat``          553              400.6      393.6          439.6
+PHY sampling point   1                404.3      404.3          404.3
+other hub            1,249            433.9      422.5          448.8
 ==================== ================ ========== ============== ============
 
-Insertion is 460.1 ps at most and skew 80.8 ps, within 595 and 100 ps. The
-PHY's clock pin arrives at 253.1 ps, 165.3 ps ahead of the register mean of
-418.4 ps, so its sampling point falls at 403.1 ps. The tree has no deliberate
-skew. On this build the ECO found hold from the PHY's outputs at 22.2 ps and
-put no delay buffer before its pin. On the build of commit 65df67a the hub's
+Insertion is 461.3 ps at most and skew 87.4 ps, within 595 and 100 ps. The
+PHY's clock pin arrives at 254.3 ps, 161.5 ps ahead of the register mean of
+415.8 ps, so its sampling point falls at 404.3 ps. The tree has no deliberate
+skew. On this build the ECO found hold from the PHY's outputs at 20.9 ps and
+into its inputs at 15.3 ps, and put no delay buffer before its pin. On the build of commit 65df67a the hub's
 register tree had routed 38 to 48 ps later than the tree stage estimated, and
 that ECO put two delay buffers there (record "Top ECO on the PHY clock").
 
@@ -261,15 +262,17 @@ The PHY samples its TX pins and launches its RX pins 150 ps after its clock
 pin, so its sampling point is its pin's arrival plus 150 ps. The tree
 therefore clocks the PHY pin about 150 ps before the hub's registers, through
 a delay chain of its own, and the sampling point counts in the insertion and
-skew like any register. On the current build the pin is clocked at 300.9 ps,
-124.8 ps ahead of the register mean of 425.7 ps, with the ECO's two delay
-buffers in the chain (record "Top ECO on the PHY clock"); the tree stage had
-put it 138.5 ps ahead of the hub's mean on its estimate. Hold at the PHY
+skew like any register. On the build of commit 65df67a the pin was clocked at
+300.9 ps, 124.8 ps ahead of the register mean of 425.7 ps, with that ECO's two
+delay buffers in the chain (record "Top ECO on the PHY clock"); the tree stage
+had put it 138.5 ps ahead of the hub's mean on its estimate. On the present
+build it leads by 161.5 ps with no delay buffer (`Insertion by group`_). Hold at the PHY
 interface depends on this lead and on the RX pins' earliest change, which the
 PHY views take as 150 ps after the pin (see `PHY views`_). The ECO's own
-timing read hold into the PHY's inputs at 7.1 ps (FF) and out of its outputs
-at 22.1 ps (SS) after the two buffers, before routing; sign-off's worst hold on
-the whole top is 3.2 ps, on a queue scan hop at FF.
+timing on that build read hold into the PHY's inputs at 7.1 ps (FF) and out
+of its outputs at 22.1 ps (SS) after the two buffers, before routing. On the
+present build sign-off's worst hold on the whole top is +2.4 ps at FF (run
+sb_full of the sixth run of ``make signoff``).
 
 Clock arrival at the block
 --------------------------
@@ -325,24 +328,24 @@ link inputs and 680 ps on its link outputs, with hold budgets of 60 ps on the
 mesh inputs and 80 ps on the link inputs and ``rst_n`` (Crayfish-SB
 specification, "Partition port budgets").
 
-Flat timing of the routed top on the present partition (runs sb_full and
-channel_full, record "Top on the partition of the flat budgets"), with each
-edge net joined whole, measured the mesh ports from the partition's side at
-the slow corner.
+Flat timing of the routed top that ``make signoff`` built (runs sb_full and
+channel_full of its sixth run, record "``make signoff`` from a clean
+checkout"), with each edge net joined whole, measured the mesh ports from the
+partition's side at the slow corner.
 
 ================ ============ ================ ================= ===============
 interface        budget (ps)  used (ps)        setup (ps)        hold (ps)
 ================ ============ ================ ================= ===============
-mesh inputs      780          645.4 to 656.0   +132.7 to +142.4  +84.5 to +97.2
-mesh outputs     440          362.5 to 369.3   +72.3 to +80.3    +96.7 to +104.7
+mesh inputs      780          647.8 to 657.6   +106.9 to +143.2  +99.0 to +106.2
+mesh outputs     440          359.4 to 368.6   +63.4 to +74.2    +95.4 to +105.3
 ================ ============ ================ ================= ===============
 
 The mesh inputs use about 300 ps more than the block's own 350 ps budget at the
 partition's pins, because the port buffer, the delay cells that the tree stage
 puts behind it for hold and the wire into the partition lie outside the
-partition but inside the block. The tree stage put 8,396 delay cells behind the
+partition but inside the block. The tree stage put 8,345 delay cells behind the
 mesh inputs for a 30 ps hold margin on the partition views' arcs. At the fast
-corner those inputs change 16.2 to 24.0 ps after a partition's mean clock,
+corner those inputs change 27.1 to 35.3 ps after a partition's mean clock,
 short of the 60 ps hold budget that the partition was signed off with (pending
 row ``partition_hold_budgets``), though hold across the edge is met.
 
@@ -352,7 +355,8 @@ says: on the westmost partition's link inputs, flat timing read 60.4 ps less
 setup than the views before the ECO's last stage. The present partition has a
 buffer beside each pin that is not over an SRAM column, so a slow edge ends
 there, and the hand-off check found the views' mesh arcs within 2.9 ps of flat
-timing on this build. A chip team that times the block
+timing on the build of record "Top on the partition of the flat budgets". A chip
+team that times the block
 by its Liberty views should keep this in mind for the mesh inputs, and the
 hand-off check compares the views with flat timing for that reason.
 
@@ -520,38 +524,44 @@ figure on the current build.
        the skid's spare clock gate no clock, since the gate's enable is held
        at 0 there while its test enable is 1. ``scan_in[2]`` is then timed in
        no mode. The project's flat timing with open clock gates times them
-       (SI hold +30.0 ps at SS, +9.6 ps at FF).
-     - run channel_full; record "Top on the partition of the flat budgets"
+       (SI hold +27.6 ps at SS, +8.2 ps at FF).
+     - run channel_full of the sixth run of record "``make signoff`` from a
+       clean checkout"
    * - ``crayfish_channel:slack:*setup/func/*``
      - The partition alone misses its port budgets by up to 55.1 ps at SS
-       behind its late inputs, and the staging header SRAM's write data by
-       11.5 ps (55.8 and 4.9 ps, the latter on the bank 1 SRAM address, on
-       the build of record "Channel partition on the flat budgets").
-     - run channel_full of the fifth run of record "``make signoff`` from a
+       behind its late inputs on 199 endpoints, and the staging header
+       SRAM's write data by 11.5 ps; -11.6 ps at TT.
+     - run channel_full of the sixth run of record "``make signoff`` from a
        clean checkout"
    * - ``flat_timing_setup``
-     - Flat timing in ``func`` at SS misses setup by 4.9 ps on the same SRAM
-       address path in each copy.
-     - record "Top on the partition of the flat budgets"
+     - Flat timing in ``func`` at SS misses setup by 11.5 ps on the staging
+       header SRAM's write data inside each copy, and the top uses 842.3 ps
+       of the 820 ps budget outside the westmost copy's link inputs, on a
+       chain of six RVT repeaters from ``rx_beat``; flat setup at those pins
+       is met by 19.4 ps.
+     - runs sb_full and channel_full of the sixth run of record "``make
+       signoff`` from a clean checkout"
    * - ``make_signoff``
-     - ``make signoff`` from a clean checkout has rebuilt both levels, but
-       has not passed every part: the partition's sign-off is OPEN on its
-       listed misses, and the top's sign-off and the own checks had not
-       ended when the working session did.
-     - record "``make signoff`` from a clean checkout", fifth run
+     - ``make signoff`` from a clean checkout ran to its end at commit
+       d3bd768 with 10 of 18 parts passed: both sign-offs are OPEN on their
+       listed misses, and the six flat timing runs fail on the rows of this
+       table.
+     - record "``make signoff`` from a clean checkout", sixth run
    * - ``partition_hold_budgets``
-     - The top does not keep the partition's hold budgets: mesh inputs change
-       16.2 to 24.0 ps after a copy's mean clock at FF against 60 ps, and the
-       link inputs of copies 2 to 5 43.2 to 78.3 ps against 80 ps. Hold across
-       both levels is met (+4.4 ps at FF).
-     - record "Top on the partition of the flat budgets"
+     - The top does not keep the partition's hold budgets at FF: mesh inputs
+       change 27.1 to 35.3 ps after a copy's mean clock against 60 ps, and
+       the link inputs of copies 2 to 5 49.8 to 75.5 ps against 80 ps. Hold
+       across both levels is met (+2.4 ps at FF).
+     - runs sb_full and channel_full of the sixth run of record "``make
+       signoff`` from a clean checkout"
    * - ``partition_shift_budgets``
-     - In ``shift`` the top uses up to 3,556.9 ps before the partition's
+     - In ``shift`` the top uses up to 3,556.8 ps before the partition's
        pins, against the partition's 3,000 ps (30% of the period).
-     - record "Top on the partition of the flat budgets"
+     - runs sb_full and channel_full of the sixth run of record "``make
+       signoff`` from a clean checkout"
 
 Three more weaknesses are known and stand in no pending row, since no limit
 fails on them. On this build the PHY's clock pin leads the register mean by
-165.3 ps, where the plan says about 150, with no delay buffer before it. Sign-off's DRC runs its deck on a sample of the top's windows
+161.5 ps, where the plan says about 150, with no delay buffer before it. Sign-off's DRC runs its deck on a sample of the top's windows
 (558 of 2,790). The PHY's pin geometry and its RX timing assumption wait for
 the PHY owner's confirmation.

@@ -886,24 +886,25 @@ so the partition needs none there. The registers that take them are clocked up t
 about 80 ps after the partition's mean, and a delay cell behind such an input
 costs about 150 ps at the slow corner, which the outer copies do not have. The
 top delays these inputs on the near copies instead, where setup has room
-(partitions 3 and 4 use 490.3 and 425.3 ps of the 820). ``make flat-timing`` also fails on a copy whose inputs change
+(partitions 3 and 4 use 465.0 and 385.5 ps of the 820 on the build of the sixth
+run of record "``make signoff`` from a clean checkout"). ``make flat-timing`` also fails on a copy whose inputs change
 earlier than these minimums. In ``shift`` every port gets 30% of the 10 ns
 period outside, as at the top. The budgets stand in
 ``signoff/crayfish_channel.toml`` and the channel SDC.
 
-The routed partition at this RTL misses these budgets by up to 55.8 ps at the
-slow corner, on 175 endpoints behind ``link_tx_credit``, ``link_clear``,
-``mesh_in_valid``, the mesh data inputs and ``link_rx_flit``, and meets hold
-(sign-off run channel_full, record "Channel partition on the flat budgets").
-The same RTL and flow rebuilt by ``make signoff`` on another machine misses
-them by up to 55.1 ps on 199 endpoints and meets hold by 8.2 ps (record
-"``make signoff`` from a clean checkout", fifth run). The top rebuilt on the
-partition of the first record keeps every setup budget in ``func``, the outer
-link inputs with 7.1 ps to spare, but not the minimums at the fast corner, where
-the mesh inputs change 16.2 to 24.0 ps after the partition's mean and the link
-inputs of copies 2 to 5 43.2 to 78.3 ps after it. In ``shift`` it uses up to
-3,556.9 ps of the 3,000 (record "Top on the partition of the flat budgets").
-These misses stand in ``signoff/pending``. Paths into the SRAMs rest on their
+The routed partition that ``make signoff`` builds at this RTL misses these
+budgets by up to 55.1 ps at the slow corner, on 199 endpoints behind
+``link_tx_credit``, ``link_clear``, the mesh header and data inputs,
+``link_rx_flit`` and ``mesh_in_valid``, misses the staging header SRAM's write
+data by 11.5 ps inside, and meets hold by 8.2 ps (sign-off run channel_full of
+the sixth run of record "``make signoff`` from a clean checkout"). The top built
+on it keeps every setup budget in ``func`` but one: it uses 842.3 ps of the
+820 ps outside the westmost copy's link inputs, where flat setup is still met
+by 19.4 ps. It does not keep the minimums at the fast corner, where the mesh
+inputs change 27.1 to 35.3 ps after the partition's mean and the link inputs
+of copies 2 to 5 49.8 to 75.5 ps after it, and in ``shift`` it uses up to
+3,556.8 ps of the 3,000 (flat timing of the same run). These misses stand in
+``signoff/pending``. Paths into the SRAMs rest on their
 typical-only views, so these slacks are estimates.
 
 ========== ================== ===================

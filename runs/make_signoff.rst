@@ -299,11 +299,100 @@ then on the tiles of its last strip (``tile17-1`` to ``tile17-9``), and the leve
 goals checks had not reported. Some of those tiles' logs report router markers in the hub
 (``MARKERS 58`` in ``tile17-4``, around ``g_queue[3].u_queue`` and ``u_tx_beat``; 2, 8, 4 and 5 in
 four others), where the ECO's route repair had ended at 0; whether the check counts them in its
-verdict is not known, so a routing miss in the hub stays possible on this build.
-The levels check reads the partition's verdict, which is OPEN. The run had not ended when the
-working session did, so the top's verdict is not known for this run. Nor are the flat timing,
-insertion, SLVT, channel, scan and drop parts that run after it. The pending rows on flat timing
-still give the earlier build's figures.
+verdict is not known from this run. The levels check reads the partition's verdict, which is
+OPEN. The run did not end within the working session, so the top's verdict and the flat timing,
+insertion, SLVT, channel, scan and drop parts that run after it are not known from it; the sixth
+run below gives them for the same build.
 
 ``make signoff`` itself is unchanged: a part that gives SIGNOFF OPEN counts as failed, and the
 target exits 2 while any miss is listed.
+
+Sixth run, at commit d3bd768
+----------------------------
+
+Commit d3bd768 differs from c6443cf in ``mk/partition.mk`` (commit 753485f: each partition stage
+touches its output before moving it in place, which changes no result) and otherwise only in the
+README, the integration notes, the specification, this record and the pending list; no file of
+``rtl``, ``flow``, ``scripts``, ``views`` or the sign-off configurations changed. ``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone of that
+commit (``/work/ms``, beside the locked limits, so that the lock check compares them), with
+``build`` a link to the build folder of the fifth run, from 12:31 UTC, the machine otherwise idle.
+The stages compare the hashes of their inputs, so every build stage was kept from the build that
+the fifth run made from an empty folder:
+
+* ``pass build-top 5 s``: no stage of the top ran.
+* ``pass build-partition 41 s``: make wrote the partition's final summary and its three timing
+  views again, since their rules go by the dates of the committed scripts, which the clone made
+  new. The top's stamps hash those views and did not change, so the views were written the same.
+
+Summary (``build/signoff_summary.txt``, figure lines shortened)::
+
+  make signoff at commit d3bd768, started 2026-12-27 12:31 UTC
+  pass build-partition 41 s
+  pass build-top 5 s
+  fail signoff-channel 629 s
+      SIGNOFF OPEN crayfish_channel (not signed off): 27 passed; open: slack, constrained;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+  fail signoff-sb 5540 s
+      SIGNOFF OPEN crayfish_sb (not signed off): 29 passed; open: levels;
+      not applicable: frozen, antenna, rebuilt, faults
+  fail flat-timing-func-SS 170 s
+      setup WNS -11.5 ps, TNS -124.7 ps, 24 failing endpoints, worst from u_channel_2/_17_/QN
+      to u_channel_2/u_staging/u_header/u_macro/wd_in[44]
+      hold WNS 16.6 ps, TNS 0.0 ps, 0 failing endpoints
+      FAIL budget: u_channel_0 link_* inputs use 842.3 ps outside the partition, above the
+      budget of 820 ps
+  fail flat-timing-func-FF 169 s      (12 hold budget lines, mesh and link inputs)
+  fail flat-timing-shift-SS 165 s     (33 budget lines)
+  fail flat-timing-shift-FF 161 s     (44 budget lines)
+  fail flat-timing-shift-open-SS 154 s
+  fail flat-timing-shift-open-FF 161 s
+  pass clock-insertion 2 s            insertion max 461.3 ps, skew 87.4 ps, PHY clock pin
+                                      -161.5 ps from the register mean of 415.8 ps
+  pass slvt-share 2 s                 block 9.0%, top 2.3%, partition 13.0%
+  pass partition-channels 5 s         widest channel 10.03 um
+  pass partition-utilization 3 s     52.5%
+  pass scan-sim-channel 26 s          4 chains, 2430 cycles, 0 failures
+  pass scan-sim-sb 130 s              40 chains, 4084 cycles, 0 failures
+  pass ir-phy-pins 3 s                VDD 0.65%, VSS 0.96% at u_phy
+  pass targets 8 s                    check_targets: 118 passed, 0 failed
+  10 passed, 8 failed, 6669 s in all
+
+Every part that fails, fails on a pending row that gives this run's figures:
+
+* signoff-channel: the rows ``crayfish_channel:slack:*setup/func/*`` (setup -55.1 ps at SS on 199
+  endpoints, -11.6 ps at TT) and ``crayfish_channel:constrained:inputs``. The record check passed
+  (23 of 23 figures within 2% of ``runs/signoff.csv``). The tool row was tried again with signoff
+  1.6d (``--only constrained``, 12:05 UTC) and fails as before: ``scan_in[2]`` is timed in no mode.
+* signoff-sb: ``levels`` alone, since the partition's verdict is OPEN. Slack passed 30 of 30 items:
+  setup +15.5 ps at SS, +214.9 ps at TT, +281.3 ps at FF; hold +16.6 ps at SS, +10.1 ps at TT,
+  +2.4 ps at FF, the same in shift. Routing passed 6 of 6 items with 0 violations, opens and
+  shorts, wire length 1,502,139 um. DRC passed on 558 of 2,790 windows, LVS passed, IR drop 1.08%
+  on VDD and 1.16% on VSS, power 399.4 mW, mutants 28 of 30 and 20 of 20 in control logic, the
+  record check 24 of 24.
+* flat timing: the rows ``flat_timing_setup``, ``partition_hold_budgets`` and
+  ``partition_shift_budgets``. Hold across both levels is met in every run (+16.6 ps at SS,
+  +2.4 ps at FF; the 5,120 registers behind the spare clock gates +27.6 and +8.2 ps with the gates
+  open). One miss is new on this build: the top uses 842.3 ps outside ``u_channel_0`` on its link
+  inputs, against 820 ps, where the earlier build used 812.9. The latest of them comes from
+  ``u_rx_beat/_1659_``, clocked 13.9 ps after that copy's mean, through an inverter and six
+  ``BUFx16f`` repeaters of RVT, whose wires reach the next repeater with 134 to 179 ps edges;
+  828.4 ps from the launching clock to the pin. Flat setup at those pins is met by 19.4 ps. Faster
+  thresholds on that chain (the ``eco_flat`` stage, with a list chosen on the budget rather than on
+  slack, which ``scripts/flat_vt_swap.tcl`` does not do) were not tried, since they need a new layout
+  of the top and another run of about two hours.
+
+The routing check's strips. It runs the router's checker over ten x-strips of the die in tiles of
+17 um, and again in tiles of 21 um; a bare ``drt::check_drc`` also reports false markers at its
+tiles' edges, which the check leaves out (``signoff help layout``). Its logs give::
+
+  tile 17, strips 0 to 9: MARKERS 0 0 0 2 58 8 4 5 0 3
+  tile 21, strips 0 to 9: MARKERS 0 0 5 2 23 7 1 0 0 0
+  PASS  routing      6 of 6 items passed, 5526 s
+
+so the markers that the fifth run's unfinished routing check showed are not violations by the
+check's verdict. A separate ``signoff run signoff/crayfish_sb.toml --only routing`` on the same
+database, from 12:00 UTC, passed in the same way (1,746 s). A probe of ``drt::check_drc`` on strip 4
+alone, in tiles of 17 um, gave the same 58 markers on the final database and on the route repair's
+database from before the ECO, so they were not made by the ECO.
+
+Routed top of this build, drawn from its GDS by ``make top-picture``: ``runs/top_route.png``.

@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="480" alt="routed top level">
 
-The routed top on the partition of the flat budgets, drawn from its GDS (record "Top on the partition of the flat budgets").
+The routed top that `make signoff` built and signed off, drawn from its GDS by `make top-picture` (run "make signoff, sixth run").
 
 ## Status
 
-**The block is not signed off at this commit.** The channel partition was rebuilt for port budgets that flat timing of an earlier routed top measured, and signed off on its own against them (run channel_full, record "Channel partition on the flat budgets"): it misses them by up to 55.8 ps at the slow corner behind its late inputs, and its verdict is SIGNOFF OPEN. The top was then rebuilt on this partition and signed off in whole: SIGNOFF OPEN with 28 checks passed, slack and routing among them, and only `levels` open, because the partition's own verdict is OPEN (run sb_full, record "Top on the partition of the flat budgets"). Flat timing across both levels shows that the top keeps every setup budget of the partition, but misses setup by 4.9 ps on one SRAM address path in each copy, delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and uses more than the partition's shift budgets. In shift, sign-off's timer gives no clock to the 640 registers of each copy behind the skid's spare clock gate (a fault of the tool, listed with its reason); the project's flat timing with the clock gates open times them instead. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). `make signoff` from a clean checkout now rebuilds both levels to GDS: at commit c6443cf it built the partition (SIGNOFF OPEN on the same two listed misses, setup -55.1 ps at SS) and the top on it (routed clean, final setup +15.4 ps at SS and hold +2.4 ps at FF), and the top's sign-off had passed 26 checks, slack, DRC and LVS among them, when this commit was made; its routing, levels and record checks had not ended, and the own checks after it had not run (record "`make signoff` from a clean checkout", fifth run). Every miss stands in `signoff/pending`.
+**The block is not signed off.** `make signoff` from a clean checkout at commit d3bd768 ran to its end: 10 of its 18 parts passed and 8 failed, each on a miss listed in `signoff/pending` (run "make signoff, sixth run", record "`make signoff` from a clean checkout"). Its build stages were kept by their stamps from the build that the fifth run made from an empty build folder with the same RTL and flow scripts at commit c6443cf. The channel partition misses its port budgets by up to 55.1 ps at the slow corner behind its late inputs, and the staging header SRAM's write data by 11.5 ps, so its sign-off is SIGNOFF OPEN on that row and on one scan input that sign-off's timer leaves without a clock in shift (a fault of the tool, listed with its reason). The top routed clean and its sign-off passes 29 checks, slack (setup +15.5 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS among them; it is SIGNOFF OPEN on `levels` alone, because the partition's verdict is OPEN. Flat timing across both levels misses setup by 11.5 ps on the same SRAM write data in each copy and shows the top using 842.3 ps of the 820 ps budget on the westmost copy's link inputs, delivering the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and using more than the partition's shift budgets; hold across both levels is met. The project's flat timing with the clock gates open times the registers that sign-off's timer leaves without a clock in shift. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). Every miss stands in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -16,41 +16,45 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, transmit | at least 0.55 stores a cycle | 0.624 | channel_full, flat budgets |
-| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, flat budgets |
-| commit token to publish | at most 7 cycles | 6 cycles | channel_full, flat budgets |
-| freed slot to credit | at most 5 cycles | 4 cycles | channel_full, flat budgets |
-| line and branch coverage | 90% | 100% and 100% at both levels | `make test` |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors: a landing commit pointer bit and one reset copy) | sb_full, flat budgets |
-| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, flat budgets |
-| partition setup slack | at least 0 | -55.8 ps (SS), a listed miss | channel_full, flat budgets |
-| partition hold slack | at least 0 | +8.6 ps | channel_full, flat budgets |
-| top setup slack | at least 0 | +7.7 ps (SS) | sb_full, flat budgets |
-| top hold slack | at least 0 | +4.4 ps (FF), +18.2 ps (SS) | sb_full, flat budgets |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 26 checks pass | channel_full, flat budgets |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open only `levels`, since the partition's verdict is OPEN | sb_full, flat budgets |
-| partition utilization | 54% routed | 52.8% | channel_full, flat budgets |
-| channels between partitions | at most 12 um | 10.03 um | own checks, flat budgets |
-| static IR drop, top | at most 2% | 1.12% | sb_full, flat budgets |
-| static IR drop, partition | at most 1% | 0.51% | channel_full, 65d10a1 |
-| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, flat budgets |
-| clock insertion delay | at most 595 ps | 460.1 ps | flat, flat budgets |
-| clock skew across both levels | at most 100 ps | 80.8 ps | flat, flat budgets |
-| SLVT share | at most 25% | 9.6% (top 2.3%, partition 14.0%) | own checks, flat budgets |
-| flat timing, func setup | no negative slack | -4.9 ps (SS) on 8 endpoints, a listed miss; +275.5 ps (FF) | flat, flat budgets |
-| flat timing, func hold | no negative slack | +18.2 ps (SS), +4.4 ps (FF) | flat, flat budgets |
-| flat timing, shift setup | no negative slack | +6,200.5 ps (SS) | flat, flat budgets |
-| flat timing, shift hold | no negative slack | +18.2 ps (SS), +4.4 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +30.0 ps (SS), +9.6 ps (FF) | flat, flat budgets |
-| scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures | own checks, flat budgets |
-| top global route | no overflow | 0 gcells | top, flat budgets |
-| top detailed route | 0 violations | 0 (sign-off's routing rules, opens and shorts) | sb_full, flat budgets |
-| partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy (outer link inputs 812.9 of 820 ps); hold budgets missed at FF (mesh inputs 16.2 to 24.0 of 60 ps, near link inputs 43.2 to 78.3 of 80 ps) and shift budgets missed (up to 3,556.9 of 3,000 ps), listed misses | flat, flat budgets |
-| `make signoff` from a clean checkout | every part passes | both levels rebuilt and the partition signed off (OPEN on its listed misses); the top's sign-off not ended and the own checks not run within the session | make signoff, fifth run |
+| throughput, transmit | at least 0.55 stores a cycle | 0.624 | channel_full, sixth run |
+| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, sixth run |
+| commit token to publish | at most 7 cycles | 6 cycles | channel_full, sixth run |
+| freed slot to credit | at most 5 cycles | 4 cycles | channel_full, sixth run |
+| line and branch coverage | 90% | 100% and 100% at both levels | `make test`; channel_full, sixth run; sb_full, sixth run |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors: a landing commit pointer bit and one reset copy) | sb_full, sixth run |
+| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, sixth run |
+| partition setup slack | at least 0 | -55.1 ps (SS), a listed miss | channel_full, sixth run |
+| partition hold slack | at least 0 | +8.2 ps (FF) | channel_full, sixth run |
+| top setup slack | at least 0 | +15.5 ps (SS) | sb_full, sixth run |
+| top hold slack | at least 0 | +2.4 ps (FF), +16.6 ps (SS) | sb_full, sixth run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 27 checks pass | channel_full, sixth run |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; open only `levels`, since the partition's verdict is OPEN | sb_full, sixth run |
+| partition utilization | 54% routed | 52.5% | own checks, sixth run |
+| channels between partitions | at most 12 um | 10.03 um | own checks, sixth run |
+| static IR drop, top | at most 2% | 1.16% (VSS), 1.08% (VDD) | sb_full, sixth run |
+| static IR drop, partition | at most 1% | 0.53% | channel_full, sixth run |
+| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, sixth run |
+| clock insertion delay | at most 595 ps | 461.3 ps | flat, sixth run |
+| clock skew across both levels | at most 100 ps | 87.4 ps | flat, sixth run |
+| SLVT share | at most 25% | 9.0% (top 2.3%, partition 13.0%) | own checks, sixth run |
+| flat timing, func setup | no negative slack | -11.5 ps (SS) on 24 endpoints, a listed miss; +277.3 ps (FF) | flat, sixth run |
+| flat timing, func hold | no negative slack | +16.6 ps (SS), +2.4 ps (FF) | flat, sixth run |
+| flat timing, shift setup | no negative slack | +6,178.7 ps (SS) | flat, sixth run |
+| flat timing, shift hold | no negative slack | +16.6 ps (SS), +2.4 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +27.6 ps (SS), +8.2 ps (FF) | flat, sixth run |
+| scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures (partition alone: 4 of 4) | own checks, sixth run |
+| top global route | no overflow | 0 gcells | top stages, fifth run |
+| top detailed route | 0 violations | 0 (sign-off's routing rules, opens and shorts) | sb_full, sixth run |
+| partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy but the westmost copy's link inputs (842.3 of 820 ps); hold budgets missed at FF (mesh inputs 27.1 to 35.3 of 60 ps, near link inputs 49.8 to 75.5 of 80 ps) and shift budgets missed (up to 3,556.8 of 3,000 ps), listed misses | flat, sixth run |
+| `make signoff` from a clean checkout | every part passes | 10 of 18 parts pass; the 8 that fail are the two OPEN sign-offs and the six flat timing runs, on listed misses | make signoff, sixth run |
 
 The runs named above are recorded as follows.
 
 | run | what it is | record |
 |---|---|---|
+| make signoff, sixth run | `make signoff` from a clean checkout at commit d3bd768, ended, on the build stages of the fifth run kept by their stamps | "`make signoff` from a clean checkout", sixth run |
+| channel_full, sixth run; sb_full, sixth run | the sign-off of each level in that run | "`make signoff` from a clean checkout", sixth run |
+| flat, sixth run; own checks, sixth run | flat timing and the project's own checks in that run, on the netlists and parasitics of its sign-off runs | "`make signoff` from a clean checkout", sixth run |
+| top stages, fifth run | the top's stage logs of the build that the fifth run made from an empty build folder at commit c6443cf | "`make signoff` from a clean checkout", fifth run |
 | channel_full, flat budgets | partition at the late selects, signed off on its own against the port budgets from flat timing | "Channel partition on the flat budgets" |
 | sb_full, flat budgets | whole top sign-off of the top rebuilt on that partition, after its ECO, route repair and threshold swap | "Top on the partition of the flat budgets" |
 | flat, flat budgets; own checks, flat budgets; top, flat budgets | flat timing and the project's own checks on the netlists and parasitics of sb_full and channel_full, and the top's stage logs | "Top on the partition of the flat budgets" |
@@ -67,7 +71,7 @@ The runs named above are recorded as follows.
 | sb_full, frozen outline | top sign-off of that database, timing and routing only | "Top routed on the frozen outline" |
 | flat, frozen outline | flat runs on the netlists of sb_full and channel_clock_rec | "Top routed on the frozen outline" |
 | sb_full, fifth pass | full top sign-off on the earlier outline | "Top, fifth pass: full sign-off" |
-| make signoff, fifth run | `make signoff` from a clean checkout at commit c6443cf | "`make signoff` from a clean checkout" |
+| make signoff, fifth run | `make signoff` from a clean checkout at commit c6443cf, which built both levels from an empty build folder; its top sign-off did not end within the session | "`make signoff` from a clean checkout", fifth run |
 
 The bench figures are cycle counts of the RTL and hold for any layout. Figures on SRAM paths rest on typical-only views with a 10% derate, so they are estimates.
 
