@@ -78,7 +78,38 @@ flat-vt-swaps:
 	grep '^flat_vt_swap:' $(FLAT_SWAP_DIR)/sta.log
 	cp $(FLAT_SWAP_DIR)/eco_flat_swaps.txt flow/top/eco_flat_swaps.txt
 
-.PHONY: flat-vt-swaps flat-timing $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization-final
+# Threshold swaps of the top's cells chosen on a partition copy's setup budget outside it, from the
+# sign-off run's netlists and parasitics at SS in func, and the copy's mean clock in the flat run
+# at SS (scripts/flat_budget_swap.tcl). It writes flow/top/eco_flat_swaps.txt, a generated file
+# that is committed, and the top's eco_flat stage makes the swaps. On the build of the sixth run of
+# record "make signoff from a clean checkout" the top used 842.3 ps of 820 outside u_channel_0's
+# link inputs.
+FLAT_BUDGET_COPY ?= u_channel_0
+FLAT_BUDGET_GROUP ?= link_*
+FLAT_BUDGET_PS ?= 820
+FLAT_BUDGET_MARGIN ?= 5
+FLAT_BUDGET_DIR := $(OWN)/flat_budget_swap
+# FLAT_BUDGET_APPLY=LIST makes that list's swaps in the session and reports, and writes no list.
+FLAT_BUDGET_APPLY ?=
+flat-budget-swaps:
+	rm -rf $(FLAT_BUDGET_DIR) && mkdir -p $(FLAT_BUDGET_DIR)/session
+	mean=$$(awk -F'\t' '$$1 == "$(FLAT_BUDGET_COPY)" && $$2 == "$(FLAT_BUDGET_GROUP)" && $$3 == "input" { print $$8; exit }' \
+	  $(FLAT_DIR)/func_SS/boundary.tsv); test -n "$$mean" || { echo "flat-budget-swaps: no mean clock of $(FLAT_BUDGET_COPY) in $(FLAT_DIR)/func_SS/boundary.tsv"; exit 1; }; \
+	python3 scripts/flat_stitch.py --top-spef $(FLAT_TOP_SPEF_DIR)/SS.spef --partition-spef $(FLAT_PARTITION_SPEF_DIR)/SS.spef \
+	  --top-out $(FLAT_BUDGET_DIR)/top_stitched.spef --partition-out $(FLAT_BUDGET_DIR)/partition_internal.spef \
+	  >$(FLAT_BUDGET_DIR)/stitch.txt && \
+	FLAT_OUT=$(FLAT_BUDGET_DIR)/session FLAT_CORNER=SS FLAT_MODE=func FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_BUDGET_DIR)/top_stitched.spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_BUDGET_DIR)/partition_internal.spef FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
+	  FLAT_OPEN_GATES=0 FLAT_SWAP_COPY=$(FLAT_BUDGET_COPY) FLAT_SWAP_GROUP='$(FLAT_BUDGET_GROUP)' FLAT_SWAP_BUDGET=$(FLAT_BUDGET_PS) \
+	  FLAT_SWAP_MARGIN=$(FLAT_BUDGET_MARGIN) FLAT_SWAP_MEAN=$$mean FLAT_SWAP_LIST=$(FLAT_BUDGET_DIR)/eco_flat_swaps.txt \
+	  $(if $(FLAT_BUDGET_APPLY),FLAT_SWAP_APPLY=$(FLAT_BUDGET_APPLY)) \
+	  sta -no_splash -threads $(OWN_THREADS) -exit scripts/flat_budget_swap.tcl >$(FLAT_BUDGET_DIR)/sta.log 2>&1 \
+	  || { tail -20 $(FLAT_BUDGET_DIR)/sta.log; exit 1; }
+	grep '^flat_budget_swap:' $(FLAT_BUDGET_DIR)/sta.log
+	$(if $(FLAT_BUDGET_APPLY),,cp $(FLAT_BUDGET_DIR)/eco_flat_swaps.txt flow/top/eco_flat_swaps.txt)
+
+.PHONY: flat-vt-swaps flat-budget-swaps flat-timing $(FLAT_RUNS:%=flat-timing-%) clock-insertion slvt-share partition-channels partition-utilization-final
 
 # Trial inputs from the placed databases
 # Netlists and SPEF estimated from placement stand in for the routed ones. With no clock tree

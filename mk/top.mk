@@ -195,11 +195,14 @@ TOP_ECO_VT_MARGIN ?= 5
 TOP_ECO_VT_INPUTS := $(TOP_ECO_ROUTED) $(TOP_VIEWS) $(TOP_FAST_VIEWS) flow/top/corners.tcl flow/top/extract.tcl \
   flow/top/eco_vt.tcl flow/top/names.tcl flow/top/crayfish_sb.sdc
 
-# Threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-vt-swaps. The
-# committed list names cells of the build that it was chosen on (commit 65df67a), so the stage is
-# off until flat timing of a new build asks for swaps and the list is written again from it.
-TOP_ECO_FLAT ?= 0
-TOP_ECO_FLAT_SWAPS := flow/top/eco_flat_swaps.txt
+# Threshold swaps chosen on flat timing (flow/top/eco_flat.tcl), listed by make flat-budget-swaps or
+# make flat-vt-swaps. The committed list names cells of the build that it was chosen on: seven
+# repeaters of the chain from u_rx_beat to u_channel_0's link inputs, where the build of the sixth
+# run of record "make signoff from a clean checkout" used 842.3 ps of the 820 ps budget outside the
+# partition (799.7 ps with the swaps, in flat timing). The list of the build of commit 65df67a,
+# chosen on slack by make flat-vt-swaps, stays as flow/top/eco_flat_swaps_65df67a.txt.
+TOP_ECO_FLAT ?= 1
+TOP_ECO_FLAT_SWAPS ?= flow/top/eco_flat_swaps.txt
 TOP_ECO_FLAT_INPUTS := $(TOP_DIR)/eco_vt.odb $(TOP_ECO_FLAT_SWAPS) flow/top/eco_flat.tcl
 
 # The final stage reads the ECO's database only with TOP_ECO = 1. Its first full run was stopped

@@ -106,7 +106,7 @@ The project's sign-off is the installed `signoff` command. The flow uses OpenROA
 | `make synth LEVEL=top`, `make top-pdn`, `make top-ir`, `make top-place` | the top's synthesis, floorplan and grid, drop estimate and placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's scan and clock tree, routing, and final database with GDS |
 | `make top-eco`, `make top-eco-fix`, `make top-eco-vt` | the ECO stages on the routed top (repair, a route repair on its markers, threshold swaps), which `make top-final` runs in turn |
-| `make top-eco-flat TOP_ECO_FLAT=1`, `make flat-vt-swaps` | threshold swaps chosen on flat timing: the list in `flow/top/eco_flat_swaps.txt` names cells of the build of commit 65df67a, where the stage ran, so it is off until flat timing of a new build asks for swaps and `make flat-vt-swaps` writes the list again |
+| `make top-eco-flat`, `make flat-budget-swaps`, `make flat-vt-swaps` | threshold swaps chosen on flat timing, which `make top-final` makes on the routed top: `make flat-budget-swaps` chooses them on a partition copy's setup budget outside it and `make flat-vt-swaps` on slack, and each writes `flow/top/eco_flat_swaps.txt`, whose cells are those of the build it was chosen on; the list of commit 65df67a's build stays as `flow/top/eco_flat_swaps_65df67a.txt`, for `make top-eco-flat TOP_ECO_FLAT_SWAPS=flow/top/eco_flat_swaps_65df67a.txt` at that commit |
 | `make top-clock-probe PROBE_DIR=... PROBE_WIRES=global` | clock pin arrivals and mesh input hold of a tree database, a diagnostic |
 | `make bumps`, `make bumps-check`, `make signoff-ir` | the bump plan, its freshness check, and sign-off's drop at the PHY pins |
 | `make scan-sim-channel`, `make scan-sim-sb`, `make scan-bad` | scan shift simulation of each level's final netlist, and its refused cases |
