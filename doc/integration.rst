@@ -225,7 +225,7 @@ Insertion by group
 ``scripts/clock_insertion.py`` reports the clock arrival at every sampling
 point of a flat run, in the groups that the top's tree balances. These are the
 routed top's that ``make signoff`` built, at the slow corner in ``func`` (runs
-sb_full and channel_full of its sixth run, record "``make signoff`` from a
+sb_full and channel_full of its seventh run, record "``make signoff`` from a
 clean checkout"). Flat timing joins the two halves of each net across a partition
 edge, so a partition's clock pin carries its own side of the clock net.
 
@@ -271,8 +271,8 @@ interface depends on this lead and on the RX pins' earliest change, which the
 PHY views take as 150 ps after the pin (see `PHY views`_). The ECO's own
 timing on that build read hold into the PHY's inputs at 7.1 ps (FF) and out
 of its outputs at 22.1 ps (SS) after the two buffers, before routing. On the
-present build sign-off's worst hold on the whole top is +2.4 ps at FF (run
-sb_full of the sixth run of ``make signoff``).
+present build sign-off's worst hold on the whole top is +3.0 ps at FF (run
+sb_full of the seventh run of ``make signoff``).
 
 Clock arrival at the block
 --------------------------
@@ -329,7 +329,7 @@ mesh inputs and 80 ps on the link inputs and ``rst_n`` (Crayfish-SB
 specification, "Partition port budgets").
 
 Flat timing of the routed top that ``make signoff`` built (runs sb_full and
-channel_full of its sixth run, record "``make signoff`` from a clean
+channel_full of its seventh run, record "``make signoff`` from a clean
 checkout"), with each edge net joined whole, measured the mesh ports from the
 partition's side at the slow corner.
 
@@ -525,39 +525,38 @@ figure on the current build.
        at 0 there while its test enable is 1. ``scan_in[2]`` is then timed in
        no mode. The project's flat timing with open clock gates times them
        (SI hold +27.6 ps at SS, +8.2 ps at FF).
-     - run channel_full of the sixth run of record "``make signoff`` from a
+     - run channel_full of the seventh run of record "``make signoff`` from a
        clean checkout"
    * - ``crayfish_channel:slack:*setup/func/*``
      - The partition alone misses its port budgets by up to 55.1 ps at SS
        behind its late inputs on 199 endpoints, and the staging header
        SRAM's write data by 11.5 ps; -11.6 ps at TT.
-     - run channel_full of the sixth run of record "``make signoff`` from a
+     - run channel_full of the seventh run of record "``make signoff`` from a
        clean checkout"
    * - ``flat_timing_setup``
      - Flat timing in ``func`` at SS misses setup by 11.5 ps on the staging
-       header SRAM's write data inside each copy, and the top uses 842.3 ps
-       of the 820 ps budget outside the westmost copy's link inputs, on a
-       chain of six RVT repeaters from ``rx_beat``; flat setup at those pins
-       is met by 19.4 ps.
-     - runs sb_full and channel_full of the sixth run of record "``make
+       header SRAM's write data inside each copy. The top keeps every setup
+       budget, the westmost copy's link inputs at 799.7 ps of 820 after
+       seven threshold swaps on the chain from ``rx_beat``.
+     - runs sb_full and channel_full of the seventh run of record "``make
        signoff`` from a clean checkout"
    * - ``make_signoff``
      - ``make signoff`` from a clean checkout ran to its end at commit
-       d3bd768 with 10 of 18 parts passed: both sign-offs are OPEN on their
+       65731b5 with 10 of 18 parts passed: both sign-offs are OPEN on their
        listed misses, and the six flat timing runs fail on the rows of this
        table.
-     - record "``make signoff`` from a clean checkout", sixth run
+     - record "``make signoff`` from a clean checkout", seventh run
    * - ``partition_hold_budgets``
      - The top does not keep the partition's hold budgets at FF: mesh inputs
        change 27.1 to 35.3 ps after a copy's mean clock against 60 ps, and
        the link inputs of copies 2 to 5 49.8 to 75.5 ps against 80 ps. Hold
-       across both levels is met (+2.4 ps at FF).
-     - runs sb_full and channel_full of the sixth run of record "``make
+       across both levels is met (+3.0 ps at FF).
+     - runs sb_full and channel_full of the seventh run of record "``make
        signoff`` from a clean checkout"
    * - ``partition_shift_budgets``
      - In ``shift`` the top uses up to 3,556.8 ps before the partition's
        pins, against the partition's 3,000 ps (30% of the period).
-     - runs sb_full and channel_full of the sixth run of record "``make
+     - runs sb_full and channel_full of the seventh run of record "``make
        signoff`` from a clean checkout"
 
 Three more weaknesses are known and stand in no pending row, since no limit

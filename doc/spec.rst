@@ -886,7 +886,7 @@ so the partition needs none there. The registers that take them are clocked up t
 about 80 ps after the partition's mean, and a delay cell behind such an input
 costs about 150 ps at the slow corner, which the outer copies do not have. The
 top delays these inputs on the near copies instead, where setup has room
-(partitions 3 and 4 use 465.0 and 385.5 ps of the 820 on the build of the sixth
+(partitions 3 and 4 use 465.0 and 385.5 ps of the 820 on the build of the seventh
 run of record "``make signoff`` from a clean checkout"). ``make flat-timing`` also fails on a copy whose inputs change
 earlier than these minimums. In ``shift`` every port gets 30% of the 10 ns
 period outside, as at the top. The budgets stand in
@@ -897,10 +897,10 @@ budgets by up to 55.1 ps at the slow corner, on 199 endpoints behind
 ``link_tx_credit``, ``link_clear``, the mesh header and data inputs,
 ``link_rx_flit`` and ``mesh_in_valid``, misses the staging header SRAM's write
 data by 11.5 ps inside, and meets hold by 8.2 ps (sign-off run channel_full of
-the sixth run of record "``make signoff`` from a clean checkout"). The top built
-on it keeps every setup budget in ``func`` but one: it uses 842.3 ps of the
-820 ps outside the westmost copy's link inputs, where flat setup is still met
-by 19.4 ps. It does not keep the minimums at the fast corner, where the mesh
+the seventh run of record "``make signoff`` from a clean checkout"). The top built
+on it keeps every setup budget in ``func``, the westmost copy's link inputs at
+799.7 ps of the 820 after seven threshold swaps on the routed top. It does not
+keep the minimums at the fast corner, where the mesh
 inputs change 27.1 to 35.3 ps after the partition's mean and the link inputs
 of copies 2 to 5 49.8 to 75.5 ps after it, and in ``shift`` it uses up to
 3,556.8 ps of the 3,000 (flat timing of the same run). These misses stand in

@@ -143,8 +143,8 @@ skew across both levels         193.6 ps                       77.8 ps
 overflowing gcells, top         0                              2
 =============================== ============================== =====================
 
-Static IR drop was last measured by sign-off's ir check in run sb_full of the sixth run of
-``make signoff`` (record "``make signoff`` from a clean checkout"): 1.08% on ``VDD`` and 1.16% on
+Static IR drop was last measured by sign-off's ir check in run sb_full of the seventh run of
+``make signoff`` (record "``make signoff`` from a clean checkout"): 1.08% on ``VDD`` and 1.17% on
 ``VSS`` over the top. ``make ir-phy-pins`` on the same run's drop gives 0.65% on ``VDD`` and 0.96%
 on ``VSS`` at the PHY's supply pins, and the partition's own drop is 0.53% (run channel_full of
 the same run). In the fourth pass ``VSS`` had read 2.18% inside partition 2, from the model of a
@@ -153,20 +153,23 @@ supply pin as one whole strap.
 ``make signoff`` from a clean checkout
 --------------------------------------
 
-The fifth run, from commit c6443cf, built both levels from an empty build folder, and the sixth,
-at commit d3bd768, ran every part to its end on that build, whose stages its stamps kept (record
-"``make signoff`` from a clean checkout"). Ten of its 18 parts passed. The eight that failed are
-the partition's sign-off (SIGNOFF OPEN on its slack and constrained rows), the top's (SIGNOFF
-OPEN on ``levels`` alone) and the six flat timing runs, each on a listed miss.
+The fifth run, from commit c6443cf, built both levels from an empty build folder. The sixth, at
+commit d3bd768, ran every part to its end on that build, whose stages its stamps kept, and the
+seventh, at commit 65731b5, did the same after seven threshold swaps on the routed top, chosen on
+the westmost copy's link input budget (record "``make signoff`` from a clean checkout"). Ten of its
+18 parts passed. The eight that failed are the partition's sign-off (SIGNOFF OPEN on its slack and
+constrained rows), the top's (SIGNOFF OPEN on ``levels`` alone) and the six flat timing runs, each
+on a listed miss.
 
 ===================== =========== ======================
 part                  time (s)    run
 ===================== =========== ======================
 partition             2,613       fifth, empty folder
 top                   11,669      fifth
-partition sign-off    629         sixth
-top sign-off          5,540       sixth
-whole sixth run       6,669       sixth
+top, threshold swaps  228         seventh
+partition sign-off    447         seventh
+top sign-off          4,683       seventh
+whole seventh run     5,518       seventh
 ===================== =========== ======================
 
 The fourth run, from commit 0c2e648 on the first-pass outlines, had run through in 18,877 s.

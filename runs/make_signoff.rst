@@ -376,10 +376,9 @@ Every part that fails, fails on a pending row that gives this run's figures:
   inputs, against 820 ps, where the earlier build used 812.9. The latest of them comes from
   ``u_rx_beat/_1659_``, clocked 13.9 ps after that copy's mean, through an inverter and six
   ``BUFx16f`` repeaters of RVT, whose wires reach the next repeater with 134 to 179 ps edges;
-  828.4 ps from the launching clock to the pin. Flat setup at those pins is met by 19.4 ps. Faster
-  thresholds on that chain (the ``eco_flat`` stage, with a list chosen on the budget rather than on
-  slack, which ``scripts/flat_vt_swap.tcl`` does not do) were not tried, since they need a new layout
-  of the top and another run of about two hours.
+  828.4 ps from the launching clock to the pin. Flat setup at those pins is met by 19.4 ps.
+  ``scripts/flat_vt_swap.tcl`` chooses swaps on slack, and stops where the worst path lies inside a
+  partition, so it could not choose swaps for this budget; the seventh run below makes them.
 
 The routing check's strips. It runs the router's checker over ten x-strips of the die in tiles of
 17 um, and again in tiles of 21 um; a bare ``drt::check_drc`` also reports false markers at its
@@ -394,5 +393,75 @@ check's verdict. A separate ``signoff run signoff/crayfish_sb.toml --only routin
 database, from 12:00 UTC, passed in the same way (1,746 s). A probe of ``drt::check_drc`` on strip 4
 alone, in tiles of 17 um, gave the same 58 markers on the final database and on the route repair's
 database from before the ECO, so they were not made by the ECO.
+
+Routed top of this build, drawn from its GDS by ``make top-picture``: ``runs/top_route.png``.
+
+Seventh run, at commit 65731b5
+------------------------------
+
+Commit 65731b5 adds ``scripts/flat_budget_swap.tcl`` (``make flat-budget-swaps``): on the latest of a
+copy's inputs of a port group, every logic cell of the top on the worst path to it takes SLVT, as
+``scripts/flat_vt_swap.tcl`` chooses cells, until the arrival less the copy's mean clock is within
+the budget less 5 ps. Run on the sixth run's sign-off netlists and parasitics (SS, ``func``), it took
+the seven cells of the chain from ``u_rx_beat/_1659_`` to SLVT and wrote
+``flow/top/eco_flat_swaps.txt``::
+
+  flat_budget_swap: 535 leaf pins behind u_channel_0/link_* inputs, mean clock 385.8 ps
+  flat_budget_swap: round 1, latest 1228.1 ps at u_channel_0/input454/A, 842.3 ps of 820.0 used outside, setup -11.5 ps, hold 16.6 ps
+  flat_budget_swap: round 2, latest 1185.5 ps at u_channel_0/input291/A, 799.7 ps of 820.0 used outside, setup -11.5 ps, hold 17.3 ps
+  flat_budget_swap: 7 cells written to build/own/flat_budget_swap/eco_flat_swaps.txt
+
+The same list made in a flat session at FF (``FLAT_SWAP_APPLY``) gave hold +3.0 ps in ``func`` and in
+``shift``, from +2.4. The ``eco_flat`` stage, which makes such a list's swaps on the routed top with
+every wire kept, is on with it; the list of commit 65df67a's build stays as
+``flow/top/eco_flat_swaps_65df67a.txt``.
+
+``make signoff SIGNOFF_JOBS=6`` then ran in a fresh clone of 65731b5 (``/work/ms``) on the same build
+folder, from 15:02 UTC. ``build-top`` (228 s) ran the stages whose inputs had changed: ``eco_flat``
+(7 cells swapped), the final stage (setup +15.4 ps and hold +17.3 ps at SS, hold +3.0 ps at FF, 0
+unannotated drivers) and the GDS. Summary, figure lines shortened::
+
+  make signoff at commit 65731b5, started 2026-12-27 15:02 UTC
+  pass build-partition 27 s
+  pass build-top 228 s
+  fail signoff-channel 447 s
+      SIGNOFF OPEN crayfish_channel (not signed off): 27 passed; open: slack, constrained;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+  fail signoff-sb 4683 s
+      SIGNOFF OPEN crayfish_sb (not signed off): 29 passed; open: levels;
+      not applicable: frozen, antenna, rebuilt, faults
+  fail flat-timing-func-SS 127 s
+      setup WNS -11.5 ps, TNS -124.7 ps, 24 failing endpoints, worst from u_channel_2/_17_/QN
+      to u_channel_2/u_staging/u_header/u_macro/wd_in[44]
+      hold WNS 17.3 ps, TNS 0.0 ps, 0 failing endpoints
+      FAIL setup WNS -11.5 ps
+  fail flat-timing-func-FF 127 s      (12 hold budget lines, mesh and link inputs)
+  fail flat-timing-shift-SS 126 s     (32 budget lines)
+  fail flat-timing-shift-FF 129 s     (44 budget lines)
+  fail flat-timing-shift-open-SS 133 s
+  fail flat-timing-shift-open-FF 132 s
+  pass clock-insertion 1 s            insertion max 461.3 ps, skew 87.4 ps, PHY clock pin
+                                      -161.5 ps from the register mean of 415.8 ps
+  pass slvt-share 2 s                 block 9.0%, top 2.3% (1,624 cells), partition 13.0%
+  pass partition-channels 4 s         widest channel 10.03 um
+  pass partition-utilization 2 s      52.5%
+  pass scan-sim-channel 25 s          4 chains, 2430 cycles, 0 failures
+  pass scan-sim-sb 101 s              40 chains, 4084 cycles, 0 failures
+  pass ir-phy-pins 3 s                VDD 0.65%, VSS 0.96% at u_phy
+  pass targets 6 s                    check_targets: 118 passed, 0 failed
+  10 passed, 8 failed, 5518 s in all
+
+Against the sixth run:
+
+* Flat timing keeps every setup budget: the westmost copy's link inputs use 799.7 ps of 820 at SS
+  in ``func`` (798.8 in ``shift``), and the ``func`` SS run fails on the SRAM write data path alone
+  (-11.5 ps on 24 endpoints inside the partition, as before). Flat hold is +17.3 ps at SS and
+  +3.0 ps at FF; the 5,120 registers behind the spare clock gates +27.6 and +8.2 ps with the gates
+  open. The hold and shift budget misses are those of the sixth run.
+* The top's sign-off passes the same 29 checks: setup +15.5 ps at SS, hold +17.3 ps at SS and
+  +3.0 ps at FF, routing 6 of 6 with 0 violations, IR drop 1.08% on VDD and 1.17% on VSS, power
+  399.4 mW, mutants 28 of 30 and 20 of 20 in control logic, record 24 of 24. It is OPEN on
+  ``levels`` alone.
+* The partition's sign-off is that of the sixth run (the same database), OPEN on its two rows.
 
 Routed top of this build, drawn from its GDS by ``make top-picture``: ``runs/top_route.png``.

@@ -113,3 +113,6 @@ top_flat_budgets sb_full sign-off (whole top),top,signoff,7.7,0.0,4.4,0,0,
 make_signoff sixth run at commit d3bd768 channel_full,partition,signoff,-55.1,-1688.0,8.2,,0,2362.7
 make_signoff sixth run at commit d3bd768 sb_full,top,signoff,15.5,0.0,2.4,0,0,11727.8
 make_signoff sixth run flat func SS on sb_full and channel_full,top,flat,-11.5,-124.7,16.6,,,
+make_signoff seventh run at commit 65731b5 channel_full,partition,signoff,-55.1,-1688.0,8.2,,0,2362.7
+make_signoff seventh run at commit 65731b5 sb_full,top,signoff,15.5,0.0,3.0,0,0,11727.8
+make_signoff seventh run flat func SS on sb_full and channel_full,top,flat,-11.5,-124.7,17.3,,,

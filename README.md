@@ -4,11 +4,11 @@ Crayfish-SB is an atomic 64-byte store bridge between eight mesh stops of a serv
 
 <img src="runs/top_route.png" width="480" alt="routed top level">
 
-The routed top that `make signoff` built and signed off, drawn from its GDS by `make top-picture` (run "make signoff, sixth run").
+The routed top that `make signoff` built and signed off, drawn from its GDS by `make top-picture` (run "make signoff, seventh run").
 
 ## Status
 
-**The block is not signed off.** `make signoff` from a clean checkout at commit d3bd768 ran to its end: 10 of its 18 parts passed and 8 failed, each on a miss listed in `signoff/pending` (run "make signoff, sixth run", record "`make signoff` from a clean checkout"). Its build stages were kept by their stamps from the build that the fifth run made from an empty build folder with the same RTL and flow scripts at commit c6443cf. The channel partition misses its port budgets by up to 55.1 ps at the slow corner behind its late inputs, and the staging header SRAM's write data by 11.5 ps, so its sign-off is SIGNOFF OPEN on that row and on one scan input that sign-off's timer leaves without a clock in shift (a fault of the tool, listed with its reason). The top routed clean and its sign-off passes 29 checks, slack (setup +15.5 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS among them; it is SIGNOFF OPEN on `levels` alone, because the partition's verdict is OPEN. Flat timing across both levels misses setup by 11.5 ps on the same SRAM write data in each copy and shows the top using 842.3 ps of the 820 ps budget on the westmost copy's link inputs, delivering the mesh and near link inputs earlier than the partition's hold budgets at the fast corner, and using more than the partition's shift budgets; hold across both levels is met. The project's flat timing with the clock gates open times the registers that sign-off's timer leaves without a clock in shift. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). Every miss stands in `signoff/pending`.
+**The block is not signed off.** `make signoff` from a clean checkout at commit 65731b5 ran to its end: 10 of its 18 parts passed and 8 failed, each on a miss listed in `signoff/pending` (run "make signoff, seventh run", record "`make signoff` from a clean checkout"). Its build stages were kept by their stamps from the build that the fifth run made from an empty build folder with the same RTL and flow scripts at commit c6443cf, but for the top's `eco_flat`, final and GDS stages, which made seven threshold swaps that flat timing of that build chose on the westmost copy's link input budget. The channel partition misses its port budgets by up to 55.1 ps at the slow corner behind its late inputs, and the staging header SRAM's write data by 11.5 ps, so its sign-off is SIGNOFF OPEN on that row and on one scan input that sign-off's timer leaves without a clock in shift (a fault of the tool, listed with its reason). The top routed clean and its sign-off passes 29 checks, slack (setup +15.5 ps at SS, hold +3.0 ps at FF), routing, DRC and LVS among them; it is SIGNOFF OPEN on `levels` alone, because the partition's verdict is OPEN. Flat timing across both levels misses setup by 11.5 ps on the same SRAM write data in each copy; the top keeps every setup budget of the partition, but delivers the mesh and near link inputs earlier than the partition's hold budgets at the fast corner and uses more than the partition's shift budgets; hold across both levels is met. The project's flat timing with the clock gates open times the registers that sign-off's timer leaves without a clock in shift. A trial on the partition's late inputs reached -29.9 ps at global route and is not in the build (record "Channel partition late inputs (trial)", with its patch). Every miss stands in `signoff/pending`.
 
 The history of the passes and the notes behind the figures below are in [runs/history.rst](runs/history.rst). Every run that decided something has a record listed in [runs/README.rst](runs/README.rst).
 
@@ -16,44 +16,45 @@ The history of the passes and the notes behind the figures below are in [runs/hi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, transmit | at least 0.55 stores a cycle | 0.624 | channel_full, sixth run |
-| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, sixth run |
-| commit token to publish | at most 7 cycles | 6 cycles | channel_full, sixth run |
-| freed slot to credit | at most 5 cycles | 4 cycles | channel_full, sixth run |
-| line and branch coverage | 90% | 100% and 100% at both levels | `make test`; channel_full, sixth run; sb_full, sixth run |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors: a landing commit pointer bit and one reset copy) | sb_full, sixth run |
-| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, sixth run |
-| partition setup slack | at least 0 | -55.1 ps (SS), a listed miss | channel_full, sixth run |
-| partition hold slack | at least 0 | +8.2 ps (FF) | channel_full, sixth run |
-| top setup slack | at least 0 | +15.5 ps (SS) | sb_full, sixth run |
-| top hold slack | at least 0 | +2.4 ps (FF), +16.6 ps (SS) | sb_full, sixth run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 27 checks pass | channel_full, sixth run |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; open only `levels`, since the partition's verdict is OPEN | sb_full, sixth run |
-| partition utilization | 54% routed | 52.5% | own checks, sixth run |
-| channels between partitions | at most 12 um | 10.03 um | own checks, sixth run |
-| static IR drop, top | at most 2% | 1.16% (VSS), 1.08% (VDD) | sb_full, sixth run |
-| static IR drop, partition | at most 1% | 0.53% | channel_full, sixth run |
-| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, sixth run |
-| clock insertion delay | at most 595 ps | 461.3 ps | flat, sixth run |
-| clock skew across both levels | at most 100 ps | 87.4 ps | flat, sixth run |
-| SLVT share | at most 25% | 9.0% (top 2.3%, partition 13.0%) | own checks, sixth run |
-| flat timing, func setup | no negative slack | -11.5 ps (SS) on 24 endpoints, a listed miss; +277.3 ps (FF) | flat, sixth run |
-| flat timing, func hold | no negative slack | +16.6 ps (SS), +2.4 ps (FF) | flat, sixth run |
-| flat timing, shift setup | no negative slack | +6,178.7 ps (SS) | flat, sixth run |
-| flat timing, shift hold | no negative slack | +16.6 ps (SS), +2.4 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +27.6 ps (SS), +8.2 ps (FF) | flat, sixth run |
-| scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures (partition alone: 4 of 4) | own checks, sixth run |
+| throughput, transmit | at least 0.55 stores a cycle | 0.624 | channel_full, seventh run |
+| throughput, receive | at least 0.55 stores a cycle | 0.624 | channel_full, seventh run |
+| commit token to publish | at most 7 cycles | 6 cycles | channel_full, seventh run |
+| freed slot to credit | at most 5 cycles | 4 cycles | channel_full, seventh run |
+| line and branch coverage | 90% | 100% and 100% at both levels | `make test`; channel_full, seventh run; sb_full, seventh run |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors: a landing commit pointer bit and one reset copy) | sb_full, seventh run |
+| mutants caught, partition | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors: a landing commit pointer bit and the credit count's reset value) | channel_full, seventh run |
+| partition setup slack | at least 0 | -55.1 ps (SS), a listed miss | channel_full, seventh run |
+| partition hold slack | at least 0 | +8.2 ps (FF) | channel_full, seventh run |
+| top setup slack | at least 0 | +15.5 ps (SS) | sb_full, seventh run |
+| top hold slack | at least 0 | +3.0 ps (FF), +17.3 ps (SS) | sb_full, seventh run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and one scan input in `signoff/pending`), 27 checks pass | channel_full, seventh run |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; open only `levels`, since the partition's verdict is OPEN | sb_full, seventh run |
+| partition utilization | 54% routed | 52.5% | own checks, seventh run |
+| channels between partitions | at most 12 um | 10.03 um | own checks, seventh run |
+| static IR drop, top | at most 2% | 1.17% (VSS), 1.08% (VDD) | sb_full, seventh run |
+| static IR drop, partition | at most 1% | 0.53% | channel_full, seventh run |
+| static IR drop, PHY supply pins | at most 2% | 0.65% VDD, 0.96% VSS | sb_full, seventh run |
+| clock insertion delay | at most 595 ps | 461.3 ps | flat, seventh run |
+| clock skew across both levels | at most 100 ps | 87.4 ps | flat, seventh run |
+| SLVT share | at most 25% | 9.0% (top 2.3%, partition 13.0%) | own checks, seventh run |
+| flat timing, func setup | no negative slack | -11.5 ps (SS) on 24 endpoints, a listed miss; +277.3 ps (FF) | flat, seventh run |
+| flat timing, func hold | no negative slack | +17.3 ps (SS), +3.0 ps (FF) | flat, seventh run |
+| flat timing, shift setup | no negative slack | +6,178.7 ps (SS) | flat, seventh run |
+| flat timing, shift hold | no negative slack | +17.3 ps (SS), +3.0 ps (FF); with the clock gates open, the 5,120 registers behind the spare gates +27.6 ps (SS), +8.2 ps (FF) | flat, seventh run |
+| scan shift | every chain passes | 40 of 40 chains, 4,084 cycles, 0 failures (partition alone: 4 of 4) | own checks, seventh run |
 | top global route | no overflow | 0 gcells | top stages, fifth run |
-| top detailed route | 0 violations | 0 (sign-off's routing rules, opens and shorts) | sb_full, sixth run |
-| partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy but the westmost copy's link inputs (842.3 of 820 ps); hold budgets missed at FF (mesh inputs 27.1 to 35.3 of 60 ps, near link inputs 49.8 to 75.5 of 80 ps) and shift budgets missed (up to 3,556.8 of 3,000 ps), listed misses | flat, sixth run |
-| `make signoff` from a clean checkout | every part passes | 10 of 18 parts pass; the 8 that fail are the two OPEN sign-offs and the six flat timing runs, on listed misses | make signoff, sixth run |
+| top detailed route | 0 violations | 0 (sign-off's routing rules, opens and shorts) | sb_full, seventh run |
+| partition port budgets in flat timing | every copy within its budgets | setup budgets held in every copy (the westmost copy's link inputs 799.7 of 820 ps, after the threshold swaps); hold budgets missed at FF (mesh inputs 27.1 to 35.3 of 60 ps, near link inputs 49.8 to 75.5 of 80 ps) and shift budgets missed (up to 3,556.8 of 3,000 ps), listed misses | flat, seventh run |
+| `make signoff` from a clean checkout | every part passes | 10 of 18 parts pass; the 8 that fail are the two OPEN sign-offs and the six flat timing runs, on listed misses | make signoff, seventh run |
 
 The runs named above are recorded as follows.
 
 | run | what it is | record |
 |---|---|---|
-| make signoff, sixth run | `make signoff` from a clean checkout at commit d3bd768, ended, on the build stages of the fifth run kept by their stamps | "`make signoff` from a clean checkout", sixth run |
-| channel_full, sixth run; sb_full, sixth run | the sign-off of each level in that run | "`make signoff` from a clean checkout", sixth run |
-| flat, sixth run; own checks, sixth run | flat timing and the project's own checks in that run, on the netlists and parasitics of its sign-off runs | "`make signoff` from a clean checkout", sixth run |
+| make signoff, seventh run | `make signoff` from a clean checkout at commit 65731b5, ended, on the build stages of the fifth run kept by their stamps, with the top's `eco_flat`, final and GDS stages made for the threshold swaps | "`make signoff` from a clean checkout", seventh run |
+| channel_full, seventh run; sb_full, seventh run | the sign-off of each level in that run | "`make signoff` from a clean checkout", seventh run |
+| flat, seventh run; own checks, seventh run | flat timing and the project's own checks in that run, on the netlists and parasitics of its sign-off runs | "`make signoff` from a clean checkout", seventh run |
+| make signoff, sixth run | the same at commit d3bd768, before the threshold swaps, whose flat timing chose them | "`make signoff` from a clean checkout", sixth run |
 | top stages, fifth run | the top's stage logs of the build that the fifth run made from an empty build folder at commit c6443cf | "`make signoff` from a clean checkout", fifth run |
 | channel_full, flat budgets | partition at the late selects, signed off on its own against the port budgets from flat timing | "Channel partition on the flat budgets" |
 | sb_full, flat budgets | whole top sign-off of the top rebuilt on that partition, after its ECO, route repair and threshold swap | "Top on the partition of the flat budgets" |
